@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.19]
+
+# Outline fixed at RTL freeze: 3923.52 x 714.42 um, 62% utilization with every flop as its scan flop
+[[goal]]
+figure = "die_area_um2"
+max = 2803100
