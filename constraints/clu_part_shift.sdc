@@ -19,6 +19,9 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: resets come straight from the pins.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds rst_n high while the chains shift and through the capture that follows, and moves it only with clk
+# stopped. With scan_mode set it reaches every register through the synchronizers' test bypass.
+set_case_analysis 1 [get_ports rst_n]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -32,9 +35,9 @@ set budget [expr {0.5 * $period}]
 set_input_delay {*}$outside -max $budget [get_ports {link_data* link_k* link_valid*}]
 set_input_delay {*}$outside -min 0 [get_ports {link_data* link_k* link_valid*}]
 
-# Reset and trigger broadcast
-set_input_delay {*}$outside -max $budget [get_ports {rst_n trig_*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n trig_*}]
+# Trigger broadcast
+set_input_delay {*}$outside -max $budget [get_ports trig_*]
+set_input_delay {*}$outside -min 0 [get_ports trig_*]
 
 # Register bus
 set_input_delay {*}$outside -max $budget [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]

@@ -43,8 +43,10 @@ set_input_delay {*}$outside -max [expr {0.45 * $period}] [get_ports trig_*]
 set_input_delay {*}$outside -min 0 [get_ports trig_*]
 
 # Uplink, east edge. The serializer sits at the far die edge, so both directions get 65%.
-set_output_delay {*}$outside -max [expr {0.65 * $period}] [get_ports {up_valid up_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {up_valid up_data*}]
+# The output flops run on an early branch of clk, so the outputs count from the clock edge at the clk pin, and the
+# branch's insertion is part of the path.
+set_output_delay -clock clk -max [expr {0.65 * $period}] [get_ports {up_valid up_data*}]
+set_output_delay -clock clk -min 0 [get_ports {up_valid up_data*}]
 set_input_delay {*}$outside -max [expr {0.65 * $period}] [get_ports up_ready]
 set_input_delay {*}$outside -min 0 [get_ports up_ready]
 

@@ -44,9 +44,9 @@ set_input_delay {*}$outside -min 0 [get_ports {link_data* link_k* link_valid*}]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports trig_*]
 set_input_delay {*}$outside -min 0 [get_ports trig_*]
 
-# Uplink, east edge
-set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {up_valid up_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {up_valid up_data*}]
+# Uplink, east edge. The output flops run on an early branch of clk, so the outputs count from the clk pin.
+set_output_delay -clock clk -max [expr {0.50 * $period}] [get_ports {up_valid up_data*}]
+set_output_delay -clock clk -min 0 [get_ports {up_valid up_data*}]
 set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports up_ready]
 set_input_delay {*}$outside -min 0 [get_ports up_ready]
 
@@ -72,17 +72,15 @@ set_input_delay {*}$pclk_outside -min 0 [get_ports {scan_in[35]}]
 set_output_delay {*}$pclk_outside -max [expr {0.50 * $pclk_period}] [get_ports {scan_out[35]}]
 set_output_delay {*}$pclk_outside -min 0 [get_ports {scan_out[35]}]
 
-# Resets and crossings. Each is bounded to one core period without clock latency, and has no hold check.
+# Resets in scan. The tester holds rst_n and apb_presetn high while the chains shift and through the capture that
+# follows, and moves them only with both clocks stopped. With scan_mode set, each reset reaches every register of its
+# clock through the synchronizers' test bypass, so it is held at its idle value here.
+set_case_analysis 1 [get_ports rst_n]
+# Held high in scan, as rst_n above.
+set_case_analysis 1 [get_ports apb_presetn]
 
-# rst_n is asynchronous and reaches the core and pclk reset synchronizers (and every register while scan_mode is set).
-set_max_delay $crossing -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizers take either value of an asynchronous reset, so there is no hold check.
-set_false_path -hold -from [get_ports rst_n]
-
-# apb_presetn is asynchronous and reaches the APB reset synchronizer.
-set_max_delay $crossing -ignore_clock_latency -from [get_ports apb_presetn]
-# The synchronizer takes either value of an asynchronous reset, so there is no hold check.
-set_false_path -hold -from [get_ports apb_presetn]
+# Crossings between the APB and core clocks. Each is bounded to one core period without clock latency, and has no
+# hold check.
 
 set request [get_cells {u_apb.req$*}]
 set request_sync [get_cells {u_apb.u_sync_req.stage*}]
