@@ -95,20 +95,35 @@ picture-part: doc/figures/clu_part.png
 
 # Views for the top: the abstract, and one timing view a corner, each corner in a session of its own.
 # They come from the routed partition once it exists, and from the placed one before.
-PART_VIEWS := $(PART)/views/clu_part.lef $(foreach corner,slow typ fast,$(PART)/views/clu_part_$(corner).lib)
+# clu_part_CORNER.lib holds the paths of both modes for tools that take one view a corner. It keeps the scan paths
+# of the shift mode but holds scan_mode at 0: otherwise the reset synchronizers' test bypass puts a path from rst_n to
+# every register into the view, which the top then has to meet in one functional cycle. clu_part_MODE_CORNER.lib
+# holds one mode each, for the top's timing by mode and for the hand-off.
+PART_VIEW_MODES := func shift
+PART_VIEW_MODE_CORNERS := slow fast
+PART_VIEWS := $(PART)/views/clu_part.lef $(foreach corner,slow typ fast,$(PART)/views/clu_part_$(corner).lib) \
+    $(foreach mode,$(PART_VIEW_MODES),$(foreach corner,$(PART_VIEW_MODE_CORNERS),$(PART)/views/clu_part_$(mode)_$(corner).lib))
 PART_VIEW_DB := $(if $(wildcard $(PART)/12_finish.odb),$(PART)/12_finish.odb,$(PART)/8_place_detail.odb)
 
 $(eval $(call part_step,views_lef,views_lef,$(PART)/views/clu_part.lef,$(PART_VIEW_DB),VIEW_DB=$(PART_VIEW_DB)))
 
-# The view's timing must not include the driving cell of the clock port. It keeps the scan paths of the shift mode,
-# but holds scan_mode at 0: otherwise the reset synchronizers' test bypass puts a path from rst_n to every register
-# into the view, which the top then has to meet in one cycle.
+# The views' timing must not include the driving cell of the clock port.
 $(PART)/views/clu_part_view.sdc: constraints/clu_part_func.sdc
 	@mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]' $< > $@
 
+$(PART)/views/clu_part_view_%.sdc: constraints/clu_part_%.sdc
+	@mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' $< > $@
+
 $(foreach corner,slow typ fast,$(eval $(call part_step,views_$(corner),views_lib,$(PART)/views/clu_part_$(corner).lib,\
-    $(PART_VIEW_DB) $(PART)/views/clu_part_view.sdc,VIEW_CORNER=$(corner) VIEW_DB=$(PART_VIEW_DB))))
+    $(PART_VIEW_DB) $(PART)/views/clu_part_view.sdc,VIEW_CORNER=$(corner) VIEW_DB=$(PART_VIEW_DB) \
+    VIEW_SDC=$(PART)/views/clu_part_view.sdc VIEW_NAME=clu_part_$(corner))))
+
+part_mode_view = $(PART)/views/clu_part_$(1)_$(2).lib
+$(foreach mode,$(PART_VIEW_MODES),$(foreach corner,$(PART_VIEW_MODE_CORNERS),$(eval $(call part_step,views_$(mode)_$(corner),views_lib,$(call part_mode_view,$(mode),$(corner)),\
+    $(PART_VIEW_DB) $(PART)/views/clu_part_view_$(mode).sdc,VIEW_CORNER=$(corner) VIEW_DB=$(PART_VIEW_DB) \
+    VIEW_SDC=$(PART)/views/clu_part_view_$(mode).sdc VIEW_NAME=clu_part_$(mode)_$(corner)))))
 
 views-part: $(PART_VIEWS)
 

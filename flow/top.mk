@@ -10,7 +10,8 @@ TOP_COMMON := flow/top/config.tcl flow/top/views.tcl $(wildcard flow/common/*.tc
 # PART_VIEW_DIR may point at a stand-in of the partition's views while the partition changes.
 PART_VIEW_DIR ?= $(BUILD)/clu_part/views
 export PART_VIEW_DIR
-TOP_VIEWS := $(PART_VIEW_DIR)/clu_part.lef $(foreach corner,slow typ fast,$(PART_VIEW_DIR)/clu_part_$(corner).lib)
+TOP_VIEWS := $(PART_VIEW_DIR)/clu_part.lef $(foreach corner,slow typ fast,$(PART_VIEW_DIR)/clu_part_$(corner).lib) \
+    $(foreach mode,func shift,$(foreach corner,slow fast,$(PART_VIEW_DIR)/clu_part_$(mode)_$(corner).lib))
 STAMP = tclsh flow/common/stamp.tcl
 
 $(TOP)/%: CPUS = $(TOP_CPUS)

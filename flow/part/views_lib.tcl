@@ -1,4 +1,4 @@
-# Timing view of the partition at one corner (VIEW_CORNER: slow, typ or fast)
+# Timing view of the partition at one corner (VIEW_CORNER: slow, typ or fast) from one view SDC (VIEW_SDC), as VIEW_NAME
 
 source flow/part/config.tcl
 source flow/common/kit.tcl
@@ -11,7 +11,7 @@ read_db $::env(VIEW_DB)
 # and ideal clocks.
 set routed [expr {[[[ord::get_db_block] findNet clk] getWire] ne "NULL"}]
 set ::clock_tree_built $routed
-read_sdc $build/views/clu_part_view.sdc
+read_sdc $::env(VIEW_SDC)
 set_kit_parasitics $signal_layers
 if {$routed} {
     set_propagated_clock [all_clocks]
@@ -20,4 +20,4 @@ if {$routed} {
     estimate_parasitics -placement
 }
 
-write_timing_model -library_name clu_part_$corner -cell_name clu_part $build/views/clu_part_$corner.lib
+write_timing_model -library_name $::env(VIEW_NAME) -cell_name clu_part $build/views/$::env(VIEW_NAME).lib

@@ -10,7 +10,7 @@ read_top_corners {slow fast}
 read_db $build/9_route_global.odb
 read_sdc -mode func $sdc_func
 read_sdc -mode shift $sdc_shift
-define_kit_scenes {func shift} {slow fast}
+define_top_scenes {slow fast}
 set_kit_parasitics $signal_layers
 estimate_parasitics -placement
 
@@ -137,6 +137,77 @@ foreach sram $srams {
         [$sram getName] [[$input getNet] getName] [expr {$reference - $arrival}] [llength $flops]]
 }
 
+# Early clock branch for the uplink output flops
+# The flops that drive up_valid and up_data take clk from the pin through two buffer levels of their own, so the
+# uplink's output budget does not carry the tree's insertion. They read nothing inside the die. The head and pop
+# paths into them lose the skew between the branches, which the repair below sees.
+set uplink_flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_out_fifo\.up_(valid|data\\\[[0-9]+\\\])\$} [$inst getName]]} { lappend uplink_flops $inst }
+}
+if {[llength $uplink_flops] != $uplink_flop_count} {
+    error "uplink clock: found [llength $uplink_flops] output flops, expected $uplink_flop_count"
+}
+
+# Take the flops off the tree, and remove leaf buffers that are left without a load
+set old_nets {}
+foreach flop $uplink_flops {
+    set iterm [$flop findITerm CLK]
+    set net [$iterm getNet]
+    if {[lsearch -exact $old_nets $net] < 0} { lappend old_nets $net }
+    $iterm disconnect
+}
+foreach net $old_nets {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads == 0 && $driver ne ""} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
+
+proc place_clock_buffer {name x y group} {
+    global block uplink_clock_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $uplink_clock_buffer] ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    if {$group ne "NULL"} { $group addInst $buffer }
+    return $buffer
+}
+
+# Leaves of at most cts_cluster_size flops by height, then one middle buffer for each half of the leaves
+set located [lsort -integer -index 2 [lmap flop $uplink_flops { list $flop {*}[$flop getLocation] }]]
+set total [llength $located]
+set leaf_count [expr {($total + $cts_cluster_size - 1) / $cts_cluster_size}]
+set leaves {}
+for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
+    set members [lrange $located [expr {$leaf * $total / $leaf_count}] [expr {($leaf + 1) * $total / $leaf_count - 1}]]
+    set flops [lmap member $members { lindex $member 0 }]
+    set buffer [place_clock_buffer uplink_clock_leaf_$leaf [mean [lmap member $members { lindex $member 1 }]] \
+        [mean [lmap member $members { lindex $member 2 }]] [[lindex $flops 0] getGroup]]
+    foreach flop $flops { [$flop findITerm CLK] connect [[$buffer findITerm X] getNet] }
+    lappend leaves $buffer
+}
+set clock_net [[$block findBTerm clk] getNet]
+set halves [list [lrange $leaves 0 [expr {$leaf_count / 2 - 1}]] [lrange $leaves [expr {$leaf_count / 2}] end]]
+foreach half $halves index {0 1} {
+    set points [lmap buffer $half { $buffer getLocation }]
+    set middle [place_clock_buffer uplink_clock_middle_$index [mean [lmap point $points { lindex $point 0 }]] \
+        [mean [lmap point $points { lindex $point 1 }]] [[lindex $half 0] getGroup]]
+    [$middle findITerm A] connect $clock_net
+    foreach buffer $half { [$buffer findITerm A] connect [[$middle findITerm X] getNet] }
+}
+estimate_parasitics -placement
+set arrivals [lmap flop $uplink_flops { rising_arrival [$flop findITerm CLK] }]
+puts [format "uplink clock: %d output flops on %d leaves, at %.3f to %.3f ns at the slow corner" \
+    $total $leaf_count [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
 # Port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_func
@@ -154,6 +225,10 @@ foreach sram $srams {
     puts [format "sram clock: %s %.3f ns ahead after repair" [$sram getName] \
         [expr {[read_flop_arrival $sram] - [rising_arrival [lindex [sram_clock_pins $sram] end]]}]]
 }
+
+set arrivals [lmap flop $uplink_flops { rising_arrival [$flop findITerm CLK] }]
+puts [format "uplink clock: output flops at %.3f to %.3f ns after repair" \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # Register latency against the partitions'
 # A partition's registers are clocked at its clk pin plus the clock tree latency of its view.

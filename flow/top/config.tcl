@@ -88,6 +88,9 @@ set cts_max_skew 0.3
 set cts_ndr root_only
 set sram_clock_advance 0.45
 set sram_clock_buffer sg13g2_buf_8
+# up_valid and up_data[63:0]
+set uplink_flop_count 65
+set uplink_clock_buffer sg13g2_buf_8
 
 # Repair after the tree
 set setup_margin 0.1

@@ -1,11 +1,23 @@
 # Timing sessions after the tree: both modes at both corners, the partitions by their own views
 
+# Each mode reads the partition's timing view of that mode.
 proc read_top_corners {corners} {
-    global views kit_corner_files
+    global views kit_corner_files top_scene_files
     read_kit_corners $corners
     foreach corner $corners {
-        read_liberty $views/clu_part_$corner.lib
-        lappend kit_corner_files($corner) $views/clu_part_$corner.lib
+        foreach mode {func shift} {
+            read_liberty $views/clu_part_${mode}_$corner.lib
+            set top_scene_files($mode,$corner) [concat $kit_corner_files($corner) $views/clu_part_${mode}_$corner.lib]
+        }
+    }
+}
+
+proc define_top_scenes {corners} {
+    global top_scene_files
+    foreach mode {func shift} {
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $top_scene_files($mode,$corner)
+        }
     }
 }
 
@@ -14,7 +26,7 @@ proc load_top_scenes {} {
     set ::clock_tree_built 1
     read_sdc -mode func $sdc_func
     read_sdc -mode shift $sdc_shift
-    define_kit_scenes {func shift} {slow fast}
+    define_top_scenes {slow fast}
     set_kit_parasitics $signal_layers
 }
 
