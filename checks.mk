@@ -141,10 +141,12 @@ uplink_budget = BUDGET_DB=$(CHECK_TOP)/13_finish.odb BUDGET_SPEF=$(CHECK_TOP)/cl
 
 uplink-budget:
 	@mkdir -p $(CHECKS)
-	@$(uplink_budget) > $(CHECKS)/uplink_budget.log 2>&1; status=$$?; grep '^uplink:' $(CHECKS)/uplink_budget.log; exit $$status
+	@failed=0; for corner in slow fast; do \
+	    BUDGET_CORNER=$$corner $(uplink_budget) > $(CHECKS)/uplink_budget_$$corner.log 2>&1 || failed=1; \
+	    grep '^uplink:' $(CHECKS)/uplink_budget_$$corner.log; done; exit $$failed
 
 # No layout meets a 99% budget: the check must fail on it.
-uplink-budget-bad: EXPECT = ^uplink: FAIL$$
+uplink-budget-bad: EXPECT = ^uplink: FAIL at the slow corner$$
 uplink-budget-bad:
 	@mkdir -p $(CHECKS)
 	@$(call expect_failure,BUDGET_PCT=99 $(uplink_budget))

@@ -4,7 +4,7 @@
 # sees the clock at the clk pin, so here the uplink's 65% output and input budgets are taken against the ideal
 # edge at the pin, and the clock tree's insertion to the port flops counts against them. Environment: BUDGET_DB
 # (the top's final database), BUDGET_SPEF (its parasitics), BUDGET_VIEWS (the partition's timing views),
-# BUDGET_PCT (the budget, 65 unless a failing case sets it).
+# BUDGET_CORNER (slow or fast), BUDGET_PCT (the budget, 65 unless a failing case sets it).
 
 source flow/top/config.tcl
 source flow/common/kit.tcl
@@ -16,14 +16,19 @@ foreach name {BUDGET_DB BUDGET_SPEF BUDGET_VIEWS} {
     }
 }
 set budget_pct [expr {[info exists ::env(BUDGET_PCT)] ? $::env(BUDGET_PCT) : 65}]
+set corner [expr {[info exists ::env(BUDGET_CORNER)] ? $::env(BUDGET_CORNER) : "slow"}]
+if {$corner ni {slow fast}} {
+    puts "uplink: FAIL, BUDGET_CORNER is $corner, not slow or fast"
+    exit 1
+}
 
-# Slow corner, routed and extracted
-lassign $kit_corner(slow) cells sram
+# One corner, routed and extracted
+lassign $kit_corner($corner) cells sram
 read_liberty $kit_platform/lib/sg13g2_stdcell_$cells.lib
 foreach macro $kit_macros {
     read_liberty $kit_sram/lib/${macro}_$sram.lib
 }
-read_liberty $::env(BUDGET_VIEWS)/clu_part_slow.lib
+read_liberty $::env(BUDGET_VIEWS)/clu_part_func_$corner.lib
 read_db $::env(BUDGET_DB)
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -45,7 +50,7 @@ foreach {kind paths} [list output [find_timing_paths -to [get_ports {up_valid up
     }
     set path [lindex $paths 0]
     set slack [sta::time_sta_ui [$path slack]]
-    puts [format "uplink: %s budget %.0f%%, worst slack %.3f ns at %s" $kind $budget_pct $slack \
+    puts [format "uplink: %s corner, %s budget %.0f%%, worst slack %.3f ns at %s" $corner $kind $budget_pct $slack \
         [get_full_name [$path pin]]]
     lappend worst $slack
 }
@@ -53,7 +58,7 @@ report_checks -to [get_ports {up_valid up_data*}] -path_delay max -fields {slew 
 report_checks -from [get_ports up_ready] -path_delay max -digits 3
 
 if {[tcl::mathfunc::min {*}$worst] < 0} {
-    puts "uplink: FAIL"
+    puts "uplink: FAIL at the $corner corner"
     exit 1
 }
-puts "uplink: PASS"
+puts "uplink: PASS at the $corner corner"
