@@ -19,6 +19,7 @@ help:
 -include ci.mk
 -include checks.mk
 -include ref.mk
+-include signoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,35 @@
+# Sign-off of the whole design: every level rebuilt to GDS, the sign-off run at each level, then our own checks
+
+SIGNOFF_RUNS := $(BUILD)/signoff_runs
+SIGNOFF_RECORD ?= --record
+SIGNOFF_OWN_CHECKS := scan-shift-part scan-shift-top xprop-top flat-timing check-tm2 check-tm2-part uplink-budget
+
+# Each level in its own make call, because the partition's views are taken from its routed database only when
+# make starts after it exists.
+signoff-build:
+	$(MAKE) part part-route
+	$(MAKE) views-part
+	$(MAKE) top top-route
+
+# A level gives SIGNOFF PASS, or SIGNOFF OPEN with every miss listed in signoff/pending. The top's levels check
+# reads the partition's run, so the partition comes first.
+signoff-levels: signoff-build
+	@mkdir -p $(SIGNOFF_RUNS)
+	signoff run signoff/clu_part.toml $(SIGNOFF_RECORD) -j $(THREADS) 2>&1 | tee $(SIGNOFF_RUNS)/clu_part.log; \
+	    exit $${PIPESTATUS[0]}
+	signoff run signoff/clu_top.toml $(SIGNOFF_RECORD) -j $(THREADS) 2>&1 | tee $(SIGNOFF_RUNS)/clu_top.log; \
+	    exit $${PIPESTATUS[0]}
+
+# Our own checks. One that fails is accepted only under a row of signoff/pending with its name.
+signoff: signoff-levels
+	@failed=0; for check in $(SIGNOFF_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(SIGNOFF_RUNS)/$$check.log 2>&1; then verdict=pass; \
+	    elif awk -v key=$$check '$$1 == key {found = 1} END {exit !found}' signoff/pending; then verdict="open, see signoff/pending"; \
+	    else verdict="FAIL, see $(SIGNOFF_RUNS)/$$check.log"; failed=1; fi; \
+	    printf '%-16s %s\n' $$check "$$verdict"; done | tee $(SIGNOFF_RUNS)/checks.txt; \
+	    grep -q FAIL $(SIGNOFF_RUNS)/checks.txt && failed=1; \
+	    for level in clu_part clu_top; do tail -1 $(SIGNOFF_RUNS)/$$level.log; done; \
+	    if [ $$failed = 0 ]; then echo "make signoff: every level and check passed or is listed"; \
+	    else echo "make signoff: FAIL"; exit 1; fi
+
+.PHONY: signoff-build signoff-levels signoff
