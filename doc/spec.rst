@@ -386,6 +386,11 @@ minimum, 2 ``pclk`` cycles, lets the ``clk`` side see the request fall and drop 
 side's acknowledge synchronizer leaves its busy reset state. Under ``scan_mode`` both synchronized resets are replaced
 by their pins.
 
+In scan, the tester holds ``rst_n`` and ``apb_presetn`` high while the chains shift and through the capture that
+follows, and moves them only with both clocks stopped. The shift-mode constraints hold both resets at 1 for that
+reason. The functional crossing bound on ``rst_n`` would otherwise apply to the path through the synchronizers' test
+bypass into every register, which no layout meets and no tester exercises.
+
 Floorplan
 ---------
 
@@ -438,6 +443,34 @@ Timing budget
 Port registers sit at their pins. The uplink's 65% output budget leaves 2.19 ns after the clock edge at the port for
 clock insertion, clock-to-output and the port buffer, so ``up_data`` and ``up_valid`` come straight from flops at the
 east edge and ``up_ready`` goes straight into one. The partition boundary is registered on both sides.
+
+The main tree can't serve the uplink outputs. It is balanced to the partitions' own latency, so the top's registers
+are clocked about 3.7 ns after the ``clk`` pin at the slow corner, and the outputs missed the budget by 2.5 ns. The 65
+output flops (``up_valid`` and ``up_data``) therefore take ``clk`` from the pin through a branch of their own, two
+buffer levels of ``sg13g2_buf_8`` with at most eight flops a leaf, and their outputs are constrained against the
+clock edge at the pin. At the slow corner the budget is spent as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slow corner
+   * - period less the 65% output budget
+     - 2.19 ns
+   * - setup uncertainty
+     - 0.19 ns
+   * - clock-to-output of ``sg13g2_sdfrbpq_1``
+     - 0.49 ns
+   * - port buffer and wire
+     - 0.26 ns
+   * - left for the branch's insertion
+     - 1.25 ns
+
+The branch's insertion limit is 1.0 ns at the slow corner, which keeps 0.25 ns for placement and extraction. These
+flops read nothing inside the die, so the only paths that see the skew between the branches run into them from the
+output FIFO head and the pop logic, which lose about 3 ns of the cycle. ``up_ready`` is still captured on the main
+tree, which gives its input path the tree's insertion as extra time, and the stop rule of three cycles is unchanged.
+``make uplink-budget`` times the uplink ports against the clock edge at the pin at the slow and fast corners.
 
 Verification
 ------------
