@@ -9,17 +9,19 @@ BUILD ?= build
 THREADS ?= 4
 
 help:
-	@echo "targets: bench model synth part top views signoff ci clean"
+	@echo "targets: bench model synth part top views signoff ci handoff clean"
 
 -include tools/tools.mk
 -include tb/bench.mk
 -include model/model.mk
+-include flow/final.mk
 -include flow/part.mk
 -include flow/top.mk
 -include ci.mk
 -include checks.mk
 -include ref.mk
 -include signoff.mk
+-include handoff.mk
 
 clean:
 	rm -rf $(BUILD)/*

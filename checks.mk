@@ -150,3 +150,13 @@ uplink-budget-bad: EXPECT = ^uplink: FAIL at the slow corner$$
 uplink-budget-bad:
 	@mkdir -p $(CHECKS)
 	@$(call expect_failure,BUDGET_PCT=99 $(uplink_budget))
+
+# No kit cell or macro name in the RTL above the wrappers
+check-kit-names:
+	python3 scripts/check_kit_names.py --rtl rtl
+
+check-kit-names-bad: EXPECT = ^kit names: FAIL, 3 in 1 files$$
+check-kit-names-bad:
+	@$(call expect_failure,python3 scripts/check_kit_names.py --rtl tests/cases/kit_names/rtl)
+
+.PHONY: check-kit-names check-kit-names-bad

@@ -103,7 +103,8 @@ PART_VIEW_MODES := func shift
 PART_VIEW_MODE_CORNERS := slow fast
 PART_VIEWS := $(PART)/views/clu_part.lef $(foreach corner,slow typ fast,$(PART)/views/clu_part_$(corner).lib) \
     $(foreach mode,$(PART_VIEW_MODES),$(foreach corner,$(PART_VIEW_MODE_CORNERS),$(PART)/views/clu_part_$(mode)_$(corner).lib))
-PART_VIEW_DB := $(if $(wildcard $(PART)/12_finish.odb),$(PART)/12_finish.odb,$(PART)/8_place_detail.odb)
+PART_VIEW_DB := $(if $(wildcard $(PART_FINAL_DB)),$(PART_FINAL_DB),$(PART)/8_place_detail.odb)
+PART_VIEW_SPEF := $(if $(wildcard $(PART_FINAL_DB)),$(PART_FINAL_SPEF))
 
 $(eval $(call part_step,views_lef,views_lef,$(PART)/views/clu_part.lef,$(PART_VIEW_DB),VIEW_DB=$(PART_VIEW_DB)))
 
@@ -117,13 +118,13 @@ $(PART)/views/clu_part_view_%.sdc: constraints/clu_part_%.sdc
 	grep -v -e '^set_driving_cell' $< > $@
 
 $(foreach corner,slow typ fast,$(eval $(call part_step,views_$(corner),views_lib,$(PART)/views/clu_part_$(corner).lib,\
-    $(PART_VIEW_DB) $(PART)/views/clu_part_view.sdc,VIEW_CORNER=$(corner) VIEW_DB=$(PART_VIEW_DB) \
-    VIEW_SDC=$(PART)/views/clu_part_view.sdc VIEW_NAME=clu_part_$(corner))))
+    $(PART_VIEW_DB) $(PART_VIEW_SPEF) $(PART)/views/clu_part_view.sdc,VIEW_CORNER=$(corner) VIEW_DB=$(PART_VIEW_DB) \
+    VIEW_SPEF=$(PART_VIEW_SPEF) VIEW_SDC=$(PART)/views/clu_part_view.sdc VIEW_NAME=clu_part_$(corner))))
 
 part_mode_view = $(PART)/views/clu_part_$(1)_$(2).lib
 $(foreach mode,$(PART_VIEW_MODES),$(foreach corner,$(PART_VIEW_MODE_CORNERS),$(eval $(call part_step,views_$(mode)_$(corner),views_lib,$(call part_mode_view,$(mode),$(corner)),\
-    $(PART_VIEW_DB) $(PART)/views/clu_part_view_$(mode).sdc,VIEW_CORNER=$(corner) VIEW_DB=$(PART_VIEW_DB) \
-    VIEW_SDC=$(PART)/views/clu_part_view_$(mode).sdc VIEW_NAME=clu_part_$(mode)_$(corner)))))
+    $(PART_VIEW_DB) $(PART_VIEW_SPEF) $(PART)/views/clu_part_view_$(mode).sdc,VIEW_CORNER=$(corner) VIEW_DB=$(PART_VIEW_DB) \
+    VIEW_SPEF=$(PART_VIEW_SPEF) VIEW_SDC=$(PART)/views/clu_part_view_$(mode).sdc VIEW_NAME=clu_part_$(mode)_$(corner)))))
 
 views-part: $(PART_VIEWS)
 

@@ -15,7 +15,7 @@ read_sdc $::env(VIEW_SDC)
 set_kit_parasitics $signal_layers
 if {$routed} {
     set_propagated_clock [all_clocks]
-    read_spef $build/clu_part.spef
+    read_spef $::env(VIEW_SPEF)
 } else {
     estimate_parasitics -placement
 }

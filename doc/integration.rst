@@ -1,0 +1,315 @@
+Integration in the chip
+=======================
+
+Enns-CLU comes to the chip as one hard block, ``clu_top``, with the four link-group partitions already placed
+inside it. The chip sees a rectangle with signal pins on three edges, TopMetal2 supply straps over its whole area,
+two clocks and two resets. Everything below Metal1 to TopMetal1 belongs to the block. ``make handoff`` writes the
+views that the chip reads into ``build/handoff`` (see Hand-off views below).
+
+The figures here come from the last runs and name the run that gave them. The sign-off of the top is
+``signoff-top-2``, run on the layout of ``top-route-4``, whose partitions are those of ``part-route-3`` and
+``signoff-part-3``. Figures of the closing runs will replace them.
+
+Outline
+-------
+
+The block is 4308.00 x 2865.24 um (12.34 mm2, ``top-route-4``). Its origin is the south-west corner of the die
+box, and the abstract has no offset (``FOREIGN clu_top 0 0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left (um)
+     - Size (um)
+   * - ``u_part0`` to ``u_part3``
+     - (14.40, 2147.04), (14.40, 1432.62), (14.40, 718.20), (14.40, 3.78)
+     - 3923.52 x 714.42 each
+   * - output FIFO SRAMs (R270)
+     - (4159.68, 1757.70), (4159.68, 1050.84)
+     - 136.97 x 702.83 each
+   * - status table SRAMs (R270)
+     - (4181.28, 627.48), (4181.28, 204.12)
+     - 118.78 x 416.64 each
+
+The SRAMs stand 7.94 um (status table) and 11.35 um (output FIFO) inside the east edge.
+
+Pins
+----
+
+Signal pins are drawn on Metal3 on the east and west edges and on Metal2 on the north edge. The south edge has no
+pins. Positions below are the pin centres along the edge, from the die origin (``top-route-4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+   * - west
+     - Metal3
+     - ``link_data``, ``link_k``, ``link_valid`` (240), beside the partition pin that each feeds
+     - y = 9.7 to 2855.6
+   * - north
+     - Metal2
+     - APB (83, ``apb_pclk`` and ``apb_presetn`` included)
+     - x = 3938.4 to 4187.0
+   * - north
+     - Metal2
+     - trigger (12)
+     - x = 4188.0 to 4198.6
+   * - east
+     - Metal3
+     - uplink ``up_valid``, ``up_data``, ``up_ready`` (66)
+     - y = 2645.6 to 2701.9
+   * - east
+     - Metal3
+     - ``rst_n``, ``clk``
+     - y = 2644.7 and 2625.4
+   * - east
+     - Metal3
+     - scan (74: ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``)
+     - y = 20.6 to 183.5
+
+The uplink and ``clk`` pins are next to each other on purpose, so the uplink flops sit near the clock's entry. The
+chip's serializer should be placed at the north end of the east edge for the same reason.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Function mode
+     - Shift mode
+   * - ``clk``
+     - ``clk``
+     - 6.25 ns (160 MHz)
+     - 40 ns
+   * - ``pclk``
+     - ``apb_pclk``
+     - 25 ns, asynchronous to ``clk``
+     - 40 ns
+
+Both clocks are driven from the chip with 190 ps of setup and 50 ps of hold uncertainty allowed for the chip's
+own clock. ``pclk`` may have any phase to ``clk``, because the APB crossing is synchronized inside.
+
+The block balances its own tree against the partitions. The partitions' registers are clocked about 2.65 ns after
+their ``clk`` pins (``signoff-part-3``), so the top drives the partitions' ``clk`` pins early (0.96 to 1.00 ns) and
+delays its own registers to about 3.77 ns (3.69 to 3.83 ns) after the die's ``clk`` pin at the slow corner
+(``top-route-4``). The sign-off's mean clock latency of the top is 3.55 ns (``signoff-top-2``). The chip's clock
+tree must therefore treat ``clk`` as a sink with about 3.6 ns of insertion at the slow corner. The timing models
+carry the exact figure of each corner as their clock tree paths (``max_clock_tree_path``, ``min_clock_tree_path``).
+
+The uplink's 65 output flops (``u_out_fifo``, ``up_valid`` and ``up_data``) are getting an early branch of ``clk``
+taken straight from the ``clk`` pin, so that ``up_data`` no longer waits for the balanced tree. Until that run
+closes, the uplink flops see the same 3.70 ns as the other top registers (``make uplink-budget`` on
+``top-route-2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Uplink flops, insertion from the ``clk`` pin at the slow corner
+     - Figure
+     - Run
+   * - before the early branch
+     - 3.70 ns
+     - ``top-route-2``
+   * - with the early branch
+     - **placeholder, to be filled from the closing run**
+     - **placeholder**
+
+Resets
+------
+
+Both resets are asynchronous, active low and synchronized inside, so they can be asserted at any time and
+released on any edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - After release
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - every block that samples a port leaves reset at the fourth ``clk`` edge, and a trigger on the third or
+       fourth edge is ignored
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - 2 ``apb_pclk`` cycles
+     - the APB side answers after its synchronizer releases
+
+``clk`` must run during the ``rst_n`` pulse, and ``apb_pclk`` during the ``apb_presetn`` pulse. The constraints
+bound each reset pin to its synchronizers at 6.25 ns with no hold check.
+
+Scan
+----
+
+The block has 36 scan chains. Chains 0 to 31 run from the die's ports through the partitions (8 chains in each),
+chains 32 to 34 through the top's ``clk`` flops and chain 35 through its ``apb_pclk`` flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - Source
+   * - 0 to 31
+     - ``clk``
+     - 1,662 or 1,663
+     - ``make scan-shift-part``, ``part-route-3``
+   * - 32 to 34
+     - ``clk``
+     - 1,664, 1,665, 1,665
+     - ``make scan-shift-top``, top from ``9_route_global``
+   * - 35
+     - ``apb_pclk``
+     - 69
+     - ``make scan-shift-top``
+
+A load takes 1,665 shift clocks. The tester's protocol is:
+
+1. Set ``scan_mode`` to 1 for the whole test. Both synchronized resets then follow their pins, so ``rst_n`` and
+   ``apb_presetn`` must be held high (released) while shifting.
+2. Set ``scan_en`` to 1 and pulse ``clk`` and ``apb_pclk`` together at up to 25 MHz (40 ns) to shift. Data enter on
+   ``scan_in[i]`` and leave on ``scan_out[i]`` and are sampled by the block on the rising edge.
+3. Set ``scan_en`` to 0 for the capture cycle.
+
+The clock gates pass the clock whenever ``scan_en`` is 1, so every register shifts. Chain 35 only shifts on
+``apb_pclk``. ``scan_en`` and ``scan_mode`` must be 0 in functional operation.
+
+Supply
+------
+
+The block has no ring. Its supply pins ``VDD`` and ``VSS`` are TopMetal2 straps of 4 um that run east to west over
+the full width of the die, a ``VDD`` and a ``VSS`` every 40 um (72 ``VDD`` and 71 ``VSS`` straps, the first
+``VDD`` centred at y = 2853.78 um). The chip's grid should continue these straps at the east and west edges, or
+drop onto them with TopVia2 wherever its own TopMetal2 crosses them. The straps are under 5 um wide, so the
+kit's TM2.bR rule for wide lines does not apply to them, and a chip strap that joins them end to end must keep
+that width or keep 5 um of space where it runs beside them for more than 50 um.
+
+Static IR drop is shared between the levels at 1.5% of the supply for each of the partition and the top (3% in
+all, measured from the block's TopMetal2 pins). The last runs used 0.10% (``signoff-part-3``) and 0.18%
+(``signoff-top-2``) at 207 mW for the whole block. The chip may therefore spend the rest of
+its own budget up to the block's pins, and any drop on the chip's grid comes on top of these figures.
+
+Routing over the block
+----------------------
+
+Metal1 to TopMetal1 are closed to the chip over the whole block: the abstract obstructs them from edge to edge.
+TopMetal2 holds only the supply straps, and the 16 um gaps between them are open. The chip may route signals
+there, with the kit's TopMetal2 spacing to the straps, and must not cut or narrow a strap. Long parallel runs beside
+a strap should keep to lines of 5 um or less.
+
+Keep-outs
+---------
+
+No extra halo is needed around the block for its own rows: they end 4.8 um inside the east and west edges and one
+row (3.78 um) inside the north and south edges. The SRAMs' deep n-wells come within 7.94 um of the east edge, so
+the chip's cells on that side must keep the kit's 2.2 um of p-well between them and another net's n-well (NBL.d),
+which the block's own margin already covers when the chip's rows stop at the die edge.
+
+Port budgets
+------------
+
+The block's constraints count every port budget from the mean clock arrival at the block's own registers. The chip
+must meet the share below on its side of each pin, at every corner, with a ``sg13g2_buf_4`` or stronger driving
+each input and at most 10 fF of load on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Clock
+     - The chip's share of the period
+     - Hold at the pin
+   * - ``link_*`` (inputs)
+     - ``clk``
+     - data valid at most 40% (2.50 ns) after the clock
+     - 0 ns
+   * - ``trig_*`` (inputs)
+     - ``clk``
+     - 45% (2.81 ns)
+     - 0 ns
+   * - ``up_valid``, ``up_data`` (outputs)
+     - ``clk``
+     - 65% (4.06 ns) from the pin to the serializer's capture
+     - 0 ns
+   * - ``up_ready`` (input)
+     - ``clk``
+     - 65% (4.06 ns)
+     - 0 ns
+   * - APB inputs and outputs
+     - ``pclk``
+     - 50% (12.5 ns)
+     - 0 ns
+   * - ``scan_*``
+     - ``clk`` (chain 35: ``pclk``)
+     - 50% of the shift period (20 ns)
+     - 0 ns
+   * - ``rst_n``, ``apb_presetn``
+     - none
+     - asynchronous, see Resets
+     -
+
+In shift mode every port gets 50% of the 40 ns period.
+
+Note that the uplink's budget holds from the mean arrival, so the chip's serializer must be clocked as late as the
+block's registers. Measured from the ``clk`` pin the output misses its 65% by 2.525 ns (``make uplink-budget`` on
+``top-route-2``). The early clock branch above is the fix.
+
+Fill
+----
+
+The block carries filler cells in its rows (``sg13g2_fill_1`` to ``sg13g2_fill_8``) and no metal or active fill.
+The chip's fill must therefore cover the block's area on every layer to meet the kit's density rules, which the
+block's sign-off did not check. It must keep the kit's spacing to every wire of the block and must not add decap
+cells in the block's rows, because the kit's decap cells break the Metal1 spacing rule M1.b next to routed wires.
+
+Hand-off views
+--------------
+
+``make handoff`` copies the views of both levels into ``build/handoff/clu_part`` and ``build/handoff/clu_top``,
+and ``build/handoff/manifest.tsv`` lists each file with its source, the stage that wrote it, the commit and its
+SHA-256. Every copy hashes equal to its source. The partition views that the top's layout read are the same files
+and are marked in the manifest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``clu_top``
+     - ``clu_part``
+   * - GDS
+     - the die, each partition instance holding the partition's layout
+     - the partition alone
+   * - LEF
+     - abstract, TopMetal2 straps as supply pins
+     - abstract, TopMetal1 straps as supply pins
+   * - Liberty
+     - ``func`` and ``shift`` at slow and fast
+     - ``func`` and ``shift`` at slow and fast
+   * - netlist
+     - final, with scan, partitions as instances
+     - final, with scan
+   * - SPEF
+     - one, nominal RC
+     - one, nominal RC
+   * - SDC
+     - ``func`` and ``shift``
+     - ``func`` and ``shift``
+
+The kit's extraction rules hold one RC corner, so each level has one SPEF. The sign-off times the slow and fast
+corners on the same extraction with the capacitance scaled by 1.12 and 0.88.
+
+The Liberty models are checked against the sign-off's port slack (see the project checks, Liberty models). A
+model's slack may differ from the sign-off's by up to 0.5 ns, mostly at the slow corner, because the model is timed
+on nominal RC and does not split its clock-to-output arcs into early and late. A chip timed with the models should
+therefore close the block's ports with that much margin, or be timed flat with the hand-off netlists and SPEF.
