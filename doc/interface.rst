@@ -163,7 +163,7 @@ chip strip address+k) and ``h`` the highest set bit of ``raw``:
 
 Strips are 11 bits and wrap modulo 2048. Bit 0 of the mask is the first (lowest) strip and is always set.
 
-Within a fragment the clusters are put in ascending (row, strip) order by a window of ``SORT_WINDOW`` entries (16 in
+Within a fragment the clusters are put in ascending (row, strip) order by a window of ``SORT_WINDOW`` entries (4 in
 this design). The window's rule is exact, so a model can follow it: clusters enter in arrival order; when a cluster
 arrives and the window already holds ``SORT_WINDOW`` clusters of the same fragment, the lowest of those leaves first,
 then the new one is put in; at the fragment's close the rest leave in ascending order. Equal keys keep arrival order.
