@@ -9,9 +9,9 @@ equiv_sram = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(1)_c2_
 equiv_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 
 # The last database of each level's flow, and the netlist written from it
-EQUIV_PART_DB ?= $(BUILD)/clu_part/12_finish.odb
+EQUIV_PART_DB ?= $(BUILD)/clu_part/13_eco.odb
 EQUIV_PART_SOURCE ?= $(BUILD)/clu_part/clu_part.v
-EQUIV_TOP_DB ?= $(BUILD)/clu_top/13_finish.odb
+EQUIV_TOP_DB ?= $(BUILD)/clu_top/14_eco.odb
 EQUIV_TOP_SOURCE ?= $(BUILD)/clu_top/clu_top.v
 
 # One proof in its own folder, which holds the job and, one folder below, every input.
