@@ -136,7 +136,7 @@ check-tm2-bad:
 .PHONY: $(CHECK_TARGETS) check-standin
 
 # Uplink budget with the clock insertion counted, on the top's final database
-uplink_budget = BUDGET_DB=$(CHECK_TOP)/13_finish.odb BUDGET_SPEF=$(CHECK_TOP)/clu_top.spef BUDGET_VIEWS=$(CHECK_VIEWS) \
+uplink_budget = BUDGET_DB=$(CHECK_TOP)/14_eco.odb BUDGET_SPEF=$(CHECK_TOP)/clu_top.spef BUDGET_VIEWS=$(CHECK_VIEWS) \
     $(PNR) scripts/uplink_budget.tcl
 
 uplink-budget:

@@ -60,30 +60,31 @@ $(call stage,9_cts,$(PART)/8_place_detail.odb $(PART_SCENES) $(wildcard tools/ho
 $(call stage,10_route_global,$(PART)/9_cts.odb $(PART_SCENES))
 $(call stage,11_route_detail,$(PART)/10_route_global.odb $(PART_SCENES))
 $(call stage,12_finish,$(PART)/11_route_detail.odb $(PART_SCENES))
+$(call stage,13_eco,$(PART)/12_finish.odb $(PART_SCENES) $(wildcard tools/hooks/*.tcl))
 
 $(PART)/11_route_detail.odb: THREADS = $(PART_ROUTE_THREADS)
 $(PART)/11_route_detail.odb: CPUS = $(PART_ROUTE_CPUS)
 
-# GDS: the final DEF with the kit's cell and SRAM layouts
+# GDS: the ECO stage's DEF with the kit's cell and SRAM layouts
 KIT_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SRAM ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_MACROS ?= RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 # The SRAM layouts hold empty placeholder cells.
 KIT_EMPTY_CELLS ?= RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
-$(PART)/clu_part.gds: $(PART)/12_finish.odb flow/common/stream.py
+$(PART)/clu_part.gds: $(PART)/13_eco.odb flow/common/stream.py
 	$(pinned) python3 flow/common/stream.py --def $(PART)/clu_part.def --lyt $(KIT_PLATFORM)/sg13g2.lyt \
 	    --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(KIT_MACROS),$(KIT_SRAM)/lef/$(macro).lef) \
 	    --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(KIT_MACROS),$(KIT_SRAM)/gds/$(macro).gds) \
 	    --allow-empty '$(KIT_EMPTY_CELLS)' --out $@ > $(PART)/logs/stream.log 2>&1 || { tail -20 $(PART)/logs/stream.log; exit 1; }
 
 part-route: $(PART)/clu_part.gds
-	@grep -h -E '^(timing|route|sram clock):' $(PART)/logs/9_cts.log $(PART)/logs/10_route_global.log \
-	    $(PART)/logs/11_route_detail.log $(PART)/logs/12_finish.log
+	@grep -h -E '^(timing|route|sram clock|eco|antenna):' $(PART)/logs/9_cts.log $(PART)/logs/10_route_global.log \
+	    $(PART)/logs/11_route_detail.log $(PART)/logs/12_finish.log $(PART)/logs/13_eco.log
 	@cat $(PART)/logs/stream.log
 
 # Layout picture, drawn by OpenROAD from the final DEF
-doc/figures/clu_part.png: $(PART)/12_finish.odb flow/part/picture.tcl
+doc/figures/clu_part.png: $(PART)/13_eco.odb flow/part/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen timeout 600 $(pinned) openroad -gui flow/part/picture.tcl > $(PART)/logs/picture.log 2>&1 \
 	    || { tail -20 $(PART)/logs/picture.log; exit 1; }
@@ -94,7 +95,7 @@ doc/figures/clu_part.png: CPUS = $(PART_CPUS)
 picture-part: doc/figures/clu_part.png
 
 # Views for the top: the abstract, and one timing view a corner, each corner in a session of its own.
-# They come from the routed partition once it exists, and from the placed one before.
+# They come from the final stage's database (flow/final.mk) once it exists, and from the placed one before.
 # clu_part_CORNER.lib holds the paths of both modes for tools that take one view a corner. It keeps the scan paths
 # of the shift mode but holds scan_mode at 0: otherwise the reset synchronizers' test bypass puts a path from rst_n to
 # every register into the view, which the top then has to meet in one functional cycle. clu_part_MODE_CORNER.lib

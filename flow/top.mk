@@ -77,6 +77,7 @@ $(call top_stage,10_cts,$(TOP)/9_route_global.odb $(TOP_SCENES) $(wildcard tools
 $(call top_stage,11_route_global,$(TOP)/10_cts.odb $(TOP_SCENES))
 $(call top_stage,12_route_detail,$(TOP)/11_route_global.odb $(TOP_SCENES))
 $(call top_stage,13_finish,$(TOP)/12_route_detail.odb $(TOP_SCENES))
+$(call top_stage,14_eco,$(TOP)/13_finish.odb $(TOP_SCENES) $(wildcard tools/hooks/*.tcl))
 
 $(TOP)/12_route_detail.odb: THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/12_route_detail.odb: CPUS = $(TOP_ROUTE_CPUS)
@@ -85,7 +86,7 @@ $(TOP)/12_route_detail.odb: CPUS = $(TOP_ROUTE_CPUS)
 # The kit's views and placeholder cells are named in the partition's include.
 PART_GDS ?= $(BUILD)/clu_part/clu_part.gds
 
-$(TOP)/clu_top.gds: $(TOP)/13_finish.odb $(PART_GDS) flow/common/stream.py flow/top/merge.py
+$(TOP)/clu_top.gds: $(TOP)/14_eco.odb $(PART_GDS) flow/common/stream.py flow/top/merge.py
 	$(pinned) python3 flow/common/stream.py --def $(TOP)/clu_top.def --lyt $(KIT_PLATFORM)/sg13g2.lyt \
 	    --lef $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
 	    $(foreach macro,$(KIT_MACROS),$(KIT_SRAM)/lef/$(macro).lef) $(PART_VIEW_DIR)/clu_part.lef \
@@ -98,13 +99,13 @@ $(TOP)/clu_top.gds: $(TOP)/13_finish.odb $(PART_GDS) flow/common/stream.py flow/
 $(TOP)/clu_top.gds: CPUS = $(TOP_CPUS)
 
 top-route: $(TOP)/clu_top.gds
-	@grep -h -E '^(timing|route|sram clock|clock|antenna):' $(TOP)/logs/10_cts.log $(TOP)/logs/11_route_global.log \
-	    $(TOP)/logs/13_finish.log
+	@grep -h -E '^(timing|route|sram clock|clock|antenna|eco):' $(TOP)/logs/10_cts.log $(TOP)/logs/11_route_global.log \
+	    $(TOP)/logs/13_finish.log $(TOP)/logs/14_eco.log
 	@grep -h -E 'DRT-0199' $(TOP)/logs/12_route_detail.log | tail -1
 	@cat $(TOP)/logs/stream.log
 
 # Layout picture, drawn by OpenROAD from the final DEF
-doc/figures/clu_top.png: $(TOP)/13_finish.odb flow/top/picture_layout.tcl
+doc/figures/clu_top.png: $(TOP)/14_eco.odb flow/top/picture_layout.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen timeout 600 $(pinned) openroad -gui flow/top/picture_layout.tcl > $(TOP)/logs/picture_layout.log 2>&1 \
 	    || { tail -20 $(TOP)/logs/picture_layout.log; exit 1; }
@@ -113,7 +114,7 @@ doc/figures/clu_top.png: $(TOP)/13_finish.odb flow/top/picture_layout.tcl
 doc/figures/clu_top.png: CPUS = $(TOP_CPUS)
 
 # The whole die with the partitions as their abstracts, for the README
-doc/figures/clu_die.png: $(TOP)/13_finish.odb flow/top/picture_die.tcl
+doc/figures/clu_die.png: $(TOP)/14_eco.odb flow/top/picture_die.tcl
 	QT_QPA_PLATFORM=offscreen timeout 600 $(pinned) openroad -gui flow/top/picture_die.tcl > $(TOP)/logs/picture_die.log 2>&1 \
 	    || { tail -20 $(TOP)/logs/picture_die.log; exit 1; }
 	@test -f $@ || { echo "picture: $@ was not written"; exit 1; }

@@ -1,4 +1,4 @@
-# Fill cells, supply connections, the final database and its hand-off files
+# Fill cells, supply connections, the finished database with its DEF, netlist and SPEF for the ECO stage
 
 source flow/top/config.tcl
 source flow/common/kit.tcl
@@ -15,10 +15,10 @@ check_placement -verbose
 
 # The router's patches are lost once the layout is extracted, so every layout file is written before.
 write_db $build/13_finish.odb
-write_def $build/clu_top.def
-write_verilog -remove_cells $fill_cells $build/clu_top.v
+write_def $build/13_finish.def
+write_verilog -remove_cells $fill_cells $build/13_finish.v
 
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/clu_top.spef
-read_spef $build/clu_top.spef
+write_spef $build/13_finish.spef
+read_spef $build/13_finish.spef
 report_stage_timing 13_finish

@@ -102,3 +102,8 @@ set antenna_margin 20
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO
+# Sign-off reads fast-corner hold 0.01 to 0.02 ns below the flow's nominal extraction, so 0.06 ns leaves it some.
+set eco_hold_margin 0.06
+set eco_hold_cell sg13g2_dlygate4sd1_1

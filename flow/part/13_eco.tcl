@@ -1,0 +1,47 @@
+# Timing ECO on the finished partition: setup and hold repair with incremental routing
+
+source flow/part/config.tcl
+source flow/common/kit.tcl
+source flow/common/hooks.tcl
+source flow/common/eco.tcl
+source flow/part/scenes.tcl
+
+read_kit_corners {slow fast}
+read_db $build/12_finish.odb
+load_part_scenes
+read_spef $build/12_finish.spef
+report_stage_timing 13_eco_before
+
+set shortfalls [eco_shortfalls $setup_margin $eco_hold_margin]
+if {$shortfalls eq ""} {
+    puts [format "eco: nothing to fix, every scene meets setup by %.3f ns and hold by %.3f ns;\
+        the finish stage's files are kept" $setup_margin $eco_hold_margin]
+    eco_keep $build/12_finish $build/13_eco $build/clu_part
+    report_stage_timing 13_eco
+} else {
+    puts "eco: to fix [join $shortfalls {, }] ns"
+    set_routing_layers -signal $signal_layers
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    eco_repair $setup_margin $eco_hold_margin $eco_hold_cell $shortfalls
+
+    lassign [split $signal_layers -] bottom top
+    file mkdir $build/reports
+    eco_route $bottom $top $build/reports/eco_drc.rpt
+    puts "antenna: [check_antennas -report_file $build/reports/antenna_eco.rpt] violations after the ECO"
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    # The router's patches are lost once the layout is extracted, so every layout file is written before.
+    write_db $build/13_eco.odb
+    write_def $build/clu_part.def
+    write_verilog -remove_cells $fill_cells $build/clu_part.v
+
+    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+    write_spef $build/clu_part.spef
+    read_spef $build/clu_part.spef
+    report_stage_timing 13_eco
+}
