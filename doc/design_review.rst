@@ -117,8 +117,7 @@ says so in the README's open items.
      - ``clk`` and ``rst_n`` are placed on the east edge beside the uplink pins, and the uplink port flops are
        checked against the budget with insertion counted. The tree, balanced to the partitions' latency, still
        clocks them too late.
-     - ``make uplink-budget`` on the routed top: fails, ``up_data`` misses by 2.525 ns at 3.70 ns of insertion, so
-       the early clock branch for the 65 output flops is still to be built (open)
+     - ``make uplink-budget`` on the routed top: passes since the early clock branch of REV-1 (run ``top-route-5``)
    * - R2-5
      - An APB reset cleared the held address and data while the captured request could still commit.
      - medium
@@ -144,3 +143,45 @@ says so in the README's open items.
        in a column of about 0.39 mm, pins facing west into the column's logic. This changes the plan's floorplan,
        not its units.
      - top-level global route without overflow (run record)
+   * - REV-1
+     - After the first full pass, the top's tree, balanced to the partitions' latency, clocked the 65 uplink output
+       flops 3.70 ns after the ``clk`` pin, and ``up_data`` missed its 65% output budget by 2.525 ns once the
+       insertion counted. The sign-off's port check counts from the mean clock arrival and passed it.
+     - high
+     - The output flops take ``clk`` from the pin through an early branch of two buffer levels, with an insertion
+       limit of 1.0 ns at the slow corner derived in :doc:`spec`. Their outputs are constrained against the pin's
+       edge, and the head and pop paths into them are repaired for the skew between the branches. ``up_ready``
+       capture and the 3-cycle stop rule are unchanged.
+     - ``make uplink-budget`` at the slow and fast corners (run ``top-route-5``: +0.757 and +1.487 ns), the
+       sign-off's timing of the top, and the bench's skid check in every run
+   * - REV-2
+     - The shift-mode constraints carried the functional 6.25 ns crossing bound on ``rst_n``, which the reset
+       synchronizers' test bypass extends to every register, so flat timing in shift mode failed by 4.67 ns. The
+       partition's views held ``scan_mode`` at 0, so the top's shift-mode timing never saw that path.
+     - high
+     - The scan protocol holds ``rst_n`` and ``apb_presetn`` high while the chains shift and through the capture,
+       and moves them only with the clocks stopped, so the shift-mode constraints hold both at 1. The partition
+       writes a timing view for each mode at the slow and fast corners, and the top's timing after the tree reads
+       the view of each scene's mode. The sign-off reads one view a corner, which holds both modes' paths.
+     - ``make flat-timing`` in both modes at every corner
+   * - REV-3
+     - Each flow ended at its finish stage, so the last violations had no scripted place to be fixed on the routed
+       database.
+     - medium
+     - An ECO stage after the finish stage at each level repairs setup and hold on the routed database with
+       incremental routing, extracts again and writes every layout file, and the equivalence proof runs on its
+       netlist.
+     - ``make part-route`` and ``make top-route``, which end with it
+   * - REV-4
+     - ``make help`` listed ``signoff``, but no such rule existed.
+     - medium
+     - ``make signoff`` rebuilds both levels to GDS, runs the sign-off at each level with ``--record``, then our own
+       checks, and fails on any miss that ``signoff/pending`` does not list.
+     - its record in ``runs/``
+   * - REV-5
+     - A partition synthesizes to 61,687 cells and 14,470 registers at ``SORT_WINDOW`` 4, so the die at the frozen
+       62% and 64% utilization is 12.34 mm2 against the 7 mm2 allocation.
+     - high
+     - Three area-recovery attempts at the flop storage, each judged at synthesis and placement and recorded in
+       ``runs/``, with the review of each change that moves storage below.
+     - runs ``area-1`` to ``area-3``
