@@ -182,6 +182,58 @@ says so in the README's open items.
      - A partition synthesizes to 61,687 cells and 14,470 registers at ``SORT_WINDOW`` 4, so the die at the frozen
        62% and 64% utilization is 12.34 mm2 against the 7 mm2 allocation.
      - high
-     - Three area-recovery attempts at the flop storage, each judged at synthesis and placement and recorded in
-       ``runs/``, with the review of each change that moves storage below.
-     - runs ``area-1`` to ``area-3``
+     - Three area-recovery attempts at the flop storage, each judged at synthesis and placement: the event store in
+       a two-port SRAM (11.68 mm2), latches for the 64-entry stores (11.09 mm2, off the scan chains) and the expiry
+       pointer once at the top (12.11 mm2). None meets the allocation and none is adopted, each for the reason in
+       its run record. The two changes that move storage were reviewed first, cases C1 and C3 below.
+     - runs ``area-1`` to ``area-3``; the allocation stays open
+   * - C1-1
+     - Event store in SRAM: with a flop in front of the macro, a close's record write and the trailer fetch's read of
+       the same entry meet at one edge, whose result the IHP macro leaves undefined.
+     - high
+     - The record is presented to port A in the close's own cycle, and the fetch reads only events before
+       ``close_seq``.
+     - ``area-1`` bench runs; not adopted
+   * - C1-2
+     - The trailer fetch did not count reads in flight, so four or five entries could arrive for three places and a
+       trailer would be lost.
+     - medium
+     - Credits count waiting and in-flight entries, at most three. The first bench run also stopped on the writer's
+       queue assertion, which was fixed.
+     - ``area-1`` bench runs; not adopted
+   * - C1-3
+     - A close with nothing owed could let the length path see its written bit one cycle early and send length 0.
+     - medium
+     - An event waits for its length only from the cycle after its trailer write.
+     - ``area-1`` bench runs; not adopted
+   * - C1-4
+     - One length read in flight gives one length every 3 to 4 cycles a link, against 2 today, so short events drain
+       slower after a stall.
+     - medium
+     - Up to three length reads in flight into a three-entry queue. The run with minimal packets after a stall was
+       not written.
+     - not adopted
+   * - C1-5
+     - ``RM_IHPSG13_2P_64x22_c2`` is outside the kit family that the memory table lists, and its read budget was not
+       given.
+     - medium
+     - The macro is in the installed kit with LEF, Liberty at three corners and GDS. Its read flops sit at its pins.
+     - not adopted
+   * - C1-6 to C1-9
+     - The wrapper's width, undefined read cycles, the SRAM count rising from 28 to 52, the north row's grid, halos
+       and outline, and the estimate's multiplexer count.
+     - low
+     - The wrapper is 12 bits wide with the padding inside the IHP wrapper. The rest was left with the change.
+     - not adopted
+   * - C3-1
+     - Expiry pointer at the top: the new unit's reset and reset values were not stated, and on the top's ordinary
+       reset the pointer would run 4 cycles ahead instead of 2.
+     - medium
+     - The unit is on the trigger input's reset, which leaves reset at the same edge as the partitions.
+     - ``area-3`` uplink traces equal the baseline's in all twelve runs; not adopted
+   * - C3-2 to C3-5
+     - The TIMEOUT timing rests on an unstated cycle relation, a dead register write stays, the new port adds 32
+       wires along the column, and the saving is small.
+     - low
+     - Traces compared with the baseline, the broadcast removed, the column's growth counted in the die figure.
+     - not adopted
