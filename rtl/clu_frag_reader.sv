@@ -145,14 +145,27 @@ module clu_frag_reader
 `ifndef SYNTHESIS
   logic [7:0] expected_seq;
   logic       armed;
+  logic [1:0] reset_edges;
 
-  // The checks start at the first reset, because a random power-up state may issue any command before it.
+  // The checks start at the first real reset, because a random power-up state may issue any command before it.
+  // A random start of the reset synchronizer holds rst_n low for at most two edges, and a real reset for four.
   initial armed = 1'b0;
+  initial reset_edges = '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expected_seq <= '0;
-      armed <= 1'b1;
+      if (reset_edges == 2'd3) begin
+        armed <= 1'b1;
+      end
     end else if (go && armed) begin
       expected_seq <= expected_seq + 8'd1;
       assert (go_seq == expected_seq)
