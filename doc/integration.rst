@@ -104,10 +104,10 @@ delays its own registers to about 3.77 ns (3.69 to 3.83 ns) after the die's ``cl
 tree must therefore treat ``clk`` as a sink with about 3.6 ns of insertion at the slow corner. The timing models
 carry the exact figure of each corner as their clock tree paths (``max_clock_tree_path``, ``min_clock_tree_path``).
 
-The uplink's 65 output flops (``u_out_fifo``, ``up_valid`` and ``up_data``) are getting an early branch of ``clk``
-taken straight from the ``clk`` pin, so that ``up_data`` no longer waits for the balanced tree. Until that run
-closes, the uplink flops see the same 3.70 ns as the other top registers (``make uplink-budget`` on
-``top-route-2``).
+The uplink's 65 output flops (``u_out_fifo``, ``up_valid`` and ``up_data``) take ``clk`` straight from the pin
+through a branch of their own, two buffer levels deep, so ``up_data`` does not wait for the balanced tree. Their
+outputs are timed from the clock edge at the ``clk`` pin, and the chip's serializer can be clocked from the same
+edge as the block's ``clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -119,8 +119,8 @@ closes, the uplink flops see the same 3.70 ns as the other top registers (``make
      - 3.70 ns
      - ``top-route-2``
    * - with the early branch
-     - **placeholder, to be filled from the closing run**
-     - **placeholder**
+     - 0.47 to 0.49 ns (limit 1.0 ns)
+     - ``top-route-5``
 
 Resets
 ------
@@ -261,9 +261,9 @@ each input and at most 10 fF of load on each output.
 
 In shift mode every port gets 50% of the 40 ns period.
 
-Note that the uplink's budget holds from the mean arrival, so the chip's serializer must be clocked as late as the
-block's registers. Measured from the ``clk`` pin the output misses its 65% by 2.525 ns (``make uplink-budget`` on
-``top-route-2``). The early clock branch above is the fix.
+The uplink outputs meet their 65% budget measured from the ``clk`` pin, with 0.757 ns to spare at the slow corner
+and 1.487 ns at the fast one (``make uplink-budget`` on ``top-route-5``). ``up_ready`` is captured on the main tree,
+so its budget holds from the pin with 4.13 ns to spare.
 
 Fill
 ----
