@@ -221,6 +221,12 @@
     $display("clusters dropped at the trailer reserve: %0d", dropped);
     if (dropped == 0)
       fail("no buffer reached the trailer reserve");
+
+    // A chip-order write must leave the counters alone. Inside partition 0, entries 3, 7, 11 and 15 of link 0
+    // and entries 3 and 7 of link 1 share address bits 4:0 with the six DROPPED counters, so we write those
+    // entries with their own values before the counters are read.
+    for (int k = 0; k < 6; k++)
+      Apb::write(chip_order_address(k / 4, 4 * (k % 4) + 3), chip_order[k / 4][4 * (k % 4) + 3]);
     for (int l = 0; l < 8; l++)
       Apb::check(counter_address(l, COUNT_DROPPED), dropped_seen[l], $sformatf("(DROPPED of link %0d)", l));
     Apb::check(counter_address(0, COUNT_PROTOCOL), 1, "(packet of the dropped trigger)");
@@ -237,26 +243,22 @@
     Apb::check(REG_TRIG_DROPPED, 0, "(after clearing)");
   endtask
 
-  // run 5: DR-07, a link stops inside a packet; then triggers that land as a partition reports
-  task automatic run_dr07();
+  // One event in which a link stops after the header and two clusters. The trailer must leave within the
+  // timeout window with the two clusters and the flag, and the rest of the packet, sent after it, is discarded.
+  task automatic stalled_event(input int stalled);
     logic [10:0] ids;
     logic [15:0] words [$];
     int position;
     int unsigned n;
     longint unsigned earliest;
     longint unsigned latest;
-    Reset::start();
-    Apb::write(REG_TIMEOUT, TIMEOUT_MIN);
-    Stimulus::random_event(4);
-    Wait::drain();
-
     n = event_count;
     ids = Stimulus::new_ids();
     position = Stimulus::trigger(ids[10:4], ids[3:0]);
     for (int l = 0; l < LINKS; l++) begin
       Stimulus::pad(l, position + TRIGGER_SETTLE);
-      Stimulus::clusters(words, l == 5 ? 2 : 3, 1'b0);
-      if (l == 5) begin
+      Stimulus::clusters(words, l == stalled ? 2 : 3, 1'b0);
+      if (l == stalled) begin
         Stimulus::put_word(l, Stimulus::header(ids[10:4], ids[3:0]));
         foreach (words[i])
           Stimulus::put_word(l, words[i]);
@@ -265,22 +267,47 @@
         Stimulus::packet(l, Stimulus::header(ids[10:4], ids[3:0]), words);
       end
     end
-    wait (done_count > n);
+    wait (event_count > n);
     earliest = event_cycle[n] + 16 * (TIMEOUT_MIN - 1);
     latest = event_cycle[n] + 16 * TIMEOUT_MIN + 40 + 64;
-    $display("stalled event closed: trailer %0d cycles after its trigger", event_trailer_cycle[n] - event_cycle[n]);
+
+    // Nothing after an event that never ends can be judged, so the run stops there.
+    wait (done_count > n || cycle > latest + 100);
+    if (done_count <= n) begin
+      fail($sformatf("stalled event %0d on link %0d never closed", n - event_base, stalled));
+      finish_run();
+    end
+    $display("stalled event %0d closed: trailer %0d cycles after its trigger", n - event_base,
+             event_trailer_cycle[n] - event_cycle[n]);
     if (event_trailer_cycle[n] < earliest || event_trailer_cycle[n] > latest)
       fail($sformatf("stalled event left %0d cycles after its trigger, expected %0d to %0d",
                      event_trailer_cycle[n] - event_cycle[n], earliest - event_cycle[n], latest - event_cycle[n]));
 
-    // the rest of the stalled packet is discarded
-    link_quiet[5] = 1'b0;
+    // the rest of the stalled packet
+    link_quiet[stalled] = 1'b0;
     Stimulus::clusters(words, 2, 1'b0);
     foreach (words[i])
-      Stimulus::put_word(5, words[i]);
-    Stimulus::put(5, ITEM_IDLE);
-    Apb::check(counter_address(5, COUNT_TIMEOUT), 1);
-    Apb::check(counter_address(5, COUNT_PROTOCOL), 0);
+      Stimulus::put_word(stalled, words[i]);
+    Stimulus::put(stalled, ITEM_IDLE);
+    Apb::check(counter_address(stalled, COUNT_TIMEOUT), counters[stalled][COUNT_TIMEOUT]);
+    Apb::check(counter_address(stalled, COUNT_PROTOCOL), counters[stalled][COUNT_PROTOCOL]);
+  endtask
+
+  // run 5: DR-07, a link stops inside a packet; then triggers that land as a partition reports
+  task automatic run_dr07();
+    logic [15:0] words [$];
+    Reset::start();
+    Apb::write(REG_TIMEOUT, TIMEOUT_MIN);
+
+    // The expiry pointer passes both earlier events before the stalled one falls due, so it has to wait on the
+    // stalled event itself, the newest one pending.
+    repeat (2) begin
+      Stimulus::random_event(4);
+      Wait::drain();
+    end
+    stalled_event(5);
+    if (counters[5][COUNT_TIMEOUT] != 1 || counters[5][COUNT_PROTOCOL] != 0)
+      fail("bench: the stalled event should count one TIMEOUT and no PROTOCOL");
 
     // Every link closes event A in the same cycle, with framing errors in partitions 0 and 1,
     // and event B's trigger follows d cycles after the closing idles.
@@ -357,6 +384,13 @@
         fail($sformatf("link %0d: SKIPPED %0d and TIMEOUT %0d, expected %0d together", l, skipped, timed_out,
                        counters[l][COUNT_SKIPPED] + counters[l][COUNT_TIMEOUT]));
     end
+
+    // The sequence number is past 64 now, so the expiry pointer needs its bit 6. The races may
+    // have traded TIMEOUT counts, so link 0's counter starts again from 0.
+    Apb::write(counter_address(0, COUNT_TIMEOUT), 0);
+    stalled_event(0);
+    if (event_count - event_base < 65)
+      fail("bench: the second stalled event should come after sequence number 64");
   endtask
 
   // run 6: DR-08 and bursts: triggers back to back and 4 to 5 cycles apart
@@ -420,6 +454,32 @@
                        event_clusters[n]));
     Apb::check(counter_address(0, COUNT_SKIPPED), 0);
     Apb::check(counter_address(23, COUNT_TIMEOUT), 0);
+
+    // 64 triggers back to back again. Link l loses its first (27 l + 9) mod 64 packets, so each
+    // link's first header skips a different number of events, up to 63 with 64 pending. That
+    // packet carries 4 clusters, the others none.
+    ids.delete();
+    first = event_count;
+    for (int k = 0; k < 64; k++) begin
+      ids.push_back(Stimulus::new_ids());
+      void'(Stimulus::trigger(ids[k][10:4], ids[k][3:0]));
+    end
+    for (int l = 0; l < LINKS; l++) begin
+      int lost = (27 * l + 9) % 64;
+      Stimulus::pad(l, TRIGGER_SETTLE + 3 * lost);
+      for (int k = lost; k < 64; k++) begin
+        Stimulus::clusters(words, k == lost ? 4 : 0, 1'b1);
+        Stimulus::packet(l, Stimulus::header(ids[k][10:4], ids[k][3:0]), words);
+      end
+    end
+    Wait::drain();
+    for (int unsigned n = first; n < event_count; n++)
+      for (int l = 0; l < LINKS; l++)
+        if (event_flags[n][l] != (int'(n - first) < (27 * l + 9) % 64))
+          fail($sformatf("skips: event %0d has flag %0d on link %0d", n - event_base, event_flags[n][l], l));
+    for (int l = 0; l < 6; l++)
+      Apb::check(counter_address(l, COUNT_SKIPPED), counters[l][COUNT_SKIPPED],
+                 $sformatf("(SKIPPED of link %0d)", l));
   endtask
 
   // run 7: link errors from the model's case

@@ -390,7 +390,7 @@ def case_chip_order():
             places = rng.sample(range(16), 16)
             for chip in range(16):
                 case.write(0x400 + 0x40 * link + 4 * chip, (places[chip] << 1) | rng.randrange(2))
-        for link in (1, 11, 15):
+        for link in (0, 1, 2, 3, 4, 5, 11, 15):
             for chip in range(0, 16, 5):
                 case.write(0x400 + 0x40 * link + 4 * chip, (2 * chip) | 1)
 
