@@ -2,6 +2,8 @@
 
 SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_RECORD ?= --record
+# Cores for each sign-off run; the layout flows keep THREADS, so that they repeat exactly.
+SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_OWN_CHECKS := scan-shift-part scan-shift-top xprop-top flat-timing check-tm2 check-tm2-part uplink-budget
 
 # Each level in its own make call, because the partition's views are taken from its routed database only when
@@ -15,9 +17,9 @@ signoff-build:
 # reads the partition's run, so the partition comes first.
 signoff-levels: signoff-build
 	@mkdir -p $(SIGNOFF_RUNS)
-	signoff run signoff/clu_part.toml $(SIGNOFF_RECORD) -j $(THREADS) 2>&1 | tee $(SIGNOFF_RUNS)/clu_part.log; \
+	signoff run signoff/clu_part.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_RUNS)/clu_part.log; \
 	    exit $${PIPESTATUS[0]}
-	signoff run signoff/clu_top.toml $(SIGNOFF_RECORD) -j $(THREADS) 2>&1 | tee $(SIGNOFF_RUNS)/clu_top.log; \
+	signoff run signoff/clu_top.toml $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_RUNS)/clu_top.log; \
 	    exit $${PIPESTATUS[0]}
 
 # Our own checks. One that fails is accepted only under a row of signoff/pending with its name.
