@@ -320,3 +320,11 @@ the RTL's::
 
 The four builds are the sky130 netlist, the IHP synthesized netlists, the IHP routed netlists (the top's final
 netlist with the routed partition in each instance) and the RTL in Verilator.
+
+At commit ``53eb1aa``, the RTL and bench of release 1.0 (the reader's order check arms at the first real reset, and
+four runs are longer), ``make ref-sky130`` gave the same sky130 netlist as in the table above (218,053 cells, 62,933
+registers, 7.93 mm2 with the SRAMs, -1.13 ns at the typical corner), and ``make trace-rtl trace-sky130 trace-ihp
+trace-rtl-verilator trace-compare`` again found every trace of all twelve runs equal to the RTL's, with the IHP
+routed netlists taken from the ECO stage of both levels::
+
+   compare: PASS, 12 runs in 4 builds equal build/trace/rtl
