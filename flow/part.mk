@@ -92,7 +92,16 @@ doc/figures/clu_part.png: $(PART)/13_eco.odb flow/part/picture.tcl
 
 doc/figures/clu_part.png: CPUS = $(PART_CPUS)
 
-picture-part: doc/figures/clu_part.png
+# Placement picture with the cells coloured by unit
+doc/figures/clu_part_units.png: $(PART)/13_eco.odb flow/part/picture_units.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen timeout 600 $(pinned) openroad -gui flow/part/picture_units.tcl > $(PART)/logs/picture_units.log 2>&1 \
+	    || { tail -20 $(PART)/logs/picture_units.log; exit 1; }
+	@test -s $@
+
+doc/figures/clu_part_units.png: CPUS = $(PART_CPUS)
+
+picture-part: doc/figures/clu_part.png doc/figures/clu_part_units.png
 
 # Views for the top: the abstract, and one timing view a corner, each corner in a session of its own.
 # They come from the final stage's database (flow/final.mk) once it exists, and from the placed one before.
