@@ -432,6 +432,34 @@ The RTL was frozen at commit ``da57575``, after the first full pass of both leve
 The die is 1.8 times the 7 mm2 allocation, because each partition synthesizes to about 61,700 cells against the
 planned 29,000. From now on an RTL change needs a reason from a report, a review or a failing test.
 
+The planned size is corrected to what the frozen RTL synthesizes to, and the outline follows from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - As built
+   * - partition cells, registers
+     - 29,000, not given
+     - 61,687, 14,470 (``SORT_WINDOW`` 4)
+   * - partition outline at 62%
+     - 0.88 mm2, 6 SRAMs
+     - 2.80 mm2 for 1.37 mm2 of cells with scan flops and 0.35 mm2 of SRAMs (6)
+   * - top cells
+     - 18,000
+     - 12,120 (4 SRAMs, 0.29 mm2)
+   * - die
+     - 7 mm2, 3:2
+     - 12.34 mm2, 1.504:1
+
+About 60% of a partition's cell area is flops. Three attempts to recover area from that storage are recorded in
+``runs/area-1.rst`` to ``runs/area-3.rst``; none meets the allocation and none was adopted (review case REV-5).
+
+Two kinds of figure in these documents are estimates. The top's own timing reads each partition through its Liberty
+view, an abstract of the routed partition, so the flat timing of ``make flat-timing`` is the figure that counts across
+the boundary. The sky130 reference is timed at the typical corner only, because its SRAM has a typical view only.
+
 Partitions route signals on Metal1 to Metal5, with Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins,
 and TopMetal1 straps as the partition's supply pins. The top also routes on TopMetal1 and adds TopMetal2 straps that
 join the partitions' TopMetal1 pins. There is no core ring. Static IR drop is shared as 1.5% per rail in a partition and
