@@ -151,7 +151,8 @@ says so in the README's open items.
      - The output flops take ``clk`` from the pin through an early branch of two buffer levels, with an insertion
        limit of 1.0 ns at the slow corner derived in :doc:`spec`. Their outputs are constrained against the pin's
        edge, and the head and pop paths into them are repaired for the skew between the branches. ``up_ready``
-       capture and the 3-cycle stop rule are unchanged.
+       capture and the 3-cycle stop rule are unchanged. The sign-off's locked port budget still counts from the mean
+       arrival, so its check of the uplink output delays stays open in ``signoff/pending``.
      - ``make uplink-budget`` at the slow and fast corners (run ``top-route-5``: +0.757 and +1.487 ns), the
        sign-off's timing of the top, and the bench's skid check in every run
    * - REV-2

@@ -29,39 +29,6 @@ lef = "build/clu_part/views/clu_part.lef"
 gds = "build/clu_part/clu_part.gds"
 lib = { slow = "build/clu_part/views/clu_part_slow.lib", typical = "build/clu_part/views/clu_part_typ.lib", fast = "build/clu_part/views/clu_part_fast.lib" }
 
-# The uplink output flops run on an early branch of clk from the pin, so their ports count from the clk pin.
-[[timing.port]]
-name = "up_valid"
-modes = ["func"]
-output_pct = [0, 65]
-against = "pin"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "up_data*"
-modes = ["func"]
-output_pct = [0, 65]
-against = "pin"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "up_valid"
-modes = ["shift"]
-output_pct = [0, 50]
-against = "pin"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
-[[timing.port]]
-name = "up_data*"
-modes = ["shift"]
-output_pct = [0, 50]
-against = "pin"
-driver = "sg13g2_buf_4"
-load_ff = 10
-
 [[timing.offset]]
 name = ["u_out_fifo.up_valid*", "u_out_fifo.up_data*"]
 reason = "the uplink output flops take clk from the pin through a branch of their own, ahead of the tree, so that the 65% output budget holds with the clock insertion counted"
