@@ -6,9 +6,10 @@ inside it. The chip sees a rectangle with signal pins on three edges, TopMetal2 
 two clocks and two resets. Everything below Metal1 to TopMetal1 belongs to the block. ``make handoff`` writes the
 views that the chip reads into ``build/handoff`` (see Hand-off views below).
 
-The figures here come from the last runs and name the run that gave them. The sign-off of the top is
-``signoff-top-2``, run on the layout of ``top-route-4``, whose partitions are those of ``part-route-3`` and
-``signoff-part-3``. Figures of the closing runs will replace them.
+The figures here come from the runs of release 1.0 and name the run that gave them. The release was signed off in
+``make-signoff-1`` (sign-off runs ``signoff-part-4`` and ``signoff-top-3``). Its layouts equal those of
+``top-route-5`` and ``eco-1``, which the outline and clock figures also name. The outline has not changed since
+``top-route-4``.
 
 Outline
 -------
@@ -97,10 +98,10 @@ Clocks
 Both clocks are driven from the chip with 190 ps of setup and 50 ps of hold uncertainty allowed for the chip's
 own clock. ``pclk`` may have any phase to ``clk``, because the APB crossing is synchronized inside.
 
-The block balances its own tree against the partitions. The partitions' registers are clocked about 2.65 ns after
-their ``clk`` pins (``signoff-part-3``), so the top drives the partitions' ``clk`` pins early (0.96 to 1.00 ns) and
-delays its own registers to about 3.77 ns (3.69 to 3.83 ns) after the die's ``clk`` pin at the slow corner
-(``top-route-4``). The sign-off's mean clock latency of the top is 3.55 ns (``signoff-top-2``). The chip's clock
+The block balances its own tree against the partitions. The partitions' registers are clocked 2.65 ns after their
+``clk`` pins (``signoff-part-4``), so the top drives the partitions' ``clk`` pins early (1.01 to 1.05 ns) and delays
+its own registers to about 3.78 ns (up to 3.88 ns) after the die's ``clk`` pin at the slow corner (``top-route-5``),
+all but the uplink's output flops. The sign-off's mean clock latency of the top is 3.54 ns (``signoff-top-3``). The chip's clock
 tree must therefore treat ``clk`` as a sink with about 3.6 ns of insertion at the slow corner. The timing models
 carry the exact figure of each corner as their clock tree paths (``max_clock_tree_path``, ``min_clock_tree_path``).
 
@@ -196,8 +197,8 @@ kit's TM2.bR rule for wide lines does not apply to them, and a chip strap that j
 that width or keep 5 um of space where it runs beside them for more than 50 um.
 
 Static IR drop is shared between the levels at 1.5% of the supply for each of the partition and the top (3% in
-all, measured from the block's TopMetal2 pins). The last runs used 0.10% (``signoff-part-3``) and 0.18%
-(``signoff-top-2``) at 207 mW for the whole block. The chip may therefore spend the rest of
+all, measured from the block's TopMetal2 pins). The release used 0.10% (``signoff-part-4``) and 0.20%
+(``signoff-top-3``) at 207.4 mW for the whole block. The chip may therefore spend the rest of
 its own budget up to the block's pins, and any drop on the chip's grid comes on top of these figures.
 
 Routing over the block

@@ -32,3 +32,5 @@ signoff-top-2,clu_top,sign-off,0.343,0.0,0.050,,0,752007
 top-route-5,clu_top,routed,0.302,0.0,0.058,1,0,
 eco-1,clu_part,eco,0.583,0.0,0.062,,0,
 eco-1,clu_top,eco,0.422,0.0,0.068,,0,
+signoff-part-4,clu_part,sign-off,0.349,0.0,0.045,,0,1502615
+signoff-top-3,clu_top,sign-off,0.166,0.0,0.051,,0,471675
