@@ -194,8 +194,10 @@ def signoff_ports(folder, mode, corner):
             value = float(fields[2])
             clock = fields[fields.index("-clock") + 1].removeprefix("clocks:")
             bound = "max" if "-max" in fields else "min"
+            # A delay without a reference pin counts from the clock's ideal edge at its source (pin timing).
+            referenced = "-reference_pin" in fields
             for port in fields[-1].removeprefix("ports:").split(" "):
-                delays[(port, bound)] = (clock, value)
+                delays[(port, bound)] = (clock, value, referenced)
         elif kind == "sdc" and fields[1] == "set_load":
             # The table gives loads in fF, the model pF.
             for port in fields[-1].removeprefix("ports:").split(" "):
@@ -287,13 +289,13 @@ def main():
                 if signed is not None:
                     skipped.append(f"{port} {check}")
                 continue
-            clock, value = delay
+            clock, value, referenced = delay
             period, clock_port = clocks[clock]
             # Inputs arrive the port delay after the reference pin's clock, and outputs are required that much
             # before it. The sign-off derates the reference pin's clock path like any other: the late arrival
             # launches inputs at setup and captures outputs at hold, the early one the other two.
             late = (direction == "input") == (check == "setup")
-            latency = reference.get(clock, 0.0) * derates["-late" if late else "-early"]
+            latency = reference.get(clock, 0.0) * derates["-late" if late else "-early"] if referenced else 0.0
             edge = latency + value if direction == "input" else latency - value
             modeled = model_slack(arcs, port, direction, check, clock_port, period,
                                   uncertainty.get((clock, "-setup"), 0.0), uncertainty.get((clock, "-hold"), 0.0),
