@@ -20,6 +20,17 @@ The two open items of the top are rows of ``signoff/pending``::
 The second is the uplink's early clock branch seen from the mean arrival, which the locked budget uses. The
 requirements count the 65% from the pin, and ``make uplink-budget`` passes against the pin in the same run.
 
+The release bars, ``signoff run --release`` at each level on the same build, with the verdict lines as they came
+out::
+
+   SIGNOFF PASS clu_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL clu_top (not signed off): 29 passed; failed: sdc, goals; not applicable: frozen, rebuilt, faults
+
+The top fails only the items that ``signoff/pending`` lists, since a release leaves nothing open. ``make handoff``
+on the same build wrote the 23 views and their manifest. Its Liberty check first failed on the top's uplink outputs,
+because it counted their delays from the mean arrival as well, and passed once it took pin-timed delays from the
+ideal edge (worst difference -0.463 ns at the top's slow corner, tolerance 0.5 ns).
+
 Our own checks::
 
    scan-shift-part  pass    scan: 768 bits checked, 0 wrong; PASS, 8 chains
