@@ -87,3 +87,7 @@ equivalence, coverage, mutants and the sky130 trace comparison.
 Decision. Not adopted. The die would still be 11.68 mm2, 1.7 times the allocation, for 24 more SRAMs than the 28 of
 the plan's memory set, and the length path now gives one length a cycle only with three reads in flight, which no
 run of minimal packets after an uplink stall has shown yet (review case C1-4).
+
+The change is kept, not applied, as ``runs/area/area-1.patch`` against commit ``3b88f37`` (``patch -p1`` in a copy of
+the project). The trial also added ``RM_IHPSG13_2P_64x22_c2`` to the synthesis script's macro list, which the patch
+leaves out.

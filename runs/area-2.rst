@@ -71,3 +71,6 @@ the sky130 trace comparison.
 
 Decision. Not adopted. The 6,080 latches are on no scan chain and can be loaded only through their write registers,
 so full scan does not stay, which an adopted change must keep. The latch paths were also not timed after a clock tree.
+
+The change is kept, not applied, as ``runs/area/area-2.patch`` against commit ``3b88f37`` (``patch -p1`` in a copy of
+the project).

@@ -66,3 +66,6 @@ Decision. Not adopted. It meets the conditions for adoption, but it gives 0.23 m
 times the allocation), and as a post-freeze change it moves a partition port, the register map and the column, so
 both levels' closure (sign-off, coverage, mutants and the sky130 trace comparison) would start again for under 2% of
 the die. With area-1 it would reach about 11.44 mm2.
+
+The change is kept, not applied, as ``runs/area/area-3.patch`` against commit ``3b88f37`` (``patch -p1`` in a copy of
+the project). It holds the 185-row setting of the placement trial.
