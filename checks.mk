@@ -11,7 +11,7 @@ CHECKS_THREADS ?= 3
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 CHECK_TARGETS := scan-shift-part scan-shift-top xprop-top flat-timing check-tm2 check-tm2-part \
-    scan-shift-part-bad scan-shift-top-bad xprop-top-bad flat-timing-bad check-tm2-bad uplink-budget uplink-budget-bad
+    scan-shift-part-bad scan-shift-top-bad xprop-top-bad flat-timing-bad check-tm2-bad
 $(CHECK_TARGETS) check-standin: CPUS = $(CHECKS_CPUS)
 $(CHECK_TARGETS) check-standin: THREADS = $(CHECKS_THREADS)
 
@@ -134,22 +134,6 @@ check-tm2-bad:
 	@$(call expect_failure,$(CHECK_PYTHON) scripts/check_tm2.py --gds tests/cases/tm2/tm2_case.gds)
 
 .PHONY: $(CHECK_TARGETS) check-standin
-
-# Uplink budget with the clock insertion counted, on the top's final database
-uplink_budget = BUDGET_DB=$(CHECK_TOP)/14_eco.odb BUDGET_SPEF=$(CHECK_TOP)/clu_top.spef BUDGET_VIEWS=$(CHECK_VIEWS) \
-    $(PNR) scripts/uplink_budget.tcl
-
-uplink-budget:
-	@mkdir -p $(CHECKS)
-	@failed=0; for corner in slow fast; do \
-	    BUDGET_CORNER=$$corner $(uplink_budget) > $(CHECKS)/uplink_budget_$$corner.log 2>&1 || failed=1; \
-	    grep '^uplink:' $(CHECKS)/uplink_budget_$$corner.log; done; exit $$failed
-
-# No layout meets a 99% budget: the check must fail on it.
-uplink-budget-bad: EXPECT = ^uplink: FAIL at the slow corner$$
-uplink-budget-bad:
-	@mkdir -p $(CHECKS)
-	@$(call expect_failure,BUDGET_PCT=99 $(uplink_budget))
 
 # No kit cell or macro name in the RTL above the wrappers
 check-kit-names:

@@ -117,7 +117,8 @@ says so in the README's open items.
      - ``clk`` and ``rst_n`` are placed on the east edge beside the uplink pins, and the uplink port flops are
        checked against the budget with insertion counted. The tree, balanced to the partitions' latency, still
        clocks them too late.
-     - ``make uplink-budget`` on the routed top: passes since the early clock branch of REV-1 (run ``top-route-5``)
+     - ``make uplink-budget`` on the routed top: passes since the early clock branch of REV-1 (run ``top-route-5``);
+       from release 1.0.1 the sign-off's port timing of the uplink outputs against the pin
    * - R2-5
      - An APB reset cleared the held address and data while the captured request could still commit.
      - medium
@@ -151,10 +152,11 @@ says so in the README's open items.
      - The output flops take ``clk`` from the pin through an early branch of two buffer levels, with an insertion
        limit of 1.0 ns at the slow corner derived in :doc:`spec`. Their outputs are constrained against the pin's
        edge, and the head and pop paths into them are repaired for the skew between the branches. ``up_ready``
-       capture and the 3-cycle stop rule are unchanged. The sign-off's locked port budget still counts from the mean
-       arrival, so its check of the uplink output delays stays open in ``signoff/pending``.
-     - ``make uplink-budget`` at the slow and fast corners (run ``top-route-5``: +0.757 and +1.487 ns), the
-       sign-off's timing of the top, and the bench's skid check in every run
+       capture and the 3-cycle stop rule are unchanged. Release 1.0 kept the sign-off's check of the uplink output
+       delays open, because the limits then counted them from the mean arrival. From release 1.0.1 the limits count
+       them from the pin (``against = "pin"``).
+     - ``make uplink-budget`` at the slow and fast corners (run ``top-route-5``: +0.757 and +1.487 ns) until release
+       1.0.1, then the sign-off's sdc and timing items of the top; the bench's skid check in every run
    * - REV-2
      - The shift-mode constraints carried the functional 6.25 ns crossing bound on ``rst_n``, which the reset
        synchronizers' test bypass extends to every register, so flat timing in shift mode failed by 4.67 ns. The

@@ -476,7 +476,9 @@ The main tree can't serve the uplink outputs. It is balanced to the partitions' 
 are clocked about 3.7 ns after the ``clk`` pin at the slow corner, and the outputs missed the budget by 2.5 ns. The 65
 output flops (``up_valid`` and ``up_data``) therefore take ``clk`` from the pin through a branch of their own, two
 buffer levels of ``sg13g2_buf_8`` with at most eight flops a leaf, and their outputs are constrained against the
-clock edge at the pin. At the slow corner the budget is spent as follows:
+clock edge at the pin. The timing limits of ``clu_top`` state the same budget for ``up_valid`` and ``up_data`` with
+``against = "pin"``, 65% in ``func`` and 50% in ``shift``, so the sign-off times these outputs from the pin too.
+``up_ready`` keeps its 65% from the mean clock arrival. At the slow corner the budget is spent as follows:
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +500,7 @@ The branch's insertion limit is 1.0 ns at the slow corner, which keeps 0.25 ns f
 flops read nothing inside the die, so the only paths that see the skew between the branches run into them from the
 output FIFO head and the pop logic, which lose about 3 ns of the cycle. ``up_ready`` is still captured on the main
 tree, which gives its input path the tree's insertion as extra time, and the stop rule of three cycles is unchanged.
-``make uplink-budget`` times the uplink ports against the clock edge at the pin at the slow and fast corners.
+The sign-off's port timing of ``up_valid`` and ``up_data`` against the pin checks this budget at every corner.
 
 Verification
 ------------

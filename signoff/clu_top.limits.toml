@@ -61,6 +61,24 @@ output_pct = [0, 50]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# The uplink outputs count from the clock edge at the clk pin, with the clock insertion inside the 65%: the
+# serializer at the far die edge leaves room for little more than clock insertion and one flop.
+[[timing.port]]
+name = "up_valid"
+modes = ["func"]
+output_pct = [0, 65]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "pin"
+
+[[timing.port]]
+name = "up_data*"
+modes = ["func"]
+output_pct = [0, 65]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "pin"
+
 [[timing.port]]
 name = "up_*"
 modes = ["func"]
@@ -77,7 +95,23 @@ output_pct = [0, 50]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# Port budgets in scan shift
+# Port budgets in scan shift. The uplink outputs count from the clk pin here too.
+[[timing.port]]
+name = "up_valid"
+modes = ["shift"]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "pin"
+
+[[timing.port]]
+name = "up_data*"
+modes = ["shift"]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "pin"
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
