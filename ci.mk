@@ -20,7 +20,7 @@ CI_SIGNOFF_STEPS := part-function top-function clu_part-early clu_part-layout cl
 
 # Our own checks that run outside CI, because they need a whole sign-off run or the bench on the netlists. Their
 # misses stand in signoff/pending under these keys, and CI takes the rows without judging them.
-CI_OUTSIDE_CHECKS := flat-timing uplink-budget trace-compare
+CI_OUTSIDE_CHECKS := flat-timing trace-compare
 
 # One step, in make's words: step, steps that must have passed, command. A step never stops the others. It
 # writes "pass SECONDS", "fail SECONDS" or "blocked STEP..." into its status file.
@@ -67,7 +67,7 @@ $(CI)/flow-part.status: $(CI)/synth-part.status
 	@$(call ci_run,flow-part,synth-part,$(MAKE) part part-route && $(MAKE) views-part)
 
 $(CI)/slack-part.status: $(CI)/flow-part.status
-	@$(call ci_run,slack-part,flow-part,$(call ci_slack,$(BUILD)/clu_part/logs/13_eco.log))
+	@$(call ci_run,slack-part,flow-part,$(call ci_slack,$(BUILD)/clu_part/logs/final_timing.log))
 
 $(CI)/clu_part-early.status: $(CI)/flow-part.status
 	@$(call ci_run,clu_part-early,flow-part,$(call ci_early,clu_part,$(BUILD)/clu_part/clu_part_placed.def))
@@ -92,7 +92,7 @@ $(CI)/flow-top.status: $(CI)/synth-top.status
 	@$(call ci_run,flow-top,synth-top,$(MAKE) top top-route)
 
 $(CI)/slack-top.status: $(CI)/flow-top.status
-	@$(call ci_run,slack-top,flow-top,$(call ci_slack,$(BUILD)/clu_top/logs/14_eco.log))
+	@$(call ci_run,slack-top,flow-top,$(call ci_slack,$(BUILD)/clu_top/logs/final_timing.log))
 
 # While the top does not place, its constraints are judged on the synthesized netlist.
 $(CI)/clu_top-early.status: $(CI)/synth-top.status $(CI)/flow-top.status

@@ -9,13 +9,16 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow fast
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 # A model's port slack may differ from the sign-off's by this much, in ns (see checks.rst, Liberty models).
-LIB_TOLERANCE ?= 0.50
+LIB_TOLERANCE ?= 0.05
+lib_kit = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).lib
 
 HANDOFF_PART_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(PART)/views/clu_part_$(mode)_$(corner).lib))
 HANDOFF_TOP_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/clu_top_$(mode)_$(corner).lib))
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(PART)/views/clu_part_$(mode).sdc $(TOP)/views/clu_top_$(mode).sdc)
-HANDOFF_FINALS := $(PART_FINAL_DB) $(PART_FINAL_DEF) $(PART_FINAL_NETLIST) $(PART_FINAL_SPEF) $(PART_FINAL_GDS) \
-    $(TOP_FINAL_DB) $(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(TOP_FINAL_GDS)
+HANDOFF_SPEF_CORNERS := slow typ fast
+HANDOFF_FINALS := $(PART_FINAL_DB) $(PART_FINAL_DEF) $(PART_FINAL_NETLIST) $(PART_FINAL_GDS) \
+    $(TOP_FINAL_DB) $(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST) $(TOP_FINAL_GDS) \
+    $(foreach corner,$(HANDOFF_SPEF_CORNERS),$(call part_final_spef,$(corner)) $(call top_final_spef,$(corner)))
 
 $(HANDOFF_TOP_LIBS) $(HANDOFF_SDC) $(TOP)/views/clu_top.lef: CPUS = $(HANDOFF_CPUS)
 $(HANDOFF_TOP_LIBS) $(HANDOFF_SDC) $(TOP)/views/clu_top.lef: THREADS = $(HANDOFF_THREADS)
@@ -41,22 +44,22 @@ $(TOP)/views/clu_top_%_view.sdc: constraints/clu_top_%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_step,top_views_$(mode)_$(corner),\
-    flow/top/views_lib.tcl,$(TOP)/views/clu_top_$(mode)_$(corner).lib,$(TOP_FINAL_DB) $(TOP_FINAL_SPEF),\
-    VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_DB=$(TOP_FINAL_DB) VIEW_SPEF=$(TOP_FINAL_SPEF),\
+    flow/top/views_lib.tcl,$(TOP)/views/clu_top_$(mode)_$(corner).lib,$(TOP_FINAL_DB) $(call top_final_spef,$(corner)),\
+    VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_DB=$(TOP_FINAL_DB) VIEW_SPEF=$(call top_final_spef,$(corner)),\
     $(TOP)/views/clu_top_$(mode)_view.sdc $(PART_VIEW_DIR)/clu_part_$(mode)_$(corner).lib))))
 
 # Constraints of each level and mode, resolved by the timer on the final layout
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_step,constraints_part_$(mode),flow/handoff/constraints.tcl,\
-    $(PART)/views/clu_part_$(mode).sdc,$(PART_FINAL_DB) $(PART_FINAL_SPEF) constraints/clu_part_$(mode).sdc,\
-    VIEW_LEVEL=part VIEW_MODE=$(mode) VIEW_DB=$(PART_FINAL_DB) VIEW_SPEF=$(PART_FINAL_SPEF) VIEW_OUT=$(PART)/views/clu_part_$(mode).sdc)))
+    $(PART)/views/clu_part_$(mode).sdc,$(PART_FINAL_DB) $(call part_final_spef,slow) constraints/clu_part_$(mode).sdc,\
+    VIEW_LEVEL=part VIEW_MODE=$(mode) VIEW_DB=$(PART_FINAL_DB) VIEW_SPEF=$(call part_final_spef,slow) VIEW_OUT=$(PART)/views/clu_part_$(mode).sdc)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_step,constraints_top_$(mode),flow/handoff/constraints.tcl,\
-    $(TOP)/views/clu_top_$(mode).sdc,$(TOP_FINAL_DB) $(TOP_FINAL_SPEF) constraints/clu_top_$(mode).sdc,\
-    VIEW_LEVEL=top VIEW_MODE=$(mode) VIEW_DB=$(TOP_FINAL_DB) VIEW_SPEF=$(TOP_FINAL_SPEF) VIEW_OUT=$(TOP)/views/clu_top_$(mode).sdc,\
+    $(TOP)/views/clu_top_$(mode).sdc,$(TOP_FINAL_DB) $(call top_final_spef,slow) constraints/clu_top_$(mode).sdc,\
+    VIEW_LEVEL=top VIEW_MODE=$(mode) VIEW_DB=$(TOP_FINAL_DB) VIEW_SPEF=$(call top_final_spef,slow) VIEW_OUT=$(TOP)/views/clu_top_$(mode).sdc,\
     $(PART_VIEW_DIR)/clu_part_$(mode)_slow.lib)))
 
 # Each model against its level's sign-off at the ports. Words: level, mode, corner, model, cell, final DEF.
 lib_check = python3 scripts/check_lib.py --lib $(4) --cell $(5) --signoff $(HANDOFF_SIGNOFF)/$(1) \
-    --mode $(2) --corner $(3) --tolerance $(LIB_TOLERANCE) --timed $(6) $(6)
+    --mode $(2) --corner $(3) --tolerance $(LIB_TOLERANCE) --timed $(6) $(6) --kit-lib $(call lib_kit,$(3))
 
 check-lib: $(HANDOFF_PART_LIBS) $(HANDOFF_TOP_LIBS)
 	@mkdir -p $(HANDOFF)
@@ -66,11 +69,11 @@ check-lib: $(HANDOFF_PART_LIBS) $(HANDOFF_TOP_LIBS)
 	    else $(call lib_check,clu_top,$$mode,$$corner,$(TOP)/views/clu_top_$${mode}_$${corner}.lib,clu_top,$(TOP_FINAL_DEF)) > $$log; fi \
 	    || status=1; echo "clu_$$level $$(grep '^lib: ' $$log | tr '\n' ' ')"; done; done; done; exit $$status
 
-# The planted model breaks three arcs, and the check must name each of them.
+# The planted model (tests/cases/lib/make_case.py) breaks three arcs, and the check must name each of them.
 check-lib-bad: EXPECT = ^lib: FAIL, cfg_valid setup [+-][0-9.]+, frag_last hold no arc in the model, trig_seq\[0\] hold [+-][0-9.]+$$
 check-lib-bad:
 	@$(call expect_failure,python3 scripts/check_lib.py --lib tests/cases/lib/clu_part_bad.lib --cell clu_part \
-	    --signoff tests/cases/lib/signoff --mode func --corner slow --tolerance $(LIB_TOLERANCE))
+	    --signoff tests/cases/lib/signoff --mode func --corner slow --tolerance $(LIB_TOLERANCE) --kit-lib $(call lib_kit,slow))
 
 # The hand-off folder and its manifest
 handoff: check-lib $(PART_VIEWS) $(HANDOFF_PART_LIBS) $(HANDOFF_TOP_LIBS) $(HANDOFF_SDC) $(TOP)/views/clu_top.lef | handoff_finals
@@ -80,13 +83,13 @@ handoff: check-lib $(PART_VIEWS) $(HANDOFF_PART_LIBS) $(HANDOFF_TOP_LIBS) $(HAND
 	    --file clu_part lef views_lef $(PART)/views/clu_part.lef \
 	    $(foreach lib,$(HANDOFF_PART_LIBS),--file clu_part lib $(patsubst clu_part_%,views_%,$(basename $(notdir $(lib)))) $(lib)) \
 	    --file clu_part netlist $(PART_FINAL_STAGE) $(PART_FINAL_NETLIST) \
-	    --file clu_part spef $(PART_FINAL_STAGE) $(PART_FINAL_SPEF) \
+	    $(foreach corner,$(HANDOFF_SPEF_CORNERS),--file clu_part spef $(PART_FINAL_STAGE) $(call part_final_spef,$(corner))) \
 	    $(foreach mode,$(HANDOFF_MODES),--file clu_part sdc constraints_part_$(mode) $(PART)/views/clu_part_$(mode).sdc) \
 	    --file clu_top gds $(TOP_FINAL_STAGE) $(TOP_FINAL_GDS) \
 	    --file clu_top lef views_lef $(TOP)/views/clu_top.lef \
 	    $(foreach lib,$(HANDOFF_TOP_LIBS),--file clu_top lib $(patsubst clu_top_%,views_%,$(basename $(notdir $(lib)))) $(lib)) \
 	    --file clu_top netlist $(TOP_FINAL_STAGE) $(TOP_FINAL_NETLIST) \
-	    --file clu_top spef $(TOP_FINAL_STAGE) $(TOP_FINAL_SPEF) \
+	    $(foreach corner,$(HANDOFF_SPEF_CORNERS),--file clu_top spef $(TOP_FINAL_STAGE) $(call top_final_spef,$(corner))) \
 	    $(foreach mode,$(HANDOFF_MODES),--file clu_top sdc constraints_top_$(mode) $(TOP)/views/clu_top_$(mode).sdc)
 
 .PHONY: handoff handoff_finals check-lib check-lib-bad

@@ -220,7 +220,9 @@ which the block's own margin already covers when the chip's rows stop at the die
 Port budgets
 ------------
 
-The block's constraints count every port budget from the mean clock arrival at the block's own registers. The chip
+The block's constraints count every port budget but the uplink outputs' from the mean clock arrival at the block's
+own registers. The uplink outputs count from the clock edge at the ``clk`` pin, with the clock insertion inside the
+budget, and the block's timing limits state this as ``against = "pin"`` for ``up_valid`` and ``up_data``. The chip
 must meet the share below on its side of each pin, at every corner, with a ``sg13g2_buf_4`` or stronger driving
 each input and at most 10 fF of load on each output.
 
@@ -240,7 +242,7 @@ each input and at most 10 fF of load on each output.
      - 45% (2.81 ns)
      - 0 ns
    * - ``up_valid``, ``up_data`` (outputs)
-     - ``clk``
+     - ``clk`` at the pin
      - 65% (4.06 ns) from the pin to the serializer's capture
      - 0 ns
    * - ``up_ready`` (input)
@@ -262,9 +264,9 @@ each input and at most 10 fF of load on each output.
 
 In shift mode every port gets 50% of the 40 ns period.
 
-The uplink outputs meet their 65% budget measured from the ``clk`` pin, with 0.757 ns to spare at the slow corner
-and 1.487 ns at the fast one (``make uplink-budget`` on ``top-route-5``). ``up_ready`` is captured on the main tree,
-so its budget holds from the pin with 4.13 ns to spare.
+The uplink outputs meet their 65% budget measured from the ``clk`` pin, and the sign-off times them so in both modes
+at every corner (see the README for the run and its slack). ``up_ready`` is captured on the main tree and keeps its
+budget from the mean clock arrival, as the other inputs do.
 
 Fill
 ----
@@ -301,16 +303,32 @@ and are marked in the manifest.
      - final, with scan, partitions as instances
      - final, with scan
    * - SPEF
-     - one, nominal RC
-     - one, nominal RC
+     - slow (maximum RC), typical (nominal) and fast (minimum RC)
+     - slow (maximum RC), typical (nominal) and fast (minimum RC)
    * - SDC
      - ``func`` and ``shift``
      - ``func`` and ``shift``
 
-The kit's extraction rules hold one RC corner, so each level has one SPEF. The sign-off times the slow and fast
-corners on the same extraction with the capacitance scaled by 1.12 and 0.88.
+Each level's SPEF files come from one extraction made as the sign-off makes it: the kit's rules and cut resistances,
+with the capacitance scaled by 1.12 for the slow corner (maximum RC) and by 0.88 for the fast one (minimum RC). Each
+Liberty view was written from its own corner's SPEF, in a session with only that corner loaded, and the manifest
+gives the corner and the extraction of every timing file.
 
-The Liberty models are checked against the sign-off's port slack (see the project checks, Liberty models). A
-model's slack may differ from the sign-off's by up to 0.5 ns, mostly at the slow corner, because the model is timed
-on nominal RC and does not split its clock-to-output arcs into early and late. A chip timed with the models should
-therefore close the block's ports with that much margin, or be timed flat with the hand-off netlists and SPEF.
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Views
+   * - setup of the chip's paths into and out of the block
+     - ``*_func_slow.lib`` and ``*_shift_slow.lib`` (slow corner, maximum RC)
+   * - hold of those paths
+     - ``*_func_fast.lib`` and ``*_shift_fast.lib`` (fast corner, minimum RC)
+   * - timing flat, through the block
+     - the netlist with the SPEF of the same corner, the partition's files at each ``clu_part`` instance
+   * - the block's own constraints
+     - the SDC of each mode, resolved at the slow corner on maximum RC
+
+The models hold the block's derates in their setup and hold checks, and their clock-to-output arcs are not derated,
+so the chip's timer applies its own ``set_timing_derate -cell_delay`` to them as to any cell. Timed that way, with a
+``sg13g2_buf_4`` driving each input and the clock and 10 fF on each output, every port's slack is within 0.05 ns of
+the sign-off's in both modes at both corners (``make check-lib``, see the project checks, Liberty models).

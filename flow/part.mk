@@ -62,6 +62,9 @@ $(call stage,11_route_detail,$(PART)/10_route_global.odb $(PART_SCENES))
 $(call stage,12_finish,$(PART)/11_route_detail.odb $(PART_SCENES))
 $(call stage,13_eco,$(PART)/12_finish.odb $(PART_SCENES) $(wildcard tools/hooks/*.tcl))
 
+# Final timing, each corner on its own extraction
+$(eval $(call part_step,final_timing,final_timing,$(PART)/reports/final_timing.rpt,$(PART)/13_eco.odb $(PART_SCENES)))
+
 $(PART)/11_route_detail.odb: THREADS = $(PART_ROUTE_THREADS)
 $(PART)/11_route_detail.odb: CPUS = $(PART_ROUTE_CPUS)
 
@@ -78,9 +81,9 @@ $(PART)/clu_part.gds: $(PART)/13_eco.odb flow/common/stream.py
 	    --gds $(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(KIT_MACROS),$(KIT_SRAM)/gds/$(macro).gds) \
 	    --allow-empty '$(KIT_EMPTY_CELLS)' --out $@ > $(PART)/logs/stream.log 2>&1 || { tail -20 $(PART)/logs/stream.log; exit 1; }
 
-part-route: $(PART)/clu_part.gds
+part-route: $(PART)/clu_part.gds $(PART)/reports/final_timing.rpt
 	@grep -h -E '^(timing|route|sram clock|eco|antenna):' $(PART)/logs/9_cts.log $(PART)/logs/10_route_global.log \
-	    $(PART)/logs/11_route_detail.log $(PART)/logs/12_finish.log $(PART)/logs/13_eco.log
+	    $(PART)/logs/11_route_detail.log $(PART)/logs/12_finish.log $(PART)/logs/13_eco.log $(PART)/logs/final_timing.log
 	@cat $(PART)/logs/stream.log
 
 # Layout picture, drawn by OpenROAD from the final DEF
@@ -103,7 +106,8 @@ doc/figures/clu_part_units.png: CPUS = $(PART_CPUS)
 
 picture-part: doc/figures/clu_part.png doc/figures/clu_part_units.png
 
-# Views for the top: the abstract, and one timing view a corner, each corner in a session of its own.
+# Views for the top: the abstract, and one timing view a corner, each corner in a session of its own and on its own
+# extraction.
 # They come from the final stage's database (flow/final.mk) once it exists, and from the placed one before.
 # clu_part_CORNER.lib holds the paths of both modes for tools that take one view a corner. It keeps the scan paths
 # of the shift mode but holds scan_mode at 0: otherwise the reset synchronizers' test bypass puts a path from rst_n to
@@ -114,7 +118,7 @@ PART_VIEW_MODE_CORNERS := slow fast
 PART_VIEWS := $(PART)/views/clu_part.lef $(foreach corner,slow typ fast,$(PART)/views/clu_part_$(corner).lib) \
     $(foreach mode,$(PART_VIEW_MODES),$(foreach corner,$(PART_VIEW_MODE_CORNERS),$(PART)/views/clu_part_$(mode)_$(corner).lib))
 PART_VIEW_DB := $(if $(wildcard $(PART_FINAL_DB)),$(PART_FINAL_DB),$(PART)/8_place_detail.odb)
-PART_VIEW_SPEF := $(if $(wildcard $(PART_FINAL_DB)),$(PART_FINAL_SPEF))
+part_view_spef = $(if $(wildcard $(PART_FINAL_DB)),$(call part_final_spef,$(1)))
 
 $(eval $(call part_step,views_lef,views_lef,$(PART)/views/clu_part.lef,$(PART_VIEW_DB),VIEW_DB=$(PART_VIEW_DB)))
 
@@ -128,13 +132,13 @@ $(PART)/views/clu_part_view_%.sdc: constraints/clu_part_%.sdc
 	grep -v -e '^set_driving_cell' $< > $@
 
 $(foreach corner,slow typ fast,$(eval $(call part_step,views_$(corner),views_lib,$(PART)/views/clu_part_$(corner).lib,\
-    $(PART_VIEW_DB) $(PART_VIEW_SPEF) $(PART)/views/clu_part_view.sdc,VIEW_CORNER=$(corner) VIEW_DB=$(PART_VIEW_DB) \
-    VIEW_SPEF=$(PART_VIEW_SPEF) VIEW_SDC=$(PART)/views/clu_part_view.sdc VIEW_NAME=clu_part_$(corner))))
+    $(PART_VIEW_DB) $(call part_view_spef,$(corner)) $(PART)/views/clu_part_view.sdc,VIEW_CORNER=$(corner) VIEW_DB=$(PART_VIEW_DB) \
+    VIEW_SPEF=$(call part_view_spef,$(corner)) VIEW_SDC=$(PART)/views/clu_part_view.sdc VIEW_NAME=clu_part_$(corner))))
 
 part_mode_view = $(PART)/views/clu_part_$(1)_$(2).lib
 $(foreach mode,$(PART_VIEW_MODES),$(foreach corner,$(PART_VIEW_MODE_CORNERS),$(eval $(call part_step,views_$(mode)_$(corner),views_lib,$(call part_mode_view,$(mode),$(corner)),\
-    $(PART_VIEW_DB) $(PART_VIEW_SPEF) $(PART)/views/clu_part_view_$(mode).sdc,VIEW_CORNER=$(corner) VIEW_DB=$(PART_VIEW_DB) \
-    VIEW_SPEF=$(PART_VIEW_SPEF) VIEW_SDC=$(PART)/views/clu_part_view_$(mode).sdc VIEW_NAME=clu_part_$(mode)_$(corner)))))
+    $(PART_VIEW_DB) $(call part_view_spef,$(corner)) $(PART)/views/clu_part_view_$(mode).sdc,VIEW_CORNER=$(corner) VIEW_DB=$(PART_VIEW_DB) \
+    VIEW_SPEF=$(call part_view_spef,$(corner)) VIEW_SDC=$(PART)/views/clu_part_view_$(mode).sdc VIEW_NAME=clu_part_$(mode)_$(corner)))))
 
 views-part: $(PART_VIEWS)
 

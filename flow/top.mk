@@ -79,6 +79,9 @@ $(call top_stage,12_route_detail,$(TOP)/11_route_global.odb $(TOP_SCENES))
 $(call top_stage,13_finish,$(TOP)/12_route_detail.odb $(TOP_SCENES))
 $(call top_stage,14_eco,$(TOP)/13_finish.odb $(TOP_SCENES) $(wildcard tools/hooks/*.tcl))
 
+# Final timing, each corner on its own extraction
+$(eval $(call top_step,final_timing,$(TOP)/reports/final_timing.rpt,$(TOP)/14_eco.odb $(TOP_SCENES)))
+
 $(TOP)/12_route_detail.odb: THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/12_route_detail.odb: CPUS = $(TOP_ROUTE_CPUS)
 
@@ -98,9 +101,9 @@ $(TOP)/clu_top.gds: $(TOP)/14_eco.odb $(PART_GDS) flow/common/stream.py flow/top
 
 $(TOP)/clu_top.gds: CPUS = $(TOP_CPUS)
 
-top-route: $(TOP)/clu_top.gds
+top-route: $(TOP)/clu_top.gds $(TOP)/reports/final_timing.rpt
 	@grep -h -E '^(timing|route|sram clock|clock|antenna|eco):' $(TOP)/logs/10_cts.log $(TOP)/logs/11_route_global.log \
-	    $(TOP)/logs/13_finish.log $(TOP)/logs/14_eco.log
+	    $(TOP)/logs/13_finish.log $(TOP)/logs/14_eco.log $(TOP)/logs/final_timing.log
 	@grep -h -E 'DRT-0199' $(TOP)/logs/12_route_detail.log | tail -1
 	@cat $(TOP)/logs/stream.log
 

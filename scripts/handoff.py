@@ -15,9 +15,29 @@ VIEWS = {
     "lef": "LEF abstract",
     "lib": "Liberty timing model",
     "netlist": "netlist with scan",
-    "spef": "SPEF, the kit's one extraction corner",
+    "spef": "SPEF",
     "sdc": "SDC as the timer resolved it on the final layout",
 }
+
+
+# Each corner's library conditions and the extraction that its timing reads
+CORNERS = {
+    "slow": ("slow_1p08V_125C", "maximum RC (nominal capacitance x 1.12)"),
+    "typ": ("typ_1p20V_25C", "nominal RC"),
+    "fast": ("fast_1p32V_m40C", "minimum RC (nominal capacitance x 0.88)"),
+}
+
+
+def corner_of(entry):
+    """Corner and extraction of a timing view or SPEF, by the corner that ends its name; the SDC is resolved at slow."""
+    if entry["view"] == "sdc":
+        return CORNERS["slow"]
+    if entry["view"] not in ("lib", "spef"):
+        return ("", "")
+    corner = Path(entry["source"]).stem.rsplit("_", 1)[-1]
+    if corner not in CORNERS:
+        raise ValueError(f"{entry['source']} names no corner")
+    return CORNERS[corner]
 
 
 def sha256(path):
@@ -83,6 +103,11 @@ def main():
         if sha256(target) != entry["sha256"]:
             errors.append(f"the copy of {source} differs from it")
         entry["file"] = str(target.relative_to(out))
+        try:
+            entry["corner"], entry["extraction"] = corner_of(entry)
+        except ValueError as error:
+            errors.append(str(error))
+            entry["corner"], entry["extraction"] = "", ""
         recorded = read_by_top.get(entry["source"])
         entry["top"] = "" if recorded is None else ("read" if recorded == entry["sha256"] else "other")
         if entry["top"] == "other":
@@ -98,11 +123,13 @@ def main():
         errors.append("no Liberty check results")
 
     with open(out / "manifest.tsv", "w") as manifest:
-        manifest.write("level\tview\tfile\tsource\tstage\tcommit\tsha256\tread by the top\tsigned off\n")
+        manifest.write("level\tview\tfile\tsource\tstage\tcorner\textraction\tcommit\tsha256\tread by the top\t"
+                       "signed off\n")
         for entry in entries:
             if "sha256" in entry:
                 manifest.write("\t".join([entry["level"], entry["view"], entry["file"], entry["source"], entry["stage"],
-                                          tree, entry["sha256"], entry["top"], entry["signoff"]]) + "\n")
+                                          entry["corner"], entry["extraction"], tree, entry["sha256"], entry["top"],
+                                          entry["signoff"]]) + "\n")
 
     with open(out / "README.txt", "w") as readme:
         readme.write(f"Enns-CLU hand-off, packed at commit {tree} from the final stages "
@@ -111,13 +138,15 @@ def main():
                      "which are equal. The column 'read by the top' marks the partition views that the top's layout\n"
                      "read, with the same hash. The column 'signed off' marks files whose hash the last sign-off run\n"
                      "of the level recorded ('same') or recorded with another content ('other').\n\n")
-        readme.write("Parasitics: the kit's extraction rules hold one corner (nominal RC), so each level has one SPEF.\n"
-                     "The sign-off times its slow and fast corners on the same extraction with every capacitance\n"
-                     "scaled (C_UNIT 1.12 pF and 0.88 pF in its SPEF files), and no separate extraction exists for them.\n\n")
+        readme.write("Parasitics: each level has a SPEF for each corner, made as the sign-off makes them: one extraction\n"
+                     "with the kit's rules and cut resistances, its capacitance scaled by 1.12 for the slow corner\n"
+                     "(maximum RC) and by 0.88 for the fast one (minimum RC). Each Liberty view was written from its\n"
+                     "corner's SPEF, and the manifest names the corner and extraction of every timing file.\n\n")
         readme.write("Files:\n")
         for entry in entries:
             if "sha256" in entry:
-                readme.write(f"  {entry['file']:40} {VIEWS[entry['view']]}, from {entry['stage']}\n")
+                where = f", {entry['corner']} on {entry['extraction']}" if entry["corner"] else ""
+                readme.write(f"  {entry['file']:40} {VIEWS[entry['view']]}, from {entry['stage']}{where}\n")
         readme.write("\nLiberty models against the sign-off at the ports:\n")
         for name, lines in checks:
             for line in lines:

@@ -16,8 +16,8 @@ proc eco_shortfalls {setup_margin hold_margin} {
 # A copy keeps the time of its source, so each gets the current time, or make would take the stage as out of date.
 proc eco_keep {finish eco final} {
     set copies [list $finish.odb $eco.odb]
-    foreach type {def v spef} {
-        lappend copies $finish.$type $final.$type
+    foreach type {.def .v _slow.spef _typ.spef _fast.spef} {
+        lappend copies $finish$type $final$type
     }
     foreach {source target} $copies {
         file copy -force $source $target

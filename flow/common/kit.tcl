@@ -47,12 +47,14 @@ proc read_kit_corners {corners} {
     }
 }
 
-# One scene for each mode and corner, named MODE_CORNER, once the modes' constraints are read
-proc define_kit_scenes {modes corners} {
+# One scene for each mode and corner, named MODE_CORNER, once the modes' constraints are read. With extracted
+# parasitics, each scene times its corner's file (read_corner_parasitics).
+proc define_kit_scenes {modes corners {extracted 0}} {
     global kit_corner_files
     foreach mode $modes {
         foreach corner $corners {
-            define_scene ${mode}_$corner -mode $mode -liberty $kit_corner_files($corner)
+            set parasitics [expr {$extracted ? [list -spef $corner] : {}}]
+            define_scene ${mode}_$corner -mode $mode -liberty $kit_corner_files($corner) {*}$parasitics
         }
     }
 }

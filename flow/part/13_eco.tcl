@@ -4,12 +4,12 @@ source flow/part/config.tcl
 source flow/common/kit.tcl
 source flow/common/hooks.tcl
 source flow/common/eco.tcl
+source flow/common/extract.tcl
 source flow/part/scenes.tcl
 
 read_kit_corners {slow fast}
 read_db $build/12_finish.odb
-load_part_scenes
-read_spef $build/12_finish.spef
+load_part_scenes $build/12_finish
 report_stage_timing 13_eco_before
 
 set shortfalls [eco_shortfalls $setup_margin $eco_hold_margin]
@@ -17,7 +17,6 @@ if {$shortfalls eq ""} {
     puts [format "eco: nothing to fix, every scene meets setup by %.3f ns and hold by %.3f ns;\
         the finish stage's files are kept" $setup_margin $eco_hold_margin]
     eco_keep $build/12_finish $build/13_eco $build/clu_part
-    report_stage_timing 13_eco
 } else {
     puts "eco: to fix [join $shortfalls {, }] ns"
     set_routing_layers -signal $signal_layers
@@ -40,8 +39,5 @@ if {$shortfalls eq ""} {
     write_def $build/clu_part.def
     write_verilog -remove_cells $fill_cells $build/clu_part.v
 
-    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-    write_spef $build/clu_part.spef
-    read_spef $build/clu_part.spef
-    report_stage_timing 13_eco
+    extract_corners $build/clu_part
 }

@@ -1,11 +1,14 @@
 # Timing sessions after the tree: both modes at both corners, and the stage report
 
-proc load_part_scenes {} {
+proc load_part_scenes {{spef_prefix ""}} {
     global sdc_func sdc_shift signal_layers
     set ::clock_tree_built 1
     read_sdc -mode func $sdc_func
     read_sdc -mode shift $sdc_shift
-    define_kit_scenes {func shift} {slow fast}
+    if {$spef_prefix ne ""} {
+        read_corner_parasitics $spef_prefix {slow fast}
+    }
+    define_kit_scenes {func shift} {slow fast} [expr {$spef_prefix ne ""}]
     set_kit_parasitics $signal_layers
 }
 

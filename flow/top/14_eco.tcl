@@ -4,12 +4,12 @@ source flow/top/config.tcl
 source flow/common/kit.tcl
 source flow/common/hooks.tcl
 source flow/common/eco.tcl
+source flow/common/extract.tcl
 source flow/top/scenes.tcl
 
 read_top_corners {slow fast}
 read_db $build/13_finish.odb
-load_top_scenes
-read_spef $build/13_finish.spef
+load_top_scenes $build/13_finish
 report_stage_timing 14_eco_before
 
 set shortfalls [eco_shortfalls $setup_margin $eco_hold_margin]
@@ -17,7 +17,6 @@ if {$shortfalls eq ""} {
     puts [format "eco: nothing to fix, every scene meets setup by %.3f ns and hold by %.3f ns;\
         the finish stage's files are kept" $setup_margin $eco_hold_margin]
     eco_keep $build/13_finish $build/14_eco $build/clu_top
-    report_stage_timing 14_eco
 } else {
     puts "eco: to fix [join $shortfalls {, }] ns"
     set_routing_layers -signal $signal_layers
@@ -40,8 +39,5 @@ if {$shortfalls eq ""} {
     write_def $build/clu_top.def
     write_verilog -remove_cells $fill_cells $build/clu_top.v
 
-    extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-    write_spef $build/clu_top.spef
-    read_spef $build/clu_top.spef
-    report_stage_timing 14_eco
+    extract_corners $build/clu_top
 }

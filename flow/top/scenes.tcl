@@ -12,21 +12,25 @@ proc read_top_corners {corners} {
     }
 }
 
-proc define_top_scenes {corners} {
+proc define_top_scenes {corners {extracted 0}} {
     global top_scene_files
     foreach mode {func shift} {
         foreach corner $corners {
-            define_scene ${mode}_$corner -mode $mode -liberty $top_scene_files($mode,$corner)
+            set parasitics [expr {$extracted ? [list -spef $corner] : {}}]
+            define_scene ${mode}_$corner -mode $mode -liberty $top_scene_files($mode,$corner) {*}$parasitics
         }
     }
 }
 
-proc load_top_scenes {} {
+proc load_top_scenes {{spef_prefix ""}} {
     global sdc_func sdc_shift signal_layers
     set ::clock_tree_built 1
     read_sdc -mode func $sdc_func
     read_sdc -mode shift $sdc_shift
-    define_top_scenes {slow fast}
+    if {$spef_prefix ne ""} {
+        read_corner_parasitics $spef_prefix {slow fast}
+    }
+    define_top_scenes {slow fast} [expr {$spef_prefix ne ""}]
     set_kit_parasitics $signal_layers
 }
 
