@@ -49,7 +49,11 @@ def tokens(text):
 
 
 def parse_liberty(path):
-    stream = list(tokens(Path(path).read_text())) + ["}"]
+    return parse_text(Path(path).read_text())
+
+
+def parse_text(text):
+    stream = list(tokens(text)) + ["}"]
     index = 0
 
     def values_until(end):
@@ -150,7 +154,12 @@ def model_arcs(path, cell_name):
         elif group.kind == "bus":
             pins.extend(group.find("pin"))
     arcs = {}
+    capacitance = {}
     for pin in pins:
+        for edge in ("rise", "fall"):
+            value = pin.attrs.get(f"{edge}_capacitance", pin.attrs.get("capacitance"))
+            if value is not None:
+                capacitance[(pin.args[0], edge)] = float(value)
         for timing in pin.find("timing"):
             kind = timing.attrs.get("timing_type", "combinational")
             related = timing.attrs.get("related_pin")
@@ -160,7 +169,46 @@ def model_arcs(path, cell_name):
             tables = {table.kind: Table(table, templates) for table in timing.groups
                       if table.kind in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")}
             arcs[(pin.args[0], kind, related, early)] = tables
-    return arcs
+    return arcs, capacitance
+
+
+# The kit's driving cells, as the sign-off's set_driving_cell gives them
+
+def kit_cell(path, name):
+    """The cell's group and the library's table templates, without parsing the whole library."""
+    text = Path(path).read_text()
+    pieces = []
+    for match in re.finditer(r'\b(lu_table_template\s*\([^)]*\)\s*\{[^}]*\})', text):
+        pieces.append(match.group(1))
+    start = re.search(r'\bcell\s*\(\s*"?' + re.escape(name) + r'"?\s*\)\s*\{', text)
+    if not start:
+        raise ValueError(f"no cell {name} in {path}")
+    depth = 0
+    for position in range(start.end() - 1, len(text)):
+        depth += {"{": 1, "}": -1}.get(text[position], 0)
+        if depth == 0:
+            break
+    else:
+        raise ValueError(f"unreadable cell {name} in {path}")
+    pieces.append(text[start.start():position + 1])
+    root = parse_text("library (kit) {\n" + "\n".join(pieces) + "\n}\n")
+    templates = {group.args[0]: group.attrs for group in root.groups if group.kind.endswith("_template") and group.args}
+    return root.find("cell")[0], templates
+
+
+def drive(kit, cell, pin, transition, load):
+    """Delay and output slew of a driving cell's pin for each output edge, from an input slew, at a load in pF."""
+    group, templates = kit
+    outputs = [each for each in group.find("pin") if each.args[0] == pin]
+    if not outputs or not outputs[0].find("timing"):
+        raise ValueError(f"no timing arc to {cell}/{pin}")
+    timing = outputs[0].find("timing")[0]
+    point = {"input_net_transition": transition, "total_output_net_capacitance": load}
+    unloaded = {"input_net_transition": transition, "total_output_net_capacitance": 0.0}
+    tables = {table.kind: Table(table, templates) for table in timing.groups}
+    # The timer counts the driver's delay beyond its delay into no load.
+    return {edge: (tables[f"cell_{edge}"].lookup(point) - tables[f"cell_{edge}"].lookup(unloaded),
+                   tables[f"{edge}_transition"].lookup(point)) for edge in ("rise", "fall")}
 
 
 # Sign-off figures
@@ -177,6 +225,7 @@ def signoff_ports(folder, mode, corner):
     slack = {}
     ports = {}
     derates = {"-early": 1.0, "-late": 1.0}
+    drivers = {}
     for line in table.read_text().splitlines():
         fields = line.split("\t")
         kind = fields[0]
@@ -198,6 +247,14 @@ def signoff_ports(folder, mode, corner):
             referenced = "-reference_pin" in fields
             for port in fields[-1].removeprefix("ports:").split(" "):
                 delays[(port, bound)] = (clock, value, referenced)
+        elif kind == "sdc" and fields[1] == "set_driving_cell":
+            options = dict(zip(fields[2:-1:2], fields[3:-1:2]))
+            driver = (options["-lib_cell"], options["-pin"], float(options.get("-input_transition_rise", 0)),
+                      float(options.get("-input_transition_fall", 0)))
+            for port in fields[-1].removeprefix("ports:").split(" "):
+                drivers[port] = driver
+        elif kind == "sdc" and fields[1] == "set_input_transition":
+            raise ValueError("set_input_transition is not read by this check")
         elif kind == "sdc" and fields[1] == "set_load":
             # The table gives loads in fF, the model pF.
             for port in fields[-1].removeprefix("ports:").split(" "):
@@ -209,7 +266,7 @@ def signoff_ports(folder, mode, corner):
             slack[key] = min(value, slack.get(key, value))
     for port, check in [key for key in slack if key[0] not in ports and not key[0] in delays_of(delays)]:
         del slack[(port, check)]
-    return clocks, uncertainty, reference, derates, delays, loads, slack, ports
+    return clocks, uncertainty, reference, derates, delays, loads, slack, ports, drivers
 
 
 def delays_of(delays):
@@ -231,25 +288,65 @@ def check_inputs(folder, files):
 
 # Comparison
 
-def model_slack(arcs, port, direction, check, clock_port, period, setup_margin, hold_margin, edge, slew, load):
-    point = {"related_pin_transition": slew, "constrained_pin_transition": slew,
-             "input_net_transition": slew, "total_output_net_capacitance": load}
-    if direction == "input":
-        kind = "setup_rising" if check == "setup" else "hold_rising"
-        tables = arcs.get((port, kind, clock_port, False)) or arcs.get((port, kind, clock_port, True))
+class Model:
+    """A block's Liberty model timed as an integrator's timer does: port drivers from the kit, loads, and the derates
+    on the model's delay arcs. The check arcs already hold the block's own derates."""
+
+    def __init__(self, arcs, capacitance, drivers, kit, derates):
+        self.arcs = arcs
+        self.capacitance = capacitance
+        self.drivers = drivers
+        self.kit = kit
+        self.derates = derates
+
+    def source(self, port, edge):
+        """Delay and slew from the port's driving cell into the model's pin, underated; none for an ideal port."""
+        if port not in self.drivers:
+            return 0.0, 0.0
+        cell, pin, rise, fall = self.drivers[port]
+        if cell not in self.kit:
+            raise ValueError(f"the driving cell {cell} of {port} is not in the kit's Liberty")
+        load = self.capacitance.get((port, edge))
+        if load is None:
+            raise ValueError(f"no capacitance for {port} in the model")
+        return drive(self.kit[cell], cell, pin, rise if edge == "rise" else fall, load)[edge]
+
+    def slack(self, port, direction, check, clock_port, period, setup_margin, hold_margin, reference, value, load):
+        late, early = self.derates["-late"], self.derates["-early"]
+        setup = check == "setup"
+        # The timer takes the reference pin's late arrival for max paths and its early one for min paths.
+        edge = reference * (late if setup else early)
+        clock_delay, clock_slew = self.source(clock_port, "rise")
+        if direction == "input":
+            kind = "setup_rising" if setup else "hold_rising"
+            tables = self.arcs.get((port, kind, clock_port, False)) or self.arcs.get((port, kind, clock_port, True))
+            if not tables:
+                return None
+            worst = None
+            for data_edge in ("rise", "fall"):
+                table = tables.get(f"{data_edge}_constraint")
+                if table is None:
+                    continue
+                data_delay, data_slew = self.source(port, data_edge)
+                need = table.lookup({"constrained_pin_transition": data_slew, "related_pin_transition": clock_slew})
+                if setup:
+                    arrival = edge + value + data_delay * late
+                    result = period + clock_delay * early - setup_margin - need - arrival
+                else:
+                    arrival = edge + value + data_delay * early
+                    result = arrival - clock_delay * late - need - hold_margin
+                worst = result if worst is None else min(worst, result)
+            return worst
+        tables = self.arcs.get((port, "rising_edge", clock_port, not setup))
         if not tables:
             return None
-        need = max(table.lookup(point) for name, table in tables.items() if name.endswith("constraint"))
-        if check == "setup":
-            return period - setup_margin - edge - need
-        return edge - need - hold_margin
-    tables = arcs.get((port, "rising_edge", clock_port, check == "hold"))
-    if not tables:
-        return None
-    delays = [table.lookup(point) for name, table in tables.items() if name.startswith("cell_")]
-    if check == "setup":
-        return period + edge - setup_margin - max(delays)
-    return min(delays) - edge - hold_margin
+        point = {"input_net_transition": clock_slew, "total_output_net_capacitance": load}
+        delays = [table.lookup(point) for name, table in tables.items() if name.startswith("cell_")]
+        if setup:
+            arrival = (clock_delay + max(delays)) * late
+            return period + edge - value - setup_margin - arrival
+        arrival = (clock_delay + min(delays)) * early
+        return arrival - (edge - value) - hold_margin
 
 
 def main():
@@ -260,15 +357,18 @@ def main():
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True, choices=sorted(CORNERS))
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
-    parser.add_argument("--slew", type=float, default=0.1, help="clock and data slew at the ports, ns")
+    parser.add_argument("--kit-lib", required=True, help="the kit's cell Liberty of the corner, for the port drivers")
     parser.add_argument("--timed", nargs=2, action="append", default=[], metavar=("NAME", "FILE"),
                         help="an input that the sign-off must have timed, by its name in report.json")
     args = parser.parse_args()
 
     try:
         check_inputs(args.signoff, args.timed)
-        arcs = model_arcs(args.lib, args.cell)
-        clocks, uncertainty, reference, derates, delays, loads, slack, ports = signoff_ports(args.signoff, args.mode, args.corner)
+        arcs, capacitance = model_arcs(args.lib, args.cell)
+        clocks, uncertainty, reference, derates, delays, loads, slack, ports, drivers = \
+            signoff_ports(args.signoff, args.mode, args.corner)
+        kit = {cell: kit_cell(args.kit_lib, cell) for cell in {driver[0] for driver in drivers.values()}}
+        model = Model(arcs, capacitance, drivers, kit, derates)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"lib: FAIL, {error}")
         return 1
@@ -292,14 +392,15 @@ def main():
             clock, value, referenced = delay
             period, clock_port = clocks[clock]
             # Inputs arrive the port delay after the reference pin's clock, and outputs are required that much
-            # before it. The sign-off derates the reference pin's clock path like any other: the late arrival
-            # launches inputs at setup and captures outputs at hold, the early one the other two.
-            late = (direction == "input") == (check == "setup")
-            latency = reference.get(clock, 0.0) * derates["-late" if late else "-early"] if referenced else 0.0
-            edge = latency + value if direction == "input" else latency - value
-            modeled = model_slack(arcs, port, direction, check, clock_port, period,
-                                  uncertainty.get((clock, "-setup"), 0.0), uncertainty.get((clock, "-hold"), 0.0),
-                                  edge, args.slew, loads.get(port, 0.0))
+            # before it. A delay without a reference pin counts from the clock's edge at its source.
+            latency = reference.get(clock, 0.0) if referenced else 0.0
+            try:
+                modeled = model.slack(port, direction, check, clock_port, period,
+                                      uncertainty.get((clock, "-setup"), 0.0), uncertainty.get((clock, "-hold"), 0.0),
+                                      latency, value, loads.get(port, 0.0))
+            except (ValueError, KeyError) as error:
+                print(f"lib: FAIL, {port} {check}: {error}")
+                return 1
             if signed is None and modeled is None:
                 continue
             if signed is None or modeled is None:
