@@ -27,7 +27,7 @@ foreach sram $srams {
     foreach pin {A_CLK B_CLK} { [$sram findITerm $pin] disconnect }
 }
 
-set cts_options [list -sink_clustering_size $cts_cluster_size]
+set cts_options [list -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers]
 run_hook cts
 clock_tree_synthesis {*}$cts_options
 estimate_parasitics -placement
