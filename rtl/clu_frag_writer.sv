@@ -30,28 +30,9 @@ module clu_frag_writer
   // The writer takes an item every cycle, so the merge is never held.
   assign in_ready = 1'b1;
 
-  // input register
-  logic  head_valid;
-  item_t head;
-  logic  gclk_head;
+  close_fields_t in_close;
 
-  clu_icg u_icg_head (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gclk(gclk_head));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      head_valid <= 1'b0;
-    end else begin
-      head_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge gclk_head or negedge rst_n) begin
-    if (!rst_n) begin
-      head <= '0;
-    end else begin
-      head <= in_item;
-    end
-  end
+  assign in_close = in_item.word[10:0];
 
   // Buffer space for the next cycle, for each step the write pointer can take in this one. The release pointer
   // comes from the far end of the partition, so it is copied into a local register first and a release is seen
@@ -68,7 +49,7 @@ module clu_frag_writer
   logic       stepped_close;
   logic       space;
 
-  assign pointer_after_close = write_pointer + 9'(head.count);
+  assign pointer_after_close = write_pointer + 9'(in_close.count);
   assign used                = write_pointer - release_pointer;
   assign used_after_close    = pointer_after_close - release_pointer;
 
@@ -95,16 +76,16 @@ module clu_frag_writer
     end
   end
 
-  // head item
+  // item from the merge
   logic take_cluster;
   logic write_cluster;
   logic drop_cluster;
   logic take_close;
 
-  assign take_cluster  = head_valid & !head.close;
+  assign take_cluster  = in_valid & !in_item.close;
   assign write_cluster = take_cluster & space;
   assign drop_cluster  = take_cluster & !space;
-  assign take_close    = head_valid & head.close;
+  assign take_close    = in_valid & in_item.close;
 
   // Open fragment. A close of n events reserves n words: the first event's trailer right behind its clusters, and
   // one trailer word for each other event behind that.
@@ -114,7 +95,7 @@ module clu_frag_writer
   logic [7:0] close_seq;
 
   always_comb begin
-    close_flags = head.flags;
+    close_flags = in_close.flags;
     if (fragment_overflow) begin
       close_flags[FLAG_OVERFLOW] = 1'b1;
     end
@@ -142,7 +123,7 @@ module clu_frag_writer
         write_pointer     <= pointer_after_close;
         fragment_length   <= '0;
         fragment_overflow <= 1'b0;
-        close_seq         <= close_seq + 8'(head.count);
+        close_seq         <= close_seq + 8'(in_close.count);
       end
     end
   end
@@ -204,10 +185,10 @@ module clu_frag_writer
     assign entries[i] = stored;
   end
 
-  // Trailers, oldest event first, in any cycle without a cluster write. With nothing owed, a close at the head
+  // Trailers, oldest event first, in any cycle without a cluster write. With nothing owed, an arriving close
   // writes its first trailer at once, which keeps an ordinary close as fast as a cluster.
   logic        trailers_owed;
-  logic        trailer_from_head;
+  logic        trailer_at_close;
   logic        trailer_written;
   logic        write_trailer;
   entry_t      trailer_entry;
@@ -218,13 +199,13 @@ module clu_frag_writer
   logic [7:0]  trailer_addr;
 
   assign trailers_owed     = trailer_seq != close_seq;
-  assign trailer_from_head = take_close & !trailers_owed;
+  assign trailer_at_close  = take_close & !trailers_owed;
   assign write_trailer     = !write_cluster & (trailers_owed | take_close);
   assign trailer_entry     = entries[trailer_seq[5:0]];
   assign trailer_written   = written[trailer_seq[5:0]];
 
   always_comb begin
-    if (trailer_from_head) begin
+    if (trailer_at_close) begin
       trailer_length = fragment_length;
       trailer_flags  = close_flags;
     end else if (trailer_written) begin
@@ -269,7 +250,7 @@ module clu_frag_writer
       sram_wr_data <= '0;
     end else if (write_cluster) begin
       sram_wr_addr <= write_pointer[7:0];
-      sram_wr_data <= head.word;
+      sram_wr_data <= in_item.word;
     end else begin
       sram_wr_addr <= trailer_addr;
       sram_wr_data <= {trailer_seq, trailer_flags, 4'd0};

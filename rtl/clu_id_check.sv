@@ -269,7 +269,7 @@ module clu_id_check
           open_packet <= stage2.packet;
           if (skipped != '0) begin
             item_valid    <= 1'b1;
-            item          <= '{close: 1'b1, flags: 4'(1 << FLAG_MISSING), count: 7'(skipped), word: 16'd0};
+            item          <= '{close: 1'b1, word: close_word(4'(1 << FLAG_MISSING), 7'(skipped))};
             count_skipped <= 1'b1;
           end
         end else begin
@@ -281,7 +281,7 @@ module clu_id_check
         if (open) begin
           item_valid <= 1'b1;
           if (word2[15]) begin
-            item           <= '{close: 1'b1, flags: 4'(1 << FLAG_FRAMING), count: 7'd1, word: 16'd0};
+            item           <= '{close: 1'b1, word: close_word(4'(1 << FLAG_FRAMING), 7'd1)};
             head           <= head + 1'b1;
             moved1         <= 1'b1;
             open           <= 1'b0;
@@ -289,14 +289,13 @@ module clu_id_check
             discard_packet <= stage2.packet;
             count_protocol <= 1'b1;
           end else begin
-            item <= '{close: 1'b0, flags: 4'd0, count: 7'd0, word: {1'b0, word2[14:0]}};
+            item <= '{close: 1'b0, word: {1'b0, word2[14:0]}};
           end
         end
       end else if (stage2.packet_end | stage2.framing) begin
         if (open) begin
           item_valid <= 1'b1;
-          item       <= '{close: 1'b1, flags: stage2.framing ? 4'(1 << FLAG_FRAMING) : 4'd0, count: 7'd1,
-                          word: 16'd0};
+          item       <= '{close: 1'b1, word: close_word(stage2.framing ? 4'(1 << FLAG_FRAMING) : 4'd0, 7'd1)};
           head       <= head + 1'b1;
           moved1     <= 1'b1;
           open       <= 1'b0;
@@ -304,7 +303,7 @@ module clu_id_check
         count_protocol <= stage2.framing & (open | stage2.empty);
       end else if (link_free & timed_out) begin
         item_valid    <= 1'b1;
-        item          <= '{close: 1'b1, flags: 4'(1 << FLAG_TIMEOUT), count: 7'd1, word: 16'd0};
+        item          <= '{close: 1'b1, word: close_word(4'(1 << FLAG_TIMEOUT), 7'd1)};
         head          <= head + 1'b1;
         moved1        <= 1'b1;
         open          <= 1'b0;

@@ -20,7 +20,8 @@ module clu_merge
   logic [10:0] held_strip;
   logic [3:0]  held_mask;
   logic        close_valid;
-  item_t       close_item;
+  logic [3:0]  close_flags;
+  logic [6:0]  close_count;
   logic        take;
 
   assign in_ready = out_ready & !close_valid;
@@ -64,6 +65,10 @@ module clu_merge
   assign merged_mask = held_mask | 4'(mask << offset[1:0]);
 
   // held cluster and pending close
+  close_fields_t in_close;
+
+  assign in_close = in_item.word[10:0];
+
   logic gclk_held;
   logic gclk_out;
   logic load_out;
@@ -95,12 +100,14 @@ module clu_merge
 
   always_ff @(posedge gclk_held or negedge rst_n) begin
     if (!rst_n) begin
-      held_row   <= 1'b0;
-      held_strip <= '0;
-      held_mask  <= '0;
-      close_item <= '0;
+      held_row    <= 1'b0;
+      held_strip  <= '0;
+      held_mask   <= '0;
+      close_flags <= '0;
+      close_count <= '0;
     end else if (in_item.close) begin
-      close_item <= in_item;
+      close_flags <= in_close.flags;
+      close_count <= in_close.count;
     end else if (mergeable) begin
       held_mask <= merged_mask;
     end else begin
@@ -114,11 +121,11 @@ module clu_merge
     if (!rst_n) begin
       out_item <= '0;
     end else if (close_valid) begin
-      out_item <= close_item;
+      out_item <= '{close: 1'b1, word: close_word(close_flags, close_count)};
     end else if (in_item.close & !held_valid) begin
       out_item <= in_item;
     end else begin
-      out_item <= '{close: 1'b0, flags: 4'd0, count: 7'd0, word: {held_row, held_strip, held_mask}};
+      out_item <= '{close: 1'b0, word: {held_row, held_strip, held_mask}};
     end
   end
 

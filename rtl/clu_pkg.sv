@@ -36,12 +36,20 @@ package clu_pkg;
 
   localparam logic [31:0] BLOCK_ID = 32'h434C5531;
 
-  // item between link units: a cluster, or a close of count events
+  // item between link units: a cluster word, or a close word
   typedef struct packed {
     logic        close;
-    logic [3:0]  flags;
-    logic [6:0]  count;
     logic [15:0] word;
   } item_t;
+
+  // close word: bits 10:0 hold its flags and the number of events it closes, the rest are zero
+  typedef struct packed {
+    logic [3:0] flags;
+    logic [6:0] count;
+  } close_fields_t;
+
+  function automatic logic [15:0] close_word(input logic [3:0] flags, input logic [6:0] count);
+    return {5'd0, flags, count};
+  endfunction
 
 endpackage

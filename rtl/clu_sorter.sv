@@ -1,7 +1,7 @@
 // Sort window of one link. Clusters are kept in SORT_WINDOW entries in ascending (row, strip) order behind the
-// entries of fragments that are already closed, which leave first. A new key is registered once, compared with
-// every entry in the next cycle and inserted in the cycle after, behind any equal keys. A close waits in a small
-// FIFO with the number of entries its fragment still has in the window and leaves after the last of them.
+// entries of fragments that are already closed, which leave first. A cluster from the expander's output register
+// is compared with every entry and inserted behind any equal keys in the same cycle. A close waits in a small FIFO
+// with the number of entries its fragment still has in the window and leaves after the last of them.
 module clu_sorter
   import clu_pkg::*;
 (
@@ -38,89 +38,24 @@ module clu_sorter
   entry_t entry [WINDOW];
   close_t close_fifo [CLOSE_DEPTH];
 
-  // key register, the root of the compare broadcast
-  logic  key_valid;
-  item_t key_item;
-  logic  gclk_key;
-
-  clu_icg u_icg_key (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gclk(gclk_key));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      key_valid <= 1'b0;
-    end else begin
-      key_valid <= in_valid;
-    end
-  end
-
-  always_ff @(posedge gclk_key or negedge rst_n) begin
-    if (!rst_n) begin
-      key_item <= '0;
-    end else begin
-      key_item <= in_item;
-    end
-  end
-
-  // compare with every entry
-  logic [WINDOW-1:0] goes_ahead;
-
-  always_comb begin
-    for (int i = 0; i < WINDOW; i++) begin
-      goes_ahead[i] = entry[i].valid &
-                      (!entry[i].open | ({entry[i].row, entry[i].strip} <= key_item.word[15:4]));
-    end
-  end
-
-  // insert stage, second root for the entry inputs
-  logic              insert_valid;
-  item_t             insert_item;
-  logic [WINDOW-1:0] ahead_compared;
-  logic              pop;
-  logic              popped_last;
-  logic              gclk_insert;
-
-  clu_icg u_icg_insert (.clk(clk), .enable(key_valid), .test_enable(scan_en), .gclk(gclk_insert));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      insert_valid <= 1'b0;
-      popped_last  <= 1'b0;
-    end else begin
-      insert_valid <= key_valid;
-      popped_last  <= pop;
-    end
-  end
-
-  always_ff @(posedge gclk_insert or negedge rst_n) begin
-    if (!rst_n) begin
-      insert_item    <= '0;
-      ahead_compared <= '0;
-    end else begin
-      insert_item    <= key_item;
-      ahead_compared <= goes_ahead;
-    end
-  end
-
-  logic insert_cluster;
-  logic insert_close;
-
-  assign insert_cluster = insert_valid & !insert_item.close;
-  assign insert_close   = insert_valid & insert_item.close;
-
-  // The compare saw the entries one cycle ago. A pop since then moved them down by one, and a close since then
-  // turned every entry into a closed one, which always goes before a new cluster.
+  // compare with every entry, closed ones always ahead
   logic [WINDOW:0] ahead;
 
-  logic [WINDOW-1:0] ahead_shifted;
-
-  assign ahead_shifted = popped_last ? {1'b0, ahead_compared[WINDOW-1:1]} : ahead_compared;
-
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
-      ahead[i] = ahead_shifted[i] | (entry[i].valid & !entry[i].open);
+      ahead[i] = entry[i].valid &
+                 (!entry[i].open | ({entry[i].row, entry[i].strip} <= in_item.word[15:4]));
     end
     ahead[WINDOW] = 1'b0;
   end
+
+  logic          insert_cluster;
+  logic          insert_close;
+  close_fields_t in_close;
+
+  assign insert_cluster = in_valid & !in_item.close;
+  assign insert_close   = in_valid & in_item.close;
+  assign in_close       = in_item.word[10:0];
 
   // output choice
   logic full;
@@ -129,6 +64,7 @@ module clu_sorter
   logic close_waits;
   logic early_pop;
   logic send_close;
+  logic pop;
   logic insert;
   logic drop;
 
@@ -143,8 +79,8 @@ module clu_sorter
   // entries
   entry_t new_entry;
 
-  assign new_entry = '{valid: 1'b1, open: 1'b1, row: insert_item.word[15], strip: insert_item.word[14:4],
-                       mask: insert_item.word[3:0]};
+  assign new_entry = '{valid: 1'b1, open: 1'b1, row: in_item.word[15], strip: in_item.word[14:4],
+                       mask: in_item.word[3:0]};
 
   for (genvar i = 0; i < WINDOW; i++) begin : g_entry
     entry_t above;
@@ -224,8 +160,8 @@ module clu_sorter
   logic   gclk_close;
 
   assign new_close.valid  = 1'b1;
-  assign new_close.flags  = insert_item.flags | (overflow ? 4'(1 << FLAG_OVERFLOW) : 4'd0);
-  assign new_close.events = insert_item.count;
+  assign new_close.flags  = in_close.flags | (overflow ? 4'(1 << FLAG_OVERFLOW) : 4'd0);
+  assign new_close.events = in_close.count;
   assign new_close.left   = open_count;
 
   assign close_enable = insert_close | send_close | (pop & close_waits);
@@ -310,9 +246,9 @@ module clu_sorter
       out_item <= '0;
     end else begin
       if (send_close) begin
-        out_item <= '{close: 1'b1, flags: close_fifo[0].flags, count: close_fifo[0].events, word: 16'd0};
+        out_item <= '{close: 1'b1, word: close_word(close_fifo[0].flags, close_fifo[0].events)};
       end else begin
-        out_item <= '{close: 1'b0, flags: 4'd0, count: 7'd0, word: {entry[0].row, entry[0].strip, entry[0].mask}};
+        out_item <= '{close: 1'b0, word: {entry[0].row, entry[0].strip, entry[0].mask}};
       end
     end
   end
