@@ -60,6 +60,8 @@ module clu_part
   logic [64*4-1:0] table_tag;
   logic [7:0]      table_count;
   logic [7:0]      table_expired;
+  logic            timeout_write;
+  logic [7:0]      timeout_data;
   logic [7:0]      timeout;
 
   clu_trig_table u_trig_table (
@@ -71,6 +73,8 @@ module clu_part
     .trig_bcid     (trig_bcid),
     .trig_seq      (trig_seq),
     .trig_tag      (trig_tag),
+    .timeout_write (timeout_write),
+    .timeout_data  (timeout_data),
     .timeout       (timeout),
     .table_l0id    (table_l0id),
     .table_bcid    (table_bcid),
@@ -84,18 +88,20 @@ module clu_part
   logic [LINKS*4-1:0]    count_inc;
 
   clu_part_regs u_regs (
-    .clk        (clk),
-    .rst_n      (part_rst_n),
-    .scan_en    (scan_en),
-    .cfg_valid  (cfg_valid),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_rvalid (cfg_rvalid),
-    .cfg_rdata  (cfg_rdata),
-    .chip_order (chip_order),
-    .timeout    (timeout),
-    .count_inc  (count_inc)
+    .clk           (clk),
+    .rst_n         (part_rst_n),
+    .scan_en       (scan_en),
+    .cfg_valid     (cfg_valid),
+    .cfg_write     (cfg_write),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_rvalid    (cfg_rvalid),
+    .cfg_rdata     (cfg_rdata),
+    .chip_order    (chip_order),
+    .timeout_write (timeout_write),
+    .timeout_data  (timeout_data),
+    .timeout       (timeout),
+    .count_inc     (count_inc)
   );
 
   // links

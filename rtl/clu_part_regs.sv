@@ -1,7 +1,8 @@
-// Partition registers: the six chip-order tables, the 24 error counters and the TIMEOUT copy on the cfg_ bus.
-// A request is captured at the port and performed in the next cycle, and its read data are selected in two
-// registered steps, so cfg_rvalid pulses 3 cycles after cfg_valid. Counters take registered increments and saturate
-// at 0xFFFF, and a write sets a counter to 0, or to 1 when an increment lands in the same cycle.
+// Partition registers: the six chip-order tables, the 24 error counters and TIMEOUT on the cfg_ bus. A request is
+// captured at the port and performed in the next cycle, which also selects the read data into one register, and the
+// answer follows from a second register, so cfg_rvalid pulses 3 cycles after cfg_valid. TIMEOUT itself is kept in
+// the trigger table. Counters take registered increments and saturate at 0xFFFF, and a write sets a counter to 0,
+// or to 1 when an increment lands in the same cycle.
 module clu_part_regs
   import clu_pkg::*;
 (
@@ -17,7 +18,9 @@ module clu_part_regs
   output logic               cfg_rvalid,
   output logic [15:0]        cfg_rdata,
   output logic [6*16*5-1:0]  chip_order,
-  output logic [7:0]         timeout,
+  output logic               timeout_write,
+  output logic [7:0]         timeout_data,
+  input  logic [7:0]         timeout,
   input  logic [6*4-1:0]     count_inc
 );
 
@@ -142,93 +145,49 @@ module clu_part_regs
     assign counters[index] = value;
   end
 
-  // timeout copy
-  logic [7:0] timeout_value;
+  // TIMEOUT is held in the trigger table, which uses it
+  assign timeout_write = write_strobe & is_timeout;
+  assign timeout_data  = (request_wdata < 8'(TIMEOUT_MIN)) ? 8'(TIMEOUT_MIN) : request_wdata;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      timeout_value <= 8'(TIMEOUT_RESET);
-    end else if (write_strobe & is_timeout) begin
-      timeout_value <= (request_wdata[7:0] < 8'(TIMEOUT_MIN)) ? 8'(TIMEOUT_MIN) : request_wdata[7:0];
+  // read, first step: the addressed register
+  logic [15:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (is_table) begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (table_link == 3'(link)) begin
+          read_value = {11'd0, table_entries[link][table_entry]};
+        end
+      end
+    end else if (is_counter) begin
+      read_value = (counter_index < 5'(COUNTERS)) ? counters[counter_index] : '0;
+    end else if (is_timeout) begin
+      read_value = {8'd0, timeout};
     end
   end
 
-  assign timeout = timeout_value;
-
-  // read, first step: one entry of every table and one counter
   logic        select_valid;
-  logic        select_table;
-  logic        select_counter;
-  logic        select_timeout;
-  logic [2:0]  select_link;
-  logic [4:0]  select_entries [LINKS];
-  logic [15:0] select_count;
-  logic [7:0]  select_timeout_value;
+  logic [15:0] select_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
+      select_value <= '0;
     end else begin
       select_valid <= request_valid;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_table         <= 1'b0;
-      select_counter       <= 1'b0;
-      select_timeout       <= 1'b0;
-      select_link          <= '0;
-      select_entries       <= '{default: '0};
-      select_count         <= '0;
-      select_timeout_value <= '0;
-    end else if (request_valid & ~request_write) begin
-      select_table   <= is_table;
-      select_counter <= is_counter;
-      select_timeout <= is_timeout;
-      select_link    <= table_link;
-      for (int link = 0; link < LINKS; link++) begin
-        select_entries[link] <= table_entries[link][table_entry];
-      end
-      select_count         <= (counter_index < 5'(COUNTERS)) ? counters[counter_index] : '0;
-      select_timeout_value <= timeout_value;
+      select_value <= (request_valid & ~request_write) ? read_value : '0;
     end
   end
 
   // read, second step: the answer
-  logic        select_read;
-  logic [15:0] answer;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select_read <= 1'b0;
-    end else begin
-      select_read <= request_valid & ~request_write;
-    end
-  end
-
-  always_comb begin
-    answer = '0;
-    if (select_table) begin
-      for (int link = 0; link < LINKS; link++) begin
-        if (select_link == 3'(link)) begin
-          answer = {11'd0, select_entries[link]};
-        end
-      end
-    end else if (select_counter) begin
-      answer = select_count;
-    end else if (select_timeout) begin
-      answer = {8'd0, select_timeout_value};
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid <= 1'b0;
       cfg_rdata  <= '0;
     end else begin
       cfg_rvalid <= select_valid;
-      cfg_rdata  <= select_read ? answer : '0;
+      cfg_rdata  <= select_value;
     end
   end
 

@@ -14,7 +14,9 @@ module clu_trig_table
   input  logic [3:0]      trig_bcid,
   input  logic [7:0]      trig_seq,
   input  logic [3:0]      trig_tag,
-  input  logic [7:0]      timeout,
+  input  logic            timeout_write,
+  input  logic [7:0]      timeout_data,
+  output logic [7:0]      timeout,
   output logic [64*7-1:0] table_l0id,
   output logic [64*4-1:0] table_bcid,
   output logic [64*4-1:0] table_tag,
@@ -30,18 +32,15 @@ module clu_trig_table
   logic [3:0] write_bcid;
   logic [7:0] write_seq;
   logic [3:0] write_tag;
-  logic [7:0] timeout_units;
   logic       gclk_port;
 
   clu_icg u_icg_port (.clk(clk), .enable(trig_valid), .test_enable(scan_en), .gclk(gclk_port));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write         <= 1'b0;
-      timeout_units <= 8'(TIMEOUT_RESET);
+      write <= 1'b0;
     end else begin
-      write         <= trig_valid;
-      timeout_units <= timeout;
+      write <= trig_valid;
     end
   end
 
@@ -58,6 +57,19 @@ module clu_trig_table
       write_tag  <= trig_tag;
     end
   end
+
+  // TIMEOUT register, written from the register block
+  logic [7:0] timeout_units;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_units <= 8'(TIMEOUT_RESET);
+    end else if (timeout_write) begin
+      timeout_units <= timeout_data;
+    end
+  end
+
+  assign timeout = timeout_units;
 
   // unit counter
   logic [3:0] cycle;
