@@ -45,7 +45,7 @@ Each link delivers at most one 16-bit word every 2 cycles, so each per-link unit
      - the six units above and the link's fragment buffer
    * - ``clu_trig_table``
      - per partition
-     - 64 pending events (L0ID, BCID, tag, time stamp) indexed by sequence number, and the timeout pointer
+     - 64 pending events (L0ID, BCID, tag, time stamp) by sequence number, ``TIMEOUT`` and the expiry pointer
    * - ``clu_part_done``
      - per partition
      - reports each event once all six links have closed it, with the six error flags, in event order
@@ -54,7 +54,7 @@ Each link delivers at most one 16-bit word every 2 cycles, so each per-link unit
      - streams the partition's fragments of each requested event on two lanes under credits
    * - ``clu_part_regs``
      - per partition
-     - chip-order tables, error counters and timeout on the ``cfg_`` bus
+     - chip-order tables and error counters on the ``cfg_`` bus, ``TIMEOUT`` writes and reads
    * - ``clu_trig_in``
      - top
      - trigger port registers, sequence numbers, pending count, status init, broadcast
@@ -98,6 +98,20 @@ The ID check sends the expander a stream of *items*, at most one a cycle:
 - a close, with a count and a flag set. The count is 1 for an ordinary close and the number of skipped events for
   a skip, so one item closes every event that a header skips.
 
+An item is 17 bits, a close bit and a 16-bit word, in every register from the ID check to the writer.
+
+.. list-table:: Item word (16 bits)
+   :header-rows: 1
+
+   * - Item
+     - Bits
+   * - cluster, from the ID check
+     - 15 zero, 14:11 chip position, 10:3 address, 2:0 pattern
+   * - cluster, from the expander on
+     - 15 row, 14:4 strip, 3:0 mask, as in the fragment buffer
+   * - close
+     - 15:11 zero, 10:7 flags (bit 7 missing, 8 timeout, 9 overflow, 10 framing), 6:0 count
+
 Its timeout closes wait for a free cycle, since link items have priority. A header closes at most one run of skipped
 events, a packet end or framing error closes one fragment, and each cluster gives one item, so a link gives at most
 2 items in any 2 cycles.
@@ -110,8 +124,9 @@ and computes row, strip and mask as :doc:`interface` gives. It takes 2 stages. C
 ``clu_sorter`` keeps ``SORT_WINDOW`` entries in ascending key order, the head first. Each entry has a valid bit,
 an *open* bit, the row, the strip and the mask. Entries of closed fragments rank ahead of every open entry, and
 within each group the key is (row, strip). So entries of fragments already closed always leave first, and a new fragment's clusters never mix with an older one's (design review
-DR-01). An insertion is broadcast to every entry, which compares in one cycle, and the entries shift in the next. The
-broadcast key is registered once and buffered as a tree, because the window size sets its fanout.
+DR-01). A cluster from the expander's output register is compared with every entry, and the entries shift to take it
+in the same cycle, behind any equal keys. This cycle was timed at a window of 4 only. A larger window adds compare
+fanout and shift depth to it, so its timing must be checked again.
 
 A close does not enter the window. It goes into the sorter's close FIFO (8 entries) with the number of entries that
 were open at that moment, and every open bit is cleared in the same cycle. The sorter's output then gives, in order,
@@ -121,16 +136,18 @@ window cannot overfill with older entries: a closed fragment drains at one a cyc
 every 2 cycles.
 
 ``clu_merge`` holds one cluster and merges the next into it when :doc:`interface` allows. A close flushes the held
-cluster first, so it leaves the merge one cycle late. The output is one item a cycle.
+cluster first, so it leaves the merge one cycle late, and only its flags and count are kept meanwhile. The output is
+one item a cycle.
 
-``clu_frag_writer`` takes one item every cycle, so it never holds the merge, and writes at most one buffer word a
-cycle. It writes a cluster only when more than 64 words are free, and otherwise drops it and flags the fragment. A
-close of n events also takes one cycle. The write pointer jumps past n trailer words, the first right behind the
-fragment's clusters, and the clusters of the next fragment are written behind them as they come. The trailers follow in
-event order, one in each cycle in which no cluster needs the write port. Each trailer write tells ``clu_part_done`` the
-close and its error flag and lets the reader have the event's cluster count, so the reader and ``clu_part_done`` see
-every close in sequence order. With nothing owed, an ordinary close writes its trailer in its own cycle. The trailer's
-sequence number is the writer's own 8-bit count of the events that the link closes.
+``clu_frag_writer`` works straight from the merge's output register. It takes one item every cycle, so it never holds
+the merge, and writes at most one buffer word a cycle. It writes a cluster only when more than 64 words are free, and
+otherwise drops it and flags the fragment. A close of n events also takes one cycle. The write pointer jumps past n
+trailer words, the first right behind the fragment's clusters, and the clusters of the next fragment are written behind
+them as they come. The trailers follow in event order, one in each cycle in which no cluster needs the write port. Each
+trailer write tells ``clu_part_done`` the close and its error flag and lets the reader have the event's cluster count,
+so the reader and ``clu_part_done`` see every close in sequence order. With nothing owed, an ordinary close writes its
+trailer in its own cycle. The trailer's sequence number is the writer's own 8-bit count of the events that the link
+closes.
 
 What the owed trailers need is kept in an event store of 64 entries, one for each pending event, indexed by sequence
 number. An entry holds the fragment's cluster count, the trailer flags and a written bit. A close writes only the entry
@@ -178,8 +195,10 @@ still in flight and leaves no bubble between fragments (DR-03). It skips the tra
 error flags), releases the fragment's words, and sends ``frag_last`` once all six fragments of the event have been
 sent. Each lane has 16 credits, one for each word of the top's stream FIFO.
 
-``clu_part_regs`` decodes the ``cfg_`` bus. It holds the six 16-entry chip-order tables, the 24 error counters and the
-``TIMEOUT`` copy. Each request is answered with exactly one ``cfg_rvalid`` pulse (writes too), 3 cycles after it.
+``clu_part_regs`` decodes the ``cfg_`` bus. It holds the six 16-entry chip-order tables and the 24 error counters.
+``TIMEOUT`` is kept only in the trigger table, which uses it, and the register block writes and reads it there. Each
+request is answered with exactly one ``cfg_rvalid`` pulse (writes too), 3 cycles after it. The request is registered
+at the port, the addressed value is selected into one register in the next cycle, and the answer register follows.
 Chip-order writes store ``wdata[4:0]``, ``TIMEOUT`` stores ``wdata[7:0]`` (at least 32), and a counter write clears
 the counter whatever the data.
 
@@ -455,6 +474,14 @@ The planned size is corrected to what the frozen RTL synthesizes to, and the out
 
 About 60% of a partition's cell area is flops. Three attempts to recover area from that storage are recorded in
 ``runs/area-1.rst`` to ``runs/area-3.rst``; none meets the allocation and none was adopted (review case REV-5).
+
+The RTL has since been cut down where run ``storage-audit`` (question 4) found stages and bits that the function does
+not need at a window of 4: the 17-bit items, the sorter's single compare-and-insert stage, the writer without an input
+register, and ``TIMEOUT`` kept once (commits ``0783e38`` and ``70c3c19``). ``make synth-part`` at ``70c3c19`` gives
+60,141 cells and 13,433 registers (61,693 and 14,470 in the release build's synthesis), and ``make part`` places it at
+62% in a core of 3751.20 x 706.86 um with 1,298,738 um2 of cells and +0.337 ns of setup slack at the slow corner with
+ideal clocks. The partition has not been routed or signed off at this RTL, so the outline and every sign-off figure
+above are still those of release 1.0.
 
 Two kinds of figure in these documents are estimates. The top's own timing reads each partition through its Liberty
 view, an abstract of the routed partition, so the flat timing of ``make flat-timing`` is the figure that counts across
