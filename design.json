@@ -21,6 +21,7 @@
     "rtl/clu_part_regs.sv",
     "rtl/clu_part.sv",
     "rtl/clu_trig_in.sv",
+    "rtl/clu_expiry.sv",
     "rtl/clu_status_table.sv",
     "rtl/clu_stream_fifo.sv",
     "rtl/clu_packer.sv",

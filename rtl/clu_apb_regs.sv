@@ -1,8 +1,8 @@
 // APB3 slave with a four-phase crossing to the core clock.
 // The pclk side holds the address, direction and write data of a new access and raises req. The clk side commits the
 // access in the cycle in which its synchronizer first shows req, runs it on the top registers or on one partition's
-// cfg_ bus (all four for TIMEOUT writes), and raises ack with the answer held. Each side, after its own reset, starts
-// nothing until it has seen the other side idle, so either reset may land anywhere in an access.
+// cfg_ bus, and raises ack with the answer held. Each side, after its own reset, starts nothing until it has seen
+// the other side idle, so either reset may land anywhere in an access.
 module clu_apb_regs
   import clu_pkg::*;
 (
@@ -26,6 +26,9 @@ module clu_apb_regs
   input  logic [15:0] events_sent,
   output logic        clear_dropped,
   output logic        clear_sent,
+  output logic        timeout_write,
+  output logic [7:0]  timeout_new,
+  input  logic [7:0]  timeout,
   output logic [3:0]  cfg_valid,
   output logic        cfg_write,
   output logic [6:0]  cfg_addr,
@@ -35,7 +38,6 @@ module clu_apb_regs
 );
 
   localparam logic [6:0] LOCAL_COUNTER_BASE = 7'h60;
-  localparam logic [6:0] LOCAL_TIMEOUT = 7'h78;
 
   // signals that cross between the clocks
   logic        req;
@@ -179,11 +181,8 @@ module clu_apb_regs
     end
   end
 
-  // top registers
-  logic [7:0]  timeout;
-  logic [7:0]  timeout_new;
+  // top registers, TIMEOUT held in the expiry unit
   logic [31:0] top_rdata;
-  logic        timeout_write;
 
   assign timeout_new = cmd_wdata[7:0] < 8'(TIMEOUT_MIN) ? 8'(TIMEOUT_MIN) : cmd_wdata[7:0];
   assign timeout_write = state == DECODE && is_top && cmd_write && cmd_addr[2:0] == 3'd1;
@@ -196,14 +195,6 @@ module clu_apb_regs
       3'd3:    top_rdata = {25'd0, pending};
       default: top_rdata = {16'd0, events_sent};
     endcase
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      timeout <= 8'(TIMEOUT_RESET);
-    end else if (timeout_write) begin
-      timeout <= timeout_new;
-    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -258,13 +249,7 @@ module clu_apb_regs
     end else if (state == DECODE) begin
       cmd_chip_order <= is_chip_order;
       cmd_part       <= part;
-      if (timeout_write) begin
-        cfg_valid <= 4'hF;
-        cfg_write <= 1'b1;
-        cfg_addr  <= LOCAL_TIMEOUT;
-        cfg_wdata <= {8'd0, timeout_new};
-        waiting   <= 4'hF;
-      end else if (is_chip_order || is_counter) begin
+      if (is_chip_order || is_counter) begin
         cfg_valid <= 4'(1) << part;
         cfg_write <= cmd_write;
         cfg_addr  <= is_chip_order ? {local_link, cmd_addr[3:0]}
@@ -284,7 +269,7 @@ module clu_apb_regs
   logic [31:0] next_rdata;
   logic        next_error;
 
-  assign decode_done = state == DECODE && !timeout_write && (is_top || !(is_chip_order || is_counter));
+  assign decode_done = state == DECODE && (is_top || !(is_chip_order || is_counter));
   assign finish = decode_done || (state == CFG_WAIT && waiting_left == '0);
 
   always_comb begin

@@ -12,6 +12,7 @@ module clu_part
   input  logic [3:0]  trig_bcid,
   input  logic [7:0]  trig_seq,
   input  logic [3:0]  trig_tag,
+  input  logic [7:0]  trig_expired,
   input  logic        cfg_valid,
   input  logic        cfg_write,
   input  logic [6:0]  cfg_addr,
@@ -60,7 +61,6 @@ module clu_part
   logic [64*4-1:0] table_tag;
   logic [7:0]      table_count;
   logic [7:0]      table_expired;
-  logic [7:0]      timeout;
 
   clu_trig_table u_trig_table (
     .clk           (clk),
@@ -71,7 +71,7 @@ module clu_part
     .trig_bcid     (trig_bcid),
     .trig_seq      (trig_seq),
     .trig_tag      (trig_tag),
-    .timeout       (timeout),
+    .trig_expired  (trig_expired),
     .table_l0id    (table_l0id),
     .table_bcid    (table_bcid),
     .table_tag     (table_tag),
@@ -94,7 +94,6 @@ module clu_part
     .cfg_rvalid (cfg_rvalid),
     .cfg_rdata  (cfg_rdata),
     .chip_order (chip_order),
-    .timeout    (timeout),
     .count_inc  (count_inc)
   );
 

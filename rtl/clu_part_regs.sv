@@ -1,4 +1,4 @@
-// Partition registers: the six chip-order tables, the 24 error counters and the TIMEOUT copy on the cfg_ bus.
+// Partition registers: the six chip-order tables and the 24 error counters on the cfg_ bus.
 // A request is captured at the port and performed in the next cycle, and its read data are selected in two
 // registered steps, so cfg_rvalid pulses 3 cycles after cfg_valid. Counters take registered increments and saturate
 // at 0xFFFF, and a write sets a counter to 0, or to 1 when an increment lands in the same cycle.
@@ -17,7 +17,6 @@ module clu_part_regs
   output logic               cfg_rvalid,
   output logic [15:0]        cfg_rdata,
   output logic [6*16*5-1:0]  chip_order,
-  output logic [7:0]         timeout,
   input  logic [6*4-1:0]     count_inc
 );
 
@@ -25,13 +24,13 @@ module clu_part_regs
   localparam int ENTRIES = 16;
   localparam int COUNTERS = LINKS * 4;
   localparam logic [6:0] COUNTER_BASE = 7'h60;
-  localparam logic [6:0] TIMEOUT_ADDR = 7'h78;
+  localparam logic [6:0] COUNTER_END = 7'h78;
 
   // request capture at the port
   logic        request_valid;
   logic        request_write;
   logic [6:0]  request_addr;
-  logic [7:0]  request_wdata;
+  logic [4:0]  request_wdata;
   logic        gclk_request;
 
   clu_icg u_icg_request (.clk(clk), .enable(cfg_valid), .test_enable(scan_en), .gclk(gclk_request));
@@ -52,21 +51,19 @@ module clu_part_regs
     end else begin
       request_write <= cfg_write;
       request_addr  <= cfg_addr;
-      request_wdata <= cfg_wdata[7:0];
+      request_wdata <= cfg_wdata[4:0];
     end
   end
 
   // decode
   logic        is_table;
   logic        is_counter;
-  logic        is_timeout;
   logic [2:0]  table_link;
   logic [3:0]  table_entry;
   logic [4:0]  counter_index;
 
   assign is_table       = request_addr < COUNTER_BASE;
-  assign is_counter     = (request_addr >= COUNTER_BASE) && (request_addr < TIMEOUT_ADDR);
-  assign is_timeout     = request_addr == TIMEOUT_ADDR;
+  assign is_counter     = (request_addr >= COUNTER_BASE) && (request_addr < COUNTER_END);
   assign table_link     = request_addr[6:4];
   assign table_entry    = request_addr[3:0];
   assign counter_index  = request_addr[4:0];
@@ -93,7 +90,7 @@ module clu_part_regs
         if (!rst_n) begin
           value <= 5'(2 * entry);
         end else if (table_write && table_entry == 4'(entry)) begin
-          value <= request_wdata[4:0];
+          value <= request_wdata;
         end
       end
 
@@ -142,28 +139,13 @@ module clu_part_regs
     assign counters[index] = value;
   end
 
-  // timeout copy
-  logic [7:0] timeout_value;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      timeout_value <= 8'(TIMEOUT_RESET);
-    end else if (write_strobe & is_timeout) begin
-      timeout_value <= (request_wdata[7:0] < 8'(TIMEOUT_MIN)) ? 8'(TIMEOUT_MIN) : request_wdata[7:0];
-    end
-  end
-
-  assign timeout = timeout_value;
-
   // read, first step: one entry of every table and one counter
   logic        select_valid;
   logic        select_table;
   logic        select_counter;
-  logic        select_timeout;
   logic [2:0]  select_link;
   logic [4:0]  select_entries [LINKS];
   logic [15:0] select_count;
-  logic [7:0]  select_timeout_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -175,23 +157,19 @@ module clu_part_regs
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      select_table         <= 1'b0;
-      select_counter       <= 1'b0;
-      select_timeout       <= 1'b0;
-      select_link          <= '0;
-      select_entries       <= '{default: '0};
-      select_count         <= '0;
-      select_timeout_value <= '0;
+      select_table   <= 1'b0;
+      select_counter <= 1'b0;
+      select_link    <= '0;
+      select_entries <= '{default: '0};
+      select_count   <= '0;
     end else if (request_valid & ~request_write) begin
       select_table   <= is_table;
       select_counter <= is_counter;
-      select_timeout <= is_timeout;
       select_link    <= table_link;
       for (int link = 0; link < LINKS; link++) begin
         select_entries[link] <= table_entries[link][table_entry];
       end
-      select_count         <= (counter_index < 5'(COUNTERS)) ? counters[counter_index] : '0;
-      select_timeout_value <= timeout_value;
+      select_count <= (counter_index < 5'(COUNTERS)) ? counters[counter_index] : '0;
     end
   end
 
@@ -217,8 +195,6 @@ module clu_part_regs
       end
     end else if (select_counter) begin
       answer = select_count;
-    end else if (select_timeout) begin
-      answer = {8'd0, select_timeout_value};
     end
   end
 

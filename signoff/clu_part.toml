@@ -31,8 +31,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
-reason = "the cfg_ bus carries 16 bits for every register, and the partition's registers hold at most 8 (a counter clear ignores its data)"
+names = ["cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the cfg_ bus carries 16 bits for every register, and the partition's registers hold at most 5 (a counter clear ignores its data)"
 
 [[allow]]
 what = "unread_input"
