@@ -46,8 +46,8 @@ set_output_delay {*}$outside -max $budget [get_ports {cfg_rvalid cfg_rdata*}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_rvalid cfg_rdata*}]
 
 # Done messages
-set_output_delay {*}$outside -max $budget [get_ports {done_valid done_seq* done_err* done_tag*}]
-set_output_delay {*}$outside -min 0 [get_ports {done_valid done_seq* done_err* done_tag*}]
+set_output_delay {*}$outside -max $budget [get_ports {done_valid done_seq* done_err*}]
+set_output_delay {*}$outside -min 0 [get_ports {done_valid done_seq* done_err*}]
 set_input_delay {*}$outside -max $budget [get_ports done_ready]
 set_input_delay {*}$outside -min 0 [get_ports done_ready]
 

@@ -81,8 +81,8 @@ module clu_event_builder (
 
   // Poll results go straight from the SRAM data flops into the entry of their event.
   logic [2:0]  returned [2];
-  logic [19:0] low_entry [8];
-  logic [14:0] high_entry [8];
+  logic [22:0] low_entry [8];
+  logic [11:0] high_entry [8];
 
   for (genvar b = 0; b < 2; b++) begin : g_return
     always_ff @(posedge clk or negedge rst_n) begin
@@ -97,8 +97,8 @@ module clu_event_builder (
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic        gclk_low;
     logic        gclk_high;
-    logic [19:0] low;
-    logic [14:0] high;
+    logic [22:0] low;
+    logic [11:0] high;
 
     clu_icg u_icg_low (
       .clk         (clk),
@@ -114,22 +114,23 @@ module clu_event_builder (
       .gclk        (gclk_high)
     );
 
-    // tags and error flags of partitions 1 and 0, then tag 2 and the error flags of partitions 3 and 2
+    // BCID, L0ID and the error flags of partitions 1 and 0, then the error flags of partitions 3 and 2
     always_ff @(posedge gclk_low) begin
-      low <= {poll_data[31:22], poll_data[15:6]};
+      low <= {poll_data[27:24], poll_data[22:16], poll_data[13:8], poll_data[5:0]};
     end
 
     always_ff @(posedge gclk_high) begin
-      high <= {poll_data[46:44], poll_data[59:54], poll_data[43:38]};
+      high <= {poll_data[45:40], poll_data[37:32]};
     end
 
     assign low_entry[i] = low;
     assign high_entry[i] = high;
   end
 
-  // The done flags, partition 3's tag and the top bit of partition 2's tag are not needed.
+  // The done bits and the unused bits of each byte are not needed.
   logic [28:0] unused_poll;
-  assign unused_poll = {poll_data[63:60], poll_data[53:47], poll_data[37:32], poll_data[21:16], poll_data[5:0]};
+  assign unused_poll = {poll_data[63:46], poll_data[39:38], poll_data[31:28], poll_data[23], poll_data[15:14],
+                        poll_data[7:6]};
 
   // the event being streamed and the one after it
   logic [2:0]  next_index;
@@ -138,8 +139,8 @@ module clu_event_builder (
   logic [10:0] header_id;
   logic [10:0] next_id;
   logic [23:0] event_errors;
-  logic [19:0] low_now;
-  logic [14:0] high_now;
+  logic [22:0] low_now;
+  logic [11:0] high_now;
 
   assign header_ready = low_ahead != '0 && high_ahead != '0;
   assign next_ready = low_ahead >= 3'd2 && high_ahead >= 3'd2;
@@ -148,11 +149,10 @@ module clu_event_builder (
   assign low_now = low_entry[event_seq[2:0]];
   assign high_now = high_entry[event_seq[2:0]];
 
-  // L0ID is {tag 1 [2:0], tag 0}, BCID is {tag 2 [2:0], tag 1 [3]}
-  assign header_id = {low_now[18:16], low_now[9:6], high_now[14:12], low_now[19]};
-  assign next_id = {low_entry[next_index][18:16], low_entry[next_index][9:6], high_entry[next_index][14:12],
-                    low_entry[next_index][19]};
-  assign event_errors = {high_now[11:0], low_now[15:10], low_now[5:0]};
+  // L0ID, then BCID
+  assign header_id = {low_now[18:12], low_now[22:19]};
+  assign next_id = {low_entry[next_index][18:12], low_entry[next_index][22:19]};
+  assign event_errors = {high_now, low_now[11:0]};
 
   // stream FIFOs, one beside each partition
   logic [7:0]   lane_current;

@@ -11,7 +11,6 @@ module clu_part
   input  logic [6:0]  trig_l0id,
   input  logic [3:0]  trig_bcid,
   input  logic [7:0]  trig_seq,
-  input  logic [3:0]  trig_tag,
   input  logic [7:0]  trig_expired,
   input  logic        cfg_valid,
   input  logic        cfg_write,
@@ -22,7 +21,6 @@ module clu_part
   output logic        done_valid,
   output logic [7:0]  done_seq,
   output logic [5:0]  done_err,
-  output logic [3:0]  done_tag,
   input  logic        done_ready,
   input  logic        evt_go,
   input  logic [7:0]  evt_seq,
@@ -58,7 +56,6 @@ module clu_part
   // trigger table
   logic [64*7-1:0] table_l0id;
   logic [64*4-1:0] table_bcid;
-  logic [64*4-1:0] table_tag;
   logic [7:0]      table_count;
   logic [7:0]      table_expired;
 
@@ -70,11 +67,9 @@ module clu_part
     .trig_l0id     (trig_l0id),
     .trig_bcid     (trig_bcid),
     .trig_seq      (trig_seq),
-    .trig_tag      (trig_tag),
     .trig_expired  (trig_expired),
     .table_l0id    (table_l0id),
     .table_bcid    (table_bcid),
-    .table_tag     (table_tag),
     .table_count   (table_count),
     .table_expired (table_expired)
   );
@@ -142,12 +137,10 @@ module clu_part
     .scan_en     (scan_en),
     .close_valid (close_valid),
     .close_error (close_error),
-    .table_tag   (table_tag),
     .done_ready  (done_ready),
     .done_valid  (done_valid),
     .done_seq    (done_seq),
-    .done_err    (done_err),
-    .done_tag    (done_tag)
+    .done_err    (done_err)
   );
 
   // fragment reader

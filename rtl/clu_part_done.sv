@@ -1,7 +1,7 @@
 // Done reporting. Every link closes its fragments in sequence order, so we keep one close counter a link, and the
 // counter's low six bits say where that link's error flag goes in a 64 x 6 store. The next event is reported once
-// every counter has passed it, with its six stored flags and the tag that the trigger table holds for it. Messages
-// are sent only while the registered done_ready is high, so at most two follow its fall.
+// every counter has passed it, with its six stored flags. Messages are sent only while the registered done_ready is
+// high, so at most two follow its fall.
 module clu_part_done
   import clu_pkg::*;
 (
@@ -10,12 +10,10 @@ module clu_part_done
   input  logic            scan_en,
   input  logic [5:0]      close_valid,
   input  logic [5:0]      close_error,
-  input  logic [64*4-1:0] table_tag,
   input  logic            done_ready,
   output logic            done_valid,
   output logic [7:0]      done_seq,
-  output logic [5:0]      done_err,
-  output logic [3:0]      done_tag
+  output logic [5:0]      done_err
 );
 
   localparam int LINKS = 6;
@@ -93,13 +91,11 @@ module clu_part_done
       done_valid <= 1'b0;
       done_seq   <= '0;
       done_err   <= '0;
-      done_tag   <= '0;
     end else begin
       done_valid <= send;
       if (send) begin
         done_seq <= next_seq;
         done_err <= next_errors;
-        done_tag <= table_tag[4*next_seq[5:0] +: 4];
       end
     end
   end

@@ -1,19 +1,21 @@
 // Event status table: one 32-bit entry per sequence number in each of two single-port SRAMs, partitions 0 and 1 in
 // SRAM 0 and partitions 2 and 3 in SRAM 1. Each SRAM has its own controller, which takes one request a cycle: the
-// init of a new entry first, then a done message from one of its two partitions' queues, then a poll. Done messages
-// write their partition's two bytes without reading, and polls read entries in sequence order, so a poll is only a
-// pulse here. The controller tells the builder when each done message has been written and when poll data are out.
+// init of a new entry first, then a done message from one of its two partitions' queues, then a poll. The init
+// writes L0ID and BCID into the upper bytes of SRAM 0 and clears every partition's byte, and a done message writes
+// only its partition's byte, so no message carries the event's identity. Polls read entries in sequence order, so a
+// poll is only a pulse here. The controller tells the builder when each done message has been written and when poll
+// data are out.
 module clu_status_table (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        init_valid,
   input  logic [7:0]  init_seq,
-  input  logic [15:0] init_tags,
+  input  logic [6:0]  init_l0id,
+  input  logic [3:0]  init_bcid,
   input  logic [3:0]  done_valid,
   input  logic [31:0] done_seq,
   input  logic [23:0] done_err,
-  input  logic [15:0] done_tag,
   output logic [3:0]  done_ready,
   input  logic        poll,
   output logic [1:0]  poll_return,
@@ -29,17 +31,19 @@ module clu_status_table (
   localparam int READY_FREE = 4;
 
   // init and poll requests, registered beside the SRAMs
-  logic        init_request;
-  logic [7:0]  init_addr;
-  logic [15:0] init_tag;
-  logic        poll_request;
-  logic        gclk_init;
+  logic       init_request;
+  logic [7:0] init_addr;
+  logic [6:0] entry_l0id;
+  logic [3:0] entry_bcid;
+  logic       poll_request;
+  logic       gclk_init;
 
   clu_icg u_icg_init (.clk(clk), .enable(init_valid), .test_enable(scan_en), .gclk(gclk_init));
 
   always_ff @(posedge gclk_init) begin
-    init_addr <= init_seq;
-    init_tag  <= init_tags;
+    init_addr  <= init_seq;
+    entry_l0id <= init_l0id;
+    entry_bcid <= init_bcid;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,15 +57,15 @@ module clu_status_table (
   end
 
   // done queues, one a partition
-  logic [3:0]  queue_valid;
-  logic [7:0]  queue_seq [4];
-  logic [15:0] queue_half [4];
-  logic [3:0]  queue_pop;
+  logic [3:0] queue_valid;
+  logic [7:0] queue_seq [4];
+  logic [7:0] queue_byte [4];
+  logic [3:0] queue_pop;
 
   for (genvar p = 0; p < 4; p++) begin : g_queue
     logic        message;
-    logic [17:0] message_data;
-    logic [17:0] entry [QUEUE_DEPTH];
+    logic [13:0] message_data;
+    logic [13:0] entry [QUEUE_DEPTH];
     logic [2:0]  write_index;
     logic [2:0]  read_index;
     logic [3:0]  count;
@@ -72,7 +76,7 @@ module clu_status_table (
     clu_icg u_icg_message (.clk(clk), .enable(done_valid[p]), .test_enable(scan_en), .gclk(gclk_message));
 
     always_ff @(posedge gclk_message) begin
-      message_data <= {done_seq[8*p+:8], done_tag[4*p+:4], done_err[6*p+:6]};
+      message_data <= {done_seq[8*p+:8], done_err[6*p+:6]};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -86,7 +90,7 @@ module clu_status_table (
     // storage
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
       logic        gclk_entry;
-      logic [17:0] stored;
+      logic [13:0] stored;
 
       clu_icg u_icg_entry (
         .clk         (clk),
@@ -118,13 +122,13 @@ module clu_status_table (
       end
     end
 
-    // head: done flags set, error flags and tag from the message
-    logic [17:0] head;
+    // head: the partition's byte with its done bit set and the error flags of the message
+    logic [13:0] head;
 
     assign head = entry[read_index];
     assign queue_valid[p] = count != '0;
-    assign queue_seq[p] = head[17:10];
-    assign queue_half[p] = {head[9:6], head[5:0], 6'h3F};
+    assign queue_seq[p] = head[13:6];
+    assign queue_byte[p] = {2'b01, head[5:0]};
   end
 
   // one controller a SRAM
@@ -156,14 +160,14 @@ module clu_status_table (
       sram_en[b]      = init_request || serve_update || serve_poll;
       sram_write[b]   = !serve_poll;
       sram_addr[b]    = poll_addr;
-      sram_wr_data[b] = {init_tag[8*b+4+:4], 12'd0, init_tag[8*b+:4], 12'd0};
+      sram_wr_data[b] = (b == 0) ? {4'd0, entry_bcid, 1'b0, entry_l0id, 16'd0} : 32'd0;
       sram_byte_en[b] = 4'b1111;
       if (init_request) begin
         sram_addr[b] = init_addr;
       end else if (serve_update) begin
         sram_addr[b]    = queue_seq[2*b+int'(serve_odd)];
-        sram_wr_data[b] = {2{queue_half[2*b+int'(serve_odd)]}};
-        sram_byte_en[b] = serve_odd ? 4'b1100 : 4'b0011;
+        sram_wr_data[b] = {4{queue_byte[2*b+int'(serve_odd)]}};
+        sram_byte_en[b] = serve_odd ? 4'b0010 : 4'b0001;
       end
     end
 

@@ -81,12 +81,12 @@ module clu_top (
   logic        clear_sent;
   logic        init_valid;
   logic [7:0]  init_seq;
-  logic [15:0] init_tags;
+  logic [6:0]  init_l0id;
+  logic [3:0]  init_bcid;
   logic        bcast_valid;
   logic [6:0]  bcast_l0id;
   logic [3:0]  bcast_bcid;
   logic [7:0]  bcast_seq;
-  logic [15:0] bcast_tags;
   logic [6:0]  pending;
   logic [15:0] trig_dropped;
   logic [15:0] events_sent;
@@ -103,12 +103,12 @@ module clu_top (
     .clear_sent    (clear_sent),
     .init_valid    (init_valid),
     .init_seq      (init_seq),
-    .init_tags     (init_tags),
+    .init_l0id     (init_l0id),
+    .init_bcid     (init_bcid),
     .bcast_valid   (bcast_valid),
     .bcast_l0id    (bcast_l0id),
     .bcast_bcid    (bcast_bcid),
     .bcast_seq     (bcast_seq),
-    .bcast_tags    (bcast_tags),
     .pending       (pending),
     .trig_dropped  (trig_dropped),
     .events_sent   (events_sent)
@@ -136,7 +136,6 @@ module clu_top (
   logic [3:0]  done_valid;
   logic [31:0] done_seq;
   logic [23:0] done_err;
-  logic [15:0] done_tag;
   logic [3:0]  done_ready;
   logic        poll;
   logic [1:0]  poll_return;
@@ -149,11 +148,11 @@ module clu_top (
     .scan_en     (scan_en),
     .init_valid  (init_valid),
     .init_seq    (init_seq),
-    .init_tags   (init_tags),
+    .init_l0id   (init_l0id),
+    .init_bcid   (init_bcid),
     .done_valid  (done_valid),
     .done_seq    (done_seq),
     .done_err    (done_err),
-    .done_tag    (done_tag),
     .done_ready  (done_ready),
     .poll        (poll),
     .poll_return (poll_return),
@@ -256,7 +255,6 @@ module clu_top (
     .trig_l0id    (bcast_l0id),
     .trig_bcid    (bcast_bcid),
     .trig_seq     (bcast_seq),
-    .trig_tag     (bcast_tags[3:0]),
     .trig_expired (expired),
     .cfg_valid    (cfg_valid[0]),
     .cfg_write    (cfg_write),
@@ -267,7 +265,6 @@ module clu_top (
     .done_valid   (done_valid[0]),
     .done_seq     (done_seq[7:0]),
     .done_err     (done_err[5:0]),
-    .done_tag     (done_tag[3:0]),
     .done_ready   (done_ready[0]),
     .evt_go       (evt_go),
     .evt_seq      (evt_seq),
@@ -291,7 +288,6 @@ module clu_top (
     .trig_l0id    (bcast_l0id),
     .trig_bcid    (bcast_bcid),
     .trig_seq     (bcast_seq),
-    .trig_tag     (bcast_tags[7:4]),
     .trig_expired (expired),
     .cfg_valid    (cfg_valid[1]),
     .cfg_write    (cfg_write),
@@ -302,7 +298,6 @@ module clu_top (
     .done_valid   (done_valid[1]),
     .done_seq     (done_seq[15:8]),
     .done_err     (done_err[11:6]),
-    .done_tag     (done_tag[7:4]),
     .done_ready   (done_ready[1]),
     .evt_go       (evt_go),
     .evt_seq      (evt_seq),
@@ -326,7 +321,6 @@ module clu_top (
     .trig_l0id    (bcast_l0id),
     .trig_bcid    (bcast_bcid),
     .trig_seq     (bcast_seq),
-    .trig_tag     (bcast_tags[11:8]),
     .trig_expired (expired),
     .cfg_valid    (cfg_valid[2]),
     .cfg_write    (cfg_write),
@@ -337,7 +331,6 @@ module clu_top (
     .done_valid   (done_valid[2]),
     .done_seq     (done_seq[23:16]),
     .done_err     (done_err[17:12]),
-    .done_tag     (done_tag[11:8]),
     .done_ready   (done_ready[2]),
     .evt_go       (evt_go),
     .evt_seq      (evt_seq),
@@ -361,7 +354,6 @@ module clu_top (
     .trig_l0id    (bcast_l0id),
     .trig_bcid    (bcast_bcid),
     .trig_seq     (bcast_seq),
-    .trig_tag     (bcast_tags[15:12]),
     .trig_expired (expired),
     .cfg_valid    (cfg_valid[3]),
     .cfg_write    (cfg_write),
@@ -372,7 +364,6 @@ module clu_top (
     .done_valid   (done_valid[3]),
     .done_seq     (done_seq[31:24]),
     .done_err     (done_err[23:18]),
-    .done_tag     (done_tag[15:12]),
     .done_ready   (done_ready[3]),
     .evt_go       (evt_go),
     .evt_seq      (evt_seq),

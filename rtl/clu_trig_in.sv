@@ -16,12 +16,12 @@ module clu_trig_in
   input  logic        clear_sent,
   output logic        init_valid,
   output logic [7:0]  init_seq,
-  output logic [15:0] init_tags,
+  output logic [6:0]  init_l0id,
+  output logic [3:0]  init_bcid,
   output logic        bcast_valid,
   output logic [6:0]  bcast_l0id,
   output logic [3:0]  bcast_bcid,
   output logic [7:0]  bcast_seq,
-  output logic [15:0] bcast_tags,
   output logic [6:0]  pending,
   output logic [15:0] trig_dropped,
   output logic [15:0] events_sent
@@ -67,9 +67,7 @@ module clu_trig_in
   end
 
   // init request
-  logic [6:0] init_l0id;
-  logic [3:0] init_bcid;
-  logic       gclk_init;
+  logic gclk_init;
 
   clu_icg u_icg_init (.clk(clk), .enable(accept), .test_enable(scan_en), .gclk(gclk_init));
 
@@ -78,9 +76,6 @@ module clu_trig_in
     init_l0id <= port_l0id;
     init_bcid <= port_bcid;
   end
-
-  // tags of partitions 0 to 3
-  assign init_tags = {4'd0, 1'b0, init_bcid[3:1], init_bcid[0], init_l0id[6:4], init_l0id[3:0]};
 
   // broadcast, one cycle behind the init
   logic gclk_bcast;
@@ -92,8 +87,6 @@ module clu_trig_in
     bcast_l0id <= init_l0id;
     bcast_bcid <= init_bcid;
   end
-
-  assign bcast_tags = {4'd0, 1'b0, bcast_bcid[3:1], bcast_bcid[0], bcast_l0id[6:4], bcast_l0id[3:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,5 +1,5 @@
-// Trigger table of a partition: L0ID, BCID and status tag of each broadcast trigger in entry seq[5:0], and the
-// trigger count. The expiry pointer is computed at the top and only passes a port register here.
+// Trigger table of a partition: L0ID and BCID of each broadcast trigger in entry seq[5:0], and the trigger count.
+// The expiry pointer is computed at the top and only passes a port register here.
 module clu_trig_table
   import clu_pkg::*;
 (
@@ -10,11 +10,9 @@ module clu_trig_table
   input  logic [6:0]      trig_l0id,
   input  logic [3:0]      trig_bcid,
   input  logic [7:0]      trig_seq,
-  input  logic [3:0]      trig_tag,
   input  logic [7:0]      trig_expired,
   output logic [64*7-1:0] table_l0id,
   output logic [64*4-1:0] table_bcid,
-  output logic [64*4-1:0] table_tag,
   output logic [7:0]      table_count,
   output logic [7:0]      table_expired
 );
@@ -26,7 +24,6 @@ module clu_trig_table
   logic [6:0] write_l0id;
   logic [3:0] write_bcid;
   logic [7:0] write_seq;
-  logic [3:0] write_tag;
   logic       gclk_port;
 
   clu_icg u_icg_port (.clk(clk), .enable(trig_valid), .test_enable(scan_en), .gclk(gclk_port));
@@ -46,12 +43,10 @@ module clu_trig_table
       write_l0id <= '0;
       write_bcid <= '0;
       write_seq  <= '0;
-      write_tag  <= '0;
     end else begin
       write_l0id <= trig_l0id;
       write_bcid <= trig_bcid;
       write_seq  <= trig_seq;
-      write_tag  <= trig_tag;
     end
   end
 
@@ -60,7 +55,6 @@ module clu_trig_table
     logic       gclk_entry;
     logic [6:0] l0id;
     logic [3:0] bcid;
-    logic [3:0] tag;
 
     clu_icg u_icg_entry (.clk(clk), .enable(write & (write_seq[5:0] == 6'(i))), .test_enable(scan_en),
                          .gclk(gclk_entry));
@@ -69,17 +63,14 @@ module clu_trig_table
       if (!rst_n) begin
         l0id <= '0;
         bcid <= '0;
-        tag  <= '0;
       end else begin
         l0id <= write_l0id;
         bcid <= write_bcid;
-        tag  <= write_tag;
       end
     end
 
     assign table_l0id[7*i +: 7] = l0id;
     assign table_bcid[4*i +: 4] = bcid;
-    assign table_tag[4*i +: 4]  = tag;
   end
 
   // trigger count
