@@ -45,7 +45,8 @@ Each link delivers at most one 16-bit word every 2 cycles, so each per-link unit
      - the six units above and the link's fragment buffer
    * - ``clu_trig_table``
      - per partition
-     - 64 pending events (L0ID, BCID, tag, time stamp) indexed by sequence number, and the timeout pointer
+     - 64 pending events (L0ID, BCID) indexed by sequence number, the trigger count and the expiry pointer's port
+       register
    * - ``clu_part_done``
      - per partition
      - reports each event once all six links have closed it, with the six error flags, in event order
@@ -54,10 +55,13 @@ Each link delivers at most one 16-bit word every 2 cycles, so each per-link unit
      - streams the partition's fragments of each requested event on two lanes under credits
    * - ``clu_part_regs``
      - per partition
-     - chip-order tables, error counters and timeout on the ``cfg_`` bus
+     - chip-order tables and error counters on the ``cfg_`` bus
    * - ``clu_trig_in``
      - top
      - trigger port registers, sequence numbers, pending count, status init, broadcast
+   * - ``clu_expiry``
+     - top
+     - ``TIMEOUT``, time stamps of the 64 pending events and the expiry pointer for all four partitions
    * - ``clu_status_table``
      - top
      - two single-port 256x32 SRAMs with their controller: init, done updates, polls
@@ -157,19 +161,14 @@ when it has read the fragment.
 Partition
 ---------
 
-``clu_trig_table`` writes each broadcast trigger into entry ``seq[5:0]``: L0ID, BCID, the 4-bit status tag and the
-time stamp. The stamp is an 8-bit unit counter that advances every 16 cycles. The table also keeps the trigger count
-(the sequence number of the next trigger) and the *expiry pointer*. Every sequence number before the expiry pointer has
-timed out. The pointer moves past its entry when the entry is pending and ``unit - stamp >= TIMEOUT`` (modulo 256),
-at most one entry a cycle. It is also kept within 64 of the trigger count: when a trigger would leave it further
-behind, it moves to the count less 64. Without that, a pointer left behind by events that finished quickly would make
-the links' window compare wrap and time out healthy events (found by the messages model). Stamps rise with sequence number, so one pointer serves every link. A link whose head lies
-before the pointer closes its head with the timeout flag. An entry is written again only 64 events later, which the
-64-event limit at the top allows only after every link has closed it and its trailer has left for the uplink.
+``clu_trig_table`` writes the L0ID and BCID of each broadcast trigger into entry ``seq[5:0]``. The table also keeps
+the trigger count (the sequence number of the next trigger) and takes the *expiry pointer* from the top through its
+port register. Every sequence number before the expiry pointer has timed out, and a link whose head lies before the
+pointer closes its head with the timeout flag. An entry is written again only 64 events later, which the 64-event
+limit at the top allows only after every link has closed it and its trailer has left for the uplink.
 
 ``clu_part_done`` counts each link's closes and stores each link's error flag by sequence number (64 x 6 bits). When
-all six links have closed the next event, it sends a done message with the six error flags and the event's tag. It
-keeps event order.
+all six links have closed the next event, it sends a done message with the six error flags. It keeps event order.
 
 ``clu_frag_reader`` takes ``evt_go`` commands into an 8-entry queue. For each event it walks the six links in order
 and gives each non-empty fragment to a free lane, so two links stream at a time, one word a lane a cycle. It knows
@@ -178,10 +177,9 @@ still in flight and leaves no bubble between fragments (DR-03). It skips the tra
 error flags), releases the fragment's words, and sends ``frag_last`` once all six fragments of the event have been
 sent. Each lane has 16 credits, one for each word of the top's stream FIFO.
 
-``clu_part_regs`` decodes the ``cfg_`` bus. It holds the six 16-entry chip-order tables, the 24 error counters and the
-``TIMEOUT`` copy. Each request is answered with exactly one ``cfg_rvalid`` pulse (writes too), 3 cycles after it.
-Chip-order writes store ``wdata[4:0]``, ``TIMEOUT`` stores ``wdata[7:0]`` (at least 32), and a counter write clears
-the counter whatever the data.
+``clu_part_regs`` decodes the ``cfg_`` bus. It holds the six 16-entry chip-order tables and the 24 error counters.
+Each request is answered with exactly one ``cfg_rvalid`` pulse (writes too), 3 cycles after it, and any other address
+reads 0. Chip-order writes store ``wdata[4:0]``, and a counter write clears the counter whatever the data.
 
 .. list-table:: Partition-local ``cfg_addr`` (word addresses)
    :header-rows: 1
@@ -192,8 +190,6 @@ the counter whatever the data.
      - chip-order entry c of local link l
    * - 0x60 + 4 l + k
      - counter k of local link l
-   * - 0x78
-     - ``TIMEOUT``
 
 .. list-table:: ``clu_part`` ports
    :header-rows: 1
@@ -210,10 +206,14 @@ the counter whatever the data.
      - in
      - 48, 6, 6
      - the partition's six links, west edge
-   * - ``trig_valid``, ``trig_l0id``, ``trig_bcid``, ``trig_seq``, ``trig_tag``
+   * - ``trig_valid``, ``trig_l0id``, ``trig_bcid``, ``trig_seq``
      - in
-     - 1, 7, 4, 8, 4
+     - 1, 7, 4, 8
      - trigger broadcast
+   * - ``trig_expired``
+     - in
+     - 8
+     - expiry pointer, in step with the trigger broadcast
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - 1, 1, 7, 16
@@ -222,9 +222,9 @@ the counter whatever the data.
      - out
      - 1, 16
      - register answer
-   * - ``done_valid``, ``done_seq``, ``done_err``, ``done_tag``
+   * - ``done_valid``, ``done_seq``, ``done_err``
      - out
-     - 1, 8, 6, 4
+     - 1, 8, 6
      - event done message
    * - ``done_ready``
      - in
@@ -263,40 +263,75 @@ cycle, asks the status table to initialise entry s. The broadcast to the partiti
 request, and the init has the highest priority at the SRAMs, so no done update can ever come ahead of its entry's init.
 It counts pending events (up to 64) and dropped triggers.
 
-``clu_status_table`` holds one entry per sequence number in two single-port 256x32 SRAMs: links 0 to 11 in SRAM 0,
-12 to 23 in SRAM 1. Each partition owns two whole bytes of its SRAM, so every write uses whole bytes and works with
-sky130's byte masks as well as IHP's bit masks (second review, case 2).
+``clu_expiry`` holds ``TIMEOUT``, keeps the time stamp of each pending event and walks the expiry pointer for all
+four partitions. The stamp is an 8-bit unit counter that advances every 16 cycles. The pointer moves past its entry
+when the entry is pending and ``unit - stamp >= TIMEOUT`` (modulo 256), at most one entry a cycle. It is also kept
+within 64 of the trigger count: when a trigger would leave it further behind, it moves to the count less 64. Without
+that, a pointer left behind by events that finished quickly would make the links' window compare wrap and time out
+healthy events (found by the messages model). Stamps rise with sequence number, so one pointer serves every link of
+every partition. The unit keeps the distance from the pointer to the count in a counter, so the 64-event rule is one
+compare, and it reads the ages of the pointer's entry and the next one a cycle ahead, so the timeout test is one
+compare as well.
 
-.. list-table:: Status word, per partition half (16 bits)
+The unit takes each trigger from the status-table init, 2 cycles before a partition writes it into its table. It is
+on the same reset as ``clu_trig_in``, which leaves reset at the same edge as the partitions, and its unit counter
+starts at 2, so it runs exactly 2 cycles ahead of a partition's table. Its output flop and the partition's port
+register make up the 2 cycles. From the init, the pointer passes three flops (the pointer itself, the output flop and
+the port register), as the trigger count does (broadcast, port register and count), so a link sees a new count and
+the pointer moved for it in the same cycle. Had the pointer come a cycle later, it would be 65 behind the count for
+that cycle and the links' window compare would wrap. A new ``TIMEOUT`` applies from the cycle after the APB write
+commits, and an APB read of ``TIMEOUT`` returns this register.
+
+``clu_status_table`` holds one entry per sequence number in two single-port 256x32 SRAMs: links 0 to 11 in SRAM 0,
+12 to 23 in SRAM 1. Each partition owns one byte, and the L0ID and BCID of the event take the upper two bytes of
+SRAM 0. Every write uses whole bytes, so it works with sky130's byte masks as well as IHP's bit masks (second review,
+case 2).
+
+.. list-table:: Status word
    :header-rows: 1
 
-   * - Bits
+   * - SRAM
+     - Bits
      - Field
-   * - 5:0
-     - done flags of the partition's six links
-   * - 11:6
-     - error flags
-   * - 15:12
-     - tag: four bits of the event's L0ID and BCID
+   * - 0
+     - 7:0
+     - partition 0
+   * - 0
+     - 15:8
+     - partition 1
+   * - 0
+     - 22:16
+     - L0ID
+   * - 0
+     - 27:24
+     - BCID
+   * - 1
+     - 7:0
+     - partition 2
+   * - 1
+     - 15:8
+     - partition 3
 
-Partition 0 is bits 15:0 of SRAM 0, partition 1 bits 31:16 of SRAM 0, partitions 2 and 3 likewise in SRAM 1. The tags
-are L0ID[3:0] for partition 0, {BCID[0], L0ID[6:4]} for partition 1, {1'b0, BCID[3:1]} for partition 2 and 0 for
-partition 3. The init writes the whole word, flags clear and tags set. A done message writes its partition's two bytes
-with done flags set, its error flags and the tag that it received with the trigger, so no update reads first. Each SRAM
-then sees one init, two updates and one poll per event. Priority is init, then updates, then polls.
+A partition's byte holds its six error flags in bits 5:0 (one per local link) and its done bit in bit 6. Every other
+bit is 0. The init writes both words whole, with L0ID and BCID from the trigger and every partition's byte clear. A
+done message writes only its partition's byte, done bit set and error flags from the message, so no update reads
+first and no message needs the event's identity. One done bit a partition carries the same information as the six
+per-link done flags, because a partition reports an event only when all six links have closed it. Each SRAM then
+sees one init, two updates and one poll per event. Priority is init, then updates, then polls.
 
 ``clu_event_builder`` counts each partition's done messages as their status writes are issued, so it knows when all
 four have finished an event without polling, and a poll can never pass a queued update. The status controllers serve
 an init in the cycle it is presented and grant a poll only in a cycle with no init and no queued update. Each done
 queue holds 8 messages and ``done_ready`` stays high only while at most 4 are taken, which covers the message in the
-top's input register and the 2 that may follow the fall (status-table pipeline model). It then polls the event's entry in both SRAMs, rebuilds the L0ID and BCID from the tags and keeps the 24 error
-flags. It sends ``evt_go`` to every partition for each complete event, up to four ahead of the event being streamed
-(DR-02), and keeps their poll results in order. For the streaming event it emits the header slot, takes clusters from
-the eight lanes (a 16-word stream FIFO each, beside its partition), two slots a word, and after all four ``frag_last``
-and the last lane word it emits the trailer slot. Because ``evt_go`` runs ahead, a partition's next event can start
-streaming while the builder still holds the current one. Each ``frag_last`` therefore leaves a mark behind the last
-word that the partition's lanes delivered up to that cycle, and the builder ends a partition's share of an event when
-both of its lane FIFOs have reached the mark (messages model). Slots are packed without gaps where data allow, so an event costs
+top's input register and the 2 that may follow the fall (status-table pipeline model). It then polls the event's entry
+in both SRAMs, takes the L0ID and BCID from SRAM 0 and keeps the 24 error flags. The done bits are not read. It sends
+``evt_go`` to every partition for each complete event, up to four ahead of the event being streamed (DR-02), and keeps
+their poll results in order. For the streaming event it emits the header slot, takes clusters from the eight lanes (a
+16-word stream FIFO each, beside its partition), two slots a word, and after all four ``frag_last`` and the last lane
+word it emits the trailer slot. Because ``evt_go`` runs ahead, a partition's next event can start streaming while the
+builder still holds the current one. Each ``frag_last`` therefore leaves a mark behind the last word that the
+partition's lanes delivered up to that cycle, and the builder ends a partition's share of an event when both of its
+lane FIFOs have reached the mark (messages model). Slots are packed without gaps where data allow, so an event costs
 its clusters plus two slots.
 
 ``clu_out_fifo`` writes 64-bit words into two two-port 256x32 SRAMs side by side and reads them ahead into a 4-word
@@ -307,14 +342,15 @@ that loop. The builder's write of an event's trailer slot ends the event's pendi
 ``clu_apb_regs`` is the APB3 slave. The ``pclk`` side registers the address, direction and write data of a new access
 in flops without reset, then raises a request level. The ``clk`` side sees the request through a 2-flop synchronizer
 and commits the access in the cycle in which it first sees it, capturing address and data. It runs the access on the
-top registers or on the ``cfg_`` bus of the addressed partition (``TIMEOUT`` writes go to all four), stores read data
-and error, and raises an acknowledge level. The ``pclk`` side sees it through its own synchronizer, ends the access,
-and drops the request, and the ``clk`` side drops the acknowledge. This four-phase handshake survives a reset of either
-side, because each side, after its reset, starts nothing until it has seen the other side idle: the ``pclk``
-side's acknowledge synchronizer resets to busy, and the ``clk`` side accepts a request only after it has seen the
-request low. Address and data never change while a request is up, since their flops have no reset and load only for a
-new access (second review, case 5). The core reset reaches the ``pclk`` side through a reset synchronizer (asserted at
-once, released after 2 ``pclk`` edges), and while it is asserted every access ends at once with ``apb_pslverr``.
+top registers (``TIMEOUT`` in ``clu_expiry``, written with values under 32 raised to 32) or on the ``cfg_`` bus of the
+addressed partition, stores read data and error, and raises an acknowledge level. The ``pclk`` side sees it through
+its own synchronizer, ends the access, and drops the request, and the ``clk`` side drops the acknowledge. This
+four-phase handshake survives a reset of either side, because each side, after its reset, starts nothing until it has
+seen the other side idle: the ``pclk`` side's acknowledge synchronizer resets to busy, and the ``clk`` side accepts a
+request only after it has seen the request low. Address and data never change while a request is up, since their flops
+have no reset and load only for a new access (second review, case 5). The core reset reaches the ``pclk`` side through
+a reset synchronizer (asserted at once, released after 2 ``pclk`` edges), and while it is asserted every access ends
+at once with ``apb_pslverr``.
 
 Memories
 --------
@@ -455,6 +491,10 @@ The planned size is corrected to what the frozen RTL synthesizes to, and the out
 
 About 60% of a partition's cell area is flops. Three attempts to recover area from that storage are recorded in
 ``runs/area-1.rst`` to ``runs/area-3.rst``; none meets the allocation and none was adopted (review case REV-5).
+The third, the expiry pointer at the top, was adopted later together with the status word without tags, after the
+design review. With both, ``make synth-part`` at commit ``eb90f9f`` gives the partition 59,500 cells and 13,634
+registers, and ``make synth-top`` gives the top 13,738 cells against a stand-in of the partition's slow view with the
+new ports. The outline and die above still follow from the frozen RTL and were not redone.
 
 Two kinds of figure in these documents are estimates. The top's own timing reads each partition through its Liberty
 view, an abstract of the routed partition, so the flat timing of ``make flat-timing`` is the figure that counts across
