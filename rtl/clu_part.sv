@@ -11,7 +11,7 @@ module clu_part
   input  logic [6:0]  trig_l0id,
   input  logic [3:0]  trig_bcid,
   input  logic [7:0]  trig_seq,
-  input  logic [3:0]  trig_tag,
+  input  logic [7:0]  trig_expired,
   input  logic        cfg_valid,
   input  logic        cfg_write,
   input  logic [6:0]  cfg_addr,
@@ -21,7 +21,6 @@ module clu_part
   output logic        done_valid,
   output logic [7:0]  done_seq,
   output logic [5:0]  done_err,
-  output logic [3:0]  done_tag,
   input  logic        done_ready,
   input  logic        evt_go,
   input  logic [7:0]  evt_seq,
@@ -57,12 +56,8 @@ module clu_part
   // trigger table
   logic [64*7-1:0] table_l0id;
   logic [64*4-1:0] table_bcid;
-  logic [64*4-1:0] table_tag;
   logic [7:0]      table_count;
   logic [7:0]      table_expired;
-  logic            timeout_write;
-  logic [7:0]      timeout_data;
-  logic [7:0]      timeout;
 
   clu_trig_table u_trig_table (
     .clk           (clk),
@@ -72,13 +67,9 @@ module clu_part
     .trig_l0id     (trig_l0id),
     .trig_bcid     (trig_bcid),
     .trig_seq      (trig_seq),
-    .trig_tag      (trig_tag),
-    .timeout_write (timeout_write),
-    .timeout_data  (timeout_data),
-    .timeout       (timeout),
+    .trig_expired  (trig_expired),
     .table_l0id    (table_l0id),
     .table_bcid    (table_bcid),
-    .table_tag     (table_tag),
     .table_count   (table_count),
     .table_expired (table_expired)
   );
@@ -88,20 +79,17 @@ module clu_part
   logic [LINKS*4-1:0]    count_inc;
 
   clu_part_regs u_regs (
-    .clk           (clk),
-    .rst_n         (part_rst_n),
-    .scan_en       (scan_en),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_rvalid    (cfg_rvalid),
-    .cfg_rdata     (cfg_rdata),
-    .chip_order    (chip_order),
-    .timeout_write (timeout_write),
-    .timeout_data  (timeout_data),
-    .timeout       (timeout),
-    .count_inc     (count_inc)
+    .clk        (clk),
+    .rst_n      (part_rst_n),
+    .scan_en    (scan_en),
+    .cfg_valid  (cfg_valid),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_rvalid (cfg_rvalid),
+    .cfg_rdata  (cfg_rdata),
+    .chip_order (chip_order),
+    .count_inc  (count_inc)
   );
 
   // links
@@ -149,12 +137,10 @@ module clu_part
     .scan_en     (scan_en),
     .close_valid (close_valid),
     .close_error (close_error),
-    .table_tag   (table_tag),
     .done_ready  (done_ready),
     .done_valid  (done_valid),
     .done_seq    (done_seq),
-    .done_err    (done_err),
-    .done_tag    (done_tag)
+    .done_err    (done_err)
   );
 
   // fragment reader

@@ -1,8 +1,8 @@
-// Partition registers: the six chip-order tables, the 24 error counters and TIMEOUT on the cfg_ bus. A request is
-// captured at the port and performed in the next cycle, which also selects the read data into one register, and the
-// answer follows from a second register, so cfg_rvalid pulses 3 cycles after cfg_valid. TIMEOUT itself is kept in
-// the trigger table. Counters take registered increments and saturate at 0xFFFF, and a write sets a counter to 0,
-// or to 1 when an increment lands in the same cycle.
+// Partition registers: the six chip-order tables and the 24 error counters on the cfg_ bus. A request is captured at
+// the port and performed in the next cycle, which also selects the read data into one register, and the answer
+// follows from a second register, so cfg_rvalid pulses 3 cycles after cfg_valid. Counters take registered
+// increments and saturate at 0xFFFF, and a write sets a counter to 0, or to 1 when an increment lands in the same
+// cycle.
 module clu_part_regs
   import clu_pkg::*;
 (
@@ -18,9 +18,6 @@ module clu_part_regs
   output logic               cfg_rvalid,
   output logic [15:0]        cfg_rdata,
   output logic [6*16*5-1:0]  chip_order,
-  output logic               timeout_write,
-  output logic [7:0]         timeout_data,
-  input  logic [7:0]         timeout,
   input  logic [6*4-1:0]     count_inc
 );
 
@@ -28,13 +25,13 @@ module clu_part_regs
   localparam int ENTRIES = 16;
   localparam int COUNTERS = LINKS * 4;
   localparam logic [6:0] COUNTER_BASE = 7'h60;
-  localparam logic [6:0] TIMEOUT_ADDR = 7'h78;
+  localparam logic [6:0] COUNTER_END = 7'h78;
 
   // request capture at the port
   logic        request_valid;
   logic        request_write;
   logic [6:0]  request_addr;
-  logic [7:0]  request_wdata;
+  logic [4:0]  request_wdata;
   logic        gclk_request;
 
   clu_icg u_icg_request (.clk(clk), .enable(cfg_valid), .test_enable(scan_en), .gclk(gclk_request));
@@ -55,21 +52,19 @@ module clu_part_regs
     end else begin
       request_write <= cfg_write;
       request_addr  <= cfg_addr;
-      request_wdata <= cfg_wdata[7:0];
+      request_wdata <= cfg_wdata[4:0];
     end
   end
 
   // decode
   logic        is_table;
   logic        is_counter;
-  logic        is_timeout;
   logic [2:0]  table_link;
   logic [3:0]  table_entry;
   logic [4:0]  counter_index;
 
   assign is_table       = request_addr < COUNTER_BASE;
-  assign is_counter     = (request_addr >= COUNTER_BASE) && (request_addr < TIMEOUT_ADDR);
-  assign is_timeout     = request_addr == TIMEOUT_ADDR;
+  assign is_counter     = (request_addr >= COUNTER_BASE) && (request_addr < COUNTER_END);
   assign table_link     = request_addr[6:4];
   assign table_entry    = request_addr[3:0];
   assign counter_index  = request_addr[4:0];
@@ -96,7 +91,7 @@ module clu_part_regs
         if (!rst_n) begin
           value <= 5'(2 * entry);
         end else if (table_write && table_entry == 4'(entry)) begin
-          value <= request_wdata[4:0];
+          value <= request_wdata;
         end
       end
 
@@ -145,10 +140,6 @@ module clu_part_regs
     assign counters[index] = value;
   end
 
-  // TIMEOUT is held in the trigger table, which uses it
-  assign timeout_write = write_strobe & is_timeout;
-  assign timeout_data  = (request_wdata < 8'(TIMEOUT_MIN)) ? 8'(TIMEOUT_MIN) : request_wdata;
-
   // read, first step: the addressed register
   logic [15:0] read_value;
 
@@ -162,8 +153,6 @@ module clu_part_regs
       end
     end else if (is_counter) begin
       read_value = (counter_index < 5'(COUNTERS)) ? counters[counter_index] : '0;
-    end else if (is_timeout) begin
-      read_value = {8'd0, timeout};
     end
   end
 
