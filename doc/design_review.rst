@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked
 concrete cases through it and reported each fault with its failing case. A second reading of the plan added the cases
-R2-1 to R2-5. The rows below keep each finding, the fix now in :doc:`spec` (or why there is none) and the test or run
+R2-1 to R2-5. The storage redesign of release 1.1 (REV-5) was reviewed the same way before its RTL was written, by
+one reviewer with only the requirements, the specification and the proposed change (rows D1 to D6 and G1). The rows
+below keep each finding, the fix now in :doc:`spec` (or why there is none) and the test or run
 that covers it. Runs named ``test=...`` are testbench runs (``tb/README.rst``). A row whose cover has not passed yet
 says so in the README's open items.
 
@@ -240,3 +242,79 @@ says so in the README's open items.
      - low
      - Traces compared with the baseline, the broadcast removed, the column's growth counted in the die figure.
      - not adopted
+   * - D1-1
+     - Fragment writer without its event store, lengths read back from the buffer by a scanner: the scanner starts on
+       a fragment only once its trailer is written, so the length of the last link to close reaches the reader
+       after the event's ``evt_go``, and a lane idles about 25 cycles inside an event whose last fragment holds 32
+       clusters (``test=dr03`` allows 34 uplink cycles for such an event, the change takes about 57).
+     - high
+     - Not adopted. The length path needs the lengths counted as words are written, or the close reported only
+       once the scanner has passed its trailer, and the reader's length queue depth stated; then a second review.
+       The event stores stay (0.44 mm2 a partition, ``storage-audit``) and are what keeps the die over 7 mm2.
+     - not adopted
+   * - D1-2 to D1-5
+     - Two reads per word halve a link's drain after an uplink stall; a skip of 63 blocks the scanner behind 63
+       queue entries; the events 2 to n of a close would lose their trailer words; pipelined scanner reads can meet
+       the word being written.
+     - medium, low
+     - Left with D1-1.
+     - not adopted
+   * - D2-1
+     - Expiry unit at the top and a status word without tags: the done flags would leave the status table.
+     - medium
+     - Each partition's byte keeps one done bit (bit 6) beside its six error flags. One done message sets all six of
+       a partition's flags, so the bit carries the same information.
+     - all twelve bench runs (the builder's done count); the status-table pipeline model
+   * - D2-2
+     - The links must never see a new trigger count with the old expiry pointer, which is then 65 behind.
+     - low
+     - From the init, the pointer passes three flops (pointer, output flop, partition port register), as many as
+       the trigger count, so both change in the same cycle. The messages model was not extended for this case.
+     - all twelve bench runs; ``dr07`` and ``dr08_burst`` at the ports
+   * - D2-3
+     - With the partitions' and the register block's ``TIMEOUT`` copies gone, every read of ``TIMEOUT`` must be
+       answered from the top with the same value and the rule for values under 32, and a ``cfg_`` access to the
+       partition's former address must still give one ``cfg_rvalid`` 3 cycles later.
+     - low
+     - ``TIMEOUT`` lives in the expiry unit, which the APB block writes (raising values under 32 to 32) and reads.
+       The partition answers its former address with 0 after 3 cycles, like any unused address.
+     - ``test=registers``, ``test=dr07``, ``test=link_errors``
+   * - D3-1
+     - 17-bit items and the sorter's single compare-and-insert stage: the one-cycle stage is argued only at a window
+       of 4, and the window may be set up to 20.
+     - medium
+     - A trial at ``SORT_WINDOW`` 20, synthesized and placed, gives the sorter's worst path +1.003 ns at the slow
+       corner with ideal clocks (77,010 cells). The specification asks for the timing to be checked again at any
+       window above 4.
+     - the trial placement at window 20 (run ``area-4``)
+   * - D3-2
+     - Without the writer's input register, the free-word test would sit in the cycle of the buffer write, while the
+       buffer's clock arrives early.
+     - medium
+     - The SRAM's write enable, address and data stay registered in the writer, so the test ends at those flops.
+     - placed and routed timing of the partition (``area-4``, ``make-signoff-3``)
+   * - D4-1 to D4-4
+     - Two shared header search ports: holding off timeout closes while a search is outstanding starves them, the
+       head correction must count the link's own previous header, the two-word hold is too small for a round trip
+       of 4 cycles, and the window argument rests on one entry every 2 cycles.
+     - high, medium, low
+     - Not adopted. The review asked for the messages model to cover the shared port first, which was not done.
+     - not adopted
+   * - D5-1 to D5-2
+     - Close FIFO of ``SORT_WINDOW`` + 1: a full window followed by timeouts one a cycle leaves ``SORT_WINDOW`` + 2
+       closes waiting, and above a window of 7 the bound passes today's 8 entries.
+     - medium, low
+     - Not adopted. At + 2 it saves about 18,000 um2 a partition and needs a new test of that case with a model of
+       the sorter and merge, neither of which was written.
+     - not adopted
+   * - D6
+     - Register block copies: the answer must still come 3 cycles after the request.
+     - low
+     - One read register holds the addressed value, and the answer register follows it.
+     - ``test=registers``, ``test=core_reset``
+   * - G1
+     - The die figure of the proposal kept the east column's width while the die gets shorter.
+     - medium
+     - The floorplan derives the column from the top's area at 64%, and the die of release 1.1 follows from it
+       (``flow/README.rst``).
+     - the top's floorplan stage (``make-signoff-3``)

@@ -18,7 +18,7 @@ set strip_min 200.0
 # Macros
 set sram_orientation R270
 set sram_order {u_out_fifo.u_sram_lo.u_macro u_out_fifo.u_sram_hi.u_macro u_status.u_sram0.u_macro u_status.u_sram1.u_macro}
-set corner_height 400.0
+set corner_height 380.0
 set sram_gap 3.78
 set gcell_size 7.2
 set sram_edge_clear 5.28
