@@ -309,8 +309,9 @@ and are marked in the manifest.
      - ``func`` and ``shift``
      - ``func`` and ``shift``
 
-Each level's SPEF files come from one extraction made as the sign-off makes it: the kit's rules and cut resistances,
-with the capacitance scaled by 1.12 for the slow corner (maximum RC) and by 0.88 for the fast one (minimum RC). Each
+Each level's SPEF files come from one extraction made as the sign-off makes it, by OpenROAD from the final DEF with
+the kit's rules and cut resistances, with the capacitance scaled by 1.12 for the slow corner (maximum RC) and by 0.88
+for the fast one (minimum RC). Apart from the date in their headers they equal the sign-off's own files. Each
 Liberty view was written from its own corner's SPEF, in a session with only that corner loaded, and the manifest
 gives the corner and the extraction of every timing file.
 

@@ -62,8 +62,18 @@ $(call stage,11_route_detail,$(PART)/10_route_global.odb $(PART_SCENES))
 $(call stage,12_finish,$(PART)/11_route_detail.odb $(PART_SCENES))
 $(call stage,13_eco,$(PART)/12_finish.odb $(PART_SCENES) $(wildcard tools/hooks/*.tcl))
 
+# Final parasitics, extracted by OpenROAD as the sign-off extracts them. The router's own extraction gave port nets 2
+# to 6% more capacitance than the sign-off's and moved the timing views by up to 0.19 ns at the ports.
+$(PART)/stamps/extract.sum: $(PART)/13_eco.odb FORCE
+	@$(STAMP) $@ flow/common/extract_final.tcl flow/common/extract.tcl flow/common/kit.tcl $(PART_FINAL_DEF)
+
+$(foreach corner,slow typ fast,$(call part_final_spef,$(corner))) &: $(PART)/stamps/extract.sum
+	EXTRACT_DEF=$(PART_FINAL_DEF) EXTRACT_LEFS= EXTRACT_PREFIX=$(PART)/clu_part $(pinned) openroad -threads 1 -no_splash \
+	    -exit flow/common/extract_final.tcl > $(PART)/logs/extract.log 2>&1 || { tail -20 $(PART)/logs/extract.log; exit 1; }
+
 # Final timing, each corner on its own extraction
-$(eval $(call part_step,final_timing,final_timing,$(PART)/reports/final_timing.rpt,$(PART)/13_eco.odb $(PART_SCENES)))
+$(eval $(call part_step,final_timing,final_timing,$(PART)/reports/final_timing.rpt,$(PART)/13_eco.odb \
+    $(foreach corner,slow fast,$(call part_final_spef,$(corner))) $(PART_SCENES)))
 
 $(PART)/11_route_detail.odb: THREADS = $(PART_ROUTE_THREADS)
 $(PART)/11_route_detail.odb: CPUS = $(PART_ROUTE_CPUS)

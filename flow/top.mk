@@ -79,8 +79,19 @@ $(call top_stage,12_route_detail,$(TOP)/11_route_global.odb $(TOP_SCENES))
 $(call top_stage,13_finish,$(TOP)/12_route_detail.odb $(TOP_SCENES))
 $(call top_stage,14_eco,$(TOP)/13_finish.odb $(TOP_SCENES) $(wildcard tools/hooks/*.tcl))
 
+# Final parasitics, extracted by OpenROAD as the sign-off extracts them (see the partition's flow)
+$(TOP)/stamps/extract.sum: $(TOP)/14_eco.odb FORCE
+	@$(STAMP) $@ flow/common/extract_final.tcl flow/common/extract.tcl flow/common/kit.tcl $(TOP_FINAL_DEF) \
+	    $(PART_VIEW_DIR)/clu_part.lef
+
+$(foreach corner,slow typ fast,$(call top_final_spef,$(corner))) &: $(TOP)/stamps/extract.sum
+	EXTRACT_DEF=$(TOP_FINAL_DEF) EXTRACT_LEFS=$(PART_VIEW_DIR)/clu_part.lef EXTRACT_PREFIX=$(TOP)/clu_top $(pinned) \
+	    openroad -threads 1 -no_splash -exit flow/common/extract_final.tcl > $(TOP)/logs/extract.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/extract.log; exit 1; }
+
 # Final timing, each corner on its own extraction
-$(eval $(call top_step,final_timing,$(TOP)/reports/final_timing.rpt,$(TOP)/14_eco.odb $(TOP_SCENES)))
+$(eval $(call top_step,final_timing,$(TOP)/reports/final_timing.rpt,$(TOP)/14_eco.odb \
+    $(foreach corner,slow fast,$(call top_final_spef,$(corner))) $(TOP_SCENES)))
 
 $(TOP)/12_route_detail.odb: THREADS = $(TOP_ROUTE_THREADS)
 $(TOP)/12_route_detail.odb: CPUS = $(TOP_ROUTE_CPUS)

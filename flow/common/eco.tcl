@@ -16,7 +16,7 @@ proc eco_shortfalls {setup_margin hold_margin} {
 # A copy keeps the time of its source, so each gets the current time, or make would take the stage as out of date.
 proc eco_keep {finish eco final} {
     set copies [list $finish.odb $eco.odb]
-    foreach type {.def .v _slow.spef _typ.spef _fast.spef} {
+    foreach type {.def .v} {
         lappend copies $finish$type $final$type
     }
     foreach {source target} $copies {

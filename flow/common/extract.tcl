@@ -15,6 +15,7 @@ proc extract_corners {prefix} {
     foreach {layer ohms} $kit_cut_ohms {
         [$tech findLayer $layer] setResistance $ohms
     }
+    define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
     write_spef ${prefix}_typ.spef
 

@@ -34,10 +34,7 @@ if {$shortfalls eq ""} {
     global_connect
     check_placement -verbose
 
-    # The router's patches are lost once the layout is extracted, so every layout file is written before.
     write_db $build/13_eco.odb
     write_def $build/clu_part.def
     write_verilog -remove_cells $fill_cells $build/clu_part.v
-
-    extract_corners $build/clu_part
 }

@@ -34,10 +34,7 @@ if {$shortfalls eq ""} {
     global_connect
     check_placement -verbose
 
-    # The router's patches are lost once the layout is extracted, so every layout file is written before.
     write_db $build/14_eco.odb
     write_def $build/clu_top.def
     write_verilog -remove_cells $fill_cells $build/clu_top.v
-
-    extract_corners $build/clu_top
 }
