@@ -13,6 +13,7 @@ help:
 
 -include tools/tools.mk
 -include tb/bench.mk
+-include tests/mutants/mutants.mk
 -include model/model.mk
 -include flow/final.mk
 -include flow/part.mk
