@@ -57,5 +57,7 @@ set_output_delay {*}$outside -min 0 [get_ports {frag_valid* frag_data* frag_last
 # Scan
 set_input_delay {*}$outside -max $budget [get_ports {scan_en scan_mode scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode scan_in*}]
-set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+# The scan outputs leave the die through the top's column, and the route from the north partition to the scan pins
+# at the south end of the east edge takes about 1 ns at the slow corner, so the partition keeps 30% for them.
+set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

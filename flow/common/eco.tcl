@@ -51,7 +51,28 @@ proc eco_pad_hold {cell} {
 
 # Repair on the routed layout: the edits are legalized with every other cell locked, the wires of each net on a
 # new, resized or moved cell are taken off, and the global routes of those nets are made again.
-proc eco_repair {setup_margin hold_margin hold_cell shortfalls} {
+# Register ends of paths from input ports with less hold slack than the margin, in any scene, and at least 0.5 ns of
+# setup slack, so that a delay cell fits. Ends on blocks are left to the blocks' own margins.
+proc eco_port_hold_ends {margin} {
+    set pins [dict create]
+    if {$margin <= 0} { return $pins }
+    foreach scene [sta::scenes] {
+        foreach end [find_timing_paths -path_delay min -scenes [$scene name] -from [all_inputs] -slack_max $margin \
+                -group_path_count 10000 -endpoint_path_count 1] {
+            set pin [$end pin]
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[[$inst getMaster] isBlock]} continue
+            dict set pins [get_full_name $pin] $pin
+        }
+    }
+    dict for {name pin} $pins {
+        set setup [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
+        if {$setup ne "" && [sta::time_sta_ui [$setup slack]] < 0.5} { dict unset pins $name }
+    }
+    return $pins
+}
+
+proc eco_repair {setup_margin hold_margin hold_cell shortfalls {port_hold_margin 0}} {
     set block [ord::get_db_block]
     remove_fillers
     set before [eco_cells $block]
@@ -66,6 +87,10 @@ proc eco_repair {setup_margin hold_margin hold_cell shortfalls} {
         repair_timing {*}$hold_options
     }
     set padded [eco_pad_hold $hold_cell]
+    dict for {name pin} [eco_port_hold_ends $port_hold_margin] {
+        insert_buffer -buffer_cell $hold_cell -load_pins $pin -buffer_name eco_port_hold -net_name eco_port_hold
+        incr padded
+    }
 
     # Legalize the edits only
     set locked {}

@@ -13,6 +13,10 @@ load_top_scenes $build/13_finish
 report_stage_timing 14_eco_before
 
 set shortfalls [eco_shortfalls $setup_margin $eco_hold_margin]
+set port_ends [dict size [eco_port_hold_ends $eco_port_hold_margin]]
+if {$port_ends > 0} {
+    lappend shortfalls [format "input port hold on %d ends under %.3f" $port_ends $eco_port_hold_margin]
+}
 if {$shortfalls eq ""} {
     puts [format "eco: nothing to fix, every scene meets setup by %.3f ns and hold by %.3f ns;\
         the finish stage's files are kept" $setup_margin $eco_hold_margin]
@@ -23,7 +27,7 @@ if {$shortfalls eq ""} {
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    eco_repair $setup_margin $eco_hold_margin $eco_hold_cell $shortfalls
+    eco_repair $setup_margin $eco_hold_margin $eco_hold_cell $shortfalls $eco_port_hold_margin
 
     lassign [split $detail_layers -] bottom top
     file mkdir $build/reports

@@ -107,3 +107,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Sign-off reads fast-corner hold 0.01 to 0.02 ns below the flow's nominal extraction, so 0.06 ns leaves it some.
 set eco_hold_margin 0.06
 set eco_hold_cell sg13g2_dlygate4sd1_1
+# The top counts its port delays from its own registers' mean clock arrival. On the whole die, with the partitions'
+# registers, that mean falls up to 0.09 ns earlier at the fast corner (flat timing), so input paths keep 0.2 ns.
+set eco_port_hold_margin 0.2
