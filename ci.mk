@@ -20,7 +20,7 @@ CI_SIGNOFF_STEPS := part-function top-function clu_part-early clu_part-layout cl
 
 # Our own checks that run outside CI, because they need a whole sign-off run or the bench on the netlists. Their
 # misses stand in signoff/pending under these keys, and CI takes the rows without judging them.
-CI_OUTSIDE_CHECKS := flat-timing trace-compare
+CI_OUTSIDE_CHECKS := flat-timing trace-compare check-lib
 
 # One step, in make's words: step, steps that must have passed, command. A step never stops the others. It
 # writes "pass SECONDS", "fail SECONDS" or "blocked STEP..." into its status file.
@@ -143,7 +143,7 @@ ci-verdict:
 	done | tee $(CI)/verdict.txt; \
 	grep -q 'FAIL' $(CI)/verdict.txt && failed=1; \
 	for key in $$(printf '%s\n' "$$pending" | awk '$$1 !~ /:/ {print $$1}'); do \
-	    case " $(CI_STEPS) $(CI_OUTSIDE_CHECKS) " in *" $$key "*) ;; *) echo "signoff/pending: $$key is no check of ours"; failed=1;; esac; \
+	    case " $(CI_STEPS) $(CI_OUTSIDE_CHECKS) " in *" $${key%%/*} "*) ;; *) echo "signoff/pending: $$key is no check of ours"; failed=1;; esac; \
 	done; \
 	if [ $$failed = 0 ]; then echo "CI PASS"; else echo "CI FAIL"; exit 1; fi
 

@@ -10,7 +10,8 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 # A model's port slack may differ from the sign-off's by this much, in ns (see checks.rst, Liberty models).
 LIB_TOLERANCE ?= 0.05
-lib_kit = $(KIT_PLATFORM)/lib/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).lib
+# The kit's cell Liberty, % standing for the corner's full name
+LIB_KIT := $(KIT_PLATFORM)/lib/sg13g2_stdcell_%.lib
 
 HANDOFF_PART_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(PART)/views/clu_part_$(mode)_$(corner).lib))
 HANDOFF_TOP_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)/views/clu_top_$(mode)_$(corner).lib))
@@ -59,7 +60,8 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_step,constraints_top_$(mod
 
 # Each model against its level's sign-off at the ports. Words: level, mode, corner, model, cell, final DEF.
 lib_check = python3 scripts/check_lib.py --lib $(4) --cell $(5) --signoff $(HANDOFF_SIGNOFF)/$(1) \
-    --mode $(2) --corner $(3) --tolerance $(LIB_TOLERANCE) --timed $(6) $(6) --kit-lib $(call lib_kit,$(3))
+    --mode $(2) --corner $(3) --tolerance $(LIB_TOLERANCE) --timed $(6) $(6) --kit-lib '$(LIB_KIT)' \
+    --pending signoff/pending
 
 check-lib: $(HANDOFF_PART_LIBS) $(HANDOFF_TOP_LIBS)
 	@mkdir -p $(HANDOFF)
@@ -73,7 +75,7 @@ check-lib: $(HANDOFF_PART_LIBS) $(HANDOFF_TOP_LIBS)
 check-lib-bad: EXPECT = ^lib: FAIL, cfg_valid setup [+-][0-9.]+, frag_last hold no arc in the model, trig_seq\[0\] hold [+-][0-9.]+$$
 check-lib-bad:
 	@$(call expect_failure,python3 scripts/check_lib.py --lib tests/cases/lib/clu_part_bad.lib --cell clu_part \
-	    --signoff tests/cases/lib/signoff --mode func --corner slow --tolerance $(LIB_TOLERANCE) --kit-lib $(call lib_kit,slow))
+	    --signoff tests/cases/lib/signoff --mode func --corner slow --tolerance $(LIB_TOLERANCE) --kit-lib '$(LIB_KIT)')
 
 # The hand-off folder and its manifest
 handoff: check-lib $(PART_VIEWS) $(HANDOFF_PART_LIBS) $(HANDOFF_TOP_LIBS) $(HANDOFF_SDC) $(TOP)/views/clu_top.lef | handoff_finals

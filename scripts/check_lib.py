@@ -357,7 +357,9 @@ def main():
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True, choices=sorted(CORNERS))
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
-    parser.add_argument("--kit-lib", required=True, help="the kit's cell Liberty of the corner, for the port drivers")
+    parser.add_argument("--kit-lib", required=True,
+                        help="the kit's cell Liberty for the port drivers, with %% for the corner's full name")
+    parser.add_argument("--pending", help="rows check-lib/CELL/PORT/CHECK of this file are open, not failed")
     parser.add_argument("--timed", nargs=2, action="append", default=[], metavar=("NAME", "FILE"),
                         help="an input that the sign-off must have timed, by its name in report.json")
     args = parser.parse_args()
@@ -367,7 +369,8 @@ def main():
         arcs, capacitance = model_arcs(args.lib, args.cell)
         clocks, uncertainty, reference, derates, delays, loads, slack, ports, drivers = \
             signoff_ports(args.signoff, args.mode, args.corner)
-        kit = {cell: kit_cell(args.kit_lib, cell) for cell in {driver[0] for driver in drivers.values()}}
+        kit_lib = args.kit_lib.replace("%", CORNERS[args.corner])
+        kit = {cell: kit_cell(kit_lib, cell) for cell in {driver[0] for driver in drivers.values()}}
         model = Model(arcs, capacitance, drivers, kit, derates)
     except (OSError, ValueError, KeyError, IndexError) as error:
         print(f"lib: FAIL, {error}")
@@ -426,9 +429,20 @@ def main():
           f"tolerance {args.tolerance:.3f} ns")
     if skipped:
         print(f"lib: not compared, no port delay at sign-off: {', '.join(skipped)}")
+    listed = set()
+    if args.pending:
+        for line in Path(args.pending).read_text().splitlines():
+            words = line.split()
+            if words and words[0].startswith("check-lib/"):
+                listed.add(words[0])
+    opened = [item for item in failed if "check-lib/{}/{}".format(args.cell, "/".join(item.split()[:2])) in listed]
+    failed = [item for item in failed if item not in opened]
     if failed:
         print(f"lib: FAIL, {', '.join(failed)}")
         return 1
+    if opened:
+        print(f"lib: OPEN, {', '.join(opened)} (rows of {args.pending})")
+        return 0
     print("lib: PASS")
     return 0
 
