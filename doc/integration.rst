@@ -6,15 +6,13 @@ inside it. The chip sees a rectangle with signal pins on three edges, TopMetal2 
 two clocks and two resets. Everything below Metal1 to TopMetal1 belongs to the block. ``make handoff`` writes the
 views that the chip reads into ``build/handoff`` (see Hand-off views below).
 
-The figures here come from the runs of release 1.0 and name the run that gave them. The release was signed off in
-``make-signoff-1`` (sign-off runs ``signoff-part-4`` and ``signoff-top-3``). Its layouts equal those of
-``top-route-5`` and ``eco-1``, which the outline and clock figures also name. The outline has not changed since
-``top-route-4``.
+The figures here come from release 1.1, run ``make-signoff-3`` (sign-off runs ``signoff-part-6`` and
+``signoff-top-5``), unless they name another run. Release 1.0's outline was 4308.00 x 2865.24 um.
 
 Outline
 -------
 
-The block is 4308.00 x 2865.24 um (12.34 mm2, ``top-route-4``). Its origin is the south-west corner of the die
+The block is 4167.36 x 2759.40 um (11.50 mm2). Its origin is the south-west corner of the die
 box, and the abstract has no offset (``FOREIGN clu_top 0 0``).
 
 .. list-table::
@@ -24,22 +22,22 @@ box, and the abstract has no offset (``FOREIGN clu_top 0 0``).
      - Lower left (um)
      - Size (um)
    * - ``u_part0`` to ``u_part3``
-     - (14.40, 2147.04), (14.40, 1432.62), (14.40, 718.20), (14.40, 3.78)
-     - 3923.52 x 714.42 each
+     - (14.40, 2067.66), (14.40, 1379.70), (14.40, 691.74), (14.40, 3.78)
+     - 3745.92 x 687.96 each
    * - output FIFO SRAMs (R270)
-     - (4159.68, 1757.70), (4159.68, 1050.84)
+     - (4022.88, 1670.76), (4022.88, 963.90)
      - 136.97 x 702.83 each
    * - status table SRAMs (R270)
-     - (4181.28, 627.48), (4181.28, 204.12)
+     - (4037.28, 540.54), (4037.28, 117.18)
      - 118.78 x 416.64 each
 
-The SRAMs stand 7.94 um (status table) and 11.35 um (output FIFO) inside the east edge.
+The SRAMs stand 7.51 um (output FIFO) and 11.30 um (status table) inside the east edge.
 
 Pins
 ----
 
 Signal pins are drawn on Metal3 on the east and west edges and on Metal2 on the north edge. The south edge has no
-pins. Positions below are the pin centres along the edge, from the die origin (``top-route-4``).
+pins. Positions below are the pin centres along the edge, from the die origin.
 
 .. list-table::
    :header-rows: 1
@@ -51,27 +49,27 @@ pins. Positions below are the pin centres along the edge, from the die origin (`
    * - west
      - Metal3
      - ``link_data``, ``link_k``, ``link_valid`` (240), beside the partition pin that each feeds
-     - y = 9.7 to 2855.6
+     - y = 9.7 to 2749.7
    * - north
      - Metal2
      - APB (83, ``apb_pclk`` and ``apb_presetn`` included)
-     - x = 3938.4 to 4187.0
+     - x = 3760.8 to 4009.4
    * - north
      - Metal2
      - trigger (12)
-     - x = 4188.0 to 4198.6
+     - x = 4010.4 to 4021.0
    * - east
      - Metal3
      - uplink ``up_valid``, ``up_data``, ``up_ready`` (66)
-     - y = 2645.6 to 2701.9
+     - y = 2539.7 to 2616.2
    * - east
      - Metal3
      - ``rst_n``, ``clk``
-     - y = 2644.7 and 2625.4
+     - y = 2538.9 and 2519.6
    * - east
      - Metal3
      - scan (74: ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``)
-     - y = 20.6 to 183.5
+     - y = 20.6 to 97.0
 
 The uplink and ``clk`` pins are next to each other on purpose, so the uplink flops sit near the clock's entry. The
 chip's serializer should be placed at the north end of the east edge for the same reason.
@@ -98,11 +96,11 @@ Clocks
 Both clocks are driven from the chip with 190 ps of setup and 50 ps of hold uncertainty allowed for the chip's
 own clock. ``pclk`` may have any phase to ``clk``, because the APB crossing is synchronized inside.
 
-The block balances its own tree against the partitions. The partitions' registers are clocked 2.65 ns after their
-``clk`` pins (``signoff-part-4``), so the top drives the partitions' ``clk`` pins early (1.01 to 1.05 ns) and delays
-its own registers to about 3.78 ns (up to 3.88 ns) after the die's ``clk`` pin at the slow corner (``top-route-5``),
-all but the uplink's output flops. The sign-off's mean clock latency of the top is 3.54 ns (``signoff-top-3``). The chip's clock
-tree must therefore treat ``clk`` as a sink with about 3.6 ns of insertion at the slow corner. The timing models
+The block balances its own tree against the partitions. The partitions' registers are clocked 2.05 ns after their
+``clk`` pins (mean, ``signoff-part-6``), so the top drives the partitions' ``clk`` pins early and delays its own
+registers to match, all but the uplink's output flops. The sign-off's mean clock latency of the top is 2.98 ns at the
+slow corner (``signoff-top-5``, 3.54 ns in release 1.0). The chip's clock tree must therefore treat ``clk`` as a sink
+with about 3.0 ns of insertion at the slow corner. The timing models
 carry the exact figure of each corner as their clock tree paths (``max_clock_tree_path``, ``min_clock_tree_path``).
 
 The uplink's 65 output flops (``u_out_fifo``, ``up_valid`` and ``up_data``) take ``clk`` straight from the pin
@@ -190,15 +188,15 @@ Supply
 ------
 
 The block has no ring. Its supply pins ``VDD`` and ``VSS`` are TopMetal2 straps of 4 um that run east to west over
-the full width of the die, a ``VDD`` and a ``VSS`` every 40 um (72 ``VDD`` and 71 ``VSS`` straps, the first
-``VDD`` centred at y = 2853.78 um). The chip's grid should continue these straps at the east and west edges, or
+the full width of the die, a ``VDD`` and a ``VSS`` every 40 um (69 of each, the northmost ``VSS`` centred at
+y = 2753.78 um and the northmost ``VDD`` at y = 2733.78 um). The chip's grid should continue these straps at the east and west edges, or
 drop onto them with TopVia2 wherever its own TopMetal2 crosses them. The straps are under 5 um wide, so the
 kit's TM2.bR rule for wide lines does not apply to them, and a chip strap that joins them end to end must keep
 that width or keep 5 um of space where it runs beside them for more than 50 um.
 
 Static IR drop is shared between the levels at 1.5% of the supply for each of the partition and the top (3% in
-all, measured from the block's TopMetal2 pins). The release used 0.10% (``signoff-part-4``) and 0.20%
-(``signoff-top-3``) at 207.4 mW for the whole block. The chip may therefore spend the rest of
+all, measured from the block's TopMetal2 pins). Release 1.1 uses 0.10% (``signoff-part-6``) and 0.21%
+(``signoff-top-5``) at 183.9 mW for the whole block. The chip may therefore spend the rest of
 its own budget up to the block's pins, and any drop on the chip's grid comes on top of these figures.
 
 Routing over the block

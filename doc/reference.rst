@@ -328,3 +328,10 @@ trace-rtl-verilator trace-compare`` again found every trace of all twelve runs e
 routed netlists taken from the ECO stage of both levels::
 
    compare: PASS, 12 runs in 4 builds equal build/trace/rtl
+
+At commit ``fe995c3``, the RTL of release 1.1, ``make ref-sky130`` in a clean checkout gave 205,647 cells, 55,924
+registers and 7,715,954 um2 with the 28 SRAM macros (-1.24 ns at the typical corner), and ``make trace-rtl
+trace-rtl-verilator trace-sky130 trace-ihp trace-compare`` on the same checkout, after its ``make signoff``
+(run ``make-signoff-3``), found every trace of all twelve runs equal to the RTL's in all four builds::
+
+   compare: PASS, 12 runs in 4 builds equal build/trace/rtl

@@ -509,19 +509,59 @@ The planned size is corrected to what the frozen RTL synthesizes to, and the out
      - 12.34 mm2, 1.504:1
 
 About 60% of a partition's cell area is flops. Three attempts to recover area from that storage are recorded in
-``runs/area-1.rst`` to ``runs/area-3.rst``; none meets the allocation and none was adopted (review case REV-5).
-The third, the expiry pointer at the top, was adopted later together with the status word without tags, after the
-design review. With both, ``make synth-part`` at commit ``eb90f9f`` gives the partition 59,500 cells and 13,634
-registers, and ``make synth-top`` gives the top 13,738 cells against a stand-in of the partition's slow view with the
-new ports. The outline and die above still follow from the frozen RTL and were not redone.
+``runs/area-1.rst`` to ``runs/area-3.rst``; none met the allocation and none was adopted then (review case REV-5).
 
-The RTL has since been cut down where run ``storage-audit`` (question 4) found stages and bits that the function does
-not need at a window of 4: the 17-bit items, the sorter's single compare-and-insert stage, the writer without an input
-register, and ``TIMEOUT`` kept once (commits ``0783e38`` and ``70c3c19``). ``make synth-part`` at ``70c3c19`` gives
-60,141 cells and 13,433 registers (61,693 and 14,470 in the release build's synthesis), and ``make part`` places it at
-62% in a core of 3751.20 x 706.86 um with 1,298,738 um2 of cells and +0.337 ns of setup slack at the slow corner with
-ideal clocks. The partition has not been routed or signed off at this RTL, so the outline and every sign-off figure
-above are still those of release 1.0.
+Release 1.1 recovers storage that the function does not need (REV-5, after the design review of rows D1 to D6): the
+17-bit link items, the sorter's single compare-and-insert stage, the writer without an input register and one read
+register in the partition's register block (run ``area-4``), and the expiry unit at the top with a status word
+without tags (run ``area-5``, which repeats ``area-3`` with the review's fixes). The outline follows from the new
+areas at the same utilizations (``flow/README.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - partition cells, registers (synthesis, ``SORT_WINDOW`` 4)
+     - 61,687, 14,470
+     - 57,652, 12,614
+   * - partition cells with scan flops
+     - 1.370 mm2
+     - 1.231 mm2
+   * - partition outline at 62%
+     - 3923.52 x 714.42 um (187 rows)
+     - 3745.92 x 687.96 um (180 rows)
+   * - die at 64% beside the partitions
+     - 4308.00 x 2865.24 um (12.34 mm2, 1.504:1)
+     - 4167.36 x 2759.40 um (11.50 mm2, 1.510:1)
+   * - east column, logic strip beside the SRAMs
+     - 365.28 um, 227.35 um
+     - 402.24 um, 264.31 um
+
+The die still misses the 7 mm2 allocation. By the storage audit (``runs/storage-audit.rst``) the six event stores
+with their written bits and read pointers hold 0.44 mm2 of each partition's 1.23 mm2, and the six links' header
+search 0.16 mm2. The changes that would take them out (review rows D1 and D4) were not adopted: the first delays the
+last fragment's length past the event's request, and the second starves timeouts as proposed, and both need a second
+design before review. ``SORT_WINDOW`` stays at 4, its smallest value and the nearest to the estimate of 29,000
+cells: each entry more adds about 1,100 cells to a partition.
+
+The partition's tree is built from ``sg13g2_buf_16``, ``_8`` and ``_4`` with a slew aim of 0.2 ns at the registers,
+which takes it from 16 to 12 levels, and the shorter strip takes off more. The mean clock arrival at the registers
+falls as follows at the slow corner (sign-off figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Release 1.0.1 (``signoff-part-5``, ``signoff-top-4``)
+     - Release 1.1 (``make-signoff-3``)
+   * - a partition's, from its ``clk`` pin
+     - 2.65 ns
+     - 2.05 ns
+   * - the top's, from the die's ``clk`` pin
+     - 3.64 ns
+     - 2.98 ns
 
 Two kinds of figure in these documents are estimates. The top's own timing reads each partition through its Liberty
 view, an abstract of the routed partition, so the flat timing of ``make flat-timing`` is the figure that counts across

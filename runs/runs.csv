@@ -34,3 +34,8 @@ eco-1,clu_part,eco,0.583,0.0,0.062,,0,
 eco-1,clu_top,eco,0.422,0.0,0.068,,0,
 signoff-part-4,clu_part,sign-off,0.349,0.0,0.045,,0,1502615
 signoff-top-3,clu_top,sign-off,0.166,0.0,0.051,,0,471675
+signoff-part-5,clu_part,sign-off,0.133,0.0,0.061,,0,1489414
+signoff-top-4,clu_top,sign-off,0.146,0.0,0.055,,0,470643
+area-4,clu_part,placed,0.337,0.0,-0.408,,,1298738
+signoff-part-6,clu_part,sign-off,0.238,0.0,0.058,,0,1349522
+signoff-top-5,clu_top,sign-off,0.404,0.0,0.088,,0,506490
