@@ -58,7 +58,7 @@ The top fails only on the die area, since a release leaves nothing open.
 ``make handoff`` on the same build failed its Liberty check at the slow corner (partition +0.072 ns, top +0.202 ns).
 The check had taken the kit's fast Liberty for the port drivers at every corner, because the make rule chose the file
 with a make function of a shell loop variable. With the check fixed (``check_lib.py`` takes the corner's file by its
-name, commit after ``5382efd``) and nothing else changed, ``make handoff`` on the same build wrote its 27 files and
+name, commit ``aebaf84``) and nothing else changed, ``make handoff`` on the same build wrote its 27 files and
 manifest (marked ``5382efd+changes``)::
 
    clu_part lib: func slow, 398 port checks, worst difference +0.031 ns; PASS (shift the same)
