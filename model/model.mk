@@ -3,7 +3,7 @@
 MODEL_DIR := $(BUILD)/model
 MODEL_THREADS ?= 2
 MODEL_SECONDS ?= 300
-MODEL_NAMES := messages status_pipeline
+MODEL_NAMES := messages status_pipeline sorter_merge
 
 model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
 
