@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the replay cases for the surviving mutants, in the format of tests/cases.
+"""Writes the replay cases for the surviving mutants and the close FIFO, in the format of tests/cases.
 
 With --check it compares instead of writing.
 """
@@ -68,7 +68,55 @@ def case_owed_trailers():
     return case
 
 
-CASES = (case_chip_order_far, case_skip_25, case_owed_trailers)
+def case_close_fifo():
+    """Each link fills the sort window in one event and stalls. That event and the ones triggered behind it in the
+    same timeout unit then close one a cycle, which keeps SORT_WINDOW + 2 closes waiting in the close FIFO."""
+    case = Case("close_fifo", 707, "Close FIFO: every link stalls on a full sort window, then timeouts one a cycle")
+    case.write(0x004, 5)
+    case.read(0x004, m.TIMEOUT_MIN)
+    timeline = Timeline()
+    events = 24
+    trigger_at = [2 + index for index in range(events)]
+    ids = new_ids(case.rng, set(), events)
+    for index, pair in enumerate(ids):
+        timeline.trigger(trigger_at[index], *pair)
+
+    # The triggers are back to back, so from the first timeout unit boundary among them the expiry pointer passes
+    # one event a cycle. Links that stall before that boundary see a gap in their timeouts, the others none.
+    wait = trigger_at[-1] + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD + 20
+    for link in range(m.LINKS):
+        stall = link % 16
+        cycle = 0
+        for index in range(stall):
+            cycle = max(cycle, trigger_at[index] + HEADER_DELAY)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[index]), []))
+        cycle = max(cycle, trigger_at[stall] + HEADER_DELAY)
+        words = case.random_clusters(case.model.window + link % 3, repeat=0.15)
+        end = timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[stall]), words), idle=False)
+        timeline.silence(link, end, wait)
+        rest = case.random_clusters(2)
+        timeline.packet(link, wait, m.link_bytes(rest[0], rest[1:]))
+    timeline.extend(wait + 10)
+    case.play(timeline)
+    case.drain()
+
+    # clean traffic after the timeouts
+    timeline = Timeline()
+    ids = new_ids(case.rng, set(ids), 3)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + 60 * index, *pair)
+        for link in range(m.LINKS):
+            words = case.random_clusters(case.rng.randrange(8))
+            timeline.packet(link, 2 + 60 * index + HEADER_DELAY, m.link_bytes(m.header_word(*pair), words))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(kinds=(m.TIMEOUT,))
+    case.finish()
+    return case
+
+
+CASES = (case_chip_order_far, case_skip_25, case_owed_trailers, case_close_fifo)
 
 
 def main():

@@ -1,9 +1,9 @@
-# Replay cases for the surviving mutants
+# Replay cases for the surviving mutants and the sorter's close FIFO
 #
 # The bench's dr01 run replays tests/cases/dr01.mem from its working directory, so each case is staged there
 # under that name and run with the bench of tb/bench.mk.
 
-MUTANT_CASES = chip_order_far skip_25 owed_trailers
+MUTANT_CASES = chip_order_far skip_25 owed_trailers close_fifo
 
 bench-mutants: $(BENCH_BUILD)/obj/Vbench
 	@failed=0; for name in $(MUTANT_CASES); do \
