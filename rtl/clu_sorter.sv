@@ -213,6 +213,22 @@ module clu_sorter
     end
   end
 
+`ifndef SYNTHESIS
+  // Traffic that the ID check can send never brings a close to a full FIFO, so a joined close is an error in
+  // simulation. The check starts at the first reset, because a random power-up state may hold any closes.
+  logic armed;
+
+  initial armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end else if (armed && insert_close && close_fifo[CLOSE_DEPTH-1].valid && !send_close) begin
+      $error("close joined in the full close FIFO");
+    end
+  end
+`endif
+
   // The head's state is kept in two flops of its own because it decides the pop, which fans out to every entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
