@@ -132,12 +132,18 @@ DR-01). A cluster from the expander's output register is compared with every ent
 in the same cycle, behind any equal keys. This cycle was timed at a window of 4 only. A larger window adds compare
 fanout and shift depth to it, so its timing must be checked again.
 
-A close does not enter the window. It goes into the sorter's close FIFO (8 entries) with the number of entries that
-were open at that moment, and every open bit is cleared in the same cycle. The sorter's output then gives, in order,
-each closed fragment's entries and then its close. An early pop (a cluster arriving when all ``SORT_WINDOW`` entries
-are full) sends the head out first. The output is one item a cycle and is never stalled by what follows, so the
-window cannot overfill with older entries: a closed fragment drains at one a cycle while a new one fills at most one
-every 2 cycles.
+A close does not enter the window. It goes into the sorter's close FIFO (``SORT_WINDOW`` + 2 entries) with the
+number of entries that were open at that moment, and every open bit is cleared in the same cycle. The sorter's output
+then gives, in order, each closed fragment's entries and then its close. An early pop (a cluster arriving when all
+``SORT_WINDOW`` entries are full) sends the head out first. The output is one item a cycle and is held only in the
+cycle after the merge takes a close that flushes a cluster, so the window cannot overfill with older entries: a
+closed fragment drains at one a cycle while a new one fills at most one every 2 cycles.
+
+The FIFO's depth comes from the worst case, a full window whose close is followed by timeouts one a cycle. The window
+drains one entry a cycle and the merge holds the sorter's output for one cycle to flush its cluster ahead of the
+close, so a close arrives in each of those ``SORT_WINDOW`` + 1 cycles while none leaves, and with the window's own
+close ``SORT_WINDOW`` + 2 wait. From then on one close leaves every cycle. The sorter and merge model checks this
+bound.
 
 ``clu_merge`` holds one cluster and merges the next into it when :doc:`interface` allows. A close flushes the held
 cluster first, so it leaves the merge one cycle late, and only its flags and count are kept meanwhile. The output is

@@ -18,7 +18,8 @@ module clu_sorter
 
   localparam int WINDOW = SORT_WINDOW;
   localparam int COUNT_BITS = $clog2(WINDOW + 1);
-  localparam int CLOSE_DEPTH = 8;
+  // A full window whose close is followed by a timeout every cycle keeps WINDOW + 2 closes waiting.
+  localparam int CLOSE_DEPTH = WINDOW + 2;
 
   typedef struct packed {
     logic        valid;
