@@ -306,9 +306,12 @@ says so in the README's open items.
      - Close FIFO of ``SORT_WINDOW`` + 1: a full window followed by timeouts one a cycle leaves ``SORT_WINDOW`` + 2
        closes waiting, and above a window of 7 the bound passes today's 8 entries.
      - medium, low
-     - Not adopted. At + 2 it saves about 18,000 um2 a partition and needs a new test of that case with a model of
-       the sorter and merge, neither of which was written.
-     - not adopted
+     - Adopted at ``SORT_WINDOW`` + 2 after release 1.1, so the depth follows the window and D5-2 cannot arise. The
+       sorter reports a close joined in a full FIFO as an error in simulation. At synthesis a partition has 180
+       registers and 837 cells fewer.
+     - the sorter and merge model (no error at windows 2 to 8, the overflow at + 1), the replay case
+       ``close_fifo`` (6 closes waiting on 20 links, fails at + 1), all twelve bench runs and the other replay
+       cases (run ``close-fifo-1``)
    * - D6
      - Register block copies: the answer must still come 3 cycles after the request.
      - low
