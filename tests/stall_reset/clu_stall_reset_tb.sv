@@ -1,0 +1,505 @@
+// Replay bench for cases that drive up_ready and the core reset
+`timescale 1ns / 1ps
+
+module clu_stall_reset_tb;
+
+  localparam int LINKS = 24;
+  localparam int CASE_WORDS = 8192;
+  localparam int EVENTS = 1024;
+  localparam int RELEASE_EDGES = 4;
+  localparam int QUIET_LIMIT = 3000;
+
+  // Arrays of queues have a power-of-two size, as in the locked bench, because the simulator loses pushes into an
+  // array of queues whose index it has to bound-check.
+  localparam int QUEUE_ROWS = 32;
+
+  localparam logic [3:0] OP_CYCLE = 4'h1;
+  localparam logic [3:0] OP_GAP = 4'h2;
+  localparam logic [3:0] OP_WRITE = 4'h3;
+  localparam logic [3:0] OP_READ = 4'h4;
+  localparam logic [3:0] OP_DRAIN = 4'h5;
+  localparam logic [3:0] OP_HEADER = 4'h6;
+  localparam logic [3:0] OP_CLUSTER = 4'h7;
+  localparam logic [3:0] OP_TRAILER = 4'h8;
+  localparam logic [3:0] OP_READY = 4'h9;
+  localparam logic [3:0] OP_RESET = 4'hA;
+  localparam logic [3:0] OP_END = 4'hF;
+
+  localparam logic [1:0] SLOT_EMPTY = 2'b00;
+  localparam logic [1:0] SLOT_HEADER = 2'b01;
+  localparam logic [1:0] SLOT_CLUSTER = 2'b10;
+  localparam logic [1:0] SLOT_TRAILER = 2'b11;
+
+  // ports
+  logic clk;
+  logic rst_n;
+  logic [8*LINKS-1:0] link_data;
+  logic [LINKS-1:0] link_k;
+  logic [LINKS-1:0] link_valid;
+  logic trig_valid;
+  logic [6:0] trig_l0id;
+  logic [3:0] trig_bcid;
+  logic apb_pclk;
+  logic apb_presetn;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic up_valid;
+  logic [63:0] up_data;
+  logic up_ready;
+  logic scan_en;
+  logic scan_mode;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  clu_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .link_data(link_data),
+    .link_k(link_k),
+    .link_valid(link_valid),
+    .trig_valid(trig_valid),
+    .trig_l0id(trig_l0id),
+    .trig_bcid(trig_bcid),
+    .apb_pclk(apb_pclk),
+    .apb_presetn(apb_presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .up_valid(up_valid),
+    .up_data(up_data),
+    .up_ready(up_ready),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string case_name;
+  int unsigned failures = 0;
+  longint unsigned cycle = 0;
+  longint unsigned last_word = 0;
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures >= 20) begin
+      $display("BENCH FAIL: too many failures, case %s stopped", case_name);
+      $finish;
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 6.25;
+    clk = 1'b0;
+    forever begin
+      #(period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    apb_pclk = 1'b0;
+    forever begin
+      #12.5;
+      apb_pclk = ~apb_pclk;
+    end
+  end
+
+  // expected events, each with the segment it belongs to
+  logic [255:0] case_memory [CASE_WORDS];
+  logic [31:0] expected_header [EVENTS];
+  logic [31:0] expected_trailer [EVENTS];
+  int unsigned expected_segment [EVENTS];
+  int unsigned expected_events;
+  int unsigned segment_first [EVENTS];
+  int unsigned expected_event [QUEUE_ROWS][$];
+  logic [31:0] expected_slot [QUEUE_ROWS][$];
+
+  // a function, because the simulator mishandles queue pushes inside tasks
+  function automatic void load(input string path);
+    bit ended = 1'b0;
+    int unsigned segment = 0;
+    logic [31:0] slot;
+    int l;
+    foreach (case_memory[i])
+      case_memory[i] = '0;
+    $readmemh(path, case_memory);
+    expected_events = 0;
+    segment_first[0] = 0;
+    for (int i = 0; i < CASE_WORDS && !ended; i++) begin
+      slot = case_memory[i][31:0];
+      case (case_memory[i][255:252])
+        OP_HEADER: begin
+          expected_header[expected_events] = slot;
+          expected_segment[expected_events] = segment;
+          expected_events++;
+        end
+        OP_CLUSTER: begin
+          l = int'(slot[29:25]);
+          expected_event[l].push_back(expected_events - 1);
+          expected_slot[l].push_back(slot);
+        end
+        OP_TRAILER: expected_trailer[expected_events - 1] = slot;
+        OP_RESET: begin
+          segment++;
+          segment_first[segment] = expected_events;
+        end
+        OP_END: ended = 1'b1;
+        default: ;
+      endcase
+    end
+    segment_first[segment + 1] = expected_events;
+    if (!ended || expected_events == 0)
+      fail($sformatf("case %s is missing or has no end", path));
+    $display("case %s: %0d events in %0d segments", path, expected_events, segment + 1);
+  endfunction
+
+  // Uplink checker. Events of a segment must leave in order, each link's clusters in the model's order. An event
+  // that the case does not list is one that a core reset will cut: its words are held and must not reach a trailer.
+  int unsigned segment;
+  int unsigned next_event;
+  int unsigned events_done;
+  bit in_event;
+  bit event_listed;
+  int unsigned cut_words;
+  int unsigned reset_edges;
+  int unsigned release_edges;
+  bit ready_1;
+  bit ready_2;
+
+  function automatic void take_slot(input logic [31:0] slot);
+    int l;
+    case (slot[31:30])
+      SLOT_EMPTY: begin
+        if (slot != '0)
+          fail($sformatf("empty slot %08h is not all zero", slot));
+      end
+      SLOT_HEADER: begin
+        if (in_event)
+          fail($sformatf("header %08h inside an event", slot));
+        in_event = 1'b1;
+        event_listed = next_event < segment_first[segment + 1];
+        if (!event_listed) begin
+          cut_words++;
+          return;
+        end
+        if (slot != expected_header[next_event])
+          fail($sformatf("event %0d header %08h, expected %08h", next_event - segment_first[segment], slot,
+                         expected_header[next_event]));
+      end
+      SLOT_CLUSTER: begin
+        if (!in_event) begin
+          fail($sformatf("cluster %08h outside an event", slot));
+          return;
+        end
+        if (!event_listed) begin
+          cut_words++;
+          return;
+        end
+        l = int'(slot[29:25]);
+        if (l >= LINKS || slot[8:0] != '0) begin
+          fail($sformatf("cluster slot %08h is malformed", slot));
+          return;
+        end
+        if (expected_event[l].size() == 0 || expected_event[l][0] != next_event) begin
+          fail($sformatf("link %0d: event %0d has an extra cluster %08h", l, next_event - segment_first[segment],
+                         slot));
+          return;
+        end
+        if (expected_slot[l][0] != slot)
+          fail($sformatf("link %0d: event %0d cluster %08h, expected %08h", l, next_event - segment_first[segment],
+                         slot, expected_slot[l][0]));
+        void'(expected_event[l].pop_front());
+        void'(expected_slot[l].pop_front());
+      end
+      SLOT_TRAILER: begin
+        if (!in_event) begin
+          fail($sformatf("trailer %08h outside an event", slot));
+          return;
+        end
+        in_event = 1'b0;
+        if (!event_listed) begin
+          fail($sformatf("event %0d of segment %0d is not in the case", next_event - segment_first[segment],
+                         segment));
+          return;
+        end
+        for (int k = 0; k < LINKS; k++) begin
+          int missing = 0;
+          while (expected_event[k].size() > 0 && expected_event[k][0] == next_event) begin
+            missing++;
+            void'(expected_event[k].pop_front());
+            void'(expected_slot[k].pop_front());
+          end
+          if (missing > 0)
+            fail($sformatf("link %0d: event %0d ended without %0d of its clusters", k,
+                           next_event - segment_first[segment], missing));
+        end
+        if (slot != expected_trailer[next_event])
+          fail($sformatf("event %0d trailer %08h, expected %08h", next_event - segment_first[segment], slot,
+                         expected_trailer[next_event]));
+        next_event++;
+        events_done++;
+      end
+    endcase
+  endfunction
+
+  // A core reset ends the segment. Every listed event must have left, and a cut event's words are dropped.
+  function automatic void end_segment();
+    if (next_event != segment_first[segment + 1])
+      fail($sformatf("reset: %0d events of segment %0d never left", segment_first[segment + 1] - next_event,
+                     segment));
+    if (cut_words > 0)
+      $display("reset: %0d slots of the cut event are not checked", cut_words);
+    segment++;
+    next_event = segment_first[segment];
+    events_done = 0;
+    in_event = 1'b0;
+    cut_words = 0;
+  endfunction
+
+  bit started = 1'b0;
+
+  always @(posedge clk) begin
+    if (started && rst_n === 1'b0) begin
+      if (reset_edges == 0 && release_edges > RELEASE_EDGES)
+        end_segment();
+      reset_edges++;
+      release_edges = 0;
+    end else if (started) begin
+      if (release_edges <= RELEASE_EDGES)
+        release_edges++;
+      reset_edges = 0;
+    end
+
+    if (started && release_edges <= RELEASE_EDGES) begin
+      if ((reset_edges >= 2 || release_edges > 0) && (up_valid !== 1'b0 || up_data !== '0))
+        fail("uplink is not silent while the core is in reset");
+      ready_1 = 1'b0;
+      ready_2 = 1'b0;
+    end else if (started) begin
+      if (up_valid === 1'b1 && up_ready !== 1'b1 && !ready_1 && !ready_2)
+        fail("up_valid high although up_ready was low for the last three cycles");
+      ready_2 = ready_1;
+      ready_1 = (up_ready === 1'b1);
+      if (up_valid === 1'b1) begin
+        last_word = cycle;
+        take_slot(up_data[31:0]);
+        take_slot(up_data[63:32]);
+      end else if (up_valid !== 1'b0) begin
+        fail("up_valid is unknown");
+      end
+    end
+    cycle++;
+  end
+
+  // Drivers. Inputs change on the falling edge, and an up_ready record takes effect with the next cycle driven.
+  // While the bench waits (APB access, drain), links that sent something in the last cycle send commas and the
+  // others stay silent, so a packet that the case leaves open stays open.
+  logic ready_level;
+  logic [LINKS-1:0] hold_mask;
+
+  task automatic drive_cycle(input logic [251:0] bits);
+    @(negedge clk);
+    up_ready = ready_level;
+    trig_valid = bits[251];
+    trig_l0id = bits[250:244];
+    trig_bcid = bits[243:240];
+    link_valid = bits[239:216];
+    link_k = bits[215:192];
+    link_data = bits[191:0];
+    hold_mask = bits[239:216];
+  endtask
+
+  task automatic drive_idle(input logic [LINKS-1:0] commas);
+    @(negedge clk);
+    up_ready = ready_level;
+    trig_valid = 1'b0;
+    link_valid = commas;
+    link_k = commas;
+    link_data = {LINKS{8'hBC}};
+    hold_mask = commas;
+  endtask
+
+  task automatic wait_events(input int unsigned count);
+    last_word = cycle;
+    while (events_done < count) begin
+      drive_idle(hold_mask);
+      if (cycle > last_word + QUIET_LIMIT) begin
+        fail($sformatf("%0d of %0d events left, then no word for %0d cycles", events_done, count, QUIET_LIMIT));
+        break;
+      end
+    end
+  endtask
+
+  // APB master on apb_pclk. The inputs are left at commas, which hold for the length of the access.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata);
+    int waited = 0;
+    @(posedge apb_pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge apb_pclk);
+    #1;
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge apb_pclk);
+      if (apb_pready === 1'b1)
+        break;
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("APB access to %03h gets no pready", address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    if (apb_pslverr !== 1'b0)
+      fail($sformatf("APB access to %03h ends with pslverr", address));
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic core_reset(input int unsigned length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    up_ready = ready_level;
+    trig_valid = 1'b0;
+    link_valid = '0;
+    hold_mask = '0;
+    repeat (length)
+      @(negedge clk);
+    rst_n = 1'b1;
+    repeat (RELEASE_EDGES)
+      @(negedge clk);
+  endtask
+
+  task automatic play();
+    logic [255:0] word;
+    logic [31:0] data;
+    for (int i = 0; i < CASE_WORDS; i++) begin
+      word = case_memory[i];
+      case (word[255:252])
+        OP_CYCLE: drive_cycle(word[251:0]);
+        OP_GAP:
+          repeat (int'(word[31:0]))
+            drive_idle(word[55:32]);
+        OP_WRITE: begin
+          drive_idle(hold_mask);
+          apb_transfer(1'b1, word[43:32], word[31:0], data);
+        end
+        OP_READ: begin
+          drive_idle(hold_mask);
+          apb_transfer(1'b0, word[43:32], '0, data);
+          if (data !== word[31:0])
+            fail($sformatf("read of %03h gives %08h, model %08h", word[43:32], data, word[31:0]));
+        end
+        OP_DRAIN: wait_events(int'(word[31:0]));
+        OP_READY: ready_level = word[0];
+        OP_RESET: core_reset(int'(word[31:0]));
+        default: ;
+      endcase
+      if (word[255:252] == OP_END)
+        break;
+    end
+    wait_events(segment_first[segment + 1] - segment_first[segment]);
+    repeat (200)
+      drive_idle(hold_mask);
+    if (in_event || cut_words > 0)
+      fail("an event that the case does not list has begun to leave");
+    for (int l = 0; l < LINKS; l++)
+      if (expected_event[l].size() > 0)
+        fail($sformatf("link %0d: %0d clusters of the case never left", l, expected_event[l].size()));
+  endtask
+
+  // watchdog
+  initial begin
+    longint unsigned limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit))
+      limit = 20000;
+    #1;
+    wait (cycle >= limit);
+    fail($sformatf("watchdog: case %s still going after %0d cycles", case_name, limit));
+    $finish;
+  end
+
+  initial begin
+    string path;
+    rst_n = 1'b1;
+    apb_presetn = 1'b1;
+    link_data = '0;
+    link_k = '0;
+    link_valid = '0;
+    trig_valid = 1'b0;
+    trig_l0id = '0;
+    trig_bcid = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    up_ready = 1'b1;
+    ready_level = 1'b1;
+    hold_mask = '1;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    segment = 0;
+    next_event = 0;
+    events_done = 0;
+    in_event = 1'b0;
+    cut_words = 0;
+    reset_edges = 0;
+    release_edges = 0;
+    ready_1 = 1'b0;
+    ready_2 = 1'b0;
+    if (!$value$plusargs("case=%s", path))
+      path = "pending_from_60.mem";
+    case_name = path;
+    load(path);
+
+    // Both resets after 12 cycles with the clocks running, so the reset synchronizers hold ones and the reset
+    // nets see a falling edge in simulation.
+    repeat (12)
+      @(negedge clk);
+    rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    repeat (10)
+      @(negedge clk);
+    @(posedge apb_pclk);
+    #1;
+    apb_presetn = 1'b1;
+    @(negedge clk);
+    started = 1'b1;
+    rst_n = 1'b1;
+    repeat (RELEASE_EDGES + 4)
+      drive_idle('1);
+
+    play();
+    $display("case %s: %0d cycles", case_name, cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures in case %s", failures, case_name);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,216 @@
+#!/usr/bin/env python3
+"""Writes the cases of the stall and reset bench (tests/stall_reset/*.mem) from the reference model.
+
+The records are those of tests/cases, plus up_ready levels and core resets (see tb/README.rst).
+With --check it compares instead of writing.
+"""
+
+import argparse
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent / "cases"))
+
+from make_cases import OP_CLUSTER, OP_DRAIN, OP_END, OP_HEADER, OP_TRAILER, Case, Timeline, m, new_ids  # noqa: E402
+
+OP_READY = 0x9
+OP_RESET = 0xA
+
+REG_PENDING = 0x00C
+REG_EVENTS_SENT = 0x010
+
+TRIGGER_SPACING = 4
+HEADER_DELAY = 20
+
+# Words a link may hold before the trailer reserve is reached: 256 less the 64 kept for trailers.
+BUFFER_ROOM = 192
+
+
+class StallCase(Case):
+    """A case in segments. A core reset ends a segment, and the next one starts from a fresh model."""
+
+    def __init__(self, name, seed, title):
+        super().__init__(name, seed, title)
+        self.segment = 0
+        self.listed = 0
+
+    def ready(self, level):
+        self.word(OP_READY, int(level))
+
+    def drain(self):
+        self.word(OP_DRAIN, len(self.model.events))
+
+    def expected(self, events):
+        for event in events:
+            assert event.complete(), f"{self.name}: event {event.index} never closes"
+            slots = event.slots()
+            self.word(OP_HEADER, slots[0])
+            for slot in slots[1:-1]:
+                self.word(OP_CLUSTER, slot)
+            self.word(OP_TRAILER, slots[-1])
+        self.listed += len(events)
+
+    def reset(self, cycles, kept):
+        """Core reset after the first `kept` events of the segment have left. Later events are cut."""
+        self.expected(self.model.events[:kept])
+        self.word(OP_RESET, cycles)
+        self.model = m.Model()
+        self.segment += 1
+
+    def finish(self):
+        self.expected(self.model.events)
+        self.word(OP_END, 0)
+
+    def text(self):
+        return super().text().replace("tests/cases/make_cases.py", "tests/stall_reset/make_cases.py")
+
+
+def stream(case, timeline, ids, sizes, start=2, links=range(m.LINKS)):
+    """Triggers 4 cycles apart from `start`, and each link sends its packets back to back at line rate.
+    sizes[link][k] is the cluster count of the k-th event on that link."""
+    for index, pair in enumerate(ids):
+        timeline.trigger(start + TRIGGER_SPACING * index, *pair)
+    for link in links:
+        cycle = 0
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, start + TRIGGER_SPACING * index + HEADER_DELAY + link % 3)
+            words = case.random_clusters(sizes[link][index], edge=0.2, repeat=0.2)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
+    return timeline
+
+
+def case_pending_from_60():
+    """64 events pending from sequence number 60 while up_ready is low, so every link's close count passes 60 modulo
+    64 a second time (after event 123) before event 60 has left."""
+    case = StallCase("pending_from_60", 707, "Stall: 64 events pending from sequence number 60 with up_ready low")
+    rng = case.rng
+    used = set()
+
+    # events 0 to 59 pass at once
+    ids = new_ids(rng, used, 60)
+    sizes = [[rng.randrange(3) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+    # Events 60 to 123 with the uplink stopped. Link 0 stops inside its packet of event 60, so no event can leave
+    # and PENDING must read 64 whatever the output FIFO holds. Every other link sends all 64 packets meanwhile.
+    # Link 3 of each partition sends a length of its own for every event (0 to 3 in turn), so a length taken for
+    # the wrong event changes the stream.
+    case.ready(0)
+    ids = new_ids(rng, used, 64)
+    sizes = []
+    for link in range(m.LINKS):
+        if link % 6 == 3:
+            sizes.append([(index + link // 6) % 4 for index in range(64)])
+        elif link == 0:
+            sizes.append([4] + [rng.randrange(2) for _ in range(63)])
+        else:
+            sizes.append([rng.randrange(3) for _ in range(64)])
+    for link in range(m.LINKS):
+        words = sum(sizes[link]) + len(sizes[link])
+        assert words < BUFFER_ROOM - 8, f"link {link} would reach the trailer reserve ({words} words)"
+    timeline = stream(case, Timeline(), ids, sizes, links=range(1, m.LINKS))
+    words = case.random_clusters(sizes[0][0])
+    data = m.link_bytes(m.header_word(*ids[0]), words)
+    pause = timeline.packet(0, 2 + HEADER_DELAY, data[:6], idle=False)
+    timeline.extend(timeline.length + 30)
+    timeline.silence(0, pause, timeline.length)
+    case.play(timeline)
+    case.read(REG_PENDING, 64)
+
+    # link 0 ends event 60 and sends the rest, and the uplink stays stopped for 300 cycles more
+    timeline = Timeline()
+    cycle = timeline.packet(0, 0, data[6:])
+    for index in range(1, 64):
+        words = case.random_clusters(sizes[0][index], edge=0.2, repeat=0.2)
+        cycle = timeline.packet(0, cycle, m.link_bytes(m.header_word(*ids[index]), words))
+    timeline.extend(timeline.length + 300)
+    case.play(timeline)
+
+    # release, then 16 more events through the entries just freed
+    case.ready(1)
+    case.drain()
+    ids = new_ids(rng, used, 16)
+    sizes = [[rng.randrange(4) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read(REG_PENDING, 0)
+    case.read(REG_EVENTS_SENT, 140)
+    case.finish()
+    return case
+
+
+def case_reset_in_window():
+    """A core reset while every link is inside a packet, so each sort window holds clusters (link 6 three of them),
+    then traffic from a fresh start."""
+    case = StallCase("reset_in_window", 808, "Core reset while every sort window holds clusters, then a fresh start")
+    rng = case.rng
+    used = set()
+
+    # six whole events
+    ids = new_ids(rng, used, 6)
+    sizes = [[rng.randrange(1, 5) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+    # One more event. Every link sends its header and 1 to 6 clusters, link 6 exactly 3, and stops inside the
+    # packet. The reset comes 24 cycles after the last byte, when the clusters have reached the windows.
+    timeline = Timeline()
+    pair = new_ids(rng, used, 1)[0]
+    timeline.trigger(2, *pair)
+    ends = []
+    for link in range(m.LINKS):
+        count = 3 if link == 6 else rng.randrange(1, 7)
+        data = m.link_bytes(m.header_word(*pair), case.random_clusters(count))
+        ends.append(timeline.packet(link, 2 + HEADER_DELAY + link % 3, data, idle=False))
+    for link in range(m.LINKS):
+        timeline.silence(link, ends[link], max(ends) + 24)
+    case.play(timeline)
+    case.reset(8, kept=6)
+
+    # fresh start: commas first, so every link aligns, then 12 events with 1 to 6 clusters on every link
+    ids = new_ids(rng, set(), 12)
+    sizes = [[rng.randrange(1, 7) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes, start=8)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read(REG_EVENTS_SENT, 12)
+    case.finish()
+    return case
+
+
+CASES = (case_pending_from_60, case_reset_in_window)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true", help="fail if a committed case differs")
+    args = parser.parse_args()
+    stale = []
+    for make in CASES:
+        case = make()
+        path = HERE / f"{case.name}.mem"
+        text = case.text()
+        if args.check:
+            if not path.exists() or path.read_text() != text:
+                stale.append(path.name)
+            print(f"{path.name}: {case.listed} events, {case.segment + 1} segments")
+        else:
+            path.write_text(text)
+            print(f"wrote {path.name}: {len(case.words)} words, {case.listed} events, {case.segment + 1} segments")
+    if stale:
+        print("out of date: " + " ".join(stale) + " (run tests/stall_reset/make_cases.py)")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
