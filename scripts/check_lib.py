@@ -340,8 +340,13 @@ class Model:
         tables = self.arcs.get((port, "rising_edge", clock_port, not setup))
         if not tables:
             return None
-        point = {"input_net_transition": clock_slew, "total_output_net_capacitance": load}
-        delays = [table.lookup(point) for name, table in tables.items() if name.startswith("cell_")]
+        # The timer loads the model's output with the pin's own capacitance (the block's wire to the port) as well
+        # as the port's load, and the model's tables start from that capacitance.
+        delays = []
+        for name, table in tables.items():
+            if name.startswith("cell_"):
+                net = load + self.capacitance.get((port, name.removeprefix("cell_")), 0.0)
+                delays.append(table.lookup({"input_net_transition": clock_slew, "total_output_net_capacitance": net}))
         if setup:
             arrival = (clock_delay + max(delays)) * late
             return period + edge - value - setup_margin - arrival
