@@ -330,6 +330,6 @@ gives the corner and the extraction of every timing file.
 The models hold the block's derates in their setup and hold checks, and their clock-to-output arcs are not derated,
 so the chip's timer applies its own ``set_timing_derate -cell_delay`` to them as to any cell. Timed that way, with a
 ``sg13g2_buf_4`` driving each input and the clock and 10 fF on each output, every port's slack is within 0.05 ns of
-the sign-off's in both modes at both corners (``make check-lib``, see the project checks, Liberty models), except
-four uplink outputs of ``clu_top`` at the slow corner: ``up_data[11]``, ``[32]``, ``[35]`` and ``[46]`` read up to
-0.066 ns early in the model. A chip timed with the models should keep that margin on the uplink outputs.
+the sign-off's in both modes at both corners (``make check-lib``, see the project checks, Liberty models). For
+release 1.1 the largest difference is 0.012 ns, at one of the top's scan outputs (run ``check-lib-1``). Each output's
+capacitance in the model is the block's wire to the port, and the chip's timer adds it to the load it sees there.
