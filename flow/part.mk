@@ -51,6 +51,15 @@ $(eval $(call part_step,timing,timing,$(PART)/reports/place_timing.rpt,$(PART)/8
 part: $(PART)/reports/place_timing.rpt
 	@grep '^timing:' $(PART)/logs/timing.log
 
+# Each link's registers against its buffer, the shared units and the clock arrivals, of one stage's database
+PART_REPORT_STAGE ?= 9_cts
+units-part: $(PART)/$(PART_REPORT_STAGE).odb
+	REPORT_STAGE=$(PART_REPORT_STAGE) $(PNR) flow/part/report_units.tcl > $(PART)/logs/units_$(PART_REPORT_STAGE).log 2>&1 \
+	    || { tail -20 $(PART)/logs/units_$(PART_REPORT_STAGE).log; exit 1; }
+	@grep -E '^units:|setup skew' $(PART)/logs/units_$(PART_REPORT_STAGE).log
+
+units-part: CPUS = $(PART_CPUS)
+
 # Clock tree and routing, timed in both modes at the slow and fast corners
 PART_SCENES := flow/part/scenes.tcl $(PART_SDC)
 PART_ROUTE_THREADS ?= 4
@@ -152,7 +161,7 @@ $(foreach mode,$(PART_VIEW_MODES),$(foreach corner,$(PART_VIEW_MODE_CORNERS),$(e
 
 views-part: $(PART_VIEWS)
 
-.PHONY: synth-part part part-route picture-part views-part FORCE
+.PHONY: synth-part part part-route units-part picture-part views-part FORCE
 FORCE:
 
 # Floorplan and scan targets

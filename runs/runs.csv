@@ -39,3 +39,7 @@ signoff-top-4,clu_top,sign-off,0.146,0.0,0.055,,0,470643
 area-4,clu_part,placed,0.337,0.0,-0.408,,,1298738
 signoff-part-6,clu_part,sign-off,0.238,0.0,0.058,,0,1349522
 signoff-top-5,clu_top,sign-off,0.404,0.0,0.088,,0,506490
+part-place-10,clu_part,placed,0.136,0.0,-0.421,196685,,1699894
+part-place-11,clu_part,placed,0.384,0.0,-0.410,92,,1646126
+part-place-11,clu_part,clock tree,0.478,0.0,0.052,,,1695021
+part-place-11,clu_part,routed,0.163,0.0,0.065,75,0,

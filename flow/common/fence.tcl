@@ -88,3 +88,61 @@ proc port_side {bterm} {
         south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
     lindex [lsort -stride 2 -index 1 -real $gaps] 0
 }
+
+# Standard cells by unit. The registers carry their unit's name prefix, and each other cell takes the unit that
+# most of its neighbours on small signal nets have, a few rounds outwards from the registers.
+proc unit_cells {prefixes {rounds 30}} {
+    set block [ord::get_db_block]
+    set units [dict create]
+    set open {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        set name [string map {\\ {}} [$inst getName]]
+        set found ""
+        foreach {unit prefix} $prefixes {
+            if {[string first $prefix $name] == 0} {
+                set found $unit
+                break
+            }
+        }
+        if {$found ne ""} {
+            set unit_of($inst) $found
+        } else {
+            lappend open $inst
+        }
+    }
+
+    foreach inst $open {
+        set neighbours($inst) {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 16} continue
+            foreach pin [$net getITerms] {
+                if {[$pin getInst] ne $inst} { lappend neighbours($inst) [$pin getInst] }
+            }
+        }
+    }
+    for {set round 0} {$round < $rounds} {incr round} {
+        set found {}
+        foreach inst [array names neighbours] {
+            set votes [dict create]
+            foreach other $neighbours($inst) {
+                if {[info exists unit_of($other)]} { dict incr votes $unit_of($other) }
+            }
+            if {[dict size $votes] == 0} continue
+            lappend found $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        }
+        if {$found eq {}} break
+        foreach {inst unit} $found {
+            set unit_of($inst) $unit
+            unset neighbours($inst)
+        }
+    }
+
+    foreach {inst unit} [array get unit_of] {
+        dict lappend units $unit $inst
+    }
+    dict set units none [array names neighbours]
+    return $units
+}

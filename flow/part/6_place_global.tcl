@@ -46,6 +46,65 @@ foreach inst [$block getInsts] {
     puts "fences: [llength $flops] read flops above [$inst getName]"
 }
 
-global_placement -timing_driven -density $place_density
+# Link regions
+# Each link's cells are held over its own buffer during global placement, in a region that spans the link's share of
+# the strip (halfway to the next buffer on either side) and reaches link_region_reach of a share into the shares of
+# its neighbours. The placer closes a region that holds cells to every other cell, so the regions take all of a
+# link's logic, found by connection from its registers, and the shared units are left with the east end of the strip.
+set place_options {}
+if {$link_regions} {
+    set centres [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        regexp {link[^0-9]*([0-9]+)} [$inst getName] -> link
+        set box [$inst getBBox]
+        dict set centres [scan $link %d] [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
+    }
+    set xs [lsort -real [dict values $centres]]
+    set pitch [expr {([lindex $xs end] - [lindex $xs 0]) / ([llength $xs] - 1)}]
+    set reach [expr {$link_region_reach * $pitch}]
+    set shared_west [expr {[lindex $xs end] + $pitch / 2}]
+
+    set fenced {}
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] { dict set fenced $inst 1 }
+    }
+    set prefixes {}
+    dict for {link centre} $centres {
+        lappend prefixes $link "g_link\[$link\]."
+    }
+    lappend prefixes shared u_
+    set units [unit_cells $prefixes]
+    dict for {link centre} $centres {
+        set west [expr {max($core_west, $centre - $pitch / 2 - $reach)}]
+        set east [expr {min($shared_west, $centre + $pitch / 2 + $reach)}]
+        set cells [lmap inst [dict get $units $link] { expr {[dict exists $fenced $inst] ? [continue] : $inst} }]
+        fence link_$link $cells [list $west $core_south $east $core_north]
+        puts [format "regions: link %d, %d cells in x %.1f to %.1f" $link [llength $cells] $west $east]
+    }
+    puts [format "regions: shared units east of x %.1f" $shared_west]
+
+    # The placer's own repair would put its buffers outside every region, at the east end, so it waits for the
+    # placement below.
+    lappend place_options -keep_resize_below_overflow 0
+}
+
+global_placement -timing_driven -density $place_density {*}$place_options
+
+# The regions only set the start. Held to the end, they leave the trigger table's broadcast to the six links in long
+# repeater chains, one for each link, which overflow global routing at the east end (run part-place-10). Without
+# them, placement goes on from there and the placer's own repair buffers the broadcast. Repair and clock buffers
+# join no group anyway.
+if {$link_regions} {
+    foreach region [$block getRegions] {
+        if {![string match link_* [$region getName]]} continue
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] { $group removeInst $inst }
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+    }
+    global_placement -timing_driven -density $place_density -incremental
+}
 
 write_db $build/6_place_global.odb

@@ -37,6 +37,10 @@ set place_density 0.60
 set port_fence_depth 40.0
 set east_fence_extra {u_reset.*}
 set read_fence_depth 20.0
+# Each link's cells start global placement over its own buffer, in a region that reaches this share of the buffer
+# pitch into the neighbours' shares
+set link_regions 1
+set link_region_reach 0.1
 
 # Scan
 set scan_chains 8

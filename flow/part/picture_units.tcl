@@ -4,7 +4,10 @@ source flow/part/config.tcl
 source flow/common/kit.tcl
 
 read_kit_lefs
-read_def $build/clu_part.def
+# Another layout or picture file, such as the placed DEF, can be named in the environment.
+set picture_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$build/clu_part.def"}]
+set picture_file [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "doc/figures/clu_part_units.png"}]
+read_def $picture_def
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -162,7 +165,7 @@ if {[catch {
         set x [expr {$x + 110 + 26 * [string length $text]}]
     }
 
-    save_image -area $area -width 1200 doc/figures/clu_part_units.png
+    save_image -area $area -width 1200 $picture_file
 } message]} {
     puts "picture: $message"
     exit 1
