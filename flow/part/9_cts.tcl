@@ -28,9 +28,84 @@ foreach sram $srams {
 }
 
 set cts_options [list -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers]
+
+# Clock spine
+# The clk pin lies at the east end of the strip, so a chain of strong buffers along the middle of the strip takes the
+# clock to taps (clock_spine_taps, shares of the core width from the west), and the tree is built below the taps.
+# Each register or clock gate goes to the nearest tap. With more than one tap, the chain runs to the taps' middle
+# and branches there, so that every tap is reached over the same length.
+set unit [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($unit)}]
+set core_width [expr {[$core dx] / double($unit)}]
+set spine_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $unit}]
+
+proc spine_chain {net from to name {first 1}} {
+    global block unit spine_y clock_spine_buffer clock_spine_step
+    set master [[ord::get_db] findMaster $clock_spine_buffer]
+    set steps [expr {max(1, int(ceil(abs($to - $from) / $clock_spine_step)))}]
+    for {set step $first} {$step <= $steps} {incr step} {
+        set buffer [odb::dbInst_create $block $master ${name}_$step]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_net_$step]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        set x [expr {$from + ($to - $from) * $step / double($steps)}]
+        $buffer setLocation [expr {round($x * $unit)}] [expr {round($spine_y * $unit)}]
+        $buffer setPlacementStatus PLACED
+        set_dont_touch [$buffer getName]
+    }
+    return $net
+}
+
+if {$clock_spine_taps ne {}} {
+    set clk [[$block findBTerm clk] getNet]
+    set sinks [$clk getITerms]
+    set pin [[$block findBTerm clk] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $unit}]
+    set taps [lmap share $clock_spine_taps { expr {$core_west + $share * $core_width} }]
+    set middle [expr {[tcl::mathop::+ {*}$taps] / [llength $taps]}]
+    # The first buffer stands at the pin, so the port drives no long wire.
+    set trunk [spine_chain $clk $pin_x $middle clock_spine 0]
+    if {[llength $taps] == 1} {
+        set tap_nets [list $trunk]
+    } else {
+        set tap_nets {}
+        foreach x $taps {
+            lappend tap_nets [spine_chain $trunk $middle $x clock_tap_[llength $tap_nets]]
+        }
+    }
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] - x
+        set gaps [lmap tap $taps { expr {abs($x / double($unit) - $tap)} }]
+        set nearest [lindex $tap_nets [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]]
+        $iterm disconnect
+        $iterm connect $nearest
+    }
+    detailed_placement
+
+    # The tree builder roots its tree at the clock's source. Named as roots (-clk_nets), the taps would leave the
+    # gated clocks to trees of their own, none balanced against the rest, so the clock is defined at the taps for
+    # the build instead, and the tree runs through the clock gates as usual.
+    set tap_pins [lmap net $tap_nets { get_pins "[[[$net getFirstOutput] getInst] getName]/X" }]
+    set period [get_property [get_clocks clk] period]
+    foreach mode {shift func} {
+        set_mode $mode
+        create_clock -name clk -period $period $tap_pins
+    }
+    puts [format "clock spine: taps at x %s um, from the clk pin at x %.1f, %d sinks moved" \
+        [join [lmap x $taps { format %.1f $x }] ", "] $pin_x [llength $sinks]]
+}
+
 run_hook cts
 clock_tree_synthesis {*}$cts_options
 estimate_parasitics -placement
+if {$clock_spine_taps ne {}} {
+    set ::clock_tree_built 1
+    read_sdc -mode func $sdc_func
+    read_sdc -mode shift $sdc_shift
+    estimate_parasitics -placement
+}
 
 # Late arrival of the rising clock edge at the slow corner, empty where the pin carries the clock inverted
 proc rising_arrival {iterm} {
@@ -73,7 +148,6 @@ proc free_clock_nets {iterm} {
 # Each SRAM gets one buffer above its clock pins, fed from the first free-running tree net, going up from its
 # read flops, that puts the SRAM sram_clock_advance ahead of them.
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set unit [$block getDbUnitsPerMicron]
 foreach sram $srams {
     set name [regsub -all {[^A-Za-z0-9]+} [$sram getName] _]
     set flops [read_flops $sram]

@@ -52,6 +52,10 @@ set cts_max_skew 0.3
 # Large buffers and a 0.2 ns slew aim at the registers take the tree from 16 levels to 12 (0.4 ns less insertion).
 set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set cts_max_slew 0.2
+# Clock spine from the clk pin along the middle of the strip to taps, as shares of the core width from the west
+set clock_spine_taps {}
+set clock_spine_buffer sg13g2_buf_16
+set clock_spine_step 900.0
 set sram_clock_advance 0.45
 set sram_clock_buffer sg13g2_buf_8
 
