@@ -37,6 +37,10 @@ set place_density 0.60
 set port_fence_depth 40.0
 set east_fence_extra {u_reset.*}
 set read_fence_depth 20.0
+# Each link's cells start global placement over its own buffer, in a region that reaches this share of the buffer
+# pitch into the neighbours' shares
+set link_regions 1
+set link_region_reach 0.1
 
 # Scan
 set scan_chains 8
@@ -48,6 +52,10 @@ set cts_max_skew 0.3
 # Large buffers and a 0.2 ns slew aim at the registers take the tree from 16 levels to 12 (0.4 ns less insertion).
 set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set cts_max_slew 0.2
+# Clock spine from the clk pin along the middle of the strip to taps, as shares of the core width from the west
+set clock_spine_taps {}
+set clock_spine_buffer sg13g2_buf_16
+set clock_spine_step 900.0
 set sram_clock_advance 0.45
 set sram_clock_buffer sg13g2_buf_8
 
