@@ -35,3 +35,14 @@ signoff: signoff-levels
 	    else echo "make signoff: FAIL"; exit 1; fi
 
 .PHONY: signoff-build signoff-levels signoff
+
+# The kit's extra DRC rules, which the release configurations leave out at this size, each level on its own. They
+# read the GDS of the last build and run about an hour at the partition, ten minutes at the top.
+signoff-extra-drc:
+	@mkdir -p $(SIGNOFF_RUNS)
+	signoff run signoff/clu_part_extra.toml --only decks --out $(BUILD)/signoff_extra/clu_part 2>&1 \
+	    | tee $(SIGNOFF_RUNS)/clu_part_extra.log; exit $${PIPESTATUS[0]}
+	signoff run signoff/clu_top_extra.toml --only decks --out $(BUILD)/signoff_extra/clu_top 2>&1 \
+	    | tee $(SIGNOFF_RUNS)/clu_top_extra.log; exit $${PIPESTATUS[0]}
+
+.PHONY: signoff-extra-drc
