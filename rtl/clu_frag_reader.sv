@@ -18,6 +18,7 @@ module clu_frag_reader
   output logic [6*8-1:0]  buf_rd_addr,
   input  logic [6*16-1:0] buf_rd_data,
   output logic [6*9-1:0]  buf_release,
+  output logic [6*8-1:0]  buf_released,
   output logic [1:0]      frag_valid,
   output logic [37:0]     frag_data,
   output logic            frag_last,
@@ -46,9 +47,10 @@ module clu_frag_reader
 
   // Lengths. The mover takes a length whenever it holds a credit, at most every other cycle because the link's
   // head changes a cycle after the pop, and the length is in this end's queue four cycles after the take. The
-  // walker's take is a credit at the mover two cycles later. Two queue entries a link cover that loop at the
-  // walker's pace.
-  localparam int QUEUE = 2;
+  // walker's take is a credit at the mover two cycles later. The link's length register and four queue entries
+  // hold five events, one more than the builder's evt_go lookahead, so a link stopped by a full queue has still
+  // reported every event that the walker can be sent.
+  localparam int QUEUE = 4;
 
   logic             length_valid [LINKS];
   logic [7:0]       length       [LINKS];
@@ -56,7 +58,7 @@ module clu_frag_reader
 
   for (genvar link = 0; link < LINKS; link++) begin : g_length
     logic       take;
-    logic [1:0] credits;
+    logic [2:0] credits;
     logic       sent;
     logic [7:0] sent_length;
     logic [1:0] line_valid;
@@ -68,17 +70,17 @@ module clu_frag_reader
     logic       shift;
 
     // mover, beside the link
-    assign take = len_valid[link] && !len_pop[link] && (credits != 2'd0);
+    assign take = len_valid[link] && !len_pop[link] && (credits != 3'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         len_pop[link] <= 1'b0;
         sent          <= 1'b0;
-        credits       <= 2'(QUEUE);
+        credits       <= 3'(QUEUE);
       end else begin
         len_pop[link] <= take;
         sent          <= take;
-        credits       <= credits - 2'(take) + 2'(freed_line);
+        credits       <= credits - 3'(take) + 3'(freed_line);
       end
     end
 
@@ -101,7 +103,7 @@ module clu_frag_reader
       line_length[1] <= line_length[0];
     end
 
-    // queue, head in entry 0
+    // queue, head in entry 0: shift out the taken head, then append behind the last valid entry
     assign shift = length_taken[link];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -109,20 +111,29 @@ module clu_frag_reader
         queue_valid  <= '{default: 1'b0};
         queue_length <= '{default: '0};
       end else begin
-        if (shift) begin
-          queue_valid[0]  <= queue_valid[1];
-          queue_length[0] <= queue_length[1];
-          queue_valid[1]  <= 1'b0;
-        end
-        if (line_valid[1]) begin
-          if (shift ? !queue_valid[1] : !queue_valid[0]) begin
-            queue_valid[0]  <= 1'b1;
-            queue_length[0] <= line_length[1];
+        logic       kept_valid  [QUEUE];
+        logic [7:0] kept_length [QUEUE];
+        logic       placed;
+
+        for (int entry = 0; entry < QUEUE; entry++) begin
+          if (shift) begin
+            kept_valid[entry]  = (entry < QUEUE - 1) ? queue_valid[(entry + 1) % QUEUE] : 1'b0;
+            kept_length[entry] = (entry < QUEUE - 1) ? queue_length[(entry + 1) % QUEUE] : queue_length[entry];
           end else begin
-            queue_valid[1]  <= 1'b1;
-            queue_length[1] <= line_length[1];
+            kept_valid[entry]  = queue_valid[entry];
+            kept_length[entry] = queue_length[entry];
           end
         end
+        placed = 1'b0;
+        for (int entry = 0; entry < QUEUE; entry++) begin
+          if (line_valid[1] && !placed && !kept_valid[entry]) begin
+            kept_valid[entry]  = 1'b1;
+            kept_length[entry] = line_length[1];
+            placed             = 1'b1;
+          end
+        end
+        queue_valid  <= kept_valid;
+        queue_length <= kept_length;
       end
     end
 
@@ -174,6 +185,7 @@ module clu_frag_reader
         else $error("evt_go queue overflow");
     end
   end
+
 `endif
 
   // event bookkeeping
@@ -300,12 +312,23 @@ module clu_frag_reader
     end
   end
 
+`ifndef SYNTHESIS
+  // A reported event's lengths are on their way here before its evt_go, so the walker must find every length it
+  // asks for, and a wait would cost the stream its rate.
+  always_ff @(posedge clk) begin
+    if (rst_n && armed && walk_busy && !link_has_length) begin
+      $error("walker waits for the length of link %0d inside an event", walk_link);
+    end
+  end
+`endif
+
   // ready queue: shift out what the lanes took, then append what the walker took
   logic [7:0] walk_base;
   logic [8:0] walk_end;
 
-  assign walk_base  = walk_pointer[7:0];
-  assign walk_end   = walk_pointer + {1'b0, link_length} + 9'd1;
+  // A fragment with clusters starts with its length word, which the lanes skip, and ends in its trailer.
+  assign walk_base  = walk_pointer[7:0] + 8'd1;
+  assign walk_end   = walk_pointer + {1'b0, link_length} + 9'd2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -385,7 +408,7 @@ module clu_frag_reader
       if (!rst_n) begin
         pointer <= '0;
       end else if (step) begin
-        pointer <= pointer + {1'b0, length[link]} + 9'd1;
+        pointer <= pointer + {1'b0, length[link]} + ((length[link] == 8'd0) ? 9'd1 : 9'd2);
       end
     end
 
@@ -424,8 +447,10 @@ module clu_frag_reader
   end
 
   // Buffer reads and releases. Requests and releases are registered here and once more on their way west, so
-  // neither cycle has logic and a long wire together. The release must not overtake the fragment's last read, so
-  // both take the same stages.
+  // neither cycle has logic and a long wire together. The second stage of a request is in the link, where the
+  // head cursor fills its empty cycles. The release must not overtake the fragment's last read, so both take the
+  // same stages. The count of released events goes with the pointer, so the writer knows how many of its closed
+  // fragments are still in the buffer.
   for (genvar link = 0; link < LINKS; link++) begin : g_read
     logic       read_lane0;
     logic       read_lane1;
@@ -434,9 +459,10 @@ module clu_frag_reader
     logic       release_empty;
     logic [8:0] release_pointer;
     logic [8:0] release_line;
+    logic [7:0] released;
+    logic [7:0] released_line;
     logic       request;
     logic [7:0] request_addr;
-    logic [7:0] read_addr;
 
     assign read_lane0    = lane_issue[0] && lane_link[0] == 3'(link);
     assign read_lane1    = lane_issue[1] && lane_link[1] == 3'(link);
@@ -447,13 +473,17 @@ module clu_frag_reader
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         request         <= 1'b0;
-        buf_rd_en[link] <= 1'b0;
         release_pointer <= '0;
         release_line    <= '0;
+        released        <= '0;
+        released_line   <= '0;
       end else begin
         request         <= read_lane0 || read_lane1;
-        buf_rd_en[link] <= request;
         release_line    <= release_pointer;
+        released_line   <= released;
+        if (release_lane0 || release_lane1 || release_empty) begin
+          released <= released + 8'd1;
+        end
         if (release_lane0) begin
           release_pointer <= lane_end[0];
         end else if (release_lane1) begin
@@ -466,11 +496,12 @@ module clu_frag_reader
 
     always_ff @(posedge clk) begin
       request_addr <= read_lane1 ? lane_addr[1] : lane_addr[0];
-      read_addr    <= request_addr;
     end
 
-    assign buf_rd_addr[8*link +: 8] = read_addr;
-    assign buf_release[9*link +: 9] = release_line;
+    assign buf_rd_en[link]          = request;
+    assign buf_rd_addr[8*link +: 8] = request_addr;
+    assign buf_release[9*link +: 9]  = release_line;
+    assign buf_released[8*link +: 8] = released_line;
   end
 
   // Read data come east through two line stages with no logic. A read issued in cycle c is requested at the

@@ -1,8 +1,9 @@
-// Fragment writer of one link. Clusters are written into the fragment buffer as they arrive while more than
-// TRAILER_RESERVE words are free, and dropped otherwise. A close of n events takes one cycle: it reserves the n
-// trailer words and records the events in a store indexed by sequence number. The trailers are then written one a
-// cycle, in event order, whenever no cluster needs the write port, and each trailer gives its close pulse and lets
-// the reader have that event's length.
+// Fragment writer and head cursor of one link. Clusters are written as they arrive while more than TRAILER_RESERVE
+// words are free, a fragment's first cluster one word on, behind the place of its length word. A close of n events
+// takes one cycle: it writes its first word (the length word, or the first trailer of an empty close), moves the
+// write pointer past n trailer places and reports n with its error flag. The cursor then takes each close in order,
+// from the latest close's word kept here or from the buffer when it is further behind, writes the owed trailers in
+// free write cycles and hands one length and one close pulse an event to the reader and the done unit.
 module clu_frag_writer
   import clu_pkg::*;
 (
@@ -16,16 +17,22 @@ module clu_frag_writer
   output logic        sram_wr_en,
   output logic [7:0]  sram_wr_addr,
   output logic [15:0] sram_wr_data,
+  input  logic        lane_rd_en,
+  input  logic [7:0]  lane_rd_addr,
+  output logic        sram_rd_en,
+  output logic [7:0]  sram_rd_addr,
+  input  logic [15:0] sram_rd_data,
   input  logic [8:0]  buf_release,
+  input  logic [7:0]  buf_released,
+  output logic        report_valid,
+  output logic [6:0]  report_events,
+  output logic        report_error,
   output logic        close_valid,
-  output logic        close_error,
   output logic        len_valid,
   output logic [7:0]  len_data,
   input  logic        len_pop,
   output logic        count_dropped
 );
-
-  localparam int EVENTS = MAX_PENDING;
 
   // The writer takes an item every cycle, so the merge is never held.
   assign in_ready = 1'b1;
@@ -34,65 +41,59 @@ module clu_frag_writer
 
   assign in_close = in_item.word[10:0];
 
-  // Buffer space for the next cycle, for each step the write pointer can take in this one. The release pointer
-  // comes from the far end of the partition, so it is copied into a local register first and a release is seen
-  // two cycles late.
-  logic [8:0] write_pointer;
-  logic [8:0] pointer_after_close;
-  logic [8:0] release_pointer;
-  logic [8:0] used;
-  logic [8:0] used_after_close;
-  logic       space_if_written;
-  logic       space_if_closed;
-  logic       space_if_idle;
-  logic       stepped_cluster;
-  logic       stepped_close;
-  logic       space;
-
-  assign pointer_after_close = write_pointer + 9'(in_close.count);
-  assign used                = write_pointer - release_pointer;
-  assign used_after_close    = pointer_after_close - release_pointer;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_pointer  <= '0;
-      space_if_written <= 1'b1;
-      space_if_closed  <= 1'b1;
-      space_if_idle    <= 1'b1;
-    end else begin
-      release_pointer  <= buf_release;
-      space_if_written <= used < 9'(BUFFER_WORDS - TRAILER_RESERVE - 1);
-      space_if_closed  <= used_after_close < 9'(BUFFER_WORDS - TRAILER_RESERVE);
-      space_if_idle    <= used < 9'(BUFFER_WORDS - TRAILER_RESERVE);
-    end
-  end
-
-  always_comb begin
-    space = space_if_idle;
-    if (stepped_cluster) begin
-      space = space_if_written;
-    end else if (stepped_close) begin
-      space = space_if_closed;
-    end
-  end
-
   // item from the merge
   logic take_cluster;
   logic write_cluster;
   logic drop_cluster;
   logic take_close;
+  logic space;
 
   assign take_cluster  = in_valid & !in_item.close;
   assign write_cluster = take_cluster & space;
   assign drop_cluster  = take_cluster & !space;
   assign take_close    = in_valid & in_item.close;
 
-  // Open fragment. A close of n events reserves n words: the first event's trailer right behind its clusters, and
-  // one trailer word for each other event behind that.
+  // Buffer space. Every pending event of the link that is not closed may still need a trailer word, and there are
+  // at most 64 pending events, so 64 words less the link's closed events still in the buffer are kept free. A
+  // cluster is written only if that many stay free after it, and a fragment's first cluster takes two words. The
+  // release pointer and count come from the far end of the partition, so they are copied into local registers
+  // first and a release is seen two cycles late, which only keeps more words free.
   logic [7:0] fragment_length;
-  logic       fragment_overflow;
-  logic [3:0] close_flags;
+  logic       first_cluster;
+  logic [8:0] write_pointer;
+  logic [8:0] release_pointer;
+  logic [7:0] released;
   logic [7:0] close_seq;
+  logic [8:0] used;
+  logic [7:0] closed_held;
+  logic [9:0] room;
+
+  assign first_cluster = fragment_length == 8'd0;
+  assign used          = write_pointer - release_pointer;
+  assign closed_held   = close_seq - released;
+  assign room          = 10'(BUFFER_WORDS - TRAILER_RESERVE) + 10'(closed_held) - 10'(used);
+  assign space         = !room[9] && (room >= (first_cluster ? 10'd2 : 10'd1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_pointer <= '0;
+      released        <= '0;
+    end else begin
+      release_pointer <= buf_release;
+      released        <= buf_released;
+    end
+  end
+
+  // Open fragment. Its first cluster keeps the word before it for the length word, and a close of n events keeps n
+  // trailer places behind the last cluster.
+  logic       fragment_overflow;
+  logic [7:0] length_place;
+  logic [3:0] close_flags;
+  logic [7:0] close_total;
+  logic [5:0] further_events;
+  logic [7:0] cluster_addr;
+  logic [7:0] first_addr;
+  logic [15:0] first_word;
 
   always_comb begin
     close_flags = in_close.flags;
@@ -101,147 +102,193 @@ module clu_frag_writer
     end
   end
 
+  assign further_events = 6'(in_close.count - 7'd1);
+  assign cluster_addr   = first_cluster ? write_pointer[7:0] + 8'd1 : write_pointer[7:0];
+  assign first_addr     = first_cluster ? write_pointer[7:0] : length_place;
+  assign first_word     = first_cluster ? {close_seq, further_events, 2'b00}
+                                        : {fragment_length, further_events, 2'b10};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer     <= '0;
       fragment_length   <= '0;
       fragment_overflow <= 1'b0;
+      length_place      <= '0;
       close_seq         <= '0;
-      stepped_cluster   <= 1'b0;
-      stepped_close     <= 1'b0;
+      close_total       <= '0;
     end else begin
-      stepped_cluster <= write_cluster;
-      stepped_close   <= take_close;
       if (write_cluster) begin
-        write_pointer   <= write_pointer + 9'd1;
+        write_pointer   <= write_pointer + (first_cluster ? 9'd2 : 9'd1);
         fragment_length <= fragment_length + 8'd1;
+        if (first_cluster) begin
+          length_place <= write_pointer[7:0];
+        end
       end
       if (drop_cluster) begin
         fragment_overflow <= 1'b1;
       end
       if (take_close) begin
-        write_pointer     <= pointer_after_close;
+        write_pointer     <= write_pointer + 9'(in_close.count);
         fragment_length   <= '0;
         fragment_overflow <= 1'b0;
         close_seq         <= close_seq + 8'(in_close.count);
+        close_total       <= close_total + 8'd1;
       end
     end
   end
 
-  // Event store, one entry a pending event, indexed by sequence number. A close of n events writes the entry of its
-  // first event, with the fragment's length and the trailer flags. The other events of the close keep unwritten
-  // entries, and their trailers repeat those flags with length 0. A close of several events is a skip, whose first
-  // event has no clusters, or a join in the sorter, which marks every event of it as an overflow, so the first
-  // event's flags are right for the others too. An entry's written bit is cleared as the reader's length register
-  // takes the event.
-  typedef struct packed {
-    logic [7:0] length;
-    logic [3:0] flags;
-  } entry_t;
-
-  entry_t            entries [EVENTS];
-  entry_t            new_entry;
-  logic [EVENTS-1:0] written;
-  logic [7:0]        trailer_seq;
-  logic [7:0]        length_seq;
-  logic              load_length;
-  logic              length_waiting;
-  logic              take_length;
-
-  assign new_entry      = '{length: fragment_length, flags: close_flags};
-  assign load_length    = !len_valid | len_pop;
-  assign length_waiting = length_seq != trailer_seq;
-  assign take_length    = load_length & length_waiting;
-
-  for (genvar i = 0; i < EVENTS; i++) begin : g_entry
-    logic   record;
-    logic   free;
-    entry_t stored;
-    logic   gclk_entry;
-
-    assign record = take_close & (close_seq[5:0] == 6'(i));
-    assign free   = take_length & (length_seq[5:0] == 6'(i));
-
-    clu_icg u_icg_entry (.clk(clk), .enable(record), .test_enable(scan_en), .gclk(gclk_entry));
-
-    always_ff @(posedge gclk_entry or negedge rst_n) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else begin
-        stored <= new_entry;
-      end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        written[i] <= 1'b0;
-      end else if (record) begin
-        written[i] <= 1'b1;
-      end else if (free) begin
-        written[i] <= 1'b0;
-      end
-    end
-
-    assign entries[i] = stored;
-  end
-
-  // Trailers, oldest event first, in any cycle without a cluster write. With nothing owed, an arriving close
-  // writes its first trailer at once, which keeps an ordinary close as fast as a cluster.
-  logic        trailers_owed;
-  logic        trailer_at_close;
-  logic        trailer_written;
-  logic        write_trailer;
-  entry_t      trailer_entry;
-  logic [7:0]  trailer_length;
-  logic [3:0]  trailer_flags;
-  logic [3:0]  run_flags;
-  logic [7:0]  trailer_start;
-  logic [7:0]  trailer_addr;
-
-  assign trailers_owed     = trailer_seq != close_seq;
-  assign trailer_at_close  = take_close & !trailers_owed;
-  assign write_trailer     = !write_cluster & (trailers_owed | take_close);
-  assign trailer_entry     = entries[trailer_seq[5:0]];
-  assign trailer_written   = written[trailer_seq[5:0]];
-
-  always_comb begin
-    if (trailer_at_close) begin
-      trailer_length = fragment_length;
-      trailer_flags  = close_flags;
-    end else if (trailer_written) begin
-      trailer_length = trailer_entry.length;
-      trailer_flags  = trailer_entry.flags;
+  // Report of each close to the done unit, which places the flag on all n events at once
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_valid  <= 1'b0;
+      report_events <= '0;
+      report_error  <= 1'b0;
     end else begin
-      trailer_length = '0;
-      trailer_flags  = run_flags;
+      report_valid <= take_close;
+      if (take_close) begin
+        report_events <= in_close.count;
+        report_error  <= close_flags != 4'd0;
+      end
     end
   end
 
-  assign trailer_addr = trailer_start + trailer_length;
+  // Latest close's first word, so a cursor one close behind needs no buffer read
+  logic [15:0] latest_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      trailer_seq   <= '0;
-      trailer_start <= '0;
-      run_flags     <= '0;
-      sram_wr_en    <= 1'b0;
-      close_valid   <= 1'b0;
-      close_error   <= 1'b0;
+      latest_word <= '0;
+    end else if (take_close) begin
+      latest_word <= first_word;
+    end
+  end
+
+  // Head cursor. A close is taken up from the latest word when it is the only one waiting, and read from the buffer
+  // otherwise. That read waits for a cycle without a lane request, and by then the word was written at least two
+  // edges before.
+  logic [7:0] cursor_total;
+  logic [7:0] cursor_next;
+  logic [7:0] closes_waiting;
+  logic       fetch_wait;
+  logic [2:0] fetch_stage;
+  logic       fetch_grant;
+  logic       fetch_busy;
+  logic       group_active;
+  logic       decode_latest;
+  logic       decode_fetched;
+  logic       decode;
+  logic [15:0] decode_word;
+  logic [7:0] decode_length;
+  logic [6:0] decode_events;
+  logic       decode_has_length;
+
+  assign closes_waiting = close_total - cursor_total;
+  assign fetch_busy     = fetch_wait | (fetch_stage != 3'd0);
+  assign fetch_grant    = fetch_wait & !lane_rd_en;
+  assign decode_fetched = fetch_stage[2];
+  assign decode_latest  = !group_active & !fetch_busy & (closes_waiting == 8'd1);
+  assign decode         = decode_fetched | decode_latest;
+
+  assign decode_word       = decode_fetched ? sram_rd_data : latest_word;
+  assign decode_has_length = decode_word[1:0] == 2'b10;
+  assign decode_length     = decode_has_length ? decode_word[15:8] : 8'd0;
+  assign decode_events     = 7'(decode_word[7:2]) + 7'd1;
+
+  // events of the close being handed out
+  logic [6:0] events_left;
+  logic [7:0] trailer_addr;
+  logic [7:0] event_length;
+  logic [7:0] event_seq;
+  logic       trailer_owed;
+  logic       length_owed;
+  logic       write_trailer;
+  logic       load_length;
+  logic       event_done;
+
+  assign write_trailer = group_active & trailer_owed & !write_cluster & !take_close;
+  assign load_length   = group_active & length_owed & (!len_valid | len_pop);
+  assign event_done    = group_active & (!trailer_owed | write_trailer) & (!length_owed | load_length);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cursor_total <= '0;
+      cursor_next  <= '0;
+      fetch_wait   <= 1'b0;
+      fetch_stage  <= '0;
+      group_active <= 1'b0;
+      events_left  <= '0;
+      trailer_addr <= '0;
+      event_length <= '0;
+      event_seq    <= '0;
+      trailer_owed <= 1'b0;
+      length_owed  <= 1'b0;
     end else begin
-      sram_wr_en  <= write_cluster | write_trailer;
-      close_valid <= write_trailer;
-      close_error <= write_trailer & (trailer_flags != 4'd0);
-      if (write_trailer) begin
-        trailer_seq   <= trailer_seq + 8'd1;
-        trailer_start <= trailer_addr + 8'd1;
-        run_flags     <= trailer_flags;
+      fetch_stage <= {fetch_stage[1:0], fetch_grant};
+      if (fetch_grant) begin
+        fetch_wait <= 1'b0;
+      end else if (!group_active && !fetch_busy && closes_waiting > 8'd1) begin
+        fetch_wait <= 1'b1;
+      end
+
+      if (decode) begin
+        cursor_total <= cursor_total + 8'd1;
+        cursor_next  <= cursor_next + decode_length + (decode_has_length ? 8'd1 : 8'd0) + 8'(decode_events);
+        group_active <= 1'b1;
+        events_left  <= decode_events;
+        trailer_addr <= cursor_next + decode_length + (decode_has_length ? 8'd1 : 8'd0);
+        event_length <= decode_length;
+        trailer_owed <= decode_has_length;
+        length_owed  <= 1'b1;
+      end else if (event_done) begin
+        event_seq <= event_seq + 8'd1;
+        if (events_left == 7'd1) begin
+          group_active <= 1'b0;
+          trailer_owed <= 1'b0;
+          length_owed  <= 1'b0;
+        end else begin
+          events_left  <= events_left - 7'd1;
+          trailer_addr <= trailer_addr + 8'd1;
+          event_length <= '0;
+          trailer_owed <= 1'b1;
+          length_owed  <= 1'b1;
+        end
+      end else begin
+        if (write_trailer) begin
+          trailer_owed <= 1'b0;
+        end
+        if (load_length) begin
+          length_owed <= 1'b0;
+        end
       end
     end
   end
 
+  // Read port. The lane's request has the port, and the cursor's request is loaded into the same flops in a cycle
+  // without one, so the macro's address pins are driven straight from flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_rd_en <= 1'b0;
+    end else begin
+      sram_rd_en <= lane_rd_en | fetch_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sram_rd_addr <= lane_rd_en ? lane_rd_addr : cursor_next;
+  end
+
+  // Write port: a cluster, else the close's first word, else the cursor's trailer
   logic gclk_write;
 
-  clu_icg u_icg_write (.clk(clk), .enable(write_cluster | write_trailer), .test_enable(scan_en),
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_wr_en <= 1'b0;
+    end else begin
+      sram_wr_en <= write_cluster | take_close | write_trailer;
+    end
+  end
+
+  clu_icg u_icg_write (.clk(clk), .enable(write_cluster | take_close | write_trailer), .test_enable(scan_en),
                        .gclk(gclk_write));
 
   always_ff @(posedge gclk_write or negedge rst_n) begin
@@ -249,28 +296,31 @@ module clu_frag_writer
       sram_wr_addr <= '0;
       sram_wr_data <= '0;
     end else if (write_cluster) begin
-      sram_wr_addr <= write_pointer[7:0];
+      sram_wr_addr <= cluster_addr;
       sram_wr_data <= in_item.word;
+    end else if (take_close) begin
+      sram_wr_addr <= first_addr;
+      sram_wr_data <= first_word;
     end else begin
       sram_wr_addr <= trailer_addr;
-      sram_wr_data <= {trailer_seq, trailer_flags, 4'd0};
+      sram_wr_data <= {event_seq, 8'd0};
     end
   end
 
-  // Length register for the reader. It takes an event in the cycle of the event's trailer write at the buffer, so
-  // the reader never sees a fragment before its last word is in the buffer.
+  // Length register and close pulse. The pulse follows the event's trailer write and length load, so the done unit
+  // never reports an event whose length has not reached this register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      length_seq <= '0;
-      len_valid  <= 1'b0;
-      len_data   <= '0;
+      len_valid   <= 1'b0;
+      len_data    <= '0;
+      close_valid <= 1'b0;
     end else begin
+      close_valid <= event_done;
       if (load_length) begin
-        len_valid <= length_waiting;
-      end
-      if (take_length) begin
-        length_seq <= length_seq + 8'd1;
-        len_data   <= written[length_seq[5:0]] ? entries[length_seq[5:0]].length : 8'd0;
+        len_valid <= 1'b1;
+        len_data  <= event_length;
+      end else if (len_pop) begin
+        len_valid <= 1'b0;
       end
     end
   end

@@ -1,4 +1,4 @@
-// Per-link pipeline: receiver, ID check, expander, sorter, merge, fragment writer and the fragment buffer
+// Per-link pipeline: receiver, ID check, expander, sorter, merge, fragment writer with its cursor, and the buffer
 module clu_link
   import clu_pkg::*;
 (
@@ -15,15 +15,18 @@ module clu_link
   input  logic [7:0]      table_expired,
   input  logic [16*5-1:0] chip_order,
   output logic [3:0]      count_inc,
+  output logic            report_valid,
+  output logic [6:0]      report_events,
+  output logic            report_error,
   output logic            close_valid,
-  output logic            close_error,
   output logic            len_valid,
   output logic [7:0]      len_data,
   input  logic            len_pop,
   input  logic            buf_rd_en,
   input  logic [7:0]      buf_rd_addr,
   output logic [15:0]     buf_rd_data,
-  input  logic [8:0]      buf_release
+  input  logic [8:0]      buf_release,
+  input  logic [7:0]      buf_released
 );
 
   // Local reset. The partition's reset crosses the strip and only its assertion is taken as it arrives, so the
@@ -147,6 +150,8 @@ module clu_link
   logic        sram_wr_en;
   logic [7:0]  sram_wr_addr;
   logic [15:0] sram_wr_data;
+  logic        sram_rd_en;
+  logic [7:0]  sram_rd_addr;
 
   clu_frag_writer u_frag_writer (
     .clk            (clk),
@@ -159,9 +164,17 @@ module clu_link
     .sram_wr_en     (sram_wr_en),
     .sram_wr_addr   (sram_wr_addr),
     .sram_wr_data   (sram_wr_data),
+    .lane_rd_en     (buf_rd_en),
+    .lane_rd_addr   (buf_rd_addr),
+    .sram_rd_en     (sram_rd_en),
+    .sram_rd_addr   (sram_rd_addr),
+    .sram_rd_data   (buf_rd_data),
     .buf_release    (buf_release),
+    .buf_released   (buf_released),
+    .report_valid   (report_valid),
+    .report_events  (report_events),
+    .report_error   (report_error),
     .close_valid    (close_valid),
-    .close_error    (close_error),
     .len_valid      (len_valid),
     .len_data       (len_data),
     .len_pop        (len_pop),
@@ -173,8 +186,8 @@ module clu_link
     .wr_en   (sram_wr_en),
     .wr_addr (sram_wr_addr),
     .wr_data (sram_wr_data),
-    .rd_en   (buf_rd_en),
-    .rd_addr (buf_rd_addr),
+    .rd_en   (sram_rd_en),
+    .rd_addr (sram_rd_addr),
     .rd_data (buf_rd_data)
   );
 

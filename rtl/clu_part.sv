@@ -93,8 +93,10 @@ module clu_part
   );
 
   // links
+  logic [LINKS-1:0]    report_valid;
+  logic [LINKS*7-1:0]  report_events;
+  logic [LINKS-1:0]    report_error;
   logic [LINKS-1:0]    close_valid;
-  logic [LINKS-1:0]    close_error;
   logic [LINKS-1:0]    len_valid;
   logic [LINKS*8-1:0]  len_data;
   logic [LINKS-1:0]    len_pop;
@@ -102,6 +104,7 @@ module clu_part
   logic [LINKS*8-1:0]  buf_rd_addr;
   logic [LINKS*16-1:0] buf_rd_data;
   logic [LINKS*9-1:0]  buf_release;
+  logic [LINKS*8-1:0]  buf_released;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_link
     clu_link u_link (
@@ -118,48 +121,54 @@ module clu_part
       .table_expired (table_expired),
       .chip_order    (chip_order[80*link +: 80]),
       .count_inc     (count_inc[4*link +: 4]),
+      .report_valid  (report_valid[link]),
+      .report_events (report_events[7*link +: 7]),
+      .report_error  (report_error[link]),
       .close_valid   (close_valid[link]),
-      .close_error   (close_error[link]),
       .len_valid     (len_valid[link]),
       .len_data      (len_data[8*link +: 8]),
       .len_pop       (len_pop[link]),
       .buf_rd_en     (buf_rd_en[link]),
       .buf_rd_addr   (buf_rd_addr[8*link +: 8]),
       .buf_rd_data   (buf_rd_data[16*link +: 16]),
-      .buf_release   (buf_release[9*link +: 9])
+      .buf_release   (buf_release[9*link +: 9]),
+      .buf_released  (buf_released[8*link +: 8])
     );
   end
 
   // done messages
   clu_part_done u_done (
-    .clk         (clk),
-    .rst_n       (part_rst_n),
-    .scan_en     (scan_en),
-    .close_valid (close_valid),
-    .close_error (close_error),
-    .done_ready  (done_ready),
-    .done_valid  (done_valid),
-    .done_seq    (done_seq),
-    .done_err    (done_err)
+    .clk           (clk),
+    .rst_n         (part_rst_n),
+    .scan_en       (scan_en),
+    .report_valid  (report_valid),
+    .report_events (report_events),
+    .report_error  (report_error),
+    .close_valid   (close_valid),
+    .done_ready    (done_ready),
+    .done_valid    (done_valid),
+    .done_seq      (done_seq),
+    .done_err      (done_err)
   );
 
   // fragment reader
   clu_frag_reader u_reader (
-    .clk         (clk),
-    .rst_n       (part_rst_n),
-    .evt_go      (evt_go),
-    .evt_seq     (evt_seq),
-    .len_valid   (len_valid),
-    .len_data    (len_data),
-    .len_pop     (len_pop),
-    .buf_rd_en   (buf_rd_en),
-    .buf_rd_addr (buf_rd_addr),
-    .buf_rd_data (buf_rd_data),
-    .buf_release (buf_release),
-    .frag_valid  (frag_valid),
-    .frag_data   (frag_data),
-    .frag_last   (frag_last),
-    .frag_credit (frag_credit)
+    .clk          (clk),
+    .rst_n        (part_rst_n),
+    .evt_go       (evt_go),
+    .evt_seq      (evt_seq),
+    .len_valid    (len_valid),
+    .len_data     (len_data),
+    .len_pop      (len_pop),
+    .buf_rd_en    (buf_rd_en),
+    .buf_rd_addr  (buf_rd_addr),
+    .buf_rd_data  (buf_rd_data),
+    .buf_release  (buf_release),
+    .buf_released (buf_released),
+    .frag_valid   (frag_valid),
+    .frag_data    (frag_data),
+    .frag_last    (frag_last),
+    .frag_credit  (frag_credit)
   );
 
 endmodule

@@ -1,15 +1,17 @@
-// Done reporting. Every link closes its fragments in sequence order, so we keep one close counter a link, and the
-// counter's low six bits say where that link's error flag goes in a 64 x 6 store. The next event is reported once
-// every counter has passed it, with its six stored flags. Messages are sent only while the registered done_ready is
-// high, so at most two follow its fall.
+// Done reporting. Each link reports a close of n events with its error flag, which we place on all n entries of
+// the link's column in a 64 x 6 store at once, and later sends one close pulse an event, always behind the report.
+// The next event is reported once every link's pulse count has passed it, with its six stored flags. Messages are
+// sent only while the registered done_ready is high, so at most two follow its fall.
 module clu_part_done
   import clu_pkg::*;
 (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
+  input  logic [5:0]      report_valid,
+  input  logic [6*7-1:0]  report_events,
+  input  logic [5:0]      report_error,
   input  logic [5:0]      close_valid,
-  input  logic [5:0]      close_error,
   input  logic            done_ready,
   output logic            done_valid,
   output logic [7:0]      done_seq,
@@ -18,41 +20,82 @@ module clu_part_done
 
   localparam int LINKS = 6;
 
-  // close pulses, registered as they arrive from the links
+  // reports and close pulses, registered as they arrive from the links
+  logic [LINKS-1:0] report_seen;
+  logic [6:0]       report_count [LINKS];
+  logic [LINKS-1:0] report_flag;
   logic [LINKS-1:0] close_seen;
-  logic [LINKS-1:0] close_flag;
   logic             ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_seen <= '0;
-      close_flag <= '0;
-      ready      <= 1'b0;
+      report_seen  <= '0;
+      report_count <= '{default: '0};
+      report_flag  <= '0;
+      close_seen   <= '0;
+      ready        <= 1'b0;
     end else begin
+      report_seen <= report_valid;
+      report_flag <= report_error;
+      for (int link = 0; link < LINKS; link++) begin
+        report_count[link] <= report_events[7*link +: 7];
+      end
       close_seen <= close_valid;
-      close_flag <= close_error;
       ready      <= done_ready;
     end
   end
 
-  // close counters and error store, one column a link
-  logic [7:0] closed [LINKS];
+  // Error store and close counters, one column a link. A report of n events writes entries start to start + n - 1,
+  // wrapping past entry 63, from two thermometer codes. The end equals the start only for n = 64, which writes all
+  // 64 entries.
+  logic [7:0]  closed [LINKS];
   logic [63:0] error_column [LINKS];
 
   for (genvar link = 0; link < LINKS; link++) begin : g_link
     logic [7:0]  count;
+    logic [5:0]  start;
+    logic [5:0]  stop;
+    logic [63:0] from_start;
+    logic [63:0] before_stop;
+    logic [63:0] range;
     logic [63:0] flags;
-    logic        gclk_link;
+    logic        gclk_flags;
 
-    clu_icg u_icg_link (.clk(clk), .enable(close_seen[link]), .test_enable(scan_en), .gclk(gclk_link));
+    assign stop = start + report_count[link][5:0];
 
-    always_ff @(posedge gclk_link or negedge rst_n) begin
+    always_comb begin
+      for (int entry = 0; entry < 64; entry++) begin
+        from_start[entry]  = 6'(entry) >= start;
+        before_stop[entry] = 6'(entry) < stop;
+      end
+      if (start < stop) begin
+        range = from_start & before_stop;
+      end else begin
+        range = from_start | before_stop;
+      end
+    end
+
+    clu_icg u_icg_link (.clk(clk), .enable(report_seen[link]), .test_enable(scan_en), .gclk(gclk_flags));
+
+    always_ff @(posedge gclk_flags or negedge rst_n) begin
+      if (!rst_n) begin
+        start <= '0;
+        flags <= '0;
+      end else if (report_seen[link]) begin
+        start <= stop;
+        for (int entry = 0; entry < 64; entry++) begin
+          if (range[entry]) begin
+            flags[entry] <= report_flag[link];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
-        flags <= '0;
       end else if (close_seen[link]) begin
         count <= count + 8'd1;
-        flags[count[5:0]] <= close_flag[link];
       end
     end
 
