@@ -6,7 +6,8 @@ the 24 error flags. Timeouts are taken at the latest time the interface
 allows, and any link activity that could fall either side of a timeout raises
 Ambiguous, so a case that passes through the model has one outcome only.
 Buffer overflow and the 64-event limit depend on the uplink's timing and are
-left to the testbench (a trigger can be marked as dropped).
+left to the testbench (a trigger can be marked as dropped). The buffer's word
+count is given for case generators that must stay clear of overflow.
 """
 
 import re
@@ -19,6 +20,11 @@ TIMEOUT_RESET = 64
 TIMEOUT_MIN = 32
 UNIT_CYCLES = 16
 IDLE_BYTE = 0xBC
+
+# Fragment buffer of a link, and the words kept for trailers of the link's
+# events still to be closed (at most one for each pending event).
+BUFFER_WORDS = 256
+TRAILER_RESERVE = 64
 
 PROTOCOL, SKIPPED, TIMEOUT, DROPPED = range(4)
 COUNTER_NAMES = ("PROTOCOL", "SKIPPED", "TIMEOUT", "DROPPED")
@@ -346,6 +352,24 @@ class Model:
                 break
             out.append(event)
         return out
+
+
+def fragment_words(clusters):
+    """Buffer words of a fragment: its clusters with a length word and a trailer, or a trailer alone."""
+    return clusters + 2 if clusters else 1
+
+
+def buffer_keeps(sizes, margin=0):
+    """True if a link's fragments of these cluster counts, all held in the buffer at once, lose no cluster.
+
+    A cluster is written only if the words left free after it cover the reserve less the link's closed fragments
+    in the buffer. `margin` words more are kept free."""
+    used = 0
+    for closed, clusters in enumerate(sizes):
+        if clusters and used + clusters + 1 + margin > BUFFER_WORDS - TRAILER_RESERVE + closed:
+            return False
+        used += fragment_words(clusters)
+    return True
 
 
 def link_bytes(header, clusters):

@@ -184,5 +184,21 @@ class LinkRules(unittest.TestCase):
             h.send(0, m.link_bytes(m.header_word(1, 1), []))
 
 
+class Buffer(unittest.TestCase):
+    def test_fragment_words(self):
+        self.assertEqual(m.fragment_words(0), 1)
+        self.assertEqual(m.fragment_words(8), 10)
+
+    def test_first_fragment_room(self):
+        # 192 words for clusters and the length word while nothing is closed
+        self.assertTrue(m.buffer_keeps([191]))
+        self.assertFalse(m.buffer_keeps([192]))
+
+    def test_closed_fragments_free_reserve(self):
+        # 64 fragments of 2 clusters take all 256 words, because each closed one needs no more reserve
+        self.assertTrue(m.buffer_keeps([2] * 64))
+        self.assertFalse(m.buffer_keeps([2] * 63 + [3]))
+
+
 if __name__ == "__main__":
     unittest.main()

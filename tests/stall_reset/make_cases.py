@@ -23,8 +23,8 @@ REG_EVENTS_SENT = 0x010
 TRIGGER_SPACING = 4
 HEADER_DELAY = 20
 
-# Words a link may hold before the trailer reserve is reached: 256 less the 64 kept for trailers.
-BUFFER_ROOM = 192
+# Words kept free beyond the reserve in a case that must lose no cluster
+BUFFER_MARGIN = 8
 
 
 class StallCase(Case):
@@ -66,14 +66,18 @@ class StallCase(Case):
         return super().text().replace("tests/cases/make_cases.py", "tests/stall_reset/make_cases.py")
 
 
-def stream(case, timeline, ids, sizes, start=2, links=range(m.LINKS)):
+def stream(case, timeline, ids, sizes, start=2, links=range(m.LINKS), lost=None):
     """Triggers 4 cycles apart from `start`, and each link sends its packets back to back at line rate.
-    sizes[link][k] is the cluster count of the k-th event on that link."""
+    sizes[link][k] is the cluster count of the k-th event on that link, and lost[link] the events whose packets
+    that link never sends, so its next header skips them."""
+    lost = lost or {}
     for index, pair in enumerate(ids):
         timeline.trigger(start + TRIGGER_SPACING * index, *pair)
     for link in links:
         cycle = 0
         for index, pair in enumerate(ids):
+            if index in lost.get(link, ()):
+                continue
             cycle = max(cycle, start + TRIGGER_SPACING * index + HEADER_DELAY + link % 3)
             words = case.random_clusters(sizes[link][index], edge=0.2, repeat=0.2)
             cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
@@ -82,7 +86,8 @@ def stream(case, timeline, ids, sizes, start=2, links=range(m.LINKS)):
 
 def case_pending_from_60():
     """64 events pending from sequence number 60 while up_ready is low, so every link's close count passes 60 modulo
-    64 a second time (after event 123) before event 60 has left."""
+    64 a second time (after event 123) before event 60 has left. Two links skip events across sequence numbers 63
+    and 64, so their error flags are placed on entries that wrap from 63 to 0."""
     case = StallCase("pending_from_60", 707, "Stall: 64 events pending from sequence number 60 with up_ready low")
     rng = case.rng
     used = set()
@@ -98,7 +103,8 @@ def case_pending_from_60():
     # Events 60 to 123 with the uplink stopped. Link 0 stops inside its packet of event 60, so no event can leave
     # and PENDING must read 64 whatever the output FIFO holds. Every other link sends all 64 packets meanwhile.
     # Link 3 of each partition sends a length of its own for every event (0 to 3 in turn), so a length taken for
-    # the wrong event changes the stream.
+    # the wrong event changes the stream. Link 8 loses the packets of sequence numbers 62 to 64 and link 20 those
+    # of 60 to 67, each skipped by the next header.
     case.ready(0)
     ids = new_ids(rng, used, 64)
     sizes = []
@@ -109,10 +115,11 @@ def case_pending_from_60():
             sizes.append([4] + [rng.randrange(2) for _ in range(63)])
         else:
             sizes.append([rng.randrange(3) for _ in range(64)])
+    lost = {8: {2, 3, 4}, 20: set(range(8))}
     for link in range(m.LINKS):
-        words = sum(sizes[link]) + len(sizes[link])
-        assert words < BUFFER_ROOM - 8, f"link {link} would reach the trailer reserve ({words} words)"
-    timeline = stream(case, Timeline(), ids, sizes, links=range(1, m.LINKS))
+        kept = [0 if index in lost.get(link, ()) else size for index, size in enumerate(sizes[link])]
+        assert m.buffer_keeps(kept, BUFFER_MARGIN), f"link {link} would reach the trailer reserve"
+    timeline = stream(case, Timeline(), ids, sizes, links=range(1, m.LINKS), lost=lost)
     words = case.random_clusters(sizes[0][0])
     data = m.link_bytes(m.header_word(*ids[0]), words)
     pause = timeline.packet(0, 2 + HEADER_DELAY, data[:6], idle=False)
