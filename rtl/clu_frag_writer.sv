@@ -25,7 +25,8 @@ module clu_frag_writer
   input  logic [8:0]  buf_release,
   input  logic [7:0]  buf_released,
   output logic        report_valid,
-  output logic [6:0]  report_events,
+  output logic [5:0]  report_first,
+  output logic [5:0]  report_end,
   output logic        report_error,
   output logic        close_valid,
   output logic        len_valid,
@@ -56,8 +57,10 @@ module clu_frag_writer
   // Buffer space. Every pending event of the link that is not closed may still need a trailer word, and there are
   // at most 64 pending events, so 64 words less the link's closed events still in the buffer are kept free. A
   // cluster is written only if that many stay free after it, and a fragment's first cluster takes two words. The
-  // release pointer and count come from the far end of the partition, so they are copied into local registers
-  // first and a release is seen two cycles late, which only keeps more words free.
+  // room left is kept in a register for the next cycle, less the words this cycle's cluster takes, so the write
+  // decision is one compare. A close adds as many words as closed events and leaves the room as it is. The release
+  // pointer and count come from the far end of the partition, so they are copied into local registers first and a
+  // release is seen up to three cycles late, which only keeps more words free.
   logic [7:0] fragment_length;
   logic       first_cluster;
   logic [8:0] write_pointer;
@@ -66,21 +69,27 @@ module clu_frag_writer
   logic [7:0] close_seq;
   logic [8:0] used;
   logic [7:0] closed_held;
+  logic [9:0] room_base;
   logic [9:0] room;
 
-  assign first_cluster = fragment_length == 8'd0;
   assign used          = write_pointer - release_pointer;
   assign closed_held   = close_seq - released;
-  assign room          = 10'(BUFFER_WORDS - TRAILER_RESERVE) + 10'(closed_held) - 10'(used);
+  assign room_base     = 10'(BUFFER_WORDS - TRAILER_RESERVE) + 10'(closed_held) - 10'(used);
   assign space         = !room[9] && (room >= (first_cluster ? 10'd2 : 10'd1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_pointer <= '0;
       released        <= '0;
+      room            <= 10'(BUFFER_WORDS - TRAILER_RESERVE);
     end else begin
       release_pointer <= buf_release;
       released        <= buf_released;
+      if (write_cluster) begin
+        room <= room_base - (first_cluster ? 10'd2 : 10'd1);
+      end else begin
+        room <= room_base;
+      end
     end
   end
 
@@ -89,7 +98,6 @@ module clu_frag_writer
   logic       fragment_overflow;
   logic [7:0] length_place;
   logic [3:0] close_flags;
-  logic [7:0] close_total;
   logic [5:0] further_events;
   logic [7:0] cluster_addr;
   logic [7:0] first_addr;
@@ -112,14 +120,15 @@ module clu_frag_writer
     if (!rst_n) begin
       write_pointer     <= '0;
       fragment_length   <= '0;
+      first_cluster     <= 1'b1;
       fragment_overflow <= 1'b0;
       length_place      <= '0;
       close_seq         <= '0;
-      close_total       <= '0;
     end else begin
       if (write_cluster) begin
         write_pointer   <= write_pointer + (first_cluster ? 9'd2 : 9'd1);
         fragment_length <= fragment_length + 8'd1;
+        first_cluster   <= 1'b0;
         if (first_cluster) begin
           length_place <= write_pointer[7:0];
         end
@@ -130,24 +139,27 @@ module clu_frag_writer
       if (take_close) begin
         write_pointer     <= write_pointer + 9'(in_close.count);
         fragment_length   <= '0;
+        first_cluster     <= 1'b1;
         fragment_overflow <= 1'b0;
         close_seq         <= close_seq + 8'(in_close.count);
-        close_total       <= close_total + 8'd1;
       end
     end
   end
 
-  // Report of each close to the done unit, which places the flag on all n events at once
+  // Report of each close to the done unit, which places the flag on all n events at once. It carries the first
+  // event and the one after the last, modulo 64, so a close of 64 has both equal.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      report_valid  <= 1'b0;
-      report_events <= '0;
-      report_error  <= 1'b0;
+      report_valid <= 1'b0;
+      report_first <= '0;
+      report_end   <= '0;
+      report_error <= 1'b0;
     end else begin
       report_valid <= take_close;
       if (take_close) begin
-        report_events <= in_close.count;
-        report_error  <= close_flags != 4'd0;
+        report_first <= close_seq[5:0];
+        report_end   <= close_seq[5:0] + in_close.count[5:0];
+        report_error <= close_flags != 4'd0;
       end
     end
   end
@@ -166,9 +178,8 @@ module clu_frag_writer
   // Head cursor. A close is taken up from the latest word when it is the only one waiting, and read from the buffer
   // otherwise. That read waits for a cycle without a lane request, and by then the word was written at least two
   // edges before.
-  logic [7:0] cursor_total;
+  logic [6:0] closes_waiting;
   logic [7:0] cursor_next;
-  logic [7:0] closes_waiting;
   logic       fetch_wait;
   logic [2:0] fetch_stage;
   logic       fetch_grant;
@@ -181,18 +192,19 @@ module clu_frag_writer
   logic [7:0] decode_length;
   logic [6:0] decode_events;
   logic       decode_has_length;
+  logic [7:0] decode_end;
 
-  assign closes_waiting = close_total - cursor_total;
   assign fetch_busy     = fetch_wait | (fetch_stage != 3'd0);
   assign fetch_grant    = fetch_wait & !lane_rd_en;
   assign decode_fetched = fetch_stage[2];
-  assign decode_latest  = !group_active & !fetch_busy & (closes_waiting == 8'd1);
+  assign decode_latest  = !group_active & !fetch_busy & (closes_waiting == 7'd1);
   assign decode         = decode_fetched | decode_latest;
 
   assign decode_word       = decode_fetched ? sram_rd_data : latest_word;
   assign decode_has_length = decode_word[1:0] == 2'b10;
   assign decode_length     = decode_has_length ? decode_word[15:8] : 8'd0;
   assign decode_events     = 7'(decode_word[7:2]) + 7'd1;
+  assign decode_end        = cursor_next + decode_length + (decode_has_length ? 8'd1 : 8'd0);
 
   // events of the close being handed out
   logic [6:0] events_left;
@@ -205,14 +217,15 @@ module clu_frag_writer
   logic       load_length;
   logic       event_done;
 
-  assign write_trailer = group_active & trailer_owed & !write_cluster & !take_close;
+  // A trailer waits for a cycle without an item, so the write decision does not wait for the space test.
+  assign write_trailer = group_active & trailer_owed & !in_valid;
   assign load_length   = group_active & length_owed & (!len_valid | len_pop);
   assign event_done    = group_active & (!trailer_owed | write_trailer) & (!length_owed | load_length);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cursor_total <= '0;
-      cursor_next  <= '0;
+      closes_waiting <= '0;
+      cursor_next    <= '0;
       fetch_wait   <= 1'b0;
       fetch_stage  <= '0;
       group_active <= 1'b0;
@@ -223,19 +236,19 @@ module clu_frag_writer
       trailer_owed <= 1'b0;
       length_owed  <= 1'b0;
     end else begin
-      fetch_stage <= {fetch_stage[1:0], fetch_grant};
+      closes_waiting <= closes_waiting + 7'(take_close) - 7'(decode);
+      fetch_stage    <= {fetch_stage[1:0], fetch_grant};
       if (fetch_grant) begin
         fetch_wait <= 1'b0;
-      end else if (!group_active && !fetch_busy && closes_waiting > 8'd1) begin
+      end else if (!group_active && !fetch_busy && closes_waiting[6:1] != 6'd0) begin
         fetch_wait <= 1'b1;
       end
 
       if (decode) begin
-        cursor_total <= cursor_total + 8'd1;
-        cursor_next  <= cursor_next + decode_length + (decode_has_length ? 8'd1 : 8'd0) + 8'(decode_events);
+        cursor_next  <= decode_end + 8'(decode_events);
         group_active <= 1'b1;
         events_left  <= decode_events;
-        trailer_addr <= cursor_next + decode_length + (decode_has_length ? 8'd1 : 8'd0);
+        trailer_addr <= decode_end;
         event_length <= decode_length;
         trailer_owed <= decode_has_length;
         length_owed  <= 1'b1;

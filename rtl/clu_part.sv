@@ -94,7 +94,8 @@ module clu_part
 
   // links
   logic [LINKS-1:0]    report_valid;
-  logic [LINKS*7-1:0]  report_events;
+  logic [LINKS*6-1:0]  report_first;
+  logic [LINKS*6-1:0]  report_end;
   logic [LINKS-1:0]    report_error;
   logic [LINKS-1:0]    close_valid;
   logic [LINKS-1:0]    len_valid;
@@ -122,7 +123,8 @@ module clu_part
       .chip_order    (chip_order[80*link +: 80]),
       .count_inc     (count_inc[4*link +: 4]),
       .report_valid  (report_valid[link]),
-      .report_events (report_events[7*link +: 7]),
+      .report_first  (report_first[6*link +: 6]),
+      .report_end    (report_end[6*link +: 6]),
       .report_error  (report_error[link]),
       .close_valid   (close_valid[link]),
       .len_valid     (len_valid[link]),
@@ -142,7 +144,8 @@ module clu_part
     .rst_n         (part_rst_n),
     .scan_en       (scan_en),
     .report_valid  (report_valid),
-    .report_events (report_events),
+    .report_first  (report_first),
+    .report_end    (report_end),
     .report_error  (report_error),
     .close_valid   (close_valid),
     .done_ready    (done_ready),

@@ -1,5 +1,5 @@
 // Done reporting. Each link reports a close of n events with its error flag, which we place on all n entries of
-// the link's column in a 64 x 6 store at once, and later sends one close pulse an event, always behind the report.
+// the link's column in a 64 x 6 store at once (entries first to end - 1, wrapping past 63), and later sends one close pulse an event, always behind the report.
 // The next event is reported once every link's pulse count has passed it, with its six stored flags. Messages are
 // sent only while the registered done_ready is high, so at most two follow its fall.
 module clu_part_done
@@ -9,7 +9,8 @@ module clu_part_done
   input  logic            rst_n,
   input  logic            scan_en,
   input  logic [5:0]      report_valid,
-  input  logic [6*7-1:0]  report_events,
+  input  logic [6*6-1:0]  report_first,
+  input  logic [6*6-1:0]  report_end,
   input  logic [5:0]      report_error,
   input  logic [5:0]      close_valid,
   input  logic            done_ready,
@@ -22,7 +23,8 @@ module clu_part_done
 
   // reports and close pulses, registered as they arrive from the links
   logic [LINKS-1:0] report_seen;
-  logic [6:0]       report_count [LINKS];
+  logic [5:0]       report_start [LINKS];
+  logic [5:0]       report_stop  [LINKS];
   logic [LINKS-1:0] report_flag;
   logic [LINKS-1:0] close_seen;
   logic             ready;
@@ -30,7 +32,8 @@ module clu_part_done
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_seen  <= '0;
-      report_count <= '{default: '0};
+      report_start <= '{default: '0};
+      report_stop  <= '{default: '0};
       report_flag  <= '0;
       close_seen   <= '0;
       ready        <= 1'b0;
@@ -38,16 +41,17 @@ module clu_part_done
       report_seen <= report_valid;
       report_flag <= report_error;
       for (int link = 0; link < LINKS; link++) begin
-        report_count[link] <= report_events[7*link +: 7];
+        report_start[link] <= report_first[6*link +: 6];
+        report_stop[link]  <= report_end[6*link +: 6];
       end
       close_seen <= close_valid;
       ready      <= done_ready;
     end
   end
 
-  // Error store and close counters, one column a link. A report of n events writes entries start to start + n - 1,
-  // wrapping past entry 63, from two thermometer codes. The end equals the start only for n = 64, which writes all
-  // 64 entries.
+  // Error store and close counters, one column a link. A report writes entries start to stop - 1, wrapping past
+  // entry 63, from two thermometer codes. The stop equals the start only for a close of 64, which writes all 64
+  // entries.
   logic [7:0]  closed [LINKS];
   logic [63:0] error_column [LINKS];
 
@@ -61,7 +65,8 @@ module clu_part_done
     logic [63:0] flags;
     logic        gclk_flags;
 
-    assign stop = start + report_count[link][5:0];
+    assign start = report_start[link];
+    assign stop  = report_stop[link];
 
     always_comb begin
       for (int entry = 0; entry < 64; entry++) begin
@@ -79,10 +84,8 @@ module clu_part_done
 
     always_ff @(posedge gclk_flags or negedge rst_n) begin
       if (!rst_n) begin
-        start <= '0;
         flags <= '0;
       end else if (report_seen[link]) begin
-        start <= stop;
         for (int entry = 0; entry < 64; entry++) begin
           if (range[entry]) begin
             flags[entry] <= report_flag[link];
