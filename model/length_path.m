@@ -77,7 +77,10 @@ var
   -- writer
   write_pointer: pointer_t;
   release_seen: pointer_t;
+  released_seen: seq_t;
   close_seq: seq_t;
+  latest: word_t;        -- first word of the latest close, kept in a register
+  latest_first: seq_t;   -- first event of the latest close
   fragment_length: length_t;
   fragment_offered: length_t;
   fragment_dropped: boolean;
@@ -208,7 +211,10 @@ begin
 
   write_pointer := 0;
   release_seen := 0;
+  released_seen := 0;
   close_seq := 0;
+  undefine latest;
+  latest_first := 0;
   fragment_length := 0;
   fragment_offered := 0;
   fragment_dropped := false;
@@ -258,7 +264,10 @@ end;
 -- one clock edge of the link: the two ports act on what their registers hold, then every register takes its next
 -- value from the state before the edge
 
-ruleset item: item_t; n: 1..MAX_PENDING; flagged: boolean do
+-- The design takes a close one behind from its register, and reads the buffer only for an older one. The model
+-- may also read the buffer for a close one behind (from_register false), so that the buffer read is checked at these
+-- sizes too, where the cursor never falls two closes behind.
+ruleset item: item_t; n: 1..MAX_PENDING; flagged: boolean; from_register: boolean do
   rule "clock"
     (item != 2 -> (n = 1 & !flagged)) &
     (item = 1 -> (distance(close_seq, trigger_count) >= 1 & fragment_offered < MAX_CLUSTERS)) &
@@ -276,8 +285,12 @@ ruleset item: item_t; n: 1..MAX_PENDING; flagged: boolean do
       first_cluster: boolean;
       room: boolean;
       closed_before: seq_t;
+      latest_before: seq_t;
+      latest_word: word_t;
   begin
     closed_before := close_seq;
+    latest_before := latest_first;
+    latest_word := latest;
 
     -- read port B: a lane's request has the port, the cursor's waits
     cursor_read := false;
@@ -337,10 +350,15 @@ ruleset item: item_t; n: 1..MAX_PENDING; flagged: boolean do
     next_write.valid := false;
     port_a_free := true;
     if item = 1 then
-      -- A fragment's first cluster also takes the length word's place, which may come from the reserve: the
-      -- words in use then belong to closed events only, and each of them is one pending event fewer to reserve for.
+      -- A cluster is written only if the words left free after it cover the reserve less the events closed and
+      -- not yet released, as the writer last saw the release. A fragment's first cluster also takes the length
+      -- word's place.
       first_cluster := fragment_length = 0;
-      room := used_words() + TRAILER_RESERVE < BUFFER_WORDS;
+      if first_cluster then
+        room := used_words() + 2 + TRAILER_RESERVE <= BUFFER_WORDS + distance(released_seen, close_seq);
+      else
+        room := used_words() + 1 + TRAILER_RESERVE <= BUFFER_WORDS + distance(released_seen, close_seq);
+      endif;
       if room then
         if first_cluster then
           a := at(write_pointer);
@@ -394,6 +412,8 @@ ruleset item: item_t; n: 1..MAX_PENDING; flagged: boolean do
         next_write.word.kind := W_TRAILER;
         next_write.word.first := true;
       endif;
+      latest := next_write.word;
+      latest_first := close_seq;
       write_pointer := add_pointer(write_pointer, n);
       close_seq := add_seq(close_seq, n);
       fragment_length := 0;
@@ -445,8 +465,19 @@ ruleset item: item_t; n: 1..MAX_PENDING; flagged: boolean do
           length_done := false;
         endif;
       endif;
-    elsif read_stage[2].valid then
-      w := read_stage[2].word;
+    elsif read_stage[2].valid | (from_register & !CURSOR_READ_UNREGISTERED & !read_request & !read_stage[1].valid &
+                                  cursor_seq != closed_before & cursor_seq = latest_before) then
+      -- A close one behind is taken up from the register, and the word it stands for counts as read. The planted
+      -- unregistered read stands for a cursor without the register.
+      if read_stage[2].valid then
+        w := read_stage[2].word;
+      else
+        w := latest_word;
+        a := at(cursor_pointer);
+        assert buffer[a].kind = w.kind & buffer[a].event = cursor_seq "latest close's word differs from the buffer's";
+        assert !buffer[a].read "head word read twice";
+        buffer[a].read := true;
+      endif;
       group_active := true;
       group_left := w.run + 1;
       if w.kind = W_LENGTH then
@@ -582,8 +613,10 @@ begin
   release_waiting := true;
 end;
 
+-- The writer's copy of the release lags by a few cycles in the design, while here a message step may wait any time.
+-- A release therefore waits until the writer has seen the last one, so the counts never drift a wrap apart.
 rule "release and event leaves"
-  release_waiting
+  release_waiting & release_seen = read_pointer
 ==>
 var a: address_t;
     p: pointer_t;
@@ -616,6 +649,7 @@ rule "release reaches the writer"
 ==>
 begin
   release_seen := read_pointer;
+  released_seen := oldest;
 end;
 
 -- A core reset, and scan mode left with the reset that must follow it, clear every register. The buffer keeps
@@ -668,6 +702,9 @@ cover "owed trailer waits while a cluster takes the write port"
 
 cover "cursor's read waits while a lane holds the read port"
   read_request & lane_read.valid;
+
+cover "close read from the buffer while a later close waits in the register"
+  read_stage[2].valid & latest_first != cursor_seq;
 
 cover "report of a full fragment while its length is still at the link"
   length_register.valid & length_register.length = MAX_CLUSTERS & distance(length_register.event, written) >= 1;
