@@ -174,9 +174,13 @@ is not below A's, they lie in different chip slots (strip bits 10:8 differ), B s
 hit strip, and the union fits in 4 strips from A's first strip. The merged cluster keeps A's first strip, with mask
 ``A.mask | (B.mask << (B.strip - A.strip))``, and may merge again with the next cluster.
 
-Each link's fragment buffer holds 256 words, of which 64 are kept for fragment trailers. A cluster that finds 64 or
-fewer free words is dropped, ``DROPPED`` increments, and its fragment gets the *overflow* error. A buffer word is freed
-when its event has been read out for the uplink.
+Each link's fragment buffer holds 256 words. A fragment with clusters takes two words besides its clusters, a length
+word and a trailer, and an empty fragment takes one. Words are kept free for the trailers of the link's events that
+are not closed yet: 64 less the link's closed fragments that have not been read out. A cluster is dropped when
+writing it would leave fewer free words than that (a fragment's first cluster takes two words, the other clusters
+one). ``DROPPED`` then increments and the fragment gets the *overflow* error. A buffer word is freed when its event
+has been read out for the uplink. For example, with nothing read out, a link can hold 64 fragments of 2 clusters
+each (256 words), or one fragment of 191 clusters.
 
 Uplink
 ------
@@ -331,6 +335,9 @@ accepted at once and waits (``apb_pready`` low) until the core side has finished
 
 Both resets together give the effect of each. Under ``scan_mode`` the resets reach the registers straight from their
 ports.
+
+Scan shift and capture write the fragment buffers at random. After scan, ``rst_n`` must be asserted (for its
+minimum time) before any trigger or link byte, and a core that has not been reset since scan may send any data.
 
 Test ports
 ----------

@@ -39,7 +39,8 @@ Each link delivers at most one 16-bit word every 2 cycles, so each per-link unit
      - merges clusters that touch across a chip boundary
    * - ``clu_frag_writer``
      - per link
-     - writes clusters and trailers into the fragment buffer, trailer reservation, fragment lengths
+     - writes clusters, length words and trailers into the fragment buffer, trailer reservation, head cursor,
+       fragment lengths
    * - ``clu_link``
      - per link
      - the six units above and the link's fragment buffer
@@ -49,7 +50,8 @@ Each link delivers at most one 16-bit word every 2 cycles, so each per-link unit
        register
    * - ``clu_part_done``
      - per partition
-     - reports each event once all six links have closed it, with the six error flags, in event order
+     - places each close's error flag on its events, reports each event once all six links have handed it over,
+       with the six error flags, in event order
    * - ``clu_frag_reader``
      - per partition
      - streams the partition's fragments of each requested event on two lanes under credits
@@ -150,36 +152,63 @@ cluster first, so it leaves the merge one cycle late, and only its flags and cou
 one item a cycle.
 
 ``clu_frag_writer`` works straight from the merge's output register. It takes one item every cycle, so it never holds
-the merge, and writes at most one buffer word a cycle. It writes a cluster only when more than 64 words are free, and
-otherwise drops it and flags the fragment. A close of n events also takes one cycle. The write pointer jumps past n
-trailer words, the first right behind the fragment's clusters, and the clusters of the next fragment are written behind
-them as they come. The trailers follow in event order, one in each cycle in which no cluster needs the write port. Each
-trailer write tells ``clu_part_done`` the close and its error flag and lets the reader have the event's cluster count,
-so the reader and ``clu_part_done`` see every close in sequence order. With nothing owed, an ordinary close writes its
-trailer in its own cycle. The trailer's sequence number is the writer's own 8-bit count of the events that the link
-closes.
+the merge, and writes at most one buffer word a cycle. Every fragment with clusters starts with a *length word*: its
+first cluster is written one word on and the word before it is kept as the length word's place, so the write pointer
+steps by 2. A close of n events also takes one cycle. It writes the close's *first word* (the length word of a
+fragment with clusters, or the first trailer of an empty one), moves the write pointer past n trailer places, the
+first right behind the fragment's clusters, and reports the close to ``clu_part_done`` with its error flag, its first
+event and the event after its last, both modulo 64, from the writer's own event count. Every
+event of a close of n > 1 has an error (a skip's events are missing and a join's are overflows), so one flag serves
+the close. The write port takes a cluster first, then a close's first word, and a trailer of the head cursor only in a cycle
+without an item from the merge, so the trailer's turn never waits for the space test.
 
-What the owed trailers need is kept in an event store of 64 entries, one for each pending event, indexed by sequence
-number. An entry holds the fragment's cluster count, the trailer flags and a written bit. A close writes only the entry
-of its first event. The other events of a close of n are skipped events, which have no clusters, or events joined in
-the sorter's full close FIFO, which all carry the overflow flag. Their trailers therefore repeat the first event's
-flags with a count of 0. The reader's length register takes the entries in order once their trailers are written and
-frees them. The store can't overflow, because every event in it is pending. For example, a header that skips 40 events
-costs the writer one cycle, the packet's clusters go into the buffer as they arrive, and the 40 trailers fill the
-cycles between them.
+The *head cursor* beside the writer takes the closes up in order. It keeps its own event count, its close count and
+the address of the next close's first word. The latest close's first word is also kept in a register, so a cursor
+one close behind decodes it at once. A cursor two or more closes behind reads the word from the buffer in a cycle
+without a lane read, and the word was written at least two edges before. From the first word the cursor knows the
+fragment's length L and the n events of the close. For each event in turn it writes the owed trailer in a cycle
+without an item (none for the first event of an empty close, whose trailer came with the close), loads the event's length into the length register (L for the first, 0 for the others), and sends one close
+pulse. The next close starts L + 1 + n words on for a length word, or n for a first trailer. A link's report
+therefore always comes ahead of its pulses, and a pulse always follows its length.
+
+For example, a fragment of 8 clusters has its length word at address a and its clusters at a + 1 to a + 8. Its close
+writes the length word (8, no further events) and keeps a + 9 for the trailer. One cycle later the cursor decodes the
+word from its register, and in the next cycle without an item it writes the trailer, loads 8 and sends the pulse. A header that
+skips 40 events gives one close of 40 whose first trailer says 39 further events. The cursor then writes the 39 other
+trailers in free cycles and gives the reader 40 lengths of 0, while the packet behind the header is written behind
+the 40 places as they come.
 
 .. list-table:: Fragment buffer word (16 bits)
    :header-rows: 1
 
    * - Word
      - Bits
+     - Written by
    * - cluster
      - 15 row, 14:4 strip, 3:0 mask (bit 0 set)
-   * - trailer
-     - 15:8 sequence number, 7 framing, 6 overflow, 5 timeout, 4 missing, 3:0 zero
+     - writer, as it arrives
+   * - length word
+     - 15:8 clusters of the fragment (1 to 191), 7:2 further events of the close (0 to 63), 1:0 ``2'b10``
+     - writer, at the close, into the place kept at the first cluster
+   * - first trailer of an empty close
+     - 15:8 sequence number, 7:2 further events of the close (0 to 63), 1:0 zero
+     - writer, at the close
+   * - any other trailer
+     - 15:8 sequence number, 7:0 zero
+     - cursor, in a free write cycle
 
-The free-word count uses 9-bit write and release pointers. The reader releases a fragment's words, trailer included,
-when it has read the fragment.
+The sequence number is the link's own 8-bit count of the events it has closed. A fragment with clusters takes L + 2
+words (length word, clusters and trailer), and an empty fragment its trailer only.
+
+Each buffer keeps free words for the trailers of the link's events that are not closed yet. There are at most 64
+pending events, and each of the link's closed events still in the buffer has its trailer place already, so the writer
+keeps 64 words less the number of those closed events. A cluster is written only if that many words stay free after
+it (after two words for a fragment's first cluster), and otherwise dropped with the fragment flagged. The room left
+is kept in a register one cycle ahead, less the words of that cycle's cluster, so the write decision is one compare. The free-word
+count uses 9-bit write and release pointers, and the reader sends its count of released events with the release
+pointer. Both cross the strip and are seen three cycles late, which only keeps more words free, because each released event
+gives back at least one word. The reader releases a
+fragment's words, length word and trailer included, when it has read the fragment.
 
 Partition
 ---------
@@ -190,15 +219,31 @@ port register. Every sequence number before the expiry pointer has timed out, an
 pointer closes its head with the timeout flag. An entry is written again only 64 events later, which the 64-event
 limit at the top allows only after every link has closed it and its trailer has left for the uplink.
 
-``clu_part_done`` counts each link's closes and stores each link's error flag by sequence number (64 x 6 bits). When
-all six links have closed the next event, it sends a done message with the six error flags. It keeps event order.
+``clu_part_done`` keeps an error store of 64 x 6 bits, indexed by sequence number, and a pulse count a link. A
+report writes the close's flag into the link's column from its first entry up to, not including, its end entry, in
+one cycle, through two thermometer decoders of the registered entries. The range wraps from entry 63 to entry 0, and
+a close of 64 events has its end equal to its first entry and writes all 64. The pulse count follows the cursor's
+close pulses. When every link's
+pulse count has passed the next event, it sends a done message with the six error flags. It keeps event order.
 
 ``clu_frag_reader`` takes ``evt_go`` commands into an 8-entry queue. For each event it walks the six links in order
 and gives each non-empty fragment to a free lane, so two links stream at a time, one word a lane a cycle. It knows
-each fragment's length from the link's length FIFO, so it starts the next link's reads while the current ones are
-still in flight and leaves no bubble between fragments (DR-03). It skips the trailer word (the status table has the
-error flags), releases the fragment's words, and sends ``frag_last`` once all six fragments of the event have been
-sent. Each lane has 16 credits, one for each word of the top's stream FIFO.
+each fragment's length from the link's length queue, so it starts the next link's reads while the current ones are
+still in flight and leaves no bubble between fragments (DR-03). A fragment of L clusters is read from one word past
+the read pointer, which skips the length word, and the pointer and the release move by L + 2, or by 1 for an empty
+fragment. The trailer is never read (the status table has the error flags). It sends ``frag_last`` once all six
+fragments of the event have been sent. Each lane has 16 credits, one for each word of the top's stream FIFO.
+
+A mover beside each link takes lengths from the link's length register into a 4-entry queue at the reader's end
+under credits. The cursor stops when the register is full, so a link reports at most 5 events ahead of the walker.
+The builder sends ``evt_go`` up to 4 events ahead of the one being streamed, so the register and the queue must hold
+at least that lookahead plus one, and 1 + 4 = 4 + 1 leaves no slack: a shorter queue or a longer lookahead would let
+the walker reach an event whose length is still held back. In simulation the reader stops with an error if the
+walker ever waits for a length inside an event.
+
+Lane reads cross the strip in two register stages, and the second stage sits in the link, beside the buffer. When the
+first stage holds no lane read, the cursor's read is loaded into the second stage instead, so the buffer's address
+pins are driven by flops with no multiplexer after them, and a lane read always has the port.
 
 ``clu_part_regs`` decodes the ``cfg_`` bus. It holds the six 16-entry chip-order tables and the 24 error counters.
 Each request is answered with exactly one ``cfg_rvalid`` pulse (writes too), 3 cycles after it, and any other address
@@ -448,7 +493,9 @@ side's acknowledge synchronizer leaves its busy reset state. Under ``scan_mode``
 by their pins.
 
 In scan, the tester holds ``rst_n`` and ``apb_presetn`` high while the chains shift and through the capture that
-follows, and moves them only with both clocks stopped. The shift-mode constraints hold both resets at 1 for that
+follows, and moves them only with both clocks stopped. Shift and capture load every register, the buffers' write
+enables and addresses among them, so they write the fragment buffers at random, and the cursor would take such words
+for closes. A core reset must therefore follow scan before any traffic, which the interface states. The shift-mode constraints hold both resets at 1 for that
 reason. The functional crossing bound on ``rst_n`` would otherwise apply to the path through the synchronizers' test
 bypass into every register, which no layout meets and no tester exercises.
 
@@ -547,9 +594,11 @@ areas at the same utilizations (``flow/README.rst``):
 
 The die still misses the 7 mm2 allocation. By the storage audit (``runs/storage-audit.rst``) the six event stores
 with their written bits and read pointers hold 0.44 mm2 of each partition's 1.23 mm2, and the six links' header
-search 0.16 mm2. The changes that would take them out (review rows D1 and D4) were not adopted: the first delays the
-last fragment's length past the event's request, and the second starves timeouts as proposed, and both need a second
-design before review. ``SORT_WINDOW`` stays at 4, its smallest value and the nearest to the estimate of 29,000
+search 0.16 mm2. The first change of review row D1 was not adopted, because it delayed the last fragment's length past
+the event's request. Its second design, the length word with the head cursor (rows D1R-1 to D1R-10), replaces the
+event stores, and a partition synthesizes to 46,532 cells and 8,186 registers instead of 56,821 and 12,434 (run
+``length-path-1``). No layout has been made of it yet, so the outline above stays. The header search change (row D4)
+starves timeouts as proposed and still needs a second design. ``SORT_WINDOW`` stays at 4, its smallest value and the nearest to the estimate of 29,000
 cells: each entry more adds about 1,100 cells to a partition.
 
 The partition's tree is built from ``sg13g2_buf_16``, ``_8`` and ``_4`` with a slew aim of 0.2 ns at the registers,
