@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked
 concrete cases through it and reported each fault with its failing case. A second reading of the plan added the cases
 R2-1 to R2-5. The storage redesign of release 1.1 (REV-5) was reviewed the same way before its RTL was written, by
-one reviewer with only the requirements, the specification and the proposed change (rows D1 to D6 and G1). The rows
+one reviewer with only the requirements, the specification and the proposed change (rows D1 to D6 and G1), and
+the second length design the same way (rows D1R-1 to D1R-10). The rows
 below keep each finding, the fix now in :doc:`spec` (or why there is none) and the test or run
 that covers it. Runs named ``test=...`` are testbench runs (``tb/README.rst``). A row whose cover has not passed yet
 says so in the README's open items.
@@ -261,6 +262,82 @@ says so in the README's open items.
      - medium, low
      - Left with D1-1.
      - not adopted
+   * - D1R-1
+     - Second length design (length word, head cursor): the cursor's read of each close's first word takes the
+       link's one read port, so a lane streaming that link loses a cycle for every close the link makes meanwhile.
+     - high
+     - The latest close's first word is kept in a register, and the cursor reads the buffer only for a close two or
+       more behind, in a cycle without a lane read. No wait flag or hold rule was built, because a lane read always
+       has the port and lanes read only fragments already reported. In simulation the reader stops with an error if
+       the walker waits for a length inside an event (seen to fire on a mover slowed to one length in 32 cycles).
+     - ``test=dr03`` (192 clusters in 98 uplink cycles, bound 98, as before), ``test=workload`` (1.9794 clusters a
+       cycle), the walker check silent in all twelve runs, the replay cases and the stall cases (run
+       ``length-path-1``). The review's case of streamed links that keep taking packets is not in the bench.
+   * - D1R-2
+     - With one trailer word for every pending event kept free, the length words cut the room for clusters: 128
+       words when all 64 pending events hold clusters, and ``test=dr08_burst`` (24 events of 8 clusters on every
+       link) lost a cluster.
+     - medium
+     - The writer keeps 64 words less its closed events still in the buffer, counted from a released-event count
+       that the reader sends with the release pointer. A cluster is written only if that many words stay free after
+       it (two words for a fragment's first cluster). The interface (Clusters) and the specification state the two
+       words a fragment with clusters takes and the rule. The reference model gives the buffer words of a fragment
+       and the rule, and the stall case generator keeps its links below it.
+     - ``test=dr06`` (216 clusters dropped against 210, flags and ``DROPPED`` checked), ``test=dr08_burst``,
+       ``pending_from_60`` (208 words on link 3 of each partition), the model's unit tests, the length path model
+       (reserve invariant; the planted one-word first cluster fails)
+   * - D1R-3
+     - A multiplexer between the lane's second request stage and the buffer's early-clocked address pins.
+     - medium
+     - The second stage sits in the link beside the buffer, and the cursor's request is loaded into it when the
+       first stage holds no lane read, so the pins are driven by flops.
+     - all twelve bench runs; placed timing not run
+   * - D1R-4
+     - The rule that a core reset must follow scan was not in the interface, and the design needs it because shift
+       writes the buffers at random.
+     - medium
+     - The interface (Resets) and the specification (Clocks, resets and modes) require a core reset after scan
+       before any trigger or link byte. The buffers' enables are not gated with ``scan_en``.
+     - the length path model's reset in any state over stale words; no scan-then-reset simulation was run
+   * - D1R-5
+     - The done unit's range write must wrap from entry 63 to 0 and write all 64 entries for a close of 64.
+     - medium
+     - The link reports the first entry and the entry after the last, modulo 64. Equal entries mean a close of 64,
+       which writes all 64, and a first entry above the end wraps. The specification states both.
+     - ``pending_from_60`` (links 8 and 20 skip across sequence numbers 63 and 64), ``test=link_errors`` (24 wrapped
+       ranges, replay of a model case), ``test=dr08_burst`` (12). No run gives a close of 64 (63 at most).
+   * - D1R-6
+     - The trailer is only a placeholder, and the specification's trailer and event store text no longer holds.
+     - low
+     - Every trailer carries the link's sequence number in 15:8, and both first words carry the further events of
+       the close in 7:2. The specification's word table and link path text follow.
+     - all twelve bench runs; no check reads the trailer's contents
+   * - D1R-7
+     - The model's cursor is one cycle slower than the design's timing table.
+     - low
+     - The RTL follows the model, not the table: the trailer goes into the write register one cycle after the
+       decode. The model now also takes a close one behind from the register, as the RTL does. No read at a write
+       edge depends on that cycle.
+     - the length path model
+   * - D1R-8
+     - The claim that reports stay ahead of the builder rests on register plus queue equal to the lookahead plus one.
+     - medium
+     - The specification states the sizing rule (length register 1 and queue 4 against ``evt_go`` lookahead 4),
+       and the reader checks in simulation that the walker never waits for a length.
+     - the walker check in ``test=dr03``, ``test=up_ready``, ``test=dr06`` and ``pending_from_60``
+   * - D1R-9
+     - Every rate and occupancy figure came from the RTL without the cursor, and liveness was proved at 2 pending
+       events only.
+     - medium
+     - The figures were measured again on the new RTL (run ``length-path-1``). Liveness is still proved at 2 pending
+       events only.
+     - ``test=workload``, ``test=dr03``, ``test=dr06``; the length path model
+   * - D1R-10
+     - Reports and ``evt_go`` come later, and each link sends more bits east.
+     - low
+     - Each link now sends a report (valid, two 6-bit entries, flag) and a close pulse east, and the reader sends an
+       8-bit released-event count west with the release pointer. The latency was not measured.
+     - timing and routing at partition placement, not run
    * - D2-1
      - Expiry unit at the top and a status word without tags: the done flags would leave the status table.
      - medium
