@@ -1,9 +1,10 @@
-// Fragment writer and head cursor of one link. Clusters are written as they arrive while more than TRAILER_RESERVE
-// words are free, a fragment's first cluster one word on, behind the place of its length word. A close of n events
-// takes one cycle: it writes its first word (the length word, or the first trailer of an empty close), moves the
-// write pointer past n trailer places and reports n with its error flag. The cursor then takes each close in order,
-// from the latest close's word kept here or from the buffer when it is further behind, writes the owed trailers in
-// free write cycles and hands one length and one close pulse an event to the reader and the done unit.
+// Fragment writer and head cursor of one link. Clusters are written as they arrive while the free words cover the
+// trailers still owed to pending events, a fragment's first cluster one word on, behind the place of its length word.
+// A close of n events takes one cycle: it writes its first word (the length word, or the first trailer of an empty
+// close), moves the write pointer past n trailer places and reports its events and error flag. The cursor then takes
+// each close in order, from the latest close's word kept here or from the buffer when it is further behind, writes
+// the owed trailers in cycles without an item and hands one length and one close pulse an event to the reader and the
+// done unit.
 module clu_frag_writer
   import clu_pkg::*;
 (
