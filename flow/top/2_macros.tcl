@@ -41,7 +41,12 @@ foreach index {0 1 2 3} {
 # R270 turns the pin edge, the south edge in R0, to the west and the column's logic. Each SRAM's
 # south edge sits on a row boundary, and its pin edge lies sram_edge_clear east of a line of the
 # router's gcell grid. A gcell that an SRAM edge leaves under 2 um wide overflowed at the SRAM's pins.
+# An SRAM that would reach into the scan pins' span stands west of the one before it instead, with a
+# channel of sram_channel for that one's pins and read flops.
 set top [expr {$core_north - $corner_height}]
+set south_limit [expr {$core_south + $scan_min_span + 2 * $pin_corner_gap}]
+set previous {}
+set channels {}
 foreach name $sram_order {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { error "macros: no SRAM $name" }
@@ -50,10 +55,18 @@ foreach name $sram_order {
     set height [expr {[$master getWidth] / double($unit)}]
     set x [expr {floor(($core_east - $width - $sram_edge_clear) / $gcell_size) * $gcell_size + $sram_edge_clear}]
     set y [expr {floor(($top - $height - $core_south) / $row_height) * $row_height + $core_south}]
+    if {$y < $south_limit && $previous ne ""} {
+        lassign $previous previous_x previous_y
+        set x [expr {floor(($previous_x - $sram_channel - $width) / $gcell_size) * $gcell_size + $sram_edge_clear}]
+        set y $previous_y
+        lappend channels [list [expr {$x + $width}] $y $previous_x [expr {$y + $height}]]
+    } else {
+        set top [expr {$y - $sram_gap}]
+    }
     place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation $sram_orientation -exact
     $inst setPlacementStatus FIRM
     puts [format "macros: %s at %.3f %.3f %s, %.2f x %.2f um" $name $x $y $sram_orientation $width $height]
-    set top [expr {$y - $sram_gap}]
+    set previous [list $x $y]
 }
 
 # The scan pins enter the east edge south of the stack.
@@ -69,6 +82,33 @@ foreach inst [$block getInsts] {
 }
 
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# Rows in a channel between two SRAMs start sram_well_clear east of the western SRAM's back edge, for the same
+# well rules as the pin edge below.
+set shortened 0
+foreach channel $channels {
+    lassign [lmap value $channel { expr {round($value * $unit)} }] west south east north
+    set start [expr {$west + round($sram_well_clear * $unit)}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $west || [$row_box xMax] > $east || [$row_box xMin] >= $start} continue
+        if {[$row_box yMax] <= $south || [$row_box yMin] >= $north} continue
+        set site [$row getSite]
+        set site_step [$site getWidth]
+        set skip [expr {int(ceil(double($start - [$row_box xMin]) / $site_step))}]
+        set sites [expr {([$row_box xMax] - [$row_box xMin]) / $site_step - $skip}]
+        lassign [$row getOrigin] x y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site [expr {$x + $skip * $site_step}] $y $orient HORIZONTAL $sites $spacing
+        }
+        incr shortened
+    }
+}
+puts "macros: $shortened rows start [format %.2f $sram_well_clear] um clear of an SRAM's back edge in [llength $channels] channels"
 
 # Rows beside the SRAMs end sram_well_clear short of their pin edge. The SRAM's nBuLay starts at that edge and its
 # NWell reaches 0.225 um past it, while a cell's NWell reaches 0.24 um past the cell, and the kit asks for 2.2 um

@@ -20,6 +20,7 @@ set sram_orientation R270
 set sram_order {u_out_fifo.u_sram_lo.u_macro u_out_fifo.u_sram_hi.u_macro u_status.u_sram0.u_macro u_status.u_sram1.u_macro}
 set corner_height 380.0
 set sram_gap 3.78
+set sram_channel 40.0
 set gcell_size 7.2
 set sram_edge_clear 5.28
 set row_min_width 5.0
