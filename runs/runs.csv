@@ -45,4 +45,4 @@ part-place-11,clu_part,clock tree,0.478,0.0,0.052,,,1695021
 part-place-11,clu_part,routed,0.163,0.0,0.065,75,0,
 part-place-12,clu_part,clock tree,0.281,0.0,0.050,,,1698108
 part-place-13,clu_part,clock tree,0.475,0.0,0.051,,,1699631
-area-6,clu_part,routed,0.114,0.0,0.057,76,0,960387
+area-6,clu_part,routed,0.114,0.0,0.057,76,0,1305516
