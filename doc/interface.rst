@@ -130,7 +130,8 @@ Each link keeps a pointer to its oldest pending event (its *head*). For each pac
 5. A packet that ends normally at its idle closes its fragment. A packet with a header and no clusters gives an empty
    fragment.
 6. An event that is not closed within the timeout after its trigger is closed with the *timeout* error, whether its
-   packet has started or not. If its packet is arriving, the rest of it is discarded, and ``TIMEOUT`` increments.
+   packet has started or not, and ``TIMEOUT`` increments once for every such event. If its packet is arriving, the
+   rest of it is discarded.
 
 So every link closes exactly one fragment per accepted trigger, in trigger order, and no event stays open for longer
 than the timeout. The timeout is ``TIMEOUT`` units of 16 cycles. An event whose trigger arrived in 16-cycle unit u is
@@ -280,7 +281,9 @@ are defined, ``apb_paddr[1:0]`` is ignored. Unused bits read 0 and writes to the
      - counters
      - RO, write clears
      - 0
-     - Bits 15:0, counter k of link L, saturating: k = 0 ``PROTOCOL``, 1 ``SKIPPED``, 2 ``TIMEOUT``, 3 ``DROPPED``.
+     - Bits 15:0, counter k of link L, saturating at 0xFFFF: k = 0 ``PROTOCOL``, 1 ``SKIPPED``, 2 ``TIMEOUT``,
+       3 ``DROPPED``. Events that time out together are added in one step, so ``TIMEOUT`` can rise by up to 64 in
+       a cycle.
 
 Any other address ends the access with ``apb_pslverr`` high, reads 0 and changes nothing.
 
@@ -295,7 +298,7 @@ Requests that meet on one resource
    * - A counter is read in the cycle in which it increments
      - The read returns the value before the increment.
    * - A counter is cleared in the cycle in which it increments
-     - The counter reads 1 afterwards. No event is lost.
+     - The counter reads the increment afterwards (1, or n for n events that time out together). No event is lost.
    * - A chip-order entry is written while clusters of that chip are arriving
      - Clusters that enter the expander after the write reaches the partition use the new entry, earlier ones the old
        entry. The exact cluster is not visible from APB, so the order is free within 16 cycles around the end of the

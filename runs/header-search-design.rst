@@ -11,7 +11,9 @@ Design
 ------
 
 A partition gets two search ports. Port 0 serves links 0, 1 and 2 and is placed among them, port 1 serves links 3, 4
-and 5. Six links send at most two headers a cycle, so two ports of one search a cycle are the fewest that keep up.
+and 5. A link sends at most one header every 3 cycles, so six links average at most two headers a cycle, and two
+ports of one search a cycle are the fewest that keep up. All six links can still send a header in the same cycle. The
+fixed slots below spread such a burst over each port's three cycles.
 
 Each port gives its links fixed slots: link 3p+k owns the port's cycles with ``slot`` = k, where ``slot`` counts 0, 1,
 2 and wraps. A link's header is seen by the port in exactly one of the three cycles after it arrives, because the
@@ -19,7 +21,10 @@ link's next header comes 3 cycles later at the earliest. There is no request, gr
 waits for another. The port's three stages are the three stages of today's ID check, moved out of the links:
 
 1. In the link's slot the port's header register takes the header's 11 ID bits (a 3-to-1 multiplexer on the three
-   links' holds).
+   links' holds). A link requests a search only for the first word of a packet whose type code is 10101. Any other
+   first word is discarded at the action stage without a search, so it never moves the link's base (a first word with
+   a wrong type code and the ID bits of pending event m would otherwise move the base past m, and the later good
+   header for m would be discarded).
 2. The header is compared with the 64 entries. The table still drives its entries from the east end, so this cycle
    holds the compare alone. The hits are registered with the search start and the pending count.
 3. The first hit at or after the start, within the pending count, is found and its 6-bit entry number and a found
@@ -30,7 +35,15 @@ each of its links (8 bits). When a search finds entry m, the port sets that link
 cycle, because the fragment that the header opens is closed (by its packet end, a framing error or a timeout) before
 the link's next header is acted on. When a search finds nothing, the base stays at the start. The start of a search is
 the link's base, or the port's copy of the expiry pointer if the pointer has passed the base. The port never needs
-the link's head. This is how the link's own previous header is counted (D4-2): its match moves the base before the
+the link's head.
+
+Every base also follows the expiry pointer in every cycle, whether its link searches or not. A base that no longer
+lies between the port's pointer and the port's trigger count is set to the pointer. Without this, the base of a link
+that stays silent for 190 triggers or more (a hybrid that stops and recovers) wraps back into that range with 8-bit
+sequence numbers, and its next search starts at the stale base and misses the pending events in front of it. The
+model fails in exactly this way when the follow is removed ("header discarded although a live event matches"). The
+follow costs a port three 8-bit subtractions and compares against the port's own pending distance and three 8-bit
+multiplexers, about 1,500 um2 a partition by estimate. This is how the link's own previous header is counted (D4-2): its match moves the base before the
 next search of the same link, and the next search of that link comes at least 3 cycles later, when the base is
 already written.
 
@@ -44,6 +57,15 @@ its own events take at most 2 cycles in a row (a last cluster and its packet end
 
    **An event is closed within 2 cycles after the link's copy of the expiry pointer passes it, whether searches are
    outstanding or not.** The link's copy is 4 cycles behind the trigger table's pointer register (1 today).
+
+The port's trigger count and its expiry pointer are copies of the same age, both one register behind the trigger
+table, so the port's pending distance is never above 64 and the 64-entry compare never wraps. The links' copy of the
+pointer is three registers further on. The links need no count for their timeout test, which is the model's
+``owed``: the pointer minus the head, modulo 256, between 1 and 64. The head never lies more than 64 events behind
+any copy of the pointer, because the top takes a trigger only while fewer than 64 events are pending, so the distance
+is 0 to 64 when the pointer has passed the head. When the head is ahead of the link's pointer, it is ahead by at most
+64 + 3 events (the pointer lags the count by at most 64 at the table and 3 more in the links' delay), and the distance
+is 189 or more. The two ranges never meet, so the test never wraps.
 
 The **hold** delays every receiver event by exactly 5 cycles, the worst round trip, so the action stage sees the
 events in receiver order at the receiver's own spacing. A header is acted on 5 cycles after its word, when its result
@@ -98,6 +120,77 @@ The round trip from the header word to its result at the link is w + 3 cycles, 5
 last byte. Today the header is acted on in cycle 3, so every item leaves 2 cycles later than now. A link's next header
 has its result in cycle w + 6 or later, after the first has been used, so one result register a link suffices.
 
+Timeout window
+--------------
+
+The interface closes a timed-out event between 16(``TIMEOUT``-1) and 16 ``TIMEOUT`` + 40 cycles after its trigger
+at the pins. We count the upper edge stage by stage for a trigger in cycle t, with the added pointer lag and hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycle, at the latest
+   * - trigger port register, status-table init (the stamp takes the unit of this cycle)
+     - t + 2
+   * - the pointer's entry is old enough (the unit counter reaches the stamp + ``TIMEOUT``)
+     - t + 2 + 16 ``TIMEOUT``
+   * - pointer, output flop, partition port register
+     - t + 5 + 16 ``TIMEOUT``
+   * - port copy, then the links' 3-cycle delay
+     - t + 9 + 16 ``TIMEOUT``
+   * - timeout close at the action stage (within 2 cycles)
+     - t + 11 + 16 ``TIMEOUT``
+
+The pointer passes the events of one unit one a cycle, so the last of 16 triggers of a unit is passed 15 cycles after
+the first. It also arrived 15 cycles later, so the walk adds nothing to its own delay, and the walk of the previous
+unit's 16 events has ended by the time the next unit's starts. The action stage in cycle a acts on the receiver event
+of cycle a - 5, whose last byte was at the pins in cycle a - 8 (pin register, line register, word register). The close
+therefore takes effect at the pins by t + 3 + 16 ``TIMEOUT``, 37 cycles inside the bound. Against today's RTL the
+links' pointer is 3 cycles later and the hold 2 cycles longer, so the close moves 1 cycle later against the pins.
+The lower edge is met in the same way: the pointer can pass an event no earlier than t + 3 + 16(``TIMEOUT``-1),
+which is t + 2 + 16(``TIMEOUT``-1) or later at the pins.
+
+Reset
+-----
+
+The port and the pointer delay are reset with the partition's shared logic and the links one cycle later, as today's
+ID check is. The port is idle in that cycle because a link in reset sends no request, and a link's receiver hunts for
+an idle after reset, so no header can reach the port in the first cycles after the links' release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset value
+   * - slot counter
+     - 0
+   * - valid bits of the header, hit and base stages
+     - 0
+   * - header, hits, start, pending count, result index
+     - 0
+   * - bases
+     - 0
+   * - port's count and pointer copies, links' pointer delay (3 x 8)
+     - 0
+   * - link's result register (found, entry number)
+     - 0
+   * - hold (event codes and words) and its pointers
+     - 0
+
+A trigger table reset to count 0 and pointer 0 then has no pending event, every base and every delayed pointer is 0,
+and every link's head is 0, so no link sees an owed event after a core reset. A delay line left unreset would let a
+stale pointer make the pointer minus the head up to 64 and time out events that were never triggered.
+
+``TIMEOUT`` counter and timeout runs
+------------------------------------
+
+A run close of n timed-out events adds n to the link's ``TIMEOUT`` counter, which counts every timed-out event. The
+counter takes the addend in one step and saturates at 0xFFFF. A write that clears it in the cycle of an increment of
+n leaves n. The later events of a run have no clusters. Their trailers repeat the first event's flags, as for a skip,
+so when the first event is an open fragment that lost a cluster, the run's other trailers carry the overflow flag as
+well. That is not visible at the ports, which show one error flag a link and count clusters in ``DROPPED``.
+
 Registers and area
 ------------------
 
@@ -118,7 +211,7 @@ comes from a synthesis run.
      - 2 x (64 hits + 8 start + 7 pending + 3), 2 searches
    * - bases and base stage
      -
-     - 2 x (3 x 8 + 18)
+     - 2 x (3 x 8 + 18), and the bases' follow of the pointer (about 1,500 um2)
    * - result at the link
      - (in the 94 above)
      - 6 x 8
@@ -253,8 +346,24 @@ cycles):
 The cluster-rate assertion was seen to fail once on a bad input, a receiver that may deliver a word every cycle (with
 the timeout wait raised so that the bound does not fail first, 10 steps). That input is not kept in the model.
 
-With two links on the port the state search passed 12 million states without finishing in 300 s, so the model keeps
-one. The slots are fixed, so a link's timing does not depend on the other links' headers. What the second link would
+With two links on the port and two clusters a packet the state search passed 12 million states without finishing in
+300 s, so the model keeps one link. ``make model`` also runs a second setting, ``header_search_links2``, made from the
+model by the make rule: two links in slots 0 and 1, one cluster a packet, and the safety properties only, because the
+liveness pass does not end within 300 s at that size. It covers a result or a base written for the wrong link and one
+link's base write in the cycle of the other link's compare. The skip of 63, the timeout run of 64 and three links with
+headers in the same cycle stay out of both settings and are cases of the testbench.
+
+.. list-table:: ``header_search_links2`` with 2 threads (cores 6 and 7), safety only
+   :header-rows: 1
+
+   * - States
+     - Rules fired
+     - Time
+     - Result
+   * - 1,567,224
+     - 18,806,688
+     - 107 s
+     - no error The slots are fixed, so a link's timing does not depend on the other links' headers. What the second link would
 add is the sharing of the port's stages, which hold one link's header for one cycle each, and the result register of
 the right link, which the assertion on overwritten results checks only for the one link.
 
@@ -267,8 +376,8 @@ Not covered
   cut, the discarded packet's words stay in the hold and are ignored at the action, which keeps the hold as full as
   the design's or fuller.
 - The 6-bit entry arithmetic and the 8-bit sequence numbers at 64 pending events (the model has 2 entries and 8
-  sequence numbers). The lagged pointer stays within 64 + 4 of the count, well inside the 192 that the links' window
-  compare allows.
+  sequence numbers). The links' timeout test is the pointer minus the head, 0 to 64 when owed and 189 or more when the
+  head is ahead, as derived under Design.
 - The sorter itself. The model shows the rate of its clusters, not its window.
 - The ``TIMEOUT`` counter's increment by the close count.
 - Timing of the port's cycles. The search cycle adds 3-to-1 multiplexers at its input and the link's result
