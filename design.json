@@ -10,6 +10,7 @@
     "rtl/clu_reset_sync.sv",
     "rtl/clu_link_rx.sv",
     "rtl/clu_id_check.sv",
+    "rtl/clu_search_port.sv",
     "rtl/clu_expander.sv",
     "rtl/clu_sorter.sv",
     "rtl/clu_merge.sv",
