@@ -9,12 +9,15 @@ module clu_link
   input  logic [7:0]      link_data,
   input  logic            link_k,
   input  logic            link_valid,
-  input  logic [64*7-1:0] table_l0id,
-  input  logic [64*4-1:0] table_bcid,
-  input  logic [7:0]      table_count,
-  input  logic [7:0]      table_expired,
+  output logic            request_valid,
+  output logic [10:0]     request_id,
+  input  logic            result_load,
+  input  logic            result_found,
+  input  logic [5:0]      result_index,
+  input  logic [7:0]      expired_delayed,
   input  logic [16*5-1:0] chip_order,
   output logic [3:0]      count_inc,
+  output logic [6:0]      timeout_count,
   output logic            close_valid,
   output logic            close_error,
   output logic            len_valid,
@@ -82,16 +85,20 @@ module clu_link
     .rx_packet         (rx_packet),
     .discard           (discard),
     .discard_packet    (discard_packet),
-    .table_l0id        (table_l0id),
-    .table_bcid        (table_bcid),
-    .table_count       (table_count),
-    .table_expired     (table_expired),
+    .request_valid     (request_valid),
+    .request_id        (request_id),
+    .result_load       (result_load),
+    .result_found      (result_found),
+    .result_index      (result_index),
+    .expired_delayed   (expired_delayed),
     .item_valid        (checked_valid),
     .item              (checked_item),
     .count_protocol    (count_inc[COUNT_PROTOCOL]),
     .count_skipped     (count_inc[COUNT_SKIPPED]),
-    .count_timeout     (count_inc[COUNT_TIMEOUT])
+    .count_timeout     (timeout_count)
   );
+
+  assign count_inc[COUNT_TIMEOUT] = timeout_count != '0;
 
   // expander
   logic  expanded_valid;

@@ -74,22 +74,63 @@ module clu_part
     .table_expired (table_expired)
   );
 
+  // Links' copy of the expiry pointer, 3 cycles behind the search ports' copies. Each link adds a flop of its own.
+  logic [7:0] expired_delay [3];
+
+  always_ff @(posedge clk or negedge part_rst_n) begin
+    if (!part_rst_n) begin
+      expired_delay <= '{default: '0};
+    end else begin
+      expired_delay[0] <= table_expired;
+      expired_delay[1] <= expired_delay[0];
+      expired_delay[2] <= expired_delay[1];
+    end
+  end
+
+  // header search, port 0 for links 0 to 2 and port 1 for links 3 to 5
+  localparam int PORTS = 2;
+
+  logic [LINKS-1:0]    request_valid;
+  logic [LINKS*11-1:0] request_id;
+  logic [LINKS-1:0]    result_load;
+  logic [PORTS-1:0]    result_found;
+  logic [PORTS*6-1:0]  result_index;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_port
+    clu_search_port u_search_port (
+      .clk           (clk),
+      .rst_n         (part_rst_n),
+      .scan_en       (scan_en),
+      .request_valid (request_valid[3*port +: 3]),
+      .request_id    (request_id[33*port +: 33]),
+      .table_l0id    (table_l0id),
+      .table_bcid    (table_bcid),
+      .table_count   (table_count),
+      .table_expired (table_expired),
+      .result_load   (result_load[3*port +: 3]),
+      .result_found  (result_found[port]),
+      .result_index  (result_index[6*port +: 6])
+    );
+  end
+
   // registers
   logic [LINKS*16*5-1:0] chip_order;
   logic [LINKS*4-1:0]    count_inc;
+  logic [LINKS*7-1:0]    timeout_count;
 
   clu_part_regs u_regs (
-    .clk        (clk),
-    .rst_n      (part_rst_n),
-    .scan_en    (scan_en),
-    .cfg_valid  (cfg_valid),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_rvalid (cfg_rvalid),
-    .cfg_rdata  (cfg_rdata),
-    .chip_order (chip_order),
-    .count_inc  (count_inc)
+    .clk           (clk),
+    .rst_n         (part_rst_n),
+    .scan_en       (scan_en),
+    .cfg_valid     (cfg_valid),
+    .cfg_write     (cfg_write),
+    .cfg_addr      (cfg_addr),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_rvalid    (cfg_rvalid),
+    .cfg_rdata     (cfg_rdata),
+    .chip_order    (chip_order),
+    .count_inc     (count_inc),
+    .timeout_count (timeout_count)
   );
 
   // links
@@ -105,28 +146,31 @@ module clu_part
 
   for (genvar link = 0; link < LINKS; link++) begin : g_link
     clu_link u_link (
-      .clk           (clk),
-      .rst_n         (part_rst_n),
-      .scan_en       (scan_en),
-      .scan_mode     (scan_mode),
-      .link_data     (link_data[8*link +: 8]),
-      .link_k        (link_k[link]),
-      .link_valid    (link_valid[link]),
-      .table_l0id    (table_l0id),
-      .table_bcid    (table_bcid),
-      .table_count   (table_count),
-      .table_expired (table_expired),
-      .chip_order    (chip_order[80*link +: 80]),
-      .count_inc     (count_inc[4*link +: 4]),
-      .close_valid   (close_valid[link]),
-      .close_error   (close_error[link]),
-      .len_valid     (len_valid[link]),
-      .len_data      (len_data[8*link +: 8]),
-      .len_pop       (len_pop[link]),
-      .buf_rd_en     (buf_rd_en[link]),
-      .buf_rd_addr   (buf_rd_addr[8*link +: 8]),
-      .buf_rd_data   (buf_rd_data[16*link +: 16]),
-      .buf_release   (buf_release[9*link +: 9])
+      .clk             (clk),
+      .rst_n           (part_rst_n),
+      .scan_en         (scan_en),
+      .scan_mode       (scan_mode),
+      .link_data       (link_data[8*link +: 8]),
+      .link_k          (link_k[link]),
+      .link_valid      (link_valid[link]),
+      .request_valid   (request_valid[link]),
+      .request_id      (request_id[11*link +: 11]),
+      .result_load     (result_load[link]),
+      .result_found    (result_found[link / 3]),
+      .result_index    (result_index[6*(link / 3) +: 6]),
+      .expired_delayed (expired_delay[2]),
+      .chip_order      (chip_order[80*link +: 80]),
+      .count_inc       (count_inc[4*link +: 4]),
+      .timeout_count   (timeout_count[7*link +: 7]),
+      .close_valid     (close_valid[link]),
+      .close_error     (close_error[link]),
+      .len_valid       (len_valid[link]),
+      .len_data        (len_data[8*link +: 8]),
+      .len_pop         (len_pop[link]),
+      .buf_rd_en       (buf_rd_en[link]),
+      .buf_rd_addr     (buf_rd_addr[8*link +: 8]),
+      .buf_rd_data     (buf_rd_data[16*link +: 16]),
+      .buf_release     (buf_release[9*link +: 9])
     );
   end
 

@@ -1,8 +1,8 @@
 // Partition registers: the six chip-order tables and the 24 error counters on the cfg_ bus. A request is captured at
 // the port and performed in the next cycle, which also selects the read data into one register, and the answer
 // follows from a second register, so cfg_rvalid pulses 3 cycles after cfg_valid. Counters take registered
-// increments and saturate at 0xFFFF, and a write sets a counter to 0, or to 1 when an increment lands in the same
-// cycle.
+// increments and saturate at 0xFFFF, and a write sets a counter to 0, or to the increment when one lands in the same
+// cycle. TIMEOUT adds the number of events of a timeout run, the others add 1.
 module clu_part_regs
   import clu_pkg::*;
 (
@@ -18,7 +18,8 @@ module clu_part_regs
   output logic               cfg_rvalid,
   output logic [15:0]        cfg_rdata,
   output logic [6*16*5-1:0]  chip_order,
-  input  logic [6*4-1:0]     count_inc
+  input  logic [6*4-1:0]     count_inc,
+  input  logic [6*7-1:0]     timeout_count
 );
 
   localparam int LINKS = 6;
@@ -101,39 +102,60 @@ module clu_part_regs
   end
 
   // error counters, one clock gate each
-  logic [COUNTERS-1:0] increment;
-  logic [15:0]         counters [COUNTERS];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      increment <= '0;
-    end else begin
-      increment <= count_inc;
-    end
-  end
+  logic [15:0] counters [COUNTERS];
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic clear;
-    logic gclk_counter;
+    logic        clear;
+    logic        gclk_counter;
+    logic        increment;
+    logic [15:0] addend;
+
+    // registered increment, with the number of events of a timeout run as the addend of TIMEOUT
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        increment <= 1'b0;
+      end else begin
+        increment <= count_inc[index];
+      end
+    end
+
+    if (index % 4 == COUNT_TIMEOUT) begin : g_amount
+      logic [6:0] amount;
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          amount <= '0;
+        end else begin
+          amount <= timeout_count[7*(index / 4) +: 7];
+        end
+      end
+
+      assign addend = 16'(amount);
+    end else begin : g_unit
+      assign addend = 16'd1;
+    end
 
     assign clear = write_strobe & is_counter & (counter_index == 5'(index));
 
     clu_icg u_icg_counter (
       .clk         (clk),
-      .enable      (clear | increment[index]),
+      .enable      (clear | increment),
       .test_enable (scan_en),
       .gclk        (gclk_counter)
     );
 
     logic [15:0] value;
+    logic [16:0] sum;
+
+    assign sum = {1'b0, value} + {1'b0, addend};
 
     always_ff @(posedge gclk_counter or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
       end else if (clear) begin
-        value <= {15'd0, increment[index]};
-      end else if (increment[index] && value != 16'hFFFF) begin
-        value <= value + 16'd1;
+        value <= increment ? addend : 16'd0;
+      end else if (increment) begin
+        value <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end
 
