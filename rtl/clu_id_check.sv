@@ -117,8 +117,24 @@ module clu_id_check
   // is the word written last.
   assign last_index = (write_index == 2'd0) ? 2'd2 : write_index - 2'd1;
 
+  logic [15:0] last_word;
+  logic [15:0] word;
+
+  always_comb begin
+    last_word = words[0];
+    word      = words[0];
+    for (int entry = 1; entry < WORD_ENTRIES; entry++) begin
+      if (last_index == 2'(entry)) begin
+        last_word = words[entry];
+      end
+      if (read_index == 2'(entry)) begin
+        word = words[entry];
+      end
+    end
+  end
+
   assign request_valid = rx_event.header | line[1].header | line[2].header;
-  assign request_id    = rx_event.header ? rx_word[10:0] : words[last_index][10:0];
+  assign request_id    = rx_event.header ? rx_word[10:0] : last_word[10:0];
 
   // search result
   logic       found;
@@ -135,12 +151,10 @@ module clu_id_check
   end
 
   // action stage
-  event_t      action;
-  logic [15:0] word;
-  logic [7:0]  head;
+  event_t     action;
+  logic [7:0] head;
 
   assign action = line[HOLD_CYCLES];
-  assign word   = words[read_index];
 
   // header target: the number of events skipped and the matched event
   logic [5:0] skipped;
