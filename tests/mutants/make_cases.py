@@ -116,7 +116,156 @@ def case_close_fifo():
     return case
 
 
-CASES = (case_chip_order_far, case_skip_25, case_owed_trailers, case_close_fifo)
+def answer(timeline, links, cycle, pair, words=()):
+    """One packet of every given link for the event of the pair, from cycle on."""
+    for link in links:
+        timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), list(words)))
+
+
+def case_silent_300():
+    """Links 1, 4, 13 and 22 match event 3, then stay silent for 302 triggers while the others answer. A pause lets
+    their events time out, and 56 triggers follow close together, so the pointer stands at sequence number 250 while
+    the count has wrapped past 4, the event after their last match. A header for event 252 must then skip 250 and 251
+    and match. A search base that did not follow the pointer would still hold 4 and start the search there."""
+    case = Case("silent_300", 808, "Search base: four links silent for 302 triggers, then a header for a pending event")
+    case.write(0x004, m.TIMEOUT_MIN)
+    silent = (1, 4, 13, 22)
+    talking = [link for link in range(m.LINKS) if link not in silent]
+    used = set()
+
+    # every link answers the first 4 events, the silent links then stop
+    timeline = Timeline()
+    ids = new_ids(case.rng, used, 250)
+    for index, pair in enumerate(ids):
+        trigger = 2 + 16 * index
+        timeline.trigger(trigger, *pair)
+        answer(timeline, range(m.LINKS) if index < 4 else talking, trigger + HEADER_DELAY, pair)
+    timeline.extend(2 + 16 * len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD)
+    case.play(timeline)
+
+    # 56 triggers 8 cycles apart, then the header for the third of them on the silent links
+    timeline = Timeline()
+    ids = new_ids(case.rng, used, 56)
+    for index, pair in enumerate(ids):
+        trigger = 2 + 8 * index
+        timeline.trigger(trigger, *pair)
+        answer(timeline, talking, trigger + HEADER_DELAY, pair)
+    answer(timeline, silent, 2 + 8 * len(ids) + HEADER_DELAY, ids[2], case.random_clusters(3))
+    timeline.extend(2 + 8 * len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=silent, kinds=(m.PROTOCOL, m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+def case_bad_type():
+    """On every link a packet whose first word has type code 10100 and the ID of a pending event comes ahead of the
+    good header for that event, which must still match. Half of the links also skip the event before it."""
+    case = Case("bad_type", 909, "Header type: a wrong type code with the ID of a pending event, then the good header")
+    timeline = Timeline()
+    ids = new_ids(case.rng, set(), 8)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + 60 * index, *pair)
+    for link in range(m.LINKS):
+        for index, pair in enumerate(ids):
+            cycle = 2 + 60 * index + HEADER_DELAY
+            if index % 2 == 1 and link % 2 == 1 and index < len(ids) - 1:
+                continue
+            if index % 2 == 0 or link % 2 == 1:
+                bad = m.header_word(*pair, code=m.HEADER_TYPE ^ 1)
+                cycle = timeline.packet(link, cycle, m.link_bytes(bad, case.random_clusters(2)))
+            timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(3)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(kinds=(m.PROTOCOL, m.SKIPPED))
+    case.finish()
+    return case
+
+
+def case_skip_63():
+    """64 triggers back to back. Links 0, 5, 8 and 15, on both ports of their partitions, miss 63 packets and send the
+    header of the last event, a skip of 63. Links 2, 3, 18 and 23 stay silent, so all 64 events time out on them
+    within 64 cycles. The other links answer every event."""
+    case = Case("skip_63", 1010, "Skip of 63 and 64 timeouts in a row, on links of both ports")
+    case.write(0x004, m.TIMEOUT_MIN)
+    skipping = (0, 5, 8, 15)
+    silent = (2, 3, 18, 23)
+    timeline = Timeline()
+    ids = new_ids(case.rng, set(), 64)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + index, *pair)
+    for link in range(m.LINKS):
+        if link in silent:
+            continue
+        cycle = 2 + HEADER_DELAY
+        for index, pair in enumerate(ids):
+            if link in skipping and index < len(ids) - 1:
+                continue
+            cycle = max(cycle, 2 + index + HEADER_DELAY)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(1)))
+    timeline.extend(2 + len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD + 20)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=skipping + silent, kinds=(m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+def case_unit_16():
+    """16 triggers in one timeout unit. Link 0 answers the first 15 and sends 150 clusters at line rate for the last,
+    ending 16 cycles before that event's timeout window. Links 1 and 4 send unmatched 2-byte packets at line rate
+    from then on, while links 2 and 5 of the same ports let all 16 events time out. The other links answer all."""
+    case = Case("unit_16", 1111, "Timeouts of 16 events of one unit beside line-rate traffic")
+    case.write(0x004, m.TIMEOUT_MIN)
+    timeline = Timeline()
+    used = set()
+    ids = new_ids(case.rng, used, 16)
+    first = 16 * 4
+    for index, pair in enumerate(ids):
+        timeline.trigger(first + index, *pair)
+    last = first + len(ids) - 1
+    window = last + 16 * (case.model.timeout - 1) - m.TIMEOUT_GUARD
+    deadline = first + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD + len(ids)
+    unknown = new_ids(case.rng, used, 1)[0]
+
+    # link 0: the long packet of the last event ends 16 cycles before its window
+    cycle = first + HEADER_DELAY
+    for index, pair in enumerate(ids[:-1]):
+        cycle = max(cycle, first + index + HEADER_DELAY)
+        cycle = timeline.packet(0, cycle, m.link_bytes(m.header_word(*pair), []))
+    clusters = case.random_clusters(150)
+    start = window - 16 - 2 * (len(clusters) + 1) - 1
+    assert start > cycle
+    timeline.packet(0, start, m.link_bytes(m.header_word(*ids[-1]), clusters))
+
+    # links 1 and 4: their own events, then unmatched headers at line rate up to past the timeouts
+    for link in (1, 4):
+        cycle = first + HEADER_DELAY
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, first + index + HEADER_DELAY)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), []))
+        while cycle < deadline:
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*unknown), []))
+
+    for link in range(m.LINKS):
+        if link in (0, 1, 2, 4, 5):
+            continue
+        cycle = first + HEADER_DELAY
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, first + index + HEADER_DELAY)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(2)))
+    timeline.extend(deadline + 20)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=range(6), kinds=(m.PROTOCOL, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+CASES = (case_chip_order_far, case_skip_25, case_owed_trailers, case_close_fifo, case_silent_300, case_bad_type,
+         case_skip_63, case_unit_16)
 
 
 def main():
