@@ -187,7 +187,43 @@ def case_reset_in_window():
     return case
 
 
-CASES = (case_pending_from_60, case_reset_in_window)
+def case_reset_in_search():
+    """Core resets while headers are in the search ports. In each segment every link answers one event, then all 24
+    links send the header of a second event in the same cycle, so the three links of every port are in different
+    port stages, and the core is reset 2 to 10 cycles after the header's last byte. The last segment runs plain
+    traffic."""
+    case = StallCase("reset_in_search", 909, "Core resets with headers of three links in every search port")
+    rng = case.rng
+    for delay in range(2, 11):
+        used = set()
+        ids = new_ids(rng, used, 2)
+        sizes = [[rng.randrange(1, 4)] for _ in range(m.LINKS)]
+        timeline = stream(case, Timeline(), ids[:1], sizes, start=8)
+        timeline.extend(timeline.length + 8)
+        case.play(timeline)
+        case.drain()
+
+        timeline = Timeline()
+        timeline.trigger(2, *ids[1])
+        header = m.header_word(*ids[1])
+        for link in range(m.LINKS):
+            end = timeline.packet(link, 2 + HEADER_DELAY, [header >> 8, header & 0xFF], idle=False)
+            timeline.silence(link, end, end + delay)
+        case.play(timeline)
+        case.reset(8, kept=1)
+
+    ids = new_ids(rng, set(), 12)
+    sizes = [[rng.randrange(1, 5) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes, start=8)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read(REG_EVENTS_SENT, 12)
+    case.finish()
+    return case
+
+
+CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search)
 
 
 def main():

@@ -4,7 +4,7 @@
 # For a run on a changed copy of the RTL, give stall_reset_sources and STALL_RESET_BUILD on the command line.
 
 STALL_RESET_BUILD ?= $(BENCH_BUILD)/stall_reset
-STALL_RESET_CASES = pending_from_60 reset_in_window
+STALL_RESET_CASES = pending_from_60 reset_in_window reset_in_search
 stall_reset_bench = tests/stall_reset/clu_stall_reset_tb.sv
 stall_reset_sources = $(shell $(bench_design) 'd["files"]')
 stall_reset_incdirs = $(shell $(bench_design) '["-I" + i for i in d["inc"]]')
