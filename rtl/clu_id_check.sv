@@ -117,15 +117,15 @@ module clu_id_check
   // is the word written last.
   assign last_index = (write_index == 2'd0) ? 2'd2 : write_index - 2'd1;
 
-  logic [15:0] last_word;
+  logic [10:0] last_id;
   logic [15:0] word;
 
   always_comb begin
-    last_word = words[0];
-    word      = words[0];
+    last_id = words[0][10:0];
+    word    = words[0];
     for (int entry = 1; entry < WORD_ENTRIES; entry++) begin
       if (last_index == 2'(entry)) begin
-        last_word = words[entry];
+        last_id = words[entry][10:0];
       end
       if (read_index == 2'(entry)) begin
         word = words[entry];
@@ -134,7 +134,7 @@ module clu_id_check
   end
 
   assign request_valid = rx_event.header | line[1].header | line[2].header;
-  assign request_id    = rx_event.header ? rx_word[10:0] : last_word[10:0];
+  assign request_id    = rx_event.header ? rx_word[10:0] : last_id;
 
   // search result
   logic       found;

@@ -96,7 +96,6 @@ module clu_search_port
   logic [7:0] base [LINKS];
   logic       base_in_range [LINKS];
   logic [7:0] start;
-  logic [6:0] pending;
 
   always_comb begin
     for (int link = 0; link < LINKS; link++) begin
@@ -113,8 +112,6 @@ module clu_search_port
     end
   end
 
-  assign pending = 7'(count - start);
-
   // Compare with every table entry. The entries come from the east end of the strip, so this cycle holds the
   // compare alone.
   logic [63:0] hit;
@@ -130,7 +127,7 @@ module clu_search_port
   logic [1:0]  hit_link;
   logic [63:0] hit1;
   logic [7:0]  start1;
-  logic [6:0]  pending1;
+  logic [6:0]  end1;
   logic        gclk_hit;
 
   clu_icg u_icg_hit (.clk(clk), .enable(header_valid), .test_enable(scan_en), .gclk(gclk_hit));
@@ -148,34 +145,59 @@ module clu_search_port
       hit_link <= '0;
       hit1     <= '0;
       start1   <= '0;
-      pending1 <= '0;
+      end1     <= '0;
     end else begin
       hit_link <= header_link;
       hit1     <= hit;
       start1   <= start;
-      pending1 <= pending;
+      end1     <= count[6:0];
     end
   end
 
-  // First hit from the start, within the pending events, found by a tree of pairs, lower half first
-  logic [63:0] hit_rotated;
+  // First hit from the start, within the pending events. The pending entries run from the start up to the count,
+  // wrapping at 64. The count is never more than 64 ahead of the start, so all 64 are pending exactly when the two
+  // differ in bit 6 alone. The first hit at or after the start wins, else the first from entry 0. Each is found by a
+  // tree of pairs, lower half first.
+  logic        full;
+  logic [63:0] from_start;
+  logic [63:0] before_end;
+  logic [63:0] pending_mask;
   logic [63:0] candidate;
-  logic        node_valid [7][64];
-  logic [5:0]  node_index [7][64];
+  logic [63:0] candidate_late;
+  logic        found_late;
+  logic [5:0]  index_late;
+  logic        found_any;
+  logic [5:0]  index_any;
   logic        found;
-  logic [5:0]  distance;
-
-  assign hit_rotated = 64'({hit1, hit1} >> start1[5:0]);
-
-  always_comb begin
-    for (int d = 0; d < 64; d++) begin
-      candidate[d] = hit_rotated[d] & (7'(d) < pending1);
-    end
-  end
+  logic [5:0]  index;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      node_valid[0][i] = candidate[i];
+      from_start[i] = 6'(i) >= start1[5:0];
+      before_end[i] = 6'(i) < end1[5:0];
+    end
+  end
+
+  assign full = (start1[6:0] ^ end1) == 7'b1000000;
+
+  always_comb begin
+    if (full) begin
+      pending_mask = '1;
+    end else if (start1[5:0] <= end1[5:0]) begin
+      pending_mask = from_start & before_end;
+    end else begin
+      pending_mask = from_start | before_end;
+    end
+  end
+
+  assign candidate      = hit1 & pending_mask;
+  assign candidate_late = candidate & from_start;
+
+  function automatic logic [6:0] first_set(input logic [63:0] bits);
+    logic       node_valid [7][64];
+    logic [5:0] node_index [7][64];
+    for (int i = 0; i < 64; i++) begin
+      node_valid[0][i] = bits[i];
       node_index[0][i] = '0;
     end
     for (int level = 1; level <= 6; level++) begin
@@ -189,10 +211,14 @@ module clu_search_port
         end
       end
     end
-  end
+    return {node_valid[6][0], node_index[6][0]};
+  endfunction
 
-  assign found    = node_valid[6][0];
-  assign distance = node_index[6][0];
+  assign {found_late, index_late} = first_set(candidate_late);
+  assign {found_any, index_any}   = first_set(candidate);
+
+  assign found = found_any;
+  assign index = found_late ? index_late : index_any;
 
   // result to the link
   always_comb begin
@@ -202,13 +228,13 @@ module clu_search_port
   end
 
   assign result_found = found;
-  assign result_index = start1[5:0] + distance;
+  assign result_index = index;
 
   // base stage
   logic       base_valid;
   logic [1:0] base_link;
   logic       base_found;
-  logic [5:0] base_distance;
+  logic [5:0] base_index;
   logic [7:0] base_start;
   logic [7:0] base_next;
   logic       gclk_base;
@@ -227,19 +253,19 @@ module clu_search_port
     if (!rst_n) begin
       base_link     <= '0;
       base_found    <= 1'b0;
-      base_distance <= '0;
+      base_index    <= '0;
       base_start    <= '0;
     end else begin
       base_link     <= hit_link;
       base_found    <= found;
-      base_distance <= distance;
+      base_index    <= index;
       base_start    <= start1;
     end
   end
 
   // A match moves the base past the matched event, because its fragment is closed before the link's next header is
   // acted on. A search without a match leaves the base at its start.
-  assign base_next = base_found ? base_start + 8'(base_distance) + 8'd1 : base_start;
+  assign base_next = base_found ? base_start + 8'(6'(base_index - base_start[5:0])) + 8'd1 : base_start;
 
   // Bases. Every base follows the pointer in every cycle, so that the base of a link that stays silent for many
   // triggers can't wrap back into the pending range.
