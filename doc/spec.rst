@@ -27,7 +27,7 @@ Each link delivers at most one 16-bit word every 2 cycles, so each per-link unit
      - input registers at the pins, comma alignment, word assembly, packet start and end, framing errors
    * - ``clu_id_check``
      - per link
-     - matches headers against the pending events, opens and closes fragments, skips, timeouts, discards
+     - holds events for the header search, opens and closes fragments, skips, timeout runs, discards
    * - ``clu_expander``
      - per link
      - chip position, address and pattern to row, strip and mask through the chip-order table
@@ -43,6 +43,9 @@ Each link delivers at most one 16-bit word every 2 cycles, so each per-link unit
    * - ``clu_link``
      - per link
      - the six units above and the link's fragment buffer
+   * - ``clu_search_port``
+     - two per partition
+     - searches the headers of three links against the trigger table, with a search base for each link
    * - ``clu_trig_table``
      - per partition
      - 64 pending events (L0ID, BCID) indexed by sequence number, the trigger count and the expiry pointer's port
@@ -202,8 +205,9 @@ limit at the top allows only after every link has closed it and its trailer has 
 ``clu_search_port`` searches the headers of three links, so a partition has two, port 0 for links 0 to 2 and port 1
 for links 3 to 5. Link 3p + k owns the port's cycles in which a slot counter (0, 1, 2) equals k, and the port takes
 its request in that cycle, 0 to 2 cycles after the header word. The port then compares the header with the 64
-entries, registers the hits with the search start and the pending count, and finds the first hit from the start in
-the next cycle, which it writes into the link's result register. Each link has a *base* in its port, the sequence
+entries and registers the hits with the search start and the port's count. In the next cycle it masks the hits to
+the pending entries, from the start up to the count (all 64 when the count is 64 ahead), takes the first hit at or
+after the start, or else the first from entry 0, and writes it into the link's result register. Each link has a *base* in its port, the sequence
 number after its last match. The search starts at the base, or at the port's copy of the expiry pointer where the
 pointer has passed the base, and covers the events up to the port's copy of the trigger count. Both copies are one
 register behind the table, so they have the same age and the pending count never exceeds 64. Every base follows the
