@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked
 concrete cases through it and reported each fault with its failing case. A second reading of the plan added the cases
 R2-1 to R2-5. The storage redesign of release 1.1 (REV-5) was reviewed the same way before its RTL was written, by
-one reviewer with only the requirements, the specification and the proposed change (rows D1 to D6 and G1). The rows
+one reviewer with only the requirements, the specification and the proposed change (rows D1 to D6 and G1). The
+second design of the shared header search was reviewed the same way, with its model (rows D4R-1 to D4R-11). The rows
 below keep each finding, the fix now in :doc:`spec` (or why there is none) and the test or run
 that covers it. Runs named ``test=...`` are testbench runs (``tb/README.rst``). A row whose cover has not passed yet
 says so in the README's open items.
@@ -300,8 +301,88 @@ says so in the README's open items.
        head correction must count the link's own previous header, the two-word hold is too small for a round trip
        of 4 cycles, and the window argument rests on one entry every 2 cycles.
      - high, medium, low
-     - Not adopted. The review asked for the messages model to cover the shared port first, which was not done.
-     - not adopted
+     - The first design was not adopted. The second design (run ``header-search-design``) answers all four with
+       fixed slots, search bases, a 3-cycle pointer lag and a 5-cycle hold, and is in the RTL.
+     - the ``header_search`` model and its counterexamples, all twelve bench runs (run ``header-search-1``)
+   * - D4R-1
+     - A search base is written only by its own link's search. With 8-bit sequence numbers the base of a link that
+       stays silent for about 190 triggers wraps back into the pending range, and the next search starts there and
+       misses the events in front of it.
+     - high
+     - Every base follows the port's expiry pointer in every cycle. The design record costs it, and the spec states
+       it (three 8-bit range tests and multiplexers a port).
+     - the ``header_search`` model, which fails without the follow; replay case ``silent_300`` (four links silent
+       for 302 triggers), which fails on the RTL with the follow removed (run ``header-search-1``)
+   * - D4R-2
+     - The design lagged the links' pointer by 3 more cycles against a spec that required pointer and count to
+       arrive together, and did not say which count copy the port uses.
+     - medium
+     - The port's count and pointer copies are one register each behind the table, the same age. The links' test
+       is the pointer minus the head (1 to 64), with no count, and the spec's paragraph on ``clu_expiry`` derives
+       why it can't wrap.
+     - all twelve bench runs, replay cases ``skip_63`` (64 pending) and ``silent_300``
+   * - D4R-3
+     - The upper edge of the timeout window, 16 ``TIMEOUT`` + 40, was not derived with the added lag and hold.
+     - medium
+     - The spec derives the close at the pins by 16 ``TIMEOUT`` + 3 cycles after the trigger, 1 cycle later than
+       today's RTL.
+     - replay cases ``unit_16`` (16 triggers in one unit, a long packet at line rate up to the window, unmatched
+       2-byte packets at line rate on links of both ports) and ``close_fifo``. The case of a packet arriving
+       across the bound is outside the bench's timing rules and was not run.
+   * - D4R-4
+     - The interface's ``TIMEOUT`` wording could be read as counting cut packets, and the meeting rule of a clear
+       in the cycle of an increment assumed increments of 1.
+     - medium
+     - The interface counts every timed-out event, adds a run of n in one step, saturates at 0xFFFF and leaves n
+       after a clear in the cycle of the increment. The register block adds the run's count.
+     - ``TIMEOUT`` reads in ``test=dr07``, ``test=link_errors`` and the replay cases ``skip_63`` and ``unit_16``.
+       Runs of 2 or more, a clear meeting such a run and saturation are not reached by any stimulus within the
+       bench's timing rules and are not covered.
+   * - D4R-5
+     - The new registers had no reset values, and a stale delayed pointer after a core reset would time out events
+       that were never triggered.
+     - medium
+     - The design record lists the reset value of every new register. All reset to 0, and the port is idle in the
+       cycle by which the links leave reset later.
+     - stall and reset case ``reset_in_search`` (core resets 2 to 10 cycles after headers of all 24 links),
+       ``test=core_reset``, ``test=both_resets``
+   * - D4R-6
+     - The model has one link on the port, 2 entries and 2 pending events.
+     - medium
+     - ``make model`` adds the setting ``header_search_links2``: two links, one cluster a packet, safety only,
+       because its liveness pass does not end in 300 s. The skip of 63 and three links with headers in one cycle are
+       bench cases. A timeout run can't exceed 3 events, because the pointer moves one entry a cycle and a link's
+       own events take at most 2 cycles in a row, so a run of 64 can't be produced.
+     - ``make model`` (no error, 1,567,224 states in 107 s), replay cases ``skip_63`` (skips of 63 and 64
+       timeouts on links of both ports) and ``reset_in_search``
+   * - D4R-7
+     - A first word with a wrong type code and the ID of pending event m would move the base past m if it were
+       searched, and the later good header for m would be discarded.
+     - medium
+     - Only the first word of a packet with type code 10101 asks for a search.
+     - replay case ``bad_type``, which fails on the RTL with the request ungated
+   * - D4R-8
+     - Whether a header that follows its trigger closely matches depends on the slot phase.
+     - low
+     - Not done. The bench keeps headers 16 cycles or more after their trigger.
+     - not covered
+   * - D4R-9
+     - The writer paragraph did not list the later events of a timeout run among the events of a close of n.
+     - low
+     - The spec lists them, and says that they repeat the first event's flags, overflow included.
+     - none needed (not visible at the ports)
+   * - D4R-10
+     - The search timing and the area saving were estimates.
+     - medium
+     - Synthesis of the partition before and after (run ``header-search-1``): 7,065 cells, 234 registers and
+       0.075 mm2 fewer, the ports' worst estimated path at -0.354 ns against a partition worst of -0.977 ns on a
+       writer path. Placement was not run.
+     - ``make synth-part``
+   * - D4R-11
+     - The record said that six links send at most two headers a cycle.
+     - low
+     - Reworded: at most one header a link every 3 cycles, and all six can arrive in one cycle.
+     - text only
    * - D5-1 to D5-2
      - Close FIFO of ``SORT_WINDOW`` + 1: a full window followed by timeouts one a cycle leaves ``SORT_WINDOW`` + 2
        closes waiting, and above a window of 7 the bound passes today's 8 entries.

@@ -4,8 +4,9 @@ header-search-design: two search ports for a partition's six links
 Today every link compares its header with all 64 trigger table entries and searches the hits itself, which costs a
 partition six compares and six searches (115,158 um2 of gates and 828 registers by the storage audit) for headers that
 come at most once every 3 cycles a link. This record is the second design of a shared search, after the first was not
-accepted (review rows D4-1 to D4-4). It is a paper design with a Murphi model. No RTL was written and nothing was
-synthesized.
+accepted (review rows D4-1 to D4-4). It began as a paper design with a Murphi model. The sections on the search base, the timeout window, reset
+and the ``TIMEOUT`` counter answer the review of this version (rows D4R-1 to D4R-11), and the RTL and its synthesis
+are in run ``header-search-1``.
 
 Design
 ------
