@@ -15,6 +15,7 @@ help:
 -include tb/bench.mk
 -include tests/mutants/mutants.mk
 -include tests/stall_reset/stall_reset.mk
+-include tests/regs/regs.mk
 -include model/model.mk
 -include flow/final.mk
 -include flow/part.mk

@@ -60,7 +60,7 @@ $(CI)/floorplan-bad.status:
 	@$(call ci_run,floorplan-bad,,$(MAKE) check-floorplan-bad)
 
 $(CI)/bench-mutants.status:
-	@$(call ci_run,bench-mutants,,$(MAKE) bench-mutants bench-mutants-check)
+	@$(call ci_run,bench-mutants,,$(MAKE) bench-mutants bench-mutants-check bench-regs)
 
 $(CI)/bench-stall-reset.status:
 	@$(call ci_run,bench-stall-reset,,$(MAKE) bench-stall-reset bench-stall-reset-check)
