@@ -337,7 +337,9 @@ says so in the README's open items.
        after a clear in the cycle of the increment. The register block adds the run's count.
      - ``TIMEOUT`` reads in ``test=dr07``, ``test=link_errors`` and the replay cases ``skip_63`` and ``unit_16``.
        Runs of 2 or more, a clear meeting such a run and saturation are not reached by any stimulus within the
-       bench's timing rules and are not covered.
+       bench's timing rules, so ``make bench-regs`` drives the register block alone: runs of 5 and 2, a clear with
+       a run of 3 and with a pulse, and 1,024 runs of 64 into saturation. It fails with the former clear rule and
+       without saturation.
    * - D4R-5
      - The new registers had no reset values, and a stale delayed pointer after a core reset would time out events
        that were never triggered.

@@ -70,6 +70,8 @@ Tests
      - pass
    * - ``make bench-mutants-check``, ``make bench-stall-reset-check``
      - pass
+   * - ``make bench-regs``, the new bench of the register block's counters
+     - pass
    * - ``make model`` (2 threads), six models with ``header_search_links2``
      - no error in each. ``header_search_links2``: 1,567,224 states in 107 s
    * - ``signoff lock``
@@ -94,9 +96,11 @@ Not run or not covered
 
 - Placement and routing of the partition with the ports, and the rest of the sign-off. The place of each port among
   its links, and the timing of the result wires at up to one link's width, are unchecked.
-- A timeout run of more than one event, a counter clear in the cycle of such a run, and ``TIMEOUT`` saturation. No
-  stimulus within the bench's timing rules reaches them, because a link must be quiet around every timeout window,
-  so every run closes one event. A run of 64 can't arise at all (review row D4R-6).
+- A timeout run of more than one event at the pins. No stimulus within the bench's timing rules reaches one, because
+  a link must be quiet around every timeout window, so every run closes one event. A run of 64 can't arise at all
+  (review row D4R-6). The counter's side of longer runs, a clear in the cycle of a run and saturation are checked
+  by ``make bench-regs`` on the register block alone (``tests/regs``), which fails with the former clear rule (the
+  counter reads 1 after a clear with a run of 3) and without saturation (it wraps to 0).
 - A packet that arrives across the upper edge of the timeout window (review row D4R-3). The bench's timing rules
   forbid it.
 - The trigger-to-header distance from which a match is certain (review row D4R-8).
