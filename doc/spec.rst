@@ -123,12 +123,12 @@ An item is 17 bits, a close bit and a 16-bit word, in every register from the ID
    * - close
      - 15:11 zero, 10:7 flags (bit 7 missing, 8 timeout, 9 overflow, 10 framing), 6:0 count
 
-Its timeout closes wait for a free cycle, since link items have priority. The link's own events take at most 2
-cycles in a row, so a timed-out event is closed within 2 cycles after the link's copy of the expiry pointer passes it.
-A timeout close takes every event from the head up to that pointer in one item, with the timeout flag and a count,
-and adds the count to the link's ``TIMEOUT`` counter. The test is the pointer minus the head, modulo 256, from 1 to 64.
-A header closes at most one run of skipped events, a packet end or framing error closes one fragment, and each cluster gives one item, so a link gives at most
-2 items in any 2 cycles.
+Its timeout closes wait for a free cycle, since link items have priority. The link's own events take at most 2 cycles in
+a row, so a timed-out event is closed within 2 cycles after the link's copy of the expiry pointer passes it. A timeout
+close takes every event from the head up to that pointer in one item, with the timeout flag and a count, and adds the
+count to the link's ``TIMEOUT`` counter. The test is the pointer minus the head, modulo 256, from 1 to 64. A header
+closes at most one run of skipped events, a packet end or framing error closes one fragment, and each cluster gives one
+item, so a link gives at most 2 items in any 2 cycles.
 
 The close flags are *missing*, *timeout* and *framing*. The writer adds *overflow*.
 
@@ -172,12 +172,12 @@ closes.
 What the owed trailers need is kept in an event store of 64 entries, one for each pending event, indexed by sequence
 number. An entry holds the fragment's cluster count, the trailer flags and a written bit. A close writes only the entry
 of its first event. The other events of a close of n are skipped events or later events of a timeout run, which have no
-clusters, or events joined in the sorter's full close FIFO, which all carry the overflow flag. Their trailers
-therefore repeat the first event's flags with a count of 0. When the first event of a timeout run is an open
-fragment that lost a cluster, the run's other trailers carry the overflow flag too, which the ports do not show
-(one error flag a link, and ``DROPPED`` counts clusters). The reader's length register takes the entries in order once their trailers are written and
-frees them. The store can't overflow, because every event in it is pending. For example, a header that skips 40 events
-costs the writer one cycle, the packet's clusters go into the buffer as they arrive, and the 40 trailers fill the
+clusters, or events joined in the sorter's full close FIFO, which all carry the overflow flag. Their trailers therefore
+repeat the first event's flags with a count of 0. When the first event of a timeout run is an open fragment that lost a
+cluster, the run's other trailers carry the overflow flag too, which the ports do not show (one error flag a link, and
+``DROPPED`` counts clusters). The reader's length register takes the entries in order once their trailers are written
+and frees them. The store can't overflow, because every event in it is pending. For example, a header that skips 40
+events costs the writer one cycle, the packet's clusters go into the buffer as they arrive, and the 40 trailers fill the
 cycles between them.
 
 .. list-table:: Fragment buffer word (16 bits)
@@ -202,19 +202,19 @@ port register. Every sequence number before the expiry pointer has timed out, an
 pointer closes its head with the timeout flag. An entry is written again only 64 events later, which the 64-event
 limit at the top allows only after every link has closed it and its trailer has left for the uplink.
 
-``clu_search_port`` searches the headers of three links, so a partition has two, port 0 for links 0 to 2 and port 1
-for links 3 to 5. Link 3p + k owns the port's cycles in which a slot counter (0, 1, 2) equals k, and the port takes
-its request in that cycle, 0 to 2 cycles after the header word. The port then compares the header with the 64
-entries and registers the hits with the search start and the port's count. In the next cycle it masks the hits to
-the pending entries, from the start up to the count (all 64 when the count is 64 ahead), takes the first hit at or
-after the start, or else the first from entry 0, and writes it into the link's result register. Each link has a *base* in its port, the sequence
-number after its last match. The search starts at the base, or at the port's copy of the expiry pointer where the
-pointer has passed the base, and covers the events up to the port's copy of the trigger count. Both copies are one
+``clu_search_port`` searches the headers of three links, so a partition has two, port 0 for links 0 to 2 and port 1 for
+links 3 to 5. Link 3p + k owns the port's cycles in which a slot counter (0, 1, 2) equals k, and the port takes its
+request in that cycle, 0 to 2 cycles after the header word. The port then compares the header with the 64 entries and
+registers the hits with the search start and the port's count. In the next cycle it masks the hits to the pending
+entries, from the start up to the count (all 64 when the count is 64 ahead), takes the first hit at or after the start,
+or else the first from entry 0, and writes it into the link's result register. Each link has a *base* in its port, the
+sequence number after its last match. The search starts at the base, or at the port's copy of the expiry pointer where
+the pointer has passed the base, and covers the events up to the port's copy of the trigger count. Both copies are one
 register behind the table, so they have the same age and the pending count never exceeds 64. Every base follows the
 pointer in every cycle, so the base of a link that stays silent for many triggers never wraps into the pending range.
-The links take the pointer 3 cycles after the port, through a delay line shared by the partition, so every timeout
-close that a link makes while its search is in flight is of an event before the pointer that the search saw. The
-round trip from the header word to the result is 3 to 5 cycles, within the ID check's hold.
+The links take the pointer 3 cycles after the port, through a delay line shared by the partition, so every timeout close
+that a link makes while its search is in flight is of an event before the pointer that the search saw. The round trip
+from the header word to the result is 3 to 5 cycles, within the ID check's hold.
 
 ``clu_part_done`` counts each link's closes and stores each link's error flag by sequence number (64 x 6 bits). When
 all six links have closed the next event, it sends a done message with the six error flags. It keeps event order.
@@ -334,15 +334,17 @@ pending count stays within 64. The links' timeout test uses the pointer alone (t
 when the head is owed), so the links' copy may lag by 3 more cycles. The head is then ahead of it by at most 67, which
 gives a distance of 189 or more, and the test can't wrap.
 
-An event is closed by timeout at most 16 ``TIMEOUT`` + 3 cycles after its trigger, counted at the pins. The trigger
-is stamped in the init, 2 cycles after the pins. The stamp's unit can have begun in that cycle, so the entry is old
-enough 16 ``TIMEOUT`` cycles later. The pointer passes the events of one unit one a cycle, and a later event of the
-unit was triggered as much later, so the walk adds no delay to any event. Then the pointer, its output flop and the
-partition's port register take 3 cycles, the port copy and the links' delay 4, and the close 2, so the link's action
-stage closes the event by t + 11 + 16 ``TIMEOUT``. That stage acts on the receiver event of 5 cycles earlier, whose
-last byte was at the pins 3 cycles before that, so against the pins the close lies at t + 3 + 16 ``TIMEOUT``. This
-keeps 37 cycles inside the interface's bound of 16 ``TIMEOUT`` + 40. A new ``TIMEOUT`` applies from the cycle after the APB write
-commits, and an APB read of ``TIMEOUT`` returns this register.
+An event is closed by timeout at most 16 ``TIMEOUT`` + 3 cycles after its trigger, counted at the pins. The trigger is
+stamped in the init, 2 cycles after the pins. The stamp's unit can have begun in that cycle, so the entry is old enough
+16 ``TIMEOUT`` cycles later. The pointer passes the events of one unit one a cycle, and a later event of the unit was
+triggered as much later, so the walk adds no delay to any event. Then the pointer, its output flop and the partition's
+port register take 3 cycles, the port copy and the links' delay 4, and the close 2, so the link's action stage closes
+the event by t + 11 + 16 ``TIMEOUT``. That stage acts on the receiver event of 5 cycles earlier, whose last byte was at
+the pins 3 cycles before that, so against the pins the close lies at t + 3 + 16 ``TIMEOUT``. This keeps 37 cycles inside
+the interface's bound of 16 ``TIMEOUT`` + 40.
+
+A new ``TIMEOUT`` applies from the cycle after the APB write commits, and an APB read of ``TIMEOUT`` returns this
+register.
 
 ``clu_status_table`` holds one entry per sequence number in two single-port 256x32 SRAMs: links 0 to 11 in SRAM 0,
 12 to 23 in SRAM 1. Each partition owns one byte, and the L0ID and BCID of the event take the upper two bytes of

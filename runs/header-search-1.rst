@@ -49,10 +49,10 @@ pending window from the start and the registered count in the first-hit stage, w
 rotation and an adder. The partition's worst slack lies on a writer path that this change does not touch, and it
 moved from -0.870 to -0.977 ns between the runs.
 
-The saving is 0.075 mm2 a partition (7,065 cells), against 0.10 mm2 that the design estimated from the storage audit. The
-registers fall by 234 where the design expected about 390. The hold keeps 5 full event codes (8 bits each)
-beside its 3 words, the links still take their pointer through a flop of their own, and the register block keeps
-both the increment pulse and the 7-bit run count of each ``TIMEOUT`` counter.
+The saving is 0.075 mm2 a partition (7,065 cells), against 0.10 mm2 that the design estimated from the storage audit.
+The registers fall by 234 where the design expected about 390. The hold keeps 5 full event codes (8 bits each) beside
+its 3 words, the links still take their pointer through a flop of their own, and the register block keeps both the
+increment pulse and the 7-bit run count of each ``TIMEOUT`` counter.
 
 Tests
 -----

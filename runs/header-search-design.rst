@@ -4,9 +4,9 @@ header-search-design: two search ports for a partition's six links
 Today every link compares its header with all 64 trigger table entries and searches the hits itself, which costs a
 partition six compares and six searches (115,158 um2 of gates and 828 registers by the storage audit) for headers that
 come at most once every 3 cycles a link. This record is the second design of a shared search, after the first was not
-accepted (review rows D4-1 to D4-4). It began as a paper design with a Murphi model. The sections on the search base, the timeout window, reset
-and the ``TIMEOUT`` counter answer the review of this version (rows D4R-1 to D4R-11), and the RTL and its synthesis
-are in run ``header-search-1``.
+accepted (review rows D4-1 to D4-4). It began as a paper design with a Murphi model. The sections on the search base,
+the timeout window, reset and the ``TIMEOUT`` counter answer the review of this version (rows D4R-1 to D4R-11), and the
+RTL and its synthesis are in run ``header-search-1``.
 
 Design
 ------
@@ -31,22 +31,21 @@ waits for another. The port's three stages are the three stages of today's ID ch
 3. The first hit at or after the start, within the pending count, is found and its 6-bit entry number and a found
    bit go straight into the link's result register.
 
-The **search start** is the port's own record of where the link's next search must begin, a register ``base`` for
-each of its links (8 bits). When a search finds entry m, the port sets that link's base to m + 1 in the following
-cycle, because the fragment that the header opens is closed (by its packet end, a framing error or a timeout) before
-the link's next header is acted on. When a search finds nothing, the base stays at the start. The start of a search is
-the link's base, or the port's copy of the expiry pointer if the pointer has passed the base. The port never needs
-the link's head.
+The **search start** is the port's own record of where the link's next search must begin, a register ``base`` for each
+of its links (8 bits). When a search finds entry m, the port sets that link's base to m + 1 in the following cycle,
+because the fragment that the header opens is closed (by its packet end, a framing error or a timeout) before the link's
+next header is acted on. When a search finds nothing, the base stays at the start. The start of a search is the link's
+base, or the port's copy of the expiry pointer if the pointer has passed the base. The port never needs the link's head.
+This is how the link's own previous header is counted (D4-2): its match moves the base before the next search of the
+same link, and the next search of that link comes at least 3 cycles later, when the base is already written.
 
-Every base also follows the expiry pointer in every cycle, whether its link searches or not. A base that no longer
-lies between the port's pointer and the port's trigger count is set to the pointer. Without this, the base of a link
-that stays silent for 190 triggers or more (a hybrid that stops and recovers) wraps back into that range with 8-bit
-sequence numbers, and its next search starts at the stale base and misses the pending events in front of it. The
-model fails in exactly this way when the follow is removed ("header discarded although a live event matches"). The
-follow costs a port three 8-bit subtractions and compares against the port's own pending distance and three 8-bit
-multiplexers, about 1,500 um2 a partition by estimate. This is how the link's own previous header is counted (D4-2): its match moves the base before the
-next search of the same link, and the next search of that link comes at least 3 cycles later, when the base is
-already written.
+Every base also follows the expiry pointer in every cycle, whether its link searches or not. A base that no longer lies
+between the port's pointer and the port's trigger count is set to the pointer. Without this, the base of a link that
+stays silent for 190 triggers or more (a hybrid that stops and recovers) wraps back into that range with 8-bit sequence
+numbers, and its next search starts at the stale base and misses the pending events in front of it. The review's run of
+the model without the follow fails in exactly this way ("header discarded although a live event matches"). The follow
+costs a port three 8-bit subtractions and compares against the port's own pending distance and three 8-bit multiplexers,
+about 1,500 um2 a partition by estimate.
 
 **Timeouts** need no hold-off (D4-1). The links' copy of the expiry pointer follows the port's copy by 3 cycles. A
 search started at cycle c is acted on at most 4 cycles later, so every timeout close that a link makes while the
@@ -364,9 +363,11 @@ headers in the same cycle stay out of both settings and are cases of the testben
    * - 1,567,224
      - 18,806,688
      - 107 s
-     - no error The slots are fixed, so a link's timing does not depend on the other links' headers. What the second link would
-add is the sharing of the port's stages, which hold one link's header for one cycle each, and the result register of
-the right link, which the assertion on overwritten results checks only for the one link.
+     - no error
+
+The slots are fixed, so a link's timing does not depend on the other links' headers. What the second link would add is
+the sharing of the port's stages, which hold one link's header for one cycle each, and the result register of the right
+link, which the assertion on overwritten results checks only for the one link.
 
 Not covered
 -----------
