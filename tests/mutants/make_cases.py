@@ -264,8 +264,38 @@ def case_unit_16():
     return case
 
 
+def case_timeout_bit_5():
+    """Events 32 to 35, whose sequence numbers have bit 5 set, time out on links 1, 4, 14 and 21 while the other links
+    answer them. Those links then answer event 36, triggered after the four have timed out, so the counters tell a
+    timeout from a skip. The links' copy of the expiry pointer must carry bit 5 for this."""
+    case = Case("timeout_bit_5", 1212, "Timeouts at sequence numbers 32 to 35, then a header for event 36")
+    case.write(0x004, m.TIMEOUT_MIN)
+    late = (1, 4, 14, 21)
+    timeline = Timeline()
+    used = set()
+    ids = new_ids(case.rng, used, 36)
+    for index, pair in enumerate(ids):
+        trigger = 2 + 8 * index
+        timeline.trigger(trigger, *pair)
+        links = range(m.LINKS) if index < 32 else [link for link in range(m.LINKS) if link not in late]
+        answer(timeline, links, trigger + HEADER_DELAY, pair, case.random_clusters(1))
+    timeline.extend(2 + 8 * len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD)
+    case.play(timeline)
+
+    timeline = Timeline()
+    pair = new_ids(case.rng, used, 1)[0]
+    timeline.trigger(2, *pair)
+    answer(timeline, range(m.LINKS), 2 + HEADER_DELAY, pair, case.random_clusters(2))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=late, kinds=(m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
 CASES = (case_chip_order_far, case_skip_25, case_owed_trailers, case_close_fifo, case_silent_300, case_bad_type,
-         case_skip_63, case_unit_16)
+         case_skip_63, case_unit_16, case_timeout_bit_5)
 
 
 def main():

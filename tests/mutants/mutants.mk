@@ -3,7 +3,7 @@
 # The bench's dr01 run replays tests/cases/dr01.mem from its working directory, so each case is staged there
 # under that name and run with the bench of tb/bench.mk.
 
-MUTANT_CASES = chip_order_far skip_25 owed_trailers close_fifo silent_300 bad_type skip_63 unit_16
+MUTANT_CASES = chip_order_far skip_25 owed_trailers close_fifo silent_300 bad_type skip_63 unit_16 timeout_bit_5
 
 bench-mutants: $(BENCH_BUILD)/obj/Vbench
 	@failed=0; for name in $(MUTANT_CASES); do \
