@@ -356,7 +356,7 @@ says so in the README's open items.
        bench cases. A timeout run can't exceed 3 events, because the pointer moves one entry a cycle and a link's
        own events take at most 2 cycles in a row, so a run of 64 can't be produced.
      - ``make model`` (no error, 1,567,224 states in 107 s), replay cases ``skip_63`` (skips of 63 and 64
-       timeouts on links of both ports) and ``reset_in_search``
+       timeouts on links of both ports), ``timeout_bit_5`` and ``reset_in_search``
    * - D4R-7
      - A first word with a wrong type code and the ID of pending event m would move the base past m if it were
        searched, and the later good header for m would be discarded.

@@ -64,13 +64,15 @@ Tests
      - Result
    * - ``make bench``, all twelve runs
      - pass
-   * - ``make bench-mutants``, the four earlier cases and the four new ones
+   * - ``make bench-mutants``, the four earlier cases and the five new ones
      - pass
    * - ``make bench-stall-reset``, with the new case ``reset_in_search``
      - pass
    * - ``make bench-mutants-check``, ``make bench-stall-reset-check``
      - pass
    * - ``make bench-regs``, the new bench of the register block's counters
+     - pass
+   * - ``make bench-model``
      - pass
    * - ``make model`` (2 threads), six models with ``header_search_links2``
      - no error in each. ``header_search_links2``: 1,567,224 states in 107 s
@@ -90,6 +92,35 @@ line rate. All four pass on the RTL before the change as well, because each link
 Each was also run on a copy of the new RTL with one feature removed. ``silent_300`` fails when the bases do not
 follow the pointer (link 1, event 252 ends without its clusters), and ``bad_type`` fails when a wrong-type first
 word asks for a search (link 0, event 0 ends without its clusters). The other cases pass on both copies.
+
+Mutants
+-------
+
+``signoff run signoff/clu_part.toml --only coverage,mutants`` passes both checks on the new RTL (coverage 3 of 3
+items, mutants 2 of 2). Three of its survivors lie in the new logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutation
+     - Outcome
+   * - 15
+     - bit 5 of the links' delayed expiry pointer stuck at 0
+     - Caught by the new replay case ``timeout_bit_5``: events 32 to 35 time out on four links, which then answer
+       event 36. With the mutation the header skips them instead, and ``SKIPPED`` of link 1 reads 1 where the
+       model gives 0. The bench's own runs close such events later but with the same uplink, and a run close adds
+       the late events to ``TIMEOUT`` all the same.
+   * - 14
+     - bit 5 of a link's timeout run count left out of its increment pulse
+     - Differs only for a run of 32 events with the lower bits clear, which can't arise (runs have at most 3 events).
+       Not caught.
+   * - 8
+     - the increment flop of link 2's ``TIMEOUT`` counter without reset
+     - Differs only if an increment is in flight when the reset is asserted and no clock edge follows before the
+       release. Not caught, like the reader's unreset read enable (survivor 105).
+
+The other survivors (30, 91, 92, 96, 105) lie in units that this change does not touch.
 
 Not run or not covered
 ----------------------
