@@ -27,7 +27,7 @@ Each link delivers at most one 16-bit word every 2 cycles, so each per-link unit
      - input registers at the pins, comma alignment, word assembly, packet start and end, framing errors
    * - ``clu_id_check``
      - per link
-     - matches headers against the pending events, opens and closes fragments, skips, timeouts, discards
+     - holds events for the header search, opens and closes fragments, skips, timeout runs, discards
    * - ``clu_expander``
      - per link
      - chip position, address and pattern to row, strip and mask through the chip-order table
@@ -44,6 +44,9 @@ Each link delivers at most one 16-bit word every 2 cycles, so each per-link unit
    * - ``clu_link``
      - per link
      - the six units above and the link's fragment buffer
+   * - ``clu_search_port``
+     - two per partition
+     - searches the headers of three links against the trigger table, with a search base for each link
    * - ``clu_trig_table``
      - per partition
      - 64 pending events (L0ID, BCID) indexed by sequence number, the trigger count and the expiry pointer's port
@@ -94,9 +97,13 @@ first word), each packet end, and a framing error when a packet ends on an odd b
 
 ``clu_id_check`` follows the rules of :doc:`interface` (Link processing rules). Its head is an 8-bit sequence number.
 The pending events of the link are the sequence numbers from its head up to, not including, the partition's trigger
-count. The header is compared with all 64 entries of the partition's trigger table at once, and the first match at or
-after the head, within the pending range, is taken. Comparing every entry costs 64 comparators a link but needs no
-read port and no lookahead, so a header can skip any number of lost packets.
+count. A link does not search its headers itself. ``clu_search_port`` compares a header with all 64 entries of the
+partition's trigger table at once and takes the first match within the pending range, for three links in fixed
+slots (see Partition). The ID check holds every receiver event for exactly 5 cycles, the longest round trip to the
+port, and acts on it at the end of the hold, in receiver order and at the receiver's spacing. A header is acted on
+from its search result: the skip is the found entry number less the head's low 6 bits, modulo 64, and the matched
+event is the head plus the skip. Only the first word of a packet with type code 10101 is searched. Any other first
+word is discarded without a search.
 
 The ID check sends the expander a stream of *items*, at most one a cycle:
 
@@ -118,9 +125,12 @@ An item is 17 bits, a close bit and a 16-bit word, in every register from the ID
    * - close
      - 15:11 zero, 10:7 flags (bit 7 missing, 8 timeout, 9 overflow, 10 framing), 6:0 count
 
-Its timeout closes wait for a free cycle, since link items have priority. A header closes at most one run of skipped
-events, a packet end or framing error closes one fragment, and each cluster gives one item, so a link gives at most
-2 items in any 2 cycles.
+Its timeout closes wait for a free cycle, since link items have priority. The link's own events take at most 2 cycles in
+a row, so a timed-out event is closed within 2 cycles after the link's copy of the expiry pointer passes it. A timeout
+close takes every event from the head up to that pointer in one item, with the timeout flag and a count, and adds the
+count to the link's ``TIMEOUT`` counter. The test is the pointer minus the head, modulo 256, from 1 to 64. A header
+closes at most one run of skipped events, a packet end or framing error closes one fragment, and each cluster gives one
+item, so a link gives at most 2 items in any 2 cycles.
 
 The close flags are *missing*, *timeout* and *framing*. The writer adds *overflow*.
 
@@ -158,7 +168,7 @@ steps by 2. A close of n events also takes one cycle. It writes the close's *fir
 fragment with clusters, or the first trailer of an empty one), moves the write pointer past n trailer places, the
 first right behind the fragment's clusters, and reports the close to ``clu_part_done`` with its error flag, its first
 event and the event after its last, both modulo 64, from the writer's own event count. Every
-event of a close of n > 1 has an error (a skip's events are missing and a join's are overflows), so one flag serves
+event of a close of n > 1 has an error (a skip's events are missing, a timeout run's have timed out and a join's are overflows), so one flag serves
 the close. The write port takes a cluster first, then a close's first word, and a trailer of the head cursor only in a cycle
 without an item from the merge, so the trailer's turn never waits for the space test.
 
@@ -218,6 +228,20 @@ the trigger count (the sequence number of the next trigger) and takes the *expir
 port register. Every sequence number before the expiry pointer has timed out, and a link whose head lies before the
 pointer closes its head with the timeout flag. An entry is written again only 64 events later, which the 64-event
 limit at the top allows only after every link has closed it and its trailer has left for the uplink.
+
+``clu_search_port`` searches the headers of three links, so a partition has two, port 0 for links 0 to 2 and port 1 for
+links 3 to 5. Link 3p + k owns the port's cycles in which a slot counter (0, 1, 2) equals k, and the port takes its
+request in that cycle, 0 to 2 cycles after the header word. The port then compares the header with the 64 entries and
+registers the hits with the search start and the port's count. In the next cycle it masks the hits to the pending
+entries, from the start up to the count (all 64 when the count is 64 ahead), takes the first hit at or after the start,
+or else the first from entry 0, and writes it into the link's result register. Each link has a *base* in its port, the
+sequence number after its last match. The search starts at the base, or at the port's copy of the expiry pointer where
+the pointer has passed the base, and covers the events up to the port's copy of the trigger count. Both copies are one
+register behind the table, so they have the same age and the pending count never exceeds 64. Every base follows the
+pointer in every cycle, so the base of a link that stays silent for many triggers never wraps into the pending range.
+The links take the pointer 3 cycles after the port, through a delay line shared by the partition, so every timeout close
+that a link makes while its search is in flight is of an event before the pointer that the search saw. The round trip
+from the header word to the result is 3 to 5 cycles, within the ID check's hold.
 
 ``clu_part_done`` keeps an error store of 64 x 6 bits, indexed by sequence number, and a pulse count a link. A
 report writes the close's flag into the link's column from its first entry up to, not including, its end entry, in
@@ -347,10 +371,23 @@ The unit takes each trigger from the status-table init, 2 cycles before a partit
 on the same reset as ``clu_trig_in``, which leaves reset at the same edge as the partitions, and its unit counter
 starts at 2, so it runs exactly 2 cycles ahead of a partition's table. Its output flop and the partition's port
 register make up the 2 cycles. From the init, the pointer passes three flops (the pointer itself, the output flop and
-the port register), as the trigger count does (broadcast, port register and count), so a link sees a new count and
-the pointer moved for it in the same cycle. Had the pointer come a cycle later, it would be 65 behind the count for
-that cycle and the links' window compare would wrap. A new ``TIMEOUT`` applies from the cycle after the APB write
-commits, and an APB read of ``TIMEOUT`` returns this register.
+the port register), as the trigger count does (broadcast, port register and count), so the table holds a new count
+and the pointer moved for it in the same cycle. The search ports copy both with one more register each, so the port's
+pending count stays within 64. The links' timeout test uses the pointer alone (the pointer minus the head, 0 to 64
+when the head is owed), so the links' copy may lag by 3 more cycles. The head is then ahead of it by at most 67, which
+gives a distance of 189 or more, and the test can't wrap.
+
+An event is closed by timeout at most 16 ``TIMEOUT`` + 3 cycles after its trigger, counted at the pins. The trigger is
+stamped in the init, 2 cycles after the pins. The stamp's unit can have begun in that cycle, so the entry is old enough
+16 ``TIMEOUT`` cycles later. The pointer passes the events of one unit one a cycle, and a later event of the unit was
+triggered as much later, so the walk adds no delay to any event. Then the pointer, its output flop and the partition's
+port register take 3 cycles, the port copy and the links' delay 4, and the close 2, so the link's action stage closes
+the event by t + 11 + 16 ``TIMEOUT``. That stage acts on the receiver event of 5 cycles earlier, whose last byte was at
+the pins 3 cycles before that, so against the pins the close lies at t + 3 + 16 ``TIMEOUT``. This keeps 37 cycles inside
+the interface's bound of 16 ``TIMEOUT`` + 40.
+
+A new ``TIMEOUT`` applies from the cycle after the APB write commits, and an APB read of ``TIMEOUT`` returns this
+register.
 
 ``clu_status_table`` holds one entry per sequence number in two single-port 256x32 SRAMs: links 0 to 11 in SRAM 0,
 12 to 23 in SRAM 1. Each partition owns one byte, and the L0ID and BCID of the event take the upper two bytes of
