@@ -8,8 +8,8 @@ set sdc_shift constraints/clu_part_shift.sdc
 
 # Floorplan
 set core_utilization 62
-# 160 rows keep the die at 3:2 with four partitions and the top's east column, see flow/README.rst
-set core_rows 160
+# 155 rows keep the die at 3:2 with four partitions and the top's east column, see flow/README.rst
+set core_rows 155
 set core_margin_x 4.8
 set core_margin_y 3.78
 
