@@ -27,7 +27,8 @@ if {[lsort -integer [dict keys $buffers]] ne {0 1 2 3 4 5} || [llength [concat {
 }
 
 # Each link gets an equal share of the strip west of the shared logic, with its buffer at the middle of the share.
-# A strip too short for that packs the buffers from the west end, macro_gap apart.
+# A strip too short for that packs the buffers from the west end, macro_gap apart. The shares start east of the
+# west port flops' fence, which no buffer or read flop may overlap.
 set site_width 0.48
 set width [expr {[[[dict get $buffers 0] getMaster] getWidth] / double($unit)}]
 set share [expr {max($width + $macro_gap, $link_share * ($core_east - $core_west) / 6)}]
@@ -37,7 +38,7 @@ if {$share == $width + $macro_gap} { set margin 0 }
 # MX puts the pins, which lie on the south side in R0, on the north side facing the logic.
 foreach link [lsort -integer [dict keys $buffers]] {
     set inst [dict get $buffers $link]
-    set x [expr {$site_width * round(($core_west + $link * $share + $margin) / $site_width)}]
+    set x [expr {$site_width * round(($core_west + $port_fence_depth + $link * $share + $margin) / $site_width)}]
     if {$x + $width > $core_east} { error "macros: link $link's buffer ends beyond the core at x = [expr {$x + $width}]" }
     place_macro -macro_name [$inst getName] -location [list $x $core_south] -orientation MX -exact
     $inst setPlacementStatus FIRM
