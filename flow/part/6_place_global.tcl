@@ -73,8 +73,23 @@ if {$link_regions} {
     dict for {link centre} $centres {
         lappend prefixes $link "g_link\[$link\]."
     }
+    # Each header search port serves three links and starts over the middle one.
+    foreach port {0 1} {
+        lappend prefixes [expr {3 * $port + 1}] "g_port\[$port\]."
+    }
     lappend prefixes shared u_
     set units [unit_cells $prefixes]
+
+    # The shared units keep at least the width that holds their cells at link_region_fill, taken from the east end
+    # of the links' shares where the strip is short.
+    set shared_area 0.0
+    foreach inst [dict get $units shared] {
+        if {[dict exists $fenced $inst]} continue
+        set master [$inst getMaster]
+        set shared_area [expr {$shared_area + [$master getWidth] * [$master getHeight] / double($unit) / $unit}]
+    }
+    set shared_width [expr {$shared_area / ($link_region_fill * ($core_north - $core_south))}]
+    set shared_west [expr {min($shared_west, $core_east - $port_fence_depth - $shared_width)}]
     dict for {link centre} $centres {
         set west [expr {max($core_west, $centre - $pitch / 2 - $reach)}]
         set east [expr {min($shared_west, $centre + $pitch / 2 + $reach)}]

@@ -41,6 +41,7 @@ set read_fence_depth 20.0
 # pitch into the neighbours' shares
 set link_regions 1
 set link_region_reach 0.1
+set link_region_fill 0.7
 
 # Scan
 set scan_chains 8
