@@ -541,10 +541,12 @@ Floorplan
 
 The four partitions are stacked against the west edge in R0 and fill the die's height, partition 0 at the north.
 Each is a strip with its six fragment buffers in a row along its south edge (MX, pins facing north into the logic),
-link k's pipeline above its own buffer, link pins on the west end and every other pin on the east end. The top owns
+link k's pipeline starting placement above its own buffer, link pins on the west end and every other pin on the east
+end. The top owns
 one column along the east edge. Its four SRAMs stand along the die's east edge with their pins facing west into the
 column's logic, the output FIFO pair at the north below the north-east corner and the status table south of it, each
-with its controller beside it. The north-east corner holds the packer, the output FIFO head and the trigger input, by
+with its controller beside it. Where the die is too short for one stack, the second status SRAM stands west of the
+first, with a 40 um channel for the first one's pins and read flops. The north-east corner holds the packer, the output FIFO head and the trigger input, by
 the uplink and trigger pins. ``clk`` and ``rst_n`` enter on the east edge beside the uplink pins, so the uplink port
 flops sit near the clock's entry (second review, case 4). The APB block and its pins are at the column's north end,
 and the scan pins on the east edge's south half.
@@ -613,30 +615,36 @@ areas at the same utilizations (``flow/README.rst``):
    * - Item
      - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - partition cells, registers (synthesis, ``SORT_WINDOW`` 4)
      - 61,687, 14,470
      - 57,652, 12,614
+     - 39,131, 7,952
    * - partition cells with scan flops
      - 1.370 mm2
      - 1.231 mm2
+     - 0.797 mm2
    * - partition outline at 62%
      - 3923.52 x 714.42 um (187 rows)
      - 3745.92 x 687.96 um (180 rows)
+     - 3152.64 x 593.46 um (155 rows)
    * - die at 64% beside the partitions
      - 4308.00 x 2865.24 um (12.34 mm2, 1.504:1)
      - 4167.36 x 2759.40 um (11.50 mm2, 1.510:1)
+     - 3639.84 x 2381.40 um (8.67 mm2, 1.528:1)
    * - east column, logic strip beside the SRAMs
      - 365.28 um, 227.35 um
      - 402.24 um, 264.31 um
+     - 468.00 um, 330.07 um
 
 The die still misses the 7 mm2 allocation. By the storage audit (``runs/storage-audit.rst``) the six event stores
-with their written bits and read pointers hold 0.44 mm2 of each partition's 1.23 mm2, and the six links' header
-search 0.16 mm2. The first change of review row D1 was not adopted, because it delayed the last fragment's length past
-the event's request. Its second design, the length word with the head cursor (rows D1R-1 to D1R-10), replaces the
-event stores, and a partition synthesizes to 46,532 cells and 8,186 registers instead of 56,821 and 12,434 (run
-``length-path-1``). No layout has been made of it yet, so the outline above stays. The header search change (row D4)
-starves timeouts as proposed and still needs a second design. ``SORT_WINDOW`` stays at 4, its smallest value and the nearest to the estimate of 29,000
-cells: each entry more adds about 1,100 cells to a partition.
+with their written bits and read pointers held 0.44 mm2 of each partition's 1.23 mm2 at release 1.1, and the six
+links' header search 0.16 mm2. Release 1.2 replaces the event stores by the length word with the head cursor (rows
+D1R-1 to D1R-10, run ``length-path-1``), the six compares by two search ports shared by three links each (rows D4R-1
+to D4R-11, run ``header-search-1``) and shortens the close FIFO (row D5, run ``close-fifo-1``). The partition then
+synthesizes to 39,131 cells and 7,952 registers, and the die is 8.67 mm2 (run ``area-6`` and its successor in the
+release record). ``SORT_WINDOW`` stays at 4, its smallest value and the nearest to the estimate of 29,000 cells: each
+entry more adds about 1,100 cells to a partition.
 
 The partition's tree is built from ``sg13g2_buf_16``, ``_8`` and ``_4`` with a slew aim of 0.2 ns at the registers,
 which takes it from 16 to 12 levels, and the shorter strip takes off more. The mean clock arrival at the registers
