@@ -6,13 +6,13 @@ inside it. The chip sees a rectangle with signal pins on three edges, TopMetal2 
 two clocks and two resets. Everything below Metal1 to TopMetal1 belongs to the block. ``make handoff`` writes the
 views that the chip reads into ``build/handoff`` (see Hand-off views below).
 
-The figures here come from release 1.1, run ``make-signoff-3`` (sign-off runs ``signoff-part-6`` and
-``signoff-top-5``), unless they name another run. Release 1.0's outline was 4308.00 x 2865.24 um.
+The figures here come from release 1.2, run ``make-signoff-4``, unless they name another run. Release 1.1's outline
+was 4167.36 x 2759.40 um (11.50 mm2) and release 1.0's 4308.00 x 2865.24 um.
 
 Outline
 -------
 
-The block is 4167.36 x 2759.40 um (11.50 mm2). Its origin is the south-west corner of the die
+The block is 3639.84 x 2381.40 um (8.668 mm2). Its origin is the south-west corner of the die
 box, and the abstract has no offset (``FOREIGN clu_top 0 0``).
 
 .. list-table::
@@ -22,16 +22,18 @@ box, and the abstract has no offset (``FOREIGN clu_top 0 0``).
      - Lower left (um)
      - Size (um)
    * - ``u_part0`` to ``u_part3``
-     - (14.40, 2067.66), (14.40, 1379.70), (14.40, 691.74), (14.40, 3.78)
-     - 3745.92 x 687.96 each
+     - (14.40, 1784.16), (14.40, 1190.70), (14.40, 597.24), (14.40, 3.78)
+     - 3152.64 x 593.46 each
    * - output FIFO SRAMs (R270)
-     - (4022.88, 1670.76), (4022.88, 963.90)
+     - (3497.28, 1292.76), (3497.28, 585.90)
      - 136.97 x 702.83 each
    * - status table SRAMs (R270)
-     - (4037.28, 540.54), (4037.28, 117.18)
+     - (3511.68, 162.54), (3353.28, 162.54)
      - 118.78 x 416.64 each
 
-The SRAMs stand 7.51 um (output FIFO) and 11.30 um (status table) inside the east edge.
+The output FIFO SRAMs stand 5.59 um and the first status SRAM 9.38 um inside the east edge. The die is too short
+for all four in one stack, so the second status SRAM stands west of the first at the same height, with a channel of
+39.62 um between them for the first one's pins and read flops.
 
 Pins
 ----
@@ -49,27 +51,27 @@ pins. Positions below are the pin centres along the edge, from the die origin.
    * - west
      - Metal3
      - ``link_data``, ``link_k``, ``link_valid`` (240), beside the partition pin that each feeds
-     - y = 9.7 to 2749.7
+     - y = 8.8 to 2372.6
    * - north
      - Metal2
      - APB (83, ``apb_pclk`` and ``apb_presetn`` included)
-     - x = 3760.8 to 4009.4
+     - x = 3167.5 to 3416.2
    * - north
      - Metal2
      - trigger (12)
-     - x = 4010.4 to 4021.0
+     - x = 3417.1 to 3427.7
    * - east
      - Metal3
      - uplink ``up_valid``, ``up_data``, ``up_ready`` (66)
-     - y = 2539.7 to 2616.2
+     - y = 2161.7 to 2223.9
    * - east
      - Metal3
      - ``rst_n``, ``clk``
-     - y = 2538.9 and 2519.6
+     - y = 2160.9 and 2141.6
    * - east
      - Metal3
      - scan (74: ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``)
-     - y = 20.6 to 97.0
+     - y = 20.6 to 142.4
 
 The uplink and ``clk`` pins are next to each other on purpose, so the uplink flops sit near the clock's entry. The
 chip's serializer should be placed at the north end of the east edge for the same reason.
@@ -96,11 +98,12 @@ Clocks
 Both clocks are driven from the chip with 190 ps of setup and 50 ps of hold uncertainty allowed for the chip's
 own clock. ``pclk`` may have any phase to ``clk``, because the APB crossing is synchronized inside.
 
-The block balances its own tree against the partitions. The partitions' registers are clocked 2.05 ns after their
-``clk`` pins (mean, ``signoff-part-6``), so the top drives the partitions' ``clk`` pins early and delays its own
-registers to match, all but the uplink's output flops. The sign-off's mean clock latency of the top is 2.98 ns at the
-slow corner (``signoff-top-5``, 3.54 ns in release 1.0). The chip's clock tree must therefore treat ``clk`` as a sink
-with about 3.0 ns of insertion at the slow corner. The timing models
+The block balances its own tree against the partitions. The partitions' registers are clocked 1.79 ns after their
+``clk`` pins (mean at the slow corner, from the partition sign-off's clock check), so the top drives the partitions'
+``clk`` pins early and delays its own registers to match, all but the uplink's output flops. The top sign-off's
+clock check gives a mean clock latency of 2.92 ns at the slow corner (2.98 ns in release 1.1, 3.54 ns in release
+1.0). The chip's clock tree must therefore treat ``clk`` as a sink with about 2.9 ns of insertion at the slow
+corner. The timing models
 carry the exact figure of each corner as their clock tree paths (``max_clock_tree_path``, ``min_clock_tree_path``).
 
 The uplink's 65 output flops (``u_out_fifo``, ``up_valid`` and ``up_data``) take ``clk`` straight from the pin
@@ -118,8 +121,8 @@ edge as the block's ``clk`` pin.
      - 3.70 ns
      - ``top-route-2``
    * - with the early branch
-     - 0.47 to 0.49 ns (limit 1.0 ns)
-     - ``top-route-5``
+     - 0.47 to 0.50 ns (limit 1.0 ns)
+     - ``make-signoff-4``, tree stage after repair
 
 Resets
 ------
@@ -162,18 +165,18 @@ chains 32 to 34 through the top's ``clk`` flops and chain 35 through its ``apb_p
      - Source
    * - 0 to 31
      - ``clk``
-     - 1,662 or 1,663
-     - ``make scan-shift-part``, ``part-route-3``
+     - 994
+     - ``make scan-shift-part``
    * - 32 to 34
      - ``clk``
-     - 1,664, 1,665, 1,665
-     - ``make scan-shift-top``, top from ``9_route_global``
+     - 1,804, 1,805, 1,805
+     - ``make scan-shift-top``
    * - 35
      - ``apb_pclk``
      - 69
      - ``make scan-shift-top``
 
-A load takes 1,665 shift clocks. The tester's protocol is:
+A load takes 1,805 shift clocks. The tester's protocol is:
 
 1. Set ``scan_mode`` to 1 for the whole test. Both synchronized resets then follow their pins, so ``rst_n`` and
    ``apb_presetn`` must be held high (released) while shifting.
@@ -188,16 +191,16 @@ Supply
 ------
 
 The block has no ring. Its supply pins ``VDD`` and ``VSS`` are TopMetal2 straps of 4 um that run east to west over
-the full width of the die, a ``VDD`` and a ``VSS`` every 40 um (69 of each, the northmost ``VSS`` centred at
-y = 2753.78 um and the northmost ``VDD`` at y = 2733.78 um). The chip's grid should continue these straps at the east and west edges, or
-drop onto them with TopVia2 wherever its own TopMetal2 crosses them. The straps are under 5 um wide, so the
-kit's TM2.bR rule for wide lines does not apply to them, and a chip strap that joins them end to end must keep
-that width or keep 5 um of space where it runs beside them for more than 50 um.
+the full width of the die, a ``VDD`` and a ``VSS`` every 40 um (60 ``VDD`` and 59 ``VSS``, the northmost ``VDD``
+centred at y = 2373.78 um and the northmost ``VSS`` at y = 2353.78 um). The chip's grid should continue these
+straps at the east and west edges, or drop onto them with TopVia2 wherever its own TopMetal2 crosses them. The
+straps are under 5 um wide, so the kit's TM2.bR rule for wide lines does not apply to them, and a chip strap that
+joins them end to end must keep that width or keep 5 um of space where it runs beside them for more than 50 um.
 
 Static IR drop is shared between the levels at 1.5% of the supply for each of the partition and the top (3% in
-all, measured from the block's TopMetal2 pins). Release 1.1 uses 0.10% (``signoff-part-6``) and 0.21%
-(``signoff-top-5``) at 183.9 mW for the whole block. The chip may therefore spend the rest of
-its own budget up to the block's pins, and any drop on the chip's grid comes on top of these figures.
+all, measured from the block's TopMetal2 pins). Release 1.2 uses 0.07% in the partition and 0.18% at the top, at
+190.1 mW for the whole block. The chip may therefore spend the rest of its own budget up to the block's pins, and
+any drop on the chip's grid comes on top of these figures.
 
 Routing over the block
 ----------------------
@@ -211,7 +214,7 @@ Keep-outs
 ---------
 
 No extra halo is needed around the block for its own rows: they end 4.8 um inside the east and west edges and one
-row (3.78 um) inside the north and south edges. The SRAMs' deep n-wells come within 7.94 um of the east edge, so
+row (3.78 um) inside the north and south edges. The SRAMs' deep n-wells come within 5.59 um of the east edge, so
 the chip's cells on that side must keep the kit's 2.2 um of p-well between them and another net's n-well (NBL.d),
 which the block's own margin already covers when the chip's rows stop at the die edge.
 
