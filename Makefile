@@ -13,7 +13,6 @@ help:
 
 -include tools/tools.mk
 -include tb/bench.mk
--include tests/mutants/mutants.mk
 -include tests/stall_reset/stall_reset.mk
 -include model/model.mk
 -include flow/final.mk

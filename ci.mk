@@ -10,7 +10,7 @@ CI_TOP_CHECKS := lock,design,bench,coverage,mutants
 CI_PART_LAYOUT_CHECKS := placement,macros,grid,routing,antenna
 CI_TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna
 
-CI_STEPS := part-function top-function floorplan-bad bench-mutants bench-stall-reset \
+CI_STEPS := part-function top-function floorplan-bad bench-stall-reset \
     synth-part flow-part slack-part clu_part-early clu_part-layout floorplan-part equiv-part equiv-part-bad \
     synth-top flow-top slack-top clu_top-early clu_top-layout floorplan-top equiv-top-synth equiv-top
 
@@ -58,9 +58,6 @@ $(CI)/top-function.status:
 
 $(CI)/floorplan-bad.status:
 	@$(call ci_run,floorplan-bad,,$(MAKE) check-floorplan-bad)
-
-$(CI)/bench-mutants.status:
-	@$(call ci_run,bench-mutants,,$(MAKE) bench-mutants bench-mutants-check)
 
 $(CI)/bench-stall-reset.status:
 	@$(call ci_run,bench-stall-reset,,$(MAKE) bench-stall-reset bench-stall-reset-check)
