@@ -81,11 +81,12 @@ gds = "build/clu_top/clu_top.gds"
 [decks]
 extra_rules = false
 
-# Replay cases with up_ready stalls and core resets, checked against the model's events
+# Replay cases with up_ready stalls, core resets and long fragments, checked against the model's events
 [[extra_bench]]
 top = "clu_stall_reset_tb"
 files = ["tests/stall_reset/clu_stall_reset_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+case=tests/stall_reset/pending_from_60.mem", "+case=tests/stall_reset/reset_in_window.mem",
     "+case=tests/stall_reset/chip_order_far.mem", "+case=tests/stall_reset/skip_25.mem",
-    "+case=tests/stall_reset/owed_trailers.mem", "+case=tests/stall_reset/close_fifo.mem"]
+    "+case=tests/stall_reset/owed_trailers.mem", "+case=tests/stall_reset/close_fifo.mem",
+    "+case=tests/stall_reset/long_fragments.mem", "+case=tests/stall_reset/flag_wrap.mem"]

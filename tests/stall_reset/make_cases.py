@@ -294,8 +294,59 @@ def case_close_fifo():
     return case
 
 
+def case_long_fragments():
+    """Three events of 64 to 127 clusters on every link, each drained before the next. Every close is then the only
+    one at its link's cursor, which takes the length from the word kept at the close, with bit 6 set."""
+    case = StallCase("long_fragments", 909, "Long fragments: 64 to 127 clusters on every link, one event at a time")
+    sizes = (64, 127, 96, 80)
+    for index, pair in enumerate(new_ids(case.rng, set(), 3)):
+        timeline = Timeline()
+        timeline.trigger(2, *pair)
+        for link in range(m.LINKS):
+            words = case.random_clusters(sizes[(link + index) % len(sizes)], edge=0.1)
+            timeline.packet(link, 2 + HEADER_DELAY + link % 3, m.link_bytes(m.header_word(*pair), words))
+        timeline.extend(timeline.length + 8)
+        case.play(timeline)
+        case.drain()
+    case.read(REG_EVENTS_SENT, 3)
+    case.finish()
+    return case
+
+
+def case_flag_wrap():
+    """Link 1 stops inside its packet of event 13, so event 13 pends while link 0, which missed that event, closes
+    events up to 71 with clean flags. Every report of link 0 past event 63 starts at or below entry 13 of the done
+    unit's flag store, where the missing flag of event 13 must stay until the event leaves."""
+    case = StallCase("flag_wrap", 1010, "Flag store: event 13 pends with link 0's flag set while link 0 passes event 64")
+    ids = new_ids(case.rng, set(), 72)
+    sizes = [[case.rng.randrange(3) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes, links=[0] + list(range(2, m.LINKS)), lost={0: {13}})
+
+    # link 1 stops after the header and first cluster of event 13, and goes on once link 0 has passed event 71
+    cycle = 0
+    for index, pair in enumerate(ids[:13]):
+        cycle = max(cycle, 2 + TRIGGER_SPACING * index + HEADER_DELAY + 1)
+        words = case.random_clusters(sizes[1][index], edge=0.2, repeat=0.2)
+        cycle = timeline.packet(1, cycle, m.link_bytes(m.header_word(*pair), words))
+    cycle = max(cycle, 2 + TRIGGER_SPACING * 13 + HEADER_DELAY + 1)
+    data = m.link_bytes(m.header_word(*ids[13]), case.random_clusters(2))
+    pause = timeline.packet(1, cycle, data[:4], idle=False)
+    resume = timeline.length + 60
+    timeline.silence(1, pause, resume)
+    cycle = timeline.packet(1, resume, data[4:])
+    for index, pair in enumerate(ids[14:], start=14):
+        words = case.random_clusters(sizes[1][index], edge=0.2, repeat=0.2)
+        cycle = timeline.packet(1, cycle, m.link_bytes(m.header_word(*pair), words))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(0, 1), kinds=(m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_chip_order_far, case_skip_25, case_owed_trailers,
-         case_close_fifo)
+         case_close_fifo, case_long_fragments, case_flag_wrap)
 
 
 def main():
