@@ -249,7 +249,8 @@ def case_owed_trailers():
 def case_close_fifo():
     """Each link fills the sort window in one event and stalls. That event and the ones triggered behind it in the
     same timeout unit then close one a cycle, which keeps SORT_WINDOW + 2 closes waiting in the close FIFO."""
-    case = StallCase("close_fifo", 707, "Close FIFO: every link stalls on a full sort window, then timeouts one a cycle")
+    case = StallCase("close_fifo", 707,
+                     "Close FIFO: every link stalls on a full sort window, then timeouts one a cycle")
     case.write(0x004, 5)
     case.read(0x004, m.TIMEOUT_MIN)
     timeline = Timeline()
@@ -317,7 +318,8 @@ def case_flag_wrap():
     """Link 1 stops inside its packet of event 13, so event 13 pends while link 0, which missed that event, closes
     events up to 71 with clean flags. Every report of link 0 past event 63 starts at or below entry 13 of the done
     unit's flag store, where the missing flag of event 13 must stay until the event leaves."""
-    case = StallCase("flag_wrap", 1010, "Flag store: event 13 pends with link 0's flag set while link 0 passes event 64")
+    case = StallCase("flag_wrap", 1010,
+                     "Flag store: event 13 pends with link 0's flag set while link 0 passes event 64")
     ids = new_ids(case.rng, set(), 72)
     sizes = [[case.rng.randrange(3) for _ in ids] for _ in range(m.LINKS)]
     timeline = stream(case, Timeline(), ids, sizes, links=[0] + list(range(2, m.LINKS)), lost={0: {13}})
