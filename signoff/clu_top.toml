@@ -89,4 +89,7 @@ timescale = "1ns/1ps"
 plusargs = ["+case=tests/stall_reset/pending_from_60.mem", "+case=tests/stall_reset/reset_in_window.mem",
     "+case=tests/stall_reset/chip_order_far.mem", "+case=tests/stall_reset/skip_25.mem",
     "+case=tests/stall_reset/owed_trailers.mem", "+case=tests/stall_reset/close_fifo.mem",
-    "+case=tests/stall_reset/long_fragments.mem", "+case=tests/stall_reset/flag_wrap.mem"]
+    "+case=tests/stall_reset/long_fragments.mem", "+case=tests/stall_reset/flag_wrap.mem",
+    "+case=tests/stall_reset/reset_in_search.mem", "+case=tests/stall_reset/silent_300.mem",
+    "+case=tests/stall_reset/bad_type.mem", "+case=tests/stall_reset/skip_63.mem",
+    "+case=tests/stall_reset/unit_16.mem", "+case=tests/stall_reset/timeout_bit_5.mem"]

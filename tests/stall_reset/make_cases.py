@@ -194,6 +194,42 @@ def case_reset_in_window():
     return case
 
 
+def case_reset_in_search():
+    """Core resets while headers are in the search ports. In each segment every link answers one event, then all 24
+    links send the header of a second event in the same cycle, so the three links of every port are in different
+    port stages, and the core is reset 2 to 10 cycles after the header's last byte. The last segment runs plain
+    traffic."""
+    case = StallCase("reset_in_search", 909, "Core resets with headers of three links in every search port")
+    rng = case.rng
+    for delay in range(2, 11):
+        used = set()
+        ids = new_ids(rng, used, 2)
+        sizes = [[rng.randrange(1, 4)] for _ in range(m.LINKS)]
+        timeline = stream(case, Timeline(), ids[:1], sizes, start=8)
+        timeline.extend(timeline.length + 8)
+        case.play(timeline)
+        case.drain()
+
+        timeline = Timeline()
+        timeline.trigger(2, *ids[1])
+        header = m.header_word(*ids[1])
+        for link in range(m.LINKS):
+            end = timeline.packet(link, 2 + HEADER_DELAY, [header >> 8, header & 0xFF], idle=False)
+            timeline.silence(link, end, end + delay)
+        case.play(timeline)
+        case.reset(8, kept=1)
+
+    ids = new_ids(rng, set(), 12)
+    sizes = [[rng.randrange(1, 5) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes, start=8)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read(REG_EVENTS_SENT, 12)
+    case.finish()
+    return case
+
+
 def skip_traffic(case, events, skipped, size, used):
     """Every link misses its first packets, then sends the rest back to back at line rate."""
     timeline = Timeline()
@@ -347,8 +383,190 @@ def case_flag_wrap():
     return case
 
 
-CASES = (case_pending_from_60, case_reset_in_window, case_chip_order_far, case_skip_25, case_owed_trailers,
-         case_close_fifo, case_long_fragments, case_flag_wrap)
+def answer(timeline, links, cycle, pair, words=()):
+    """One packet of every given link for the event of the pair, from cycle on."""
+    for link in links:
+        timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), list(words)))
+
+
+def case_silent_300():
+    """Links 1, 4, 13 and 22 match event 3, then stay silent for 302 triggers while the others answer. A pause lets
+    their events time out, and 56 triggers follow close together, so the pointer stands at sequence number 250 while
+    the count has wrapped past 4, the event after their last match. A header for event 252 must then skip 250 and 251
+    and match. A search base that did not follow the pointer would still hold 4 and start the search there."""
+    case = StallCase("silent_300", 808,
+                     "Search base: four links silent for 302 triggers, then a header for a pending event")
+    case.write(0x004, m.TIMEOUT_MIN)
+    silent = (1, 4, 13, 22)
+    talking = [link for link in range(m.LINKS) if link not in silent]
+    used = set()
+
+    # every link answers the first 4 events, the silent links then stop
+    timeline = Timeline()
+    ids = new_ids(case.rng, used, 250)
+    for index, pair in enumerate(ids):
+        trigger = 2 + 16 * index
+        timeline.trigger(trigger, *pair)
+        answer(timeline, range(m.LINKS) if index < 4 else talking, trigger + HEADER_DELAY, pair)
+    timeline.extend(2 + 16 * len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD)
+    case.play(timeline)
+
+    # 56 triggers 8 cycles apart, then the header for the third of them on the silent links
+    timeline = Timeline()
+    ids = new_ids(case.rng, used, 56)
+    for index, pair in enumerate(ids):
+        trigger = 2 + 8 * index
+        timeline.trigger(trigger, *pair)
+        answer(timeline, talking, trigger + HEADER_DELAY, pair)
+    answer(timeline, silent, 2 + 8 * len(ids) + HEADER_DELAY, ids[2], case.random_clusters(3))
+    timeline.extend(2 + 8 * len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=silent, kinds=(m.PROTOCOL, m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+def case_bad_type():
+    """On every link a packet whose first word has type code 10100 and the ID of a pending event comes ahead of the
+    good header for that event, which must still match. Half of the links also skip the event before it."""
+    case = StallCase("bad_type", 909,
+                     "Header type: a wrong type code with the ID of a pending event, then the good header")
+    timeline = Timeline()
+    ids = new_ids(case.rng, set(), 8)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + 60 * index, *pair)
+    for link in range(m.LINKS):
+        for index, pair in enumerate(ids):
+            cycle = 2 + 60 * index + HEADER_DELAY
+            if index % 2 == 1 and link % 2 == 1 and index < len(ids) - 1:
+                continue
+            if index % 2 == 0 or link % 2 == 1:
+                bad = m.header_word(*pair, code=m.HEADER_TYPE ^ 1)
+                cycle = timeline.packet(link, cycle, m.link_bytes(bad, case.random_clusters(2)))
+            timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(3)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(kinds=(m.PROTOCOL, m.SKIPPED))
+    case.finish()
+    return case
+
+
+def case_skip_63():
+    """64 triggers back to back. Links 0, 5, 8 and 15, on both ports of their partitions, miss 63 packets and send the
+    header of the last event, a skip of 63. Links 2, 3, 18 and 23 stay silent, so all 64 events time out on them
+    within 64 cycles. The other links answer every event."""
+    case = StallCase("skip_63", 1010, "Skip of 63 and 64 timeouts in a row, on links of both ports")
+    case.write(0x004, m.TIMEOUT_MIN)
+    skipping = (0, 5, 8, 15)
+    silent = (2, 3, 18, 23)
+    timeline = Timeline()
+    ids = new_ids(case.rng, set(), 64)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + index, *pair)
+    for link in range(m.LINKS):
+        if link in silent:
+            continue
+        cycle = 2 + HEADER_DELAY
+        for index, pair in enumerate(ids):
+            if link in skipping and index < len(ids) - 1:
+                continue
+            cycle = max(cycle, 2 + index + HEADER_DELAY)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(1)))
+    timeline.extend(2 + len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD + 20)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=skipping + silent, kinds=(m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+def case_unit_16():
+    """16 triggers in one timeout unit. Link 0 answers the first 15 and sends 150 clusters at line rate for the last,
+    ending 16 cycles before that event's timeout window. Links 1 and 4 send unmatched 2-byte packets at line rate
+    from then on, while links 2 and 5 of the same ports let all 16 events time out. The other links answer all."""
+    case = StallCase("unit_16", 1111, "Timeouts of 16 events of one unit beside line-rate traffic")
+    case.write(0x004, m.TIMEOUT_MIN)
+    timeline = Timeline()
+    used = set()
+    ids = new_ids(case.rng, used, 16)
+    first = 16 * 4
+    for index, pair in enumerate(ids):
+        timeline.trigger(first + index, *pair)
+    last = first + len(ids) - 1
+    window = last + 16 * (case.model.timeout - 1) - m.TIMEOUT_GUARD
+    deadline = first + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD + len(ids)
+    unknown = new_ids(case.rng, used, 1)[0]
+
+    # link 0: the long packet of the last event ends 16 cycles before its window
+    cycle = first + HEADER_DELAY
+    for index, pair in enumerate(ids[:-1]):
+        cycle = max(cycle, first + index + HEADER_DELAY)
+        cycle = timeline.packet(0, cycle, m.link_bytes(m.header_word(*pair), []))
+    clusters = case.random_clusters(150)
+    start = window - 16 - 2 * (len(clusters) + 1) - 1
+    assert start > cycle
+    timeline.packet(0, start, m.link_bytes(m.header_word(*ids[-1]), clusters))
+
+    # links 1 and 4: their own events, then unmatched headers at line rate up to past the timeouts
+    for link in (1, 4):
+        cycle = first + HEADER_DELAY
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, first + index + HEADER_DELAY)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), []))
+        while cycle < deadline:
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*unknown), []))
+
+    for link in range(m.LINKS):
+        if link in (0, 1, 2, 4, 5):
+            continue
+        cycle = first + HEADER_DELAY
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, first + index + HEADER_DELAY)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(2)))
+    timeline.extend(deadline + 20)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=range(6), kinds=(m.PROTOCOL, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+def case_timeout_bit_5():
+    """Events 32 to 35, whose sequence numbers have bit 5 set, time out on links 1, 4, 14 and 21 while the other links
+    answer them. Those links then answer event 36, triggered after the four have timed out, so the counters tell a
+    timeout from a skip. The links' copy of the expiry pointer must carry bit 5 for this."""
+    case = StallCase("timeout_bit_5", 1212, "Timeouts at sequence numbers 32 to 35, then a header for event 36")
+    case.write(0x004, m.TIMEOUT_MIN)
+    late = (1, 4, 14, 21)
+    timeline = Timeline()
+    used = set()
+    ids = new_ids(case.rng, used, 36)
+    for index, pair in enumerate(ids):
+        trigger = 2 + 8 * index
+        timeline.trigger(trigger, *pair)
+        links = range(m.LINKS) if index < 32 else [link for link in range(m.LINKS) if link not in late]
+        answer(timeline, links, trigger + HEADER_DELAY, pair, case.random_clusters(1))
+    timeline.extend(2 + 8 * len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD)
+    case.play(timeline)
+
+    timeline = Timeline()
+    pair = new_ids(case.rng, used, 1)[0]
+    timeline.trigger(2, *pair)
+    answer(timeline, range(m.LINKS), 2 + HEADER_DELAY, pair, case.random_clusters(2))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=late, kinds=(m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
+         case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
+         case_skip_63, case_unit_16, case_timeout_bit_5)
+
 
 
 def main():
