@@ -92,4 +92,5 @@ plusargs = ["+case=tests/stall_reset/pending_from_60.mem", "+case=tests/stall_re
     "+case=tests/stall_reset/long_fragments.mem", "+case=tests/stall_reset/flag_wrap.mem",
     "+case=tests/stall_reset/reset_in_search.mem", "+case=tests/stall_reset/silent_300.mem",
     "+case=tests/stall_reset/bad_type.mem", "+case=tests/stall_reset/skip_63.mem",
-    "+case=tests/stall_reset/unit_16.mem", "+case=tests/stall_reset/timeout_bit_5.mem"]
+    "+case=tests/stall_reset/unit_16.mem", "+case=tests/stall_reset/timeout_bit_5.mem",
+    "+case=tests/stall_reset/stale_entry.mem"]

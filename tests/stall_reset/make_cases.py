@@ -563,9 +563,38 @@ def case_timeout_bit_5():
     return case
 
 
+def case_stale_entry():
+    """Events 0 to 63 pass on every link. Once event 64 is triggered, links 3 to 5 send the header of event 4 again
+    ahead of their header for 64. Entry 4 of the table still holds event 4 but is not pending, so the old header must
+    find no match, and event 64 must close on those links without a missing flag."""
+    case = StallCase("stale_entry", 1313, "Stale header: the ID of event 4 again on links 3 to 5 while event 64 pends")
+    used = set()
+    ids = new_ids(case.rng, used, 64)
+    sizes = [[1 for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+    timeline = Timeline()
+    pair = new_ids(case.rng, used, 1)[0]
+    timeline.trigger(2, *pair)
+    for link in range(m.LINKS):
+        cycle = 2 + HEADER_DELAY
+        if link in (3, 4, 5):
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[4]), case.random_clusters(2)))
+        timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(2)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(3, 4, 5), kinds=(m.PROTOCOL, m.SKIPPED))
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
-         case_skip_63, case_unit_16, case_timeout_bit_5)
+         case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry)
 
 
 
