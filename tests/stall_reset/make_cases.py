@@ -230,7 +230,372 @@ def case_reset_in_search():
     return case
 
 
-CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search)
+def skip_traffic(case, events, skipped, size, used):
+    """Every link misses its first packets, then sends the rest back to back at line rate."""
+    timeline = Timeline()
+    ids = new_ids(case.rng, used, events)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + TRIGGER_SPACING * index, *pair)
+    for link in range(m.LINKS):
+        cycle = 2 + TRIGGER_SPACING * skipped + HEADER_DELAY + link % 3
+        for index in range(skipped, events):
+            cycle = max(cycle, 2 + TRIGGER_SPACING * index + HEADER_DELAY)
+            words = case.random_clusters(size, repeat=0.15)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[index]), words))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+
+def case_chip_order_far():
+    """Chip-order writes to partitions 2 and 3, read back, then traffic through the new tables."""
+    case = StallCase("chip_order_far", 404, "Chip order: writes and reads of entries 10 to 12 on links 12 to 23")
+    used = set()
+    for link in range(12, 24):
+        for chip in (10, 11, 12):
+            case.write(0x400 + 0x40 * link + 4 * chip, case.rng.randrange(32))
+    for link in range(12, 24):
+        for chip in (10, 11, 12):
+            case.read(0x400 + 0x40 * link + 4 * chip, case.model.chip_order[link][chip])
+    skip_traffic(case, 2, 0, 12, used)
+    case.finish()
+    return case
+
+
+def case_skip_25():
+    """A skip of exactly 25 events on every link, the far side of the pending limit in the match."""
+    case = StallCase("skip_25", 505, "Skips: every link misses 25 packets, then sends 5 packets of 4 clusters")
+    skip_traffic(case, 30, 25, 4, set())
+    case.read_counters(kinds=(m.SKIPPED,))
+    case.finish()
+    return case
+
+
+def case_owed_trailers():
+    """A skip of 40 events followed at line rate by packets of 12 clusters, so the close of event 40 comes while
+    trailers of the skip are still owed, at a sequence number with bit 5 set."""
+    case = StallCase("owed_trailers", 606,
+                     "Owed trailers: every link misses 40 packets, then sends 8 packets of 12 clusters")
+    skip_traffic(case, 48, 40, 12, set())
+    case.read_counters(kinds=(m.SKIPPED,))
+    case.finish()
+    return case
+
+
+def case_close_fifo():
+    """Each link fills the sort window in one event and stalls. That event and the ones triggered behind it in the
+    same timeout unit then close one a cycle, which keeps SORT_WINDOW + 2 closes waiting in the close FIFO."""
+    case = StallCase("close_fifo", 707,
+                     "Close FIFO: every link stalls on a full sort window, then timeouts one a cycle")
+    case.write(0x004, 5)
+    case.read(0x004, m.TIMEOUT_MIN)
+    timeline = Timeline()
+    events = 24
+    trigger_at = [2 + index for index in range(events)]
+    ids = new_ids(case.rng, set(), events)
+    for index, pair in enumerate(ids):
+        timeline.trigger(trigger_at[index], *pair)
+
+    # The triggers are back to back, so from the first timeout unit boundary among them the expiry pointer passes
+    # one event a cycle. Links that stall before that boundary see a gap in their timeouts, the others none.
+    wait = trigger_at[-1] + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD + 20
+    for link in range(m.LINKS):
+        stall = link % 16
+        cycle = 0
+        for index in range(stall):
+            cycle = max(cycle, trigger_at[index] + HEADER_DELAY)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[index]), []))
+        cycle = max(cycle, trigger_at[stall] + HEADER_DELAY)
+        words = case.random_clusters(case.model.window + link % 3, repeat=0.15)
+        end = timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[stall]), words), idle=False)
+        timeline.silence(link, end, wait)
+        rest = case.random_clusters(2)
+        timeline.packet(link, wait, m.link_bytes(rest[0], rest[1:]))
+    timeline.extend(wait + 10)
+    case.play(timeline)
+    case.drain()
+
+    # clean traffic after the timeouts
+    timeline = Timeline()
+    ids = new_ids(case.rng, set(ids), 3)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + 60 * index, *pair)
+        for link in range(m.LINKS):
+            words = case.random_clusters(case.rng.randrange(8))
+            timeline.packet(link, 2 + 60 * index + HEADER_DELAY, m.link_bytes(m.header_word(*pair), words))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(kinds=(m.TIMEOUT,))
+    case.finish()
+    return case
+
+
+def case_long_fragments():
+    """Three events of 64 to 127 clusters on every link, each drained before the next. Every close is then the only
+    one at its link's cursor, which takes the length from the word kept at the close, with bit 6 set."""
+    case = StallCase("long_fragments", 909, "Long fragments: 64 to 127 clusters on every link, one event at a time")
+    sizes = (64, 127, 96, 80)
+    for index, pair in enumerate(new_ids(case.rng, set(), 3)):
+        timeline = Timeline()
+        timeline.trigger(2, *pair)
+        for link in range(m.LINKS):
+            words = case.random_clusters(sizes[(link + index) % len(sizes)], edge=0.1)
+            timeline.packet(link, 2 + HEADER_DELAY + link % 3, m.link_bytes(m.header_word(*pair), words))
+        timeline.extend(timeline.length + 8)
+        case.play(timeline)
+        case.drain()
+    case.read(REG_EVENTS_SENT, 3)
+    case.finish()
+    return case
+
+
+def case_flag_wrap():
+    """Link 1 stops inside its packet of event 13, so event 13 pends while link 0, which missed that event, closes
+    events up to 71 with clean flags. Every report of link 0 past event 63 starts at or below entry 13 of the done
+    unit's flag store, where the missing flag of event 13 must stay until the event leaves."""
+    case = StallCase("flag_wrap", 1010,
+                     "Flag store: event 13 pends with link 0's flag set while link 0 passes event 64")
+    ids = new_ids(case.rng, set(), 72)
+    sizes = [[case.rng.randrange(3) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes, links=[0] + list(range(2, m.LINKS)), lost={0: {13}})
+
+    # link 1 stops after the header and first cluster of event 13, and goes on once link 0 has passed event 71
+    cycle = 0
+    for index, pair in enumerate(ids[:13]):
+        cycle = max(cycle, 2 + TRIGGER_SPACING * index + HEADER_DELAY + 1)
+        words = case.random_clusters(sizes[1][index], edge=0.2, repeat=0.2)
+        cycle = timeline.packet(1, cycle, m.link_bytes(m.header_word(*pair), words))
+    cycle = max(cycle, 2 + TRIGGER_SPACING * 13 + HEADER_DELAY + 1)
+    data = m.link_bytes(m.header_word(*ids[13]), case.random_clusters(2))
+    pause = timeline.packet(1, cycle, data[:4], idle=False)
+    resume = timeline.length + 60
+    timeline.silence(1, pause, resume)
+    cycle = timeline.packet(1, resume, data[4:])
+    for index, pair in enumerate(ids[14:], start=14):
+        words = case.random_clusters(sizes[1][index], edge=0.2, repeat=0.2)
+        cycle = timeline.packet(1, cycle, m.link_bytes(m.header_word(*pair), words))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(0, 1), kinds=(m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+def answer(timeline, links, cycle, pair, words=()):
+    """One packet of every given link for the event of the pair, from cycle on."""
+    for link in links:
+        timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), list(words)))
+
+
+def case_silent_300():
+    """Links 1, 4, 13 and 22 match event 3, then stay silent for 302 triggers while the others answer. A pause lets
+    their events time out, and 56 triggers follow close together, so the pointer stands at sequence number 250 while
+    the count has wrapped past 4, the event after their last match. A header for event 252 must then skip 250 and 251
+    and match. A search base that did not follow the pointer would still hold 4 and start the search there."""
+    case = StallCase("silent_300", 808,
+                     "Search base: four links silent for 302 triggers, then a header for a pending event")
+    case.write(0x004, m.TIMEOUT_MIN)
+    silent = (1, 4, 13, 22)
+    talking = [link for link in range(m.LINKS) if link not in silent]
+    used = set()
+
+    # every link answers the first 4 events, the silent links then stop
+    timeline = Timeline()
+    ids = new_ids(case.rng, used, 250)
+    for index, pair in enumerate(ids):
+        trigger = 2 + 16 * index
+        timeline.trigger(trigger, *pair)
+        answer(timeline, range(m.LINKS) if index < 4 else talking, trigger + HEADER_DELAY, pair)
+    timeline.extend(2 + 16 * len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD)
+    case.play(timeline)
+
+    # 56 triggers 8 cycles apart, then the header for the third of them on the silent links
+    timeline = Timeline()
+    ids = new_ids(case.rng, used, 56)
+    for index, pair in enumerate(ids):
+        trigger = 2 + 8 * index
+        timeline.trigger(trigger, *pair)
+        answer(timeline, talking, trigger + HEADER_DELAY, pair)
+    answer(timeline, silent, 2 + 8 * len(ids) + HEADER_DELAY, ids[2], case.random_clusters(3))
+    timeline.extend(2 + 8 * len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=silent, kinds=(m.PROTOCOL, m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+def case_bad_type():
+    """On every link a packet whose first word has type code 10100 and the ID of a pending event comes ahead of the
+    good header for that event, which must still match. Half of the links also skip the event before it."""
+    case = StallCase("bad_type", 909,
+                     "Header type: a wrong type code with the ID of a pending event, then the good header")
+    timeline = Timeline()
+    ids = new_ids(case.rng, set(), 8)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + 60 * index, *pair)
+    for link in range(m.LINKS):
+        for index, pair in enumerate(ids):
+            cycle = 2 + 60 * index + HEADER_DELAY
+            if index % 2 == 1 and link % 2 == 1 and index < len(ids) - 1:
+                continue
+            if index % 2 == 0 or link % 2 == 1:
+                bad = m.header_word(*pair, code=m.HEADER_TYPE ^ 1)
+                cycle = timeline.packet(link, cycle, m.link_bytes(bad, case.random_clusters(2)))
+            timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(3)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(kinds=(m.PROTOCOL, m.SKIPPED))
+    case.finish()
+    return case
+
+
+def case_skip_63():
+    """64 triggers back to back. Links 0, 5, 8 and 15, on both ports of their partitions, miss 63 packets and send the
+    header of the last event, a skip of 63. Links 2, 3, 18 and 23 stay silent, so all 64 events time out on them
+    within 64 cycles. The other links answer every event."""
+    case = StallCase("skip_63", 1010, "Skip of 63 and 64 timeouts in a row, on links of both ports")
+    case.write(0x004, m.TIMEOUT_MIN)
+    skipping = (0, 5, 8, 15)
+    silent = (2, 3, 18, 23)
+    timeline = Timeline()
+    ids = new_ids(case.rng, set(), 64)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + index, *pair)
+    for link in range(m.LINKS):
+        if link in silent:
+            continue
+        cycle = 2 + HEADER_DELAY
+        for index, pair in enumerate(ids):
+            if link in skipping and index < len(ids) - 1:
+                continue
+            cycle = max(cycle, 2 + index + HEADER_DELAY)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(1)))
+    timeline.extend(2 + len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD + 20)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=skipping + silent, kinds=(m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+def case_unit_16():
+    """16 triggers in one timeout unit. Link 0 answers the first 15 and sends 150 clusters at line rate for the last,
+    ending 16 cycles before that event's timeout window. Links 1 and 4 send unmatched 2-byte packets at line rate
+    from then on, while links 2 and 5 of the same ports let all 16 events time out. The other links answer all."""
+    case = StallCase("unit_16", 1111, "Timeouts of 16 events of one unit beside line-rate traffic")
+    case.write(0x004, m.TIMEOUT_MIN)
+    timeline = Timeline()
+    used = set()
+    ids = new_ids(case.rng, used, 16)
+    first = 16 * 4
+    for index, pair in enumerate(ids):
+        timeline.trigger(first + index, *pair)
+    last = first + len(ids) - 1
+    window = last + 16 * (case.model.timeout - 1) - m.TIMEOUT_GUARD
+    deadline = first + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD + len(ids)
+    unknown = new_ids(case.rng, used, 1)[0]
+
+    # link 0: the long packet of the last event ends 16 cycles before its window
+    cycle = first + HEADER_DELAY
+    for index, pair in enumerate(ids[:-1]):
+        cycle = max(cycle, first + index + HEADER_DELAY)
+        cycle = timeline.packet(0, cycle, m.link_bytes(m.header_word(*pair), []))
+    clusters = case.random_clusters(150)
+    start = window - 16 - 2 * (len(clusters) + 1) - 1
+    assert start > cycle
+    timeline.packet(0, start, m.link_bytes(m.header_word(*ids[-1]), clusters))
+
+    # links 1 and 4: their own events, then unmatched headers at line rate up to past the timeouts
+    for link in (1, 4):
+        cycle = first + HEADER_DELAY
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, first + index + HEADER_DELAY)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), []))
+        while cycle < deadline:
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*unknown), []))
+
+    for link in range(m.LINKS):
+        if link in (0, 1, 2, 4, 5):
+            continue
+        cycle = first + HEADER_DELAY
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, first + index + HEADER_DELAY)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(2)))
+    timeline.extend(deadline + 20)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=range(6), kinds=(m.PROTOCOL, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+def case_timeout_bit_5():
+    """Events 32 to 35, whose sequence numbers have bit 5 set, time out on links 1, 4, 14 and 21 while the other links
+    answer them. Those links then answer event 36, triggered after the four have timed out, so the counters tell a
+    timeout from a skip. The links' copy of the expiry pointer must carry bit 5 for this."""
+    case = StallCase("timeout_bit_5", 1212, "Timeouts at sequence numbers 32 to 35, then a header for event 36")
+    case.write(0x004, m.TIMEOUT_MIN)
+    late = (1, 4, 14, 21)
+    timeline = Timeline()
+    used = set()
+    ids = new_ids(case.rng, used, 36)
+    for index, pair in enumerate(ids):
+        trigger = 2 + 8 * index
+        timeline.trigger(trigger, *pair)
+        links = range(m.LINKS) if index < 32 else [link for link in range(m.LINKS) if link not in late]
+        answer(timeline, links, trigger + HEADER_DELAY, pair, case.random_clusters(1))
+    timeline.extend(2 + 8 * len(ids) + 16 * case.model.timeout + 40 + 2 * m.TIMEOUT_GUARD)
+    case.play(timeline)
+
+    timeline = Timeline()
+    pair = new_ids(case.rng, used, 1)[0]
+    timeline.trigger(2, *pair)
+    answer(timeline, range(m.LINKS), 2 + HEADER_DELAY, pair, case.random_clusters(2))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=late, kinds=(m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+def case_stale_entry():
+    """Events 0 to 63 pass on every link. Once event 64 is triggered, links 3 to 5 send the header of event 4 again
+    ahead of their header for 64. Entry 4 of the table still holds event 4 but is not pending, so the old header must
+    find no match, and event 64 must close on those links without a missing flag."""
+    case = StallCase("stale_entry", 1313, "Stale header: the ID of event 4 again on links 3 to 5 while event 64 pends")
+    used = set()
+    ids = new_ids(case.rng, used, 64)
+    sizes = [[1 for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+    timeline = Timeline()
+    pair = new_ids(case.rng, used, 1)[0]
+    timeline.trigger(2, *pair)
+    for link in range(m.LINKS):
+        cycle = 2 + HEADER_DELAY
+        if link in (3, 4, 5):
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[4]), case.random_clusters(2)))
+        timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(2)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(3, 4, 5), kinds=(m.PROTOCOL, m.SKIPPED))
+    case.finish()
+    return case
+
+
+CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
+         case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
+         case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry)
+
 
 
 def main():
