@@ -193,9 +193,12 @@ says so in the README's open items.
        a two-port SRAM (11.68 mm2), latches for the 64-entry stores (11.09 mm2, off the scan chains) and the expiry
        pointer once at the top (12.11 mm2). None meets the allocation and none is adopted, each for the reason in
        its run record. The two changes that move storage were reviewed first, cases C1 and C3 below. Release 1.1
-       adopts the reviewed changes of rows D2, D3 and D6 after the storage audit, for a die of 11.50 mm2; the event
-       stores and the header search (rows D1 and D4) are what keeps it over the allocation.
-     - runs ``area-1`` to ``area-5``, ``storage-audit`` and ``make-signoff-3``; the allocation stays open
+       adopts the reviewed changes of rows D2, D3 and D6 after the storage audit, for a die of 11.50 mm2. Release
+       1.2 adopts the second designs of rows D1 and D4 and the close FIFO of row D5, each modelled and reviewed
+       before its RTL (rows D1R and D4R), for a die of 8.67 mm2. The storage audit run again on that design finds
+       mostly storage that the function needs.
+     - runs ``area-1`` to ``area-6``, ``storage-audit``, ``storage-audit-2``, ``make-signoff-3`` and
+       ``make-signoff-4``; the allocation stays open
    * - C1-1
      - Event store in SRAM: with a flop in front of the macro, a close's record write and the trailer fetch's read of
        the same entry meet at one edge, whose result the IHP macro leaves undefined.

@@ -62,11 +62,32 @@ SRAM west of the first, with a 40 um channel for the first one's pins and read f
 of the east edge. The top routed clean and met timing after its ECO stage (+0.309 ns setup, +0.076 ns hold).
 
 The mean clock latency at the partition's registers, read on the ECO stage's database by ``make units-part``, is
-2.229 ns (2.106 to 2.346) against 2.05 ns at release 1.1's sign-off. The two figures are not taken the same way; the
-sign-off's figure for this layout is in run ``make-signoff-4``. With the link regions as a start for placement, link 0
+2.229 ns (2.106 to 2.346) against 2.05 ns at release 1.1's sign-off. The two figures are not taken the same way. With the link regions as a start for placement, link 0
 lies 85% over its own buffer, links 1 and 2 61% and 41%, and links 3 to 5 between 28% and 36%, since they drift west
 towards the reader and the trigger table.
 
-Not run here: the sign-off, equivalence, scan and the Murphi models on the layout (see ``make-signoff-4``).
+A sign-off run of this 160-row partition failed three checks. ``rtl`` stopped because the shared header search was
+merged into the working tree while the run read it, which says nothing of the layout. The other two were real:
+
+::
+
+   FAIL  placement    check_placement: region placement (2): g_link[0].u_link.u_buffer.rd_data[0]$_DFF_P_, ...
+   FAIL  electrical   slew/func/slow_1p08V_125C: 26 pins over; worst g_link[0].u_link.u_expander.entry1[3]$_DFF_PP0_/SCE
+                      3.462 ns (at most 2.507)
+
+On the shorter strip the middle of link 0's share put its buffer at x = 12.5 um, inside the 40 um fence of the west
+port flops, so two of its read flops stood in both regions. The buffers' shares now start east of that fence. The
+slew was on the scan enable of link 0's expander and did not recur in the next layout. Its cause was not found.
+
+The shared header search (run ``header-search-1``) then took the partition to 0.797 mm2 of cells with scan flops and
+155 rows. Its first placement stopped because the link regions left the shared units only the east end of the strip
+(132% of the rows there), so the search ports now start over their middle link and the shared units keep the width
+their cells need at 70%. That layout (commit ``4c6940a``) routed clean with +0.328 ns setup and +0.054 ns hold after
+the ECO stage, and a whole sign-off run of both levels on it passed every check but the recorded figures (and the
+top's ``levels``, which follows the partition's verdict), the die area and, without the extra bench, the top's
+mutants. Release 1.2 repeats it (run ``make-signoff-4``).
+
+Not run here: equivalence, scan and the Murphi models on the 160-row layout.
+
 ``SORT_WINDOW`` stays 4, the smallest value, because at 46,532 cells the partition is still over the 29,000 of
 the plan, and a larger window only adds cells.

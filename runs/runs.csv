@@ -46,3 +46,5 @@ part-place-11,clu_part,routed,0.163,0.0,0.065,75,0,
 part-place-12,clu_part,clock tree,0.281,0.0,0.050,,,1698108
 part-place-13,clu_part,clock tree,0.475,0.0,0.051,,,1699631
 area-6,clu_part,routed,0.114,0.0,0.057,76,0,1305516
+signoff-part-7,clu_part,sign-off,0.328,0.0,0.039,,0,862925
+signoff-top-6,clu_top,sign-off,0.431,0.0,0.060,,0,505407
