@@ -47,7 +47,14 @@ Release bars, hand-off and reference
 they came out::
 
    SIGNOFF PASS clu_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
-{{TOPRELEASE}}
+   SIGNOFF FAIL clu_top (not signed off): 29 passed; failed: mutants, goals; not applicable: frozen, rebuilt, faults
+
+The top fails on the die area and on its mutants. At a release only the locked bench counts, and it catches 22 of
+the 30 drawn over all modules (73.333%, at least 85), and 20 of 20 in control logic. The stall and reset bench
+catches four of the eight others (3 with ``long_fragments``, 7 with ``flag_wrap``, 9 with ``chip_order_far`` and 29
+with ``stale_entry``), and the testbench notes argue the other four (21, 25, 26 and 30). The survivors lie in the
+length path, the header search and the register block, whose new or rarely reached states the locked runs don't
+drive, and the locked bench can't change.
 
 ``make handoff`` on the same build wrote its 27 files and manifest in 28 s. The manifest is marked
 ``d6828d7+changes``, because the clone's ``runs/signoff.csv`` held the figures that ``--record`` had written. Every
@@ -72,7 +79,18 @@ hand-off (``make ref-sky130 trace-rtl trace-rtl-verilator trace-sky130 trace-ihp
 The kit's extra DRC rules ran on the same GDS with ``make signoff-extra-drc``, started once the GDS and the
 partition's sign-off report existed:
 
-{{EXTRA}}
+::
+
+   PASS  drc          3 of 3 items passed, 2323 s      (clu_part-extra, 862 rules, 0 markers)
+   PASS  drc          3 of 3 items passed, 651 s       (clu_top-extra, 862 rules, 0 markers)
+
+Every deck of the extra rules reported ``Number of DRC errors for maximum rule set: 0`` at both levels, and LVS
+passed in the same runs. The two runs took 2,979 s together, beside the release bars, against 3,864 s and 628 s on
+release 1.1's GDS (run ``extra-drc-1``), which matches the smaller partition. No marker needed a fix in the flow.
+The density rules were not run, because they belong to the chip's fill.
+
+CI (``.ci/run`` from a fresh clone of commit ``d88629c`` with an empty ``HOME``, whose code equals the release's)
+ended with ``CI PASS`` in 1,073 s, beside the release bars.
 
 Our own checks
 --------------
