@@ -77,6 +77,8 @@ def model(source):
     if len(kept) != len(KEPT):
         raise ValueError(f"found {len(kept)} of the {len(KEPT)} pins")
     body = text[:cell_start].replace("library (clu_part_func_slow)", "library (clu_part_bad)")
+    # The writer's own stamp names the layout tool, which only tools/ may name.
+    body = re.sub(r"^/\* generated-by: .*\*/\n", "", body, flags=re.M)
     return HEADER + body + cell[:first_pin] + "\n".join(kept) + "\n  }\n}\n"
 
 
