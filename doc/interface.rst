@@ -178,8 +178,9 @@ hit strip, and the union fits in 4 strips from A's first strip. The merged clust
 Each link's fragment buffer holds 256 words. A fragment with clusters takes two words besides its clusters, a length
 word and a trailer, and an empty fragment takes one. Words are kept free for the trailers of the link's events that
 are not closed yet: 64 less the link's closed fragments that have not been read out. A cluster is dropped when
-writing it would leave fewer free words than that (a fragment's first cluster takes two words, the other clusters
-one). ``DROPPED`` then increments and the fragment gets the *overflow* error. A buffer word is freed when its event
+writing it would leave fewer free words than that. The first cluster written into a fragment takes two words,
+because it also takes the length word, and every later one takes one, so after a dropped first cluster the next
+cluster needs two words. ``DROPPED`` then increments and the fragment gets the *overflow* error. A buffer word is freed when its event
 has been read out for the uplink. For example, with nothing read out, a link can hold 64 fragments of 2 clusters
 each (256 words), or one fragment of 191 clusters.
 
@@ -316,6 +317,11 @@ Requests that meet on one resource
      - All closes are taken. The partition reports the event once, when its last link has closed it.
    * - Two partition lanes, or several partitions, finish an event together
      - The event's clusters may leave in any interleaving between links, and the trailer follows all of them.
+   * - A link's packet arrives while an earlier event E of that link is being read out of its buffer
+     - E's words count as used for every packet that ends at the link's pins before E's last fragment has ended on
+       every link, and as free for every packet that starts after E's trailer slot has left on the uplink. Clusters
+       of packets in between may be kept or dropped. ``DROPPED`` always counts exactly the clusters lost, and exactly
+       the fragments that lost one get the overflow error.
    * - APB access while the core is in reset
      - It ends with ``apb_pslverr`` high and changes nothing. Read data are 0.
 

@@ -213,7 +213,8 @@ words (length word, clusters and trailer), and an empty fragment its trailer onl
 Each buffer keeps free words for the trailers of the link's events that are not closed yet. There are at most 64
 pending events, and each of the link's closed events still in the buffer has its trailer place already, so the writer
 keeps 64 words less the number of those closed events. A cluster is written only if that many words stay free after
-it (after two words for a fragment's first cluster), and otherwise dropped with the fragment flagged. The room left
+it (two words for the first cluster written into a fragment, which also takes the length word, so a fragment whose
+first cluster was dropped pays the two words at its next cluster), and otherwise dropped with the fragment flagged. The room left
 is kept in a register one cycle ahead, less the words of that cycle's cluster, so the write decision is one compare. The free-word
 count uses 9-bit write and release pointers, and the reader sends its count of released events with the release
 pointer. Both cross the strip and are seen three cycles late, which only keeps more words free, because each released event
