@@ -295,7 +295,8 @@ says so in the README's open items.
      - medium
      - The second stage sits in the link beside the buffer, and the cursor's request is loaded into it when the
        first stage holds no lane read, so the pins are driven by flops.
-     - all twelve bench runs; placed timing not run
+     - all twelve bench runs; routed partition of run ``make-signoff-4``: every read address pin is driven by a
+       second-stage flop through hold buffers only, setup +5.037 ns at worst (run ``path-figures-1``)
    * - D1R-4
      - The rule that a core reset must follow scan was not in the interface, and the design needs it because shift
        writes the buffers at random.
@@ -458,8 +459,9 @@ says so in the README's open items.
      - medium
      - Synthesis of the partition before and after (run ``header-search-1``): 7,065 cells, 234 registers and
        0.075 mm2 fewer, the ports' worst estimated path at -0.354 ns against a partition worst of -0.977 ns on a
-       writer path. Placement was not run.
-     - ``make synth-part``
+       writer path. After layout (run ``make-signoff-4``) the partition has 39,125 cells, and the ports' worst
+       setup paths are +0.880 ns (port 0) and +1.012 ns (port 1) against a partition worst of +0.328 ns.
+     - ``make synth-part``; the routed partition of run ``make-signoff-4`` (run ``path-figures-1``)
    * - D4R-11
      - The record said that six links send at most two headers a cycle.
      - low
