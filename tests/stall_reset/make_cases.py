@@ -84,6 +84,19 @@ def stream(case, timeline, ids, sizes, start=2, links=range(m.LINKS), lost=None)
     return timeline
 
 
+class Stretch:
+    """Cycles start to end of a timeline, to be played on their own, for a record between them."""
+
+    def __init__(self, timeline, start, end):
+        self.timeline = timeline
+        self.start = start
+        self.length = end - start
+        self.triggers = {cycle - start: pair for cycle, pair in timeline.triggers.items() if start <= cycle < end}
+
+    def lanes(self, cycle):
+        return self.timeline.lanes(self.start + cycle)
+
+
 def case_pending_from_60():
     """64 events pending from sequence number 60 while up_ready is low, so every link's close count passes 60 modulo
     64 a second time (after event 123) before event 60 has left. Two links skip events across sequence numbers 63
@@ -592,9 +605,47 @@ def case_stale_entry():
     return case
 
 
+def case_d1r1_streamed():
+    """Three rounds of 20 events, each with two links of partition 0 and two of partition 2 or 3 streamed. With
+    up_ready low those links send 60, 40, 30 and 20 clusters for the first four events, then packets of 1, 2 and 0
+    clusters in turn at line rate, and up_ready rises while these still arrive. The other links of the two partitions
+    send empty packets for the first two events, so the walker passes them. While a lane reads one of the long
+    fragments, the walker takes the link's length of the next event, and the link's cursor goes on with 4 to 11
+    closes waiting behind the word kept at the last close. Its buffer read then waits while the lane holds the read
+    port (design review row D1R-1). Every link of partition 0 is streamed in one of the rounds."""
+    case = StallCase("d1r1_streamed", 1414, "Streamed links that keep closing events while their lanes read")
+    rng = case.rng
+    used = set()
+    first = [60, 40, 30, 20]
+    rounds = ((0, 1, 12, 13), (2, 3, 20, 21), (4, 5, 16, 17))
+    for streamed in rounds:
+        ids = new_ids(rng, used, 20)
+        sizes = []
+        for link in range(m.LINKS):
+            if link in streamed:
+                sizes.append(first + [(1 + index) % 3 for index in range(len(ids) - len(first))])
+            elif link // 6 in {other // 6 for other in streamed}:
+                sizes.append([0, 0] + [rng.randrange(3) for _ in ids[2:]])
+            else:
+                sizes.append([rng.randrange(3) for _ in ids])
+            assert m.buffer_keeps(sizes[link], BUFFER_MARGIN), f"link {link} would reach the trailer reserve"
+
+        case.ready(0)
+        timeline = stream(case, Timeline(), ids, sizes)
+        timeline.extend(timeline.length + 8)
+        rise = 2 + HEADER_DELAY + 2 * (sum(first) + 1) + 60
+        case.play(Stretch(timeline, 0, rise))
+        case.ready(1)
+        case.play(Stretch(timeline, rise, timeline.length))
+        case.drain()
+    case.read(REG_EVENTS_SENT, 3 * 20)
+    case.finish()
+    return case
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
-         case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry)
+         case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
+         case_d1r1_streamed)
 
 
 
