@@ -642,10 +642,52 @@ def case_d1r1_streamed():
     case.finish()
     return case
 
+# Cycles from a trigger to the last byte of a header that must still match it, at every slot phase of a search port
+HEADER_DISTANCE_MIN = 2
+
+
+def near_headers(case, distance, events, used):
+    """Triggers 10 cycles apart, so the header's cycle takes each phase of the ports' three slots in turn, and every
+    link sends its header with the last byte `distance` cycles after the trigger, followed by 0 to 2 clusters."""
+    timeline = Timeline()
+    ids = new_ids(case.rng, used, events)
+    settle = m.TRIGGER_SETTLE
+    m.TRIGGER_SETTLE = distance
+    try:
+        for index, pair in enumerate(ids):
+            trigger = 4 + 10 * index
+            timeline.trigger(trigger, *pair)
+            for link in range(m.LINKS):
+                words = case.random_clusters(case.rng.randrange(3))
+                timeline.packet(link, trigger + distance - 1, m.link_bytes(m.header_word(*pair), words))
+        timeline.extend(timeline.length + 8)
+        case.play(timeline)
+    finally:
+        m.TRIGGER_SETTLE = settle
+
+
+def case_header_distance():
+    """Twelve events whose headers end exactly HEADER_DISTANCE_MIN cycles after their triggers on all 24 links, so each
+    link of both search ports in every partition meets each of the three slot phases four times (design review row
+    D4R-8). Then three ordinary events, and the counters read."""
+    case = StallCase("header_distance", 1515, "Headers at the shortest distance from their triggers, at every slot phase")
+    used = set()
+    near_headers(case, HEADER_DISTANCE_MIN, 12, used)
+    case.drain()
+    timeline = stream(case, Timeline(), new_ids(case.rng, used, 3), [[2, 1, 0]] * m.LINKS)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(0, 4, 8, 15, 19, 23), kinds=(m.PROTOCOL, m.SKIPPED, m.TIMEOUT))
+    case.read(REG_EVENTS_SENT, 15)
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
          case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
-         case_d1r1_streamed)
+         case_d1r1_streamed, case_header_distance)
 
 
 
