@@ -38,8 +38,8 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
-  "bench": {"top": "clu_tb", "files": ["tb/clu_tb.sv"], "inc": ["tb"], "data": ["tests/cases"], "seconds": 40,
-            "timescale": "1ns/1ps",
+  "bench": {"top": "clu_tb", "files": ["tb/clu_tb.sv"], "inc": ["tb"], "data": ["tests/cases", "tests/stall_reset"],
+            "seconds": 40, "timescale": "1ns/1ps",
             "plusargs": ["+test=workload", "+test=dr01", "+test=dr03", "+test=dr06", "+test=dr07",
                          "+test=dr08_burst", "+test=link_errors", "+test=apb_reset +seed=2", "+test=core_reset +seed=3",
                          "+test=both_resets +seed=4", "+test=registers +seed=5", "+test=up_ready +seed=6"]},

@@ -85,6 +85,9 @@ module clu_tb;
   real pclk_half;
   real pclk_shift;
 
+  // Set while a run plays the cases of tests/stall_reset, which drive the pins and judge the uplink themselves
+  bit model_replay;
+
   // A generator of our own keeps the stimulus the same in every simulator.
   logic [63:0] rng_state;
 
@@ -147,6 +150,7 @@ module clu_tb;
   `include "clu_tb_stimulus.sv"
   `include "clu_tb_apb.sv"
   `include "clu_tb_cases.sv"
+  `include "clu_tb_model_replay.sv"
   `include "clu_tb_runs.sv"
 
   // watchdog
@@ -197,6 +201,7 @@ module clu_tb;
     words_out = 0;
     watch_event = '1;
     case_active = 1'b0;
+    model_replay = 1'b0;
     apb_abort = 1'b0;
     apb_last_ended = 1'b0;
     apb_last_error = 1'b0;

@@ -330,6 +330,8 @@
 
   // one clock edge with the core out of reset
   function automatic void predict_step();
+    if (model_replay)
+      return;
     for (int l = 0; l < LINKS; l++)
       expire(l);
     if (trig_valid)

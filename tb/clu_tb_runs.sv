@@ -896,4 +896,5 @@
       default: fail($sformatf("unknown run %s", name));
     endcase
     Wait::drain();
+    ModelReplay::run_cases(name);
   endtask

@@ -10,7 +10,7 @@
   localparam logic [9:0] ITEM_NONE = '0;
 
   // inputs change half a cycle before the edge that samples them
-  always @(negedge clk) begin
+  always @(negedge clk) if (!model_replay) begin
     logic [9:0] item;
     for (int l = 0; l < LINKS; l++) begin
       if (tx_queue[l].size() > 0)

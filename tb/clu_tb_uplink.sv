@@ -155,6 +155,8 @@
   endfunction
 
   function automatic void uplink_step();
+    if (model_replay)
+      return;
     if (!reset_seen)
       return;
     if (core_edges <= RELEASE_EDGES) begin
