@@ -23,6 +23,7 @@ module clu_stall_reset_tb;
   localparam logic [3:0] OP_TRAILER = 4'h8;
   localparam logic [3:0] OP_READY = 4'h9;
   localparam logic [3:0] OP_RESET = 4'hA;
+  localparam logic [3:0] OP_SCAN = 4'hB;
   localparam logic [3:0] OP_END = 4'hF;
 
   localparam logic [1:0] SLOT_EMPTY = 2'b00;
@@ -181,6 +182,7 @@ module clu_stall_reset_tb;
   int unsigned release_edges;
   bit ready_1;
   bit ready_2;
+  bit scanning;
 
   function automatic void take_slot(input logic [31:0] slot);
     int l;
@@ -272,6 +274,7 @@ module clu_stall_reset_tb;
     cut_words = 0;
   endfunction
 
+  // From the first cycle of a scan burst to the core reset after it, the uplink is not judged.
   bit started = 1'b0;
 
   always @(posedge clk) begin
@@ -291,7 +294,7 @@ module clu_stall_reset_tb;
         fail("uplink is not silent while the core is in reset");
       ready_1 = 1'b0;
       ready_2 = 1'b0;
-    end else if (started) begin
+    end else if (started && !scanning) begin
       if (up_valid === 1'b1 && up_ready !== 1'b1 && !ready_1 && !ready_2)
         fail("up_valid high although up_ready was low for the last three cycles");
       ready_2 = ready_1;
@@ -381,6 +384,7 @@ module clu_stall_reset_tb;
   task automatic core_reset(input int unsigned length);
     @(negedge clk);
     rst_n = 1'b0;
+    scanning = 1'b0;
     up_ready = ready_level;
     trig_valid = 1'b0;
     link_valid = '0;
@@ -390,6 +394,51 @@ module clu_stall_reset_tb;
     rst_n = 1'b1;
     repeat (RELEASE_EDGES)
       @(negedge clk);
+  endtask
+
+  // Scan stimulus has a generator of its own with a fixed seed, the same as the main bench's model replay.
+  localparam logic [63:0] SCAN_SEED = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] scan_rng_state = SCAN_SEED;
+
+  function automatic logic [31:0] scan_word();
+    scan_rng_state ^= scan_rng_state << 13;
+    scan_rng_state ^= scan_rng_state >> 7;
+    scan_rng_state ^= scan_rng_state << 17;
+    return scan_rng_state[63:32];
+  endfunction
+
+  // Scan mode rises at one falling edge, scan_en is high from the next for the given cycles with every input
+  // at random, falls, and scan_mode falls one cycle later with the links silent. up_ready keeps its level.
+  task automatic scan_burst(input int unsigned length);
+    logic [31:0] word;
+    @(negedge clk);
+    scan_mode = 1'b1;
+    scanning = 1'b1;
+    repeat (length) begin
+      @(negedge clk);
+      scan_en = 1'b1;
+      scan_in[31:0] = scan_word();
+      word = scan_word();
+      scan_in[35:32] = word[3:0];
+      word = scan_word();
+      link_valid = word[LINKS-1:0];
+      word = scan_word();
+      link_k = word[LINKS-1:0];
+      for (int k = 0; k < LINKS / 4; k++)
+        link_data[32*k +: 32] = scan_word();
+      word = scan_word();
+      trig_valid = word[0];
+      trig_l0id = word[7:1];
+      trig_bcid = word[11:8];
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    @(negedge clk);
+    scan_mode = 1'b0;
+    scan_in = '0;
+    link_valid = '0;
+    trig_valid = 1'b0;
+    hold_mask = '0;
   endtask
 
   task automatic play();
@@ -415,11 +464,14 @@ module clu_stall_reset_tb;
         OP_DRAIN: wait_events(int'(word[31:0]));
         OP_READY: ready_level = word[0];
         OP_RESET: core_reset(int'(word[31:0]));
+        OP_SCAN: scan_burst(int'(word[31:0]));
         default: ;
       endcase
       if (word[255:252] == OP_END)
         break;
     end
+    if (scanning)
+      fail("a scan burst is not followed by a core reset");
     wait_events(segment_first[segment + 1] - segment_first[segment]);
     repeat (200)
       drive_idle(hold_mask);
@@ -471,6 +523,7 @@ module clu_stall_reset_tb;
     release_edges = 0;
     ready_1 = 1'b0;
     ready_2 = 1'b0;
+    scanning = 1'b0;
     if (!$value$plusargs("case=%s", path))
       path = "pending_from_60.mem";
     case_name = path;
