@@ -80,17 +80,3 @@ gds = "build/clu_top/clu_top.gds"
 # At this size the kit's extra rules run on one core for well over an hour, as at a release.
 [decks]
 extra_rules = false
-
-# Replay cases with up_ready stalls, core resets and long fragments, checked against the model's events
-[[extra_bench]]
-top = "clu_stall_reset_tb"
-files = ["tests/stall_reset/clu_stall_reset_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+case=tests/stall_reset/pending_from_60.mem", "+case=tests/stall_reset/reset_in_window.mem",
-    "+case=tests/stall_reset/chip_order_far.mem", "+case=tests/stall_reset/skip_25.mem",
-    "+case=tests/stall_reset/owed_trailers.mem", "+case=tests/stall_reset/close_fifo.mem",
-    "+case=tests/stall_reset/long_fragments.mem", "+case=tests/stall_reset/flag_wrap.mem",
-    "+case=tests/stall_reset/reset_in_search.mem", "+case=tests/stall_reset/silent_300.mem",
-    "+case=tests/stall_reset/bad_type.mem", "+case=tests/stall_reset/skip_63.mem",
-    "+case=tests/stall_reset/unit_16.mem", "+case=tests/stall_reset/timeout_bit_5.mem",
-    "+case=tests/stall_reset/stale_entry.mem"]

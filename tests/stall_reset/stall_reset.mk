@@ -1,15 +1,33 @@
 # Cases that drive up_ready and the core reset, in a bench of their own
 #
 # The bench is built as tb/bench.mk builds the locked one, with the same simulator, options and cell models, and it
-# runs the plusargs of its extra bench entry in signoff/clu_top.toml, from the project's root, as sign-off does.
-# For a run on a changed copy of the RTL, give stall_reset_sources and STALL_RESET_BUILD on the command line.
+# runs one case a run from the project's root. The main bench plays the same cases in its model replay mode, and
+# sign-off counts only that one. For a run on a changed copy of the RTL, give stall_reset_sources and
+# STALL_RESET_BUILD on the command line.
 
 STALL_RESET_BUILD ?= $(BENCH_BUILD)/stall_reset
 stall_reset_bench = tests/stall_reset/clu_stall_reset_tb.sv
 stall_reset_sources = $(shell $(bench_design) 'd["files"]')
 stall_reset_incdirs = $(shell $(bench_design) '["-I" + i for i in d["inc"]]')
-stall_reset_runs = python3 -c 'import tomllib; c = tomllib.load(open("signoff/clu_top.toml", "rb")); \
-	[print(p) for b in c["extra_bench"] if b["top"] == "clu_stall_reset_tb" for p in b["plusargs"]]'
+
+# plusargs of the runs, one case each
+stall_reset_plusargs = \
+	+case=tests/stall_reset/pending_from_60.mem \
+	+case=tests/stall_reset/reset_in_window.mem \
+	+case=tests/stall_reset/chip_order_far.mem \
+	+case=tests/stall_reset/skip_25.mem \
+	+case=tests/stall_reset/owed_trailers.mem \
+	+case=tests/stall_reset/close_fifo.mem \
+	+case=tests/stall_reset/long_fragments.mem \
+	+case=tests/stall_reset/flag_wrap.mem \
+	+case=tests/stall_reset/reset_in_search.mem \
+	+case=tests/stall_reset/silent_300.mem \
+	+case=tests/stall_reset/bad_type.mem \
+	+case=tests/stall_reset/skip_63.mem \
+	+case=tests/stall_reset/unit_16.mem \
+	+case=tests/stall_reset/timeout_bit_5.mem \
+	+case=tests/stall_reset/stale_entry.mem
+stall_reset_runs = printf '%s\n' $(stall_reset_plusargs)
 
 $(STALL_RESET_BUILD)/obj/Vstall: design.json $(stall_reset_sources) $(stall_reset_bench)
 	mkdir -p $(STALL_RESET_BUILD)
@@ -30,9 +48,17 @@ bench-stall-reset: $(STALL_RESET_BUILD)/obj/Vstall
 		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $$log; \
 		then printf '%-16s pass %6.1f s\n' "$$name" "$$seconds"; \
 		else printf '%-16s FAIL %6.1f s  %s\n' "$$name" "$$seconds" "$$(grep -m1 'BENCH FAIL\|%Error' $$log)"; failed=1; fi; \
-	done; [ $$runs -gt 0 ] || { echo "no extra bench runs in signoff/clu_top.toml"; failed=1; }; exit $$failed; }
+	done; [ $$runs -gt 0 ] || { echo "no stall and reset runs listed"; failed=1; }; exit $$failed; }
 
+# The committed cases against a fresh run of their generator. Every case file must also be listed above and in the
+# main bench's case table, so that no case runs in this bench alone.
 bench-stall-reset-check:
 	python3 tests/stall_reset/make_cases.py --check
+	@missing=0; for path in tests/stall_reset/*.mem; do name=$$(basename $$path .mem); \
+		$(stall_reset_runs) | grep -qx "+case=$$path" \
+		|| { echo "$$name: not in the plusargs of tests/stall_reset/stall_reset.mk"; missing=1; }; \
+		grep -q "^ *\"[a-z0-9_]*\", \"$$name\",\?$$" tb/clu_tb_model_replay.sv \
+		|| { echo "$$name: not in the case table of tb/clu_tb_model_replay.sv"; missing=1; }; \
+	done; exit $$missing
 
 .PHONY: bench-stall-reset bench-stall-reset-check
