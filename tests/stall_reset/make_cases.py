@@ -16,7 +16,9 @@ from make_cases import OP_CLUSTER, OP_DRAIN, OP_END, OP_HEADER, OP_TRAILER, Case
 
 OP_READY = 0x9
 OP_RESET = 0xA
+OP_SCAN = 0xB
 
+REG_TRIG_DROPPED = 0x008
 REG_PENDING = 0x00C
 REG_EVENTS_SENT = 0x010
 
@@ -50,6 +52,9 @@ class StallCase(Case):
                 self.word(OP_CLUSTER, slot)
             self.word(OP_TRAILER, slots[-1])
         self.listed += len(events)
+
+    def scan(self, cycles):
+        self.word(OP_SCAN, cycles)
 
     def reset(self, cycles, kept):
         """Core reset after the first `kept` events of the segment have left. Later events are cut."""
@@ -684,10 +689,69 @@ def case_header_distance():
     return case
 
 
+def case_scan_reset():
+    """Eight events pass and drain. With up_ready low, ten more follow, and links 0, 7, 14 and 21 stop inside their
+    packet of the last one, so the lanes, length queues, cursors and sort windows all hold something. A scan burst of
+    300 cycles with random inputs comes next, then the core reset that the interface asks for after scan. From a fresh
+    start, 12 events on every link follow, with links 3 and 17 missing event 5 and link 10 ending event 8 on an odd
+    byte, and the counters, TRIG_DROPPED, PENDING and EVENTS_SENT are read (design review row D1R-4)."""
+    case = StallCase("scan_reset", 1616, "Scan burst over held traffic, then a core reset and a fresh start")
+    rng = case.rng
+    used = set()
+    ids = new_ids(rng, used, 8)
+    timeline = stream(case, Timeline(), ids, [[rng.randrange(5) for _ in ids] for _ in range(m.LINKS)])
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+    # ten events held by the uplink, the last one open on four links
+    case.ready(0)
+    ids = new_ids(rng, used, 10)
+    stopped = (0, 7, 14, 21)
+    sizes = [[rng.randrange(1, 8) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids[:-1], sizes)
+    timeline.trigger(2 + TRIGGER_SPACING * 9, *ids[-1])
+    start = max(timeline.length, 2 + TRIGGER_SPACING * 9 + HEADER_DELAY)
+    for link in range(m.LINKS):
+        data = m.link_bytes(m.header_word(*ids[-1]), case.random_clusters(sizes[link][-1]))
+        if link in stopped:
+            end = timeline.packet(link, start, data[:5], idle=False)
+            timeline.silence(link, end, start + 40)
+        else:
+            timeline.packet(link, start, data)
+    timeline.extend(start + 40)
+    case.play(timeline)
+    case.scan(300)
+    case.reset(8, kept=8)
+
+    # fresh start
+    case.ready(1)
+    ids = new_ids(rng, set(), 12)
+    sizes = [[rng.randrange(6) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes, start=8, lost={3: {5}, 17: {5}}, links=[
+        link for link in range(m.LINKS) if link != 10])
+    cycle = 0
+    for index, pair in enumerate(ids):
+        cycle = max(cycle, 8 + TRIGGER_SPACING * index + HEADER_DELAY + 1)
+        data = m.link_bytes(m.header_word(*pair), case.random_clusters(sizes[10][index]))
+        if index == 8:
+            data.append(rng.randrange(256))
+        cycle = timeline.packet(10, cycle, data)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(0, 3, 7, 10, 14, 17, 21), kinds=(m.PROTOCOL, m.SKIPPED, m.TIMEOUT, m.DROPPED))
+    case.read(REG_TRIG_DROPPED, case.model.dropped)
+    case.read(REG_PENDING, 0)
+    case.read(REG_EVENTS_SENT, 12)
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
          case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
-         case_d1r1_streamed, case_header_distance)
+         case_d1r1_streamed, case_header_distance, case_scan_reset)
 
 
 
