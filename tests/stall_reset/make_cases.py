@@ -656,6 +656,9 @@ def near_headers(case, distance, events, used):
     link sends its header with the last byte `distance` cycles after the trigger, followed by 0 to 2 clusters."""
     timeline = Timeline()
     ids = new_ids(case.rng, used, events)
+
+    # The model takes a header within 16 cycles of its trigger as ambiguous, as the main bench's prediction does,
+    # so its limit is lowered to the design's minimum for this traffic only.
     settle = m.TRIGGER_SETTLE
     m.TRIGGER_SETTLE = distance
     try:
@@ -691,10 +694,12 @@ def case_header_distance():
 
 def case_scan_reset():
     """Eight events pass and drain. With up_ready low, ten more follow, and links 0, 7, 14 and 21 stop inside their
-    packet of the last one, so the lanes, length queues, cursors and sort windows all hold something. A scan burst of
-    300 cycles with random inputs comes next, then the core reset that the interface asks for after scan. From a fresh
-    start, 12 events on every link follow, with links 3 and 17 missing event 5 and link 10 ending event 8 on an odd
-    byte, and the counters, TRIG_DROPPED, PENDING and EVENTS_SENT are read (design review row D1R-4)."""
+    packet of the last one, so the lanes and length queues hold fragments that can't leave and four sort windows hold
+    a cluster. A scan burst of 300 cycles with random inputs comes next. With every clock gate open it leaves 64
+    events pending and TRIG_DROPPED and EVENTS_SENT counting at every edge. Then comes the core reset that the
+    interface asks for after scan, and from a fresh start 12 events on every link, with links 3 and 17 missing event
+    5 and link 10 ending event 8 on an odd byte. The counters, TRIG_DROPPED, PENDING and EVENTS_SENT are read at the
+    end (design review row D1R-4)."""
     case = StallCase("scan_reset", 1616, "Scan burst over held traffic, then a core reset and a fresh start")
     rng = case.rng
     used = set()
