@@ -647,6 +647,7 @@ def case_d1r1_streamed():
     case.finish()
     return case
 
+
 # Cycles from a trigger to the last byte of a header that must still match it, at every slot phase of a search port
 HEADER_DISTANCE_MIN = 2
 
@@ -678,7 +679,8 @@ def case_header_distance():
     """Twelve events whose headers end exactly HEADER_DISTANCE_MIN cycles after their triggers on all 24 links, so each
     link of both search ports in every partition meets each of the three slot phases four times (design review row
     D4R-8). Then three ordinary events, and the counters read."""
-    case = StallCase("header_distance", 1515, "Headers at the shortest distance from their triggers, at every slot phase")
+    case = StallCase("header_distance", 1515,
+                     "Headers at the shortest distance from their triggers, at every slot phase")
     used = set()
     near_headers(case, HEADER_DISTANCE_MIN, 12, used)
     case.drain()
