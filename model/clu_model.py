@@ -7,7 +7,8 @@ allows, and any link activity that could fall either side of a timeout raises
 Ambiguous, so a case that passes through the model has one outcome only.
 Buffer overflow and the 64-event limit depend on the uplink's timing and are
 left to the testbench (a trigger can be marked as dropped). The buffer's word
-count is given for case generators that must stay clear of overflow.
+count is given for case generators that must stay clear of overflow, and the
+drops of a fill for those that fill a buffer while nothing is read out.
 """
 
 import re
@@ -342,6 +343,19 @@ class Model:
         event.closed |= 1 << number
         link.head += 1
 
+    def overflow(self, events):
+        """Applies the buffer rule to these events, which every link wrote into an empty buffer with nothing read out
+        meanwhile: lost clusters are cut from the end of each fragment, which then has its flag set, and DROPPED
+        counts them."""
+        for number in range(LINKS):
+            kept = buffer_fill([len(event.clusters[number]) for event in events])
+            for event, count in zip(events, kept):
+                lost = len(event.clusters[number]) - count
+                if lost:
+                    del event.clusters[number][count:]
+                    event.flags |= 1 << number
+                    self.counters[number][DROPPED] = min(self.counters[number][DROPPED] + lost, 0xFFFF)
+
     # results
 
     def finished(self):
@@ -370,6 +384,29 @@ def buffer_keeps(sizes, margin=0):
             return False
         used += fragment_words(clusters)
     return True
+
+
+def buffer_fill(sizes):
+    """Clusters kept of each fragment when a link writes fragments of these cluster counts into an empty buffer and
+    none is read out meanwhile.
+
+    A cluster is written only if the room (192 words plus the closed fragments, less the words used) covers it. The
+    first cluster written into a fragment takes two words, because it also takes the length word, so after a dropped
+    first cluster the next one needs two as well. The room never grows during such a fill, so each fragment keeps a
+    leading part of its clusters."""
+    kept = []
+    used = 0
+    for closed, clusters in enumerate(sizes):
+        room = BUFFER_WORDS - TRAILER_RESERVE + closed - used
+        count = 0
+        for _ in range(clusters):
+            need = 1 if count else 2
+            if room >= need:
+                room -= need
+                count += 1
+        kept.append(count)
+        used += fragment_words(count)
+    return kept
 
 
 def link_bytes(header, clusters):

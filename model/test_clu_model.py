@@ -199,6 +199,34 @@ class Buffer(unittest.TestCase):
         self.assertTrue(m.buffer_keeps([2] * 64))
         self.assertFalse(m.buffer_keeps([2] * 63 + [3]))
 
+    def test_fill_to_the_rule(self):
+        # one fragment keeps 191 clusters, and the 63 empty ones behind it fill the buffer to 256 words
+        self.assertEqual(m.buffer_fill([240] + [0] * 63), [191] + [0] * 63)
+        # six clusters an event cost 7 words of room: 27 whole, then 2 of 6 in a room of 3
+        self.assertEqual(m.buffer_fill([6] * 64), [6] * 27 + [2] + [0] * 36)
+
+    def test_dropped_first_cluster(self):
+        # a room of 1 after 150 clusters and 20 single ones: the first cluster of the next fragment needs two words,
+        # and so does the second once the first is lost
+        self.assertEqual(m.buffer_fill([150] + [1] * 20 + [2]), [150] + [1] * 20 + [0])
+        sizes = [150] + [(index % 2) for index in range(1, 64)]
+        kept = m.buffer_fill(sizes)
+        self.assertEqual(sum(sizes) - sum(kept), 12)
+        self.assertEqual(sum(m.fragment_words(count) for count in kept), 255)
+
+    def test_overflow_flags_and_counts(self):
+        model = m.Model(sort_window=4)
+        for index in range(3):
+            model.events.append(m.Event(index, index, index, 0, 0))
+        model.events[0].clusters[5] = [m.Cluster(0, strip, 1) for strip in range(200)]
+        model.events[1].clusters[5] = [m.Cluster(0, 7, 1)]
+        model.overflow(model.events)
+        self.assertEqual(len(model.events[0].clusters[5]), 191)
+        self.assertEqual(model.events[0].clusters[5][-1].strip, 190)
+        self.assertEqual(model.events[1].clusters[5], [])
+        self.assertEqual([event.flags for event in model.events], [1 << 5, 1 << 5, 0])
+        self.assertEqual(model.counter(5, m.DROPPED), 10)
+
 
 if __name__ == "__main__":
     unittest.main()
