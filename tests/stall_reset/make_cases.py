@@ -592,9 +592,186 @@ def case_stale_entry():
     return case
 
 
+# Room rule
+
+ROOM_TIMEOUT = 255
+ROOM_HOLD = 30
+ROOM_LINKS = range(6)
+LAST_LINK = m.LINKS - 1
+REG_TRIG_DROPPED = 0x008
+
+
+class LimitModel(m.Model):
+    """The model, with a trigger given a third field set taken as dropped at the 64-event limit."""
+
+    def step(self, links=None, trigger=None, drop=False):
+        if trigger is not None and len(trigger) == 3:
+            drop = trigger[2]
+            trigger = trigger[:2]
+        super().step(links, trigger, drop)
+
+
+def room_ids(first, count):
+    """Trigger n of a segment has L0ID n mod 128 and BCID n mod 16."""
+    return [(index % 128, index % 16) for index in range(first, first + count)]
+
+
+def room_words(addresses):
+    """Clusters of chip 0 with pattern 0: strip = address, mask 0001, never merged, and rising addresses stay in
+    arrival order through the sort window."""
+    return [m.cluster_word(0, address, 0) for address in addresses]
+
+
+def release_last_link(case, ids):
+    """PENDING while the last link holds every event open, then its header-only packets back to back."""
+    case.read(REG_PENDING, len(ids))
+    timeline = Timeline()
+    cycle = 0
+    for pair in ids:
+        cycle = timeline.packet(LAST_LINK, cycle, m.link_bytes(m.header_word(*pair), []))
+    timeline.extend(cycle + 8)
+    case.play(timeline)
+
+
+def held_fill(case, addresses, count=64, triggered=0):
+    """count events, of which the first `triggered` already have their triggers, the rest back to back. Every link but
+    the last sends addresses(link, k) as the clusters of its k-th event at line rate, and the last link stays quiet
+    until ROOM_HOLD cycles after the others' last idle, so no event completes and nothing is read out while the
+    buffers fill. Returns the events, with the model's drops applied."""
+    first = len(case.model.events) - triggered
+    ids = room_ids(first, count)
+    timeline = Timeline()
+    for index in range(triggered, count):
+        timeline.trigger(2 + index - triggered, *ids[index])
+    end = 0
+    for link in range(LAST_LINK):
+        cycle = 0
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, 2 + max(index - triggered, 0) + HEADER_DELAY + link % 3)
+            words = room_words(addresses(link, index))
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
+        end = max(end, cycle)
+    timeline.extend(end + ROOM_HOLD)
+    case.play(timeline)
+    release_last_link(case, ids)
+    events = case.model.events[first:]
+    case.model.overflow(events)
+    return events
+
+
+def long_first(length, links=ROOM_LINKS):
+    """The given links send `length` clusters in the first event and header-only packets after it."""
+    return lambda link, index: range(length) if link in links and index == 0 else ()
+
+
+def case_room_mix64():
+    """Partition 0's buffers filled to the rule with nothing read out. On links 0 to 5, event 0 holds 150 clusters,
+    which leaves a room of 41, and the odd events of the 63 behind it hold one cluster (two words each). Events 1 to
+    39 keep theirs and leave a room of 1, and events 41 to 63 lose theirs, so each buffer ends at 255 words. Then 64
+    events pass through the buffers just freed."""
+    case = StallCase("room_mix64", 1414, "Room rule: 150 clusters, then one cluster every other event, 64 held")
+    case.write(0x004, ROOM_TIMEOUT)
+
+    def mix(link, index):
+        if link not in ROOM_LINKS:
+            return ()
+        return range(150) if index == 0 else range(index % 2)
+
+    events = held_fill(case, mix)
+    assert [len(event.clusters[0]) for event in events[39:42]] == [1, 0, 0]
+    case.drain()
+    case.read_counters(links=ROOM_LINKS, kinds=(m.DROPPED,))
+
+    timeline = Timeline()
+    ids = room_ids(len(case.model.events), 64)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + index, *pair)
+    for link in range(m.LINKS):
+        cycle = 0
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, 2 + index + HEADER_DELAY + link % 3)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), []))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read(REG_TRIG_DROPPED, 0)
+    case.read(REG_PENDING, 0)
+    case.finish()
+    return case
+
+
+def case_room_line6():
+    """Line-rate packets of 6 clusters on links 0 to 5 with the uplink stopped and the last link holding every event
+    open. Each event takes 7 words of room, so events 0 to 26 are whole, event 27 keeps 2 of its clusters in a room
+    of 3, and events 28 to 63 lose all of theirs. Four triggers at the 64-event limit are dropped, and their packets
+    on links 0 to 22 are discarded."""
+    case = StallCase("room_line6", 1515, "Room rule: line-rate packets of 6 clusters on partition 0, 64 held")
+    case.model = LimitModel()
+    case.write(0x004, ROOM_TIMEOUT)
+    case.ready(0)
+    ids = room_ids(0, 64)
+    late = room_ids(64, 4)
+    six = room_words(range(0, 96, 16))
+    timeline = Timeline()
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + index, *pair)
+    for index, pair in enumerate(late):
+        timeline.triggers[2 + len(ids) + index] = (*pair, True)
+    end = 0
+    for link in range(LAST_LINK):
+        cycle = 0
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, 2 + index + HEADER_DELAY + link % 3)
+            words = six if link in ROOM_LINKS else []
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
+        for pair in late:
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), six))
+        end = max(end, cycle)
+    timeline.extend(end + ROOM_HOLD)
+    case.play(timeline)
+    case.read(REG_TRIG_DROPPED, len(late))
+    release_last_link(case, ids)
+    case.model.overflow(case.model.events)
+    assert [len(event.clusters[0]) for event in case.model.events[26:29]] == [6, 2, 0]
+
+    timeline = Timeline()
+    timeline.extend(200)
+    case.play(timeline)
+    case.ready(1)
+    case.drain()
+    case.read_counters(links=ROOM_LINKS, kinds=(m.PROTOCOL, m.DROPPED))
+    case.read_counters(links=(6, 22), kinds=(m.PROTOCOL,))
+    case.read(REG_TRIG_DROPPED, len(late))
+    case.finish()
+    return case
+
+
+def case_room_first_drop():
+    """After 150 clusters and 20 events of one cluster, links 0 to 5 have a room of 1. Event 21 brings 2 clusters. The
+    first needs two words and is dropped, and the second is then the first to be written into the fragment and needs
+    two words as well, so both are lost."""
+    case = StallCase("room_first_drop", 1818, "Room rule: both clusters of a fragment lost in a room of 1")
+    case.write(0x004, ROOM_TIMEOUT)
+
+    def clusters(link, index):
+        if link not in ROOM_LINKS or index > 21:
+            return ()
+        if index == 0:
+            return range(150)
+        return (0, 16) if index == 21 else (0,)
+
+    events = held_fill(case, clusters)
+    assert events[21].clusters[0] == [] and events[21].flags & 1
+    case.drain()
+    case.read_counters(links=ROOM_LINKS, kinds=(m.DROPPED,))
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
-         case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry)
+         case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
+         case_room_mix64, case_room_line6, case_room_first_drop)
 
 
 
