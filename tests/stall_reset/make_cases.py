@@ -598,6 +598,7 @@ ROOM_TIMEOUT = 255
 ROOM_HOLD = 30
 ROOM_LINKS = range(6)
 LAST_LINK = m.LINKS - 1
+EMPTY_SPACING = 7
 REG_TRIG_DROPPED = 0x008
 
 
@@ -620,6 +621,21 @@ def room_words(addresses):
     """Clusters of chip 0 with pattern 0: strip = address, mask 0001, never merged, and rising addresses stay in
     arrival order through the sort window."""
     return [m.cluster_word(0, address, 0) for address in addresses]
+
+
+def empty_events(case, count):
+    """Triggers 7 cycles apart, about the rate at which empty events leave, with a header-only packet on every link,
+    then a drain. The released count reaches the writers long before the last trailer leaves, and the next cluster
+    comes 20 cycles after the next trigger."""
+    first = len(case.model.events)
+    timeline = Timeline()
+    for index, pair in enumerate(room_ids(first, count)):
+        trigger = 2 + EMPTY_SPACING * index
+        timeline.trigger(trigger, *pair)
+        answer(timeline, range(m.LINKS), trigger + HEADER_DELAY, pair)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
 
 
 def release_last_link(case, ids):
@@ -746,6 +762,71 @@ def case_room_line6():
     return case
 
 
+def case_room_fill():
+    """A fragment of 240 clusters with header-only events behind it, at released counts 0 (links 3 to 5, 32 events),
+    32 (links 0 to 2, 64 events) and 255 (links 0 to 5, 32 events, after 159 empty events). Each keeps 191 clusters
+    and loses 49, and the 64 events at count 32 end each buffer at 256 words. A writer that took a wrong released
+    count would see its own closed fragments as still held and keep more. The uplink carries at most 2 clusters a
+    cycle and an event takes about 7 cycles to leave, so the fills use half the links or half the events."""
+    case = StallCase("room_fill", 1616, "Room rule: 240 clusters on partition 0 at released counts 0, 32 and 255")
+    case.write(0x004, ROOM_TIMEOUT)
+    held_fill(case, long_first(240, range(3, 6)), count=32)
+    case.drain()
+    held_fill(case, long_first(240, range(3)))
+    case.drain()
+    empty_events(case, 255 - len(case.model.events))
+    held_fill(case, long_first(240), count=32)
+    case.drain()
+    case.read_counters(links=ROOM_LINKS, kinds=(m.DROPPED,))
+    case.finish()
+    return case
+
+
+def case_room_reset():
+    """Core resets while links 0 to 5 drop clusters at line rate, one every 2 cycles, with closes waiting at every
+    cursor behind a full length queue and released counts behind, at four phases one cycle apart. Each segment first passes some events, so the
+    released count is not 0 at the reset, and reads link 1's DROPPED after the previous reset. Then a fill from a
+    fresh start, with the first trigger in the first cycle the core takes."""
+    case = StallCase("room_reset", 1717, "Room rule: core resets while clusters are dropped, then a fill")
+    rng = case.rng
+    for phase in range(4):
+        empty_events(case, 5 + phase)
+        if phase:
+            case.read(0xA00 + 0x10 * 1 + 4 * m.DROPPED, 0)
+        passed = len(case.model.events)
+
+        # Links 0 to 5 send 8 header-only packets and then 240 clusters, which lose their last 49 at the pins from
+        # about cycle 430 to 530. The others send 0 to 3 clusters an event, and the last link none.
+        timeline = Timeline()
+        ids = room_ids(passed, 64)
+        for index, pair in enumerate(ids):
+            timeline.trigger(2 + index, *pair)
+        for link in range(LAST_LINK):
+            cycle = 0
+            for index, pair in enumerate(ids):
+                cycle = max(cycle, 2 + index + HEADER_DELAY + link % 3)
+                if link in ROOM_LINKS:
+                    words = room_words(range(240) if index == 8 else ())
+                else:
+                    words = room_words(sorted(rng.sample(range(256), rng.randrange(4))))
+                cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
+        cut = 482 + phase
+        timeline.bytes = {key: value for key, value in timeline.bytes.items() if key[0] < cut}
+        timeline.length = cut
+        case.play(timeline)
+        case.reset(4, kept=passed)
+
+    timeline = Timeline()
+    timeline.trigger(0, *room_ids(0, 1)[0])
+    case.play(timeline)
+    case.write(0x004, ROOM_TIMEOUT)
+    held_fill(case, long_first(240), triggered=1)
+    case.drain()
+    case.read_counters(links=ROOM_LINKS, kinds=(m.DROPPED,))
+    case.finish()
+    return case
+
+
 def case_room_first_drop():
     """After 150 clusters and 20 events of one cluster, links 0 to 5 have a room of 1. Event 21 brings 2 clusters. The
     first needs two words and is dropped, and the second is then the first to be written into the fragment and needs
@@ -771,7 +852,7 @@ def case_room_first_drop():
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
          case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
-         case_room_mix64, case_room_line6, case_room_first_drop)
+         case_room_mix64, case_room_line6, case_room_fill, case_room_reset, case_room_first_drop)
 
 
 
