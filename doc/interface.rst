@@ -133,6 +133,11 @@ Each link keeps a pointer to its oldest pending event (its *head*). For each pac
    packet has started or not, and ``TIMEOUT`` increments once for every such event. If its packet is arriving, the
    rest of it is discarded.
 
+A header can match an event only if its last byte comes at least 2 cycles after the cycle in which the event's
+trigger was given. A header that ends earlier may find no pending event, depending on the cycle, and is then
+discarded as unmatched (``PROTOCOL`` increments). Its event is later closed as missing by the link's next header or
+by the timeout.
+
 So every link closes exactly one fragment per accepted trigger, in trigger order, and no event stays open for longer
 than the timeout. The timeout is ``TIMEOUT`` units of 16 cycles. An event whose trigger arrived in 16-cycle unit u is
 timed out once the unit counter reaches u + ``TIMEOUT``, so its fragment closes between 16(``TIMEOUT``-1) and

@@ -149,7 +149,10 @@ number of entries that were open at that moment, and every open bit is cleared i
 then gives, in order, each closed fragment's entries and then its close. An early pop (a cluster arriving when all
 ``SORT_WINDOW`` entries are full) sends the head out first. The output is one item a cycle and is held only in the
 cycle after the merge takes a close that flushes a cluster, so the window cannot overfill with older entries: a
-closed fragment drains at one a cycle while a new one fills at most one every 2 cycles.
+closed fragment drains at one a cycle while a new one fills at most one every 2 cycles. The sorter drops a cluster
+only if it meets a full window in a cycle in which the output is held. It then marks its own fragment's close with the
+overflow error and pulses its drop output, which the writer adds to ``DROPPED``. No bench run or case reaches such a
+drop.
 
 The FIFO's depth comes from the worst case, a full window whose close is followed by timeouts one a cycle. The window
 drains one entry a cycle and the merge holds the sorter's output for one cycle to flush its cluster ahead of the
@@ -243,6 +246,12 @@ pointer in every cycle, so the base of a link that stays silent for many trigger
 The links take the pointer 3 cycles after the port, through a delay line shared by the partition, so every timeout close
 that a link makes while its search is in flight is of an event before the pointer that the search saw. The round trip
 from the header word to the result is 3 to 5 cycles, within the ID check's hold.
+A trigger reaches the port's copy of the trigger count through six flops: the trigger port, the status table's init,
+the broadcast, the table's port register, the count and the port's copy. The table entry itself is written one cycle
+before that copy. A header reaches the compare through the link's pin and line registers, the receiver's word register
+and the port's header stage, after a wait of 0 to 2 cycles for its slot. The compare therefore counts the event when
+the header's last byte comes 2 cycles after the trigger, or 1 or 0 cycles after it when the port waits 1 or 2 cycles
+for the slot. The interface asks for 2 cycles, which covers every phase.
 
 ``clu_part_done`` keeps an error store of 64 x 6 bits, indexed by sequence number, and a pulse count a link. A
 report writes the close's flag into the link's column from its first entry up to, not including, its end entry, in
