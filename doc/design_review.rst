@@ -6,7 +6,8 @@ concrete cases through it and reported each fault with its failing case. A secon
 R2-1 to R2-5. The storage redesign of release 1.1 (REV-5) was reviewed the same way before its RTL was written, by
 one reviewer with only the requirements, the specification and the proposed change (rows D1 to D6 and G1). The
 second length design and the second design of the shared header search were reviewed the same way, each with its
-model (rows D1R-1 to D1R-10 and D4R-1 to D4R-11). The rows
+model (rows D1R-1 to D1R-10 and D4R-1 to D4R-11). The writer's room rule, changed after that review, was reviewed
+the same way afterwards, with the reviewer's own harness around the writer (rows D1R-11 to D1R-20). The rows
 below keep each finding, the fix now in :doc:`spec` (or why there is none) and the test or run
 that covers it. Runs named ``test=...`` are testbench runs (``tb/README.rst``). A row whose cover has not passed yet
 says so in the README's open items.
@@ -276,7 +277,9 @@ says so in the README's open items.
        the walker waits for a length inside an event (seen to fire on a mover slowed to one length in 32 cycles).
      - ``test=dr03`` (192 clusters in 98 uplink cycles, bound 98, as before), ``test=workload`` (1.9794 clusters a
        cycle), the walker check silent in all twelve runs, the replay cases and the stall cases (run
-       ``length-path-1``). The review's case of streamed links that keep taking packets is not in the bench.
+       ``length-path-1``). Replay case ``d1r1_streamed`` gives the review's case: on every streamed link the
+       cursor's buffer read waits 11 to 25 cycles behind a lane read with 4 to 11 closes waiting, and the walker
+       check stays silent.
    * - D1R-2
      - With one trailer word for every pending event kept free, the length words cut the room for clusters: 128
        words when all 64 pending events hold clusters, and ``test=dr08_burst`` (24 events of 8 clusters on every
@@ -303,14 +306,21 @@ says so in the README's open items.
      - medium
      - The interface (Resets) and the specification (Clocks, resets and modes) require a core reset after scan
        before any trigger or link byte. The buffers' enables are not gated with ``scan_en``.
-     - the length path model's reset in any state over stale words; no scan-then-reset simulation was run
+     - the length path model's reset in any state over stale words; replay case ``scan_reset`` (a scan burst of 300
+       cycles over held traffic, then the core reset and a fresh start with counter and register reads). In RTL
+       simulation the burst opens every clock gate and drives random inputs, but the chains exist only in the
+       netlist, so shift itself is not simulated, and the sign-off's netlist runs hold ``scan_en`` at 0.
    * - D1R-5
      - The done unit's range write must wrap from entry 63 to 0 and write all 64 entries for a close of 64.
      - medium
      - The link reports the first entry and the entry after the last, modulo 64. Equal entries mean a close of 64,
        which writes all 64, and a first entry above the end wraps. The specification states both.
      - ``pending_from_60`` (links 8 and 20 skip across sequence numbers 63 and 64), ``test=link_errors`` (24 wrapped
-       ranges, replay of a model case), ``test=dr08_burst`` (12). No run gives a close of 64 (63 at most).
+       ranges, replay of a model case), ``test=dr08_burst`` (12). No stimulus can give a close of 64: a skip closes
+       at most 63 events (the ID check takes the skip in 6 bits), a timeout run holds at most 3 (row D4R-6), and the
+       sorter's join of two closes needs a full close FIFO (row D5). A display over all replay cases saw no close
+       above 63. The branch for equal entries is therefore never used, and a change to it passes every run. Only a
+       bench around ``clu_part_done`` could reach it.
    * - D1R-6
      - The trailer is only a placeholder, and the specification's trailer and event store text no longer holds.
      - low
@@ -341,8 +351,96 @@ says so in the README's open items.
      - Reports and ``evt_go`` come later, and each link sends more bits east.
      - low
      - Each link now sends a report (valid, two 6-bit entries, flag) and a close pulse east, and the reader sends an
-       8-bit released-event count west with the release pointer. The latency was not measured.
-     - timing and routing at partition placement, not run
+       8-bit released-event count west with the release pointer. In the routed partition of run
+       ``make-signoff-4`` the released counts have +2.943 ns of setup slack and the reports into the done unit
+       +1.002 ns (run ``path-figures-1``).
+     - the routed partition of run ``make-signoff-4`` (run ``path-figures-1``); ``test=workload`` and ``test=dr03``
+       keep their rate figures (1.9794 clusters a cycle, 192 clusters in 98 uplink cycles)
+   * - D1R-11
+     - Room rule review: 64 pending events of 0 or 1 cluster with the buffer filled to the rule. Worked case: event 0
+       of 150 clusters, then one cluster in every odd event. A close of n adds n words and n held events, so it
+       leaves the room as it is. Events 1 to 39 keep their cluster, 41 to 63 lose it, and the buffer ends at 255
+       words with every trailer in place.
+     - none
+     - The rule keeps 192 words plus the held events less the used words at 0 or more, and the held events are at
+       most 64, so the used words stay at most 256.
+     - replay case ``room_mix64`` (``DROPPED`` 12, flags on events 41 to 63, then 64 more events with
+       ``TRIG_DROPPED`` 0); the reviewer's harness around the writer
+   * - D1R-12
+     - A burst at line rate on all six links of a partition with nothing read out: events 0 to 26 whole, event 27
+       keeps two clusters, 28 to 63 lose all, and each buffer ends at exactly 256 words. A freed word is written no
+       earlier than 3 cycles after its last read reaches the buffer.
+     - none
+     - A release only raises the room, and the path from the release to the write has five registers.
+     - replay case ``room_line6`` (``up_ready`` low, ``DROPPED`` 220 on each of links 0 to 5, four triggers at the
+       64-event limit dropped)
+   * - D1R-13
+     - The interface freed a word "when its event has been read out for the uplink", which the ports don't show.
+       With ``up_ready`` low events still drain into the output FIFO, so the clusters dropped during a read-out
+       depend on FIFO depths that the interface doesn't give.
+     - medium
+     - The interface (Requests that meet on one resource) now states the window in which a packet's clusters may be
+       kept or dropped, and that ``DROPPED`` and the overflow error stay exact.
+     - interface text; every replay case that fills a buffer holds the last link back, so nothing is read out during
+       the fill and the model gives the drops exactly
+   * - D1R-14
+     - The released count wraps at 8 bits while the writer's copy is 3 cycles old. The held count (close count less
+       released count) is the true count plus at most 3, so it lies between 0 and 67, never wraps and never goes
+       negative. A late copy only lowers the room.
+     - none
+     - Holds while the pointer and the count take the same register stages. Retiming one of them alone would break
+       it.
+     - replay case ``room_fill`` (fills at released counts 0, 32 and 255); the reviewer's model of the counts
+   * - D1R-15
+     - With bit 5 of the writer's copy of the released count stuck at 0 (partition mutant 2 of release 1.2), the
+       writer is less cautious: once 32 events have been released a fragment keeps 223 clusters instead of 191, and
+       later trailers overwrite it. No run filled a buffer to the rule with that bit set.
+     - medium (a gap in the tests, the RTL is right)
+     - Fills to the rule at released counts 0, 32 and 255, which change the room for every stuck bit of both counts.
+     - replay case ``room_fill``, which fails on that mutant (``link 0: event 32 cluster 80820000, expected
+       80000200``) and on bit 4 of the reader's ``released_line`` stuck at 0
+   * - D1R-16
+     - A core reset with closes in flight: room, released count, release pointer, close count and write pointer all
+       reset to consistent values, asynchronously, and no count crosses the reset.
+     - none
+     - The writer leaves reset one edge after the reader, when the reader has nothing to release.
+     - replay case ``room_reset`` (four resets while links 0 to 5 drop clusters, then a fill from a fresh start:
+       191 clusters kept, ``DROPPED`` 49), which also fails with the writer's drop count without reset
+   * - D1R-17
+     - The interface said that a fragment's first cluster takes two words. The RTL charges them to the first cluster
+       written, so after a dropped first cluster the next one needs two as well, and a model written from the text
+       would keep it.
+     - low
+     - The interface (Clusters) and the specification now say "the first cluster written into a fragment". The
+       reference model follows the RTL.
+     - replay case ``room_first_drop`` (both clusters of event 21 dropped, ``DROPPED`` 2); a version of it written
+       from the old wording fails on the RTL
+   * - D1R-18
+     - The ``!room[9]`` term of the writer's free test can never change the result, because the room never goes
+       negative.
+     - none
+     - Kept as a guard. A mutant that removes it is equivalent.
+     - none possible
+   * - D1R-19
+     - The reader adds one to the released count for any release of a link in a cycle. Two releases of one link in
+       one cycle would leave it one short, and an empty release passing a fragment still being read would free its
+       words early.
+     - none
+     - A reading of the reader: a lane loads the next event's fragments only when both lanes are free after that
+       cycle, so the two lanes never hold one link together; an empty release waits while a lane or the ready
+       queue holds its link; and a lane's final read is always one it issues.
+     - reading of ``clu_frag_reader``; replay cases ``d1r1_streamed`` and ``room_fill`` stream and release every
+       link of partition 0 and fill to the rule afterwards
+   * - D1R-20
+     - The reviewer, who read only the writer, found that a sorter drop is counted in ``DROPPED`` but never sets the
+       overflow error, and that the writer's 2-bit carry of drops could lose counts when both sources drop close
+       together.
+     - none
+     - A reading of the sorter: its overflow register marks its own fragment's close with the overflow error. The
+       sorter drops only when a cluster meets a full window while its output is held, which the specification now
+       states; clusters come at most one every 2 cycles, so the carry holds at most one count. No run reaches a
+       sorter drop (coverage).
+     - reading of ``clu_sorter`` and ``clu_frag_writer``; no test reaches the drop
    * - D2-1
      - Expiry unit at the top and a status word without tags: the done flags would leave the status table.
      - medium
@@ -447,8 +545,13 @@ says so in the README's open items.
    * - D4R-8
      - Whether a header that follows its trigger closely matches depends on the slot phase.
      - low
-     - Not done. The bench keeps headers 16 cycles or more after their trigger.
-     - not covered
+     - The shortest distance at which a header still matches is 2 cycles from the trigger to the header's last
+       byte in the slot phase in which the port takes the request at once (1 and 0 cycles in the other two). The
+       interface (Link processing rules) now states 2 cycles, and the specification derives it from the flops of
+       both paths. The model and the bench keep their own margin of 16 cycles elsewhere.
+     - replay case ``header_distance`` (every link of every partition at every slot phase, 4 times each, at 2
+       cycles). It fails with the port's copy of the trigger count one register later, which no other case
+       notices.
    * - D4R-9
      - The writer paragraph did not list the later events of a timeout run among the events of a close of n.
      - low
