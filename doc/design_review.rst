@@ -437,9 +437,11 @@ says so in the README's open items.
        together.
      - none
      - A reading of the sorter: its overflow register marks its own fragment's close with the overflow error. The
-       sorter drops only when a cluster meets a full window while its output is held, which the specification now
-       states; clusters come at most one every 2 cycles, so the carry holds at most one count. No run reaches a
-       sorter drop (coverage).
+       sorter drops only when a cluster meets a full window in the one cycle its output is held after a close that
+       flushes a cluster, which the specification now states, so it drops at most once a close. The writer drops at
+       most one cluster a cycle, and only while a window drains (up to ``SORT_WINDOW`` + 1 cycles) does it get one
+       every cycle, so the carry's backlog stays at 2 or less against its limit of 3. This is a reading, not a
+       proof, and no run reaches a sorter drop (coverage).
      - reading of ``clu_sorter`` and ``clu_frag_writer``; no test reaches the drop
    * - D2-1
      - Expiry unit at the top and a status word without tags: the done flags would leave the status table.
