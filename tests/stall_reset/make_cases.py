@@ -16,7 +16,9 @@ from make_cases import OP_CLUSTER, OP_DRAIN, OP_END, OP_HEADER, OP_TRAILER, Case
 
 OP_READY = 0x9
 OP_RESET = 0xA
+OP_SCAN = 0xB
 
+REG_TRIG_DROPPED = 0x008
 REG_PENDING = 0x00C
 REG_EVENTS_SENT = 0x010
 
@@ -51,6 +53,9 @@ class StallCase(Case):
             self.word(OP_TRAILER, slots[-1])
         self.listed += len(events)
 
+    def scan(self, cycles):
+        self.word(OP_SCAN, cycles)
+
     def reset(self, cycles, kept):
         """Core reset after the first `kept` events of the segment have left. Later events are cut."""
         self.expected(self.model.events[:kept])
@@ -82,6 +87,19 @@ def stream(case, timeline, ids, sizes, start=2, links=range(m.LINKS), lost=None)
             words = case.random_clusters(sizes[link][index], edge=0.2, repeat=0.2)
             cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
     return timeline
+
+
+class Stretch:
+    """Cycles start to end of a timeline, to be played on their own, for a record between them."""
+
+    def __init__(self, timeline, start, end):
+        self.timeline = timeline
+        self.start = start
+        self.length = end - start
+        self.triggers = {cycle - start: pair for cycle, pair in timeline.triggers.items() if start <= cycle < end}
+
+    def lanes(self, cycle):
+        return self.timeline.lanes(self.start + cycle)
 
 
 def case_pending_from_60():
@@ -592,9 +610,148 @@ def case_stale_entry():
     return case
 
 
+def case_d1r1_streamed():
+    """Three rounds of 20 events, each with two links of partition 0 and two of partition 2 or 3 streamed. With
+    up_ready low those links send 60, 40, 30 and 20 clusters for the first four events, then packets of 1, 2 and 0
+    clusters in turn at line rate, and up_ready rises while these still arrive. The other links of the two partitions
+    send empty packets for the first two events, so the walker passes them. While a lane reads one of the long
+    fragments, the walker takes the link's length of the next event, and the link's cursor goes on with 4 to 11
+    closes waiting behind the word kept at the last close. Its buffer read then waits while the lane holds the read
+    port (design review row D1R-1). Every link of partition 0 is streamed in one of the rounds."""
+    case = StallCase("d1r1_streamed", 1414, "Streamed links that keep closing events while their lanes read")
+    rng = case.rng
+    used = set()
+    first = [60, 40, 30, 20]
+    rounds = ((0, 1, 12, 13), (2, 3, 20, 21), (4, 5, 16, 17))
+    for streamed in rounds:
+        ids = new_ids(rng, used, 20)
+        sizes = []
+        for link in range(m.LINKS):
+            if link in streamed:
+                sizes.append(first + [(1 + index) % 3 for index in range(len(ids) - len(first))])
+            elif link // 6 in {other // 6 for other in streamed}:
+                sizes.append([0, 0] + [rng.randrange(3) for _ in ids[2:]])
+            else:
+                sizes.append([rng.randrange(3) for _ in ids])
+            assert m.buffer_keeps(sizes[link], BUFFER_MARGIN), f"link {link} would reach the trailer reserve"
+
+        case.ready(0)
+        timeline = stream(case, Timeline(), ids, sizes)
+        timeline.extend(timeline.length + 8)
+        rise = 2 + HEADER_DELAY + 2 * (sum(first) + 1) + 60
+        case.play(Stretch(timeline, 0, rise))
+        case.ready(1)
+        case.play(Stretch(timeline, rise, timeline.length))
+        case.drain()
+    case.read(REG_EVENTS_SENT, 3 * 20)
+    case.finish()
+    return case
+
+# Cycles from a trigger to the last byte of a header that must still match it, at every slot phase of a search port
+HEADER_DISTANCE_MIN = 2
+
+
+def near_headers(case, distance, events, used):
+    """Triggers 10 cycles apart, so the header's cycle takes each phase of the ports' three slots in turn, and every
+    link sends its header with the last byte `distance` cycles after the trigger, followed by 0 to 2 clusters."""
+    timeline = Timeline()
+    ids = new_ids(case.rng, used, events)
+    settle = m.TRIGGER_SETTLE
+    m.TRIGGER_SETTLE = distance
+    try:
+        for index, pair in enumerate(ids):
+            trigger = 4 + 10 * index
+            timeline.trigger(trigger, *pair)
+            for link in range(m.LINKS):
+                words = case.random_clusters(case.rng.randrange(3))
+                timeline.packet(link, trigger + distance - 1, m.link_bytes(m.header_word(*pair), words))
+        timeline.extend(timeline.length + 8)
+        case.play(timeline)
+    finally:
+        m.TRIGGER_SETTLE = settle
+
+
+def case_header_distance():
+    """Twelve events whose headers end exactly HEADER_DISTANCE_MIN cycles after their triggers on all 24 links, so each
+    link of both search ports in every partition meets each of the three slot phases four times (design review row
+    D4R-8). Then three ordinary events, and the counters read."""
+    case = StallCase("header_distance", 1515, "Headers at the shortest distance from their triggers, at every slot phase")
+    used = set()
+    near_headers(case, HEADER_DISTANCE_MIN, 12, used)
+    case.drain()
+    timeline = stream(case, Timeline(), new_ids(case.rng, used, 3), [[2, 1, 0]] * m.LINKS)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(0, 4, 8, 15, 19, 23), kinds=(m.PROTOCOL, m.SKIPPED, m.TIMEOUT))
+    case.read(REG_EVENTS_SENT, 15)
+    case.finish()
+    return case
+
+
+def case_scan_reset():
+    """Eight events pass and drain. With up_ready low, ten more follow, and links 0, 7, 14 and 21 stop inside their
+    packet of the last one, so the lanes, length queues, cursors and sort windows all hold something. A scan burst of
+    300 cycles with random inputs comes next, then the core reset that the interface asks for after scan. From a fresh
+    start, 12 events on every link follow, with links 3 and 17 missing event 5 and link 10 ending event 8 on an odd
+    byte, and the counters, TRIG_DROPPED, PENDING and EVENTS_SENT are read (design review row D1R-4)."""
+    case = StallCase("scan_reset", 1616, "Scan burst over held traffic, then a core reset and a fresh start")
+    rng = case.rng
+    used = set()
+    ids = new_ids(rng, used, 8)
+    timeline = stream(case, Timeline(), ids, [[rng.randrange(5) for _ in ids] for _ in range(m.LINKS)])
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+    # ten events held by the uplink, the last one open on four links
+    case.ready(0)
+    ids = new_ids(rng, used, 10)
+    stopped = (0, 7, 14, 21)
+    sizes = [[rng.randrange(1, 8) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids[:-1], sizes)
+    timeline.trigger(2 + TRIGGER_SPACING * 9, *ids[-1])
+    start = max(timeline.length, 2 + TRIGGER_SPACING * 9 + HEADER_DELAY)
+    for link in range(m.LINKS):
+        data = m.link_bytes(m.header_word(*ids[-1]), case.random_clusters(sizes[link][-1]))
+        if link in stopped:
+            end = timeline.packet(link, start, data[:5], idle=False)
+            timeline.silence(link, end, start + 40)
+        else:
+            timeline.packet(link, start, data)
+    timeline.extend(start + 40)
+    case.play(timeline)
+    case.scan(300)
+    case.reset(8, kept=8)
+
+    # fresh start
+    case.ready(1)
+    ids = new_ids(rng, set(), 12)
+    sizes = [[rng.randrange(6) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes, start=8, lost={3: {5}, 17: {5}}, links=[
+        link for link in range(m.LINKS) if link != 10])
+    cycle = 0
+    for index, pair in enumerate(ids):
+        cycle = max(cycle, 8 + TRIGGER_SPACING * index + HEADER_DELAY + 1)
+        data = m.link_bytes(m.header_word(*pair), case.random_clusters(sizes[10][index]))
+        if index == 8:
+            data.append(rng.randrange(256))
+        cycle = timeline.packet(10, cycle, data)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(0, 3, 7, 10, 14, 17, 21), kinds=(m.PROTOCOL, m.SKIPPED, m.TIMEOUT, m.DROPPED))
+    case.read(REG_TRIG_DROPPED, case.model.dropped)
+    case.read(REG_PENDING, 0)
+    case.read(REG_EVENTS_SENT, 12)
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
-         case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry)
+         case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
+         case_d1r1_streamed, case_header_distance, case_scan_reset)
 
 
 
