@@ -11,6 +11,7 @@
   string replay_table [$] = '{
     "dr01", "close_fifo",
     "dr03", "long_fragments",
+    "dr03", "d1r1_streamed",
     "dr06", "stale_entry",
     "dr06", "flag_wrap",
     "dr07", "unit_16",
@@ -20,7 +21,9 @@
     "dr08_burst", "owed_trailers",
     "link_errors", "bad_type",
     "link_errors", "timeout_bit_5",
+    "link_errors", "header_distance",
     "core_reset", "reset_in_window",
+    "core_reset", "scan_reset",
     "both_resets", "reset_in_search",
     "registers", "chip_order_far",
     "up_ready", "pending_from_60"

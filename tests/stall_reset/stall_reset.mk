@@ -26,7 +26,10 @@ stall_reset_plusargs = \
 	+case=tests/stall_reset/skip_63.mem \
 	+case=tests/stall_reset/unit_16.mem \
 	+case=tests/stall_reset/timeout_bit_5.mem \
-	+case=tests/stall_reset/stale_entry.mem
+	+case=tests/stall_reset/stale_entry.mem \
+	+case=tests/stall_reset/d1r1_streamed.mem \
+	+case=tests/stall_reset/header_distance.mem \
+	+case=tests/stall_reset/scan_reset.mem
 stall_reset_runs = printf '%s\n' $(stall_reset_plusargs)
 
 $(STALL_RESET_BUILD)/obj/Vstall: design.json $(stall_reset_sources) $(stall_reset_bench)
