@@ -14,6 +14,8 @@
     "dr03", "d1r1_streamed",
     "dr06", "stale_entry",
     "dr06", "flag_wrap",
+    "dr06", "room_fill",
+    "dr06", "room_mix64",
     "dr07", "unit_16",
     "dr07", "silent_300",
     "dr08_burst", "skip_25",
@@ -25,8 +27,11 @@
     "core_reset", "reset_in_window",
     "core_reset", "scan_reset",
     "both_resets", "reset_in_search",
+    "both_resets", "room_reset",
     "registers", "chip_order_far",
-    "up_ready", "pending_from_60"
+    "registers", "room_first_drop",
+    "up_ready", "pending_from_60",
+    "up_ready", "room_line6"
   };
 
   // expected events, and the first event of each segment

@@ -29,7 +29,12 @@ stall_reset_plusargs = \
 	+case=tests/stall_reset/stale_entry.mem \
 	+case=tests/stall_reset/d1r1_streamed.mem \
 	+case=tests/stall_reset/header_distance.mem \
-	+case=tests/stall_reset/scan_reset.mem
+	+case=tests/stall_reset/scan_reset.mem \
+	+case=tests/stall_reset/room_mix64.mem \
+	+case=tests/stall_reset/room_line6.mem \
+	+case=tests/stall_reset/room_first_drop.mem \
+	+case=tests/stall_reset/room_fill.mem \
+	+case=tests/stall_reset/room_reset.mem
 stall_reset_runs = printf '%s\n' $(stall_reset_plusargs)
 
 $(STALL_RESET_BUILD)/obj/Vstall: design.json $(stall_reset_sources) $(stall_reset_bench)
