@@ -1011,11 +1011,108 @@ def case_room_first_drop():
     return case
 
 
+# Partition survivors
+# Raw clusters (chip, address, pattern) of each event, sent in this order on every link of partition 0. With the
+# reset chip order, chips 0 to 7 are row 0 and chips 8 to 15 row 1, slot chip % 8.
+MERGE_EVENTS = (
+    ((0, 254, 1), (1, 0, 0)),
+    ((2, 253, 0), (3, 0, 1)),
+    ((4, 255, 0), (5, 0, 3)),
+    ((0, 255, 0), (9, 0, 0)),
+    ((6, 40, 2), (0, 255, 0)),
+    ((1, 0, 0), (3, 10, 2)),
+    ((6, 254, 1), (7, 1, 0), (7, 3, 0)),
+    ((2, 254, 0), (3, 0, 0), (3, 1, 0)),
+    ((8, 255, 0), (1, 0, 0), (9, 0, 2)),
+)
+
+
+def case_merge_boundary():
+    """Clusters that meet across a chip boundary on partition 0, so the merge rule is tested at its offsets, held masks,
+    rows and the first cluster after a close."""
+    case = StallCase("merge_boundary", 1801, "Merge: clusters across chip boundaries on links 0 to 5")
+    ids = new_ids(case.rng, set(), len(MERGE_EVENTS) + 4)
+    timeline = Timeline()
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + TRIGGER_SPACING * index, *pair)
+    for link in range(m.LINKS):
+        cycle = 0
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, 2 + TRIGGER_SPACING * index + HEADER_DELAY + link % 3)
+            if link >= 6:
+                words = case.random_clusters(case.rng.randrange(3))
+            elif index < len(MERGE_EVENTS):
+                words = [m.cluster_word(*cluster) for cluster in MERGE_EVENTS[index]]
+            else:
+                words = case.random_clusters(6, edge=0.5)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.finish()
+    return case
+
+
+def case_wrap_first_hit():
+    """Links 0 to 5 pass events 0 to 59, then skip to event 70 or 71, whose entry (6 or 7) is the only hit while
+    the search starts at entry 60, so the first hit is taken from entry 0 on."""
+    case = StallCase("wrap_first_hit", 1802, "Search: the only hit at entries 6 and 7 with the search from entry 60")
+    rng = case.rng
+    used = set()
+    ids = new_ids(rng, used, 60)
+    sizes = [[rng.randrange(2) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+    ids = new_ids(rng, used, 14)
+    sizes = [[rng.randrange(1, 4) for _ in ids] for _ in range(m.LINKS)]
+    lost = {link: set(range(10 + link % 2)) for link in range(6)}
+    timeline = stream(case, Timeline(), ids, sizes, lost=lost)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=range(6), kinds=(m.SKIPPED,))
+    case.finish()
+    return case
+
+
+def case_chip_order_near():
+    """Chip-order writes to links 0 to 5 with bits 1 and 2 of every value set, read back, then traffic from chips 10
+    to 12 through the new tables."""
+    case = StallCase("chip_order_near", 1803, "Chip order: writes and reads of entries 10 to 12 on links 0 to 5")
+    used = set()
+    for link in range(6):
+        for chip in (10, 11, 12):
+            case.write(0x400 + 0x40 * link + 4 * chip, case.rng.randrange(32) | 0x6)
+    for link in range(6):
+        for chip in (10, 11, 12):
+            case.read(0x400 + 0x40 * link + 4 * chip, case.model.chip_order[link][chip])
+    timeline = Timeline()
+    ids = new_ids(case.rng, used, 4)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + TRIGGER_SPACING * index, *pair)
+    for link in range(m.LINKS):
+        cycle = 0
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, 2 + TRIGGER_SPACING * index + HEADER_DELAY + link % 3)
+            words = [m.cluster_word(10 + (index + k) % 3, case.rng.randrange(256), case.rng.randrange(8))
+                     for k in range(6)]
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
          case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
          case_d1r1_streamed, case_header_distance, case_scan_reset,
-         case_room_mix64, case_room_line6, case_room_fill, case_room_reset, case_room_first_drop)
+         case_room_mix64, case_room_line6, case_room_fill, case_room_reset, case_room_first_drop,
+         case_merge_boundary, case_wrap_first_hit, case_chip_order_near)
 
 
 
