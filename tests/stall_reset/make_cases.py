@@ -1031,7 +1031,7 @@ def case_merge_boundary():
     """Clusters that meet across a chip boundary on partition 0, so the merge rule is tested at its offsets, held masks,
     rows and the first cluster after a close."""
     case = StallCase("merge_boundary", 1801, "Merge: clusters across chip boundaries on links 0 to 5")
-    ids = new_ids(case.rng, set(), len(MERGE_EVENTS) + 4)
+    ids = new_ids(case.rng, set(), len(MERGE_EVENTS) + 40)
     timeline = Timeline()
     for index, pair in enumerate(ids):
         timeline.trigger(2 + TRIGGER_SPACING * index, *pair)
