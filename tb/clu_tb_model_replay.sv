@@ -10,6 +10,7 @@
   // Run and case, a pair a line, played in this order after the run's own part
   string replay_table [$] = '{
     "dr01", "close_fifo",
+    "dr01", "merge_boundary",
     "dr03", "long_fragments",
     "dr03", "d1r1_streamed",
     "dr06", "stale_entry",
@@ -24,12 +25,14 @@
     "link_errors", "bad_type",
     "link_errors", "timeout_bit_5",
     "link_errors", "header_distance",
+    "link_errors", "wrap_first_hit",
     "core_reset", "reset_in_window",
     "core_reset", "scan_reset",
     "both_resets", "reset_in_search",
     "both_resets", "room_reset",
     "registers", "chip_order_far",
     "registers", "room_first_drop",
+    "registers", "chip_order_near",
     "up_ready", "pending_from_60",
     "up_ready", "room_line6"
   };
