@@ -1011,11 +1011,139 @@ def case_room_first_drop():
     return case
 
 
+# Top survivors
+
+STALE_SPACING = 24
+DROP_LINKS = (2, 8, 14, 20)
+ORDER_LINKS = (5, 11, 17, 23)
+MERGE_SPACING = 40
+UNIT_TIMEOUT_CYCLES = m.UNIT_CYCLES * m.TIMEOUT_MIN
+
+
+def case_stale_headers():
+    """64 events, 24 cycles apart. Every link answers each event and then sends its header once more with one byte
+    behind it. The search start then stands one past the entry of the stale ID, at every entry of the table, and the
+    stale header must find no match. Its packet ends with an odd byte before the discard reaches the receiver, and
+    that end must not count a second protocol error."""
+    case = StallCase("stale_headers", 2020, "Stale header after every match, with an odd byte at its end")
+    ids = new_ids(case.rng, set(), 64)
+    timeline = Timeline()
+    for index, pair in enumerate(ids):
+        trigger = 2 + STALE_SPACING * index
+        timeline.trigger(trigger, *pair)
+        for link in range(m.LINKS):
+            cycle = trigger + HEADER_DELAY + link % 3
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(1)))
+            timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), []) + [0x5A])
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(kinds=(m.PROTOCOL, m.SKIPPED))
+    case.finish()
+    return case
+
+
+def case_chip_order_all():
+    """All 16 chip-order entries of the last link of every partition written with random values, about half of them
+    reversed. Then 6 events of 20 random clusters on every link, so those links see every chip, and reversed chips
+    with every pattern. A lost write shows in the clusters, which take about 35 cycles less per entry than a read."""
+    case = StallCase("chip_order_all", 2323, "Chip order: all 16 entries of links 5, 11, 17 and 23, then traffic")
+    for link in ORDER_LINKS:
+        for chip in range(16):
+            case.write(0x400 + 0x40 * link + 4 * chip, case.rng.randrange(32))
+    skip_traffic(case, 6, 0, 20, set())
+    case.finish()
+    return case
+
+
+def case_last_timeout():
+    """The last trigger of a burst times out on links 1, 10, 13 and 22 while nothing else is triggered, once at entry 1
+    of the table and once at entry 34. Its stamp must stay as it was written, so the event times out one TIMEOUT
+    after its trigger and the drain ends."""
+    case = StallCase("last_timeout", 2424, "Timeout of the last trigger of a burst, at entries 1 and 34")
+    case.write(0x004, m.TIMEOUT_MIN)
+    silent = (1, 10, 13, 22)
+    used = set()
+    for count in (2, 33):
+        timeline = Timeline()
+        ids = new_ids(case.rng, used, count)
+        for index, pair in enumerate(ids):
+            trigger = 2 + TRIGGER_SPACING * index
+            timeline.trigger(trigger, *pair)
+            last = index == count - 1
+            links = [link for link in range(m.LINKS) if not (last and link in silent)]
+            answer(timeline, links, trigger + HEADER_DELAY + 4 * index, pair, case.random_clusters(1))
+        timeline.extend(2 + TRIGGER_SPACING * count + UNIT_TIMEOUT_CYCLES + 80)
+        case.play(timeline)
+        case.drain()
+    case.read_counters(links=silent, kinds=(m.TIMEOUT,))
+    case.finish()
+    return case
+
+
+def case_merge_edges():
+    """Pairs of clusters that touch across a chip boundary on every link, the first near the chip's last strip and the
+    second on strip 0 of the next chip, 1 to 3 strips apart. The first takes every pattern, and the second one
+    pattern of each width (1 to 4 strips), because the bench's case memory can't hold every pattern pair on all
+    links. Each event carries 8 pairs, one at each boundary of chips 0 to 7 and 8 to 15 with the reset chip order,
+    so 12 events hold every combination once."""
+    case = StallCase("merge_edges", 2525, "Merge: boundary pairs of every offset, pattern and width on every link")
+    combos = [(offset, first, second) for offset in (1, 2, 3) for first in range(8) for second in (0, 1, 2, 4)]
+    ids = new_ids(case.rng, set(), len(combos) // 8)
+    timeline = Timeline()
+    for index, pair in enumerate(ids):
+        trigger = 2 + MERGE_SPACING * index
+        timeline.trigger(trigger, *pair)
+        words = []
+        for boundary, (offset, first, second) in enumerate(combos[8 * index:8 * index + 8]):
+            chip = 2 * (boundary % 4) + 8 * (boundary // 4)
+            words.append(m.cluster_word(chip, 256 - offset, first))
+            words.append(m.cluster_word(chip + 1, 0, second))
+        answer(timeline, range(m.LINKS), trigger + HEADER_DELAY, pair, words)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.finish()
+    return case
+
+
+def case_room_far():
+    """The fill of room_fill at released count 0 on links 6 to 22, so the writers of partitions 1 to 3 meet the room
+    rule too. Each keeps 191 of its 240 clusters."""
+    case = StallCase("room_far", 2121, "Room rule: 240 clusters on partitions 1 to 3 at released count 0")
+    case.write(0x004, ROOM_TIMEOUT)
+    far = range(6, LAST_LINK)
+    held_fill(case, long_first(240, far), count=32)
+    case.drain()
+    case.read_counters(links=far, kinds=(m.DROPPED,))
+    case.finish()
+    return case
+
+
+def case_drop_1024():
+    """Link 2 of every partition sends 1240 clusters in one event while the last link holds it open. It keeps 191,
+    so DROPPED passes 1024 and ends at 1049, and bit 10 of the count is set while it still counts."""
+    case = StallCase("drop_1024", 2222, "DROPPED past 1024 on link 2 of every partition")
+    case.write(0x004, ROOM_TIMEOUT)
+
+    def long_drop(link, index):
+        if link in DROP_LINKS and index == 0:
+            return [address % 256 for address in range(1240)]
+        return ()
+
+    held_fill(case, long_drop, count=4)
+    case.drain()
+    case.read_counters(links=DROP_LINKS, kinds=(m.DROPPED,))
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
          case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
          case_d1r1_streamed, case_header_distance, case_scan_reset,
-         case_room_mix64, case_room_line6, case_room_fill, case_room_reset, case_room_first_drop)
+         case_room_mix64, case_room_line6, case_room_fill, case_room_reset, case_room_first_drop,
+         case_stale_headers, case_chip_order_all, case_last_timeout, case_merge_edges, case_room_far, case_drop_1024)
 
 
 
