@@ -10,6 +10,7 @@
   // Run and case, a pair a line, played in this order after the run's own part
   string replay_table [$] = '{
     "dr01", "close_fifo",
+    "dr01", "merge_edges",
     "dr03", "long_fragments",
     "dr03", "d1r1_streamed",
     "dr06", "stale_entry",
@@ -18,20 +19,25 @@
     "dr06", "room_mix64",
     "dr07", "unit_16",
     "dr07", "silent_300",
+    "dr07", "last_timeout",
     "dr08_burst", "skip_25",
     "dr08_burst", "skip_63",
     "dr08_burst", "owed_trailers",
     "link_errors", "bad_type",
     "link_errors", "timeout_bit_5",
     "link_errors", "header_distance",
+    "link_errors", "stale_headers",
+    "apb_reset", "drop_1024",
     "core_reset", "reset_in_window",
     "core_reset", "scan_reset",
     "both_resets", "reset_in_search",
     "both_resets", "room_reset",
     "registers", "chip_order_far",
     "registers", "room_first_drop",
+    "registers", "chip_order_all",
     "up_ready", "pending_from_60",
-    "up_ready", "room_line6"
+    "up_ready", "room_line6",
+    "up_ready", "room_far"
   };
 
   // expected events, and the first event of each segment

@@ -34,7 +34,13 @@ stall_reset_plusargs = \
 	+case=tests/stall_reset/room_line6.mem \
 	+case=tests/stall_reset/room_first_drop.mem \
 	+case=tests/stall_reset/room_fill.mem \
-	+case=tests/stall_reset/room_reset.mem
+	+case=tests/stall_reset/room_reset.mem \
+	+case=tests/stall_reset/stale_headers.mem \
+	+case=tests/stall_reset/chip_order_all.mem \
+	+case=tests/stall_reset/last_timeout.mem \
+	+case=tests/stall_reset/merge_edges.mem \
+	+case=tests/stall_reset/room_far.mem \
+	+case=tests/stall_reset/drop_1024.mem
 stall_reset_runs = printf '%s\n' $(stall_reset_plusargs)
 
 $(STALL_RESET_BUILD)/obj/Vstall: design.json $(stall_reset_sources) $(stall_reset_bench)
