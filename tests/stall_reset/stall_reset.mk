@@ -37,7 +37,13 @@ stall_reset_plusargs = \
 	+case=tests/stall_reset/room_reset.mem \
 	+case=tests/stall_reset/merge_boundary.mem \
 	+case=tests/stall_reset/wrap_first_hit.mem \
-	+case=tests/stall_reset/chip_order_near.mem
+	+case=tests/stall_reset/chip_order_near.mem \
+	+case=tests/stall_reset/stale_headers.mem \
+	+case=tests/stall_reset/chip_order_all.mem \
+	+case=tests/stall_reset/last_timeout.mem \
+	+case=tests/stall_reset/merge_edges.mem \
+	+case=tests/stall_reset/room_far.mem \
+	+case=tests/stall_reset/drop_1024.mem
 stall_reset_runs = printf '%s\n' $(stall_reset_plusargs)
 
 $(STALL_RESET_BUILD)/obj/Vstall: design.json $(stall_reset_sources) $(stall_reset_bench)
