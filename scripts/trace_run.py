@@ -13,6 +13,7 @@ import time
 HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "trace_uplink.sv")
 RECORD = re.compile(r"^UPLINK (\d+) ([01xz]) ([0-9a-fxz]{16})$")
 END = re.compile(r"^UPLINK END (\d+)$")
+SCAN = re.compile(r"^UPLINK SCAN (\d+) (\d+)$")
 
 
 def run_name(plusargs):
@@ -82,6 +83,7 @@ def main():
 
         # trace records, and the bench's own verdict
         records = []
+        windows = []
         end = None
         unparsed = []
         for line in lines:
@@ -91,6 +93,8 @@ def main():
                     records.append(match.groups())
                 elif END.match(line):
                     end = int(END.match(line).group(1))
+                elif SCAN.match(line):
+                    windows.append(SCAN.match(line).groups())
                 else:
                     unparsed.append(line)
         verdict = [line for line in lines if line.startswith("BENCH ")]
@@ -111,6 +115,8 @@ def main():
 
         with open(trace, "w") as handle:
             handle.write(f"# build {args.build} run {plusargs}\n")
+            for start, stop in windows:
+                handle.write(f"# scan burst: cycles {start} to {stop} not traced\n")
             for cycle, valid, data in records:
                 handle.write(f"{cycle} {valid} {data}\n")
             handle.write(f"end {end if end is not None else 'missing'}\n")
