@@ -1017,6 +1017,7 @@ STALE_SPACING = 24
 DROP_LINKS = (2, 8, 14, 20)
 ORDER_LINKS = (5, 11, 17, 23)
 MERGE_SPACING = 40
+LATE_SPACING = 40
 UNIT_TIMEOUT_CYCLES = m.UNIT_CYCLES * m.TIMEOUT_MIN
 
 
@@ -1107,6 +1108,33 @@ def case_merge_edges():
     return case
 
 
+def case_stream_late():
+    """Events in pairs. In the first of a pair the first link of one partition sends 30 clusters, and in the second its
+    last link sends 3, while every other link sends headers only. The reader walks to the last link before that
+    fragment's reads start, so its words are still on the way when the packer retires the first event, and the
+    other partitions have already finished the second. The partition changes with each pair."""
+    case = StallCase("stream_late", 2828, "Stream FIFOs: a partition's words arriving after the previous event retires")
+    ids = new_ids(case.rng, set(), 32)
+    sizes = [[0] * len(ids) for _ in range(m.LINKS)]
+    for index in range(len(ids)):
+        part = (index // 2) % 4
+        sizes[6 * part + 5 * (index % 2)][index] = 3 if index % 2 else 30
+    timeline = Timeline()
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + LATE_SPACING * index, *pair)
+    for link in range(m.LINKS):
+        cycle = 0
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, 2 + LATE_SPACING * index + HEADER_DELAY + link % 3)
+            words = case.random_clusters(sizes[link][index])
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.finish()
+    return case
+
+
 def case_room_far():
     """The fill of room_fill at released count 0 on links 6 to 22, so the writers of partitions 1 to 3 meet the room
     rule too. Each keeps 191 of its 240 clusters."""
@@ -1143,7 +1171,8 @@ CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_
          case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
          case_d1r1_streamed, case_header_distance, case_scan_reset,
          case_room_mix64, case_room_line6, case_room_fill, case_room_reset, case_room_first_drop,
-         case_stale_headers, case_chip_order_all, case_last_timeout, case_merge_edges, case_room_far, case_drop_1024)
+         case_stale_headers, case_chip_order_all, case_last_timeout, case_merge_edges, case_room_far, case_drop_1024,
+         case_stream_late)
 
 
 
