@@ -1017,6 +1017,7 @@ STALE_SPACING = 24
 DROP_LINKS = (2, 8, 14, 20)
 ORDER_LINKS = (5, 11, 17, 23)
 MERGE_SPACING = 40
+LANE_SPACING = 100
 LATE_SPACING = 40
 UNIT_TIMEOUT_CYCLES = m.UNIT_CYCLES * m.TIMEOUT_MIN
 
@@ -1135,6 +1136,27 @@ def case_stream_late():
     return case
 
 
+def case_lane_late():
+    """Single events far apart, so the packer waits in the body for the lanes. Partition 3 sends 2 clusters on link 18
+    and 20 on link 19, which its reader finds first, and partition 0 sends 5 on each of links 4 and 5, which its
+    reader finds 4 cycles later. The packer takes lanes 6 and 7 until lane 6 runs dry, and then meets lanes 0, 1 and
+    7 with words while lanes 2 to 6 have none."""
+    case = StallCase("lane_late", 2929, "Packer: lanes 0, 1 and 7 current while lanes 2 to 6 are not")
+    ids = new_ids(case.rng, set(), 16)
+    sizes = {4: 5, 5: 5, 18: 2, 19: 20}
+    timeline = Timeline()
+    for index, pair in enumerate(ids):
+        trigger = 2 + LANE_SPACING * index
+        timeline.trigger(trigger, *pair)
+        for link in range(m.LINKS):
+            answer(timeline, (link,), trigger + HEADER_DELAY, pair, case.random_clusters(sizes.get(link, 0)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.finish()
+    return case
+
+
 def case_room_far():
     """The fill of room_fill at released count 0 on links 6 to 22, so the writers of partitions 1 to 3 meet the room
     rule too. Each keeps 191 of its 240 clusters."""
@@ -1172,7 +1194,7 @@ CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_
          case_d1r1_streamed, case_header_distance, case_scan_reset,
          case_room_mix64, case_room_line6, case_room_fill, case_room_reset, case_room_first_drop,
          case_stale_headers, case_chip_order_all, case_last_timeout, case_merge_edges, case_room_far, case_drop_1024,
-         case_stream_late)
+         case_stream_late, case_lane_late)
 
 
 
