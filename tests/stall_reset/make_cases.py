@@ -1048,7 +1048,8 @@ def case_stale_headers():
 def case_chip_order_all():
     """All 16 chip-order entries of the last link of every partition written with random values, about half of them
     reversed. Then 6 events of 20 random clusters on every link, so those links see every chip, and reversed chips
-    with every pattern. A lost write shows in the clusters, which take about 35 cycles less per entry than a read."""
+    with every pattern. Each access takes about 35 cycles, so the entries are not read back, and a lost write shows in
+    the clusters alone."""
     case = StallCase("chip_order_all", 2323, "Chip order: all 16 entries of links 5, 11, 17 and 23, then traffic")
     for link in ORDER_LINKS:
         for chip in range(16):
