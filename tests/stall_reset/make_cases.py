@@ -1017,6 +1017,8 @@ STALE_SPACING = 24
 DROP_LINKS = (2, 8, 14, 20)
 ORDER_LINKS = (5, 11, 17, 23)
 MERGE_SPACING = 40
+LANE_SPACING = 100
+LATE_SPACING = 40
 UNIT_TIMEOUT_CYCLES = m.UNIT_CYCLES * m.TIMEOUT_MIN
 
 
@@ -1046,7 +1048,8 @@ def case_stale_headers():
 def case_chip_order_all():
     """All 16 chip-order entries of the last link of every partition written with random values, about half of them
     reversed. Then 6 events of 20 random clusters on every link, so those links see every chip, and reversed chips
-    with every pattern. A lost write shows in the clusters, which take about 35 cycles less per entry than a read."""
+    with every pattern. Each access takes about 35 cycles, so the entries are not read back, and a lost write shows in
+    the clusters alone."""
     case = StallCase("chip_order_all", 2323, "Chip order: all 16 entries of links 5, 11, 17 and 23, then traffic")
     for link in ORDER_LINKS:
         for chip in range(16):
@@ -1100,6 +1103,54 @@ def case_merge_edges():
             words.append(m.cluster_word(chip, 256 - offset, first))
             words.append(m.cluster_word(chip + 1, 0, second))
         answer(timeline, range(m.LINKS), trigger + HEADER_DELAY, pair, words)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.finish()
+    return case
+
+
+def case_stream_late():
+    """Events in pairs. In the first of a pair the first link of one partition sends 30 clusters, and in the second its
+    last link sends 3, while every other link sends headers only. The reader walks to the last link before that
+    fragment's reads start, so its words are still on the way when the packer retires the first event, and the
+    other partitions have already finished the second. The partition changes with each pair."""
+    case = StallCase("stream_late", 2828, "Stream FIFOs: a partition's words arriving after the previous event retires")
+    ids = new_ids(case.rng, set(), 32)
+    sizes = [[0] * len(ids) for _ in range(m.LINKS)]
+    for index in range(len(ids)):
+        part = (index // 2) % 4
+        sizes[6 * part + 5 * (index % 2)][index] = 3 if index % 2 else 30
+    timeline = Timeline()
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + LATE_SPACING * index, *pair)
+    for link in range(m.LINKS):
+        cycle = 0
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, 2 + LATE_SPACING * index + HEADER_DELAY + link % 3)
+            words = case.random_clusters(sizes[link][index])
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.finish()
+    return case
+
+
+def case_lane_late():
+    """Single events far apart, so the packer waits in the body for the lanes. Partition 3 sends 2 clusters on link 18
+    and 20 on link 19, which its reader finds first, and partition 0 sends 5 on each of links 4 and 5, which its
+    reader finds 4 cycles later. The packer takes lanes 6 and 7 until lane 6 runs dry, and then meets lanes 0, 1 and
+    7 with words while lanes 2 to 6 have none."""
+    case = StallCase("lane_late", 2929, "Packer: lanes 0, 1 and 7 current while lanes 2 to 6 are not")
+    ids = new_ids(case.rng, set(), 16)
+    sizes = {4: 5, 5: 5, 18: 2, 19: 20}
+    timeline = Timeline()
+    for index, pair in enumerate(ids):
+        trigger = 2 + LANE_SPACING * index
+        timeline.trigger(trigger, *pair)
+        for link in range(m.LINKS):
+            answer(timeline, (link,), trigger + HEADER_DELAY, pair, case.random_clusters(sizes.get(link, 0)))
     timeline.extend(timeline.length + 8)
     case.play(timeline)
     case.drain()
@@ -1240,7 +1291,8 @@ CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_
          case_d1r1_streamed, case_header_distance, case_scan_reset,
          case_room_mix64, case_room_line6, case_room_fill, case_room_reset, case_room_first_drop,
          case_stale_headers, case_chip_order_all, case_last_timeout, case_merge_edges, case_room_far, case_drop_1024,
-         case_merge_boundary, case_wrap_first_hit, case_chip_order_near)
+         case_merge_boundary, case_wrap_first_hit, case_chip_order_near,
+         case_stream_late, case_lane_late)
 
 
 
