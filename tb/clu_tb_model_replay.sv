@@ -12,6 +12,7 @@
     "dr01", "close_fifo",
     "dr01", "merge_boundary",
     "dr01", "merge_edges",
+    "dr01", "stale_entry_36",
     "dr03", "long_fragments",
     "dr03", "d1r1_streamed",
     "dr03", "lane_late",

@@ -1285,6 +1285,35 @@ def case_chip_order_near():
     return case
 
 
+def case_stale_entry_36():
+    """Events 0 to 97 pass on every link, so the table's count stands at 34 in its second lap and entry 36 still
+    holds event 36. Once event 98 is triggered, links 3 to 5 send the header of event 36 again ahead of their header
+    for 98. Entry 36 lies past the count and is not pending, so the old header must find no match."""
+    case = StallCase("stale_entry_36", 1804, "Stale header: the ID of event 36 on links 3 to 5 with the count at 35")
+    used = set()
+    ids = new_ids(case.rng, used, 98)
+    sizes = [[0 for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+    timeline = Timeline()
+    pair = new_ids(case.rng, used, 1)[0]
+    timeline.trigger(2, *pair)
+    for link in range(m.LINKS):
+        cycle = 2 + HEADER_DELAY
+        if link in (3, 4, 5):
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[36]), case.random_clusters(2)))
+        timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(2)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(3, 4, 5), kinds=(m.PROTOCOL, m.SKIPPED))
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
          case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
@@ -1292,7 +1321,7 @@ CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_
          case_room_mix64, case_room_line6, case_room_fill, case_room_reset, case_room_first_drop,
          case_stale_headers, case_chip_order_all, case_last_timeout, case_merge_edges, case_room_far, case_drop_1024,
          case_merge_boundary, case_wrap_first_hit, case_chip_order_near,
-         case_stream_late, case_lane_late)
+         case_stream_late, case_lane_late, case_stale_entry_36)
 
 
 

@@ -45,7 +45,8 @@ stall_reset_plusargs = \
 	+case=tests/stall_reset/room_far.mem \
 	+case=tests/stall_reset/drop_1024.mem \
 	+case=tests/stall_reset/stream_late.mem \
-	+case=tests/stall_reset/lane_late.mem
+	+case=tests/stall_reset/lane_late.mem \
+	+case=tests/stall_reset/stale_entry_36.mem
 stall_reset_runs = printf '%s\n' $(stall_reset_plusargs)
 
 $(STALL_RESET_BUILD)/obj/Vstall: design.json $(stall_reset_sources) $(stall_reset_bench)
