@@ -9,6 +9,7 @@ module clu_frag_reader
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            evt_go,
   input  logic [7:0]      evt_seq,
   input  logic [5:0]      len_valid,
@@ -160,6 +161,8 @@ module clu_frag_reader
 
   // The checks start at the first real reset, because a random power-up state may issue any command before it.
   // A random start of the reset synchronizer holds rst_n low for at most two edges, and a real reset for four.
+  // Scan shift fills the builder's registers at random, so the checks stop at scan_en until the core reset that
+  // must follow scan.
   initial armed = 1'b0;
   initial reset_edges = '0;
 
@@ -177,6 +180,8 @@ module clu_frag_reader
       if (reset_edges == 2'd3) begin
         armed <= 1'b1;
       end
+    end else if (scan_en) begin
+      armed <= 1'b0;
     end else if (go && armed) begin
       expected_seq <= expected_seq + 8'd1;
       assert (go_seq == expected_seq)

@@ -202,6 +202,7 @@ module clu_part
   clu_frag_reader u_reader (
     .clk          (clk),
     .rst_n        (part_rst_n),
+    .scan_en      (scan_en),
     .evt_go       (evt_go),
     .evt_seq      (evt_seq),
     .len_valid    (len_valid),

@@ -216,7 +216,8 @@ module clu_sorter
 
 `ifndef SYNTHESIS
   // Traffic that the ID check can send never brings a close to a full FIFO, so a joined close is an error in
-  // simulation. The check starts at the first reset, because a random power-up state may hold any closes.
+  // simulation. The check starts at the first reset, because a random power-up state may hold any closes, and
+  // stops at scan_en until the reset that must follow scan.
   logic armed;
 
   initial armed = 1'b0;
@@ -224,6 +225,8 @@ module clu_sorter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b1;
+    end else if (scan_en) begin
+      armed <= 1'b0;
     end else if (armed && insert_close && close_fifo[CLOSE_DEPTH-1].valid && !send_close) begin
       $error("close joined in the full close FIFO");
     end
