@@ -339,8 +339,11 @@
     endtask
 
     static task automatic core_reset(input int unsigned length);
+      bit both;
       @(negedge clk);
+      both = replay_scan;
       rst_n = 1'b0;
+      apb_presetn = !both;
       replay_scan = 1'b0;
       up_ready = replay_ready_level;
       trig_valid = 1'b0;
@@ -348,6 +351,15 @@
       hold_mask = '0;
       repeat (length)
         @(negedge clk);
+
+      // After scan both domains are reset, because chain 35 shifts the apb_pclk registers as well. apb_presetn is
+      // released just after a pclk edge and rst_n at the next falling clk edge, as at the first reset.
+      if (both) begin
+        @(posedge apb_pclk);
+        #1;
+        apb_presetn = 1'b1;
+        @(negedge clk);
+      end
       rst_n = 1'b1;
       repeat (RELEASE_EDGES)
         @(negedge clk);

@@ -382,8 +382,11 @@ module clu_stall_reset_tb;
   endtask
 
   task automatic core_reset(input int unsigned length);
+    bit both;
     @(negedge clk);
+    both = scanning;
     rst_n = 1'b0;
+    apb_presetn = !both;
     scanning = 1'b0;
     up_ready = ready_level;
     trig_valid = 1'b0;
@@ -391,6 +394,15 @@ module clu_stall_reset_tb;
     hold_mask = '0;
     repeat (length)
       @(negedge clk);
+
+    // After scan both domains are reset, because chain 35 shifts the apb_pclk registers as well. apb_presetn is
+    // released just after a pclk edge and rst_n at the next falling clk edge, as at the first reset.
+    if (both) begin
+      @(posedge apb_pclk);
+      #1;
+      apb_presetn = 1'b1;
+      @(negedge clk);
+    end
     rst_n = 1'b1;
     repeat (RELEASE_EDGES)
       @(negedge clk);
