@@ -305,11 +305,13 @@ says so in the README's open items.
        writes the buffers at random.
      - medium
      - The interface (Resets) and the specification (Clocks, resets and modes) require a core reset after scan
-       before any trigger or link byte. The buffers' enables are not gated with ``scan_en``.
+       before any trigger or link byte. The buffers' enables are not gated with ``scan_en``. Release 1.2.1's
+       netlist runs of ``scan_reset`` showed that chain 35 also leaves the APB bridge's ``pclk`` side stuck, so the
+       interface now asks for both resets after scan.
      - the length path model's reset in any state over stale words; replay case ``scan_reset`` (a scan burst of 300
-       cycles over held traffic, then the core reset and a fresh start with counter and register reads). In RTL
-       simulation the burst opens every clock gate and drives random inputs, but the chains exist only in the
-       netlist, so shift itself is not simulated, and the sign-off's netlist runs hold ``scan_en`` at 0.
+       cycles over held traffic, then both resets and a fresh start with counter and register reads). In RTL
+       simulation the burst opens every clock gate and drives random inputs, and on the routed netlists, which the
+       sign-off's gate-level runs use, the chains shift as well.
    * - D1R-5
      - The done unit's range write must wrap from entry 63 to 0 and write all 64 entries for a close of 64.
      - medium

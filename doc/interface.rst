@@ -350,8 +350,9 @@ accepted at once and waits (``apb_pready`` low) until the core side has finished
 Both resets together give the effect of each. Under ``scan_mode`` the resets reach the registers straight from their
 ports.
 
-Scan shift and capture write the fragment buffers at random. After scan, ``rst_n`` must be asserted (for its
-minimum time) before any trigger or link byte, and a core that has not been reset since scan may send any data.
+Scan shift and capture write the fragment buffers and the ``apb_pclk`` registers at random. After scan, ``rst_n`` and
+``apb_presetn`` must both be asserted (each for its minimum time) before any trigger, link byte or APB access. A core
+that has not been reset since scan may send any data, and an APB access before ``apb_presetn`` may never end.
 
 Test ports
 ----------

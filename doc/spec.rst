@@ -542,7 +542,8 @@ by their pins.
 In scan, the tester holds ``rst_n`` and ``apb_presetn`` high while the chains shift and through the capture that
 follows, and moves them only with both clocks stopped. Shift and capture load every register, the buffers' write
 enables and addresses among them, so they write the fragment buffers at random, and the cursor would take such words
-for closes. A core reset must therefore follow scan before any traffic, which the interface states. The shift-mode constraints hold both resets at 1 for that
+for closes, and chain 35 leaves the APB bridge's ``pclk`` side in any state. Both resets must therefore follow scan
+before any traffic or APB access, which the interface states. The shift-mode constraints hold both resets at 1 for that
 reason. The functional crossing bound on ``rst_n`` would otherwise apply to the path through the synchronizers' test
 bypass into every register, which no layout meets and no tester exercises.
 
