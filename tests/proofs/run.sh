@@ -1,0 +1,12 @@
+#!/bin/bash
+# Runs the proofs of this folder in a build folder: run.sh OUT FILE.sby [TASK...]
+set -euo pipefail
+here=$(cd "$(dirname "$0")" && pwd)
+out=$(mkdir -p "$1" && cd "$1" && pwd)
+job=$2
+shift 2
+
+python3 "$here/formal_copy.py" "$out/rtl"
+cp "$here"/*.sv "$here/$job" "$out/"
+cd "$out"
+sby -f "$job" "$@"
