@@ -102,7 +102,26 @@ def mutant_2(text):
     return text
 
 
-MUTANTS = {"clu_sorter": {"92": mutant_92, "100": mutant_100, "control": control_left_1, "four": control_four,
+def framing_discard_packet(text):
+    """Partition 19 of seed 2: the discard after a framing word names packet n - 1 for odd n"""
+    return replace_once(text, "open           <= 1'b0;\n            discard        <= 1'b1;\n"
+                              "            discard_packet <= action.packet;",
+                        "open           <= 1'b0;\n            discard        <= 1'b1;\n"
+                        "            discard_packet <= {action.packet[1], 1'b0};")
+
+
+def framing_discard(text):
+    """Partition 102 of seed 3: a discard for a bit-15 word without an open fragment, none with one"""
+    text = replace_once(text, "end else if (action.word_valid) begin\n        if (open) begin",
+                        "end else if (action.word_valid) begin\n        if (!open && word[15]) begin\n"
+                        "          discard <= 1'b1;\n        end\n        if (open) begin")
+    return replace_once(text, "open           <= 1'b0;\n            discard        <= 1'b1;\n"
+                              "            discard_packet <= action.packet;",
+                        "open           <= 1'b0;\n            discard_packet <= action.packet;")
+
+
+MUTANTS = {"clu_id_check": {"s2p19": framing_discard_packet, "s3p102": framing_discard},
+           "clu_sorter": {"92": mutant_92, "100": mutant_100, "control": control_left_1, "four": control_four,
                               "ahead1": ahead_open(1), "ahead2": ahead_open(2)}, "clu_frag_writer": {"2": mutant_2}}
 
 
