@@ -443,8 +443,9 @@ says so in the README's open items.
        flushes a cluster, which the specification now states, so it drops at most once a close. The writer drops at
        most one cluster a cycle, and only while a window drains (up to ``SORT_WINDOW`` + 1 cycles) does it get one
        every cycle, so the carry's backlog stays at 2 or less against its limit of 3. This is a reading, not a
-       proof, and no run reaches a sorter drop (coverage).
-     - reading of ``clu_sorter`` and ``clu_frag_writer``; no test reaches the drop
+       proof. The sorter's drop itself never happens: task ``nodrop`` of ``tests/proofs/sorter_in_link.sby`` proves
+       by PDR that the sorter behind a link's receiver, ID check and expander never drops, with every input free.
+     - reading of ``clu_sorter`` and ``clu_frag_writer``; the proof ``nodrop``
    * - D2-1
      - Expiry unit at the top and a status word without tags: the done flags would leave the status table.
      - medium

@@ -151,8 +151,8 @@ then gives, in order, each closed fragment's entries and then its close. An earl
 cycle after the merge takes a close that flushes a cluster, so the window cannot overfill with older entries: a
 closed fragment drains at one a cycle while a new one fills at most one every 2 cycles. The sorter drops a cluster
 only if it meets a full window in a cycle in which the output is held. It then marks its own fragment's close with the
-overflow error and pulses its drop output, which the writer adds to ``DROPPED``. No bench run or case reaches such a
-drop.
+overflow error and pulses its drop output, which the writer adds to ``DROPPED``. Such a drop never happens: a proof
+with the link's inputs free shows it (``tests/proofs``, task ``nodrop``), and no bench run reaches it.
 
 The FIFO's depth comes from the worst case, a full window whose close is followed by timeouts one a cycle. The window
 drains one entry a cycle and the merge holds the sorter's output for one cycle to flush its cluster ahead of the
