@@ -11,7 +11,8 @@ both domains) followed. This run repeats draws 2 and 3 at both levels on commit 
    signoff run signoff/clu_part.toml --only mutants --seed N -j 2 --out build/draws/part-sN
 
 Draw 1 is the sign-off's own, and the sign-off runs of ``make-signoff-5`` on the same commit give it. The draws are
-those of ``mutant-draws-1``: the RTL change is inside code that synthesis leaves out, and the draw did not move.
+those of ``mutant-draws-1``: every mutant of the six draws has the same place and change, and only the line numbers
+in the reader and the sorter moved with the RTL change, which lies in code that synthesis leaves out.
 
 .. list-table:: Mutants caught, all modules and control logic (bars 26 of 30 and 14 of 20)
    :header-rows: 1
