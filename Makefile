@@ -24,6 +24,7 @@ help:
 -include ref.mk
 -include signoff.mk
 -include handoff.mk
+-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -143,6 +143,29 @@ than the timeout. The timeout is ``TIMEOUT`` units of 16 cycles. An event whose 
 timed out once the unit counter reaches u + ``TIMEOUT``, so its fragment closes between 16(``TIMEOUT``-1) and
 16 ``TIMEOUT`` + 40 cycles after the trigger cycle.
 
+Masked links
+------------
+
+A link whose bit in ``LINK_MASK`` is set is *masked*. It is meant for a hybrid that has stopped sending, or sends
+garbage, so that its fragments no longer hold every event until the timeout.
+
+- A masked link takes no bytes. Nothing from it reaches its buffer, and its four counters stay still.
+- Every fragment of a masked link is closed at once, empty and with the link's error flag set in the trailer, in
+  trigger order. This covers the events that are pending when the mask is set and every later one, each of which is
+  closed on that link a few cycles after its trigger.
+- A packet that is arriving when the mask is set is cut off as the timeout cuts one. The clusters that the link had
+  taken before the mask applied stay in the fragment, the rest of the packet is discarded, and the fragment gets the
+  error flag.
+- When the bit is cleared, the link ignores data until it has seen an idle, as after reset, and then takes packets
+  by the link processing rules for the events that are still open on it, which are those triggered after the mask
+  last applied. A packet sent for an event that the mask has already closed matches no pending event and is
+  discarded (``PROTOCOL`` increments).
+
+A write to ``LINK_MASK`` applies to every byte that reaches the link's pins from the cycle in which ``apb_pready``
+rises for that write, and to every trigger from that cycle on. It may also apply to bytes and triggers of the 24
+cycles before. Clearing the bit follows the same rule. With every bit clear the block behaves as it would without
+the register.
+
 Clusters
 --------
 
@@ -294,6 +317,11 @@ are defined, ``apb_paddr[1:0]`` is ignored. Unused bits read 0 and writes to the
      - Bits 15:0, counter k of link L, saturating at 0xFFFF: k = 0 ``PROTOCOL``, 1 ``SKIPPED``, 2 ``TIMEOUT``,
        3 ``DROPPED``. Events that time out together are added in one step, so ``TIMEOUT`` can rise by up to 64 in
        a cycle.
+   * - 0xC00 + 0x10 L
+     - ``LINK_MASK``
+     - RW
+     - 0
+     - Bit 0, link L (0 to 23) is masked (see `Masked links`_).
 
 Any other address ends the access with ``apb_pslverr`` high, reads 0 and changes nothing.
 
