@@ -7,7 +7,9 @@ R2-1 to R2-5. The storage redesign of release 1.1 (REV-5) was reviewed the same 
 one reviewer with only the requirements, the specification and the proposed change (rows D1 to D6 and G1). The
 second length design and the second design of the shared header search were reviewed the same way, each with its
 model (rows D1R-1 to D1R-10 and D4R-1 to D4R-11). The writer's room rule, changed after that review, was reviewed
-the same way afterwards, with the reviewer's own harness around the writer (rows D1R-11 to D1R-20). The rows
+the same way afterwards, with the reviewer's own harness around the writer (rows D1R-11 to D1R-20). The link mask of
+release 1.3 was reviewed the same way before its RTL patch was final, by one reviewer with the requirements, the
+specification, the interface and the proposed change (rows E-1 to E-4). The rows
 below keep each finding, the fix now in :doc:`spec` (or why there is none) and the test or run
 that covers it. Runs named ``test=...`` are testbench runs (``tb/README.rst``). A row whose cover has not passed yet
 says so in the README's open items.
@@ -596,3 +598,35 @@ says so in the README's open items.
      - The floorplan derives the column from the top's area at 64%, and the die of release 1.1 follows from it
        (``flow/README.rst``).
      - the top's floorplan stage (``make-signoff-3``)
+   * - E-1
+     - A mask that applies while a header waits in the ID check's hold. With head 20 and trigger count 23, the run
+       closes 20 to 22 and the head becomes 23. The header for event 20 is then acted on from its old search result,
+       skips 61 and opens event 84, so the link closes events that were never triggered and its later packets land
+       64 events late.
+     - high
+     - While the link is masked, its ID check empties the hold and the word pointers, in the same cycle in which its
+       pointer takes the trigger count. Only events acted on before that count.
+     - the mask cases of the patched bench (headers in the hold at every cycle of the mask's effect)
+   * - E-2
+     - After an unmask, a packet for an event that the mask closed. The port's base for the link was still behind the
+       head, so the search found the closed event, the skip came out as 63 and every later fragment landed 64 events
+       late.
+     - high
+     - The search port keeps a copy of each link's mask bit and, while it is set, loads the link's base with the
+       table's trigger count, which equals the head that the run leaves. Such a header then finds nothing and is
+       discarded (``PROTOCOL``).
+     - the mask cases of the patched bench (unmask with late packets for closed events)
+   * - E-3
+     - The proposal's outcomes did not match the sketch: clusters in the hold are lost, a header acted on just before
+       the mask still counts, ``DROPPED`` can rise after the write, and the closes come 0 to 2 cycles apart.
+     - low
+     - The interface defines the cut at one cycle T at the pins, with T's window against ``apb_pready``, and lists
+       each outcome under "Requests that meet on one resource".
+     - the mask cases of the patched bench (cut with gaps around T)
+   * - E-4
+     - A decode "like the counters" would make 0xC04 to 0xC0C of each slot, and 0xD74 to 0xD7C, aliases of
+       ``LINK_MASK`` without ``apb_pslverr``.
+     - low
+     - The top decodes ``LINK_MASK`` only at word offset 0 and for links 0 to 23. Every other address in the range
+       ends with ``apb_pslverr``.
+     - the register cases of the patched bench (every ``LINK_MASK`` and its undefined neighbours)

@@ -146,26 +146,32 @@ timed out once the unit counter reaches u + ``TIMEOUT``, so its fragment closes 
 Masked links
 ------------
 
-A link whose bit in ``LINK_MASK`` is set is *masked*. It is meant for a hybrid that has stopped sending, or sends
-garbage, so that its fragments no longer hold every event until the timeout.
+A link whose bit in ``LINK_MASK`` is set is *masked*. The mask is meant for a hybrid that has stopped sending, or
+sends garbage, so that its fragments no longer hold every event until the timeout.
 
-- A masked link takes no bytes. Nothing from it reaches its buffer, and its four counters stay still.
+- A masked link takes no bytes. Nothing from it reaches its buffer, and its four counters stay still (see below for
+  ``DROPPED``).
 - Every fragment of a masked link is closed at once, empty and with the link's error flag set in the trailer, in
   trigger order. This covers the events that are pending when the mask is set and every later one, each of which is
-  closed on that link a few cycles after its trigger.
-- A packet that is arriving when the mask is set is cut off as the timeout cuts one. The clusters that the link had
-  taken before the mask applied stay in the fragment, the rest of the packet is discarded, and the fragment gets the
-  error flag.
+  closed on that link a few cycles after its trigger. These closes are not counted in ``TIMEOUT``.
+- A packet that is arriving when the mask is set is cut off as the timeout cuts one. Its words and its end count
+  only if they reached the link's pins before the mask applied. The fragment keeps the clusters taken so far and
+  gets the error flag.
 - When the bit is cleared, the link ignores data until it has seen an idle, as after reset, and then takes packets
   by the link processing rules for the events that are still open on it, which are those triggered after the mask
-  last applied. A packet sent for an event that the mask has already closed matches no pending event and is
-  discarded (``PROTOCOL`` increments).
+  last applied. A packet sent for an event that the mask has closed matches no pending event and is discarded
+  (``PROTOCOL`` increments).
 
-A write to ``LINK_MASK`` applies to every byte that reaches the link's pins from the cycle in which ``apb_pready``
-rises for that write, and to every trigger from that cycle on. It may also apply to bytes and triggers of the 24
-cycles before. Clearing the bit follows the same rule. With every bit clear the block behaves as it would without
-the register.
+The write's effect is tied to one ``clk`` cycle T, counted at the pins, that lies between 25 and 17 cycles before the
+first rising ``clk`` edge at which ``apb_pready`` is high for that write (20 cycles when ``apb_pclk`` is exactly a
+quarter of ``clk``). A word or a packet end is taken when its last byte (for a packet end, the idle) reaches the pins
+before T. When the bit is set, every later byte of the link is dropped. When the bit is cleared, events triggered up
+to cycle T + 1 stay closed by the mask, triggers from T + 2 on are open, and the link takes data again after the
+first idle that reaches the pins at T + 5 or later. Clusters taken before T can still be lost to overflow after it,
+and are then counted in ``DROPPED``.
 
+Clusters
+--------
 Clusters
 --------
 
@@ -261,7 +267,7 @@ cycles c-2, c-1 and c. The block itself allows 2 words. While ``up_ready`` is hi
 Events leave in trigger order. Each event is its header slot, then its clusters, then its trailer slot, in slot order
 (slot 0 before slot 1, word after word). Empty slots may stand anywhere and carry nothing. Each link's clusters keep
 the order given under `Clusters`_. The interleaving between links is free. A link's error flag is set when its fragment
-was closed as missing, by the timeout, by a framing error, or lost a cluster to overflow.
+was closed as missing, by the timeout, by a framing error or by the link's mask, or lost a cluster to overflow.
 
 APB
 ---
@@ -321,7 +327,8 @@ are defined, ``apb_paddr[1:0]`` is ignored. Unused bits read 0 and writes to the
      - ``LINK_MASK``
      - RW
      - 0
-     - Bit 0, link L (0 to 23) is masked (see `Masked links`_).
+     - Bit 0, link L (0 to 23) is masked (see `Masked links`_). The neighbouring words (0xC04 + 0x10 L to
+       0xC0C + 0x10 L) and the addresses above 0xD70 are not registers.
 
 Any other address ends the access with ``apb_pslverr`` high, reads 0 and changes nothing.
 
@@ -355,6 +362,27 @@ Requests that meet on one resource
        every link, and as free for every packet that starts after E's trailer slot has left on the uplink. Clusters
        of packets in between may be kept or dropped. ``DROPPED`` always counts exactly the clusters lost, and exactly
        the fragments that lost one get the overflow error.
+   * - ``LINK_MASK`` is set while a packet of that link is arriving
+     - Words and the packet end whose last byte reaches the pins before T are taken, later bytes are dropped, and
+       the fragment is closed with the error flag and the clusters taken.
+   * - ``LINK_MASK`` is set while a header of that link is matched or skips
+     - A header whose last byte reaches the pins before T is acted on as usual (``SKIPPED`` or ``PROTOCOL`` count),
+       and its fragment is then cut by the mask. A later header is dropped and counts nothing.
+   * - ``LINK_MASK`` is set in the cycle of a trigger, or with events pending
+     - Every event pending on that link, and every later one, is closed with the link's error flag, in trigger
+       order. With 64 pending, all 64 close at once.
+   * - ``LINK_MASK`` is set when a trigger is dropped at 64 pending
+     - ``TRIG_DROPPED`` increments. The dropped trigger's packet is discarded as unmatched (``PROTOCOL``
+       increments) if its header reaches the pins before T, and is dropped without a count otherwise.
+   * - ``LINK_MASK`` is set near an event's timeout
+     - An event whose timeout bound (see `Link processing rules`_) ends before T is closed by the timeout and
+       counted. One whose bound starts after T is closed by the mask and not counted. Between these the count is
+       free. The trailer's error flag is set either way.
+   * - ``LINK_MASK`` is set while an event of that link is being read out
+     - No effect on the event. Fragments already closed are read out unchanged.
+   * - ``LINK_MASK`` is cleared
+     - See `Masked links`_: triggers up to T + 1 stay closed, later ones are open, and data counts from the first
+       idle at T + 5 or later.
    * - APB access while the core is in reset
      - It ends with ``apb_pslverr`` high and changes nothing. Read data are 0.
 
@@ -368,6 +396,9 @@ rises (two synchronizer stages at the top and two more in each partition), with 
 event pending, and the next sequence number 0. Its first trigger and first link byte can come in the cycle after that
 edge. An APB access started in the first ``apb_pclk`` cycle after the core reset ends
 may still see the core in reset for up to 3 ``apb_pclk`` cycles and then ends with ``apb_pslverr``.
+
+``LINK_MASK`` is a core register: ``rst_n`` clears it, also in the cycle after a write to it, and ``apb_presetn``
+alone keeps it. A ``LINK_MASK`` write that had committed before an APB reset takes effect, as below.
 
 ``apb_presetn`` low resets the APB domain alone: ``apb_pready`` and ``apb_pslverr`` fall and the core keeps running.
 An access *commits* in the ``clk`` cycle in which its request is captured from the synchronizer. An access that had

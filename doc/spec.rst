@@ -134,6 +134,35 @@ item, so a link gives at most 2 items in any 2 cycles.
 
 The close flags are *missing*, *timeout* and *framing*. The writer adds *overflow*.
 
+Link mask
+~~~~~~~~~
+
+The mask reuses the timeout run. Each link retimes its ``LINK_MASK`` bit once beside its logic (``masked``), because
+the bit comes from the register block at the east end. While ``masked`` is set, three things happen in every cycle:
+
+- The receiver is forced to hunt (``hunting`` set, ``in_packet`` and ``half`` cleared), so it gives no word or packet
+  end, and after the mask clears it waits for an idle as after a discard.
+- The ID check empties its hold and its word pointers. A header still in the hold would otherwise be acted on from a
+  search made before the run below, and its skip would reach past the trigger count (review row E-1).
+- The link's copy of the expiry pointer is loaded with the partition's trigger count instead of the delayed pointer.
+  The timeout run then closes every event from the head up to the newest in the next cycle, and each later event one
+  cycle after the table holds it. A flop that follows ``masked`` by one cycle marks the runs that the mask made, and
+  their count is not added to ``TIMEOUT``. The close flag is *timeout*, which the trailer shows as the link's error
+  bit like any other.
+
+The search port keeps its own copy of each link's mask bit, and while it is set, the link's base is loaded with the
+table's trigger count. The base then equals the head that the mask's run leaves, cycle for cycle, so after an unmask a
+header for an event that the mask closed lies below the base and finds nothing (review row E-2). When the mask clears,
+the link's pointer returns to the delayed expiry pointer, which is then at most 68 behind the head, so the run test
+(1 to 64) sees a distance of 188 or more and cannot fire.
+
+Counted from the ``clk`` cycle c in which the APB write commits, the request reaches the partition's port register in
+c + 2, the register bit changes at the end of c + 3 and ``masked`` at the end of c + 4. The last receiver event acted
+on came from bytes at the pins in c - 3, and the first run closes the events that the table holds in c + 5. The
+commit lies 18 cycles before ``apb_pready`` is seen high in simulation with ``apb_pclk`` at a quarter of ``clk``, and
+15 to 23 cycles before it with free-running clocks, which gives the interface's window for T = c - 2. With every bit
+clear none of this logic acts, and the uplink is the same cycle for cycle.
+
 ``clu_expander`` reads the link's chip-order table (a 16-to-1 multiplexer on the table's flops in ``clu_part_regs``)
 and computes row, strip and mask as :doc:`interface` gives. It takes 2 stages. Closes pass unchanged.
 
@@ -279,7 +308,8 @@ Lane reads cross the strip in two register stages, and the second stage sits in 
 first stage holds no lane read, the cursor's read is loaded into the second stage instead, so the buffer's address
 pins are driven by flops with no multiplexer after them, and a lane read always has the port.
 
-``clu_part_regs`` decodes the ``cfg_`` bus. It holds the six 16-entry chip-order tables and the 24 error counters.
+``clu_part_regs`` decodes the ``cfg_`` bus. It holds the six 16-entry chip-order tables, the 24 error counters and
+the six ``LINK_MASK`` bits. The mask bits are plain flops with an enable on the core clock, reset with the tables.
 Each request is answered with exactly one ``cfg_rvalid`` pulse (writes too), 3 cycles after it, and any other address
 reads 0. The request is registered at the port, the addressed value is selected into one register in the next
 cycle, and the answer register follows. Chip-order writes store ``wdata[4:0]``, and a counter write clears the
@@ -294,6 +324,8 @@ counter whatever the data.
      - chip-order entry c of local link l
    * - 0x60 + 4 l + k
      - counter k of local link l
+   * - 0x78 + l
+     - ``LINK_MASK`` bit of local link l
 
 .. list-table:: ``clu_part`` ports
    :header-rows: 1
@@ -467,7 +499,9 @@ seen the other side idle: the ``pclk`` side's acknowledge synchronizer resets to
 request only after it has seen the request low. Address and data never change while a request is up, since their flops
 have no reset and load only for a new access (second review, case 5). The core reset reaches the ``pclk`` side through
 a reset synchronizer (asserted at once, released after 2 ``pclk`` edges), and while it is asserted every access ends
-at once with ``apb_pslverr``.
+at once with ``apb_pslverr``. The ``clk`` side sends chip-order, counter and ``LINK_MASK`` accesses to the partition
+that holds the link. ``LINK_MASK`` is decoded only at word offset 0 of each link's 16-byte slot and for links 0 to
+23 (review row E-4), and goes out as local address 0x78 + l.
 
 Memories
 --------

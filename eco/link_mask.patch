@@ -59,7 +59,7 @@ index 2494824..f825f8e 100644
  
    always_comb begin
 diff --git a/rtl/clu_id_check.sv b/rtl/clu_id_check.sv
-index 1e9f4d8..70ddb34 100644
+index 1e9f4d8..6a52b08 100644
 --- a/rtl/clu_id_check.sv
 +++ b/rtl/clu_id_check.sv
 @@ -23,6 +23,8 @@ module clu_id_check
@@ -71,7 +71,7 @@ index 1e9f4d8..70ddb34 100644
    output logic        item_valid,
    output item_t       item,
    output logic        count_protocol,
-@@ -53,14 +55,18 @@ module clu_id_check
+@@ -53,23 +55,31 @@ module clu_id_check
                        packet: rx_packet};
  
    // The links' copy of the expiry pointer comes through the partition's delay line and takes one more flop here, so
@@ -93,7 +93,30 @@ index 1e9f4d8..70ddb34 100644
      end
    end
  
-@@ -237,7 +243,7 @@ module clu_id_check
+   // hold: the event codes of the last 5 cycles
++  // A masked link empties its hold in the cycle in which its pointer takes the trigger count. A header still in the
++  // hold would otherwise be acted on from a search made before the run, and skip past the count.
+   event_t line [1:HOLD_CYCLES];
+ 
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       line <= '{default: '0};
++    end else if (masked) begin
++      line <= '{default: '0};
+     end else begin
+       line[1] <= rx_event;
+       for (int stage = 2; stage <= HOLD_CYCLES; stage++) begin
+@@ -103,6 +113,9 @@ module clu_id_check
+     if (!rst_n) begin
+       write_index <= '0;
+       read_index  <= '0;
++    end else if (masked) begin
++      write_index <= '0;
++      read_index  <= '0;
+     end else begin
+       if (rx_word_valid) begin
+         write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
+@@ -237,7 +250,7 @@ module clu_id_check
          item          <= '{close: 1'b1, word: close_word(4'(1 << FLAG_TIMEOUT), owed[6:0])};
          head          <= expired;
          open          <= 1'b0;
@@ -177,18 +200,26 @@ index be5d892..858ea4a 100644
    end
  
 diff --git a/rtl/clu_part.sv b/rtl/clu_part.sv
-index e9c7e23..77a4fe5 100644
+index e9c7e23..f95e300 100644
 --- a/rtl/clu_part.sv
 +++ b/rtl/clu_part.sv
-@@ -117,6 +117,7 @@ module clu_part
-   logic [LINKS*16*5-1:0] chip_order;
-   logic [LINKS*4-1:0]    count_inc;
-   logic [LINKS*7-1:0]    timeout_count;
-+  logic [LINKS-1:0]      link_mask;
+@@ -90,6 +90,7 @@ module clu_part
+   // header search, port 0 for links 0 to 2 and port 1 for links 3 to 5
+   localparam int PORTS = 2;
  
-   clu_part_regs u_regs (
-     .clk           (clk),
-@@ -130,7 +131,8 @@ module clu_part
++  logic [LINKS-1:0]    link_mask;
+   logic [LINKS-1:0]    request_valid;
+   logic [LINKS*11-1:0] request_id;
+   logic [LINKS-1:0]    result_load;
+@@ -107,6 +108,7 @@ module clu_part
+       .table_bcid    (table_bcid),
+       .table_count   (table_count),
+       .table_expired (table_expired),
++      .link_mask     (link_mask[3*port +: 3]),
+       .result_load   (result_load[3*port +: 3]),
+       .result_found  (result_found[port]),
+       .result_index  (result_index[6*port +: 6])
+@@ -130,7 +132,8 @@ module clu_part
      .cfg_rdata     (cfg_rdata),
      .chip_order    (chip_order),
      .count_inc     (count_inc),
@@ -198,7 +229,7 @@ index e9c7e23..77a4fe5 100644
    );
  
    // links
-@@ -163,6 +165,8 @@ module clu_part
+@@ -163,6 +166,8 @@ module clu_part
        .result_found    (result_found[link / 3]),
        .result_index    (result_index[6*(link / 3) +: 6]),
        .expired_delayed (expired_delay[2]),
@@ -281,3 +312,43 @@ index 0380b7f..8219193 100644
      end
    end
  
+diff --git a/rtl/clu_search_port.sv b/rtl/clu_search_port.sv
+index abe4228..d5f7085 100644
+--- a/rtl/clu_search_port.sv
++++ b/rtl/clu_search_port.sv
+@@ -14,6 +14,7 @@ module clu_search_port
+   input  logic [64*4-1:0] table_bcid,
+   input  logic [7:0]      table_count,
+   input  logic [7:0]      table_expired,
++  input  logic [2:0]      link_mask,
+   output logic [2:0]      result_load,
+   output logic            result_found,
+   output logic [5:0]      result_index
+@@ -267,12 +268,27 @@ module clu_search_port
+   // acted on. A search without a match leaves the base at its start.
+   assign base_next = base_found ? base_start + 8'(6'(base_index - base_start[5:0])) + 8'd1 : base_start;
+ 
++  // A masked link closes every event up to its copy of the trigger count, so its base follows the count from the
++  // table, one flop behind as the link's copy is. Once unmasked, a header for an event that the mask closed then
++  // finds no pending event.
++  logic [2:0] masked;
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      masked <= '0;
++    end else begin
++      masked <= link_mask;
++    end
++  end
++
+   // Bases. Every base follows the pointer in every cycle, so that the base of a link that stays silent for many
+   // triggers can't wrap back into the pending range.
+   for (genvar link = 0; link < LINKS; link++) begin : g_base
+     always_ff @(posedge clk or negedge rst_n) begin
+       if (!rst_n) begin
+         base[link] <= '0;
++      end else if (masked[link]) begin
++        base[link] <= table_count;
+       end else if (base_valid && base_link == 2'(link)) begin
+         base[link] <= base_next;
+       end else if (!base_in_range[link]) begin
