@@ -41,3 +41,62 @@ $(ECO_TOP)/synth/clu_top.v: $(ECO_SRC)/applied tools/synth.tcl eco/clu_top.json 
 eco-synth: $(ECO_PART)/synth/clu_part.v $(ECO_TOP)/synth/clu_top.v
 
 .PHONY: eco-synth
+
+# sky130 reference from the patched RTL
+ECO_REF := $(ECO)/ref_sky130
+
+eco-ref-sky130: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory ref-sky130 REF=$(ECO_REF) REF_DESIGN=eco/clu_top_sky130.json
+
+# Uplink traces. With every mask bit clear, release 1.2.1's bench on its own RTL is the reference for the patched
+# RTL, the patched sky130 netlist and the ECO netlists (trace-eco-frozen). The patched bench, with the mask cases,
+# takes the patched RTL as its reference for the same netlists (trace-eco-patched).
+ECO_TRACE := $(ECO)/trace
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/clu_top.json"))["files"]))')
+ECO_NETLISTS := rtl/clu_pkg.sv $(ECO_TOP)/clu_top.v $(ECO_PART)/clu_part.v
+ECO_SKY130 := rtl/clu_pkg.sv $(ECO_REF)/synth/clu_top.v
+eco_trace = python3 scripts/trace_run.py --design $(1) $(foreach run,$(TRACE_RUNS),--only '$(run)') --sim '$(SIM_GATES)' \
+    --build $(2) --out $(ECO_TRACE)/$(3)/$(2)
+
+trace-eco-frozen: $(ECO_SRC)/applied $(sky130_sram_model)
+	@failed=0; \
+	$(call eco_trace,design.json,rtl,frozen) --sources $(ihp_models) $(trace_rtl_files) || failed=1; \
+	$(call eco_trace,design.json,rtl_patched,frozen) --sources $(ihp_models) $(ECO_RTL) || failed=1; \
+	$(call eco_trace,design.json,sky130,frozen) --define 'UNIT_DELAY=' --sources $(sky130_models) $(ECO_SKY130) || failed=1; \
+	$(call eco_trace,design.json,ihp_eco,frozen) --sources $(ihp_models) $(ECO_NETLISTS) || failed=1; \
+	python3 scripts/trace_compare.py --design design.json $(foreach run,$(TRACE_RUNS),--run '$(run)') \
+	    --reference $(ECO_TRACE)/frozen/rtl --candidate $(ECO_TRACE)/frozen/rtl_patched \
+	    --candidate $(ECO_TRACE)/frozen/sky130 --candidate $(ECO_TRACE)/frozen/ihp_eco || failed=1; \
+	exit $$failed
+
+trace-eco-patched: $(ECO_SRC)/applied $(sky130_sram_model)
+	@failed=0; \
+	$(call eco_trace,eco/clu_top.json,rtl_patched,patched) --sources $(ihp_models) $(ECO_RTL) || failed=1; \
+	$(call eco_trace,eco/clu_top.json,sky130,patched) --define 'UNIT_DELAY=' --sources $(sky130_models) $(ECO_SKY130) || failed=1; \
+	$(call eco_trace,eco/clu_top.json,ihp_eco,patched) --sources $(ihp_models) $(ECO_NETLISTS) || failed=1; \
+	python3 scripts/trace_compare.py --design eco/clu_top.json $(foreach run,$(TRACE_RUNS),--run '$(run)') \
+	    --reference $(ECO_TRACE)/patched/rtl_patched --candidate $(ECO_TRACE)/patched/sky130 \
+	    --candidate $(ECO_TRACE)/patched/ihp_eco || failed=1; \
+	exit $$failed
+
+trace-eco-frozen trace-eco-patched eco-ref-sky130: CPUS = $(REF_CPUS)
+trace-eco-frozen trace-eco-patched eco-ref-sky130: THREADS = $(REF_THREADS)
+
+.PHONY: eco-ref-sky130 trace-eco-frozen trace-eco-patched
+
+# The base levels must be release 1.2.1's layout: the digests of their GDS, with the header dates cleared, against
+# those of the release (eco/base_gds.sha256)
+BASE_DIGESTS ?= eco/base_gds.sha256
+base-gds-digest:
+	@failed=0; while read -r expected path; do \
+	    actual=$$(python3 scripts/gds_digest.py $(BUILD)/$$path | cut -d' ' -f1); \
+	    if [ "$$actual" = "$$expected" ]; then echo "digest: $$path equal to release 1.2.1"; \
+	    else echo "digest: $$path DIFFERS, $$actual against $$expected"; failed=1; fi; \
+	done < $(BASE_DIGESTS); exit $$failed
+
+# The check must fail on a digest list with one digit changed
+base-gds-digest-bad: EXPECT = ^digest: clu_part/clu_part.gds DIFFERS
+base-gds-digest-bad:
+	@$(call ref_expect_failure,$(MAKE) --no-print-directory base-gds-digest BASE_DIGESTS=tests/cases/gds_digest/bad.sha256)
+
+.PHONY: base-gds-digest base-gds-digest-bad
