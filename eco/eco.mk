@@ -21,6 +21,36 @@ eco-src: $(ECO_SRC)/applied
 
 .PHONY: eco-src
 
+# The patched bench on the patched RTL, built and run as tb/bench.mk does, from eco/clu_top.json
+ECO_BENCH := $(ECO)/bench
+eco_bench_design = python3 -c 'import json, sys; d = json.load(open("eco/clu_top.json")); b = d["bench"]; \
+	print(" ".join(eval(sys.argv[1])))'
+
+$(ECO_BENCH)/obj/Vbench: $(ECO_SRC)/applied eco/clu_top.json
+	mkdir -p $(ECO_BENCH)
+	$(VERILATE) --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-DFUNCTIONAL --top-module $$($(eco_bench_design) '[b["top"]]') \
+		$$($(eco_bench_design) '["-I" + i for i in d["inc"] + b["inc"]]') $(bench_models) \
+		$$($(eco_bench_design) 'd["files"] + b["files"]') \
+		--Mdir $(ECO_BENCH)/obj -o Vbench > $(ECO_BENCH)/build.log 2>&1 \
+		|| { tail -30 $(ECO_BENCH)/build.log; exit 1; }
+
+eco-bench: $(ECO_BENCH)/obj/Vbench
+	@python3 -c 'import json; [print(p) for p in json.load(open("eco/clu_top.json"))["bench"]["plusargs"]]' \
+	| { failed=0; while read -r args; do \
+		name=$$(echo "$$args" | tr -d '+' | tr ' =' ',='); \
+		start=$$(date +%s.%N); \
+		$(ECO_BENCH)/obj/Vbench $$args +period_ns=$(bench_period) > $(ECO_BENCH)/$$name.log 2>&1; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		last=$$(grep -v '^- ' $(ECO_BENCH)/$$name.log | tail -1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed' $(ECO_BENCH)/$$name.log; \
+		then printf '%-28s pass %6.1f s\n' "$$name" "$$seconds"; \
+		else printf '%-28s FAIL %6.1f s  %s\n' "$$name" "$$seconds" "$$(grep -m1 'BENCH FAIL\|%Error' $(ECO_BENCH)/$$name.log)"; failed=1; fi; \
+		grep '^FIGURE' $(ECO_BENCH)/$$name.log | sed 's/^/    /'; \
+	done; exit $$failed; }
+
+.PHONY: eco-bench
+
 # Synthesis of the patched RTL, with the same script and constraints as the frozen levels
 ECO_PART := $(ECO)/clu_part
 ECO_TOP := $(ECO)/clu_top
