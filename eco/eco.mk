@@ -5,7 +5,7 @@
 
 ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
-ECO_PATCHES := eco/link_mask.patch
+ECO_PATCHES := eco/link_mask.patch eco/link_mask_bench.patch
 ECO_TREE := rtl tb model tests design.json designs
 
 $(ECO)/stamps/src.sum: FORCE
