@@ -130,3 +130,66 @@ base-gds-digest-bad:
 	@$(call ref_expect_failure,$(MAKE) --no-print-directory base-gds-digest BASE_DIGESTS=tests/cases/gds_digest/bad.sha256)
 
 .PHONY: base-gds-digest base-gds-digest-bad
+
+# ECO stages on release 1.2.1's routed databases, partition first. The release's final files and the ECO's synthesized
+# netlists (make eco-synth) are read by content and never rebuilt from here. A sub-make with BUILD at $(ECO) then runs the flow's own timing ECO stage, extraction,
+# final timing, GDS and views on the result, which is written under the finish stage's names.
+ECO_PART_CPUS ?= $(PART_CPUS)
+ECO_TOP_CPUS ?= $(TOP_CPUS)
+ECO_FUNCTION := flow/eco/function.tcl flow/eco/config.tcl
+ECO_CELL_LEFS := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef $(foreach macro,$(KIT_MACROS),$(KIT_SRAM)/lef/$(macro).lef)
+ECO_LIBERTY := $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Fan-in cones of the endpoints, as edits of the routed database. A net of a cone that the database already
+# computes, by its values under random patterns, is taken from the database, and the equivalence proof decides.
+$(ECO_PART)/stamps/edits.sum: FORCE
+	@$(STAMP) $@ scripts/eco_cones.py eco/clu_part_endpoints.txt $(PART)/synth/clu_part.v $(ECO_PART)/synth/clu_part.v \
+	    $(PART_FINAL_NETLIST) $(ECO_CELL_LEFS) $(ECO_LIBERTY)
+
+$(ECO_PART)/edits.tcl: $(ECO_PART)/stamps/edits.sum
+	@mkdir -p $(ECO_PART)/logs
+	python3 scripts/eco_cones.py --top clu_part --base $(PART)/synth/clu_part.v --new $(ECO_PART)/synth/clu_part.v \
+	    --database $(PART_FINAL_NETLIST) --liberty $(ECO_LIBERTY) --endpoints eco/clu_part_endpoints.txt \
+	    --lef $(ECO_CELL_LEFS) --out $@ > $(ECO_PART)/logs/cones.log 2>&1 || { cat $(ECO_PART)/logs/cones.log; exit 1; }
+	@cat $(ECO_PART)/logs/cones.log
+
+# The edits, spares and routing on the release's final database
+$(ECO_PART)/stamps/function.sum: $(ECO_PART)/edits.tcl FORCE
+	@$(STAMP) $@ flow/eco/part_function.tcl $(ECO_FUNCTION) $(PART_COMMON) $(PART_SCENES) $< $(PART_FINAL_DB)
+
+$(ECO_PART)/12_finish.odb: $(ECO_PART)/stamps/function.sum
+	@mkdir -p $(ECO_PART)/logs
+	BUILD=$(ECO) ECO_BASE_DB=$(PART_FINAL_DB) ECO_EDITS=$(ECO_PART)/edits.tcl $(PNR) flow/eco/part_function.tcl \
+	    > $(ECO_PART)/logs/function_eco.log 2>&1 || { tail -20 $(ECO_PART)/logs/function_eco.log; exit 1; }
+
+$(ECO_PART)/%: CPUS = $(ECO_PART_CPUS)
+
+# The flow's rules on the ECO's folder. -o keeps make from going back past the finish stage, and the views are
+# made once the final database exists, since the view rules look for it when they are read.
+eco_part_make = $(MAKE) --no-print-directory BUILD=$(ECO) PART_CPUS=$(ECO_PART_CPUS) THREADS=$(THREADS) \
+    -o $(ECO_PART)/12_finish.odb -o $(ECO_PART)/synth/clu_part.v
+
+eco-part: $(ECO_PART)/12_finish.odb
+	+$(eco_part_make) $(ECO_PART)/clu_part.gds $(ECO_PART)/reports/final_timing.rpt
+	+$(eco_part_make) PART_VIEW_DB=$(ECO_PART)/13_eco.odb views-part
+	@cmp -s $(ECO_PART)/views/clu_part.lef $(PART)/views/clu_part.lef \
+	    || { echo "eco: the partition's abstract differs from the release's"; exit 1; }
+	@echo "eco: the partition's abstract equals the release's"
+	@python3 scripts/eco_summary.py --start $(PART_FINAL_DEF) --function $(ECO_PART)/12_finish.def \
+	    --final $(ECO_PART)/clu_part.def --removed $(ECO_PART)/reports/removed_cells.txt \
+	    --logs $(ECO_PART)/logs/function_eco.log $(ECO_PART)/logs/13_eco.log $(ECO_PART)/logs/final_timing.log \
+	    | tee $(ECO_PART)/reports/eco_summary.txt; exit $${PIPESTATUS[0]}
+
+.PHONY: eco-part
+
+# Proofs on the ECO partition: its netlist against the patched RTL, and a scan shift through every chain
+eco-equiv-part:
+	+$(pinned) $(MAKE) --no-print-directory EQUIV=$(ECO_PART)/equiv CPUS=$(ECO_PART_CPUS) eqcheck-part-eco
+
+eco-scan-part:
+	+$(MAKE) --no-print-directory CHECK_PART=$(ECO_PART) CHECKS=$(ECO_PART)/checks CHECKS_CPUS=$(ECO_PART_CPUS) \
+	    scan-shift-part
+
+eco-equiv-part: CPUS = $(ECO_PART_CPUS)
+
+.PHONY: eco-equiv-part eco-scan-part
