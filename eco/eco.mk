@@ -193,3 +193,54 @@ eco-scan-part:
 eco-equiv-part: CPUS = $(ECO_PART_CPUS)
 
 .PHONY: eco-equiv-part eco-scan-part
+
+# The top, on the ECO partition's views and GDS, which are read by content and never rebuilt from here
+ECO_TOP_LEFS := $(ECO_CELL_LEFS) $(ECO_PART)/views/clu_part.lef
+ECO_PART_VIEWS := $(ECO_PART)/views/clu_part.lef $(foreach corner,slow typ fast,$(ECO_PART)/views/clu_part_$(corner).lib) \
+    $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_PART)/views/clu_part_$(mode)_$(corner).lib))
+
+$(ECO_TOP)/stamps/edits.sum: FORCE
+	@$(STAMP) $@ scripts/eco_cones.py eco/clu_top_endpoints.txt $(TOP)/synth/clu_top.v $(ECO_TOP)/synth/clu_top.v \
+	    $(TOP_FINAL_NETLIST) $(ECO_TOP_LEFS) $(ECO_LIBERTY)
+
+$(ECO_TOP)/edits.tcl: $(ECO_TOP)/stamps/edits.sum
+	@mkdir -p $(ECO_TOP)/logs
+	python3 scripts/eco_cones.py --top clu_top --base $(TOP)/synth/clu_top.v --new $(ECO_TOP)/synth/clu_top.v \
+	    --database $(TOP_FINAL_NETLIST) --liberty $(ECO_LIBERTY) --endpoints eco/clu_top_endpoints.txt \
+	    --lef $(ECO_TOP_LEFS) --out $@ > $(ECO_TOP)/logs/cones.log 2>&1 || { cat $(ECO_TOP)/logs/cones.log; exit 1; }
+	@cat $(ECO_TOP)/logs/cones.log
+
+$(ECO_TOP)/stamps/function.sum: $(ECO_TOP)/edits.tcl FORCE
+	@$(STAMP) $@ flow/eco/top_function.tcl $(ECO_FUNCTION) $(TOP_COMMON) $(TOP_SCENES) $< $(TOP_FINAL_DB) $(ECO_PART_VIEWS)
+
+$(ECO_TOP)/13_finish.odb: $(ECO_TOP)/stamps/function.sum
+	@mkdir -p $(ECO_TOP)/logs
+	BUILD=$(ECO) PART_VIEW_DIR=$(ECO_PART)/views ECO_BASE_DB=$(TOP_FINAL_DB) ECO_EDITS=$(ECO_TOP)/edits.tcl \
+	    $(PNR) flow/eco/top_function.tcl > $(ECO_TOP)/logs/function_eco.log 2>&1 \
+	    || { tail -20 $(ECO_TOP)/logs/function_eco.log; exit 1; }
+
+$(ECO_TOP)/%: CPUS = $(ECO_TOP_CPUS)
+
+# The flow's rules on the ECO's folder, the partition taken as it is
+eco_top_make = $(MAKE) --no-print-directory BUILD=$(ECO) TOP_CPUS=$(ECO_TOP_CPUS) PART_CPUS=$(ECO_PART_CPUS) \
+    THREADS=$(THREADS) PART_VIEW_DIR=$(ECO_PART)/views -o $(ECO_TOP)/13_finish.odb -o $(ECO_TOP)/synth/clu_top.v \
+    -o $(ECO_PART)/12_finish.odb -o $(ECO_PART)/synth/clu_part.v
+
+eco-top: $(ECO_TOP)/13_finish.odb
+	+$(eco_top_make) $(ECO_TOP)/clu_top.gds $(ECO_TOP)/reports/final_timing.rpt
+	@python3 scripts/eco_summary.py --start $(TOP_FINAL_DEF) --function $(ECO_TOP)/13_finish.def \
+	    --final $(ECO_TOP)/clu_top.def --removed $(ECO_TOP)/reports/removed_cells.txt \
+	    --logs $(ECO_TOP)/logs/function_eco.log $(ECO_TOP)/logs/14_eco.log $(ECO_TOP)/logs/final_timing.log \
+	    | tee $(ECO_TOP)/reports/eco_summary.txt; exit $${PIPESTATUS[0]}
+
+# Proofs on the ECO top, with the ECO partition's netlist where a scan chain runs through it
+eco-equiv-top:
+	+$(pinned) $(MAKE) --no-print-directory EQUIV=$(ECO_TOP)/equiv CPUS=$(ECO_TOP_CPUS) eqcheck-top-eco
+
+eco-scan-top:
+	+$(MAKE) --no-print-directory CHECK_TOP=$(ECO_TOP) CHECK_PART=$(ECO_PART) CHECKS=$(ECO_TOP)/checks \
+	    CHECKS_CPUS=$(ECO_TOP_CPUS) scan-shift-top
+
+eco-equiv-top: CPUS = $(ECO_TOP_CPUS)
+
+.PHONY: eco-top eco-equiv-top eco-scan-top

@@ -494,7 +494,7 @@ def cell_name(name):
 
 
 def net_name(bit):
-    return "eco_" + re.sub(r"[^A-Za-z0-9]+", "_", bit).strip("_")
+    return "eco_net_" + re.sub(r"[^A-Za-z0-9]+", "_", bit).strip("_")
 
 
 def source_words(source):

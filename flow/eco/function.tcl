@@ -84,7 +84,7 @@ proc eco_source {source} {
         }
         pin {
             set iterm [[eco_find_inst $name] findITerm $pin]
-            return [list [eco_iterm_net $iterm "eco_[regsub -all {[^A-Za-z0-9]+} $name/$pin _]"] [eco_xy $iterm]]
+            return [list [eco_iterm_net $iterm "eco_net_[regsub -all {[^A-Za-z0-9]+} $name/$pin _]"] [eco_xy $iterm]]
         }
         database {
             set net [$block findNet $name]
@@ -100,13 +100,30 @@ proc eco_source {source} {
         tie {
             set master [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]
             set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "eco_tie_[incr ::eco_ties]"]
-            set net [odb::dbNet_create $block "eco_tie_$::eco_ties"]
+            set net [odb::dbNet_create $block "eco_net_tie_$::eco_ties"]
             [$tie findITerm [expr {$name ? "L_HI" : "L_LO"}]] connect $net
             lappend ::eco_new_cells [$tie getName]
             return [list $net {}]
         }
     }
     error "eco: source $source"
+}
+
+# An endpoint whose new source is the net that it is on already, or a tie cell of the same value, stays as it is.
+proc eco_same_source {net source} {
+    if {$net eq "NULL"} { return 0 }
+    lassign $source kind name
+    if {$kind eq "database"} {
+        set name [string map {\\ {}} $name]
+        return [expr {[string map {\\ {}} [$net getName]] eq $name}]
+    }
+    if {$kind ne "tie"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [expr {[[[$iterm getInst] getMaster] getName] eq ($name ? "sg13g2_tiehi" : "sg13g2_tielo")}]
+        }
+    }
+    return 0
 }
 
 # Nets whose pins changed, by name, so that their wires are taken off before routing
@@ -337,7 +354,7 @@ proc eco_branch {label pin near place} {
         if {[eco_loads $parent] >= 8} continue
         set name "eco_[string tolower $pin]_[incr ::eco_buffers]"
         set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block "eco_net_[string tolower $pin]_$::eco_buffers"]
         $branch setSigType [$net getSigType]
         [$buffer findITerm A] connect $parent
         [$buffer findITerm X] connect $branch
@@ -434,6 +451,7 @@ proc eco_function {} {
         set inst [expr {$kind eq "register" ? [dict get $::eco_register_cells $name] : [eco_find_inst $name]}]
         set iterm [$inst findITerm $pin]
         set previous [$iterm getNet]
+        if {[eco_same_source $previous $source]} continue
         if {$previous ne "NULL"} {
             lappend old [$previous getName]
             eco_touch $previous
@@ -590,7 +608,7 @@ proc eco_spares {groups cells tie_fanout} {
                 if {![$iterm isInputSignal]} continue
                 if {$tie_loads >= $tie_fanout} {
                     set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] "eco_spare_${index}_tie$ties"]
-                    set tie_net [odb::dbNet_create $block "eco_spare_${index}_tie$ties"]
+                    set tie_net [odb::dbNet_create $block "eco_net_spare_${index}_tie$ties"]
                     [$tie findITerm L_LO] connect $tie_net
                     $tie setDoNotTouch 1
                     lappend group $tie
