@@ -336,17 +336,18 @@ class Signatures:
     """Net values of a netlist, with registers, ports and block pins as free inputs shared by name, and the set of
     free inputs that each net reads, as a bit mask over the inputs' order."""
 
-    def __init__(self, netlist, functions, inputs):
+    def __init__(self, netlist, functions, inputs, width=PATTERNS):
         self.netlist = netlist
         self.functions = functions
         self.inputs = inputs
+        self.width = width
         self.values = {}
         self.supports = {}
         self.compiled = {}
 
     def free(self, key, net):
         if key not in self.inputs:
-            self.inputs[key] = (random.getrandbits(PATTERNS), 1 << len(self.inputs))
+            self.inputs[key] = (random.getrandbits(self.width), 1 << len(self.inputs))
         value, support = self.inputs[key]
         self.supports[net] = support
         return value
@@ -355,7 +356,7 @@ class Signatures:
         return self.value(bit), self.supports[bit]
 
     def value(self, bit):
-        mask = (1 << PATTERNS) - 1
+        mask = (1 << self.width) - 1
         stack = [bit]
         while stack:
             net = stack[-1]
@@ -394,10 +395,10 @@ class Signatures:
                 self.compiled[key] = eval(f"lambda v, M: {self.functions[master][pin]}")
             inputs = [(other, bits[0]) for other, bits in pins.items()
                       if bits and self.netlist.views[master].get(other) != "output"]
-            self.values[net] = self.compiled[key]({other: self.values[bit] for other, bit in inputs}, mask)
+            self.values[net] = self.compiled[key]({other: self.values[source] for other, source in inputs}, mask)
             support = 0
-            for other, bit in inputs:
-                support |= self.supports[bit]
+            for other, source in inputs:
+                support |= self.supports[source]
             self.supports[net] = support
             stack.pop()
         return self.values[bit]
@@ -426,16 +427,52 @@ def database_index(signatures, netlist):
     return index
 
 
+def same_function(new, routed, functions, inputs, new_bit, routed_bit, support):
+    """Whether two nets with the same signature compute the same function of the inputs that they read: on every
+    pattern where they read 16 inputs or fewer, else on three more rounds of random patterns, two of them biased."""
+    keys = [key for key, (_, bit) in inputs.items() if support & bit]
+    rounds = []
+    if len(keys) <= 16:
+        width = 1 << len(keys)
+        words = []
+        for position in range(len(keys)):
+            block = ((1 << (1 << position)) - 1) << (1 << position)
+            word = 0
+            for start in range(0, width, 2 << position):
+                word |= block << start
+            words.append(word)
+        rounds.append((width, words))
+    else:
+        for bias in (1, 3, -3):
+            words = []
+            for _ in keys:
+                word = random.getrandbits(PATTERNS)
+                for _ in range(abs(bias) - 1):
+                    other = random.getrandbits(PATTERNS)
+                    word = word & other if bias > 0 else word | other
+                words.append(word)
+            rounds.append((PATTERNS, words))
+    for width, words in rounds:
+        given = {key: (word, inputs[key][1]) for key, word in zip(keys, words)}
+        left = Signatures(new, functions, dict(given), width).value(new_bit)
+        right = Signatures(routed, functions, dict(given), width).value(routed_bit)
+        if left != right:
+            return False
+    return True
+
+
 # Cones
 
 class Cone:
     """Cells copied from the new netlist, with each of their pins' sources."""
 
-    def __init__(self, netlist, base_registers, signatures=None, index=None):
+    def __init__(self, netlist, base_registers, signatures=None, index=None, routed=None):
         self.netlist = netlist
         self.signatures = signatures
         self.index = index or {}
+        self.routed = routed
         self.reused = 0
+        self.refused = 0
         self.registers = netlist.registers()
         self.base_registers = base_registers
         self.new_registers = {short: name for short, name in self.registers.items() if short not in base_registers}
@@ -463,7 +500,7 @@ class Cone:
                 result = ("pin", name, pin)
             elif kind == "tie":
                 result = ("tie", "1" if master == "sg13g2_tiehi" else "0")
-            elif self.signatures and self.signatures.signature(bit) in self.index:
+            elif self.signatures and self.taken(bit):
                 result = ("database", self.index[self.signatures.signature(bit)])
                 self.reused += 1
             else:
@@ -472,6 +509,16 @@ class Cone:
                 self.copy(name)
         self.sources[bit] = result
         return result
+
+    def taken(self, bit):
+        signature = self.signatures.signature(bit)
+        if signature not in self.index:
+            return False
+        if same_function(self.netlist, self.routed, self.signatures.functions, self.signatures.inputs, bit,
+                         self.index[signature], signature[1]):
+            return True
+        self.refused += 1
+        return False
 
     def copy(self, name):
         if name in self.cells:
@@ -589,7 +636,7 @@ def main():
             inputs = {("port", "scan_en"): (0, 0)}
             index = database_index(Signatures(routed, functions, inputs), routed)
             signatures = Signatures(new, functions, inputs)
-        cone = Cone(new, base.registers(), signatures, index)
+        cone = Cone(new, base.registers(), signatures, index, routed if args.database else None)
         new_names = set(cone.new_registers.values())
         for name in sorted(new_names):
             if (name, "D") not in endpoints:
@@ -617,7 +664,7 @@ def main():
     print(f"cones: {len(endpoints)} endpoints, {len(cone.cells)} cells to copy, "
           f"{len(cone.new_registers)} new registers ({', '.join(sorted(cone.new_registers))})")
     if args.database:
-        print(f"cones: {cone.reused} nets taken from the routed database")
+        print(f"cones: {cone.reused} nets taken from the routed database, {cone.refused} refused on a second look")
     print("cones: sources " + ", ".join(f"{count} {kind}" for kind, count in sorted(boundary.items())))
     print("cones: cells " + ", ".join(f"{count} {master}" for master, count in sorted(masters.items())))
     return 0

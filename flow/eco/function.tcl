@@ -177,7 +177,8 @@ proc eco_sweep {names base} {
     return $removed
 }
 
-# Where each chain's flops are, and the scan input pin that follows each flop
+# Where each chain's flops are, and the scan input pin that follows each flop. A chain that runs into a block is
+# traced up to it.
 proc eco_scan_next {net} {
     set queue [list $net]
     while {[llength $queue] > 0} {
@@ -208,8 +209,7 @@ proc eco_scan_chains {} {
         set length 0
         while {$net ne "NULL"} {
             set next [eco_scan_next $net]
-            if {$next eq "NULL"} { error "eco: chain $index ends without a scan output" }
-            if {[string match *dbBTerm* $next]} break
+            if {$next eq "NULL" || [string match *dbBTerm* $next]} break
             set inst [$next getInst]
             dict set chains [$inst getName] $index
             set net [[$inst findITerm Q] getNet]
@@ -537,7 +537,7 @@ proc eco_function {} {
 
     # Each new register joins a chain after a flop near it. A chain that has taken more of them counts as further
     # away, by eco_chain_step a register, so that the chains stay balanced.
-    set chains [eco_scan_chains]
+    set chains [expr {[llength $registers] > 0 ? [eco_scan_chains] : {}}]
     set added [dict create]
     set units [$block getDbUnitsPerMicron]
     foreach record $registers {
@@ -635,14 +635,18 @@ proc eco_spares {groups cells tie_fanout} {
 }
 
 # Start cells locked and dont_touch, and so are the nets among them alone, so that repair and legalization change
-# only the new logic and the nets that it shares with the start. The cells stay so in the database, because the
-# timing ECO stage after this one moves a cell that it sizes up.
+# only the new logic and the nets that it shares with the start. The cells stay locked in the database, because the
+# timing ECO stage after this one moves the neighbours of a cell that it sizes up or puts in.
 proc eco_lock {base} {
     set block [ord::get_db_block]
+    set ::eco_held_cells {}
     foreach inst [$block getInsts] {
         if {![dict exists $base [$inst getName]]} continue
-        $inst setDoNotTouch 1
         if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend ::eco_held_cells $inst
+        }
     }
     set ::eco_held_nets {}
     foreach net [$block getNets] {
@@ -662,9 +666,13 @@ proc eco_lock {base} {
 }
 
 proc eco_release {} {
+    foreach inst $::eco_held_cells {
+        $inst setDoNotTouch 0
+    }
     foreach net $::eco_held_nets {
         $net setDoNotTouch 0
     }
+    set ::eco_held_cells {}
     set ::eco_held_nets {}
 }
 
