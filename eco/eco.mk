@@ -132,8 +132,9 @@ base-gds-digest-bad:
 .PHONY: base-gds-digest base-gds-digest-bad
 
 # ECO stages on release 1.2.1's routed databases, partition first. The release's final files and the ECO's synthesized
-# netlists (make eco-synth) are read by content and never rebuilt from here. A sub-make with BUILD at $(ECO) then runs the flow's own timing ECO stage, extraction,
-# final timing, GDS and views on the result, which is written under the finish stage's names.
+# netlists (make eco-synth) are read by content and never rebuilt from here. A sub-make with BUILD at $(ECO) then
+# runs the flow's own timing ECO stage, extraction, final timing, GDS and views on the result, which is written under
+# the finish stage's names.
 ECO_PART_CPUS ?= $(PART_CPUS)
 ECO_TOP_CPUS ?= $(TOP_CPUS)
 ECO_FUNCTION := flow/eco/function.tcl flow/eco/config.tcl
