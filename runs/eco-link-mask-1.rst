@@ -17,7 +17,7 @@ the equivalence proof. A net taken by its random-pattern values alone differed i
 register (``count_timeout`` of link 5), so a taken net must also read the same inputs. A later slip in the simulation
 returned the wrong net's values, and the top's proof failed at ``answer_rdata[8]``, so every taken net is now checked
 once more on all patterns of its inputs (up to 16) or on biased random ones. Another first attempt left the start
-cells only dont_touch, and the flow's timing ECO then moved five of them by 0.48 um, so they stay locked.
+cells only dont_touch, and the flow's timing ECO then moved four of them by 0.48 um, so they stay locked.
 
 ::
 
@@ -69,7 +69,10 @@ Every clock leaf of the partition drives 8 registers, the kit's fanout limit, so
 equals the release's. The top's timing ECO stage put delay cells in front of 10 input-port registers whose hold is
 under its 0.2 ns port margin, as the release's did for 42.
 
-The sign-off's ``frozen`` check lists the removed start cells as changes. Their names are in
-``build/eco/clu_part/reports/removed_cells.txt`` and ``build/eco/clu_top/reports/removed_cells.txt``, and the
-exception lists of the ECO's sign-off are not written here. The bench with the mask cases, the top's sign-off and the
-sign-off's timing, electrical and DRC groups were not run in this run.
+The sign-off (``signoff/clu_part_eco.toml`` and ``clu_top_eco.toml``, ``--only frozen,equiv,placement,routing``,
+in ``build/so_eco_part`` and ``build/so_eco_top``) passed placement, equiv and routing at both levels. Its
+``frozen`` group failed on placement alone, with exactly the removed start cells as changes (302 in the partition,
+97 at the top) and no cell moved. Their names are in ``build/eco/clu_part/reports/removed_cells.txt`` and
+``build/eco/clu_top/reports/removed_cells.txt``. The exception lists that the sign-off includes for them
+(``eco/LEVEL_removed.toml``) are not written by this run. The bench with the mask cases, the uplink traces and the
+sign-off's timing, electrical, antenna and DRC groups were not run.
