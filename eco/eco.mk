@@ -245,3 +245,25 @@ eco-scan-top:
 eco-equiv-top: CPUS = $(ECO_TOP_CPUS)
 
 .PHONY: eco-top eco-equiv-top eco-scan-top
+
+# The [frozen] except lists of the ECO configurations name the start cells that the ECO removed. eco-except writes
+# them from the ECO stages' lists, and check-eco-except holds the committed lists to the build.
+eco-except:
+	python3 scripts/eco_except.py --level clu_part --removed $(ECO_PART)/reports/removed_cells.txt \
+	    --out eco/clu_part_removed.toml
+	python3 scripts/eco_except.py --level clu_top --removed $(ECO_TOP)/reports/removed_cells.txt \
+	    --out eco/clu_top_removed.toml
+
+check-eco-except:
+	python3 scripts/eco_except.py --check --level clu_part --removed $(ECO_PART)/reports/removed_cells.txt \
+	    --out eco/clu_part_removed.toml
+	python3 scripts/eco_except.py --check --level clu_top --removed $(ECO_TOP)/reports/removed_cells.txt \
+	    --out eco/clu_top_removed.toml
+
+# The check must fail where the ECO removed a cell that the committed list leaves out
+check-eco-except-bad: EXPECT = ^eco except: FAIL, eco/clu_top_removed.toml differs
+check-eco-except-bad:
+	@$(call ref_expect_failure,python3 scripts/eco_except.py --check --level clu_top \
+	    --removed tests/cases/eco_except/removed_cells.txt --out eco/clu_top_removed.toml)
+
+.PHONY: eco-except check-eco-except check-eco-except-bad
