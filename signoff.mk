@@ -74,4 +74,12 @@ signoff-extra-drc:
 	signoff run signoff/clu_top_extra.toml --only decks --out $(BUILD)/signoff_extra/clu_top 2>&1 \
 	    | tee $(SIGNOFF_RUNS)/clu_top_extra.log; exit $${PIPESTATUS[0]}
 
-.PHONY: signoff-extra-drc
+# The same on the ECO's GDS of both levels
+signoff-eco-extra-drc:
+	@mkdir -p $(SIGNOFF_RUNS)
+	signoff run signoff/clu_part_eco_extra.toml --only decks --out $(BUILD)/signoff_extra_eco/clu_part 2>&1 \
+	    | tee $(SIGNOFF_RUNS)/clu_part_eco_extra.log; exit $${PIPESTATUS[0]}
+	signoff run signoff/clu_top_eco_extra.toml --only decks --out $(BUILD)/signoff_extra_eco/clu_top 2>&1 \
+	    | tee $(SIGNOFF_RUNS)/clu_top_eco_extra.log; exit $${PIPESTATUS[0]}
+
+.PHONY: signoff-extra-drc signoff-eco-extra-drc
