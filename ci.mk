@@ -12,11 +12,15 @@ CI_TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna
 
 CI_STEPS := part-function top-function floorplan-bad bench-stall-reset bench-regs \
     synth-part flow-part slack-part clu_part-early clu_part-layout floorplan-part equiv-part equiv-part-bad \
-    synth-top flow-top slack-top clu_top-early clu_top-layout floorplan-top equiv-top-synth equiv-top
+    synth-top flow-top slack-top clu_top-early clu_top-layout floorplan-top equiv-top-synth equiv-top \
+    eco-src eco-part-function eco-top-function eco-checks-bad \
+    base-digest eco-flow eco-slack-part eco-slack-top eco-except clu_part_eco-layout clu_top_eco-layout \
+    eco-equiv-part eco-equiv-top
 
 # Sign-off runs judge their own misses by the rows of signoff/pending, so a row named after one of these steps
 # would hide every miss at once and is refused.
-CI_SIGNOFF_STEPS := part-function top-function clu_part-early clu_part-layout clu_top-early clu_top-layout
+CI_SIGNOFF_STEPS := part-function top-function clu_part-early clu_part-layout clu_top-early clu_top-layout \
+    eco-part-function eco-top-function clu_part_eco-layout clu_top_eco-layout
 
 # Our own checks that run outside CI, because they need a whole sign-off run or the bench on the netlists. Their
 # misses stand in signoff/pending under these keys, and CI takes the rows without judging them.
@@ -117,6 +121,53 @@ $(CI)/equiv-top-synth.status: $(CI)/synth-top.status $(CI)/flow-top.status
 
 $(CI)/equiv-top.status: $(CI)/flow-top.status
 	@$(call ci_run,equiv-top,flow-top,$(MAKE) equiv-top)
+
+# Link-mask ECO. The function checks of the ECO configurations run on the patched copy of the sources from the
+# start. The ECO stages wait for both base levels, whose GDS must equal release 1.2.1's, and run on their final
+# databases.
+CI_ECO_CHECKS := lock,design,bench,mutants
+CI_ECO_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,frozen
+
+$(CI)/eco-src.status:
+	@$(call ci_run,eco-src,,$(MAKE) eco-src)
+
+$(CI)/eco-part-function.status: $(CI)/eco-src.status
+	@$(call ci_run,eco-part-function,eco-src,signoff run signoff/clu_part_eco.toml --only $(CI_ECO_CHECKS) \
+	    -j $(THREADS) --out $(CI)/eco-part-function)
+
+$(CI)/eco-top-function.status: $(CI)/eco-src.status
+	@$(call ci_run,eco-top-function,eco-src,signoff run signoff/clu_top_eco.toml --only $(CI_ECO_CHECKS) \
+	    -j $(THREADS) --out $(CI)/eco-top-function)
+
+$(CI)/eco-checks-bad.status:
+	@$(call ci_run,eco-checks-bad,,$(MAKE) base-gds-digest-bad check-eco-except-bad)
+
+$(CI)/base-digest.status: $(CI)/flow-top.status
+	@$(call ci_run,base-digest,flow-top,$(MAKE) base-gds-digest)
+
+$(CI)/eco-flow.status: $(CI)/flow-top.status $(CI)/eco-src.status
+	@$(call ci_run,eco-flow,flow-top eco-src,$(MAKE) eco-synth && $(MAKE) eco-part && $(MAKE) eco-top)
+
+$(CI)/eco-slack-part.status: $(CI)/eco-flow.status
+	@$(call ci_run,eco-slack-part,eco-flow,$(call ci_slack,$(BUILD)/eco/clu_part/logs/final_timing.log))
+
+$(CI)/eco-slack-top.status: $(CI)/eco-flow.status
+	@$(call ci_run,eco-slack-top,eco-flow,$(call ci_slack,$(BUILD)/eco/clu_top/logs/final_timing.log))
+
+$(CI)/eco-except.status: $(CI)/eco-flow.status
+	@$(call ci_run,eco-except,eco-flow,$(MAKE) check-eco-except)
+
+$(CI)/clu_part_eco-layout.status: $(CI)/eco-flow.status
+	@$(call ci_run,clu_part_eco-layout,eco-flow,$(call ci_layout,clu_part_eco,$(CI_ECO_LAYOUT_CHECKS)))
+
+$(CI)/clu_top_eco-layout.status: $(CI)/eco-flow.status
+	@$(call ci_run,clu_top_eco-layout,eco-flow,$(call ci_layout,clu_top_eco,$(CI_ECO_LAYOUT_CHECKS)))
+
+$(CI)/eco-equiv-part.status: $(CI)/eco-flow.status
+	@$(call ci_run,eco-equiv-part,eco-flow,$(MAKE) eco-equiv-part)
+
+$(CI)/eco-equiv-top.status: $(CI)/eco-flow.status
+	@$(call ci_run,eco-equiv-top,eco-flow,$(MAKE) eco-equiv-top)
 
 # Verdict: every step passed, or failed under a row of signoff/pending, or waits for such a step. A row of a step
 # that passed, or of no step, must go.

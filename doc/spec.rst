@@ -754,6 +754,42 @@ output FIFO head and the pop logic, which lose about 3 ns of the cycle. ``up_rea
 tree, which gives its input path the tree's insertion as extra time, and the stop rule of three cycles is unchanged.
 The sign-off's port timing of ``up_valid`` and ``up_data`` against the pin checks this budget at every corner.
 
+Link-mask ECO
+-------------
+
+Release 1.3 adds ``LINK_MASK`` as a functional ECO on the routed databases of release 1.2.1, which stay frozen. The
+RTL, bench, model and case changes are patches in ``eco/`` that make applies to a copy of the sources
+(``build/eco/src``). Make still rebuilds release 1.2.1's levels from the frozen files, and the ECO is a scripted
+stage on their final databases, signed off by ``signoff/clu_part_eco.toml`` and ``signoff/clu_top_eco.toml``.
+
+No tool computes a functional patch, so the ECO copies logic from a synthesis of the patched RTL. The changed
+registers and pins are listed in ``eco/clu_part_endpoints.txt`` and ``eco/clu_top_endpoints.txt``, and the
+equivalence proof of the ECO netlist against the patched RTL decides whether the list is complete. For each listed
+end, the fan-in cone is copied from the patched netlist up to registers, ports, macros and clock gates, whose names
+match the database's. Any net of the cone that the routed database already computes is taken from it rather than
+copied, which keeps the release's buffering and sizing on shared logic. The endpoint is moved to the new cone, and
+start gates left without loads are swept. New registers are scan flops on the existing chains, next to a near flop,
+with the chains kept within one flop of each other. Every start cell stays locked. New cells are legalized into free
+sites after the fill is taken out, the nets with new or moved pins are routed again incrementally, the flow's own
+timing ECO, extraction, final timing, GDS and views follow, and the partition's abstract must stay the release's.
+
+The ECO's own targets come from the change itself. The partition's cones come to about 1,050 cells (the receiver's
+three state bits, the ID check's pointer, count, hold and word pointers of six links, the two search ports' bases
+and the register block's read value), plus 24 registers, up to 16 clock leaves (every leaf of the release already
+drives the kit's limit of 8 flops) and up to 250 cells of repair. With the spares that is at most 1,600 cells added.
+The top changes only the APB block's decode, about 110 cells, with up to 100 cells of repair and its spares, at most
+250. No start cell may move.
+
+Spare cells are placed while the base layers are open, so that a later fix can be metal-only. A group holds what a
+typical late fix of a decode or an enable needs: two ``nand2``, two ``nor2``, two inverters, an ``and2``, an ``or2``,
+an ``xor2``, a ``mux2``, an ``a21oi``, an ``o21ai``, a ``buf_2`` and a ``dfrbpq`` flop, with four tie cells for their
+inputs, 18 cells and 196 um2. The outputs are left open, the combinational spares are kept from optimization, and the
+flop's clock and reset are tied, so it stays off the clock tree and off the chains. The partition has eight groups,
+one beside the register block, one beside each link's ID check and one beside the reader (1,568 um2, 0.08% of the
+partition's core). The top has two, beside the event builder and the APB block (392 um2). The ID checks, the
+register block and the APB decode are where the mask's logic lies, and where a change of a link rule or a register
+would land next.
+
 Verification
 ------------
 
