@@ -267,3 +267,12 @@ check-eco-except-bad:
 	    --removed tests/cases/eco_except/removed_cells.txt --out eco/clu_top_removed.toml)
 
 .PHONY: eco-except check-eco-except check-eco-except-bad
+
+# Hand-off of the ECO levels: the hand-off rules with BUILD at $(ECO), so that they read the ECO's final files and
+# its sign-off runs. -o keeps make from going back past the ECO's finish stages.
+eco-handoff:
+	+$(MAKE) --no-print-directory BUILD=$(ECO) HANDOFF_SIGNOFF=$(BUILD)/signoff_eco PART_VIEW_DIR=$(ECO_PART)/views \
+	    -o $(ECO_PART)/12_finish.odb -o $(ECO_TOP)/13_finish.odb -o $(ECO_PART)/synth/clu_part.v \
+	    -o $(ECO_TOP)/synth/clu_top.v handoff
+
+.PHONY: eco-handoff

@@ -26,6 +26,10 @@ set top_spare_groups {
 # A new register takes the clock, reset or scan enable net of a register this near (um) that has room for it
 set eco_branch_reach 100.0
 
+# The release's scan enable leaves run within 20 ps of the slew limit at the slow corner, and one more load took
+# three pins over it. New registers therefore take their scan enable from new buffers of their own.
+set eco_own_branch_pins {SCE}
+
 # A chain that has taken one more new register counts as this much further away (um), a little more than the
 # height of a chain's band on the partition
 set eco_chain_step 100.0

@@ -327,7 +327,7 @@ proc eco_nearest_copy {iterm place limit} {
 proc eco_branch {label pin near place} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
-    foreach item $near {
+    foreach item [expr {$pin in $::eco_own_branch_pins ? {} : $near}] {
         lassign $item register distance
         if {$distance > $::eco_branch_reach * $units} break
         set net [[$register findITerm $pin] getNet]
