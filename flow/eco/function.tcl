@@ -345,6 +345,7 @@ proc eco_branch {label pin near place} {
     foreach item $near {
         lassign $item register distance
         set net [[$register findITerm $pin] getNet]
+        if {$net eq "NULL"} continue
         set driver "NULL"
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
