@@ -49,6 +49,8 @@ def kind(name, master):
         return "spares"
     if re.match(r"eco_(clk|reset_b|sce)_\d+$", name):
         return "branch buffers"
+    if re.match(r"eco_split_\d+$", name):
+        return "split buffers"
     if re.match(r"eco_tie_\d+$", name):
         return "tie cells"
     if re.match(r"eco_\w+$", name) and not name.startswith("eco_hold") and not name.startswith("eco_port_hold"):

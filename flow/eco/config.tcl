@@ -33,3 +33,7 @@ set eco_own_branch_pins {SCE}
 # A chain that has taken one more new register counts as this much further away (um), a little more than the
 # height of a chain's band on the partition
 set eco_chain_step 100.0
+
+# Scan-enable leaves of the release that the router's changes around the ECO take over the slew limit at the slow
+# corner, as the sign-off found them. Each gives half its loads to a new buffer.
+set part_split_drivers {rebuffer46080}

@@ -372,6 +372,44 @@ proc eco_branch {label pin near place} {
 }
 
 # Applies the collected edits. Returns the counts for the summary.
+# Half the loads of a buffer's net, the farther half from it, move to a new buffer of the same cell beside them,
+# fed from the buffer's input net
+proc eco_split {driver_name} {
+    set block [ord::get_db_block]
+    set driver [$block findInst $driver_name]
+    if {$driver eq "NULL"} { error "eco: no cell $driver_name to split" }
+    set output [[$driver findITerm X] getNet]
+    set input [[$driver findITerm A] getNet]
+    set origin [eco_xy [$driver findITerm X]]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list $iterm [eco_distance [eco_xy $iterm] $origin]] }
+    }
+    set loads [lsort -real -index 1 $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set index [incr ::eco_splits]
+    set buffer [odb::dbInst_create $block [$driver getMaster] "eco_split_$index"]
+    set net [odb::dbNet_create $block "eco_net_split_$index"]
+    $net setSigType [$output getSigType]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    set x 0
+    set y 0
+    foreach item $moved {
+        set iterm [lindex $item 0]
+        lassign [eco_xy $iterm] load_x load_y
+        set x [expr {$x + $load_x / [llength $moved]}]
+        set y [expr {$y + $load_y / [llength $moved]}]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    foreach touched [list $input $output $net] { eco_touch $touched }
+    puts "eco: [llength $moved] of [llength $loads] loads of $driver_name moved to eco_split_$index"
+    return "eco_split_$index"
+}
+
 proc eco_function {} {
     global scan_twin eco_records
     set db [ord::get_db]

@@ -39,6 +39,9 @@ dict for {master count} $removed {
 puts "eco: $added cells added for the function, $swept removed ([join [lsort -stride 2 [concat {*}$removed]] {, }]),\
     $copied loads moved to a nearer buffered copy"
 
+# Leaves over the slew limit
+set split_cells [lmap driver $part_split_drivers {eco_split $driver}]
+
 # Spares while the rows are open
 set spares [eco_spares $part_spare_groups $spare_cells $spare_tie_fanout]
 foreach name $spares {
