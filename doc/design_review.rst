@@ -606,7 +606,8 @@ says so in the README's open items.
      - high
      - While the link is masked, its ID check empties the hold and the word pointers, in the same cycle in which its
        pointer takes the trigger count. Only events acted on before that count.
-     - the mask cases of the patched bench (headers in the hold at every cycle of the mask's effect)
+     - ``mask_hold`` in ``test=core_reset`` of the patched bench: eight rounds with a header's last byte from 5
+       cycles after T to 2 before it. With the hold left full, the case fails on its first counter read.
    * - E-2
      - After an unmask, a packet for an event that the mask closed. The port's base for the link was still behind the
        head, so the search found the closed event, the skip came out as 63 and every later fragment landed 64 events
@@ -615,18 +616,21 @@ says so in the README's open items.
      - The search port keeps a copy of each link's mask bit and, while it is set, loads the link's base with the
        table's trigger count, which equals the head that the run leaves. Such a header then finds nothing and is
        discarded (``PROTOCOL``).
-     - the mask cases of the patched bench (unmask with late packets for closed events)
+     - ``mask_stale`` in ``test=both_resets`` and ``mask_pending`` in ``test=dr01`` of the patched bench. With the
+       base left behind, both fail with a fragment that ends without its clusters.
    * - E-3
      - The proposal's outcomes did not match the sketch: clusters in the hold are lost, a header acted on just before
        the mask still counts, ``DROPPED`` can rise after the write, and the closes come 0 to 2 cycles apart.
      - low
      - The interface defines the cut at one cycle T at the pins, with T's window against ``apb_pready``, and lists
        each outcome under "Requests that meet on one resource".
-     - the mask cases of the patched bench (cut with gaps around T)
+     - ``mask_pending`` (a packet paused across the write), and ``mask_race_trigger``, ``mask_race_header``,
+       ``mask_race_skip``, ``mask_race_drop`` and ``mask_race_timeout``, each swept across T one cycle a round
    * - E-4
      - A decode "like the counters" would make 0xC04 to 0xC0C of each slot, and 0xD74 to 0xD7C, aliases of
        ``LINK_MASK`` without ``apb_pslverr``.
      - low
      - The top decodes ``LINK_MASK`` only at word offset 0 and for links 0 to 23. Every other address in the range
        ends with ``apb_pslverr``.
-     - the register cases of the patched bench (every ``LINK_MASK`` and its undefined neighbours)
+     - ``mask_registers`` in ``test=apb_reset`` of the patched bench: all 24 registers, their unused bits, and
+       ``apb_pslverr`` beside each link, at 0xBFC, 0xD74 to 0xD80 and 0xDFC
