@@ -323,8 +323,9 @@ says so in the README's open items.
        ranges, replay of a model case), ``test=dr08_burst`` (12). No stimulus can give a close of 64: a skip closes
        at most 63 events (the ID check takes the skip in 6 bits), a timeout run holds at most 3 (row D4R-6), and the
        sorter's join of two closes needs a full close FIFO (row D5). A display over all replay cases saw no close
-       above 63. The branch for equal entries is therefore never used, and a change to it passes every run. Only a
-       bench around ``clu_part_done`` could reach it.
+       above 63. In release 1.2.1 the branch for equal entries was therefore never used. The link mask of release
+       1.3 gives a close of 64: a link masked with 64 events pending closes them in one run. ``mask_race_drop``
+       (``test=dr08_burst`` of the patched bench) masks link 3 while it holds all 64 pending events.
    * - D1R-6
      - The trailer is only a placeholder, and the specification's trailer and event store text no longer holds.
      - low
