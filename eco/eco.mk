@@ -276,3 +276,17 @@ eco-handoff:
 	    -o $(ECO_TOP)/synth/clu_top.v handoff
 
 .PHONY: eco-handoff
+
+# Picture of the ECO partition, drawn by OpenROAD from the ECO's final DEF: the ECO's own cells in one colour and the
+# spare groups with their ties in another
+doc/figures/clu_part_eco.png: $(ECO_PART)/clu_part.def flow/eco/picture_part.tcl
+	@mkdir -p $(@D)
+	ECO_DEF=$(ECO_PART)/clu_part.def ECO_PICTURE=$@ QT_QPA_PLATFORM=offscreen timeout 600 $(pinned) openroad -gui \
+	    flow/eco/picture_part.tcl > $(ECO_PART)/logs/picture.log 2>&1 || { tail -20 $(ECO_PART)/logs/picture.log; exit 1; }
+	@test -s $@
+
+doc/figures/clu_part_eco.png: CPUS = $(ECO_PART_CPUS)
+
+picture-eco-part: doc/figures/clu_part_eco.png
+
+.PHONY: picture-eco-part
