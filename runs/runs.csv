@@ -48,3 +48,6 @@ part-place-13,clu_part,clock tree,0.475,0.0,0.051,,,1699631
 area-6,clu_part,routed,0.114,0.0,0.057,76,0,1305516
 signoff-part-7,clu_part,sign-off,0.328,0.0,0.039,,0,862925
 signoff-top-6,clu_top,sign-off,0.431,0.0,0.060,,0,505407
+eco-link-mask-1,clu_part,ECO routed,0.163,0.0,0.059,,0,
+eco-link-mask-1,clu_top,ECO routed,0.431,0.0,0.061,,0,
+eco-link-mask-2,clu_part,ECO sign-off,0.242,0.0,0.043,,0,874089
