@@ -128,11 +128,12 @@ MUTANTS = {"clu_id_check": {"s2p19": framing_discard_packet, "s3p102": framing_d
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out", type=Path, help="folder for the copies")
+    parser.add_argument("--source", type=Path, default=ROOT / "rtl", help="folder of the units (default rtl/)")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
-    (args.out / "clu_pkg.sv").write_text((ROOT / "rtl" / "clu_pkg.sv").read_text())
+    (args.out / "clu_pkg.sv").write_text((args.source / "clu_pkg.sv").read_text())
     for unit in UNITS:
-        text = ungate((ROOT / "rtl" / f"{unit}.sv").read_text())
+        text = ungate((args.source / f"{unit}.sv").read_text())
         (args.out / f"{unit}.sv").write_text(text)
         for number, mutate in MUTANTS.get(unit, {}).items():
             copy = replace_once(mutate(text), f"module {unit}", f"module {unit}_m{number}")
