@@ -43,11 +43,15 @@ signoff-eco-levels: signoff-eco-build signoff-levels
 
 # Our own checks, on release 1.2.1's levels and on the ECO's. One that fails is accepted only under a row of
 # signoff/pending with its name.
-SIGNOFF_ECO_VARS := CHECK_PART=$(ECO_PART) CHECK_TOP=$(ECO_TOP) CHECKS=$(ECO)/checks PART_VIEW_DIR=$(ECO_PART)/views \
+SIGNOFF_ECO_VARS = CHECK_PART=$(ECO_PART) CHECK_TOP=$(ECO_TOP) CHECKS=$(ECO)/checks PART_VIEW_DIR=$(ECO_PART)/views \
     FLAT_SIGNOFF=$(SIGNOFF_ECO) FLAT_TOP_SPEF=$(SIGNOFF_ECO)/clu_top/parasitics/%.spef \
     FLAT_PART_SPEF=$(SIGNOFF_ECO)/clu_part/parasitics/%.spef
 
 signoff: signoff-levels signoff-eco-levels
+	@$(MAKE) --no-print-directory signoff-own-checks
+
+# The own checks alone, on the last build
+signoff-own-checks:
 	@failed=0; for check in $(SIGNOFF_OWN_CHECKS) base-gds-digest; do \
 	    if $(MAKE) --no-print-directory $$check > $(SIGNOFF_RUNS)/$$check.log 2>&1; then verdict=pass; \
 	    elif awk -v key=$$check '$$1 == key {found = 1} END {exit !found}' signoff/pending; then verdict="open, see signoff/pending"; \
@@ -63,7 +67,7 @@ signoff: signoff-levels signoff-eco-levels
 	    if [ $$failed = 0 ]; then echo "make signoff: every level and check passed or is listed"; \
 	    else echo "make signoff: FAIL"; exit 1; fi
 
-.PHONY: signoff-build signoff-levels signoff-eco-build signoff-eco-levels signoff
+.PHONY: signoff-build signoff-levels signoff-eco-build signoff-eco-levels signoff signoff-own-checks
 
 # The kit's extra DRC rules, which the release configurations leave out at this size, each level on its own. They
 # read the GDS of the last build and run about an hour at the partition, ten minutes at the top.
