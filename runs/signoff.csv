@@ -13,6 +13,26 @@ clu_part,setup_slack_ns,0.32832
 clu_part,synth_cells,39125
 clu_part,timed_endpoints,40052
 clu_part,wire_length_um,2.93821e+06
+clu_part_eco,bench_dead_event_latency_cycles,1249
+clu_part_eco,bench_dead_live_link_drops,0
+clu_part_eco,bench_dead_uplink_clusters_per_cycle,1.894
+clu_part_eco,bench_link_clusters_per_cycle,0.5
+clu_part_eco,bench_masked_event_latency_cycles,280
+clu_part_eco,bench_masked_live_link_drops,0
+clu_part_eco,bench_masked_uplink_clusters_per_cycle,1.8947
+clu_part_eco,bench_uplink_clusters_per_cycle,1.9794
+clu_part_eco,cell_area_um2,874089
+clu_part_eco,core_area_um2,1.84151e+06
+clu_part_eco,die_area_um2,1.87097e+06
+clu_part_eco,excepted_endpoints,0
+clu_part_eco,exceptions,5
+clu_part_eco,hold_slack_ns,0.043131
+clu_part_eco,period_ns,6.25
+clu_part_eco,power_mw,38.0476
+clu_part_eco,setup_slack_ns,0.242095
+clu_part_eco,synth_cells,39646
+clu_part_eco,timed_endpoints,40172
+clu_part_eco,wire_length_um,3.10507e+06
 clu_top,bench_link_clusters_per_cycle,0.5
 clu_top,bench_uplink_clusters_per_cycle,1.9794
 clu_top,cell_area_um2,505407
@@ -28,3 +48,24 @@ clu_top,setup_slack_ns,0.430759
 clu_top,synth_cells,13750
 clu_top,timed_endpoints,25335
 clu_top,wire_length_um,1.69289e+06
+clu_top_eco,bench_dead_event_latency_cycles,1249
+clu_top_eco,bench_dead_live_link_drops,0
+clu_top_eco,bench_dead_uplink_clusters_per_cycle,1.894
+clu_top_eco,bench_link_clusters_per_cycle,0.5
+clu_top_eco,bench_masked_event_latency_cycles,280
+clu_top_eco,bench_masked_live_link_drops,0
+clu_top_eco,bench_masked_uplink_clusters_per_cycle,1.8947
+clu_top_eco,bench_uplink_clusters_per_cycle,1.9794
+clu_top_eco,cell_area_um2,506089
+clu_top_eco,core_area_um2,8.61761e+06
+clu_top_eco,die_area_um2,8.66791e+06
+clu_top_eco,excepted_endpoints,268
+clu_top_eco,exceptions,26
+clu_top_eco,hold_slack_ns,0.0604
+clu_top_eco,max_delays_ns,6.25
+clu_top_eco,period_ns,6.25
+clu_top_eco,power_mw,186.27
+clu_top_eco,setup_slack_ns,0.430746
+clu_top_eco,synth_cells,13727
+clu_top_eco,timed_endpoints,25335
+clu_top_eco,wire_length_um,1.69651e+06
