@@ -269,11 +269,12 @@ check-eco-except-bad:
 .PHONY: eco-except check-eco-except check-eco-except-bad
 
 # Hand-off of the ECO levels: the hand-off rules with BUILD at $(ECO), so that they read the ECO's final files and
-# its sign-off runs. -o keeps make from going back past the ECO's finish stages.
+# its sign-off runs. -o keeps make from going back past the ECO's finish stages. The manifest names the partition
+# views that the ECO top was built on, from the top's stamp of them.
 eco-handoff:
 	+$(MAKE) --no-print-directory BUILD=$(ECO) HANDOFF_SIGNOFF=$(BUILD)/signoff_eco PART_VIEW_DIR=$(ECO_PART)/views \
 	    -o $(ECO_PART)/12_finish.odb -o $(ECO_TOP)/13_finish.odb -o $(ECO_PART)/synth/clu_part.v \
-	    -o $(ECO_TOP)/synth/clu_top.v handoff
+	    -o $(ECO_TOP)/synth/clu_top.v $(ECO_TOP)/stamps/views.sum handoff
 
 .PHONY: eco-handoff
 
