@@ -185,7 +185,7 @@ eco-part: $(ECO_PART)/12_finish.odb
 
 # Proofs on the ECO partition: its netlist against the patched RTL, and a scan shift through every chain
 eco-equiv-part:
-	+$(pinned) $(MAKE) --no-print-directory EQUIV=$(ECO_PART)/equiv CPUS=$(ECO_PART_CPUS) eqcheck-part-eco
+	+$(pinned) $(MAKE) --no-print-directory EQUIV=$(ECO_PART)/equiv CPUS=$(ECO_PART_CPUS) equiv-part-eco
 
 eco-scan-part:
 	+$(MAKE) --no-print-directory CHECK_PART=$(ECO_PART) CHECKS=$(ECO_PART)/checks CHECKS_CPUS=$(ECO_PART_CPUS) \
@@ -236,7 +236,7 @@ eco-top: $(ECO_TOP)/13_finish.odb
 
 # Proofs on the ECO top, with the ECO partition's netlist where a scan chain runs through it
 eco-equiv-top:
-	+$(pinned) $(MAKE) --no-print-directory EQUIV=$(ECO_TOP)/equiv CPUS=$(ECO_TOP_CPUS) eqcheck-top-eco
+	+$(pinned) $(MAKE) --no-print-directory EQUIV=$(ECO_TOP)/equiv CPUS=$(ECO_TOP_CPUS) equiv-top-eco
 
 eco-scan-top:
 	+$(MAKE) --no-print-directory CHECK_TOP=$(ECO_TOP) CHECK_PART=$(ECO_PART) CHECKS=$(ECO_TOP)/checks \
