@@ -152,4 +152,6 @@ in the working checkout while the build above went on)::
 No marker at either level. The density rules were not run, because they belong to the chip's fill.
 
 CI (``.ci/run`` from a fresh clone of commit ``3054ad1`` with an empty ``HOME``, ``CI_JOBS=2``) passed in 2,424 s
-beside this run (``CI PASS``). That commit's code equals ``af5baa0``'s but for the picture target.
+beside this run (``CI PASS``). That commit's code equals ``af5baa0``'s but for the picture target. A later run from a
+fresh clone of ``27d9069``, whose code is the release's but for the names that the ECO's proof targets call, passed in
+1,734 s with the default three jobs and the machine otherwise idle.
