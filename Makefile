@@ -25,6 +25,7 @@ help:
 -include signoff.mk
 -include handoff.mk
 -include eco/eco.mk
+-include eco/metal.mk
 
 clean:
 	rm -rf $(BUILD)/*

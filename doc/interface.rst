@@ -151,12 +151,17 @@ sends garbage, so that its fragments no longer hold every event until the timeou
 
 - A masked link takes no bytes. Nothing from it reaches its buffer, and its four counters stay still (see below for
   ``DROPPED``).
-- Every fragment of a masked link is closed at once, empty and with the link's error flag set in the trailer, in
-  trigger order. This covers the events that are pending when the mask is set and every later one, each of which is
-  closed on that link a few cycles after its trigger. These closes are not counted in ``TIMEOUT``.
+- Every fragment of a masked link is closed at once, empty and without an error flag, in trigger order. This
+  covers the events that are pending when the mask is set and every later one, each of which is closed on that link a
+  few cycles after its trigger. These closes are not counted in ``TIMEOUT``. Software knows from ``LINK_MASK`` which
+  links are masked, so the trailer's flags keep meaning a fault on a live link. (Release 1.3 set the flag on these
+  closes; ``REVISION`` tells the releases apart.)
 - A packet that is arriving when the mask is set is cut off as the timeout cuts one. Its words and its end count
-  only if they reached the link's pins before the mask applied. The fragment keeps the clusters taken so far and
-  gets the error flag.
+  only if they reached the link's pins before the mask applied. The fragment keeps the clusters taken so far and,
+  like every other fragment that the mask closes, gets no error flag, so its data can end anywhere in the packet. It
+  is closed in one step with the link's other pending events, and the mask's close carries one flag for all of them.
+  Software that masks a link while the link is sending must treat that link's fragments of the events pending at the
+  write as incomplete. A cluster of the fragment that is lost to overflow still sets the flag.
 - When the bit is cleared, the link ignores data until it has seen an idle, as after reset, and then takes packets
   by the link processing rules for the events that are still open on it, which are those triggered after the mask
   last applied. A packet sent for an event that the mask has closed matches no pending event and is discarded
@@ -267,7 +272,8 @@ cycles c-2, c-1 and c. The block itself allows 2 words. While ``up_ready`` is hi
 Events leave in trigger order. Each event is its header slot, then its clusters, then its trailer slot, in slot order
 (slot 0 before slot 1, word after word). Empty slots may stand anywhere and carry nothing. Each link's clusters keep
 the order given under `Clusters`_. The interleaving between links is free. A link's error flag is set when its fragment
-was closed as missing, by the timeout, by a framing error or by the link's mask, or lost a cluster to overflow.
+was closed as missing, by the timeout or by a framing error, or lost a cluster to overflow. A close by the link's mask
+sets no flag.
 
 APB
 ---
@@ -311,6 +317,12 @@ are defined, ``apb_paddr[1:0]`` is ignored. Unused bits read 0 and writes to the
      - RO, write clears
      - 0
      - Bits 15:0, event trailers written to the output FIFO, wrapping.
+   * - 0x014
+     - ``REVISION``
+     - RO
+     - 1
+     - Bits 1:0, n for release 1.3.n, a metal-only fix of release 1.3 (1 in this release). Writes are ignored.
+       Releases 1.2.1 and 1.3 end an access to this address with ``apb_pslverr`` high.
    * - 0x400 + 0x40 L + 4 c
      - ``CHIP_ORDER``
      - RW
@@ -364,12 +376,12 @@ Requests that meet on one resource
        the fragments that lost one get the overflow error.
    * - ``LINK_MASK`` is set while a packet of that link is arriving
      - Words and the packet end whose last byte reaches the pins before T are taken, later bytes are dropped, and
-       the fragment is closed with the error flag and the clusters taken.
+       the fragment is closed with the clusters taken and without the error flag.
    * - ``LINK_MASK`` is set while a header of that link is matched or skips
      - A header whose last byte reaches the pins before T is acted on as usual (``SKIPPED`` or ``PROTOCOL`` count),
        and its fragment is then cut by the mask. A later header is dropped and counts nothing.
    * - ``LINK_MASK`` is set in the cycle of a trigger, or with events pending
-     - Every event pending on that link, and every later one, is closed with the link's error flag, in trigger
+     - Every event pending on that link, and every later one, is closed without the link's error flag, in trigger
        order. With 64 pending, all 64 close at once.
    * - ``LINK_MASK`` is set when a trigger is dropped at 64 pending
      - ``TRIG_DROPPED`` increments. The dropped trigger's packet is discarded as unmatched (``PROTOCOL``
@@ -377,7 +389,7 @@ Requests that meet on one resource
    * - ``LINK_MASK`` is set near an event's timeout
      - An event whose timeout bound (see `Link processing rules`_) ends before T is closed by the timeout and
        counted. One whose bound starts after T is closed by the mask and not counted. Between these the count is
-       free. The trailer's error flag is set either way.
+       free. A close that is counted has the link's error flag, and one that is not counted has none.
    * - ``LINK_MASK`` is set while an event of that link is being read out
      - No effect on the event. Fragments already closed are read out unchanged.
    * - ``LINK_MASK`` is cleared
@@ -396,6 +408,10 @@ rises (two synchronizer stages at the top and two more in each partition), with 
 event pending, and the next sequence number 0. Its first trigger and first link byte can come in the cycle after that
 edge. An APB access started in the first ``apb_pclk`` cycle after the core reset ends
 may still see the core in reset for up to 3 ``apb_pclk`` cycles and then ends with ``apb_pslverr``.
+
+``REVISION`` is wired and has no reset. A read of it returns 1 in every access that completes without
+``apb_pslverr``, so while the core is in reset, and in the access that the core reset's end can still catch, it ends
+with ``apb_pslverr`` and data 0 like any access. ``apb_presetn`` alone does not touch it.
 
 ``LINK_MASK`` is a core register: ``rst_n`` clears it, also in the cycle after a write to it, and ``apb_presetn``
 alone keeps it. A ``LINK_MASK`` write that had committed before an APB reset takes effect, as below.

@@ -146,9 +146,10 @@ the bit comes from the register block at the east end. While ``masked`` is set, 
   search made before the run below, and its skip would reach past the trigger count (review row E-1).
 - The link's copy of the expiry pointer is loaded with the partition's trigger count instead of the delayed pointer.
   The timeout run then closes every event from the head up to the newest in the next cycle, and each later event one
-  cycle after the table holds it. A flop that follows ``masked`` by one cycle marks the runs that the mask made, and
-  their count is not added to ``TIMEOUT``. The close flag is *timeout*, which the trailer shows as the link's error
-  bit like any other.
+  cycle after the table holds it. A flop that follows ``masked`` by one cycle (``expired_by_mask``) marks the runs that the mask made. Their count is
+  not added to ``TIMEOUT``, and from release 1.3.1 the item register's *timeout* flag bit is held clear while that flop
+  is set, so the close carries no flag. The hold is empty in exactly those cycles, so the timeout run is the only item
+  that can be written then.
 
 The search port keeps its own copy of each link's mask bit, and while it is set, the link's base is loaded with the
 table's trigger count. The base then equals the head that the mask's run leaves, cycle for cycle, so after an unmask a
@@ -789,6 +790,114 @@ one beside the register block, one beside each link's ID check and one beside th
 partition's core). The top has two, beside the event builder and the APB block (392 um2). The ID checks, the
 register block and the APB decode are where the mask's logic lies, and where a change of a link rule or a register
 would land next.
+
+Metal-only fix (release 1.3.1)
+------------------------------
+
+Release 1.3.1 changes two things, both built from the spare cells that release 1.3 placed, on release 1.3's final
+ECO databases. Only metal and via layers change. The RTL change is a third patch, ``eco/metal_fix.patch``, applied
+after release 1.3's two, and the bench's is ``eco/metal_fix_bench.patch``.
+
+A close made by the mask carries no error flag. One run closes the cut fragment together with the events pending
+behind it, so giving the cut fragment alone its flag would mean splitting the run, which takes a second count and head
+multiplexer of 15 bits. The group beside an ID check can't build that, so the cut fragment has no flag either, and
+:doc:`interface` says so.
+
+``REVISION`` sits at byte address 0x014, the first free word of the top's page, because the APB block already decodes
+most of it. Its two bits come from the answer register's inputs of bits 1:0, where the value is ORed into the read
+data (0 at that address). Each bit's value is a tie connection, so a later metal-only fix sets its own value by
+moving a tie.
+
+Gates of the partition, for each link L from 0 to 5, from the group beside link L's ID check
+(``eco_spare_<L+1>_*``). ``d8`` is the net that drives the D pin of the flop of ``item[8]`` (the timeout flag, bit
+7 + ``FLAG_TIMEOUT`` of the close word), and the pin moves to the new gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``eco_spare_<L+1>_5``
+     - ``inv_1``
+     - ``unmasked = !expired_by_mask``
+   * - ``eco_spare_<L+1>_8``
+     - ``and2_1``
+     - D of ``item[8]`` ``= d8 & unmasked``
+
+Gates of the top, all from the group beside the APB block (``eco_spare_1_*``). The decode nets are those that the
+release already computes for ``is_top``: ``upper_low`` = no bit of ``cmd_addr[6:3]`` set, ``mid_low`` = no bit of
+``cmd_addr[8:7]`` set, ``top_low`` = ``!cmd_addr[9]`` and ``word_odd`` = ``cmd_addr[0] & !cmd_addr[1]``.
+``error_d``, ``rdata0_d`` and ``rdata1_d`` drive the D pins of ``answer_error``, ``answer_rdata[0]`` and
+``answer_rdata[1]``, and those pins move to the new gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``eco_spare_1_0``
+     - ``nand2_1``
+     - ``low_n = !(upper_low & mid_low)``
+   * - ``eco_spare_1_2``
+     - ``nand2_1``
+     - ``word_n = !(cmd_addr[2] & word_odd)``
+   * - ``eco_spare_1_3``
+     - ``nor2_1``
+     - ``word5 = !(low_n | word_n)``
+   * - ``eco_spare_1_14``
+     - ``o21ai_1``, A2 tied low
+     - ``revision_n = !(word5 & top_low)``
+   * - ``eco_spare_1_4``
+     - ``nor2_1``
+     - ``revision_read = !(revision_n | cmd_write)``
+   * - ``eco_spare_1_8``
+     - ``and2_1``
+     - D of ``answer_error`` ``= error_d & revision_n``
+   * - ``eco_spare_1_13``
+     - ``a21oi_1``, A2 on a tie-high net
+     - ``bit0_n = !((revision_read & 1) | rdata0_d)``
+   * - ``eco_spare_1_5``
+     - ``inv_1``
+     - D of ``answer_rdata[0]`` ``= !bit0_n``
+   * - ``eco_spare_1_9``
+     - ``or2_1``
+     - ``bit1_set = revision_read | rdata1_d``
+   * - ``eco_spare_1_11``
+     - ``mux2_1``, S on the group's tie-low net
+     - D of ``answer_rdata[1]`` ``= S ? bit1_set : rdata1_d``
+
+The tie-high net for bit 0 is the release's tie cell beside the answer register. To set bit 0 to 0, A2 of
+``eco_spare_1_13`` moves to the group's tie-low net, and to set bit 1 to 1, S of ``eco_spare_1_11`` moves to a tie-high
+net.
+
+What is left afterwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Taken
+     - Left
+   * - Register block (``eco_spare_0``)
+     - none
+     - all 14
+   * - Link L ID check (``eco_spare_1`` to ``eco_spare_6``), each
+     - ``inv_1``, ``and2_1``
+     - 2 ``nand2``, 2 ``nor2``, 1 ``inv``, ``or2``, ``xor2``, ``mux2``, ``a21oi``, ``o21ai``, ``buf_2``, ``dfrbpq``
+   * - Reader (``eco_spare_7``)
+     - none
+     - all 14
+   * - Event builder (top ``eco_spare_0``)
+     - none
+     - all 14
+   * - APB block (top ``eco_spare_1``)
+     - 2 ``nand2``, 2 ``nor2``, 1 ``inv``, ``and2``, ``or2``, ``mux2``, ``a21oi``, ``o21ai``
+     - 1 ``inv``, ``xor2``, ``buf_2``, ``dfrbpq``
+
+The partition takes 12 of its 112 spare cells and the top 10 of its 28. Each group's tie cells stay, and the tie
+inputs of the cells taken are freed.
 
 Verification
 ------------
