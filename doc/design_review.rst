@@ -9,7 +9,8 @@ second length design and the second design of the shared header search were revi
 model (rows D1R-1 to D1R-10 and D4R-1 to D4R-11). The writer's room rule, changed after that review, was reviewed
 the same way afterwards, with the reviewer's own harness around the writer (rows D1R-11 to D1R-20). The link mask of
 release 1.3 was reviewed the same way before its RTL patch was final, by one reviewer with the requirements, the
-specification, the interface and the proposed change (rows E-1 to E-4). The rows
+specification, the interface and the proposed change (rows E-1 to E-4), and so was the metal-only fix of release
+1.3.1 (rows F-1 to F-7). The rows
 below keep each finding, the fix now in :doc:`spec` (or why there is none) and the test or run
 that covers it. Runs named ``test=...`` are testbench runs (``tb/README.rst``). A row whose cover has not passed yet
 says so in the README's open items.
@@ -635,3 +636,58 @@ says so in the README's open items.
        ends with ``apb_pslverr``.
      - ``mask_registers`` in ``test=apb_reset`` of the patched bench: all 24 registers, their unused bits, and
        ``apb_pslverr`` beside each link, at 0xBFC, 0xD74 to 0xD80 and 0xDFC
+   * - F-1
+     - A mask set while a packet arrives. The proposal cleared the flag on every close that the mask makes, so the
+       cut fragment came out with part of its clusters and no flag, the same as a complete one. Software can't find
+       the cut events: T is known only to within 9 cycles and the uplink never sees it.
+     - high
+     - The timeout flag is cleared only while ``expired_by_mask`` is set and the link has no open fragment. The run
+       that cuts a packet keeps the flag for every event that it closes, as release 1.3 did, since one close covers
+       the cut fragment and the events behind it. One more ``or2`` a link from the group beside its ID check.
+     - ``mask_cut_flag`` of the metal-fix bench: a packet cut after some clusters, and after its header alone, with
+       events pending behind it, and the same write with no packet arriving
+   * - F-2
+     - A cut fragment that lost a cluster to overflow. The writer adds the overflow flag to the close, and the done
+       unit writes it on every event of the mask's first run, which the proposal's interface denied.
+     - medium
+     - With F-1 the run that cuts a fragment carries the flag anyway, and a run without an open fragment has no
+       clusters, so its overflow flag stays clear. The interface now says so.
+     - ``mask_cut_overflow`` of the metal-fix bench (uplink stalled, a long packet cut after ``DROPPED`` rose)
+   * - F-3
+     - The specification justified one flag for a close of n > 1 by "a join's are overflows", which is undefined, and
+       a mask run without a flag could meet a flagged skip or framing close one cycle earlier.
+     - medium
+     - The writer takes every close on its own and never joins two, so each close keeps its own flag. The
+       sentence now says that.
+     - ``mask_race_skip`` and ``mask_race_header`` of the metal-fix bench, which now check every trailer bit
+   * - F-4
+     - A read of ``REVISION`` ORs the value into the read data, which must be 0 at that address. It is, because the
+       address takes no partition branch, but the documents did not say it.
+     - low
+     - The specification states that the access ends in DECODE with data 0.
+     - ``revision_registers`` of the metal-fix bench: ``REVISION`` read after a chip-order write, a counter read of
+       0xFFFF and a partition write
+   * - F-5
+     - ``apb_pslverr`` at 0x014 also comes from a core reset, so it alone does not tell 1.3.1 from 1.3, and 1.2.1
+       from 1.3 not at all. The register table gave a reset value of 1 for a wired register.
+     - low
+     - The interface has "Telling the releases apart" (``ID``, then ``REVISION``, then ``LINK_MASK``), the reset
+       column says none (reads 1), and the masked-links rule says "every later fragment".
+     - ``revision_resets`` of the metal-fix bench: reads under each reset and in the first ``apb_pclk`` cycle after
+       each ends
+   * - F-6
+     - The RTL clears bit 8 of the item register in every cycle with ``expired_by_mask``, the gates only at its D
+       pin. They differ if the register has a clock gate, and a cluster item written then would lose bit 8.
+     - low
+     - The item register has no clock gate (its enable is a multiplexer at D), so both are the same next state, and
+       equivalence decides it. The hold is empty whenever ``expired_by_mask`` is set, so no cluster item can be
+       written then.
+     - the sign-off's equiv and rtl checks and eqcheck at the partition; ``mask_hold`` and the mask race cases
+   * - F-7
+     - The proposal named no sign-off configuration, frozen table or targets of its own, and no timing figures for
+       the new gates, and did not rule out the flow's repair, which adds cells.
+     - medium
+     - The specification names ``signoff/clu_part_metal.toml`` and ``signoff/clu_top_metal.toml`` with their
+       ``[frozen]`` tables and goals (no cell added, removed, resized or moved), and the stage runs no repair. The
+       README gives the slack of the changed paths from the metal runs.
+     - the sign-off's frozen check at both metal levels; the timing figures in the README's Release 1.3.1 section

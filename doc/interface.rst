@@ -151,17 +151,17 @@ sends garbage, so that its fragments no longer hold every event until the timeou
 
 - A masked link takes no bytes. Nothing from it reaches its buffer, and its four counters stay still (see below for
   ``DROPPED``).
-- Every fragment of a masked link is closed at once, empty and without an error flag, in trigger order. This
+- Every later fragment of a masked link is closed at once, empty and without an error flag, in trigger order. This
   covers the events that are pending when the mask is set and every later one, each of which is closed on that link a
   few cycles after its trigger. These closes are not counted in ``TIMEOUT``. Software knows from ``LINK_MASK`` which
-  links are masked, so the trailer's flags keep meaning a fault on a live link. (Release 1.3 set the flag on these
-  closes; ``REVISION`` tells the releases apart.)
+  links are masked, so the trailer's flags keep meaning a fault on a live link. The one exception is the cut below.
+  (Release 1.3 set the flag on every close of a masked link, see `Telling the releases apart`_.)
 - A packet that is arriving when the mask is set is cut off as the timeout cuts one. Its words and its end count
-  only if they reached the link's pins before the mask applied. The fragment keeps the clusters taken so far and,
-  like every other fragment that the mask closes, gets no error flag, so its data can end anywhere in the packet. It
-  is closed in one step with the link's other pending events, and the mask's close carries one flag for all of them.
-  Software that masks a link while the link is sending must treat that link's fragments of the events pending at the
-  write as incomplete. A cluster of the fragment that is lost to overflow still sets the flag.
+  only if they reached the link's pins before the mask applied. The fragment keeps the clusters taken so far and
+  gets the error flag, because its data can end anywhere in the packet. The mask closes it in one step together
+  with the events that are pending behind it, and that close carries one flag for all of them, so those events get
+  the flag too. A packet counts as arriving from the time its header has been matched to an event until its end,
+  also when no word after the header has been taken.
 - When the bit is cleared, the link ignores data until it has seen an idle, as after reset, and then takes packets
   by the link processing rules for the events that are still open on it, which are those triggered after the mask
   last applied. A packet sent for an event that the mask has closed matches no pending event and is discarded
@@ -273,7 +273,7 @@ Events leave in trigger order. Each event is its header slot, then its clusters,
 (slot 0 before slot 1, word after word). Empty slots may stand anywhere and carry nothing. Each link's clusters keep
 the order given under `Clusters`_. The interleaving between links is free. A link's error flag is set when its fragment
 was closed as missing, by the timeout or by a framing error, or lost a cluster to overflow. A close by the link's mask
-sets no flag.
+sets no flag, except the close that cuts an arriving packet (see `Masked links`_).
 
 APB
 ---
@@ -320,7 +320,7 @@ are defined, ``apb_paddr[1:0]`` is ignored. Unused bits read 0 and writes to the
    * - 0x014
      - ``REVISION``
      - RO
-     - 1
+     - none (reads 1)
      - Bits 1:0, n for release 1.3.n, a metal-only fix of release 1.3 (1 in this release). Writes are ignored.
        Releases 1.2.1 and 1.3 end an access to this address with ``apb_pslverr`` high.
    * - 0x400 + 0x40 L + 4 c
@@ -376,20 +376,22 @@ Requests that meet on one resource
        the fragments that lost one get the overflow error.
    * - ``LINK_MASK`` is set while a packet of that link is arriving
      - Words and the packet end whose last byte reaches the pins before T are taken, later bytes are dropped, and
-       the fragment is closed with the clusters taken and without the error flag.
+       the fragment is closed with the clusters taken and with the error flag, as are the events pending behind it
+       on that link.
    * - ``LINK_MASK`` is set while a header of that link is matched or skips
      - A header whose last byte reaches the pins before T is acted on as usual (``SKIPPED`` or ``PROTOCOL`` count),
        and its fragment is then cut by the mask. A later header is dropped and counts nothing.
    * - ``LINK_MASK`` is set in the cycle of a trigger, or with events pending
      - Every event pending on that link, and every later one, is closed without the link's error flag, in trigger
-       order. With 64 pending, all 64 close at once.
+       order, unless a packet of that link is arriving (row above). With 64 pending, all 64 close at once.
    * - ``LINK_MASK`` is set when a trigger is dropped at 64 pending
      - ``TRIG_DROPPED`` increments. The dropped trigger's packet is discarded as unmatched (``PROTOCOL``
        increments) if its header reaches the pins before T, and is dropped without a count otherwise.
    * - ``LINK_MASK`` is set near an event's timeout
      - An event whose timeout bound (see `Link processing rules`_) ends before T is closed by the timeout and
        counted. One whose bound starts after T is closed by the mask and not counted. Between these the count is
-       free. A close that is counted has the link's error flag, and one that is not counted has none.
+       free. A close that is counted has the link's error flag. One that is not counted has none, unless it cuts an
+       arriving packet.
    * - ``LINK_MASK`` is set while an event of that link is being read out
      - No effect on the event. Fragments already closed are read out unchanged.
    * - ``LINK_MASK`` is cleared
@@ -408,6 +410,14 @@ rises (two synchronizer stages at the top and two more in each partition), with 
 event pending, and the next sequence number 0. Its first trigger and first link byte can come in the cycle after that
 edge. An APB access started in the first ``apb_pclk`` cycle after the core reset ends
 may still see the core in reset for up to 3 ``apb_pclk`` cycles and then ends with ``apb_pslverr``.
+
+Telling the releases apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read ``ID`` first. If that read ends without ``apb_pslverr``, the core is out of reset, and a read of ``REVISION``
+right after it gives the release: data n without ``apb_pslverr`` for release 1.3.n, and ``apb_pslverr`` for an earlier
+one, unless a core reset came in between. Release 1.3 then answers a read of ``LINK_MASK`` (0xC00) without
+``apb_pslverr``, and release 1.2.1 ends it with ``apb_pslverr``.
 
 ``REVISION`` is wired and has no reset. A read of it returns 1 in every access that completes without
 ``apb_pslverr``, so while the core is in reset, and in the access that the core reset's end can still catch, it ends

@@ -147,9 +147,10 @@ the bit comes from the register block at the east end. While ``masked`` is set, 
 - The link's copy of the expiry pointer is loaded with the partition's trigger count instead of the delayed pointer.
   The timeout run then closes every event from the head up to the newest in the next cycle, and each later event one
   cycle after the table holds it. A flop that follows ``masked`` by one cycle (``expired_by_mask``) marks the runs that the mask made. Their count is
-  not added to ``TIMEOUT``, and from release 1.3.1 the item register's *timeout* flag bit is held clear while that flop
-  is set, so the close carries no flag. The hold is empty in exactly those cycles, so the timeout run is the only item
-  that can be written then.
+  not added to ``TIMEOUT``. From release 1.3.1 the item register's *timeout* flag bit is held clear while that flop
+  is set and the link has no open fragment, so such a close carries no flag. The hold is empty in exactly those
+  cycles, so the timeout run is the only item that can be written then. The run that cuts an open fragment keeps the
+  flag for every event that it closes (review row F-1).
 
 The search port keeps its own copy of each link's mask bit, and while it is set, the link's base is loaded with the
 table's trigger count. The base then equals the head that the mask's run leaves, cycle for cycle, so after an unmask a
@@ -200,9 +201,10 @@ first cluster is written one word on and the word before it is kept as the lengt
 steps by 2. A close of n events also takes one cycle. It writes the close's *first word* (the length word of a
 fragment with clusters, or the first trailer of an empty one), moves the write pointer past n trailer places, the
 first right behind the fragment's clusters, and reports the close to ``clu_part_done`` with its error flag, its first
-event and the event after its last, both modulo 64, from the writer's own event count. Every
-event of a close of n > 1 has an error (a skip's events are missing, a timeout run's have timed out and a join's are overflows), so one flag serves
-the close. The write port takes a cluster first, then a close's first word, and a trailer of the head cursor only in a cycle
+event and the event after its last, both modulo 64, from the writer's own event count. A close
+of n > 1 is a skip (its events are missing) or a timeout run, and the writer never joins two closes into one, so one
+flag serves the close. From release 1.3.1 a run that the mask makes has no flag, unless it cuts an open fragment,
+and then all of its events have the flag. The write port takes a cluster first, then a close's first word, and a trailer of the head cursor only in a cycle
 without an item from the merge, so the trailer's turn never waits for the space test.
 
 The *head cursor* beside the writer takes the closes up in order. It keeps its own event count, its close count and
@@ -798,10 +800,11 @@ Release 1.3.1 changes two things, both built from the spare cells that release 1
 ECO databases. Only metal and via layers change. The RTL change is a third patch, ``eco/metal_fix.patch``, applied
 after release 1.3's two, and the bench's is ``eco/metal_fix_bench.patch``.
 
-A close made by the mask carries no error flag. One run closes the cut fragment together with the events pending
-behind it, so giving the cut fragment alone its flag would mean splitting the run, which takes a second count and head
-multiplexer of 15 bits. The group beside an ID check can't build that, so the cut fragment has no flag either, and
-:doc:`interface` says so.
+A close made by the mask carries no error flag, unless it cuts an open fragment. One run closes the cut fragment
+together with the events pending behind it, so giving the cut fragment alone its flag would mean splitting the run,
+which takes a second count and head multiplexer of 15 bits that the group beside an ID check can't build. A partial
+fragment must never look complete, so that run keeps the flag for all of its events, as release 1.3 did (review row
+F-1). With the ID check's ``open`` bit the rule costs one ``or2`` a link.
 
 ``REVISION`` sits at byte address 0x014, the first free word of the top's page, because the APB block already decodes
 most of it. Its two bits come from the answer register's inputs of bits 1:0, where the value is ORed into the read
@@ -821,9 +824,12 @@ Gates of the partition, for each link L from 0 to 5, from the group beside link 
    * - ``eco_spare_<L+1>_5``
      - ``inv_1``
      - ``unmasked = !expired_by_mask``
+   * - ``eco_spare_<L+1>_9``
+     - ``or2_1``
+     - ``flag_kept = unmasked | open``
    * - ``eco_spare_<L+1>_8``
      - ``and2_1``
-     - D of ``item[8]`` ``= d8 & unmasked``
+     - D of ``item[8]`` ``= d8 & flag_kept``
 
 Gates of the top, all from the group beside the APB block (``eco_spare_1_*``). The decode nets are those that the
 release already computes for ``is_top``: ``upper_low`` = no bit of ``cmd_addr[6:3]`` set, ``mid_low`` = no bit of
@@ -884,8 +890,8 @@ What is left afterwards:
      - none
      - all 14
    * - Link L ID check (``eco_spare_1`` to ``eco_spare_6``), each
-     - ``inv_1``, ``and2_1``
-     - 2 ``nand2``, 2 ``nor2``, 1 ``inv``, ``or2``, ``xor2``, ``mux2``, ``a21oi``, ``o21ai``, ``buf_2``, ``dfrbpq``
+     - ``inv_1``, ``or2_1``, ``and2_1``
+     - 2 ``nand2``, 2 ``nor2``, 1 ``inv``, ``xor2``, ``mux2``, ``a21oi``, ``o21ai``, ``buf_2``, ``dfrbpq``
    * - Reader (``eco_spare_7``)
      - none
      - all 14
@@ -896,8 +902,22 @@ What is left afterwards:
      - 2 ``nand2``, 2 ``nor2``, 1 ``inv``, ``and2``, ``or2``, ``mux2``, ``a21oi``, ``o21ai``
      - 1 ``inv``, ``xor2``, ``buf_2``, ``dfrbpq``
 
-The partition takes 12 of its 112 spare cells and the top 10 of its 28. Each group's tie cells stay, and the tie
+The partition takes 18 of its 112 spare cells and the top 10 of its 28. Each group's tie cells stay, and the tie
 inputs of the cells taken are freed.
+
+The stage (``flow/metal/``) takes the spares by name, checks that each is the listed cell with its inputs on its
+group's ties and its output open, and finds the decode nets by the function that they compute
+(``scripts/metal_nets.py``, ``eco/metal_clu_top_nets.txt``). It moves only the listed pins, leaves the old logic in
+place, and routes the changed nets again incrementally, with no repair, fill change or legalization, since any of
+those would add, move or resize a cell. The flow's timing ECO stage is not run. Extraction, final timing, GDS and
+views follow as for release 1.3, and the partition's abstract must equal release 1.3's.
+
+``signoff/clu_part_metal.toml`` and ``signoff/clu_top_metal.toml`` sign the fix off. Their ``[frozen]`` table starts
+from release 1.3's final ECO DEF and keeps ports, pins, pin order, outline and the base layers (the same cells in the
+same places, fill included), and ``layers`` lists the metal and via layers that the fix leaves as release 1.3 left
+them. Their goals are 0 cells added, removed, resized and moved, and release 1.3's masked workload. The new gates
+must meet setup and hold at both corners with the margins of the other levels, and since no cell may be added, a
+miss would be fixed by routing or spares only.
 
 Verification
 ------------

@@ -49,3 +49,103 @@ metal-bench: $(METAL_BENCH)/obj/Vbench
 	done; exit $$failed; }
 
 .PHONY: metal-bench
+
+# Synthesis of the twice-patched RTL, with the same script and constraints as the frozen levels, for the
+# equivalence checks
+METAL_PART := $(METAL)/clu_part
+METAL_TOP := $(METAL)/clu_top
+
+$(METAL_PART)/synth/clu_part.v: $(METAL_SRC)/applied tools/synth.tcl eco/metal_clu_part.json $(PART_SDC)
+	@mkdir -p $(METAL_PART)/logs
+	$(SYNTH) top=clu_part design=eco/metal_clu_part.json sdc=constraints/clu_part_func.sdc out=$(METAL_PART)/synth \
+	    > $(METAL_PART)/logs/synth.log 2>&1 || { tail -20 $(METAL_PART)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(METAL_PART)/logs/synth.log
+
+$(METAL_TOP)/synth/clu_top.v: $(METAL_SRC)/applied tools/synth.tcl eco/metal_clu_top.json $(TOP_SDC) $(PART_VIEW_DIR)/clu_part_slow.lib
+	@mkdir -p $(METAL_TOP)/logs
+	$(SYNTH) top=clu_top design=eco/metal_clu_top.json sdc=constraints/clu_top_func.sdc out=$(METAL_TOP)/synth \
+	    box=clu_part box_lib=$(PART_VIEW_DIR)/clu_part_slow.lib \
+	    > $(METAL_TOP)/logs/synth.log 2>&1 || { tail -20 $(METAL_TOP)/logs/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(METAL_TOP)/logs/synth.log
+
+metal-synth: $(METAL_PART)/synth/clu_part.v $(METAL_TOP)/synth/clu_top.v
+
+.PHONY: metal-synth
+
+# The metal stage on release 1.3's final ECO partition, read by content and never rebuilt from here. A sub-make with
+# BUILD at $(METAL) then runs the flow's extraction, final timing, GDS and views on the result, which is written
+# under the timing ECO stage's names. Nothing may repair timing by cells there, so the stage itself is the last
+# layout step. -o keeps make from going back past the stage, so the GDS, which follows it by date, is taken away
+# whenever the stage runs.
+METAL_PART_CPUS ?= $(PART_CPUS)
+METAL_TOP_CPUS ?= $(TOP_CPUS)
+METAL_STAGE := flow/metal/metal.tcl flow/metal/config.tcl flow/eco/config.tcl
+
+$(METAL_PART)/stamps/metal.sum: FORCE
+	@$(STAMP) $@ flow/metal/part_metal.tcl $(METAL_STAGE) $(PART_COMMON) $(ECO_PART)/13_eco.odb
+
+$(METAL_PART)/13_eco.odb: $(METAL_PART)/stamps/metal.sum
+	@mkdir -p $(METAL_PART)/logs
+	@rm -f $(METAL_PART)/clu_part.gds
+	BUILD=$(METAL) METAL_BASE_DB=$(ECO_PART)/13_eco.odb $(PNR) flow/metal/part_metal.tcl \
+	    > $(METAL_PART)/logs/metal.log 2>&1 || { tail -20 $(METAL_PART)/logs/metal.log; exit 1; }
+	@grep -E '^(metal|route|antenna):' $(METAL_PART)/logs/metal.log
+
+$(METAL_PART)/%: CPUS = $(METAL_PART_CPUS)
+
+metal_part_make = $(MAKE) --no-print-directory BUILD=$(METAL) PART_CPUS=$(METAL_PART_CPUS) THREADS=$(THREADS) \
+    -o $(METAL_PART)/13_eco.odb -o $(METAL_PART)/synth/clu_part.v
+
+metal-part: $(METAL_PART)/13_eco.odb
+	+$(metal_part_make) $(METAL_PART)/clu_part.gds $(METAL_PART)/reports/final_timing.rpt
+	+$(metal_part_make) PART_VIEW_DB=$(METAL_PART)/13_eco.odb views-part
+	@cmp -s $(METAL_PART)/views/clu_part.lef $(ECO_PART)/views/clu_part.lef \
+	    || { echo "metal: the partition's abstract differs from release 1.3's"; exit 1; }
+	@echo "metal: the partition's abstract equals release 1.3's"
+	@grep -h -E '^(timing|final):' $(METAL_PART)/logs/final_timing.log
+
+.PHONY: metal-part
+
+# The top's decode nets, found by function in release 1.3's final top netlist
+METAL_NET_LEFS := $(ECO_CELL_LEFS) $(ECO_PART)/views/clu_part.lef
+
+$(METAL_TOP)/stamps/nets.sum: FORCE
+	@$(STAMP) $@ scripts/metal_nets.py scripts/eco_cones.py eco/metal_clu_top_nets.txt $(ECO_TOP)/clu_top.v \
+	    $(METAL_NET_LEFS) $(ECO_LIBERTY)
+
+$(METAL_TOP)/nets.tcl: $(METAL_TOP)/stamps/nets.sum
+	@mkdir -p $(METAL_TOP)/logs
+	python3 scripts/metal_nets.py --netlist $(ECO_TOP)/clu_top.v --top clu_top --lef $(METAL_NET_LEFS) \
+	    --liberty $(ECO_LIBERTY) --queries eco/metal_clu_top_nets.txt --out $@
+
+# The query must fail on a function that no net of the top computes
+metal-nets-bad: EXPECT = ^metal nets: no net of clu_top computes
+metal-nets-bad:
+	@$(call ref_expect_failure,python3 scripts/metal_nets.py --netlist $(ECO_TOP)/clu_top.v --top clu_top \
+	    --lef $(METAL_NET_LEFS) --liberty $(ECO_LIBERTY) --queries tests/cases/metal_nets/bad.txt \
+	    --out $(METAL)/bad_nets.tcl)
+
+.PHONY: metal-nets-bad
+
+# The metal stage on release 1.3's final ECO top, with the metal partition's views
+$(METAL_TOP)/stamps/metal.sum: $(METAL_TOP)/nets.tcl FORCE
+	@$(STAMP) $@ flow/metal/top_metal.tcl $(METAL_STAGE) $(TOP_COMMON) $< $(ECO_TOP)/14_eco.odb
+
+$(METAL_TOP)/14_eco.odb: $(METAL_TOP)/stamps/metal.sum
+	@mkdir -p $(METAL_TOP)/logs
+	@rm -f $(METAL_TOP)/clu_top.gds
+	BUILD=$(METAL) METAL_BASE_DB=$(ECO_TOP)/14_eco.odb METAL_NETS=$(METAL_TOP)/nets.tcl $(PNR) flow/metal/top_metal.tcl \
+	    > $(METAL_TOP)/logs/metal.log 2>&1 || { tail -20 $(METAL_TOP)/logs/metal.log; exit 1; }
+	@grep -E '^(metal|route|antenna):' $(METAL_TOP)/logs/metal.log
+
+$(METAL_TOP)/%: CPUS = $(METAL_TOP_CPUS)
+
+metal_top_make = $(MAKE) --no-print-directory BUILD=$(METAL) TOP_CPUS=$(METAL_TOP_CPUS) PART_CPUS=$(METAL_PART_CPUS) \
+    THREADS=$(THREADS) PART_VIEW_DIR=$(METAL_PART)/views -o $(METAL_TOP)/14_eco.odb -o $(METAL_TOP)/synth/clu_top.v \
+    -o $(METAL_PART)/13_eco.odb -o $(METAL_PART)/synth/clu_part.v
+
+metal-top: $(METAL_TOP)/14_eco.odb
+	+$(metal_top_make) $(METAL_TOP)/clu_top.gds $(METAL_TOP)/reports/final_timing.rpt
+	@grep -h -E '^(timing|final):' $(METAL_TOP)/logs/final_timing.log
+
+.PHONY: metal-top

@@ -45,14 +45,16 @@ diff -ru a/rtl/clu_apb_regs.sv b/rtl/clu_apb_regs.sv
 diff -ru a/rtl/clu_id_check.sv b/rtl/clu_id_check.sv
 --- a/rtl/clu_id_check.sv
 +++ b/rtl/clu_id_check.sv
-@@ -256,6 +256,12 @@
+@@ -256,6 +256,14 @@
            discard_packet <= open_packet;
          end
        end
 +
-+      // A close that the mask makes carries no flag. While the link's pointer is the mask's, the hold is empty and
-+      // only the timeout run writes an item, so the item's timeout flag is held clear in every such cycle.
-+      if (expired_by_mask) begin
++      // A close that the mask makes carries no flag, unless it cuts an open fragment: that run closes the cut
++      // fragment with the events behind it, all flagged as before. While the link's pointer is the mask's, the hold
++      // is empty and only the timeout run writes an item, so the item's timeout flag is held clear in every such
++      // cycle without an open fragment.
++      if (expired_by_mask && !open) begin
 +        item.word[7+FLAG_TIMEOUT] <= 1'b0;
 +      end
      end
