@@ -50,6 +50,36 @@ metal-bench: $(METAL_BENCH)/obj/Vbench
 
 .PHONY: metal-bench
 
+# The same bench on release 1.3's RTL (build/eco/src), which flags every close of a masked link and ends an access to
+# REVISION with pslverr. Each case of release 1.3.1 is played alone there (+case) and must fail.
+METAL_OLD_BENCH := $(METAL)/bench_release_1.3
+metal_old_cases := core_reset:mask_cut_flag up_ready:mask_cut_overflow both_resets:mask_mixed \
+	link_errors:mask_race_cut apb_reset:revision_resets registers:revision_registers
+
+$(METAL_OLD_BENCH)/obj/Vbench: $(METAL_SRC)/applied $(ECO_SRC)/applied eco/metal_clu_top.json
+	mkdir -p $(METAL_OLD_BENCH)
+	$(VERILATE) --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		-DFUNCTIONAL --top-module $$($(metal_bench_design) '[b["top"]]') \
+		$$($(metal_bench_design) '["-I" + i for i in d["inc"] + b["inc"]]') $(bench_models) \
+		$$($(metal_bench_design) 'd["files"]' | sed 's#$(METAL_SRC)/rtl/#$(ECO_SRC)/rtl/#g') \
+		$$($(metal_bench_design) 'b["files"]') \
+		--Mdir $(METAL_OLD_BENCH)/obj -o Vbench > $(METAL_OLD_BENCH)/build.log 2>&1 \
+		|| { tail -30 $(METAL_OLD_BENCH)/build.log; exit 1; }
+
+metal-bench-bad: $(METAL_OLD_BENCH)/obj/Vbench
+	@failed=0; for pair in $(metal_old_cases); do \
+		run=$${pair%%:*}; name=$${pair#*:}; \
+		$(METAL_OLD_BENCH)/obj/Vbench +test=$$run +case=$$name +period_ns=$(bench_period) \
+			> $(METAL_OLD_BENCH)/$$name.log 2>&1; \
+		line=$$(grep -m1 'BENCH FAIL' $(METAL_OLD_BENCH)/$$name.log); \
+		if [ -n "$$line" ]; then echo "$$name: fails on release 1.3: $$line"; \
+		else echo "$$name: PASSES on release 1.3"; failed=1; fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "$@: PASS, every case of release 1.3.1 fails on release 1.3"; \
+	else echo "$@: FAIL"; fi; exit $$failed
+
+.PHONY: metal-bench-bad
+
 # Synthesis of the twice-patched RTL, with the same script and constraints as the frozen levels, for the
 # equivalence checks
 METAL_PART := $(METAL)/clu_part
