@@ -114,22 +114,33 @@ trace-eco-frozen trace-eco-patched eco-ref-sky130: THREADS = $(REF_THREADS)
 
 .PHONY: eco-ref-sky130 trace-eco-frozen trace-eco-patched
 
-# The base levels must be release 1.2.1's layout: the digests of their GDS, with the header dates cleared, against
-# those of the release (eco/base_gds.sha256)
-BASE_DIGESTS ?= eco/base_gds.sha256
-base-gds-digest:
-	@failed=0; while read -r expected path; do \
-	    actual=$$(python3 scripts/gds_digest.py $(BUILD)/$$path | cut -d' ' -f1); \
-	    if [ "$$actual" = "$$expected" ]; then echo "digest: $$path equal to release 1.2.1"; \
-	    else echo "digest: $$path DIFFERS, $$actual against $$expected"; failed=1; fi; \
-	done < $(BASE_DIGESTS); exit $$failed
+# The base levels must be release 1.2.1's layout, and the ECO levels release 1.3's: the digests of their GDS, with
+# the header dates cleared, against those of the release (eco/base_gds.sha256, eco/eco_gds.sha256)
+gds_digest = failed=0; while read -r expected path; do \
+    actual=$$(python3 scripts/gds_digest.py $(BUILD)/$$path | cut -d' ' -f1); \
+    if [ "$$actual" = "$$expected" ]; then echo "digest: $$path equal to release $(2)"; \
+    else echo "digest: $$path DIFFERS, $$actual against $$expected"; failed=1; fi; \
+    done < $(1); exit $$failed
 
-# The check must fail on a digest list with one digit changed
+BASE_DIGESTS ?= eco/base_gds.sha256
+ECO_DIGESTS ?= eco/eco_gds.sha256
+
+base-gds-digest:
+	@$(call gds_digest,$(BASE_DIGESTS),1.2.1)
+
+eco-gds-digest:
+	@$(call gds_digest,$(ECO_DIGESTS),1.3)
+
+# Each must fail on a digest list with one digit changed
 base-gds-digest-bad: EXPECT = ^digest: clu_part/clu_part.gds DIFFERS
 base-gds-digest-bad:
 	@$(call ref_expect_failure,$(MAKE) --no-print-directory base-gds-digest BASE_DIGESTS=tests/cases/gds_digest/bad.sha256)
 
-.PHONY: base-gds-digest base-gds-digest-bad
+eco-gds-digest-bad: EXPECT = ^digest: eco/clu_top/clu_top.gds DIFFERS
+eco-gds-digest-bad:
+	@$(call ref_expect_failure,$(MAKE) --no-print-directory eco-gds-digest ECO_DIGESTS=tests/cases/gds_digest/bad_eco.sha256)
+
+.PHONY: base-gds-digest base-gds-digest-bad eco-gds-digest eco-gds-digest-bad
 
 # ECO stages on release 1.2.1's routed databases, partition first. The release's final files and the ECO's synthesized
 # netlists (make eco-synth) are read by content and never rebuilt from here. A sub-make with BUILD at $(ECO) then

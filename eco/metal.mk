@@ -81,13 +81,17 @@ METAL_PART_CPUS ?= $(PART_CPUS)
 METAL_TOP_CPUS ?= $(TOP_CPUS)
 METAL_STAGE := flow/metal/metal.tcl flow/metal/config.tcl flow/eco/config.tcl
 
+# The router's result depends on its thread count, so the stage always runs with the same count.
+METAL_THREADS := 4
+metal_pnr = $(subst -threads $(THREADS),-threads $(METAL_THREADS),$(PNR))
+
 $(METAL_PART)/stamps/metal.sum: FORCE
 	@$(STAMP) $@ flow/metal/part_metal.tcl $(METAL_STAGE) $(PART_COMMON) $(ECO_PART)/13_eco.odb
 
 $(METAL_PART)/13_eco.odb: $(METAL_PART)/stamps/metal.sum
 	@mkdir -p $(METAL_PART)/logs
 	@rm -f $(METAL_PART)/clu_part.gds
-	BUILD=$(METAL) METAL_BASE_DB=$(ECO_PART)/13_eco.odb $(PNR) flow/metal/part_metal.tcl \
+	BUILD=$(METAL) METAL_BASE_DB=$(ECO_PART)/13_eco.odb $(metal_pnr) flow/metal/part_metal.tcl \
 	    > $(METAL_PART)/logs/metal.log 2>&1 || { tail -20 $(METAL_PART)/logs/metal.log; exit 1; }
 	@grep -E '^(metal|route|antenna):' $(METAL_PART)/logs/metal.log
 
@@ -134,7 +138,7 @@ $(METAL_TOP)/stamps/metal.sum: $(METAL_TOP)/nets.tcl FORCE
 $(METAL_TOP)/14_eco.odb: $(METAL_TOP)/stamps/metal.sum
 	@mkdir -p $(METAL_TOP)/logs
 	@rm -f $(METAL_TOP)/clu_top.gds
-	BUILD=$(METAL) METAL_BASE_DB=$(ECO_TOP)/14_eco.odb METAL_NETS=$(METAL_TOP)/nets.tcl $(PNR) flow/metal/top_metal.tcl \
+	BUILD=$(METAL) METAL_BASE_DB=$(ECO_TOP)/14_eco.odb METAL_NETS=$(METAL_TOP)/nets.tcl $(metal_pnr) flow/metal/top_metal.tcl \
 	    > $(METAL_TOP)/logs/metal.log 2>&1 || { tail -20 $(METAL_TOP)/logs/metal.log; exit 1; }
 	@grep -E '^(metal|route|antenna):' $(METAL_TOP)/logs/metal.log
 
