@@ -153,3 +153,63 @@ metal-top: $(METAL_TOP)/14_eco.odb
 	@grep -h -E '^(timing|final):' $(METAL_TOP)/logs/final_timing.log
 
 .PHONY: metal-top
+
+# Proofs on the metal levels: each netlist against the twice-patched RTL, and a scan shift through every chain
+metal-equiv-part:
+	+$(pinned) $(MAKE) --no-print-directory EQUIV=$(METAL_PART)/equiv CPUS=$(METAL_PART_CPUS) equiv-part-metal
+
+metal-equiv-top:
+	+$(pinned) $(MAKE) --no-print-directory EQUIV=$(METAL_TOP)/equiv CPUS=$(METAL_TOP_CPUS) equiv-top-metal
+
+metal-scan-part:
+	+$(MAKE) --no-print-directory CHECK_PART=$(METAL_PART) CHECKS=$(METAL_PART)/checks CHECKS_CPUS=$(METAL_PART_CPUS) \
+	    scan-shift-part
+
+metal-scan-top:
+	+$(MAKE) --no-print-directory CHECK_TOP=$(METAL_TOP) CHECK_PART=$(METAL_PART) CHECKS=$(METAL_TOP)/checks \
+	    CHECKS_CPUS=$(METAL_TOP_CPUS) scan-shift-top
+
+metal-equiv-part: CPUS = $(METAL_PART_CPUS)
+metal-equiv-top: CPUS = $(METAL_TOP_CPUS)
+
+.PHONY: metal-equiv-part metal-equiv-top metal-scan-part metal-scan-top
+
+# sky130 reference from the twice-patched RTL
+METAL_REF := $(METAL)/ref_sky130
+
+metal-ref-sky130: $(METAL_SRC)/applied
+	$(MAKE) --no-print-directory ref-sky130 REF=$(METAL_REF) REF_DESIGN=eco/metal_clu_top_sky130.json
+
+# Uplink traces. With every mask bit clear and no access to REVISION, release 1.2.1's bench on its own RTL is the
+# reference for the metal netlists too (make trace-eco-frozen). The twice-patched bench, with the mask and
+# REVISION cases, takes the twice-patched RTL as its reference for its sky130 netlist and both metal netlists.
+METAL_TRACE := $(METAL)/trace
+METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/metal_clu_top.json"))["files"]))')
+METAL_NETLISTS := rtl/clu_pkg.sv $(METAL_TOP)/clu_top.v $(METAL_PART)/clu_part.v
+METAL_SKY130 := rtl/clu_pkg.sv $(METAL_REF)/synth/clu_top.v
+metal_trace = python3 scripts/trace_run.py --design $(1) $(foreach run,$(TRACE_RUNS),--only '$(run)') --sim '$(SIM_GATES)' \
+    --build $(2) --out $(METAL_TRACE)/$(3)/$(2)
+
+trace-metal-patched: $(METAL_SRC)/applied $(sky130_sram_model)
+	@failed=0; \
+	$(call metal_trace,eco/metal_clu_top.json,rtl_patched,patched) --sources $(ihp_models) $(METAL_RTL) || failed=1; \
+	$(call metal_trace,eco/metal_clu_top.json,sky130,patched) --define 'UNIT_DELAY=' --sources $(sky130_models) $(METAL_SKY130) || failed=1; \
+	$(call metal_trace,eco/metal_clu_top.json,ihp_metal,patched) --sources $(ihp_models) $(METAL_NETLISTS) || failed=1; \
+	python3 scripts/trace_compare.py --design eco/metal_clu_top.json $(foreach run,$(TRACE_RUNS),--run '$(run)') \
+	    --reference $(METAL_TRACE)/patched/rtl_patched --candidate $(METAL_TRACE)/patched/sky130 \
+	    --candidate $(METAL_TRACE)/patched/ihp_metal || failed=1; \
+	exit $$failed
+
+trace-metal-patched metal-ref-sky130: CPUS = $(REF_CPUS)
+trace-metal-patched metal-ref-sky130: THREADS = $(REF_THREADS)
+
+.PHONY: metal-ref-sky130 trace-metal-patched
+
+# Hand-off of the metal levels, read from the metal build and its sign-off runs. The manifest names the partition
+# views that the metal top was built on.
+metal-handoff:
+	+$(MAKE) --no-print-directory BUILD=$(METAL) HANDOFF_SIGNOFF=$(BUILD)/signoff_metal PART_VIEW_DIR=$(METAL_PART)/views \
+	    -o $(METAL_PART)/13_eco.odb -o $(METAL_TOP)/14_eco.odb -o $(METAL_PART)/synth/clu_part.v \
+	    -o $(METAL_TOP)/synth/clu_top.v $(METAL_TOP)/stamps/views.sum handoff
+
+.PHONY: metal-handoff
