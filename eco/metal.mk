@@ -213,3 +213,19 @@ metal-handoff:
 	    -o $(METAL_TOP)/synth/clu_top.v $(METAL_TOP)/stamps/views.sum handoff
 
 .PHONY: metal-handoff
+
+# Pictures of the metal partition, drawn by OpenROAD from its final DEF: the spares taken in one colour and the
+# rest of the groups in another, and link 0's group up close with its changed nets
+doc/figures/clu_part_metal.png doc/figures/clu_part_metal_group.png &: $(METAL_PART)/clu_part.def flow/metal/picture_part.tcl
+	@mkdir -p $(@D)
+	METAL_DEF=$(METAL_PART)/clu_part.def METAL_PICTURE=doc/figures/clu_part_metal.png \
+	    METAL_PICTURE_GROUP=doc/figures/clu_part_metal_group.png QT_QPA_PLATFORM=offscreen timeout 600 $(pinned) \
+	    openroad -gui flow/metal/picture_part.tcl > $(METAL_PART)/logs/picture.log 2>&1 \
+	    || { tail -20 $(METAL_PART)/logs/picture.log; exit 1; }
+	@test -s doc/figures/clu_part_metal.png && test -s doc/figures/clu_part_metal_group.png
+
+doc/figures/clu_part_metal.png doc/figures/clu_part_metal_group.png: CPUS = $(METAL_PART_CPUS)
+
+picture-metal-part: doc/figures/clu_part_metal.png doc/figures/clu_part_metal_group.png
+
+.PHONY: picture-metal-part
