@@ -15,12 +15,16 @@ CI_STEPS := part-function top-function floorplan-bad bench-stall-reset bench-reg
     synth-top flow-top slack-top clu_top-early clu_top-layout floorplan-top equiv-top-synth equiv-top \
     eco-src eco-part-function eco-top-function eco-checks-bad \
     base-digest eco-flow eco-slack-part eco-slack-top eco-except clu_part_eco-layout clu_top_eco-layout \
-    eco-equiv-part eco-equiv-top
+    eco-equiv-part eco-equiv-top \
+    metal-src metal-part-function metal-top-function metal-checks-bad \
+    eco-digest metal-flow metal-slack-part metal-slack-top clu_part_metal-layout clu_top_metal-layout \
+    metal-equiv-part metal-equiv-top
 
 # Sign-off runs judge their own misses by the rows of signoff/pending, so a row named after one of these steps
 # would hide every miss at once and is refused.
 CI_SIGNOFF_STEPS := part-function top-function clu_part-early clu_part-layout clu_top-early clu_top-layout \
-    eco-part-function eco-top-function clu_part_eco-layout clu_top_eco-layout
+    eco-part-function eco-top-function clu_part_eco-layout clu_top_eco-layout \
+    metal-part-function metal-top-function clu_part_metal-layout clu_top_metal-layout
 
 # Our own checks that run outside CI, because they need a whole sign-off run or the bench on the netlists. Their
 # misses stand in signoff/pending under these keys, and CI takes the rows without judging them.
@@ -168,6 +172,49 @@ $(CI)/eco-equiv-part.status: $(CI)/eco-flow.status
 
 $(CI)/eco-equiv-top.status: $(CI)/eco-flow.status
 	@$(call ci_run,eco-equiv-top,eco-flow,$(MAKE) eco-equiv-top)
+
+# Metal-only fix of release 1.3.1. Its function checks run on the twice-patched copy of the sources from the start.
+# The metal stages wait for both ECO levels, whose GDS must equal release 1.3's, and run on their final databases.
+CI_METAL_CHECKS := lock,design,bench,mutants
+CI_METAL_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,frozen
+
+$(CI)/metal-src.status:
+	@$(call ci_run,metal-src,,$(MAKE) metal-src)
+
+$(CI)/metal-part-function.status: $(CI)/metal-src.status
+	@$(call ci_run,metal-part-function,metal-src,signoff run signoff/clu_part_metal.toml --only $(CI_METAL_CHECKS) \
+	    -j $(THREADS) --out $(CI)/metal-part-function)
+
+$(CI)/metal-top-function.status: $(CI)/metal-src.status
+	@$(call ci_run,metal-top-function,metal-src,signoff run signoff/clu_top_metal.toml --only $(CI_METAL_CHECKS) \
+	    -j $(THREADS) --out $(CI)/metal-top-function)
+
+$(CI)/metal-checks-bad.status: $(CI)/eco-flow.status
+	@$(call ci_run,metal-checks-bad,eco-flow,$(MAKE) eco-gds-digest-bad metal-nets-bad)
+
+$(CI)/eco-digest.status: $(CI)/eco-flow.status
+	@$(call ci_run,eco-digest,eco-flow,$(MAKE) eco-gds-digest)
+
+$(CI)/metal-flow.status: $(CI)/eco-flow.status $(CI)/metal-src.status
+	@$(call ci_run,metal-flow,eco-flow metal-src,$(MAKE) metal-synth && $(MAKE) metal-part && $(MAKE) metal-top)
+
+$(CI)/metal-slack-part.status: $(CI)/metal-flow.status
+	@$(call ci_run,metal-slack-part,metal-flow,$(call ci_slack,$(BUILD)/metal/clu_part/logs/final_timing.log))
+
+$(CI)/metal-slack-top.status: $(CI)/metal-flow.status
+	@$(call ci_run,metal-slack-top,metal-flow,$(call ci_slack,$(BUILD)/metal/clu_top/logs/final_timing.log))
+
+$(CI)/clu_part_metal-layout.status: $(CI)/metal-flow.status
+	@$(call ci_run,clu_part_metal-layout,metal-flow,$(call ci_layout,clu_part_metal,$(CI_METAL_LAYOUT_CHECKS)))
+
+$(CI)/clu_top_metal-layout.status: $(CI)/metal-flow.status
+	@$(call ci_run,clu_top_metal-layout,metal-flow,$(call ci_layout,clu_top_metal,$(CI_METAL_LAYOUT_CHECKS)))
+
+$(CI)/metal-equiv-part.status: $(CI)/metal-flow.status
+	@$(call ci_run,metal-equiv-part,metal-flow,$(MAKE) metal-equiv-part)
+
+$(CI)/metal-equiv-top.status: $(CI)/metal-flow.status
+	@$(call ci_run,metal-equiv-top,metal-flow,$(MAKE) metal-equiv-top)
 
 # Verdict: every step passed, or failed under a row of signoff/pending, or waits for such a step. A row of a step
 # that passed, or of no step, must go.

@@ -229,3 +229,9 @@ doc/figures/clu_part_metal.png doc/figures/clu_part_metal_group.png: CPUS = $(ME
 picture-metal-part: doc/figures/clu_part_metal.png doc/figures/clu_part_metal_group.png
 
 .PHONY: picture-metal-part
+
+# Port requirement 2 on the twice-patched RTL: no kit cell or macro name above the wrappers
+metal-kit-names: $(METAL_SRC)/applied
+	python3 scripts/check_kit_names.py --rtl $(METAL_SRC)/rtl
+
+.PHONY: metal-kit-names
