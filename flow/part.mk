@@ -23,15 +23,27 @@ $(PART)/synth/clu_part.v: $(PART)/stamps/synth.sum
 	    > $(PART)/logs/synth.log 2>&1 || { tail -20 $(PART)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack) ' $(PART)/logs/synth.log
 
+# Timing of scan_en in the layout, for both levels. The frozen releases were laid out with scan_en held by the
+# sign-off's modes, under which the router's timer sees no slew on its tree (run scan-enable-slew), and the default
+# rebuilds them so. A new full layout sets LAYOUT_SCAN_ENABLE = switching, which runs every stage through
+# flow/scan_enable.tcl and stamps its files.
+LAYOUT_SCAN_ENABLE ?= held
+ifeq ($(filter held switching,$(LAYOUT_SCAN_ENABLE)),)
+$(error LAYOUT_SCAN_ENABLE is held or switching, not $(LAYOUT_SCAN_ENABLE))
+endif
+layout_switching = $(filter switching,$(LAYOUT_SCAN_ENABLE))
+layout_files = $(if $(layout_switching),flow/scan_enable.tcl constraints/scan_en_layout.sdc)
+layout_run = $(if $(layout_switching),LAYOUT_STAGE=$(1) $(PNR) flow/scan_enable.tcl,$(PNR) $(1))
+
 # Layout steps, each redone when the content of its script, the settings, the shared Tcl or its inputs changes.
 # Words: stamp name, script, result, inputs, environment of the run.
 define part_step
 $(PART)/stamps/$(1).sum: $(4) FORCE
-	@$$(STAMP) $$@ flow/part/$(2).tcl $(PART_COMMON) $(4)
+	@$$(STAMP) $$@ flow/part/$(2).tcl $(PART_COMMON) $(4) $$(layout_files)
 
 $(3): $(PART)/stamps/$(1).sum
 	@mkdir -p $(PART)/logs $$(@D)
-	$(5) $$(PNR) flow/part/$(2).tcl > $(PART)/logs/$(1).log 2>&1 || { tail -20 $(PART)/logs/$(1).log; exit 1; }
+	$(5) $$(call layout_run,flow/part/$(2).tcl) > $(PART)/logs/$(1).log 2>&1 || { tail -20 $(PART)/logs/$(1).log; exit 1; }
 endef
 
 stage = $(eval $(call part_step,$(1),$(1),$(PART)/$(1).odb,$(2)))

@@ -35,13 +35,14 @@ $(TOP)/synth/clu_top.v: $(TOP)/stamps/synth.sum
 
 # Layout steps, each redone when the content of its script, the settings, the shared Tcl or its inputs changes.
 # Words: step, result, inputs.
+# LAYOUT_SCAN_ENABLE and layout_run are set in flow/part.mk.
 define top_step
 $(TOP)/stamps/$(1).sum: $(3) FORCE
-	@$$(STAMP) $$@ flow/top/$(1).tcl $(TOP_COMMON) $(3)
+	@$$(STAMP) $$@ flow/top/$(1).tcl $(TOP_COMMON) $(3) $$(layout_files)
 
 $(2): $(TOP)/stamps/$(1).sum
 	@mkdir -p $(TOP)/logs $$(@D)
-	$$(PNR) flow/top/$(1).tcl > $(TOP)/logs/$(1).log 2>&1 || { tail -20 $(TOP)/logs/$(1).log; exit 1; }
+	$$(call layout_run,flow/top/$(1).tcl) > $(TOP)/logs/$(1).log 2>&1 || { tail -20 $(TOP)/logs/$(1).log; exit 1; }
 endef
 
 top_stage = $(eval $(call top_step,$(1),$(TOP)/$(1).odb,$(2)))
