@@ -235,3 +235,17 @@ metal-kit-names: $(METAL_SRC)/applied
 	python3 scripts/check_kit_names.py --rtl $(METAL_SRC)/rtl
 
 .PHONY: metal-kit-names
+
+# Slack at the pins that the fix moved, in release 1.3's final layout and in the metal one, by our own timer on
+# each level's final extraction
+metal_paths = PATHS_LEVEL=$(1) PATHS_DB=$(2) PATHS_SPEF=$(3) PART_VIEW_DIR=$(4) $(PNR) flow/metal/paths.tcl 2>&1 | grep -E '^(paths|Error)'
+
+metal-paths:
+	@echo "release 1.3:"; $(call metal_paths,part,$(ECO_PART)/13_eco.odb,$(ECO_PART)/clu_part)
+	@echo "release 1.3.1:"; $(call metal_paths,part,$(METAL_PART)/13_eco.odb,$(METAL_PART)/clu_part)
+	@echo "release 1.3:"; $(call metal_paths,top,$(ECO_TOP)/14_eco.odb,$(ECO_TOP)/clu_top,$(ECO_PART)/views)
+	@echo "release 1.3.1:"; $(call metal_paths,top,$(METAL_TOP)/14_eco.odb,$(METAL_TOP)/clu_top,$(METAL_PART)/views)
+
+metal-paths: CPUS = $(METAL_PART_CPUS)
+
+.PHONY: metal-paths
