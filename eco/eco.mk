@@ -79,7 +79,9 @@ eco-ref-sky130: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory ref-sky130 REF=$(ECO_REF) REF_DESIGN=eco/clu_top_sky130.json
 
 # Uplink traces. With every mask bit clear, release 1.2.1's bench on its own RTL is the reference for the patched
-# RTL, the patched sky130 netlist, the ECO netlists and the metal-only fix's netlists (trace-eco-frozen). The patched bench, with the mask cases,
+# RTL, the patched sky130 netlist, the ECO netlists and the metal-only fix's netlists (trace-eco-frozen). The frozen
+# bench's register run reads the unused word 0x014 and expects apb_pslverr, which REVISION answers from release
+# 1.3.1 on, so on the metal netlists that run must fail on 0x014 alone, and its uplink is compared as every other. The patched bench, with the mask cases,
 # takes the patched RTL as its reference for the same netlists (trace-eco-patched).
 ECO_TRACE := $(ECO)/trace
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/clu_top.json"))["files"]))')
@@ -94,7 +96,8 @@ trace-eco-frozen: $(ECO_SRC)/applied $(sky130_sram_model)
 	$(call eco_trace,design.json,rtl_patched,frozen) --sources $(ihp_models) $(ECO_RTL) || failed=1; \
 	$(call eco_trace,design.json,sky130,frozen) --define 'UNIT_DELAY=' --sources $(sky130_models) $(ECO_SKY130) || failed=1; \
 	$(call eco_trace,design.json,ihp_eco,frozen) --sources $(ihp_models) $(ECO_NETLISTS) || failed=1; \
-	$(call eco_trace,design.json,ihp_metal,frozen) --sources $(ihp_models) $(METAL_NETLISTS) || failed=1; \
+	$(call eco_trace,design.json,ihp_metal,frozen) --expect-fail 'registers,seed=5: 014 ' \
+	    --sources $(ihp_models) $(METAL_NETLISTS) || failed=1; \
 	python3 scripts/trace_compare.py --design design.json $(foreach run,$(TRACE_RUNS),--run '$(run)') \
 	    --reference $(ECO_TRACE)/frozen/rtl --candidate $(ECO_TRACE)/frozen/rtl_patched \
 	    --candidate $(ECO_TRACE)/frozen/sky130 --candidate $(ECO_TRACE)/frozen/ihp_eco \

@@ -11,6 +11,7 @@ import sys
 import time
 
 HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "trace_uplink.sv")
+SUMMARY = re.compile(r"^BENCH FAIL(: \d+ failures? in run \S+)?$")
 RECORD = re.compile(r"^UPLINK (\d+) ([01xz]) ([0-9a-fxz]{16})$")
 END = re.compile(r"^UPLINK END (\d+)$")
 SCAN = re.compile(r"^UPLINK SCAN (\d+) (\d+)$")
@@ -31,6 +32,8 @@ def main():
                         "(default: every run of the bench)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a run")
+    parser.add_argument("--expect-fail", action="append", default=[], metavar="RUN:PATTERN",
+                        help="a run whose bench must fail, every failure line matching the regular expression")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -44,6 +47,14 @@ def main():
         if unknown:
             print(f"trace: {args.build}: no run named {', '.join(sorted(unknown))}")
             return 1
+
+    expected = {}
+    for item in args.expect_fail:
+        name, _, pattern = item.partition(":")
+        if not pattern or name not in {run_name(plusargs) for plusargs in runs}:
+            print(f"trace: {args.build}: --expect-fail {item} names no run of the bench with a pattern")
+            return 1
+        expected[name] = re.compile(pattern)
 
     sources = args.sources + bench["files"] + [HARNESS]
     for path in sources:
@@ -101,12 +112,20 @@ def main():
         passed = bool(verdict) and verdict[-1] == "BENCH PASS" and not any("FAIL" in line for line in verdict)
 
         problems = []
+        failures = [line for line in verdict if "FAIL" in line]
         if status is None:
             problems.append(f"over {args.timeout} s")
-        elif status != 0:
+        elif status != 0 and name not in expected:
             problems.append(f"exit {status}")
-        if not passed:
-            problems.append(next((line for line in verdict if "FAIL" in line), "no BENCH PASS"))
+        if name in expected:
+            # The bench must fail here, and only on what the pattern names
+            other = [line for line in failures if not expected[name].search(line) and not SUMMARY.match(line)]
+            if not failures:
+                problems.append("passed where a failure was expected")
+            elif other:
+                problems.append(other[0])
+        elif not passed:
+            problems.append(next(iter(failures), "no BENCH PASS"))
         if end is None:
             problems.append("no trace end")
         if unparsed:
@@ -123,6 +142,8 @@ def main():
 
         state = "pass" if not problems else "FAIL"
         note = f"  {'; '.join(problems)}" if problems else ""
+        if name in expected and not problems:
+            note = f"  {len(failures)} expected failure lines, such as '{failures[0]}'"
         words = sum(1 for record in records if record[1] == "1")
         print(f"trace: {args.build:<11} {name:<22} {state} {words:6d} words {len(records):6d} records "
               f"{unknown:3d} unknown {end if end is not None else 0:6d} cycles {seconds:5.1f} s{note}")
