@@ -79,7 +79,9 @@ eco-ref-sky130: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory ref-sky130 REF=$(ECO_REF) REF_DESIGN=eco/clu_top_sky130.json
 
 # Uplink traces. With every mask bit clear, release 1.2.1's bench on its own RTL is the reference for the patched
-# RTL, the patched sky130 netlist and the ECO netlists (trace-eco-frozen). The patched bench, with the mask cases,
+# RTL, the patched sky130 netlist, the ECO netlists and the metal-only fix's netlists (trace-eco-frozen). The frozen
+# bench's register run reads the unused word 0x014 and expects apb_pslverr, which REVISION answers from release
+# 1.3.1 on, so on the metal netlists that run must fail on 0x014 alone, and its uplink is compared as every other. The patched bench, with the mask cases,
 # takes the patched RTL as its reference for the same netlists (trace-eco-patched).
 ECO_TRACE := $(ECO)/trace
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/clu_top.json"))["files"]))')
@@ -94,9 +96,12 @@ trace-eco-frozen: $(ECO_SRC)/applied $(sky130_sram_model)
 	$(call eco_trace,design.json,rtl_patched,frozen) --sources $(ihp_models) $(ECO_RTL) || failed=1; \
 	$(call eco_trace,design.json,sky130,frozen) --define 'UNIT_DELAY=' --sources $(sky130_models) $(ECO_SKY130) || failed=1; \
 	$(call eco_trace,design.json,ihp_eco,frozen) --sources $(ihp_models) $(ECO_NETLISTS) || failed=1; \
+	$(call eco_trace,design.json,ihp_metal,frozen) --expect-fail 'registers,seed=5: 014 ' \
+	    --sources $(ihp_models) $(METAL_NETLISTS) || failed=1; \
 	python3 scripts/trace_compare.py --design design.json $(foreach run,$(TRACE_RUNS),--run '$(run)') \
 	    --reference $(ECO_TRACE)/frozen/rtl --candidate $(ECO_TRACE)/frozen/rtl_patched \
-	    --candidate $(ECO_TRACE)/frozen/sky130 --candidate $(ECO_TRACE)/frozen/ihp_eco || failed=1; \
+	    --candidate $(ECO_TRACE)/frozen/sky130 --candidate $(ECO_TRACE)/frozen/ihp_eco \
+	    --candidate $(ECO_TRACE)/frozen/ihp_metal || failed=1; \
 	exit $$failed
 
 trace-eco-patched: $(ECO_SRC)/applied $(sky130_sram_model)
@@ -114,22 +119,33 @@ trace-eco-frozen trace-eco-patched eco-ref-sky130: THREADS = $(REF_THREADS)
 
 .PHONY: eco-ref-sky130 trace-eco-frozen trace-eco-patched
 
-# The base levels must be release 1.2.1's layout: the digests of their GDS, with the header dates cleared, against
-# those of the release (eco/base_gds.sha256)
-BASE_DIGESTS ?= eco/base_gds.sha256
-base-gds-digest:
-	@failed=0; while read -r expected path; do \
-	    actual=$$(python3 scripts/gds_digest.py $(BUILD)/$$path | cut -d' ' -f1); \
-	    if [ "$$actual" = "$$expected" ]; then echo "digest: $$path equal to release 1.2.1"; \
-	    else echo "digest: $$path DIFFERS, $$actual against $$expected"; failed=1; fi; \
-	done < $(BASE_DIGESTS); exit $$failed
+# The base levels must be release 1.2.1's layout, and the ECO levels release 1.3's: the digests of their GDS, with
+# the header dates cleared, against those of the release (eco/base_gds.sha256, eco/eco_gds.sha256)
+gds_digest = failed=0; while read -r expected path; do \
+    actual=$$(python3 scripts/gds_digest.py $(BUILD)/$$path | cut -d' ' -f1); \
+    if [ "$$actual" = "$$expected" ]; then echo "digest: $$path equal to release $(2)"; \
+    else echo "digest: $$path DIFFERS, $$actual against $$expected"; failed=1; fi; \
+    done < $(1); exit $$failed
 
-# The check must fail on a digest list with one digit changed
+BASE_DIGESTS ?= eco/base_gds.sha256
+ECO_DIGESTS ?= eco/eco_gds.sha256
+
+base-gds-digest:
+	@$(call gds_digest,$(BASE_DIGESTS),1.2.1)
+
+eco-gds-digest:
+	@$(call gds_digest,$(ECO_DIGESTS),1.3)
+
+# Each must fail on a digest list with one digit changed
 base-gds-digest-bad: EXPECT = ^digest: clu_part/clu_part.gds DIFFERS
 base-gds-digest-bad:
 	@$(call ref_expect_failure,$(MAKE) --no-print-directory base-gds-digest BASE_DIGESTS=tests/cases/gds_digest/bad.sha256)
 
-.PHONY: base-gds-digest base-gds-digest-bad
+eco-gds-digest-bad: EXPECT = ^digest: eco/clu_top/clu_top.gds DIFFERS
+eco-gds-digest-bad:
+	@$(call ref_expect_failure,$(MAKE) --no-print-directory eco-gds-digest ECO_DIGESTS=tests/cases/gds_digest/bad_eco.sha256)
+
+.PHONY: base-gds-digest base-gds-digest-bad eco-gds-digest eco-gds-digest-bad
 
 # ECO stages on release 1.2.1's routed databases, partition first. The release's final files and the ECO's synthesized
 # netlists (make eco-synth) are read by content and never rebuilt from here. A sub-make with BUILD at $(ECO) then

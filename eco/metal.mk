@@ -111,13 +111,17 @@ METAL_PART_CPUS ?= $(PART_CPUS)
 METAL_TOP_CPUS ?= $(TOP_CPUS)
 METAL_STAGE := flow/metal/metal.tcl flow/metal/config.tcl flow/eco/config.tcl
 
+# The router's result depends on its thread count, so the stage always runs with the same count.
+METAL_THREADS := 4
+metal_pnr = $(subst -threads $(THREADS),-threads $(METAL_THREADS),$(PNR))
+
 $(METAL_PART)/stamps/metal.sum: FORCE
 	@$(STAMP) $@ flow/metal/part_metal.tcl $(METAL_STAGE) $(PART_COMMON) $(ECO_PART)/13_eco.odb
 
 $(METAL_PART)/13_eco.odb: $(METAL_PART)/stamps/metal.sum
 	@mkdir -p $(METAL_PART)/logs
 	@rm -f $(METAL_PART)/clu_part.gds
-	BUILD=$(METAL) METAL_BASE_DB=$(ECO_PART)/13_eco.odb $(PNR) flow/metal/part_metal.tcl \
+	BUILD=$(METAL) METAL_BASE_DB=$(ECO_PART)/13_eco.odb $(metal_pnr) flow/metal/part_metal.tcl \
 	    > $(METAL_PART)/logs/metal.log 2>&1 || { tail -20 $(METAL_PART)/logs/metal.log; exit 1; }
 	@grep -E '^(metal|route|antenna):' $(METAL_PART)/logs/metal.log
 
@@ -164,7 +168,7 @@ $(METAL_TOP)/stamps/metal.sum: $(METAL_TOP)/nets.tcl FORCE
 $(METAL_TOP)/14_eco.odb: $(METAL_TOP)/stamps/metal.sum
 	@mkdir -p $(METAL_TOP)/logs
 	@rm -f $(METAL_TOP)/clu_top.gds
-	BUILD=$(METAL) METAL_BASE_DB=$(ECO_TOP)/14_eco.odb METAL_NETS=$(METAL_TOP)/nets.tcl $(PNR) flow/metal/top_metal.tcl \
+	BUILD=$(METAL) METAL_BASE_DB=$(ECO_TOP)/14_eco.odb METAL_NETS=$(METAL_TOP)/nets.tcl $(metal_pnr) flow/metal/top_metal.tcl \
 	    > $(METAL_TOP)/logs/metal.log 2>&1 || { tail -20 $(METAL_TOP)/logs/metal.log; exit 1; }
 	@grep -E '^(metal|route|antenna):' $(METAL_TOP)/logs/metal.log
 
@@ -179,3 +183,99 @@ metal-top: $(METAL_TOP)/14_eco.odb
 	@grep -h -E '^(timing|final):' $(METAL_TOP)/logs/final_timing.log
 
 .PHONY: metal-top
+
+# Proofs on the metal levels: each netlist against the twice-patched RTL, and a scan shift through every chain
+metal-equiv-part:
+	+$(pinned) $(MAKE) --no-print-directory EQUIV=$(METAL_PART)/equiv CPUS=$(METAL_PART_CPUS) equiv-part-metal
+
+metal-equiv-top:
+	+$(pinned) $(MAKE) --no-print-directory EQUIV=$(METAL_TOP)/equiv CPUS=$(METAL_TOP_CPUS) equiv-top-metal
+
+metal-scan-part:
+	+$(MAKE) --no-print-directory CHECK_PART=$(METAL_PART) CHECKS=$(METAL_PART)/checks CHECKS_CPUS=$(METAL_PART_CPUS) \
+	    scan-shift-part
+
+metal-scan-top:
+	+$(MAKE) --no-print-directory CHECK_TOP=$(METAL_TOP) CHECK_PART=$(METAL_PART) CHECKS=$(METAL_TOP)/checks \
+	    CHECKS_CPUS=$(METAL_TOP_CPUS) scan-shift-top
+
+metal-equiv-part: CPUS = $(METAL_PART_CPUS)
+metal-equiv-top: CPUS = $(METAL_TOP_CPUS)
+
+.PHONY: metal-equiv-part metal-equiv-top metal-scan-part metal-scan-top
+
+# sky130 reference from the twice-patched RTL
+METAL_REF := $(METAL)/ref_sky130
+
+metal-ref-sky130: $(METAL_SRC)/applied
+	$(MAKE) --no-print-directory ref-sky130 REF=$(METAL_REF) REF_DESIGN=eco/metal_clu_top_sky130.json
+
+# Uplink traces. With every mask bit clear and no access to REVISION, release 1.2.1's bench on its own RTL is the
+# reference for the metal netlists too (make trace-eco-frozen). The twice-patched bench, with the mask and
+# REVISION cases, takes the twice-patched RTL as its reference for its sky130 netlist and both metal netlists.
+METAL_TRACE := $(METAL)/trace
+METAL_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/metal_clu_top.json"))["files"]))')
+METAL_NETLISTS := rtl/clu_pkg.sv $(METAL_TOP)/clu_top.v $(METAL_PART)/clu_part.v
+METAL_SKY130 := rtl/clu_pkg.sv $(METAL_REF)/synth/clu_top.v
+metal_trace = python3 scripts/trace_run.py --design $(1) $(foreach run,$(TRACE_RUNS),--only '$(run)') --sim '$(SIM_GATES)' \
+    --build $(2) --out $(METAL_TRACE)/$(3)/$(2)
+
+trace-metal-patched: $(METAL_SRC)/applied $(sky130_sram_model)
+	@failed=0; \
+	$(call metal_trace,eco/metal_clu_top.json,rtl_patched,patched) --sources $(ihp_models) $(METAL_RTL) || failed=1; \
+	$(call metal_trace,eco/metal_clu_top.json,sky130,patched) --define 'UNIT_DELAY=' --sources $(sky130_models) $(METAL_SKY130) || failed=1; \
+	$(call metal_trace,eco/metal_clu_top.json,ihp_metal,patched) --sources $(ihp_models) $(METAL_NETLISTS) || failed=1; \
+	python3 scripts/trace_compare.py --design eco/metal_clu_top.json $(foreach run,$(TRACE_RUNS),--run '$(run)') \
+	    --reference $(METAL_TRACE)/patched/rtl_patched --candidate $(METAL_TRACE)/patched/sky130 \
+	    --candidate $(METAL_TRACE)/patched/ihp_metal || failed=1; \
+	exit $$failed
+
+trace-metal-patched metal-ref-sky130: CPUS = $(REF_CPUS)
+trace-metal-patched metal-ref-sky130: THREADS = $(REF_THREADS)
+
+.PHONY: metal-ref-sky130 trace-metal-patched
+
+# Hand-off of the metal levels, read from the metal build and its sign-off runs. The manifest names the partition
+# views that the metal top was built on.
+metal-handoff:
+	+$(MAKE) --no-print-directory BUILD=$(METAL) HANDOFF_SIGNOFF=$(BUILD)/signoff_metal PART_VIEW_DIR=$(METAL_PART)/views \
+	    -o $(METAL_PART)/13_eco.odb -o $(METAL_TOP)/14_eco.odb -o $(METAL_PART)/synth/clu_part.v \
+	    -o $(METAL_TOP)/synth/clu_top.v $(METAL_TOP)/stamps/views.sum handoff
+
+.PHONY: metal-handoff
+
+# Pictures of the metal partition, drawn by OpenROAD from its final DEF: the spares taken in one colour and the
+# rest of the groups in another, and link 0's group up close with its changed nets
+doc/figures/clu_part_metal.png doc/figures/clu_part_metal_group.png &: $(METAL_PART)/clu_part.def flow/metal/picture_part.tcl
+	@mkdir -p $(@D)
+	METAL_DEF=$(METAL_PART)/clu_part.def METAL_PICTURE=doc/figures/clu_part_metal.png \
+	    METAL_PICTURE_GROUP=doc/figures/clu_part_metal_group.png QT_QPA_PLATFORM=offscreen timeout 600 $(pinned) \
+	    openroad -gui flow/metal/picture_part.tcl > $(METAL_PART)/logs/picture.log 2>&1 \
+	    || { tail -20 $(METAL_PART)/logs/picture.log; exit 1; }
+	@test -s doc/figures/clu_part_metal.png && test -s doc/figures/clu_part_metal_group.png
+
+doc/figures/clu_part_metal.png doc/figures/clu_part_metal_group.png: CPUS = $(METAL_PART_CPUS)
+
+picture-metal-part: doc/figures/clu_part_metal.png doc/figures/clu_part_metal_group.png
+
+.PHONY: picture-metal-part
+
+# Port requirement 2 on the twice-patched RTL: no kit cell or macro name above the wrappers
+metal-kit-names: $(METAL_SRC)/applied
+	python3 scripts/check_kit_names.py --rtl $(METAL_SRC)/rtl
+
+.PHONY: metal-kit-names
+
+# Slack at the pins that the fix moved, in release 1.3's final layout and in the metal one, by our own timer on
+# each level's final extraction
+metal_paths = PATHS_LEVEL=$(1) PATHS_DB=$(2) PATHS_SPEF=$(3) PART_VIEW_DIR=$(4) $(PNR) flow/metal/paths.tcl 2>&1 | grep -E '^(paths|Error)'
+
+metal-paths:
+	@echo "release 1.3:"; $(call metal_paths,part,$(ECO_PART)/13_eco.odb,$(ECO_PART)/clu_part)
+	@echo "release 1.3.1:"; $(call metal_paths,part,$(METAL_PART)/13_eco.odb,$(METAL_PART)/clu_part)
+	@echo "release 1.3:"; $(call metal_paths,top,$(ECO_TOP)/14_eco.odb,$(ECO_TOP)/clu_top,$(ECO_PART)/views)
+	@echo "release 1.3.1:"; $(call metal_paths,top,$(METAL_TOP)/14_eco.odb,$(METAL_TOP)/clu_top,$(METAL_PART)/views)
+
+metal-paths: CPUS = $(METAL_PART_CPUS)
+
+.PHONY: metal-paths
