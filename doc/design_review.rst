@@ -644,37 +644,41 @@ says so in the README's open items.
      - The timeout flag is cleared only while ``expired_by_mask`` is set and the link has no open fragment. The run
        that cuts a packet keeps the flag for every event that it closes, as release 1.3 did, since one close covers
        the cut fragment and the events behind it. One more ``or2`` a link from the group beside its ID check.
-     - ``mask_cut_flag`` of the metal-fix bench: a packet cut after some clusters, and after its header alone, with
-       events pending behind it, and the same write with no packet arriving
+     - ``mask_cut_flag`` of the metal-fix bench: a packet cut after 4 clusters and a half, and after its header
+       alone, with events pending behind it, and the same write with no packet arriving (no flag). With the
+       proposal's RTL the cut rounds fail, as do those of ``mask_mixed`` and ``mask_race_cut``.
    * - F-2
      - A cut fragment that lost a cluster to overflow. The writer adds the overflow flag to the close, and the done
        unit writes it on every event of the mask's first run, which the proposal's interface denied.
      - medium
      - With F-1 the run that cuts a fragment carries the flag anyway, and a run without an open fragment has no
        clusters, so its overflow flag stays clear. The interface now says so.
-     - ``mask_cut_overflow`` of the metal-fix bench (uplink stalled, a long packet cut after ``DROPPED`` rose)
+     - ``mask_cut_overflow`` of the metal-fix bench: uplink stopped, a packet cut after ``DROPPED`` rose (both
+       events flagged), then a link whose last fragment overflowed masked with nothing arriving (no flag)
    * - F-3
      - The specification justified one flag for a close of n > 1 by "a join's are overflows", which is undefined, and
        a mask run without a flag could meet a flagged skip or framing close one cycle earlier.
      - medium
      - The writer takes every close on its own and never joins two, so each close keeps its own flag. The
        sentence now says that.
-     - ``mask_race_skip`` and ``mask_race_header`` of the metal-fix bench, which now check every trailer bit
+     - ``mask_race_cut`` of the metal-fix bench: a packet streams across the write, with framing and skip closes
+       one cycle before a mask close without a flag, each cut cycle's clusters and trailer bits checked
    * - F-4
      - A read of ``REVISION`` ORs the value into the read data, which must be 0 at that address. It is, because the
        address takes no partition branch, but the documents did not say it.
      - low
      - The specification states that the access ends in DECODE with data 0.
-     - ``revision_registers`` of the metal-fix bench: ``REVISION`` read after a chip-order write, a counter read of
-       0xFFFF and a partition write
+     - ``revision_registers`` of the metal-fix bench: ``ID`` then ``REVISION``, a write to it, a read at 0x017, and
+       reads right after answers that leave bits 1:0 set (a counter read of 3 rather than 0xFFFF, which would take
+       65,535 counts) or end with ``apb_pslverr``
    * - F-5
      - ``apb_pslverr`` at 0x014 also comes from a core reset, so it alone does not tell 1.3.1 from 1.3, and 1.2.1
        from 1.3 not at all. The register table gave a reset value of 1 for a wired register.
      - low
      - The interface has "Telling the releases apart" (``ID``, then ``REVISION``, then ``LINK_MASK``), the reset
        column says none (reads 1), and the masked-links rule says "every later fragment".
-     - ``revision_resets`` of the metal-fix bench: reads under each reset and in the first ``apb_pclk`` cycle after
-       each ends
+     - ``revision_resets`` of the metal-fix bench: reads under the core reset alone, reads started 0, 4 and 12
+       cycles after ``rst_n`` rises, and reads cut by an APB reset alone, each followed by one that must give 1
    * - F-6
      - The RTL clears bit 8 of the item register in every cycle with ``expired_by_mask``, the gates only at its D
        pin. They differ if the register has a clock gate, and a cluster item written then would lose bit 8.

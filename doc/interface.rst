@@ -177,8 +177,6 @@ and are then counted in ``DROPPED``.
 
 Clusters
 --------
-Clusters
---------
 
 Each cluster is turned into module coordinates through the link's chip-order table, which maps the 4-bit chip position
 to an entry with the fields below.
@@ -377,7 +375,8 @@ Requests that meet on one resource
    * - ``LINK_MASK`` is set while a packet of that link is arriving
      - Words and the packet end whose last byte reaches the pins before T are taken, later bytes are dropped, and
        the fragment is closed with the clusters taken and with the error flag, as are the events pending behind it
-       on that link.
+       on that link. Whether a trigger within two cycles of T is closed with the cut fragment, and flagged, or
+       after it, without the flag, is free.
    * - ``LINK_MASK`` is set while a header of that link is matched or skips
      - A header whose last byte reaches the pins before T is acted on as usual (``SKIPPED`` or ``PROTOCOL`` count),
        and its fragment is then cut by the mask. A later header is dropped and counts nothing.
@@ -408,7 +407,7 @@ Resets
 reset asserts ends with ``apb_pslverr``. The core leaves reset at the fourth rising ``clk`` edge after ``rst_n``
 rises (two synchronizer stages at the top and two more in each partition), with every register at its reset value, no
 event pending, and the next sequence number 0. Its first trigger and first link byte can come in the cycle after that
-edge. An APB access started in the first ``apb_pclk`` cycle after the core reset ends
+edge. An APB access started in the first ``apb_pclk`` cycle after the core leaves reset (that fourth edge)
 may still see the core in reset for up to 3 ``apb_pclk`` cycles and then ends with ``apb_pslverr``.
 
 Telling the releases apart
@@ -427,7 +426,8 @@ with ``apb_pslverr`` and data 0 like any access. ``apb_presetn`` alone does not 
 alone keeps it. A ``LINK_MASK`` write that had committed before an APB reset takes effect, as below.
 
 ``apb_presetn`` low resets the APB domain alone: ``apb_pready`` and ``apb_pslverr`` fall and the core keeps running.
-An access *commits* in the ``clk`` cycle in which its request is captured from the synchronizer. An access that had
+While ``apb_presetn`` is low no access is taken: ``apb_pready`` stays low, and an access whose ``apb_psel`` is still
+high when ``apb_presetn`` rises starts then. An access *commits* in the ``clk`` cycle in which its request is captured from the synchronizer. An access that had
 committed before the APB reset reached that point completes inside the core (a write takes effect, read data are
 discarded). One that had not committed is dropped and has no effect. After ``apb_presetn`` rises, a new access is
 accepted at once and waits (``apb_pready`` low) until the core side has finished any access committed before the reset.
