@@ -212,7 +212,8 @@ own ``max_slew.rpt`` ends on the tree, and our figure equals it. The others come
 files of each sign-off timing run (its exported layout, Liberty, SPEF and SDC, clocks propagated, the SPEF read
 again) and walk the tree from ``scan_en`` through buffers and inverters, because the sign-off reports only its worst
 pin. The sign-off runs are those of the clean builds (release 1.2.1: ``r121c/build/signoff``; release 1.3:
-``rel13-build/signoff_eco``).
+``rel13-build/signoff_eco``) and, for release 1.3.1, of the working build's metal configurations
+(``build/signoff_metal``, run ``metal-fix-1``).
 
 .. list-table:: Worst scan-enable slew in ns, limit 2.507 ns
    :header-rows: 1
@@ -224,44 +225,45 @@ pin. The sign-off runs are those of the clean builds (release 1.2.1: ``r121c/bui
    * - ``clu_part`` func slow
      - 2.471
      - 2.329
-     - to be filled
+     - 2.331
    * - ``clu_part`` func fast
      - 0.916
      - 0.851
-     - to be filled
+     - 0.852
    * - ``clu_part`` shift slow
      - 2.471
      - 2.329
-     - to be filled
+     - 2.331
    * - ``clu_part`` shift fast
      - 0.916
      - 0.851
-     - to be filled
+     - 0.852
    * - ``clu_top`` func slow
      - 0.954
      - 0.954
-     - to be filled
+     - 0.954
    * - ``clu_top`` func fast
      - 0.340
      - 0.340
-     - to be filled
+     - 0.340
    * - ``clu_top`` shift slow
      - 0.954
      - 0.954
-     - to be filled
+     - 0.954
    * - ``clu_top`` shift fast
      - 0.340
      - 0.340
-     - to be filled
+     - 0.340
 
-The partition's worst pin is ``entry1[2]/SCE`` in release 1.2.1 and ``eco_split_1/A`` in release 1.3, whose worst
-``SCE`` pin reads 2.278 ns (``found``). At the top the partitions are Liberty views, so the table holds the top's own
+The partition's worst pin is ``entry1[2]/SCE`` in release 1.2.1 and ``eco_split_1/A`` in releases 1.3 and 1.3.1,
+whose worst ``SCE`` pin reads 2.278 and 2.280 ns (``found``). The metal fix rerouted none of the tree's nets, and the
+2 ps come from the changed coupling of nets beside it. The sign-off's own ``max_slew.rpt`` of release 1.3.1 gives the
+same pin at 2.331 ns. At the top the partitions are Liberty views, so the table holds the top's own
 flops (worst ``u_builder.u_stream3.last/SCE``), and the four partition pins read 0.21 to 0.42 ns at the slow corner.
 
 Not checked
 -----------
 
-- Release 1.3.1 has a folder under ``build/metal`` but no sign-off runs yet, so its column is left to be filled.
 - The sign-off still checks no capacitance on the held tree, and release 1.3's ``rebuffer46005`` stays 62 fF over
   its limit. A sign-off mode with ``scan_en`` switching would show it and fail release 1.3 on that pin. We changed no
   sign-off configuration, and the metal-only release could take the load off with a spare ``buf_2``.
