@@ -256,8 +256,9 @@ pin. The sign-off runs are those of the clean builds (release 1.2.1: ``r121c/bui
      - 0.340
 
 The partition's worst pin is ``entry1[2]/SCE`` in release 1.2.1 and ``eco_split_1/A`` in releases 1.3 and 1.3.1,
-whose worst ``SCE`` pin reads 2.278 and 2.280 ns (``found``). The metal fix rerouted none of the tree's nets, and the
-2 ps come from the changed coupling of nets beside it. The sign-off's own ``max_slew.rpt`` of release 1.3.1 gives the
+whose worst ``SCE`` pin reads 2.278 and 2.280 ns (``found``). The metal fix's router moved one leaf of the tree as a
+neighbour of the new wires (``net45892`` beside link 0's ID check, whose worst pin went from 0.323 to 0.335 ns), and
+the 2 ps at the worst pins come from the changed coupling of nets beside them. The sign-off's own ``max_slew.rpt`` of release 1.3.1 gives the
 same pin at 2.331 ns. At the top the partitions are Liberty views, so the table holds the top's own
 flops (worst ``u_builder.u_stream3.last/SCE``), and the four partition pins read 0.21 to 0.42 ns at the slow corner.
 
