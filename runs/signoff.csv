@@ -33,6 +33,26 @@ clu_part_eco,setup_slack_ns,0.242095
 clu_part_eco,synth_cells,39646
 clu_part_eco,timed_endpoints,40172
 clu_part_eco,wire_length_um,3.10507e+06
+clu_part_metal,bench_dead_event_latency_cycles,1249
+clu_part_metal,bench_dead_live_link_drops,0
+clu_part_metal,bench_dead_uplink_clusters_per_cycle,1.894
+clu_part_metal,bench_link_clusters_per_cycle,0.5
+clu_part_metal,bench_masked_event_latency_cycles,280
+clu_part_metal,bench_masked_live_link_drops,0
+clu_part_metal,bench_masked_uplink_clusters_per_cycle,1.8947
+clu_part_metal,bench_uplink_clusters_per_cycle,1.9794
+clu_part_metal,cell_area_um2,874089
+clu_part_metal,core_area_um2,1.84151e+06
+clu_part_metal,die_area_um2,1.87097e+06
+clu_part_metal,excepted_endpoints,0
+clu_part_metal,exceptions,5
+clu_part_metal,hold_slack_ns,0.043136
+clu_part_metal,period_ns,6.25
+clu_part_metal,power_mw,38.0531
+clu_part_metal,setup_slack_ns,0.242095
+clu_part_metal,synth_cells,39707
+clu_part_metal,timed_endpoints,40172
+clu_part_metal,wire_length_um,3.10631e+06
 clu_top,bench_link_clusters_per_cycle,0.5
 clu_top,bench_uplink_clusters_per_cycle,1.9794
 clu_top,cell_area_um2,505407
@@ -69,3 +89,24 @@ clu_top_eco,setup_slack_ns,0.430746
 clu_top_eco,synth_cells,13727
 clu_top_eco,timed_endpoints,25335
 clu_top_eco,wire_length_um,1.69651e+06
+clu_top_metal,bench_dead_event_latency_cycles,1249
+clu_top_metal,bench_dead_live_link_drops,0
+clu_top_metal,bench_dead_uplink_clusters_per_cycle,1.894
+clu_top_metal,bench_link_clusters_per_cycle,0.5
+clu_top_metal,bench_masked_event_latency_cycles,280
+clu_top_metal,bench_masked_live_link_drops,0
+clu_top_metal,bench_masked_uplink_clusters_per_cycle,1.8947
+clu_top_metal,bench_uplink_clusters_per_cycle,1.9794
+clu_top_metal,cell_area_um2,506089
+clu_top_metal,core_area_um2,8.61761e+06
+clu_top_metal,die_area_um2,8.66791e+06
+clu_top_metal,excepted_endpoints,268
+clu_top_metal,exceptions,26
+clu_top_metal,hold_slack_ns,0.0604
+clu_top_metal,max_delays_ns,6.25
+clu_top_metal,period_ns,6.25
+clu_top_metal,power_mw,186.294
+clu_top_metal,setup_slack_ns,0.43077
+clu_top_metal,synth_cells,13757
+clu_top_metal,timed_endpoints,25335
+clu_top_metal,wire_length_um,1.69769e+06
