@@ -13,8 +13,7 @@ CI_TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna
 CI_STEPS := part-function top-function floorplan-bad bench-stall-reset bench-regs \
     synth-part flow-part slack-part clu_part-early clu_part-layout floorplan-part equiv-part equiv-part-bad \
     synth-top flow-top slack-top clu_top-early clu_top-layout floorplan-top equiv-top-synth equiv-top \
-    eco-src eco-part-function eco-top-function eco-checks-bad \
-    base-digest eco-flow eco-slack-part eco-slack-top eco-except clu_part_eco-layout clu_top_eco-layout \
+    eco-src eco-checks-bad base-digest eco-flow eco-slack-part eco-slack-top eco-except \
     eco-equiv-part eco-equiv-top \
     metal-src metal-part-function metal-top-function metal-checks-bad \
     eco-digest metal-flow metal-slack-part metal-slack-top clu_part_metal-layout clu_top_metal-layout \
@@ -23,7 +22,6 @@ CI_STEPS := part-function top-function floorplan-bad bench-stall-reset bench-reg
 # Sign-off runs judge their own misses by the rows of signoff/pending, so a row named after one of these steps
 # would hide every miss at once and is refused.
 CI_SIGNOFF_STEPS := part-function top-function clu_part-early clu_part-layout clu_top-early clu_top-layout \
-    eco-part-function eco-top-function clu_part_eco-layout clu_top_eco-layout \
     metal-part-function metal-top-function clu_part_metal-layout clu_top_metal-layout
 
 # Our own checks that run outside CI, because they need a whole sign-off run or the bench on the netlists. Their
@@ -126,9 +124,9 @@ $(CI)/equiv-top-synth.status: $(CI)/synth-top.status $(CI)/flow-top.status
 $(CI)/equiv-top.status: $(CI)/flow-top.status
 	@$(call ci_run,equiv-top,flow-top,$(MAKE) equiv-top)
 
-# Link-mask ECO. The function checks of the ECO configurations run on the patched copy of the sources from the
-# start. The ECO stages wait for both base levels, whose GDS must equal release 1.2.1's, and run on their final
-# databases.
+# Link-mask ECO. The ECO stages wait for both base levels, whose GDS must equal release 1.2.1's, and run on their
+# final databases. The function and layout checks of release 1.3's configurations are left to make signoff, to keep
+# CI within its time (ci.rst), and their rules stay for a run by hand.
 CI_ECO_CHECKS := lock,design,bench,mutants
 CI_ECO_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,frozen
 
