@@ -51,3 +51,7 @@ signoff-top-6,clu_top,sign-off,0.431,0.0,0.060,,0,505407
 eco-link-mask-1,clu_part,ECO routed,0.163,0.0,0.059,,0,
 eco-link-mask-1,clu_top,ECO routed,0.431,0.0,0.061,,0,
 eco-link-mask-2,clu_part,ECO sign-off,0.242,0.0,0.043,,0,874089
+metal-fix-1,clu_part,metal routed,0.241,0.0,0.059,,0,
+metal-fix-1,clu_top,metal routed,0.431,0.0,0.061,,0,
+metal-fix-1,clu_part,metal sign-off,0.242,0.0,0.043,,0,874089
+metal-fix-1,clu_top,metal sign-off,0.431,0.0,0.060,,0,506089
