@@ -108,9 +108,39 @@ Checks on the stage's result
 - ``make trace-eco-frozen``: ``compare: PASS, 12 runs in 4 builds equal`` release 1.2.1's RTL. Release 1.2.1's
   ``registers`` run reads 0x014 and expects ``apb_pslverr``, so on the metal netlists it fails on that word alone,
   which the comparison takes as expected (4 failure lines, all on 0x014). The same run with a pattern of 0x015 fails.
-- The twice-patched bench (``make metal-bench``) passes its twelve runs.
+- The twice-patched bench (``make metal-bench``) passes its twelve runs, and ``make metal-bench-bad`` plays each of
+  its six new cases on release 1.3's RTL, where all six fail (``mask_cut_flag``: ``event 8 trailer c0008000,
+  expected c0000000``; ``revision_resets``: ``APB read of 014 ended with pslverr``).
+- ``make trace-metal-patched``: ``compare: PASS, 12 runs in 2 builds equal`` the twice-patched RTL (its sky130
+  netlist and both metal netlists).
 - Port requirement 2 on the twice-patched RTL: ``kit names: PASS, none in 25 files``. The sky130 reference from it has
   142,153 cells, 37,372 registers and 28 SRAMs (release 1.3: 142,558).
 
-Not done in this run: the full sign-off runs with ``--release``, the extra DRC rules, the hand-off and CI, which are
-in run ``make-signoff-7``.
+Full sign-off runs in the working build, after the bench patch::
+
+   SIGNOFF PASS clu_part_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN clu_top_metal (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+         fail die_area_um2: 8.6679e+06 (at most 7e+06) [open: the die of the metal top is release 1.3's ...]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutants (all, control)
+     - Lines, branches
+     - Survivors
+     - Bench simulation
+   * - ``clu_part_metal``
+     - 30 of 30, 17 of 20
+     - 99.62%, 98.58%
+     - 92, 94, 99
+     - 19.2 s
+   * - ``clu_top_metal``
+     - 26 of 30, 20 of 20
+     - 99.24%, 98.54%
+     - 19, 25, 26, 29
+     - not summed
+
+The survivors are release 1.3's, with their reasons in *Enns-CLU testbench*, section Survivors. ``make
+metal-handoff`` wrote 27 files, and every Liberty model is within 0.022 ns of the sign-off (tolerance 0.05 ns). The
+release runs, the extra DRC rules and CI are in run ``make-signoff-7``.
