@@ -10,13 +10,15 @@ CI_TOP_CHECKS := lock,design,bench,coverage,mutants
 CI_PART_LAYOUT_CHECKS := placement,macros,grid,routing,antenna
 CI_TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna
 
-CI_STEPS := part-function top-function floorplan-bad bench-stall-reset bench-regs \
-    synth-part flow-part slack-part clu_part-early clu_part-layout floorplan-part equiv-part equiv-part-bad \
-    synth-top flow-top slack-top clu_top-early clu_top-layout floorplan-top equiv-top-synth equiv-top \
-    eco-src eco-checks-bad base-digest eco-flow eco-slack-part eco-slack-top eco-except \
-    eco-equiv-part eco-equiv-top \
-    metal-src metal-part-function metal-top-function metal-checks-bad \
-    eco-digest metal-flow metal-slack-part metal-slack-top clu_part_metal-layout clu_top_metal-layout \
+# The two longest steps come first, then the layout chain from synthesis to the metal levels, so that the three
+# start at once and the shorter steps fill in behind them.
+CI_STEPS := metal-src metal-top-function top-function \
+    synth-part flow-part synth-top flow-top eco-src eco-flow metal-flow \
+    part-function metal-part-function floorplan-bad bench-stall-reset bench-regs \
+    slack-part clu_part-early clu_part-layout floorplan-part equiv-part equiv-part-bad \
+    slack-top clu_top-early clu_top-layout floorplan-top equiv-top-synth equiv-top \
+    eco-checks-bad base-digest eco-slack-part eco-slack-top eco-except eco-equiv-part eco-equiv-top \
+    metal-checks-bad eco-digest metal-slack-part metal-slack-top clu_part_metal-layout clu_top_metal-layout \
     metal-equiv-part metal-equiv-top
 
 # Sign-off runs judge their own misses by the rows of signoff/pending, so a row named after one of these steps
