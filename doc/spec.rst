@@ -874,7 +874,8 @@ release already computes for ``is_top``: ``upper_low`` = no bit of ``cmd_addr[6:
      - ``mux2_1``, S on the group's tie-low net
      - D of ``answer_rdata[1]`` ``= S ? bit1_set : rdata1_d``
 
-The tie-high net for bit 0 is the release's tie cell beside the answer register. To set bit 0 to 0, A2 of
+The tie-high net for bit 0 is that of the nearest tie-high cell of the release with room under the tie fanout of 8
+(the reset tie of ``hold_addr[2]``, 217 um away, since those beside the answer register drive 8 pins each). To set bit 0 to 0, A2 of
 ``eco_spare_1_13`` moves to the group's tie-low net, and to set bit 1 to 1, S of ``eco_spare_1_11`` moves to a tie-high
 net.
 
