@@ -12,7 +12,7 @@ CI_TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna
 
 # The two longest steps come first, then the layout chain from synthesis to the metal levels, so that the three
 # start at once and the shorter steps fill in behind them.
-CI_STEPS := metal-src metal-top-function top-function \
+CI_STEPS := metal-top-function top-function metal-src \
     synth-part flow-part synth-top flow-top eco-src eco-flow metal-flow \
     part-function metal-part-function floorplan-bad bench-stall-reset bench-regs \
     slack-part clu_part-early clu_part-layout floorplan-part equiv-part equiv-part-bad \
@@ -178,16 +178,20 @@ $(CI)/eco-equiv-top.status: $(CI)/eco-flow.status
 CI_METAL_CHECKS := lock,design,bench,mutants
 CI_METAL_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,frozen
 
+# The function steps apply the sources themselves, one make at a time, so that make can start the longest step at
+# once rather than after the sources' own step.
+ci_metal_src = flock $(CI)/metal-src.lock $(MAKE) --no-print-directory metal-src
+
 $(CI)/metal-src.status:
-	@$(call ci_run,metal-src,,$(MAKE) metal-src)
+	@$(call ci_run,metal-src,,$(ci_metal_src))
 
-$(CI)/metal-part-function.status: $(CI)/metal-src.status
-	@$(call ci_run,metal-part-function,metal-src,signoff run signoff/clu_part_metal.toml --only $(CI_METAL_CHECKS) \
-	    -j $(THREADS) --out $(CI)/metal-part-function)
+$(CI)/metal-part-function.status:
+	@$(call ci_run,metal-part-function,,$(ci_metal_src) && signoff run signoff/clu_part_metal.toml \
+	    --only $(CI_METAL_CHECKS) -j $(THREADS) --out $(CI)/metal-part-function)
 
-$(CI)/metal-top-function.status: $(CI)/metal-src.status
-	@$(call ci_run,metal-top-function,metal-src,signoff run signoff/clu_top_metal.toml --only $(CI_METAL_CHECKS) \
-	    -j $(THREADS) --out $(CI)/metal-top-function)
+$(CI)/metal-top-function.status:
+	@$(call ci_run,metal-top-function,,$(ci_metal_src) && signoff run signoff/clu_top_metal.toml \
+	    --only $(CI_METAL_CHECKS) -j $(THREADS) --out $(CI)/metal-top-function)
 
 $(CI)/metal-checks-bad.status: $(CI)/eco-flow.status
 	@$(call ci_run,metal-checks-bad,eco-flow,$(MAKE) eco-gds-digest-bad metal-nets-bad)
