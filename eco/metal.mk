@@ -279,3 +279,12 @@ metal-paths:
 metal-paths: CPUS = $(METAL_PART_CPUS)
 
 .PHONY: metal-paths
+
+# The metal levels must be release 1.3.1's layout once it is released: the digests of its GDS, from a clean
+# checkout's make signoff (run make-signoff-7), for the next fix to hold its start to
+METAL_DIGESTS ?= eco/metal_gds.sha256
+
+metal-gds-digest:
+	@$(call gds_digest,$(METAL_DIGESTS),1.3.1)
+
+.PHONY: metal-gds-digest
