@@ -56,7 +56,9 @@ ci_early = signoff run signoff/$(1).toml --early $(2) -j $(THREADS) --out $(CI)/
 ci_layout = signoff run signoff/$(1).toml --only $(2) -j $(THREADS) --out $(CI)/$(1)-layout
 
 # Function
-$(CI)/part-function.status:
+# The partition's function steps start after the layout chain (an order alone, not a need), because make would
+# otherwise give them the third job and leave the chain to wait for them.
+$(CI)/part-function.status: | $(CI)/metal-flow.status
 	@$(call ci_run,part-function,,signoff run signoff/clu_part.toml --only $(CI_PART_CHECKS) -j $(THREADS) \
 	    --out $(CI)/part-function)
 
@@ -185,7 +187,7 @@ ci_metal_src = flock $(CI)/metal-src.lock $(MAKE) --no-print-directory metal-src
 $(CI)/metal-src.status:
 	@$(call ci_run,metal-src,,$(ci_metal_src))
 
-$(CI)/metal-part-function.status:
+$(CI)/metal-part-function.status: | $(CI)/metal-flow.status
 	@$(call ci_run,metal-part-function,,$(ci_metal_src) && signoff run signoff/clu_part_metal.toml \
 	    --only $(CI_METAL_CHECKS) -j $(THREADS) --out $(CI)/metal-part-function)
 
