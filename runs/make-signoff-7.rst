@@ -96,7 +96,7 @@ CI from fresh clones with an empty ``HOME`` (``ci.rst``): the first run with the
 started the longest step, ``metal-top-function`` (1,393 to 1,539 s), only after others, and later the partition's
 function steps ahead of the layout chain. A third run was stopped for the same reason. CI now starts the metal
 function steps at once, with the sources applied under a lock, and orders the partition's function steps after the
-layout chain. The run of ``a37ea6a`` on a machine without this run beside it is given in ``ci.rst``.
+layout chain. The run of ``a37ea6a``, with nothing else running, passed in 1,796 s, 4 s within the 30 minutes (``ci.rst``).
 
 Not run
 -------
