@@ -686,7 +686,7 @@ says so in the README's open items.
      - The item register has no clock gate (its enable is a multiplexer at D), so both are the same next state, and
        equivalence decides it. The hold is empty whenever ``expired_by_mask`` is set, so no cluster item can be
        written then.
-     - the sign-off's equiv and rtl checks and eqcheck at the partition; ``mask_hold`` and the mask race cases
+     - the sign-off's equiv and rtl checks and our own equivalence proof at the partition; ``mask_hold`` and the mask race cases
    * - F-7
      - The proposal named no sign-off configuration, frozen table or targets of its own, and no timing figures for
        the new gates, and did not rule out the flow's repair, which adds cells.

@@ -103,7 +103,7 @@ Checks on the stage's result
   passed every check that does not run the bench: ``equiv``, ``rtl`` and ``frozen`` (9 of 9 items, 0 cells added,
   removed, resized or moved) among them. ``power`` and ``ir`` failed there because the bench patch did not yet
   expect the new flag rule.
-- eqcheck: ``EQUIVALENT`` at both levels against the twice-patched RTL (``make metal-equiv-part metal-equiv-top``).
+- Our own equivalence proofs: ``EQUIVALENT`` at both levels against the twice-patched RTL (``make metal-equiv-part metal-equiv-top``).
 - Scan shift: ``PASS, 8 chains`` (768 bits) and ``PASS, 36 chains`` (3,456 bits).
 - ``make trace-eco-frozen``: ``compare: PASS, 12 runs in 4 builds equal`` release 1.2.1's RTL. Release 1.2.1's
   ``registers`` run reads 0x014 and expects ``apb_pslverr``, so on the metal netlists it fails on that word alone,
