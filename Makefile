@@ -24,8 +24,6 @@ help:
 -include ref.mk
 -include signoff.mk
 -include handoff.mk
--include eco/eco.mk
--include eco/metal.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -10,21 +10,16 @@ CI_TOP_CHECKS := lock,design,bench,coverage,mutants
 CI_PART_LAYOUT_CHECKS := placement,macros,grid,routing,antenna
 CI_TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna
 
-# The two longest steps come first, then the layout chain from synthesis to the metal levels, so that the three
-# start at once and the shorter steps fill in behind them.
-CI_STEPS := metal-top-function top-function metal-src \
-    synth-part flow-part synth-top flow-top eco-src eco-flow metal-flow \
-    part-function metal-part-function floorplan-bad bench-stall-reset bench-regs \
+# The top's function step and the layout chain start first, so that the three jobs start at once and the shorter
+# steps fill in behind them.
+CI_STEPS := top-function synth-part flow-part synth-top flow-top \
+    part-function floorplan-bad bench-stall-reset bench-regs \
     slack-part clu_part-early clu_part-layout floorplan-part equiv-part equiv-part-bad \
-    slack-top clu_top-early clu_top-layout floorplan-top equiv-top-synth equiv-top \
-    eco-checks-bad base-digest eco-slack-part eco-slack-top eco-except eco-equiv-part eco-equiv-top \
-    metal-checks-bad eco-digest metal-slack-part metal-slack-top clu_part_metal-layout clu_top_metal-layout \
-    metal-equiv-part metal-equiv-top
+    slack-top clu_top-early clu_top-layout floorplan-top equiv-top-synth equiv-top
 
 # Sign-off runs judge their own misses by the rows of signoff/pending, so a row named after one of these steps
 # would hide every miss at once and is refused.
-CI_SIGNOFF_STEPS := part-function top-function clu_part-early clu_part-layout clu_top-early clu_top-layout \
-    metal-part-function metal-top-function clu_part_metal-layout clu_top_metal-layout
+CI_SIGNOFF_STEPS := part-function top-function clu_part-early clu_part-layout clu_top-early clu_top-layout
 
 # Our own checks that run outside CI, because they need a whole sign-off run or the bench on the netlists. Their
 # misses stand in signoff/pending under these keys, and CI takes the rows without judging them.
@@ -56,9 +51,7 @@ ci_early = signoff run signoff/$(1).toml --early $(2) -j $(THREADS) --out $(CI)/
 ci_layout = signoff run signoff/$(1).toml --only $(2) -j $(THREADS) --out $(CI)/$(1)-layout
 
 # Function
-# The partition's function steps start after the layout chain (an order alone, not a need), because make would
-# otherwise give them the third job and leave the chain to wait for them.
-$(CI)/part-function.status: | $(CI)/metal-flow.status
+$(CI)/part-function.status:
 	@$(call ci_run,part-function,,signoff run signoff/clu_part.toml --only $(CI_PART_CHECKS) -j $(THREADS) \
 	    --out $(CI)/part-function)
 
@@ -127,100 +120,6 @@ $(CI)/equiv-top-synth.status: $(CI)/synth-top.status $(CI)/flow-top.status
 
 $(CI)/equiv-top.status: $(CI)/flow-top.status
 	@$(call ci_run,equiv-top,flow-top,$(MAKE) equiv-top)
-
-# Link-mask ECO. The ECO stages wait for both base levels, whose GDS must equal release 1.2.1's, and run on their
-# final databases. The function and layout checks of release 1.3's configurations are left to make signoff, to keep
-# CI within its time (ci.rst), and their rules stay for a run by hand.
-CI_ECO_CHECKS := lock,design,bench,mutants
-CI_ECO_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,frozen
-
-$(CI)/eco-src.status:
-	@$(call ci_run,eco-src,,$(MAKE) eco-src)
-
-$(CI)/eco-part-function.status: $(CI)/eco-src.status
-	@$(call ci_run,eco-part-function,eco-src,signoff run signoff/clu_part_eco.toml --only $(CI_ECO_CHECKS) \
-	    -j $(THREADS) --out $(CI)/eco-part-function)
-
-$(CI)/eco-top-function.status: $(CI)/eco-src.status
-	@$(call ci_run,eco-top-function,eco-src,signoff run signoff/clu_top_eco.toml --only $(CI_ECO_CHECKS) \
-	    -j $(THREADS) --out $(CI)/eco-top-function)
-
-$(CI)/eco-checks-bad.status:
-	@$(call ci_run,eco-checks-bad,,$(MAKE) base-gds-digest-bad check-eco-except-bad)
-
-$(CI)/base-digest.status: $(CI)/flow-top.status
-	@$(call ci_run,base-digest,flow-top,$(MAKE) base-gds-digest)
-
-$(CI)/eco-flow.status: $(CI)/flow-top.status $(CI)/eco-src.status
-	@$(call ci_run,eco-flow,flow-top eco-src,$(MAKE) eco-synth && $(MAKE) eco-part && $(MAKE) eco-top)
-
-$(CI)/eco-slack-part.status: $(CI)/eco-flow.status
-	@$(call ci_run,eco-slack-part,eco-flow,$(call ci_slack,$(BUILD)/eco/clu_part/logs/final_timing.log))
-
-$(CI)/eco-slack-top.status: $(CI)/eco-flow.status
-	@$(call ci_run,eco-slack-top,eco-flow,$(call ci_slack,$(BUILD)/eco/clu_top/logs/final_timing.log))
-
-$(CI)/eco-except.status: $(CI)/eco-flow.status
-	@$(call ci_run,eco-except,eco-flow,$(MAKE) check-eco-except)
-
-$(CI)/clu_part_eco-layout.status: $(CI)/eco-flow.status
-	@$(call ci_run,clu_part_eco-layout,eco-flow,$(call ci_layout,clu_part_eco,$(CI_ECO_LAYOUT_CHECKS)))
-
-$(CI)/clu_top_eco-layout.status: $(CI)/eco-flow.status
-	@$(call ci_run,clu_top_eco-layout,eco-flow,$(call ci_layout,clu_top_eco,$(CI_ECO_LAYOUT_CHECKS)))
-
-$(CI)/eco-equiv-part.status: $(CI)/eco-flow.status
-	@$(call ci_run,eco-equiv-part,eco-flow,$(MAKE) eco-equiv-part)
-
-$(CI)/eco-equiv-top.status: $(CI)/eco-flow.status
-	@$(call ci_run,eco-equiv-top,eco-flow,$(MAKE) eco-equiv-top)
-
-# Metal-only fix of release 1.3.1. Its function checks run on the twice-patched copy of the sources from the start.
-# The metal stages wait for both ECO levels, whose GDS must equal release 1.3's, and run on their final databases.
-CI_METAL_CHECKS := lock,design,bench,mutants
-CI_METAL_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,frozen
-
-# The function steps apply the sources themselves, one make at a time, so that make can start the longest step at
-# once rather than after the sources' own step.
-ci_metal_src = flock $(CI)/metal-src.lock $(MAKE) --no-print-directory metal-src
-
-$(CI)/metal-src.status:
-	@$(call ci_run,metal-src,,$(ci_metal_src))
-
-$(CI)/metal-part-function.status: | $(CI)/metal-flow.status
-	@$(call ci_run,metal-part-function,,$(ci_metal_src) && signoff run signoff/clu_part_metal.toml \
-	    --only $(CI_METAL_CHECKS) -j $(THREADS) --out $(CI)/metal-part-function)
-
-$(CI)/metal-top-function.status:
-	@$(call ci_run,metal-top-function,,$(ci_metal_src) && signoff run signoff/clu_top_metal.toml \
-	    --only $(CI_METAL_CHECKS) -j $(THREADS) --out $(CI)/metal-top-function)
-
-$(CI)/metal-checks-bad.status: $(CI)/eco-flow.status
-	@$(call ci_run,metal-checks-bad,eco-flow,$(MAKE) eco-gds-digest-bad metal-nets-bad)
-
-$(CI)/eco-digest.status: $(CI)/eco-flow.status
-	@$(call ci_run,eco-digest,eco-flow,$(MAKE) eco-gds-digest)
-
-$(CI)/metal-flow.status: $(CI)/eco-flow.status $(CI)/metal-src.status
-	@$(call ci_run,metal-flow,eco-flow metal-src,$(MAKE) metal-synth && $(MAKE) metal-part && $(MAKE) metal-top)
-
-$(CI)/metal-slack-part.status: $(CI)/metal-flow.status
-	@$(call ci_run,metal-slack-part,metal-flow,$(call ci_slack,$(BUILD)/metal/clu_part/logs/final_timing.log))
-
-$(CI)/metal-slack-top.status: $(CI)/metal-flow.status
-	@$(call ci_run,metal-slack-top,metal-flow,$(call ci_slack,$(BUILD)/metal/clu_top/logs/final_timing.log))
-
-$(CI)/clu_part_metal-layout.status: $(CI)/metal-flow.status
-	@$(call ci_run,clu_part_metal-layout,metal-flow,$(call ci_layout,clu_part_metal,$(CI_METAL_LAYOUT_CHECKS)))
-
-$(CI)/clu_top_metal-layout.status: $(CI)/metal-flow.status
-	@$(call ci_run,clu_top_metal-layout,metal-flow,$(call ci_layout,clu_top_metal,$(CI_METAL_LAYOUT_CHECKS)))
-
-$(CI)/metal-equiv-part.status: $(CI)/metal-flow.status
-	@$(call ci_run,metal-equiv-part,metal-flow,$(MAKE) metal-equiv-part)
-
-$(CI)/metal-equiv-top.status: $(CI)/metal-flow.status
-	@$(call ci_run,metal-equiv-top,metal-flow,$(MAKE) metal-equiv-top)
 
 # Verdict: every step passed, or failed under a row of signoff/pending, or waits for such a step. A row of a step
 # that passed, or of no step, must go.

@@ -2,8 +2,9 @@
 
 The model takes the link bytes and triggers cycle by cycle and gives every
 event in trigger order: its header, each link's clusters in uplink order and
-the 24 error flags. Timeouts are taken at the latest time the interface
-allows, and any link activity that could fall either side of a timeout raises
+the 24 error flags. A link can be masked from one cycle on, as a LINK_MASK
+write does. The mask's closes carry no flag, unless the first of them cuts a
+packet that is arriving, which flags every event of that close. Timeouts are taken at the latest time the interface allows, and any link activity that could fall either side of a timeout raises
 Ambiguous, so a case that passes through the model has one outcome only.
 Buffer overflow and the 64-event limit depend on the uplink's timing and are
 left to the testbench (a trigger can be marked as dropped). The buffer's word
@@ -175,6 +176,7 @@ class Link:
         self.fragment = None
         self.arrivals = []
         self.head = 0
+        self.masked = False
 
 
 class Model:
@@ -197,6 +199,27 @@ class Model:
 
     def write_timeout(self, value):
         self.timeout = max(value & 0xFF, TIMEOUT_MIN)
+
+    def write_mask(self, number, value):
+        """LINK_MASK of one link, applied before the next step. Setting it closes every pending event of the link,
+        and an open fragment keeps the clusters taken so far. That close carries the flag for all its events if a
+        fragment was open, and none otherwise. Clearing it leaves the link hunting for an idle."""
+        link = self.links[number]
+        if value & 1:
+            cut = not link.masked and link.fragment is not None
+            link.masked = True
+            self.close_masked(number, cut)
+        elif link.masked:
+            link.masked = False
+            link.aligned = False
+            link.in_packet = False
+            link.discarding = False
+            link.count = 0
+
+    def close_masked(self, number, cut=False):
+        link = self.links[number]
+        while link.head < len(self.events):
+            self.close(number, self.events[link.head], cut=cut)
 
     def counter(self, link, kind):
         return self.counters[link][kind]
@@ -224,6 +247,9 @@ class Model:
             else:
                 index = len(self.events)
                 self.events.append(Event(index, index & 0xFF, trigger[0] & 0x7F, trigger[1] & 0xF, self.cycle))
+                for number in range(LINKS):
+                    if self.links[number].masked:
+                        self.close_masked(number)
         for number in range(LINKS):
             byte = links[number] if links else None
             if byte is not None:
@@ -255,6 +281,8 @@ class Model:
 
     def receive(self, number, k, byte):
         link = self.links[number]
+        if link.masked:
+            return
         if k:
             if link.in_packet and not link.discarding:
                 self.guard(number)
@@ -331,14 +359,14 @@ class Model:
         chip = (word >> 11) & 0xF
         link.arrivals.append(expand(self.chip_order[number][chip], word & 0x7FF))
 
-    def close(self, number, event, missing=False, timeout=False, framing=False):
+    def close(self, number, event, missing=False, timeout=False, framing=False, cut=False):
         link = self.links[number]
         assert event.index == link.head, "closes leave in trigger order"
         if link.fragment is event:
             event.clusters[number] = merge(sort_window(link.arrivals, self.window))
             link.fragment = None
             link.arrivals = []
-        if missing or timeout or framing:
+        if missing or timeout or framing or cut:
             event.flags |= 1 << number
         event.closed |= 1 << number
         link.head += 1

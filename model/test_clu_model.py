@@ -228,5 +228,69 @@ class Buffer(unittest.TestCase):
         self.assertEqual(model.counter(5, m.DROPPED), 10)
 
 
+
+class Mask(unittest.TestCase):
+    def test_pending_and_later_closes_are_clean(self):
+        h = Harness()
+        h.trigger(1, 1)
+        h.trigger(2, 1)
+        h.model.write_mask(3, 1)
+        h.trigger(3, 1)
+        self.assertEqual([event.closed >> 3 & 1 for event in h.model.events], [1, 1, 1])
+        self.assertEqual([event.flags for event in h.model.events], [0, 0, 0])
+        self.assertEqual(h.model.counter(3, m.TIMEOUT), 0)
+
+    def test_cut_flags_the_events_of_its_close(self):
+        h = Harness(window=4)
+        h.trigger(1, 1)
+        h.trigger(2, 1)
+        words = [m.cluster_word(0, address, 0) for address in (9, 3, 7)]
+        h.send(6, m.link_bytes(m.header_word(1, 1), words)[:-1], end=False)
+        h.model.write_mask(6, 1)
+        h.send(6, [0x38], end=True)
+        h.trigger(3, 1)
+        first, second, third = h.model.events
+        self.assertEqual([cluster.strip for cluster in first.clusters[6]], [3, 9])
+        self.assertEqual([first.flags, second.flags, third.flags], [1 << 6, 1 << 6, 0])
+        self.assertTrue(third.closed & 1 << 6)
+
+    def test_cut_after_the_header_alone(self):
+        h = Harness()
+        h.trigger(1, 1)
+        h.send(6, m.link_bytes(m.header_word(1, 1), []), end=False)
+        h.model.write_mask(6, 1)
+        self.assertEqual(h.model.events[0].clusters[6], [])
+        self.assertEqual(h.model.events[0].flags, 1 << 6)
+
+    def test_packet_ended_before_the_mask(self):
+        h = Harness()
+        h.trigger(1, 1)
+        h.trigger(2, 1)
+        h.send(6, m.link_bytes(m.header_word(1, 1), [m.cluster_word(0, 5, 0)]) + [0x12])
+        h.model.write_mask(6, 1)
+        first, second = h.model.events
+        self.assertEqual([first.flags, second.flags], [1 << 6, 0])
+        self.assertEqual(h.model.counter(6, m.PROTOCOL), 1)
+
+    def test_overflow_of_a_cut_fragment(self):
+        h = Harness(window=4)
+        h.trigger(1, 1)
+        words = [m.cluster_word(0, address % 256, 0) for address in range(195)]
+        h.send(2, m.link_bytes(m.header_word(1, 1), words), end=False)
+        h.model.write_mask(2, 1)
+        h.model.overflow(h.model.events)
+        event = h.model.events[0]
+        self.assertEqual(len(event.clusters[2]), 191)
+        self.assertEqual(event.flags, 1 << 2)
+        self.assertEqual(h.model.counter(2, m.DROPPED), 4)
+
+    def test_timeout_before_the_mask_keeps_its_flag(self):
+        h = Harness(timeout=m.TIMEOUT_MIN)
+        h.trigger(1, 1)
+        h.step_idle(16 * m.TIMEOUT_MIN + 60)
+        h.model.write_mask(4, 1)
+        self.assertTrue(h.model.events[0].flags & 1 << 4)
+        self.assertEqual(h.model.counter(4, m.TIMEOUT), 1)
+
 if __name__ == "__main__":
     unittest.main()

@@ -38,6 +38,12 @@ module clu_apb_regs
 );
 
   localparam logic [6:0] LOCAL_COUNTER_BASE = 7'h60;
+  localparam logic [6:0] LOCAL_MASK_BASE = 7'h78;
+
+  // REVISION, read-only at byte address 0x014, bits 1:0: n for release 1.3.n, a metal-only fix on release 1.3's base
+  // layers. The value is wired from tie cells, so that each later metal-only fix sets its own.
+  localparam logic [9:0] REVISION_ADDR = 10'h005;
+  localparam logic [1:0] REVISION = 2'd1;
 
   // signals that cross between the clocks
   logic        req;
@@ -154,6 +160,7 @@ module clu_apb_regs
   logic       is_top;
   logic       is_chip_order;
   logic       is_counter;
+  logic       is_mask;
   logic [4:0] link;
   logic [1:0] part;
   logic [2:0] local_link;
@@ -161,8 +168,9 @@ module clu_apb_regs
   assign is_top        = cmd_addr < 10'h005;
   assign is_chip_order = cmd_addr >= 10'h100 && cmd_addr < 10'h280;
   assign is_counter    = cmd_addr >= 10'h280 && cmd_addr < 10'h2E0;
+  assign is_mask       = cmd_addr >= 10'h300 && cmd_addr < 10'h360 && cmd_addr[1:0] == 2'd0;
 
-  // link number from the word address, 0x100 + 16 L + c or 0x280 + 4 L + k
+  // link number from the word address, 0x100 + 16 L + c, 0x280 + 4 L + k or 0x300 + 4 L
   assign link = is_chip_order ? cmd_addr[8:4] - 5'h10 : cmd_addr[6:2];
 
   always_comb begin
@@ -249,11 +257,16 @@ module clu_apb_regs
     end else if (state == DECODE) begin
       cmd_chip_order <= is_chip_order;
       cmd_part       <= part;
-      if (is_chip_order || is_counter) begin
+      if (is_chip_order || is_counter || is_mask) begin
         cfg_valid <= 4'(1) << part;
         cfg_write <= cmd_write;
-        cfg_addr  <= is_chip_order ? {local_link, cmd_addr[3:0]}
-                                   : LOCAL_COUNTER_BASE + {2'b00, local_link, cmd_addr[1:0]};
+        if (is_chip_order) begin
+          cfg_addr <= {local_link, cmd_addr[3:0]};
+        end else if (is_mask) begin
+          cfg_addr <= LOCAL_MASK_BASE + {4'd0, local_link};
+        end else begin
+          cfg_addr <= LOCAL_COUNTER_BASE + {2'b00, local_link, cmd_addr[1:0]};
+        end
         cfg_wdata <= cmd_wdata;
         waiting   <= 4'(1) << part;
       end
@@ -264,12 +277,14 @@ module clu_apb_regs
   end
 
   // sequence
+  logic        is_revision;
   logic        decode_done;
   logic        gclk_answer;
   logic [31:0] next_rdata;
   logic        next_error;
 
-  assign decode_done = state == DECODE && (is_top || !(is_chip_order || is_counter));
+  assign is_revision = cmd_addr == REVISION_ADDR;
+  assign decode_done = state == DECODE && (is_top || !(is_chip_order || is_counter || is_mask));
   assign finish = decode_done || (state == CFG_WAIT && waiting_left == '0);
 
   always_comb begin
@@ -283,6 +298,14 @@ module clu_apb_regs
       end
     end else if (!cmd_write) begin
       next_rdata = cmd_chip_order ? {27'd0, part_rdata[4:0]} : {16'd0, part_rdata};
+    end
+    // REVISION, decoded from the held address alone. No other decode takes the address, so the access finishes in
+    // DECODE with read data 0, into which a read ORs the value; a write is ignored, as at ID.
+    if (is_revision) begin
+      next_error = 1'b0;
+      if (!cmd_write) begin
+        next_rdata[1:0] = next_rdata[1:0] | REVISION;
+      end
     end
   end
 

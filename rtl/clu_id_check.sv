@@ -23,6 +23,8 @@ module clu_id_check
   input  logic        result_found,
   input  logic [5:0]  result_index,
   input  logic [7:0]  expired_delayed,
+  input  logic        masked,
+  input  logic [7:0]  trig_count,
   output logic        item_valid,
   output item_t       item,
   output logic        count_protocol,
@@ -53,22 +55,30 @@ module clu_id_check
                       packet: rx_packet};
 
   // The links' copy of the expiry pointer comes through the partition's delay line and takes one more flop here, so
-  // its long wire feeds one flop.
+  // its long wire feeds one flop. A masked link takes the trigger count instead, so that the timeout run closes
+  // every event up to the newest at once. Such a run is not counted.
   logic [7:0] expired;
+  logic       expired_by_mask;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expired <= '0;
+      expired         <= '0;
+      expired_by_mask <= 1'b0;
     end else begin
-      expired <= expired_delayed;
+      expired         <= masked ? trig_count : expired_delayed;
+      expired_by_mask <= masked;
     end
   end
 
   // hold: the event codes of the last 5 cycles
+  // A masked link empties its hold in the cycle in which its pointer takes the trigger count. A header still in the
+  // hold would otherwise be acted on from a search made before the run, and skip past the count.
   event_t line [1:HOLD_CYCLES];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      line <= '{default: '0};
+    end else if (masked) begin
       line <= '{default: '0};
     end else begin
       line[1] <= rx_event;
@@ -101,6 +111,9 @@ module clu_id_check
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+    end else if (masked) begin
       write_index <= '0;
       read_index  <= '0;
     end else begin
@@ -237,11 +250,19 @@ module clu_id_check
         item          <= '{close: 1'b1, word: close_word(4'(1 << FLAG_TIMEOUT), owed[6:0])};
         head          <= expired;
         open          <= 1'b0;
-        count_timeout <= owed[6:0];
+        count_timeout <= expired_by_mask ? 7'd0 : owed[6:0];
         if (open) begin
           discard        <= 1'b1;
           discard_packet <= open_packet;
         end
+      end
+
+      // A close that the mask makes carries no flag, unless it cuts an open fragment: that run closes the cut
+      // fragment with the events behind it, all flagged as before. While the link's pointer is the mask's, the hold
+      // is empty and only the timeout run writes an item, so the item's timeout flag is held clear in every such
+      // cycle without an open fragment.
+      if (expired_by_mask && !open) begin
+        item.word[7+FLAG_TIMEOUT] <= 1'b0;
       end
     end
   end

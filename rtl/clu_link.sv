@@ -15,6 +15,8 @@ module clu_link
   input  logic            result_found,
   input  logic [5:0]      result_index,
   input  logic [7:0]      expired_delayed,
+  input  logic            link_mask,
+  input  logic [7:0]      trig_count,
   input  logic [16*5-1:0] chip_order,
   output logic [3:0]      count_inc,
   output logic [6:0]      timeout_count,
@@ -44,6 +46,17 @@ module clu_link
     .rst_n_out (link_rst_n)
   );
 
+  // The mask bit comes from the register block at the partition's east end, so it is retimed here first.
+  logic masked;
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      masked <= 1'b0;
+    end else begin
+      masked <= link_mask;
+    end
+  end
+
   // receiver
   logic        rx_word_valid;
   logic [15:0] rx_word;
@@ -61,6 +74,7 @@ module clu_link
     .link_data      (link_data),
     .link_k         (link_k),
     .link_valid     (link_valid),
+    .masked         (masked),
     .discard        (discard),
     .discard_packet (discard_packet),
     .word_valid     (rx_word_valid),
@@ -95,6 +109,8 @@ module clu_link
     .result_found      (result_found),
     .result_index      (result_index),
     .expired_delayed   (expired_delayed),
+    .masked            (masked),
+    .trig_count        (trig_count),
     .item_valid        (checked_valid),
     .item              (checked_item),
     .count_protocol    (count_inc[COUNT_PROTOCOL]),

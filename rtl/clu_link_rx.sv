@@ -7,6 +7,7 @@ module clu_link_rx (
   input  logic [7:0]  link_data,
   input  logic        link_k,
   input  logic        link_valid,
+  input  logic        masked,
   input  logic        discard,
   input  logic [1:0]  discard_packet,
   output logic        word_valid,
@@ -105,6 +106,13 @@ module clu_link_rx (
           word_seen  <= 1'b1;
           half       <= 1'b0;
         end
+      end
+
+      // A masked link hunts, so once the mask clears it takes bytes again from the next idle.
+      if (masked) begin
+        hunting   <= 1'b1;
+        in_packet <= 1'b0;
+        half      <= 1'b0;
       end
     end
   end

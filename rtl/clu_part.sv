@@ -90,6 +90,7 @@ module clu_part
   // header search, port 0 for links 0 to 2 and port 1 for links 3 to 5
   localparam int PORTS = 2;
 
+  logic [LINKS-1:0]    link_mask;
   logic [LINKS-1:0]    request_valid;
   logic [LINKS*11-1:0] request_id;
   logic [LINKS-1:0]    result_load;
@@ -107,6 +108,7 @@ module clu_part
       .table_bcid    (table_bcid),
       .table_count   (table_count),
       .table_expired (table_expired),
+      .link_mask     (link_mask[3*port +: 3]),
       .result_load   (result_load[3*port +: 3]),
       .result_found  (result_found[port]),
       .result_index  (result_index[6*port +: 6])
@@ -130,7 +132,8 @@ module clu_part
     .cfg_rdata     (cfg_rdata),
     .chip_order    (chip_order),
     .count_inc     (count_inc),
-    .timeout_count (timeout_count)
+    .timeout_count (timeout_count),
+    .link_mask     (link_mask)
   );
 
   // links
@@ -163,6 +166,8 @@ module clu_part
       .result_found    (result_found[link / 3]),
       .result_index    (result_index[6*(link / 3) +: 6]),
       .expired_delayed (expired_delay[2]),
+      .link_mask       (link_mask[link]),
+      .trig_count      (table_count),
       .chip_order      (chip_order[80*link +: 80]),
       .count_inc       (count_inc[4*link +: 4]),
       .timeout_count   (timeout_count[7*link +: 7]),

@@ -1,4 +1,4 @@
-// Partition registers: the six chip-order tables and the 24 error counters on the cfg_ bus. A request is captured at
+// Partition registers: the six chip-order tables, the 24 error counters and the six link mask bits on the cfg_ bus. A request is captured at
 // the port and performed in the next cycle, which also selects the read data into one register, and the answer
 // follows from a second register, so cfg_rvalid pulses 3 cycles after cfg_valid. Counters take registered
 // increments and saturate at 0xFFFF, and a write sets a counter to 0, or to the increment when one lands in the same
@@ -19,7 +19,8 @@ module clu_part_regs
   output logic [15:0]        cfg_rdata,
   output logic [6*16*5-1:0]  chip_order,
   input  logic [6*4-1:0]     count_inc,
-  input  logic [6*7-1:0]     timeout_count
+  input  logic [6*7-1:0]     timeout_count,
+  output logic [5:0]         link_mask
 );
 
   localparam int LINKS = 6;
@@ -27,6 +28,7 @@ module clu_part_regs
   localparam int COUNTERS = LINKS * 4;
   localparam logic [6:0] COUNTER_BASE = 7'h60;
   localparam logic [6:0] COUNTER_END = 7'h78;
+  localparam logic [6:0] MASK_END = 7'h7E;
 
   // request capture at the port
   logic        request_valid;
@@ -60,12 +62,14 @@ module clu_part_regs
   // decode
   logic        is_table;
   logic        is_counter;
+  logic        is_mask;
   logic [2:0]  table_link;
   logic [3:0]  table_entry;
   logic [4:0]  counter_index;
 
   assign is_table       = request_addr < COUNTER_BASE;
   assign is_counter     = (request_addr >= COUNTER_BASE) && (request_addr < COUNTER_END);
+  assign is_mask        = (request_addr >= COUNTER_END) && (request_addr < MASK_END);
   assign table_link     = request_addr[6:4];
   assign table_entry    = request_addr[3:0];
   assign counter_index  = request_addr[4:0];
@@ -162,6 +166,17 @@ module clu_part_regs
     assign counters[index] = value;
   end
 
+  // link mask bits, at local addresses 0x78 to 0x7D
+  for (genvar link = 0; link < LINKS; link++) begin : g_mask
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        link_mask[link] <= 1'b0;
+      end else if (write_strobe && is_mask && request_addr[2:0] == 3'(link)) begin
+        link_mask[link] <= request_wdata[0];
+      end
+    end
+  end
+
   // read, first step: the addressed register
   logic [15:0] read_value;
 
@@ -175,6 +190,12 @@ module clu_part_regs
       end
     end else if (is_counter) begin
       read_value = (counter_index < 5'(COUNTERS)) ? counters[counter_index] : '0;
+    end else if (is_mask) begin
+      for (int link = 0; link < LINKS; link++) begin
+        if (request_addr[2:0] == 3'(link)) begin
+          read_value = {15'd0, link_mask[link]};
+        end
+      end
     end
   end
 

@@ -14,6 +14,7 @@ module clu_search_port
   input  logic [64*4-1:0] table_bcid,
   input  logic [7:0]      table_count,
   input  logic [7:0]      table_expired,
+  input  logic [2:0]      link_mask,
   output logic [2:0]      result_load,
   output logic            result_found,
   output logic [5:0]      result_index
@@ -267,12 +268,27 @@ module clu_search_port
   // acted on. A search without a match leaves the base at its start.
   assign base_next = base_found ? base_start + 8'(6'(base_index - base_start[5:0])) + 8'd1 : base_start;
 
+  // A masked link closes every event up to its copy of the trigger count, so its base follows the count from the
+  // table, one flop behind as the link's copy is. Once unmasked, a header for an event that the mask closed then
+  // finds no pending event.
+  logic [2:0] masked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      masked <= '0;
+    end else begin
+      masked <= link_mask;
+    end
+  end
+
   // Bases. Every base follows the pointer in every cycle, so that the base of a link that stays silent for many
   // triggers can't wrap back into the pending range.
   for (genvar link = 0; link < LINKS; link++) begin : g_base
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         base[link] <= '0;
+      end else if (masked[link]) begin
+        base[link] <= table_count;
       end else if (base_valid && base_link == 2'(link)) begin
         base[link] <= base_next;
       end else if (!base_in_range[link]) begin

@@ -72,6 +72,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
 
+# Release 1.3's targets for the workload with a dead link masked
+[[goal]]
+figure = "bench_masked_uplink_clusters_per_cycle"
+min = 1.87
+
+[[goal]]
+figure = "bench_masked_live_link_drops"
+max = 0
+
 [files]
 synth = "build/clu_top/synth/clu_top.v"
 def = "build/clu_top/clu_top.def"

@@ -20,6 +20,8 @@ module clu_tb;
   localparam logic [11:0] REG_TRIG_DROPPED = 12'h008;
   localparam logic [11:0] REG_PENDING = 12'h00C;
   localparam logic [11:0] REG_EVENTS_SENT = 12'h010;
+  localparam logic [11:0] REG_REVISION = 12'h014;
+  localparam logic [31:0] REVISION_VALUE = 32'd1;
 
   // ports
   logic clk;
@@ -84,6 +86,15 @@ module clu_tb;
   real clk_half;
   real pclk_half;
   real pclk_shift;
+
+  // Case files are read from the tree that holds this file, so a patched copy of the sources reads its own cases.
+  function automatic string source_root();
+    string file = `__FILE__;
+    string tail = "tb/clu_tb.sv";
+    if (file.len() >= tail.len() && file.substr(file.len() - tail.len(), file.len() - 1) == tail)
+      return file.substr(0, file.len() - tail.len() - 1);
+    return "";
+  endfunction
 
   // Set while a run plays the cases of tests/stall_reset, which drive the pins and judge the uplink themselves
   bit model_replay;

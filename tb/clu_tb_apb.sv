@@ -19,6 +19,10 @@
     end else if (address >= 12'hA00 && address < 12'hB80) begin
       offset = int'(address) - 'hA00;
       counters[offset / 'h10][(offset % 'h10) / 4] = '0;
+    end else if (address >= 12'hC00 && address < 12'hD80 && address[3:2] == 2'b00) begin
+      offset = int'(address) - 'hC00;
+      if (link_masked[offset / 'h10] != data[0])
+        mask_link(offset / 'h10, data[0]);
     end
   endfunction
 
@@ -28,6 +32,10 @@
 
   function automatic logic [11:0] counter_address(input int l, input int k);
     return 12'('hA00 + 'h10 * l + 4 * k);
+  endfunction
+
+  function automatic logic [11:0] mask_address(input int l);
+    return 12'('hC00 + 'h10 * l);
   endfunction
 
   class Apb;

@@ -73,7 +73,7 @@
 
     // a function, because the simulator mishandles queue pushes inside tasks
     static function automatic void load(input string name);
-      string path = {"tests/cases/", name, ".mem"};
+      string path = {source_root(), "tests/cases/", name, ".mem"};
       bit ended = 1'b0;
       logic [3:0] op;
       logic [31:0] slot;

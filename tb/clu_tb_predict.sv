@@ -21,6 +21,8 @@
   logic [15:0] counters [LINKS][4];
 
   // link state
+  bit link_masked [LINKS];
+  bit link_cut [LINKS];
   bit link_aligned [LINKS];
   bit link_in_packet [LINKS];
   bit link_discard [LINKS];
@@ -54,6 +56,8 @@
         chip_order[l][c] = 5'(2 * c);
       for (int k = 0; k < 4; k++)
         counters[l][k] = '0;
+      link_masked[l] = 1'b0;
+      link_cut[l] = 1'b0;
       link_aligned[l] = 1'b0;
       link_in_packet[l] = 1'b0;
       link_discard[l] = 1'b0;
@@ -328,6 +332,23 @@
     event_count++;
   endfunction
 
+  // A masked link takes no bytes and closes every event without its flag, except that a packet cut by the mask
+  // flags every event pending at that moment. Once cleared the link waits for an idle.
+  function automatic void mask_link(input int l, input bit masked);
+    link_cut[l] = masked && !link_masked[l] && link_open[l];
+    link_masked[l] = masked;
+    link_aligned[l] = 1'b0;
+    link_in_packet[l] = 1'b0;
+    link_discard[l] = 1'b0;
+    link_bytes[l] = 0;
+  endfunction
+
+  function automatic void close_masked(input int l);
+    while (link_head[l] < event_count)
+      close_head(l, link_cut[l]);
+    link_cut[l] = 1'b0;
+  endfunction
+
   // one clock edge with the core out of reset
   function automatic void predict_step();
     if (model_replay)
@@ -337,6 +358,8 @@
     if (trig_valid)
       take_trigger(trig_l0id, trig_bcid);
     for (int l = 0; l < LINKS; l++)
-      if (link_valid[l])
+      if (link_masked[l])
+        close_masked(l);
+      else if (link_valid[l])
         take_byte(l, link_k[l], link_data[8*l +: 8]);
   endfunction

@@ -78,10 +78,10 @@
     endtask
 
     // 8 clusters a link every 94 cycles, for 12,000 cycles
-    static task automatic workload(input longint unsigned start);
+    static task automatic workload(input longint unsigned start, input longint unsigned length = 12000);
       for (int k = 0; ; k++) begin
         wait (cycle >= start + 94 * k);
-        if (cycle >= start + 12000)
+        if (cycle >= start + length)
           break;
         Stimulus::uniform_event(8, 1'b1);
       end
@@ -121,6 +121,53 @@
       fail($sformatf("burst: the slowest link delivered %0d of 128 clusters", slowest));
     for (int l = 0; l < LINKS; l += 7)
       Apb::check(counter_address(l, COUNT_DROPPED), 0, $sformatf("(DROPPED of link %0d)", l));
+
+    // link 5 dead, first masked, then not
+    workload_dead_link("masked", 1'b1);
+    workload_dead_link("dead", 1'b0);
+  endtask
+
+  // The workload with one link sending idles only, masked or not, measured as above after a shorter warm-up
+  localparam int DEAD_LINK = 5;
+  localparam int DEAD_WARM = 1500;
+  localparam int DEAD_LENGTH = 3000;
+
+  task automatic workload_dead_link(input string name, input bit masked);
+    longint unsigned start;
+    longint unsigned counted;
+    longint unsigned latency = 0;
+    int unsigned first;
+    int unsigned drops = 0;
+    Wait::drain();
+    Apb::write(mask_address(DEAD_LINK), masked);
+    dead_link = DEAD_LINK;
+    overflow_allowed = 1'b1;
+    foreach (dropped_seen[l])
+      dropped_seen[l] = 0;
+    first = event_count;
+    start = cycle;
+    fork
+      Traffic::workload(start, DEAD_LENGTH);
+    join_none
+    wait (cycle >= start + DEAD_WARM);
+    counted = clusters_out;
+    wait (cycle >= start + DEAD_LENGTH);
+    counted = clusters_out - counted;
+    Wait::drain(3000);
+    dead_link = -1;
+    overflow_allowed = 1'b0;
+    for (int unsigned n = first; n < event_count; n++)
+      if (event_trailer_cycle[n] - event_cycle[n] > latency)
+        latency = event_trailer_cycle[n] - event_cycle[n];
+    foreach (dropped_seen[l])
+      drops += dropped_seen[l];
+    for (int l = 0; l < LINKS; l += 7)
+      Apb::check(counter_address(l, COUNT_DROPPED), dropped_seen[l], $sformatf("(DROPPED of link %0d)", l));
+    $display("FIGURE %s_uplink_clusters_per_cycle %0.4f", name, real'(counted) / real'(DEAD_LENGTH - DEAD_WARM));
+    $display("FIGURE %s_live_link_drops %0d", name, drops);
+    $display("FIGURE %s_event_latency_cycles %0d", name, latency);
+    if (masked && drops > 0)
+      fail($sformatf("%0d clusters dropped on live links with link %0d masked", drops, DEAD_LINK));
   endtask
 
   // run 2: DR-01 from the model's case
@@ -557,6 +604,7 @@
       Apb::check(SPARE, value, "(written first after the reset)");
     end
     Apb::check(TARGET, current, "(read target)");
+    revision_resets();
   endtask
 
   // run 9: core reset alone in mid-traffic
@@ -570,6 +618,7 @@
     join_none
     for (int round = 0; round < 3; round++) begin
       Wait::cycles(250 + random_below(250));
+      Apb::check(REG_REVISION, REVISION_VALUE, "(in traffic)");
 
       // the second reset finds fragments waiting in every buffer
       if (round == 1) begin
@@ -674,7 +723,7 @@
 
   // run 11: registers
   task automatic run_registers();
-    logic [11:0] unmapped [5] = '{12'h014, 12'h100, 12'h3FC, 12'hB80, 12'hFFC};
+    logic [11:0] unmapped [5] = '{12'h018, 12'h100, 12'h3FC, 12'hB80, 12'hFFC};
     logic [31:0] data;
     logic [31:0] previous;
     longint unsigned clear_start;
@@ -786,6 +835,7 @@
     Wait::cycles(40);
     Apb::check(REG_TIMEOUT, TIMEOUT_RESET, "(write during the core reset)");
     Apb::check(counter_address(3, COUNT_PROTOCOL), 0, "(after the core reset)");
+    revision_registers();
   endtask
 
   // run 12: up_ready patterns with long traffic
@@ -879,7 +929,113 @@
     $display("up_ready patterns: %0d events, %0d words", event_count - event_base, words_out);
   endtask
 
+  // REVISION of release 1.3.1. Under a core reset a read ends with pslverr and data 0. Started in the first pclk
+  // cycle after the reset it may still do so, or give the value, and started a pclk cycle later it must give the
+  // value. An APB reset alone drops the access in flight, and the first access after it gives the value.
+  task automatic revision_resets();
+    int delays [3] = '{0, RELEASE_EDGES, 3 * RELEASE_EDGES};
+    logic [31:0] expected;
+    $display("case revision_resets");
+
+    // core reset alone, with the read from rst_n's rise, from the core's release and a pclk cycle after that
+    foreach (delays[i]) begin
+      @(posedge clk);
+      #1;
+      rst_n = 1'b0;
+      Stimulus::flush();
+      Apb::refused(1'b0, REG_REVISION);
+      Apb::refused(1'b1, REG_REVISION);
+      @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      Wait::cycles(delays[i]);
+      Apb::transfer(1'b0, REG_REVISION, '0);
+      expected = apb_last_error ? '0 : REVISION_VALUE;
+      $display("REVISION read from %0d cycles after rst_n rises: pslverr %0d, data %08h", delays[i], apb_last_error,
+               apb_last_data);
+      if (!apb_last_ended)
+        fail("REVISION read after the core reset did not end");
+      else if (apb_last_data !== expected || (i == 2 && apb_last_error))
+        fail($sformatf("REVISION read %0d cycles after the core reset gives %08h with pslverr %0d", delays[i],
+                       apb_last_data, apb_last_error));
+      Apb::check(REG_REVISION, REVISION_VALUE, "(after the core reset)");
+    end
+
+    // APB reset alone, from 0 to 24 clk cycles into the read
+    for (int k = 0; k < 28; k += 4) begin
+      pclk_shift = real'(random_below(100)) / 100.0 * clk_half;
+      Apb::sync();
+      fork
+        Apb::transfer(1'b0, REG_REVISION, '0);
+      join_none
+      Wait::cycles(k);
+      #(clk_half / 2.0);
+      if (apb_last_ended && (apb_last_error || apb_last_data !== REVISION_VALUE))
+        fail($sformatf("REVISION read %0d ended before the APB reset with %08h, pslverr %0d", k, apb_last_data,
+                       apb_last_error));
+      Apb::reset_pulse();
+      Apb::transfer(1'b0, REG_REVISION, '0);
+      if (!apb_last_ended || apb_last_error || apb_last_data !== REVISION_VALUE)
+        fail($sformatf("REVISION read %0d: first read after the APB reset gives %08h, pslverr %0d", k,
+                       apb_last_data, apb_last_error));
+    end
+  endtask
+
+  // Reads of REVISION right after accesses that leave other data, bits 1:0 set, or pslverr in the answer path
+  task automatic revision_registers();
+    logic [15:0] none [$];
+    $display("case revision_registers");
+    Apb::check(REG_ID, BLOCK_ID);
+    Apb::check(REG_REVISION, REVISION_VALUE, "(after ID)");
+    Apb::write(REG_REVISION, ~REVISION_VALUE);
+    Apb::check(REG_REVISION, REVISION_VALUE, "(after a write to it)");
+    Apb::check(REG_REVISION | 12'h3, REVISION_VALUE, "(paddr[1:0] ignored)");
+
+    Apb::write(REG_TIMEOUT, 32'hFF);
+    Apb::check(REG_TIMEOUT, 32'hFF);
+    Apb::check(REG_REVISION, REVISION_VALUE, "(after TIMEOUT read as ff)");
+    Apb::write(REG_TIMEOUT, TIMEOUT_RESET);
+
+    Apb::write(chip_order_address(7, 3), 32'h1F);
+    Apb::check(REG_REVISION, REVISION_VALUE, "(after a chip-order write)");
+    Apb::check(chip_order_address(7, 3), 32'h1F);
+    Apb::check(REG_REVISION, REVISION_VALUE, "(after a chip-order entry read as 1f)");
+    Apb::write(chip_order_address(7, 3), 6);
+
+    Apb::write(counter_address(9, COUNT_PROTOCOL), 0);
+    repeat (3)
+      Stimulus::packet(9, Stimulus::cluster(1'b0), none);
+    Wait::sent();
+    Wait::cycles(COUNT_LATENCY);
+    Apb::check(counter_address(9, COUNT_PROTOCOL), 3);
+    Apb::check(REG_REVISION, REVISION_VALUE, "(after a counter read as 3)");
+
+    Apb::write(mask_address(12), 1);
+    Apb::check(mask_address(12), 1);
+    Apb::check(REG_REVISION, REVISION_VALUE, "(after LINK_MASK read as 1)");
+    Apb::write(mask_address(12), 0);
+    Apb::check(REG_REVISION, REVISION_VALUE, "(after a LINK_MASK write)");
+
+    Apb::refused(1'b0, 12'hFFC);
+    Apb::check(REG_REVISION, REVISION_VALUE, "(after an access with pslverr)");
+  endtask
+
+  // +case=NAME plays one case of the run alone, without the run's own part (a REVISION task after both resets).
   task automatic run_test(input string name);
+    string only = "";
+    void'($value$plusargs("case=%s", only));
+    if (only == "revision_resets" || only == "revision_registers") begin
+      Reset::start();
+      if (only == "revision_resets")
+        revision_resets();
+      else
+        revision_registers();
+      return;
+    end
+    if (only != "") begin
+      ModelReplay::run_cases(name, only);
+      return;
+    end
     case (name)
       "workload": run_workload();
       "dr01": run_dr01();

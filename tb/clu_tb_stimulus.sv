@@ -6,6 +6,9 @@
   bit link_quiet [LINKS];
   logic [10:0] recent_ids [$];
 
+  // a link that sends idles only in the events of the stimulus
+  int dead_link = -1;
+
   localparam logic [9:0] ITEM_IDLE = {1'b1, 1'b1, COMMA};
   localparam logic [9:0] ITEM_NONE = '0;
 
@@ -124,6 +127,8 @@
       ids = new_ids();
       position = trigger(ids[10:4], ids[3:0]);
       for (int l = 0; l < LINKS; l++) begin
+        if (l == dead_link)
+          continue;
         pad(l, position + TRIGGER_SETTLE);
         clusters(words, sizes[l], inner);
         packet(l, header(ids[10:4], ids[3:0]), words);

@@ -136,6 +136,8 @@ class Case:
         elif 0x400 <= address < 0xA00:
             offset = address - 0x400
             self.model.write_chip_order(offset // 0x40, (offset % 0x40) // 4, value)
+        elif 0xC00 <= address < 0xC00 + 0x10 * m.LINKS and address % 0x10 == 0:
+            self.model.write_mask((address - 0xC00) // 0x10, value)
 
     def read(self, address, value):
         self.word(OP_READ, (address << 32) | value)

@@ -6,6 +6,7 @@ With --check it compares instead of writing.
 """
 
 import argparse
+import copy
 import sys
 from pathlib import Path
 
@@ -17,6 +18,17 @@ from make_cases import OP_CLUSTER, OP_DRAIN, OP_END, OP_HEADER, OP_TRAILER, Case
 OP_READY = 0x9
 OP_RESET = 0xA
 OP_SCAN = 0xB
+OP_APB = 0xC
+OP_CHOICE = 0xD
+OP_READ_ANY = 0xE
+
+# kinds of an OP_APB record
+APB_BACKGROUND = 0
+APB_REFUSED_WRITE = 1
+APB_REFUSED_READ = 2
+APB_THEN_CORE = 3
+APB_THEN_APB = 4
+APB_THEN_BOTH = 5
 
 REG_TRIG_DROPPED = 0x008
 REG_PENDING = 0x00C
@@ -36,6 +48,8 @@ class StallCase(Case):
         super().__init__(name, seed, title)
         self.segment = 0
         self.listed = 0
+        self.trailers = {}
+        self.cluster_choices = {}
 
     def ready(self, level):
         self.word(OP_READY, int(level))
@@ -48,9 +62,21 @@ class StallCase(Case):
             assert event.complete(), f"{self.name}: event {event.index} never closes"
             slots = event.slots()
             self.word(OP_HEADER, slots[0])
-            for slot in slots[1:-1]:
-                self.word(OP_CLUSTER, slot)
-            self.word(OP_TRAILER, slots[-1])
+            for link in range(m.LINKS):
+                listed = self.cluster_choices.get((event.index, link))
+                if listed:
+                    for clusters, alive in listed.items():
+                        for slot in clusters:
+                            self.word(OP_CLUSTER, (alive << 56) | slot)
+                else:
+                    for cluster in event.clusters[link]:
+                        self.word(OP_CLUSTER, cluster.slot(link))
+            choices = self.trailers.get(event.index)
+            if choices:
+                for trailer, alive in choices.items():
+                    self.word(OP_TRAILER, (alive << 56) | trailer)
+            else:
+                self.word(OP_TRAILER, slots[-1])
         self.listed += len(events)
 
     def scan(self, cycles):
@@ -62,6 +88,8 @@ class StallCase(Case):
         self.word(OP_RESET, cycles)
         self.model = m.Model()
         self.segment += 1
+        self.trailers = {}
+        self.cluster_choices = {}
 
     def finish(self):
         self.expected(self.model.events)
@@ -1314,6 +1342,874 @@ def case_stale_entry_36():
     return case
 
 
+# Link mask
+
+def mask_address(link):
+    return 0xC00 + 0x10 * link
+
+
+def masked_events(case, links, count, used, silent=(), sizes=None, start=2):
+    """Triggers 4 cycles apart with a packet on every link, and a drain. Silent links send idles only."""
+    ids = new_ids(case.rng, used, count)
+    sizes = sizes or [[case.rng.randrange(1, 5) for _ in ids] for _ in range(m.LINKS)]
+    talking = [link for link in links if link not in silent]
+    timeline = stream(case, Timeline(), ids, sizes, start=start, links=talking)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    return ids
+
+
+def garbage(case, timeline, link, start, end, ids):
+    """Random packets of 2 to 13 bytes from start to end, about half of them led by the header of one of the given
+    events (pairs and their trigger cycles) once it has settled, with some other control byte than the comma as the
+    idle."""
+    rng = case.rng
+    cycle = start
+    while True:
+        length = rng.randrange(2, 14)
+        if cycle + length + 1 >= end:
+            break
+        data = [rng.randrange(256) for _ in range(length)]
+        settled = [pair for pair, trigger in ids if trigger + HEADER_DELAY <= cycle]
+        if settled and rng.random() < 0.5:
+            header = m.header_word(*rng.choice(settled))
+            data[0], data[1] = header >> 8, header & 0xFF
+        for byte in data:
+            timeline.put(link, cycle, 0, byte)
+            cycle += 1
+        timeline.put(link, cycle, 1, rng.choice([m.IDLE_BYTE, 0x1C, 0x3C, 0xFC]))
+        cycle += 1 + rng.randrange(3)
+    return timeline
+
+
+def case_mask_links():
+    """Link 5 sends idles only and is masked before any trigger. Link 17 sends random packets, some led by stray
+    headers of pending and old events, and is masked while traffic goes on, then keeps sending."""
+    case = StallCase("mask_links", 3101, "Mask: a dead link masked before traffic, a link of random bytes masked in "
+                                         "mid-traffic")
+    rng = case.rng
+    used = set()
+    case.write(mask_address(5), 1)
+    case.read(mask_address(5), 1)
+    masked_events(case, range(m.LINKS), 6, used, silent=(5,))
+
+    # link 17 sends garbage while the others answer eight events, then falls silent for 40 cycles
+    ids = new_ids(rng, used, 8)
+    sizes = [[rng.randrange(4) for _ in ids] for _ in range(m.LINKS)]
+    talking = [link for link in range(m.LINKS) if link not in (5, 17)]
+    timeline = stream(case, Timeline(), ids, sizes, links=talking)
+    garbage(case, timeline, 17, 10, timeline.length, [(pair, 2 + TRIGGER_SPACING * index)
+                                                       for index, pair in enumerate(ids)])
+    quiet = timeline.length
+    timeline.silence(17, quiet, quiet + 40)
+    case.play(timeline)
+    case.read_counters(links=(17,), kinds=(m.PROTOCOL, m.SKIPPED))
+    case.write(mask_address(17), 1)
+
+    # eight more events, with garbage on link 17 all along
+    more = new_ids(rng, used, 8)
+    timeline = stream(case, Timeline(), more, sizes, links=talking)
+    garbage(case, timeline, 17, 0, timeline.length, [(pair, -100) for pair in ids] +
+            [(pair, 2 + TRIGGER_SPACING * index) for index, pair in enumerate(more)])
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(5, 17))
+    case.read(mask_address(17), 1)
+    case.finish()
+    return case
+
+
+def case_mask_pending():
+    """Link 9 is masked with four events pending on it, one of them half through its packet, which pauses with
+    link_valid low around the write. Later it is unmasked in the pause of a packet, and masked and unmasked again
+    between packets. Each time a stale packet for an event that the mask closed follows."""
+    case = StallCase("mask_pending", 3102, "Mask: set with events pending and a packet half through, cleared inside a "
+                                           "packet and between packets")
+    rng = case.rng
+    used = set()
+    link = 9
+    others = [number for number in range(m.LINKS) if number != link]
+
+    # events 0 to 5. Link 9 answers 0 and 1, and stops after 3 clusters of event 2 with link_valid low.
+    ids = new_ids(rng, used, 6)
+    sizes = [[rng.randrange(1, 5) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes, links=others)
+    cycle = 0
+    for index in range(2):
+        cycle = max(cycle, 2 + TRIGGER_SPACING * index + HEADER_DELAY)
+        cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[index]), case.random_clusters(3)))
+    cycle = max(cycle, 2 + TRIGGER_SPACING * 2 + HEADER_DELAY)
+    cut = m.link_bytes(m.header_word(*ids[2]), case.random_clusters(7))
+    pause = timeline.packet(link, cycle, cut[:8], idle=False)
+    timeline.extend(timeline.length + 40)
+    timeline.silence(link, pause, timeline.length)
+    case.play(timeline)
+    case.write(mask_address(link), 1)
+
+    # The rest of the cut packet, then packets for events 3 to 7 on every link. Link 9's are ignored.
+    more = new_ids(rng, used, 2)
+    timeline = Timeline()
+    cycle = timeline.packet(link, 0, cut[8:])
+    for index, pair in enumerate(ids[3:]):
+        cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(2)))
+    timeline = stream(case, timeline, more, [[2, 2] for _ in range(m.LINKS)], start=cycle + 4, links=others)
+    base = cycle + 4
+    cycle = max(cycle, base + HEADER_DELAY)
+    for pair in more:
+        cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(2)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+    # Event 8, whose packet on link 9 pauses after its header and two clusters. The mask is cleared in the pause.
+    # The rest is ignored up to its idle, a stale packet for event 8 is discarded, and event 9 is taken.
+    ids = new_ids(rng, used, 2)
+    timeline = Timeline()
+    timeline.trigger(2, *ids[0])
+    answer(timeline, others, 2 + HEADER_DELAY, ids[0], case.random_clusters(2))
+    data = m.link_bytes(m.header_word(*ids[0]), case.random_clusters(5))
+    pause = timeline.packet(link, 2 + HEADER_DELAY, data[:6], idle=False)
+    timeline.extend(pause + 40)
+    timeline.silence(link, pause, timeline.length)
+    case.play(timeline)
+
+    # Link 9 must stay silent up to the last cycle, because the player sends commas during the write on every link
+    # that was valid in the last cycle, and the first of them at T + 5 or later would end the cut packet there.
+    case.write(mask_address(link), 0)
+    timeline = Timeline()
+    cycle = timeline.packet(link, 0, data[6:])
+    cycle = timeline.packet(link, cycle + 2, m.link_bytes(m.header_word(*ids[0]), case.random_clusters(1)))
+    timeline.trigger(cycle + 2, *ids[1])
+    for number in range(m.LINKS):
+        timeline.packet(number, cycle + 2 + HEADER_DELAY, m.link_bytes(m.header_word(*ids[1]),
+                                                                      case.random_clusters(3)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(link,), kinds=(m.PROTOCOL, m.SKIPPED))
+
+    # Masked and unmasked between packets, with an event in between. Its stale packet on link 9 is discarded.
+    ids = new_ids(rng, used, 2)
+    case.write(mask_address(link), 1)
+    timeline = Timeline()
+    timeline.trigger(2, *ids[0])
+    answer(timeline, range(m.LINKS), 2 + HEADER_DELAY, ids[0], case.random_clusters(2))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.write(mask_address(link), 0)
+    timeline = Timeline()
+    cycle = timeline.packet(link, 8, m.link_bytes(m.header_word(*ids[0]), case.random_clusters(2)))
+    timeline.trigger(cycle + 2, *ids[1])
+    answer(timeline, range(m.LINKS), cycle + 2 + HEADER_DELAY, ids[1], case.random_clusters(3))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(link,))
+    case.read(mask_address(link), 0)
+    case.finish()
+    return case
+
+
+def case_mask_resets():
+    """A LINK_MASK write, then in the next cycle a core reset, an APB reset, or both. The mask is read back and
+    traffic shows whether it holds: a core reset clears it, an APB reset alone leaves it set."""
+    case = StallCase("mask_resets", 3103, "Mask: core, APB and both resets in the cycle after a LINK_MASK write")
+    used = set()
+    masked_events(case, range(m.LINKS), 2, used)
+
+    case.expected(case.model.events)
+    case.word(OP_APB, (APB_THEN_CORE << 44) | (mask_address(11) << 32) | 1)
+    case.model = m.Model()
+    case.segment += 1
+    idle = Timeline()
+    idle.extend(24)
+    case.play(idle)
+    case.read(mask_address(11), 0)
+    masked_events(case, range(m.LINKS), 2, set(), start=8)
+
+    case.word(OP_APB, (APB_THEN_APB << 44) | (mask_address(11) << 32) | 1)
+    case.model.write_mask(11, 1)
+    case.read(mask_address(11), 1)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.write(mask_address(12), 1)
+
+    case.expected(case.model.events)
+    case.word(OP_APB, (APB_THEN_BOTH << 44) | (mask_address(13) << 32) | 1)
+    case.model = m.Model()
+    case.segment += 1
+    case.play(idle)
+    for link in (11, 12, 13):
+        case.read(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 2, set(), start=8)
+    case.read(REG_EVENTS_SENT, 2)
+    case.finish()
+    return case
+
+
+def case_mask_registers():
+    """LINK_MASK of every link written and read back, its unused bits, the undefined words beside it, and one event
+    through a pattern of masks that tells the links apart."""
+    case = StallCase("mask_registers", 3104, "Mask: LINK_MASK of all 24 links, unused bits and undefined neighbours")
+    rng = case.rng
+    for link in range(m.LINKS):
+        case.read(mask_address(link), 0)
+    for link in range(m.LINKS):
+        case.write(mask_address(link), 0xFFFFFFFF if link % 2 else 0xFFFFFFFE)
+    for link in range(m.LINKS):
+        case.read(mask_address(link), link % 2)
+    for link in range(m.LINKS):
+        offset = 4 + 4 * (link % 3)
+        case.word(OP_APB, (APB_REFUSED_WRITE << 44) | ((mask_address(link) + offset) << 32) | 0xFFFFFFFF)
+        case.word(OP_APB, (APB_REFUSED_READ << 44) | ((mask_address(link) + 4 + 4 * ((link + 1) % 3)) << 32))
+    for address in (0xBFC, 0xD74, 0xD78, 0xD7C, 0xD80, 0xDFC):
+        case.word(OP_APB, (APB_REFUSED_WRITE << 44) | (address << 32) | 0xFFFFFFFF)
+        case.word(OP_APB, (APB_REFUSED_READ << 44) | (address << 32))
+    for link in range(m.LINKS):
+        case.read(mask_address(link), link % 2)
+
+    # one event through odd links masked, then through a pattern of its own
+    masked_events(case, range(m.LINKS), 1, set())
+    pattern = rng.randrange(1 << m.LINKS)
+    for link in range(m.LINKS):
+        if (pattern >> link & 1) != link % 2:
+            case.write(mask_address(link), pattern >> link & 1)
+    masked_events(case, range(m.LINKS), 1, set())
+    case.finish()
+    return case
+
+
+# Mask writes that meet traffic. The write runs in the background from a record while the cycle records go on. Its
+# cut cycle T lies 25 to 17 cycles before apb_pready rises, so the case lists every outcome that the model gives for
+# a mask applied from each cycle in a span, with the cycles that give it. The bench keeps the outcomes whose cycles
+# meet that window and judges the trailers and counters by those.
+
+RACE_SPAN = range(0, 40)
+RACE_ALTERNATIVES = 8
+
+
+class EarlyTimeouts:
+    """Mixed into the model, it takes every timeout at the earliest cycle that the interface allows."""
+
+    def deadline(self, event):
+        return event.cycle + m.UNIT_CYCLES * (self.timeout - 1)
+
+
+def race_outcome(base, timeline, at, link, value, early, span=RACE_SPAN, complete=True):
+    model = copy.deepcopy(base)
+    if early:
+        model.__class__ = type("Early" + type(base).__name__, (EarlyTimeouts, type(base)), {})
+    outcomes = []
+    for applied in span:
+        trial = copy.deepcopy(model)
+        for cycle in range(at, timeline.length):
+            if cycle - at == applied:
+                trial.write_mask(link, value)
+            trial.step(timeline.lanes(cycle), timeline.triggers.get(cycle))
+        assert not complete or all(event.complete() for event in trial.events), "a race leaves an event open"
+        outcomes.append(trial)
+    return outcomes
+
+
+def race_step(case, timeline, at, link, value, reads, span=RACE_SPAN, lead=0, drain=True, cut=False):
+    """Plays the timeline with a background write of `value` to link's LINK_MASK from cycle `at`, then a drain and
+    the reads (address and a function of the model). Returns the outcomes, and keeps the trailers of the events
+    whose trailer depends on the outcome. The model goes on from the first outcome.
+
+    The model applies the write `lead` cycles after T, and the outcomes list the cycles of T. Without the drain,
+    events may stay open past the reads, and their trailers must not depend on the outcome. With `cut`, the
+    outcomes may also differ in the clusters of the masked link, which are then listed for each outcome."""
+    assert timeline.length - at > span[-1] + 8 and span[0] >= lead
+    case.play(Stretch(timeline, 0, at))
+    base = case.model
+    late = race_outcome(base, timeline, at, link, value, False, span, drain)
+    early = race_outcome(base, timeline, at, link, value, True, span, drain)
+
+    # outcomes by their trailers and reads, with the cycles that give each
+    found = {}
+    for applied, pair in zip(span, zip(late, early)):
+        for model in pair:
+            key = (tuple(event.flags for event in model.events), tuple(read(model) for _, read in reads))
+            slots = [event.slots()[:-1] for event in model.events]
+            if cut:
+                key += (tuple(tuple(cluster.slot(link) for cluster in event.clusters[link]) for event in model.events),)
+            found.setdefault(key, (model, slots, []))[2].append(applied - lead)
+    if cut:
+        others = {tuple(tuple(slot for slot in event.slots()[1:-1] if slot >> 25 & 0x1F != link)
+                        for event in model.events) for model, _, _ in found.values()}
+        assert len(others) == 1, "outcomes of a race differ in the clusters of other links"
+    else:
+        shapes = {tuple(map(tuple, slots)) for _, slots, _ in found.values()}
+        assert len(shapes) == 1, "outcomes of a race differ in their clusters"
+    alternatives = []
+    for key, (model, _, cycles) in found.items():
+        ranges = []
+        for cycle in sorted(set(cycles)):
+            if ranges and cycle == ranges[-1][1] + 1:
+                ranges[-1][1] = cycle
+            else:
+                ranges.append([cycle, cycle])
+        for low, high in ranges:
+            alternatives.append((key, model, low, high))
+    assert len(alternatives) <= RACE_ALTERNATIVES
+    if not drain:
+        flags = {key[0] for key, _, _, _ in alternatives}
+        assert len(flags) == 1, "a race without a drain decides a trailer"
+
+    # the outcomes, the write and the records of the timeline from the write on, whatever the model
+    for index, (_, _, low, high) in enumerate(alternatives):
+        case.word(OP_CHOICE, (index << 48) | (low << 16) | high)
+    case.word(OP_APB, (APB_BACKGROUND << 44) | (mask_address(link) << 32) | value)
+    case.model = copy.deepcopy(base)
+    case.play(Stretch(timeline, at, timeline.length))
+    case.model = alternatives[0][1]
+    if drain:
+        case.drain()
+    for number, (address, _) in enumerate(reads):
+        values = {}
+        for index, (key, _, _, _) in enumerate(alternatives):
+            values.setdefault(key[1][number], 0)
+            values[key[1][number]] |= 1 << index
+        for value_read, alive in values.items():
+            case.word(OP_READ_ANY, (alive << 48) | (address << 32) | value_read)
+
+    for number, event in enumerate(case.model.events):
+        trailers = {}
+        for index, (_, model, _, _) in enumerate(alternatives):
+            trailer = model.events[number].trailer_slot()
+            trailers[trailer] = trailers.get(trailer, 0) | 1 << index
+        if len(trailers) > 1:
+            case.trailers[event.index] = trailers
+        if cut:
+            listed = {}
+            for index, (_, model, _, _) in enumerate(alternatives):
+                clusters = tuple(cluster.slot(link) for cluster in model.events[number].clusters[link])
+                listed[clusters] = listed.get(clusters, 0) | 1 << index
+            if len(listed) > 1:
+                case.cluster_choices[(event.index, link)] = listed
+    print(f"{case.name}: " + ", ".join(f"outcome {index} from cycles {low} to {high}"
+                                       for index, (_, _, low, high) in enumerate(alternatives)), file=sys.stderr)
+    return alternatives
+
+
+def counter_read(link, kind):
+    return (0xA00 + 0x10 * link + 4 * kind, lambda model: model.counter(link, kind))
+
+
+def clear_counter(case, link, kind):
+    """A write clears a counter. Every outcome of the last race agrees again afterwards."""
+    case.write(0xA00 + 0x10 * link + 4 * kind, 0)
+    case.model.counters[link][kind] = 0
+
+
+def race_events(case, timeline, ids, first, links, spacing=TRIGGER_SPACING, sizes=None):
+    """Triggers of ids from cycle first, and an answer on each given link."""
+    for index, pair in enumerate(ids):
+        timeline.trigger(first + spacing * index, *pair)
+    for link in links:
+        cycle = 0
+        for index, pair in enumerate(ids):
+            cycle = max(cycle, first + spacing * index + HEADER_DELAY + link % 3)
+            count = sizes[link][index] if sizes else case.rng.randrange(3)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(count)))
+    return timeline
+
+
+# Each round of a race follows an APB access, so the pclk phase is the same in every round, and the bench sees
+# apb_pready of a write recorded at SWEEP_AT in cycle SWEEP_AT + 27 of the stretch. T then falls at SWEEP_AT + SWEEP_CUT
+# (20 cycles before pready in simulation), and the rounds step the racing event over SWEEP_STEPS cycles around it.
+# The bench judges each round by the interface's window all the same.
+SWEEP_AT = 32
+SWEEP_CUT = 7
+SWEEP_STEPS = range(-3, 5)
+SWEEP_SPAN = range(0, 40)
+
+
+def other_links(link):
+    return [number for number in range(m.LINKS) if number != link]
+
+
+def case_mask_race_trigger():
+    """Link 4 is masked, and the write that clears it meets a trigger, which steps from 3 cycles before T to 4 after
+    it over eight rounds. Triggers up to T + 1 are closed by the mask, so link 4's empty packet for the event is
+    discarded and counts PROTOCOL. From T + 2 on the event is open and the packet ends it without a flag."""
+    case = StallCase("mask_race_trigger", 3201, "Mask race: LINK_MASK cleared in the cycle of a trigger")
+    used = set()
+    link = 4
+    case.write(mask_address(link), 1)
+    masked_events(case, range(m.LINKS), 3, used)
+    case.read(mask_address(link), 1)
+    for offset in SWEEP_STEPS:
+        pair = new_ids(case.rng, used, 1)[0]
+        timeline = Timeline()
+        trigger = SWEEP_AT + SWEEP_CUT + offset
+        timeline.trigger(trigger, *pair)
+        answer(timeline, other_links(link), trigger + HEADER_DELAY, pair, case.random_clusters(2))
+        answer(timeline, [link], SWEEP_AT + SWEEP_SPAN[-1] + 8, pair)
+        timeline.extend(SWEEP_AT + SWEEP_SPAN[-1] + 20)
+
+        # the model opens the link to triggers 2 cycles after T
+        span = range(SWEEP_SPAN[0] + 2, SWEEP_SPAN[-1] + 3)
+        race_step(case, timeline, SWEEP_AT, link, 0, [counter_read(link, m.PROTOCOL)], span, lead=2)
+        clear_counter(case, link, m.PROTOCOL)
+        case.write(mask_address(link), 1)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.write(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read_counters(links=(link,))
+    case.finish()
+    return case
+
+
+def case_mask_race_header():
+    """Link 7 has two events pending, and the last byte of its empty packet's header for the first steps from 3
+    cycles before T to 4 after it over eight rounds while a write masks the link. The packet ends cleanly if its idle
+    comes before T. Otherwise the header is acted on and cut, or dropped, and either way the event closes with the
+    flag. No counter moves."""
+    case = StallCase("mask_race_header", 3202, "Mask race: LINK_MASK set in the cycle of a header match")
+    used = set()
+    link = 7
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read(REG_PENDING, 0)
+    for offset in SWEEP_STEPS:
+        ids = new_ids(case.rng, used, 2)
+        timeline = race_events(case, Timeline(), ids, 2, other_links(link))
+        last = SWEEP_AT + SWEEP_CUT + offset
+        timeline.packet(link, last - 1, m.link_bytes(m.header_word(*ids[0]), []))
+        timeline.extend(SWEEP_AT + SWEEP_SPAN[-1] + 10)
+        race_step(case, timeline, SWEEP_AT, link, 1, [counter_read(link, kind) for kind in (m.PROTOCOL, m.SKIPPED)],
+                  SWEEP_SPAN)
+        case.write(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read_counters(links=(link,))
+    case.finish()
+    return case
+
+
+def case_mask_race_skip():
+    """Link 8 misses two events and sends an empty packet for the third, whose header skips them. Its last byte steps
+    from 3 cycles before T to 4 after it over eight rounds while a write masks the link. A header before T counts
+    SKIPPED, and its event ends cleanly if the idle also comes before T. A later header counts nothing, and the mask
+    closes all three events."""
+    case = StallCase("mask_race_skip", 3203, "Mask race: LINK_MASK set in the cycle of a header that skips")
+    used = set()
+    link = 8
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read(REG_PENDING, 0)
+    for offset in SWEEP_STEPS:
+        ids = new_ids(case.rng, used, 3)
+        timeline = race_events(case, Timeline(), ids, 2, other_links(link))
+        last = SWEEP_AT + SWEEP_CUT + offset
+        timeline.packet(link, last - 1, m.link_bytes(m.header_word(*ids[2]), []))
+        timeline.extend(SWEEP_AT + SWEEP_SPAN[-1] + 10)
+        race_step(case, timeline, SWEEP_AT, link, 1, [counter_read(link, kind) for kind in (m.PROTOCOL, m.SKIPPED)],
+                  SWEEP_SPAN)
+        clear_counter(case, link, m.SKIPPED)
+        case.write(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read_counters(links=(link,))
+    case.finish()
+    return case
+
+
+# A timeout close reaches the link 16 TIMEOUT + 3 cycles after the trigger at the latest, and up to 15 cycles earlier,
+# by the phase of the trigger in the expiry unit's 16-cycle unit. That phase is not visible at the pins, and the
+# case does not know how many cycles its APB accesses and drains take, so the rounds cover the whole range in steps of
+# 2: first every close comes before T, at the end none does.
+TIMEOUT_STEPS = range(-1, 17, 2)
+
+
+def case_mask_race_timeout():
+    """With TIMEOUT at its minimum, link 10 never answers an event, and a write masks it near the event's timeout.
+    Over nine rounds the latest close moves from 1 cycle before T to 15 after it. Either way the event closes with
+    the flag, and TIMEOUT counts 1 only if the timeout came first."""
+    case = StallCase("mask_race_timeout", 3204, "Mask race: LINK_MASK set in the cycle of a timeout")
+    case.write(0x004, m.TIMEOUT_MIN)
+    used = set()
+    link = 10
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read(REG_PENDING, 0)
+    for shift in TIMEOUT_STEPS:
+        pair = new_ids(case.rng, used, 1)[0]
+        timeline = Timeline()
+        at = m.UNIT_CYCLES * m.TIMEOUT_MIN
+        trigger = at + SWEEP_CUT + shift - m.UNIT_CYCLES * m.TIMEOUT_MIN - 3
+        timeline.trigger(trigger, *pair)
+        answer(timeline, other_links(link), trigger + HEADER_DELAY, pair, case.random_clusters(3))
+        timeline.extend(at + SWEEP_SPAN[-1] + 10)
+        race_step(case, timeline, at, link, 1, [counter_read(link, kind) for kind in (m.PROTOCOL, m.TIMEOUT)],
+                  SWEEP_SPAN)
+        clear_counter(case, link, m.TIMEOUT)
+        case.write(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read_counters(links=(link,))
+    case.finish()
+    return case
+
+
+def case_mask_race_drop():
+    """With TIMEOUT at its maximum, link 0 holds 64 events pending, so every later trigger is dropped. In each of
+    eight rounds a dropped trigger steps from 4 cycles before T to 3 after it, while a write masks one of links 3 to
+    10, which holds the last 64 to 8 of the events. That link sends the dropped trigger's header 2 cycles after the
+    trigger, and it counts PROTOCOL only if it comes before T. TRIG_DROPPED counts every round. Then link 0 answers
+    and the events leave."""
+    case = StallCase("mask_race_drop", 3205, "Mask race: LINK_MASK set in the cycle of a dropped trigger")
+    case.model = LimitModel()
+    case.write(0x004, 0xFF)
+    used = set()
+    rounds = range(8)
+    timeline = Timeline()
+    ids = new_ids(case.rng, used, 64)
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + TRIGGER_SPACING * index, *pair)
+    for number in range(1, m.LINKS):
+        cycle = 0
+        for index, pair in enumerate(ids):
+            if 3 <= number < 3 + len(rounds) and index >= 8 * (number - 3):
+                break
+            cycle = max(cycle, 2 + TRIGGER_SPACING * index + HEADER_DELAY + number % 3)
+            cycle = timeline.packet(number, cycle, m.link_bytes(m.header_word(*pair), []))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.read(REG_PENDING, 64)
+
+    for number in rounds:
+        link = 3 + number
+        pair = new_ids(case.rng, used, 1)[0]
+        timeline = Timeline()
+        trigger = SWEEP_AT + SWEEP_CUT + number - 4
+        timeline.triggers[trigger] = (*pair, True)
+        timeline.packet(link, trigger + 1, m.link_bytes(m.header_word(*pair), []))
+        timeline.extend(SWEEP_AT + SWEEP_SPAN[-1] + 10)
+        reads = [counter_read(link, m.PROTOCOL), (REG_TRIG_DROPPED, lambda model: model.dropped)]
+        race_step(case, timeline, SWEEP_AT, link, 1, reads, SWEEP_SPAN, drain=False)
+        clear_counter(case, link, m.PROTOCOL)
+
+    # link 0 answers, and one more event goes through
+    timeline = Timeline()
+    cycle = 2
+    for pair in ids:
+        cycle = timeline.packet(0, cycle, m.link_bytes(m.header_word(*pair), []))
+    later = new_ids(case.rng, used, 1)
+    race_events(case, timeline, later, cycle + 20, range(m.LINKS), sizes=[[2]] * m.LINKS)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read_counters(links=(0, 3, 10), kinds=(m.PROTOCOL, m.SKIPPED, m.TIMEOUT))
+    case.read(REG_TRIG_DROPPED, len(rounds))
+    case.read(REG_PENDING, 0)
+    case.finish()
+    return case
+
+
+# Review row E-1. The APB access before each stretch sets the pclk phase, so the bench sees apb_pready for a write
+# recorded at HOLD_AT in cycle HOLD_AT + 27 of the stretch, and the cut cycle T falls at HOLD_AT + HOLD_CUT (20
+# cycles before pready in simulation). The bench judges by the interface's window all the same.
+HOLD_AT = 32
+HOLD_CUT = 7
+HOLD_SPAN = range(0, 40)
+
+
+def case_mask_hold():
+    """Link 14 has 1 to 3 events pending when its empty packet for the head arrives, and a write masks it. Over eight
+    rounds the header's last byte moves by one cycle against the write, from 5 cycles after the cut cycle T to 2
+    before it, so the header is dropped in the receiver or the ID check's hold, is acted on and cut, or ends its
+    packet. Each round reads the link's counters and unmasks it, and the next round's first event must be taken as
+    usual on that link."""
+    case = StallCase("mask_hold", 3301, "Mask: set while a header for the link's head waits in the ID check's hold")
+    used = set()
+    link = 14
+    others = [number for number in range(m.LINKS) if number != link]
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read(REG_PENDING, 0)
+    for number, offset in enumerate(range(-5, 3)):
+        ids = new_ids(case.rng, used, 2 + number % 3)
+        timeline = race_events(case, Timeline(), ids, 2, others)
+        timeline.packet(link, 2 + HEADER_DELAY, m.link_bytes(m.header_word(*ids[0]), case.random_clusters(2)))
+        last = HOLD_AT + HOLD_CUT - offset
+        timeline.packet(link, last - 1, m.link_bytes(m.header_word(*ids[1]), []))
+        timeline.extend(HOLD_AT + HOLD_SPAN[-1] + 10)
+        race_step(case, timeline, HOLD_AT, link, 1, [counter_read(link, kind) for kind in (m.PROTOCOL, m.SKIPPED)],
+                  HOLD_SPAN)
+        case.write(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read_counters(links=(link,))
+    case.finish()
+    return case
+
+
+def late_packets(case, link, others, stale, used):
+    """Two triggers, while the link sends its packets for the stale events and then those of the new ones. The
+    other links answer the new events at once."""
+    fresh = new_ids(case.rng, used, 2)
+    timeline = race_events(case, Timeline(), fresh, 2, others)
+    cycle = 4
+    for pair in stale + fresh:
+        words = case.random_clusters(case.rng.randrange(1, 4))
+        cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words)) + 2
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+
+def case_mask_stale():
+    """Review row E-2. Link 20 is masked with two events pending and stays masked over four more. After the unmask
+    its packets for all six come late, each discarded, and then those of two events triggered after the unmask,
+    which must match. Then it is masked over ten events and sends late packets for the last three of them."""
+    case = StallCase("mask_stale", 3302, "Mask: late packets for events that the mask closed, after the unmask")
+    rng = case.rng
+    used = set()
+    link = 20
+    others = [number for number in range(m.LINKS) if number != link]
+    masked_events(case, range(m.LINKS), 2, used)
+
+    # two events pending on link 20 when the mask is set, four more while it is set
+    closed = new_ids(rng, used, 2)
+    timeline = race_events(case, Timeline(), closed, 2, others)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.write(mask_address(link), 1)
+    more = new_ids(rng, used, 4)
+    timeline = race_events(case, Timeline(), more, 2, others)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.write(mask_address(link), 0)
+    late_packets(case, link, others, closed + more, used)
+    case.read_counters(links=(link,), kinds=(m.PROTOCOL, m.SKIPPED))
+    masked_events(case, range(m.LINKS), 2, used)
+
+    # ten events while masked, and late packets for the last three
+    case.write(mask_address(link), 1)
+    closed = new_ids(rng, used, 10)
+    timeline = race_events(case, Timeline(), closed, 2, others)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.write(mask_address(link), 0)
+    late_packets(case, link, others, closed[-3:], used)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read_counters(links=(link,))
+    case.read(mask_address(link), 0)
+    case.finish()
+    return case
+
+
+# Release 1.3.1: the flags of the mask's closes
+
+def cut_round(case, link, ids, data, taken, used):
+    """The link's packet for the first of the events pauses after `taken` bytes (none: the link sends idles), the
+    mask is set, and the rest of the packet and a stale packet for the second event follow, all ignored. The other
+    links answer every event."""
+    timeline = race_events(case, Timeline(), ids, 2, other_links(link))
+    if taken is None:
+        timeline.extend(timeline.length + 20)
+    else:
+        pause = timeline.packet(link, 2 + HEADER_DELAY, data[:taken], idle=False)
+        timeline.extend(timeline.length + 40)
+        timeline.silence(link, pause, timeline.length)
+    case.play(timeline)
+    case.write(mask_address(link), 1)
+    timeline = Timeline()
+    cycle = timeline.packet(link, 0, data[taken or 0:])
+    timeline.packet(link, cycle + 2, m.link_bytes(m.header_word(*ids[1]), case.random_clusters(2)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+
+def case_mask_cut_flag():
+    """Review row F-1. Link 15 has three events pending and is masked while its packet for the first pauses after
+    the header, four clusters and one byte of the fifth, then while it pauses after the header alone, then while the
+    link sends idles. A cut flags all three events and keeps the clusters taken, the write without a packet flags
+    none. The link is unmasked after each round, and its counters must stay still."""
+    case = StallCase("mask_cut_flag", 3401, "Mask: the flag of a cut packet and of the events pending behind it")
+    used = set()
+    link = 15
+    masked_events(case, range(m.LINKS), 2, used)
+    for taken in (2 + 2 * 4 + 1, 2, None):
+        ids = new_ids(case.rng, used, 3)
+        words = case.descending(link, case.random_clusters(6))
+        cut_round(case, link, ids, m.link_bytes(m.header_word(*ids[0]), words), taken, used)
+        case.read_counters(links=(link,), kinds=(m.PROTOCOL, m.SKIPPED, m.TIMEOUT))
+        case.write(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read_counters(links=(link,))
+    case.finish()
+    return case
+
+
+CUT_LINK = 8
+OVERFLOW_LINK = 14
+
+
+def case_mask_cut_overflow():
+    """Review row F-2. The uplink is stopped and the last link holds two events open, so nothing is read out. Link
+    8 sends 195 clusters for the first and pauses, and the last 4 find no room. Link 14 sends 195 clusters as a whole
+    packet and nothing for the second event. Both are masked: link 8's cut keeps 191 clusters and flags both events,
+    and link 14, which has no packet arriving, closes the second event without a flag, although its last fragment
+    lost clusters. Then the last link answers, the uplink runs, and both links are unmasked."""
+    case = StallCase("mask_cut_overflow", 3402, "Mask: a packet cut after DROPPED rose, and a mask after an overflow")
+    case.write(0x004, ROOM_TIMEOUT)
+    case.ready(0)
+    first = len(case.model.events)
+    ids = room_ids(first, 2)
+    long_packet = m.link_bytes(m.header_word(*ids[0]), room_words(range(195)))
+    timeline = Timeline()
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + index, *pair)
+    for link in range(LAST_LINK):
+        cycle = 2 + HEADER_DELAY + link % 3
+        if link == CUT_LINK:
+            pause = timeline.packet(link, cycle, long_packet, idle=False)
+        elif link == OVERFLOW_LINK:
+            timeline.packet(link, cycle, long_packet)
+        else:
+            for pair in ids:
+                words = room_words(sorted(case.rng.sample(range(256), case.rng.randrange(3))))
+                cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
+    timeline.extend(pause + ROOM_HOLD)
+    timeline.silence(CUT_LINK, pause, timeline.length)
+    case.play(timeline)
+    case.write(mask_address(CUT_LINK), 1)
+    case.write(mask_address(OVERFLOW_LINK), 1)
+    release_last_link(case, ids)
+    case.model.overflow(case.model.events[first:])
+    assert [len(event.clusters[CUT_LINK]) for event in case.model.events[first:]] == [191, 0]
+    case.ready(1)
+    case.drain()
+    case.read_counters(links=(CUT_LINK, OVERFLOW_LINK))
+    case.write(mask_address(CUT_LINK), 0)
+    case.write(mask_address(OVERFLOW_LINK), 0)
+    empty_events(case, 2)
+    case.read(REG_PENDING, 0)
+    case.finish()
+    return case
+
+
+# Roles in the mixed event: the links of partitions 1 and 3 and what each does with events 0 and 1
+MIXED_ROLES = {
+    6: "masked", 7: "timeout", 8: "missing", 9: "framing", 10: "cut", 11: "overflow",
+    18: "framing", 19: "idle", 20: "timeout", 21: "masked", 22: "overflow", 23: "missing",
+}
+MIXED_TIMEOUT = 40
+
+# The counters read after the mixed event for each role: the one that the role counts, and for masked links the
+# ones that their packets would count if the mask let them in
+MIXED_READS = {
+    "masked": (m.PROTOCOL, m.SKIPPED), "cut": (m.PROTOCOL,), "idle": (m.TIMEOUT,), "timeout": (m.TIMEOUT,),
+    "missing": (m.SKIPPED,), "framing": (m.PROTOCOL,), "overflow": (m.DROPPED,),
+}
+
+
+def case_mask_mixed():
+    """Two events in which masked links close beside links that close with every error. In partitions 1 and 3 one
+    link is masked before the triggers and sends packets all the same, one is masked with both events pending, while
+    its packet for the first is paused after two clusters (link 10, a cut) or while it sends idles (link 19), one
+    never answers and times out, one skips the first event, one ends its first packet on an odd byte, and one sends
+    200 clusters in the first event, which is held open by the timeouts, so that it loses 9 to overflow. The other
+    links answer cleanly. Every trailer bit of both events is judged, then the counter that each role moves."""
+    case = StallCase("mask_mixed", 3403, "Mask: masked links beside timeout, missing, framing and overflow closes")
+    used = set()
+    case.write(0x004, MIXED_TIMEOUT)
+    masked_events(case, range(m.LINKS), 2, used)
+    for link, role in MIXED_ROLES.items():
+        if role == "masked":
+            case.write(mask_address(link), 1)
+    first = len(case.model.events)
+    ids = new_ids(case.rng, used, 2)
+    timeline = Timeline()
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + TRIGGER_SPACING * index, *pair)
+    at = 2 + HEADER_DELAY + 24
+    for link in range(m.LINKS):
+        role = MIXED_ROLES.get(link, "clean")
+        cycle = 2 + HEADER_DELAY + link % 3
+        first_words = case.random_clusters(200 if role == "overflow" else 2 + link % 3)
+        first_packet = m.link_bytes(m.header_word(*ids[0]), first_words)
+        second_packet = m.link_bytes(m.header_word(*ids[1]), case.random_clusters(0 if role == "overflow" else 2))
+        if role in ("timeout", "idle"):
+            continue
+        if role == "missing":
+            timeline.packet(link, cycle + TRIGGER_SPACING, second_packet)
+        elif role == "framing":
+            cycle = timeline.packet(link, cycle, first_packet + [0x5A])
+            timeline.packet(link, cycle, second_packet)
+        elif role == "cut":
+            pause = timeline.packet(link, cycle, first_packet[:6], idle=False)
+            timeline.silence(link, pause, at + RACE_SPAN[-1] + 10)
+            cycle = timeline.packet(link, at + RACE_SPAN[-1] + 10, first_packet[6:])
+            timeline.packet(link, cycle, second_packet)
+        else:
+            cycle = timeline.packet(link, cycle, first_packet)
+            timeline.packet(link, cycle, second_packet)
+    window = 2 + TRIGGER_SPACING + m.UNIT_CYCLES * MIXED_TIMEOUT + 40 + 2 * m.TIMEOUT_GUARD + 20
+    timeline.extend(window)
+
+    # Two background writes, each with one outcome, so the timeline runs on without a gap.
+    split = at + RACE_SPAN[-1] + 20
+    race_step(case, Stretch(timeline, 0, split), at, 10, 1, [], drain=False)
+    race_step(case, Stretch(timeline, split, timeline.length), 10, 19, 1, [], drain=False)
+    case.model.overflow(case.model.events[first:])
+    case.drain()
+    for link, role in sorted(MIXED_ROLES.items()):
+        case.read_counters(links=(link,), kinds=MIXED_READS[role])
+
+    # one more event on every link, and the masks cleared
+    masked_events(case, range(m.LINKS), 1, used)
+    for link, role in MIXED_ROLES.items():
+        if role in ("masked", "cut", "idle"):
+            case.write(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 1, used)
+    case.finish()
+    return case
+
+
+# T falls in cycle SWEEP_AT + SWEEP_CUT of a stretch in simulation. Each round of mask_race_cut starts the link's
+# packet so that this many of its bytes come before that cycle.
+CUT_ROUNDS = (
+    ("clusters", 1), ("clusters", 4), ("clusters", 8), ("clusters", 11),
+    ("framing", 7), ("framing", 8),
+    ("skip", 2), ("skip", 3),
+)
+
+
+def case_mask_race_cut():
+    """Link 16 has its events pending while a write masks it, and its packet streams across T. Over eight rounds
+    the packet moves so that T falls in its header, after 1 and 3 of its 4 clusters and after its end. The clusters
+    kept must be those that reached the pins before T, through the sort window (they come in falling key order),
+    and the cut flags the event and the one pending behind it. Two rounds end the packet on an odd byte just before
+    or at T, and two send a header that skips an event with one pending behind it, with its idle just before or at T.
+    A flagged framing or skip close then comes one cycle before the mask's close, which carries no flag."""
+    case = StallCase("mask_race_cut", 3404, "Mask race: LINK_MASK set while a packet streams, cut at every byte")
+    used = set()
+    link = 16
+    masked_events(case, range(m.LINKS), 2, used)
+    cut = SWEEP_AT + SWEEP_CUT
+    for shape, before in CUT_ROUNDS:
+        ids = new_ids(case.rng, used, 3 if shape == "skip" else 2)
+        timeline = race_events(case, Timeline(), ids, 2, other_links(link))
+        if shape == "skip":
+            data = m.link_bytes(m.header_word(*ids[1]), [])
+        else:
+            words = case.random_clusters(4 if shape == "clusters" else 2)
+            data = m.link_bytes(m.header_word(*ids[0]), case.descending(link, words))
+            if shape == "framing":
+                data.append(0xA5)
+        timeline.packet(link, cut - before, data)
+        timeline.extend(SWEEP_AT + SWEEP_SPAN[-1] + 10)
+        race_step(case, timeline, SWEEP_AT, link, 1, [counter_read(link, kind) for kind in (m.PROTOCOL, m.SKIPPED)],
+                  SWEEP_SPAN, cut=True)
+        if shape != "clusters":
+            clear_counter(case, link, m.SKIPPED if shape == "skip" else m.PROTOCOL)
+        case.write(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read_counters(links=(link,))
+    case.finish()
+    return case
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
          case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
@@ -1321,7 +2217,11 @@ CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_
          case_room_mix64, case_room_line6, case_room_fill, case_room_reset, case_room_first_drop,
          case_stale_headers, case_chip_order_all, case_last_timeout, case_merge_edges, case_room_far, case_drop_1024,
          case_merge_boundary, case_wrap_first_hit, case_chip_order_near,
-         case_stream_late, case_lane_late, case_stale_entry_36)
+         case_stream_late, case_lane_late, case_stale_entry_36,
+         case_mask_links, case_mask_pending, case_mask_resets, case_mask_registers,
+         case_mask_race_trigger, case_mask_race_header, case_mask_race_skip, case_mask_race_timeout,
+         case_mask_race_drop, case_mask_hold, case_mask_stale,
+         case_mask_cut_flag, case_mask_cut_overflow, case_mask_mixed, case_mask_race_cut)
 
 
 
