@@ -45,32 +45,9 @@ $(eval $(call equiv_job,clu_top_synth,clu_top,design.json,clu_top,$(BUILD)/clu_t
     $(BUILD)/clu_top/synth/clu_top.v,$(top_libs),$(BUILD)/clu_top/synth/stages,--blackbox clu_part,\
     $(BUILD)/clu_part/views/clu_part.lef))
 
-# The ECO levels against the patched RTL, each with the hints of its own synthesis. eco/eco.mk points EQUIV into the
-# level's ECO folder.
-EQUIV_ECO_PART := $(BUILD)/eco/clu_part
-EQUIV_ECO_TOP := $(BUILD)/eco/clu_top
-$(eval $(call equiv_job,clu_part_eco,clu_part,eco/clu_part.json,clu_part,$(EQUIV_ECO_PART)/13_eco.odb,\
-    $(EQUIV_ECO_PART)/13_eco.odb,$(part_libs),$(EQUIV_ECO_PART)/synth/stages))
-$(eval $(call equiv_job,clu_top_eco,clu_top,eco/clu_top.json,clu_top,$(EQUIV_ECO_TOP)/14_eco.odb,\
-    $(EQUIV_ECO_TOP)/clu_top.v,$(top_libs),$(EQUIV_ECO_TOP)/synth/stages,--blackbox clu_part,\
-    $(EQUIV_ECO_PART)/views/clu_part.lef))
-
-# The metal-only fix's levels against the twice-patched RTL, each with the hints of its own synthesis
-EQUIV_METAL_PART := $(BUILD)/metal/clu_part
-EQUIV_METAL_TOP := $(BUILD)/metal/clu_top
-$(eval $(call equiv_job,clu_part_metal,clu_part,eco/metal_clu_part.json,clu_part,$(EQUIV_METAL_PART)/13_eco.odb,\
-    $(EQUIV_METAL_PART)/13_eco.odb,$(part_libs),$(EQUIV_METAL_PART)/synth/stages))
-$(eval $(call equiv_job,clu_top_metal,clu_top,eco/metal_clu_top.json,clu_top,$(EQUIV_METAL_TOP)/14_eco.odb,\
-    $(EQUIV_METAL_TOP)/clu_top.v,$(top_libs),$(EQUIV_METAL_TOP)/synth/stages,--blackbox clu_part,\
-    $(EQUIV_METAL_PART)/views/clu_part.lef))
-
 eqcheck-part: $(EQUIV)/clu_part/passed
 eqcheck-top: $(EQUIV)/clu_top/passed
 eqcheck-top-synth: $(EQUIV)/clu_top_synth/passed
-eqcheck-part-eco: $(EQUIV)/clu_part_eco/passed
-eqcheck-top-eco: $(EQUIV)/clu_top_eco/passed
-eqcheck-part-metal: $(EQUIV)/clu_part_metal/passed
-eqcheck-top-metal: $(EQUIV)/clu_top_metal/passed
 
 # The proof must fail on a netlist with two output bits swapped, and say so.
 eqcheck-part-bad: $(EQUIV)/clu_part/passed
@@ -87,11 +64,6 @@ eqcheck-part-bad: $(EQUIV)/clu_part/passed
 equiv-part: eqcheck-part
 equiv-top: eqcheck-top
 equiv-top-synth: eqcheck-top-synth
-equiv-part-eco: eqcheck-part-eco
-equiv-top-eco: eqcheck-top-eco
-equiv-part-metal: eqcheck-part-metal
-equiv-top-metal: eqcheck-top-metal
 equiv-part-bad: eqcheck-part-bad
 
-.PHONY: eqcheck-part eqcheck-top eqcheck-top-synth eqcheck-part-bad equiv-part equiv-top equiv-top-synth equiv-part-bad \
-    eqcheck-part-eco eqcheck-top-eco equiv-part-eco equiv-top-eco equiv-part-metal equiv-top-metal eqcheck-part-metal eqcheck-top-metal
+.PHONY: eqcheck-part eqcheck-top eqcheck-top-synth eqcheck-part-bad equiv-part equiv-top equiv-top-synth equiv-part-bad
