@@ -9,7 +9,7 @@ REF_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REF
 REF_CPUS ?= 12-14
 REF_THREADS ?= 3
 
-REF_TARGETS := ref-sky130 trace-rtl trace-rtl-verilator trace-sky130 trace-ihp trace-compare trace-compare-bad
+REF_TARGETS := ref-sky130 trace-fold trace-rtl trace-rtl-verilator trace-sky130 trace-ihp trace-compare trace-compare-bad
 $(REF_TARGETS) $(REF)/synth/clu_top.v: CPUS = $(REF_CPUS)
 $(REF_TARGETS) $(REF)/synth/clu_top.v: THREADS = $(REF_THREADS)
 
@@ -50,6 +50,22 @@ $(sky130_sram_model): $(sky130_kit)/sky130_sram_macros/verilog/sky130_sram_1kbyt
 	@mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 	@grep -q 'parameter VERBOSE = 0 ;' $@ || { echo "trace: VERBOSE not found in $<"; rm -f $@; exit 1; }
+
+# The function's reference for release 1.4: the RTL of the fold commit, taken from history, so that no later change
+# to a file in the tree can move it. Its traces are made in a copy of that commit's sources.
+FOLD_COMMIT := ae3ae3f
+FOLD_SRC := $(TRACE)/fold_src
+fold_files = python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'
+
+$(FOLD_SRC)/applied:
+	rm -rf $(FOLD_SRC) && mkdir -p $(FOLD_SRC)
+	git archive $(FOLD_COMMIT) rtl tb model tests design.json designs scripts | tar -xf - -C $(FOLD_SRC)
+	echo $(FOLD_COMMIT) > $@
+
+trace-fold: $(FOLD_SRC)/applied
+	@test "$$(cat $(FOLD_SRC)/applied)" = "$(FOLD_COMMIT)" || { echo "trace: $(FOLD_SRC) is not commit $(FOLD_COMMIT)"; exit 1; }
+	cd $(FOLD_SRC) && files=$$($(fold_files)) && python3 scripts/trace_run.py --design design.json $(foreach run,$(TRACE_RUNS),--only '$(run)') --sim '$(SIM_GATES)' --build fold \
+	    --out $(abspath $(TRACE))/fold --sources $(ihp_models) $$files
 
 # RTL
 trace-rtl:
@@ -95,10 +111,11 @@ trace-ihp:
 	else echo "trace: ihp_layout not run, $(IHP_PART_LAYOUT) does not exist"; rm -rf $(TRACE)/ihp_layout; fi; \
 	exit $$failed
 
-# Comparison against the RTL. The sky130 and synthesized IHP traces must be there, the others are taken if they are.
+# Comparison against the fold's RTL. The RTL's, sky130 and synthesized IHP traces must be there, the others are taken
+# if they are.
 trace-compare:
 	python3 scripts/trace_compare.py --design $(TRACE_DESIGN) $(foreach run,$(TRACE_RUNS),--run '$(run)') \
-	    --reference $(TRACE)/rtl --candidate $(TRACE)/sky130 --candidate $(TRACE)/ihp_synth \
+	    --reference $(TRACE)/fold --candidate $(TRACE)/rtl --candidate $(TRACE)/sky130 --candidate $(TRACE)/ihp_synth \
 	    $(foreach build,ihp_layout rtl_verilator,$(if $(wildcard $(TRACE)/$(build)/*.trace),--candidate $(TRACE)/$(build)))
 
 # A failing case passes when its command exits non-zero and prints a line that matches EXPECT.
@@ -113,4 +130,4 @@ trace-compare-bad:
 	@$(call ref_expect_failure,python3 scripts/trace_compare.py --reference tests/cases/trace/good \
 	    --candidate tests/cases/trace/bad --run dr01)
 
-.PHONY: ref-sky130 trace-rtl trace-rtl-verilator trace-sky130 trace-ihp trace-compare trace-compare-bad
+.PHONY: ref-sky130 trace-fold trace-rtl trace-rtl-verilator trace-sky130 trace-ihp trace-compare trace-compare-bad
