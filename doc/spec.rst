@@ -920,6 +920,79 @@ them. Their goals are 0 cells added, removed, resized and moved, and release 1.3
 must meet setup and hold at both corners with the margins of the other levels, and since no cell may be added, a
 miss would be fixed by routing or spares only.
 
+Power (release 1.4)
+-------------------
+
+Release 1.3.1 takes 38.05 mW in each partition and 186.29 mW at the top, the four partitions included, on the
+sign-off's workload (``+test=workload``, 1.98 uplink clusters a cycle, run ``power-1.3.1``). Most of it is the clock.
+In a partition the tree's buffers take 10.3 mW and the registers 25.1 mW, nearly all of it in their clock pins, while
+the logic between them takes 1.6 mW and the six fragment buffers 0.3 mW. A register whose clock runs every cycle
+takes about 6.7 uW, and one behind a clock gate that stays shut about 0.7 uW, so the registers that see every edge
+without needing it are where the power goes. In each partition 3,793 of the 7,984 registers see every edge: 1,772
+load under an enable through a multiplexer in front of the flop, and 2,021 load every cycle. At the top, 16 mW of its
+own 34 mW go to the output FIFO's two SRAMs, which every uplink word passes through once, so that part is traffic.
+
+Release 1.4 must take at least 15% less at both levels on the same workload, at most 32.3 mW in a partition and
+158.3 mW at the top. The partition decides both figures, since the top counts it four times. Every change keeps
+the uplink trace of every bench run equal to the fold's RTL, cycle for cycle, clocks every register in scan shift and
+capture (each gate's test enable is ``scan_en``), and leaves the output FIFO's stop loop alone, so that at most 3
+words follow a fall of ``up_ready``.
+
+.. list-table:: Planned changes
+   :header-rows: 1
+   :widths: 16 22 40 22
+
+   * - Row
+     - Units
+     - Mechanism
+     - Expected saving (partition, workload)
+   * - P-A
+     - writers, ID checks, front ends, reader, search ports, done reports, sorters
+     - Registers that load under an enable get a clock gate whose enable is exactly that load condition, in place of
+       the multiplexer that feeds the old value back. Groups that share a condition share a gate.
+     - 1,772 registers. At an enable duty of 0.3 about 7 uW x 0.7 each, 8 mW, less where the duty is higher
+   * - P-B
+     - ID checks, reader, fragment buffers, writers
+     - Registers that load every cycle get a load condition where the value they hold is then never read or equals
+       what they would load. The ID check's event delay line shifts only while it or its input holds an event, the
+       reader's line and length queues only while they hold a valid entry, the SRAM read-data flops only in the
+       cycle after a read (the macro holds its output between reads, and the strobe is a register, so the gate's
+       enable is early), and counters and timers only when they can change.
+     - up to 2,021 registers, 12.6 mW. Most of the delay lines run at the links' line rate on this workload, so we
+       count on 2 to 4 mW here
+   * - P-C
+     - sorters, merges
+     - The compare networks' registers hold while their window holds nothing valid.
+     - under 0.5 mW on this workload, more at low occupancy
+   * - P-D
+     - clock tree
+     - No RTL change. The leaf buffers behind a shut gate stop with it, about 1.2 uW for each register. The tree is
+       built after the gates, from the same settings.
+     - about 2 mW with P-A and P-B
+   * - P-E
+     - top: output FIFO, packer, APB block, status table
+     - P-A and P-B at the top: the FIFO's uplink register and SRAM read-data flops, the packer's slots, the APB read
+       data. The SRAMs already run only on an access.
+     - 1 to 2 mW of the top's own
+
+Classes judged and left out:
+
+- **Idle links' front ends.** The pin and line registers sample the link every cycle, because a packet may start on
+  any edge, so only the stages behind them are gated (P-A).
+- **SRAM enables.** Every SRAM is enabled only on an access already. The output FIFO's SRAMs carry every uplink
+  word once, and a bypass around them would change the FIFO's timing, which the traces hold.
+- **The partition's clock entry and trunk.** A spine along the strip made the latency later (runs
+  ``part-place-12`` and ``part-place-13``), and the trunk's buffers take about 0.5 mW, so the entry stays at the east
+  end.
+- **Sizing down after routing.** The logic between registers takes 1.6 mW and leakage 0.01 mW in a partition, so
+  sizing could save a few percent of that at most.
+- **Hold buffers.** About 0.35 mW at the top, judged after layout against the tree that the gates give.
+
+With P-A to P-E the partition should come to about 25 to 28 mW and the top to 130 to 150 mW. The figures in the
+table are estimates from run ``power-1.3.1`` and the enables' duty in the RTL's workload run. What each change
+really gave, and the review of the plan (rows P-1 onward in the review table), are in the README's section on
+release 1.4.
+
 Verification
 ------------
 
