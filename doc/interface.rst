@@ -415,13 +415,13 @@ Telling the releases apart
 
 Read ``ID`` first. If that read ends without ``apb_pslverr``, the core is out of reset, and a read of ``REVISION``
 right after it gives the release: data 1 without ``apb_pslverr`` for releases 1.3.1 and 1.4, and ``apb_pslverr`` for
-an earlier one, unless a core reset came in between.
+an earlier one, unless a core reset came in between. Release 1.3 then answers a read of ``LINK_MASK`` (0xC00) without
+``apb_pslverr``, and release 1.2.1 ends it with ``apb_pslverr``.
 
 From release 1.4 on, ``REVISION`` names the revision of the function that the base layers carry. Release 1.4 has new
 base layers with release 1.3.1's function, so it reads 1 as release 1.3.1 does, and the two need no telling apart.
 Each metal-only fix on release 1.4's base layers adds one (release 1.4.1 reads 2, release 1.4.2 reads 3). The value is
-made of tie cells in the layout, so such a fix sets it by moving ties. Release 1.3 then answers a read of ``LINK_MASK`` (0xC00) without
-``apb_pslverr``, and release 1.2.1 ends it with ``apb_pslverr``.
+made of tie cells in the layout, so such a fix sets it by moving ties.
 
 ``REVISION`` is wired and has no reset. A read of it returns 1 in every access that completes without
 ``apb_pslverr``, so while the core is in reset, and in the access that the core reset's end can still catch, it ends
