@@ -46,6 +46,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
 
+# Release 1.4's power target, 15% below release 1.3.1's on the same workload
+[[goal]]
+figure = "power_mw"
+max = 32.3
+
 # Release 1.3's targets for the workload with a dead link masked
 [[goal]]
 figure = "bench_masked_uplink_clusters_per_cycle"
