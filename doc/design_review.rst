@@ -10,7 +10,8 @@ model (rows D1R-1 to D1R-10 and D4R-1 to D4R-11). The writer's room rule, change
 the same way afterwards, with the reviewer's own harness around the writer (rows D1R-11 to D1R-20). The link mask of
 release 1.3 was reviewed the same way before its RTL patch was final, by one reviewer with the requirements, the
 specification, the interface and the proposed change (rows E-1 to E-4), and so was the metal-only fix of release
-1.3.1 (rows F-1 to F-7). The rows
+1.3.1 (rows F-1 to F-7). The power plan of release 1.4 was reviewed before its RTL was final by one reviewer with the
+requirements, the specification with its section Power, and the interface (rows P-1 to P-19). The rows
 below keep each finding, the fix now in :doc:`spec` (or why there is none) and the test or run
 that covers it. Runs named ``test=...`` are testbench runs (``tb/README.rst``). A row whose cover has not passed yet
 says so in the README's open items.
@@ -695,3 +696,250 @@ says so in the README's open items.
        ``[frozen]`` tables and goals (no cell added, removed, resized or moved), and the stage runs no repair. The
        README gives the slack of the changed paths from the metal runs.
      - the sign-off's frozen check at both metal levels; the timing figures in the README's Release 1.3.1 section
+
+Power plan of release 1.4
+-------------------------
+
+The review read the section Power of the specification as first written. Rows P-3, P-8, P-11, P-16 to P-19 changed
+that section or the interface before the RTL was final. "Planned" in the last column gives the reviewer's proposed
+test until a case of ours covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P-1
+     - Link ends a packet, then idles long, then resumes (front end, ID check delay line). P-B shifts the ID check's delay line "only while it or its input holds an event". A receiver event is a word,
+       a packet end or a framing error (Link path). If "holds an event" is taken from the word valid bits, the
+       packet end behind the last word freezes in the line when the link goes idle and is acted on only when the
+       next packet arrives, so the fragment closes late or by the timeout. The hold must stay exactly 5 cycles for
+       every event (Link path). The receiver's state (``hunting``, ``in_packet``, ``half``, packet number) must
+       also load on the ID check's discard request and on ``masked`` (Link mask), which arrive in cycles without a
+       byte.
+     - medium
+     - Rule for the RTL: the line's enable is the OR of every event kind's valid bit in every stage and at the
+       input, plus ``masked`` (which empties the hold). The receiver's enable includes the discard request and
+       ``masked``, not only the byte valid.
+     - Planned: Packet, then idles for more than 16 ``TIMEOUT`` cycles: the close comes 5 cycles after the end with no flag.
+       A packet whose gap outlasts its timeout, with the rest of it and the next packet after the gap. A packet
+       ending on an odd byte before an idle. Uplink trace equal to the reference.
+   * - P-2
+     - Writer after a long idle on its link while the reader frees its buffer. The writer's room register is computed one cycle ahead from the write pointer, the closed-event count and
+       the reader's release pointer and released count, which cross the strip in 3 stages (Link path). These are
+       "counters ... only when they can change" (P-B). If the room register or the crossing stages are gated by the
+       writer's own items, the releases made during the idle are not seen, and the first cluster after the idle is
+       tested against a stale room and dropped (``DROPPED`` and the overflow flag, interface Clusters).
+     - high
+     - Rule for the RTL: the room register's enable covers a change of any of its inputs (items, release pointer
+       copy, released count, closed-event count). A crossing stage loads when its input differs from it, or carries
+       its own valid beside the data at the same delay.
+     - Planned: Fill one link's buffer near full (one fragment of 191 clusters, or 64 fragments of 2), stop the link with
+       idles while the uplink reads the events out, then send a packet at line rate right after the last release.
+       Check no ``DROPPED`` and the trace.
+   * - P-3
+     - Reader's read line and the head cursor's buffer read in a cycle without a lane read. P-B loads the reader's line and length queues "only while they hold a valid entry". Taken as written, an
+       empty stage never loads. The second stage also takes the cursor's read when the first stage holds no lane
+       read (Partition), so its enable must include the cursor's request. Without it a cursor two or more closes
+       behind decodes a stale buffer word, and lengths, pulses and trailers go wrong.
+     - high
+     - Change the plan's text to "while it or its input holds a valid entry". Rule for the RTL: the second stage's
+       enable is first-stage lane read OR cursor read request OR its own valid (to clear the SRAM enable).
+     - Planned: The specification's example: a header that skips 40 events, then short packets at line rate while the
+       lanes are idle, so the cursor reads first words from the buffer. Then the same with lanes streaming. Check
+       lengths, pulses and the trace.
+   * - P-4
+     - ``LINK_MASK`` set and cleared while the ID check, search port and pointer copies are gated. While ``masked`` is set, the link's expiry-pointer copy loads the trigger count and the port's base loads the
+       table's count, and both must equal the head cycle for cycle (Link mask, rows E-1 and E-2). These registers
+       load every cycle today, so they fall under P-B. An enable taken from "the delayed pointer moved" misses the
+       count's changes under the mask, and the mask then closes nothing until the timeout. The cut rules also rest
+       on the exact cycles c + 2, c + 3, c + 4 and c + 5 from the commit, and on ``expired_by_mask`` following
+       ``masked`` by one cycle.
+     - high
+     - Rule for the RTL: ``masked``, the port's mask copy and ``expired_by_mask`` stay ungated. The pointer copy and
+       the bases load when their next value differs from the held one (or stay ungated), so the mask's source
+       switch and the unmask cycle are covered.
+     - Planned: Mask link 0 with ``TIMEOUT`` 255 and triggers arriving: each event closes on link 0 a few cycles after its
+       trigger, with no flag and no ``TIMEOUT`` count. Set the mask with its T at each offset from -2 to +2 around a
+       header's last byte and around a trigger, then clear it and send a header for a closed and for an open event
+       (interface Masked links). Trace equal.
+   * - P-5
+     - Expiry unit and other timers gated "when they can change". The look-ahead of the ages of the pointer's entry and the next (Top) changes on a unit tick, a pointer move,
+       the 64-event jump, a stamp written into either entry, and a ``TIMEOUT`` write if it holds the compare result.
+       After a quiet spell with nothing pending, the next trigger is stamped into the pointer's own entry. A
+       look-ahead gated by tick and move alone keeps the old stamp and times the event out at once. A ``TIMEOUT``
+       write must apply from the cycle after its commit (Top). The unit prescaler and the search port's slot counter
+       (0, 1, 2) change every cycle, and gating them would shift their phase, which sets the 2-cycle header rule
+       (Partition).
+     - high
+     - Rule for the RTL: the expiry pointer, distance counter and look-ahead load on the OR of all the causes above.
+       The 16-cycle prescaler and the slot counters are never gated.
+     - Planned: ``TIMEOUT`` 32, nothing pending for 300 units, then one trigger with the links silent: the close comes within
+       16(``TIMEOUT``-1) to 16 ``TIMEOUT`` + 40 cycles. A ``TIMEOUT`` write from 255 to 32 with events aged 32 to 255
+       units. 70 triggers while links answer at once (64-event jump). Headers ending 0, 1 and 2 cycles after their
+       trigger on each link of a port after a long idle. Trace equal.
+   * - P-6
+     - Error counters that saturate, ``TRIG_DROPPED``, ``EVENTS_SENT``, ``PENDING``. A counter gated "when it can change" must still open for a clear at saturation, because a clear in the
+       cycle of an increment leaves the increment (interface, Requests that meet on one resource). ``TIMEOUT`` adds
+       up to 64 in one step and saturates at 0xFFFF. The specification's Pipeline section says counters are behind
+       ``clu_icg`` already, so P-B may only add the saturation term to them.
+     - medium
+     - Rule for the RTL: enable = clear OR (step non-zero AND value below 0xFFFF). Saturated means equal to 0xFFFF,
+       and a step that would pass it still loads 0xFFFF.
+     - Planned: Keep 64 pending with links silent and ``TIMEOUT`` 255, trigger every cycle for 70,000 cycles: ``TRIG_DROPPED``
+       reads 0xFFFF, a write-clear in the cycle of a drop then reads 1. 65,536 packets whose first word is a
+       cluster on one link for ``PROTOCOL``, the same clear case. APB read data compared with the reference.
+   * - P-7
+     - SRAM read-data flops gated by the registered read strobe. A read in cycle n gives data in n + 2 (Memories), so the data flop must load at the end of n + 1. The
+       macro's own enable flop is high in n, so used directly it opens the gate one cycle early and the flop takes
+       the previous output. The strobe must cover every read source of the port (lane and cursor reads, status
+       polls, the FIFO read-ahead). "The macro holds its output between reads" is not given by the documents for
+       either kit, and it only matters if some consumer reads the flop after n + 2. On sky130 the wrapper retimes
+       falling-edge data, so the gate sits inside each kit's wrapper with one enable port (requirements, port
+       requirement 1). The macro-to-flop path has under 0.5 ns (Memories), and a gate now drives that flop's clock.
+     - medium
+     - Rule for the RTL: enable = the macro enable delayed one cycle, one new scan flop per read port, placed in both
+       wrappers. The RTL states for each wrapper that the data flop is read only in n + 2. A reset in n + 1 leaves
+       the flop stale, which is harmless under that rule. Time the macro-to-flop path again at the slow and fast
+       corners.
+     - Planned: Reads in n and n + 1 to different addresses on a fragment buffer (lane then cursor), a poll right after an
+       init and an update on a status SRAM, back-to-back FIFO reads after ``up_ready`` rises. ``rst_n`` asserted in
+       the cycle after a read, then a read after release. Both kits' netlists with the trace.
+   * - P-8
+     - ``up_ready`` falls for 3 cycles (stop latency, at most 3 words). P-E gates "the FIFO's uplink register", while the plan says it leaves the stop loop alone. The uplink flops
+       are that loop's end (Top, output FIFO). If ``up_valid``'s enable is the pop condition, it stays high with the
+       old word when the ready flop falls, and the framer takes one word many times (interface, Uplink). These 65
+       flops sit on their own branch with an insertion limit of 1.0 ns of the 1.25 ns left (Timing budget). A gate
+       adds a cell to it, and its enable comes from the ready flop on the main tree, so it loses the same skew as
+       the data paths that already lose about 3 ns. Whether the trace holds ``up_data`` in cycles without
+       ``up_valid`` is not stated.
+     - high
+     - Take the 65 uplink flops and the head's pop path out of P-E. If ``up_data`` is ever gated, its enable is the
+       current pop with no added register, and the trace compare must say whether it checks ``up_data`` when
+       ``up_valid`` is low.
+     - Planned: ``up_ready`` low for 1, 2, 3, 4 and 100 cycles at every phase of a full head: ``up_valid`` is high in c only if
+       ``up_ready`` was high in c-2, c-1 or c, and each word is sent once. Trace equal. Port timing of the uplink
+       against the pin at both corners.
+   * - P-9
+     - Long uplink stop while the event builder is gated. With the builder and reader gated, returning ``frag_credit`` and arriving done messages have to be taken.
+       A credit counter gated on "lane word sent" loses the returns, and the lanes stop for good once the stream
+       FIFOs have drained. The done queue's input register must take every message, and at most 2 follow a fall of
+       ``done_ready`` (Partition ports, Top). Both are counters or queues in P-A or P-B.
+     - medium
+     - Rule for the RTL: credit counters load on send OR return. The top's input registers from the partitions
+       and the partitions' port registers stay ungated.
+     - Planned: ``up_ready`` low long enough to fill the output FIFO, all eight stream FIFOs and a done queue, then high. No
+       deadlock, trace equal. ``done_ready`` falling with 2 messages in flight.
+   * - P-10
+     - Full window at line rate, and an empty window (P-C). The compare is combinational and the entries shift in the same cycle (Link path), so the "compare networks'
+       registers" are not named. At the input edge the window is empty while the expander's output register holds a
+       cluster, and it must be inserted in that cycle. At the output edge the last entry's valid must clear. A close
+       into an empty window still goes into the close FIFO, and the merge keeps a close's flags and count while it
+       flushes. The Pipeline section says the sorter entries are gated already, and P-A also names the sorters, so
+       P-C may save nothing.
+     - medium
+     - The plan names P-C's registers. Rule for the RTL: enable = any entry valid OR input valid (cluster or close).
+       The merge's enable includes a close at its input. Count P-C only on registers outside P-A and outside the
+       existing gates.
+     - Planned: One cluster into an empty window, a close into an empty window, 5 clusters at line rate (early pop), a full
+       window's close followed by timeouts one a cycle (close FIFO at ``SORT_WINDOW`` + 2), a close that flushes a
+       held merge cluster. Items at the writer's input compared cycle by cycle with the reference.
+   * - P-11
+     - Scan shift and capture through each new gate. The plan says every register is clocked in shift and capture with ``scan_en`` as test enable. In capture
+       ``scan_en`` is low, so a group is clocked only when its functional enable, computed from the shifted state,
+       is high. That is workable (the gate is modelled for pattern generation and its enable cone gets tested), but
+       the sentence is wrong. New registers (strobe delays) must join the chains, which are kept within one flop of
+       each other.
+     - medium
+     - Change the text: shift clocks every register, capture follows the functional enables. New registers are scan
+       flops on the existing chains, balanced. The gate's latch is not on a chain.
+     - Planned: Scan shift simulation through every chain from the reset state, where most enables are low. A capture
+       pattern with a gated group's enable low and one with it high, checked against the expected response.
+   * - P-12
+     - ``rst_n``, the partition's retimed reset, the links' extra stage, ``scan_mode`` bypass. The gate's latch has no reset. It takes the enable in the low phase before the first edge after release,
+       so that enable must come from reset registers. An enable read from a flop without reset (pin and line
+       registers, SRAM data, APB address and data) makes the gated clock unknown in the four-state run after reset.
+       The pin registers and the stage behind them have no reset and must take a byte after the fourth edge while
+       the link logic is still in reset (Clocks, resets and modes), so they stay ungated, as the plan says. Reset
+       synchronizers must never be gated.
+     - medium
+     - Rule for the RTL: every enable is a function of reset registers, or ANDs a no-reset term with a reset valid
+       bit. Synchronizers, pin and line registers are never gated.
+     - Planned: Four-state run from an unknown start: ``rst_n`` low 4 cycles, no control output unknown after release. A link
+       byte and a trigger in the cycle after the fourth edge are taken. ``rst_n`` in each cycle of a packet. Reset
+       through the pins under ``scan_mode`` with clocks stopped.
+   * - P-13
+     - APB access while the core is in reset, and APB reset, with the read data gated (P-E). While the core is in reset an access ends at once with ``apb_pslverr`` and read data 0 (interface, Resets and
+       Requests that meet on one resource). If the ``pclk`` read data register is gated by "acknowledge seen", that
+       path never opens it, and the previous access's data show. A gate enable that reads a signal of the other
+       clock before its synchronizer puts a crossing into the gate's latch. The address and data flops without
+       reset must keep loading only for a new access (Top).
+     - medium
+     - Rule for the RTL: the read data register loads on the acknowledge OR on the reset-ended access (or is cleared
+       with it). No enable reads the other domain except through its synchronizer.
+     - Planned: Read ``ID`` (non-zero data), assert ``rst_n``, read any register: data 0 with ``apb_pslverr``. ``apb_presetn``
+       in mid-access with a committed write. APB read data and ``apb_pready`` cycles compared with the reference.
+   * - P-14
+     - Enable timing and added latency. A gate's enable must settle before the gate's clock, which is earlier than its flops' clock by the subtree
+       behind it. Late load conditions (the writer's one-compare space test, the search port's first hit, the
+       sorter's insert) lose that time. Retiming an enable adds a cycle, and several latencies have no slack: the
+       mover's 1 + 4 = 4 + 1 (Partition), 2 messages after ``done_ready`` falls, the mask's c + 2 to c + 5, and the
+       5-cycle hold. An enable taken straight from a partition input port also spends the one-hop boundary budget.
+     - medium
+     - Rule for the RTL: no enable is retimed. A late condition is split, with the gate on its early part and the
+       multiplexer kept for the late part. No enable comes from a port before its port register.
+     - Planned: Clock-gating setup and hold at the slow and fast corners in ``func``, and flat timing across the boundary.
+       The reader's wait error never fires on the workload, and P-4 and P-9.
+   * - P-15
+     - Clock tree rebuilt with the gates (P-D). The gates add insertion in the partitions, and the top's tree is balanced to the partitions' latency (Timing
+       budget), so the top's registers clock later. The paths from the FIFO head into the uplink flops already lose
+       about 3 ns to the branch skew, and that grows. A gate shared across the strip spreads one gated subtree
+       along it. The plan does not say whether release 1.4 is a new freeze with new partition abstracts or an ECO
+       on the frozen databases.
+     - medium
+     - State how release 1.4 is built. Share a gate only within one link's area or one unit's placement. Derive the
+       head-to-uplink path margin again from the new insertion.
+     - Planned: Flat timing at both corners after the new tree, the uplink port budget, and the mean register clock arrival
+       in a partition and at the top compared with the release's figures.
+   * - P-16
+     - Power figures that double count or do not add up. 3,793 registers at 6.7 uW come to 25.4 mW, more than the 25.1 mW of all 7,984 registers, and the 4,191 behind
+       gates add 2.9 mW more. So the 6.7 uW figure holds part of the tree, and P-D's 1.2 uW a register then counts
+       it twice. P-A counts 7 x 0.7 = 4.9 uW a register (8.7 mW for 1,772, given as 8 mW) but leaves out the 0.7 uW that a shut register still
+       takes, which gives (6.7 - 0.7) x 0.7 = 4.2 uW, about 7.4 mW. The new gates' own clock power is not counted,
+       and 0.74 mW of the 38.05 mW is not named in the breakdown. Counters, FIFOs and sorter entries are gated
+       already (Pipeline), yet P-B and P-C count them.
+     - medium
+     - List each row's registers by group from the release netlist, once, outside the present gates. Use one
+       per-register figure from run ``power-1.3.1`` with the tree in or out, not both. Subtract each new gate's power
+       and set a smallest group size from it. Name the 0.74 mW.
+     - Planned: A power run of release 1.4 on the same workload, broken down by row (tree, registers by group, gates),
+       against ``power-1.3.1``.
+   * - P-17
+     - Top target against the partition target. The top's own part is 186.29 - 4 x 38.05 = 34.09 mW. With every partition at the 32.3 mW limit, the top's
+       158.3 mW leaves 29.1 mW for its own part, 5 mW below today, while P-E offers 1 to 2 mW. So "the partition
+       decides both figures" holds only for a partition at or below about 31.3 mW (P-E at 1 mW).
+     - medium
+     - Set the partition's target to (158.3 - (34.09 - P-E))/4, about 31.3 mW, or find the rest at the top.
+     - Planned: The top's power run with its own part and each partition's listed.
+   * - P-18
+     - Power measurement and the function reference. The saving is real only if the run's activity passes through the gates, from a netlist simulation or from the
+       enables' activity, and not a clock assumed to toggle every cycle. The plan does not say which. The uplink
+       trace alone does not see counters, ``PENDING`` or APB answers, which P-B changes. P-B also makes registers
+       hold values that differ from the reference where unread, so the equivalence checker cannot compare the two
+       releases. "The fold's RTL" is not defined in the documents (release 1.3.1 with its three patches?).
+     - medium
+     - State the power method. Add APB read data and ``apb_pready`` cycles and the partition boundary (done
+       messages, ``cfg_`` answers, lane words) to the compared traces. Name the reference release and how its RTL is
+       built.
+     - Planned: Every bench run on release 1.4's RTL and netlists against the reference, with those traces added. The power
+       run names its activity source.
+   * - P-19
+     - Telling release 1.4 apart. ``REVISION`` gives n for release 1.3.n only (interface, Registers and Telling the releases apart). Release
+       1.4 is not distinguished from 1.3.1 at the ports.
+     - low
+     - The interface states what 0x014 reads in release 1.4.
+     - Planned: APB read of 0x014 after reset gives the stated value.

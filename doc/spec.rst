@@ -934,9 +934,17 @@ own 34 mW go to the output FIFO's two SRAMs, which every uplink word passes thro
 
 Release 1.4 must take at least 15% less at both levels on the same workload, at most 32.3 mW in a partition and
 158.3 mW at the top. The partition decides both figures, since the top counts it four times. Every change keeps
-the uplink trace of every bench run equal to the fold's RTL, cycle for cycle, clocks every register in scan shift and
-capture (each gate's test enable is ``scan_en``), and leaves the output FIFO's stop loop alone, so that at most 3
-words follow a fall of ``up_ready``.
+the uplink trace of every bench run equal to that of the fold's RTL (commit ``ae3ae3f``, release 1.3.1's function),
+cycle for cycle. Every gate's test enable is ``scan_en``, so every register shifts. In capture a gated register loads
+only when its functional enable is on, as the gated registers of release 1.3.1 already do, and a new register joins
+the chains like any other. The output FIFO's stop loop and its 65 uplink flops stay as they are, so that at most 3
+words follow a fall of ``up_ready``, and the synchronizers and the links' pin and line registers are never gated.
+
+A gate's latch has no reset, so every enable comes from registers with a reset or from logic that the reset holds,
+and none comes straight from a port. A new enable may be open in more cycles than its registers' value changes, never
+in fewer and never a cycle late. Where a condition is late in the cycle, its early part drives the gate and the
+multiplexer stays for the rest. Counters that saturate still load a clear, and the expiry unit's prescaler and slot
+counters are never gated, so that their phase stays.
 
 .. list-table:: Planned changes
    :header-rows: 1
@@ -954,10 +962,11 @@ words follow a fall of ``up_ready``.
    * - P-B
      - ID checks, reader, fragment buffers, writers
      - Registers that load every cycle get a load condition where the value they hold is then never read or equals
-       what they would load. The ID check's event delay line shifts only while it or its input holds an event, the
-       reader's line and length queues only while they hold a valid entry, the SRAM read-data flops only in the
-       cycle after a read (the macro holds its output between reads, and the strobe is a register, so the gate's
-       enable is early), and counters and timers only when they can change.
+       what they would load. The ID check's event delay line shifts only while a stage or its input holds an event of
+       any kind (word, packet end, framing or discard request) or the link is masked, the reader's line and length
+       queues only while a stage or its input holds a valid entry or the cursor reads, the SRAM read-data flops only
+       in the cycle after a read (a delayed copy of each read port's enable, so the gate's enable is early), and
+       counters and timers only when one of their causes is on.
      - up to 2,021 registers, 12.6 mW. Most of the delay lines run at the links' line rate on this workload, so we
        count on 2 to 4 mW here
    * - P-C
@@ -971,8 +980,8 @@ words follow a fall of ``up_ready``.
      - about 2 mW with P-A and P-B
    * - P-E
      - top: output FIFO, packer, APB block, status table
-     - P-A and P-B at the top: the FIFO's uplink register and SRAM read-data flops, the packer's slots, the APB read
-       data. The SRAMs already run only on an access.
+     - P-A and P-B at the top: the FIFO's SRAM read-data flops, the packer's slots, the APB read data and the
+       status table. The SRAMs already run only on an access, and the uplink flops stay ungated.
      - 1 to 2 mW of the top's own
 
 Classes judged and left out:
@@ -988,8 +997,15 @@ Classes judged and left out:
   sizing could save a few percent of that at most.
 - **Hold buffers.** About 0.35 mW at the top, judged after layout against the tree that the gates give.
 
-With P-A to P-E the partition should come to about 25 to 28 mW and the top to 130 to 150 mW. The figures in the
-table are estimates from run ``power-1.3.1`` and the enables' duty in the RTL's workload run. What each change
+Each register is counted in one row only. A register taken off a free clock saves about 6 uW at an enable duty of
+0 (6.7 uW against 0.7 uW), so about 6 uW x (1 - duty), and each new gate costs about 2.8 uW, the mean of release
+1.3.1's 180 gates. The tree's leaf buffers are in the clock group, apart from the registers, so P-D adds to P-A and
+P-B without counting them twice. With P-A to P-E the partition should come to about 26 to 29 mW. The top's own
+part is 34.1 mW, so with the partitions at 32.3 mW it would have to fall to 29.1 mW, which P-E can't give. The top's
+target is met through its four partitions, and with them at 29 mW it leaves the top's own part 42 mW. The figures are
+estimates from run ``power-1.3.1`` and the enables' duty in the RTL's workload run. Release 1.4's power is measured
+as the sign-off measures it: on the routed netlist with extracted wires and the workload's activity on every pin, the
+gated clock pins included. What each change
 really gave, and the review of the plan (rows P-1 onward in the review table), are in the README's section on
 release 1.4.
 
