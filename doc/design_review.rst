@@ -700,7 +700,9 @@ says so in the README's open items.
 Power plan of release 1.4
 -------------------------
 
-The review read the section Power of the specification as first written. Rows P-3, P-8, P-11, P-16 to P-19 changed
+The review read the section Power of the specification as first written. Its rows P-1 to P-19 are named in this
+section alone; the plan review's rows P-1 and P-2 above keep their names, and other documents call these the power
+review's rows. Rows P-3, P-8, P-11, P-16 to P-19 changed
 that section or the interface before the RTL was final. "Planned" in the last column gives the reviewer's proposed
 test until a case of ours covers the row.
 
