@@ -10,8 +10,8 @@ CHECKS_CPUS ?= 12-14
 CHECKS_THREADS ?= 3
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-CHECK_TARGETS := scan-shift-part scan-shift-top xprop-top flat-timing check-tm2 check-tm2-part \
-    scan-shift-part-bad scan-shift-top-bad xprop-top-bad flat-timing-bad check-tm2-bad
+CHECK_TARGETS := scan-shift-part scan-shift-top xprop-top flat-timing check-tm2 check-tm2-part scan-enable-check \
+    scan-shift-part-bad scan-shift-top-bad xprop-top-bad flat-timing-bad check-tm2-bad scan-enable-check-bad
 $(CHECK_TARGETS) check-standin: CPUS = $(CHECKS_CPUS)
 $(CHECK_TARGETS) check-standin: THREADS = $(CHECKS_THREADS)
 
@@ -116,6 +116,48 @@ flat-timing-bad: $(if $(flat_missing),check-standin)
 	@cp tests/cases/flat_timing/clu_part_cut.spef $(FLAT)_bad/
 	@$(call flat_scene,func,slow,$(FLAT)_bad,$(FLAT)_bad/clu_part_cut.spef)
 	@$(call expect_failure,$(call flat_report,$(FLAT)_bad,func:slow,))
+
+# Slew and load of the scan-enable tree with scan_en switching. % in a SPEF path stands for the corner's full
+# name, in a Liberty path for slow, typ or fast.
+SCAN_EN := $(CHECKS)/scan_enable
+SCAN_EN_PART_NETLIST ?= $(CHECK_PART)/clu_part.v
+SCAN_EN_PART_SPEF ?= $(FLAT_PART_SPEF)
+SCAN_EN_TOP_NETLIST ?= $(CHECK_TOP)/clu_top.v
+SCAN_EN_TOP_SPEF ?= $(FLAT_TOP_SPEF)
+SCAN_EN_PART_LIB ?= $(CHECK_VIEWS)/clu_part_%.lib
+scan_en_corners := slow typ fast
+scan_en_case := tests/cases/scan_enable
+
+# One session for each level and corner; words: level, corner, design, netlist, SPEF, SDC, extra Liberty, folder
+scan_en_session = SCAN_EN_LEVEL=$(1) SCAN_EN_CORNER=$(2) SCAN_EN_DESIGN=$(3) SCAN_EN_NETLIST=$(4) \
+    SCAN_EN_SPEF='$(5)' SCAN_EN_SDC='$(6)' SCAN_EN_LIBS='$(7)' SCAN_EN_OUT=$(8)/$(1)_$(2).tsv \
+    SCAN_EN_THREADS=$(THREADS) $(pinned) sta -no_splash -exit scripts/scan_enable.tcl > $(8)/$(1)_$(2).log 2>&1 \
+    || grep -h -m1 '^Error' $(8)/$(1)_$(2).log; grep -h '^scan_en:' $(8)/$(1)_$(2).log || true
+
+# Words: corner, folder
+scan_en_part = $(call scan_en_session,clu_part,$(1),clu_part,$(SCAN_EN_PART_NETLIST),$(SCAN_EN_PART_SPEF),$\
+    constraints/clu_part_func.sdc,,$(2))
+scan_en_top = $(call scan_en_session,clu_top,$(1),clu_top,$(SCAN_EN_TOP_NETLIST),$(SCAN_EN_TOP_SPEF),$\
+    constraints/clu_top_func.sdc,$(SCAN_EN_PART_LIB),$(2))
+scan_en_cut = $(call scan_en_session,clu_part,$(1),clu_part_cut,$(scan_en_case)/clu_part_cut.v,$\
+    $(2)/clu_part_cut_%.spef,$(scan_en_case)/clu_part_cut.sdc,,$(2))
+
+scan_en_report = python3 scripts/scan_enable.py --out $(1) --scenes $(2)
+
+scan-enable-check:
+	@rm -rf $(SCAN_EN) && mkdir -p $(SCAN_EN)
+	@for corner in $(scan_en_corners); do \
+	    $(call scan_en_part,$$corner,$(SCAN_EN)); $(call scan_en_top,$$corner,$(SCAN_EN)); done
+	@$(call scan_en_report,$(SCAN_EN),$(foreach level,clu_part clu_top,$(addprefix $(level):,$(scan_en_corners)))) \
+	    | tee $(SCAN_EN)/scan_enable.txt; exit $${PIPESTATUS[0]}
+
+# The SPEF cuts are copied first, because a SPEF older than its netlist is refused and a checkout sets no order.
+scan-enable-check-bad: EXPECT = ^scan_en: clu_part slow, load of rebuffer46005/X on net46005 is 362\.[0-9] fF, limit 300\.0 fF$$
+scan-enable-check-bad:
+	@rm -rf $(SCAN_EN)_bad && mkdir -p $(SCAN_EN)_bad
+	@cp $(scan_en_case)/clu_part_cut_*.spef $(SCAN_EN)_bad/
+	@for corner in $(scan_en_corners); do $(call scan_en_cut,$$corner,$(SCAN_EN)_bad); done
+	@$(call expect_failure,$(call scan_en_report,$(SCAN_EN)_bad,$(addprefix clu_part:,$(scan_en_corners))))
 
 # TopMetal2 spacing of wide lines
 TM2_GDS ?= $(CHECK_TOP)/clu_top.gds
