@@ -4,7 +4,7 @@ SIGNOFF_RUNS := $(BUILD)/signoff_runs
 SIGNOFF_RECORD ?= --record
 # Cores for each sign-off run; the layout flows keep THREADS, so that they repeat exactly.
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_OWN_CHECKS := scan-shift-part scan-shift-top xprop-top flat-timing check-tm2 check-tm2-part
+SIGNOFF_OWN_CHECKS := scan-shift-part scan-shift-top xprop-top flat-timing check-tm2 check-tm2-part scan-enable-check
 
 # Each level in its own make call, because the partition's views are taken from its routed database only when
 # make starts after it exists.
