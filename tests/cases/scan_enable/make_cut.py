@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Write the scan-enable check's failing case: a cut of a routed partition around one scan-enable driver.
-
-The cut holds the driver, its output net, every load of that net and every net on their pins, with each net's
-parasitics as extracted. Nets driven from outside the cut become input ports, and the driver's own input becomes
-the port scan_en, so that the check's walk starts there. Pins of cells left out become inner nodes of their
-wires, so every wire keeps its full resistance and capacitance. Coupling capacitance to other nets is written as
-capacitance to ground at the same node, which is how the timer counts it without crosstalk analysis.
-"""
+"""Write the scan-enable check's failing case, a cut of a routed partition around one scan-enable driver."""
 
 import argparse
 import re
@@ -71,8 +64,9 @@ def owner(node):
 
 
 def cut_net(index, lines, kept, port, renamed_points):
-    """A net's lines with left-out pins as inner nodes and coupling grounded. port is the node that drives it from
-    outside the cut, or None."""
+    """A net's lines for the cut. port is the node that drives it from outside the cut, or None."""
+    # Pins of cells left out become inner nodes, so the wire keeps all its resistance and capacitance. Coupling to
+    # other nets goes to ground at the same node, which is how the timer counts it without crosstalk analysis.
     def node_name(node):
         owned, point = owner(node)
         if node == port:
@@ -136,9 +130,12 @@ def main():
     spefs = {corner: read_spef(Path(args.spef.replace('%', corner))) for corner in CORNERS}
     header, names, nets = spefs[CORNERS[0]]
     index_of = {plain(name): index for index, name in names.items()}
+    if any(spefs[corner][1] != names for corner in CORNERS):
+        raise SystemExit('cut: the corners\' SPEF files map names differently')
 
     # The driver, its output net and every load on it
     driver = index_of[args.driver]
+
     def drives(net):
         return any(node.startswith(driver + ':') and direction == 'O' for node, _, direction, _ in conns(nets[net]))
 
@@ -150,7 +147,8 @@ def main():
     kept = {driver} | {owner(node)[0] for node, kind, _, _ in conns(nets[center]) if kind == '*I'}
     kept_names = {plain(names[index]) for index in kept}
 
-    # Every net on a kept pin, and what drives it
+    # Every net on a kept pin. One driven from outside becomes an input port, and the driver's own input becomes
+    # scan_en, where the check's walk starts.
     cut = {}
     for name in sorted(kept_names):
         for _, net in instances[name][2]:
