@@ -23,17 +23,11 @@ $(PART)/synth/clu_part.v: $(PART)/stamps/synth.sum
 	    > $(PART)/logs/synth.log 2>&1 || { tail -20 $(PART)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack) ' $(PART)/logs/synth.log
 
-# Timing of scan_en in the layout, for both levels. The frozen releases were laid out with scan_en held by the
-# sign-off's modes, under which the router's timer sees no slew on its tree (run scan-enable-slew), and the default
-# rebuilds them so. A new full layout sets LAYOUT_SCAN_ENABLE = switching, which runs every stage through
-# flow/scan_enable.tcl and stamps its files.
-LAYOUT_SCAN_ENABLE ?= held
-ifeq ($(filter held switching,$(LAYOUT_SCAN_ENABLE)),)
-$(error LAYOUT_SCAN_ENABLE is held or switching, not $(LAYOUT_SCAN_ENABLE))
-endif
-layout_switching = $(filter switching,$(LAYOUT_SCAN_ENABLE))
-layout_files = $(if $(layout_switching),flow/scan_enable.tcl constraints/scan_en_layout.sdc)
-layout_run = $(if $(layout_switching),LAYOUT_STAGE=$(1) $(PNR) flow/scan_enable.tcl,$(PNR) $(1))
+# Timing of scan_en in the layout, for both levels. The sign-off's modes hold scan_en by case analysis, under which
+# the router's timer sees no slew or load on its tree (run scan-enable-slew), so every stage runs through
+# flow/scan_enable.tcl, which frees it in the functional mode, and stamps its files.
+layout_files := flow/scan_enable.tcl constraints/scan_en_layout.sdc
+layout_run = LAYOUT_STAGE=$(1) $(PNR) flow/scan_enable.tcl
 
 # Layout steps, each redone when the content of its script, the settings, the shared Tcl or its inputs changes.
 # Words: stamp name, script, result, inputs, environment of the run.
@@ -61,7 +55,7 @@ $(call stage,8_place_detail,$(PART)/7_scan_stitch.odb $(PART_SDC))
 $(eval $(call part_step,timing,timing,$(PART)/reports/place_timing.rpt,$(PART)/8_place_detail.odb $(PART_SDC)))
 
 part: $(PART)/reports/place_timing.rpt
-	@grep '^timing:' $(PART)/logs/timing.log
+	@grep -E '^(timing|scan enable):' $(PART)/logs/timing.log
 
 # Each link's registers against its buffer, the shared units and the clock arrivals, of one stage's database
 PART_REPORT_STAGE ?= 9_cts
@@ -113,7 +107,7 @@ $(PART)/clu_part.gds: $(PART)/13_eco.odb flow/common/stream.py
 	    --allow-empty '$(KIT_EMPTY_CELLS)' --out $@ > $(PART)/logs/stream.log 2>&1 || { tail -20 $(PART)/logs/stream.log; exit 1; }
 
 part-route: $(PART)/clu_part.gds $(PART)/reports/final_timing.rpt
-	@grep -h -E '^(timing|route|sram clock|eco|antenna):' $(PART)/logs/9_cts.log $(PART)/logs/10_route_global.log \
+	@grep -h -E '^(timing|scan enable|route|sram clock|eco|antenna):' $(PART)/logs/9_cts.log $(PART)/logs/10_route_global.log \
 	    $(PART)/logs/11_route_detail.log $(PART)/logs/12_finish.log $(PART)/logs/13_eco.log $(PART)/logs/final_timing.log
 	@cat $(PART)/logs/stream.log
 

@@ -35,7 +35,7 @@ $(TOP)/synth/clu_top.v: $(TOP)/stamps/synth.sum
 
 # Layout steps, each redone when the content of its script, the settings, the shared Tcl or its inputs changes.
 # Words: step, result, inputs.
-# LAYOUT_SCAN_ENABLE and layout_run are set in flow/part.mk.
+# layout_files and layout_run are set in flow/part.mk.
 define top_step
 $(TOP)/stamps/$(1).sum: $(3) FORCE
 	@$$(STAMP) $$@ flow/top/$(1).tcl $(TOP_COMMON) $(3) $$(layout_files)
@@ -67,7 +67,7 @@ $(TOP)/reports/congestion.png: $(TOP)/9_route_global.odb flow/top/picture.tcl fl
 	@test -s $@
 
 top: $(TOP)/reports/place_timing.rpt $(TOP)/reports/congestion.png
-	@grep -h -E '^(floorplan|timing|route):' $(TOP)/logs/1_floorplan.log $(TOP)/logs/timing.log $(TOP)/logs/9_route_global.log
+	@grep -h -E '^(floorplan|timing|scan enable|route):' $(TOP)/logs/1_floorplan.log $(TOP)/logs/timing.log $(TOP)/logs/9_route_global.log
 
 # Clock tree and routing, timed in both modes at the slow and fast corners
 TOP_SCENES := flow/top/scenes.tcl $(TOP_SDC)
@@ -114,7 +114,7 @@ $(TOP)/clu_top.gds: $(TOP)/14_eco.odb $(PART_GDS) flow/common/stream.py flow/top
 $(TOP)/clu_top.gds: CPUS = $(TOP_CPUS)
 
 top-route: $(TOP)/clu_top.gds $(TOP)/reports/final_timing.rpt
-	@grep -h -E '^(timing|route|sram clock|clock|antenna|eco):' $(TOP)/logs/10_cts.log $(TOP)/logs/11_route_global.log \
+	@grep -h -E '^(timing|scan enable|route|sram clock|clock|antenna|eco):' $(TOP)/logs/10_cts.log $(TOP)/logs/11_route_global.log \
 	    $(TOP)/logs/13_finish.log $(TOP)/logs/14_eco.log $(TOP)/logs/final_timing.log
 	@grep -h -E 'DRT-0199' $(TOP)/logs/12_route_detail.log | tail -1
 	@cat $(TOP)/logs/stream.log

@@ -133,3 +133,55 @@ proc stitch_scan_chains {flops first count {avoid_last {}}} {
     }
     return $lengths
 }
+
+# Worst slew on the scan-enable tree, from the scan_en port through buffers and inverters to the scan enables, and
+# the largest load on one of its nets, at the slow corner of the functional mode where the session has one
+proc scan_enable_summary {} {
+    set scene [sta::cmd_scene]
+    foreach candidate [sta::scenes] {
+        if {[$candidate name] in {func_slow slow}} {
+            set scene $candidate
+            break
+        }
+    }
+
+    set nets [get_nets -of_objects [get_ports scan_en]]
+    set count 0
+    set loads 0
+    set worst_slew 0.0
+    set slew_pin ""
+    set worst_load 0.0
+    set load_net ""
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            incr count
+            set load [expr {[$net capacitance $scene max] * 1e15}]
+            if {$load > $worst_load} {
+                set worst_load $load
+                set load_net $net
+            }
+            foreach pin [get_pins -of_objects $net] {
+                set slew [get_property $pin slew_max]
+                if {$slew > $worst_slew} {
+                    set worst_slew $slew
+                    set slew_pin $pin
+                }
+                if {[get_property $pin direction] ne "input"} continue
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+                    set output [get_pins -of_objects $cell -filter "direction == output"]
+                    lappend next {*}[get_nets -quiet -of_objects $output]
+                } else {
+                    incr loads
+                }
+            }
+        }
+        set nets $next
+    }
+
+    set driver [get_pins -quiet -of_objects $load_net -filter "direction == output"]
+    set driver_name [expr {[llength $driver] ? "[get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])" : "scan_en"}]
+    format "scan enable: %d nets, %d loads, worst slew %.3f ns at %s, worst load %.1f fF on %s" \
+        $count $loads $worst_slew [get_full_name $slew_pin] $worst_load $driver_name
+}

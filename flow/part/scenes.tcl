@@ -1,5 +1,7 @@
 # Timing sessions after the tree: both modes at both corners, and the stage report
 
+source flow/common/scan.tcl
+
 proc load_part_scenes {{spef_prefix ""}} {
     global sdc_func sdc_shift signal_layers
     set ::clock_tree_built 1
@@ -40,6 +42,11 @@ proc report_stage_timing {stage} {
     report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $report
     report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    set scan_enable [scan_enable_summary]
+    set handle [open $report a]
+    puts $handle "\n$scan_enable"
+    close $handle
 
     puts "timing: $stage [join $summary {, }] ns (TNS in brackets)"
+    puts $scan_enable
 }

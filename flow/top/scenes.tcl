@@ -1,5 +1,7 @@
 # Timing sessions after the tree: both modes at both corners, the partitions by their own views
 
+source flow/common/scan.tcl
+
 # Each mode reads the partition's timing view of that mode.
 proc read_top_corners {corners} {
     global views kit_corner_files top_scene_files
@@ -62,6 +64,11 @@ proc report_stage_timing {stage} {
     report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $report
     report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -fields {fanout cap slew} -digits 3 >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    set scan_enable [scan_enable_summary]
+    set handle [open $report a]
+    puts $handle "\n$scan_enable"
+    close $handle
 
     puts "timing: $stage [join $summary {, }] ns (TNS in brackets)"
+    puts $scan_enable
 }

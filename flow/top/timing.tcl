@@ -2,6 +2,7 @@
 
 source flow/top/config.tcl
 source flow/common/kit.tcl
+source flow/common/scan.tcl
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -28,12 +29,17 @@ report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_c
     -digits 3 >> $report
 report_checks -corner fast -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set scan_enable [scan_enable_summary]
+set handle [open $report a]
+puts $handle "\n$scan_enable"
+close $handle
 
 # Setup binds at the slow corner and hold at the fast one, so the worst over both corners is each one's.
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "timing: WNS %.3f ns, TNS %.1f ns, hold %.3f ns" $wns $tns $hold]
+puts $scan_enable
 
 # The partition's view asks for its reset input long before the clock edge, which no top wire can meet,
 # so the worst of the top's other ends is given apart.
