@@ -23,6 +23,19 @@ $(PART)/synth/clu_part.v: $(PART)/stamps/synth.sum
 	    > $(PART)/logs/synth.log 2>&1 || { tail -20 $(PART)/logs/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack) ' $(PART)/logs/synth.log
 
+# Outline: the top synthesized around an empty partition, whose own area sets the partition's height for a 3:2 die.
+# The top's real synthesis needs the partition's views, which come after its outline.
+OUTLINE_DESIGN := design.json
+OUTLINE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(OUTLINE_DESIGN)"))["files"]))' 2>/dev/null)
+
+$(PART)/stamps/outline.sum: FORCE
+	@$(STAMP) $@ tools/synth.tcl $(OUTLINE_DESIGN) $(OUTLINE_RTL) constraints/clu_top_func.sdc
+
+$(PART)/outline/clu_top.v: $(PART)/stamps/outline.sum
+	@mkdir -p $(PART)/logs
+	$(SYNTH) top=clu_top design=$(OUTLINE_DESIGN) sdc=constraints/clu_top_func.sdc out=$(PART)/outline box=clu_part \
+	    > $(PART)/logs/outline.log 2>&1 || { tail -20 $(PART)/logs/outline.log; exit 1; }
+
 # Timing of scan_en in the layout, for both levels. The sign-off's modes hold scan_en by case analysis, under which
 # the router's timer sees no slew or load on its tree (run scan-enable-slew), so every stage runs through
 # flow/scan_enable.tcl, which frees it in the functional mode, and stamps its files.
@@ -42,7 +55,7 @@ endef
 
 stage = $(eval $(call part_step,$(1),$(1),$(PART)/$(1).odb,$(2)))
 
-$(call stage,1_floorplan,$(PART)/synth/clu_part.v)
+$(call stage,1_floorplan,$(PART)/synth/clu_part.v $(PART)/outline/clu_top.v)
 $(call stage,2_pins,$(PART)/1_floorplan.odb)
 $(call stage,3_macros,$(PART)/2_pins.odb)
 $(call stage,4_grid,$(PART)/3_macros.odb)

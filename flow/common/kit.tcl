@@ -105,3 +105,32 @@ proc block_areas {} {
     }
     list $cells $macros
 }
+
+# The same areas of a netlist file that is not loaded, from its cell instances. Cells without a view (a hardened
+# block that is not yet built) are left out and returned by name.
+proc netlist_areas {file} {
+    global scan_twin
+    set db [ord::get_db]
+    set um2 [expr {double([[$db getTech] getDbUnitsPerMicron]) ** 2}]
+    set cells 0.0
+    set macros 0.0
+    set missing {}
+    set handle [open $file]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^\s+([A-Za-z_]\w*)\s+\S+\s*\($} $line -> name]} continue
+        if {[info exists scan_twin($name)]} { set name $scan_twin($name) }
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} {
+            lappend missing $name
+            continue
+        }
+        set area [expr {[$master getWidth] * [$master getHeight] / $um2}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } elseif {[$master getType] eq "CORE"} {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    close $handle
+    list $cells $macros [lsort -unique $missing]
+}

@@ -8,10 +8,14 @@ set sdc_shift constraints/clu_part_shift.sdc
 
 # Floorplan
 set core_utilization 62
-# 155 rows keep the die at 3:2 with four partitions and the top's east column, see flow/README.rst
-set core_rows 155
 set core_margin_x 4.8
 set core_margin_y 3.78
+# The rows make a die of four partitions and the top's east column 3:2, with the top's own area at its target
+# utilization, taken from the top synthesized around an empty partition (flow/README.rst, Floorplan).
+set die_aspect 1.5
+set die_partitions 4
+set top_utilization 64
+set top_outline_netlist $build/outline/clu_top.v
 
 # Pins
 set pin_layer Metal3
