@@ -2,6 +2,7 @@
 
 source flow/part/config.tcl
 source flow/common/kit.tcl
+source flow/common/spares.tcl
 
 read_kit_libs slow
 read_db $build/7_scan_stitch.odb
@@ -20,6 +21,9 @@ repair_design
 
 # Buffer removal took apart the repeaters on the long east-west wires and the reset tree, and lost 3 ns.
 repair_timing -setup -skip_buffer_removal
+
+place_spares $spare_groups $spare_cells $spare_tie_fanout
+
 detailed_placement
 check_placement -verbose
 

@@ -51,6 +51,25 @@ set link_region_fill 0.7
 set scan_chains 8
 set scan_avoid_last {u_reset.*}
 
+# Spares
+# One group beside each unit that a later metal-only fix may need, inputs on tie cells and outputs open
+set spare_cells {
+    sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_and2_1 sg13g2_or2_1
+    sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2 sg13g2_dfrbpq_1
+}
+set spare_tie_fanout 8
+# Labels and the name prefixes of the cells whose middle each group takes, in the order of the groups' numbers
+set spare_groups {
+    {register block} u_regs.
+    {link 0 ID check} g_link[0].u_link.u_id_check.
+    {link 1 ID check} g_link[1].u_link.u_id_check.
+    {link 2 ID check} g_link[2].u_link.u_id_check.
+    {link 3 ID check} g_link[3].u_link.u_id_check.
+    {link 4 ID check} g_link[4].u_link.u_id_check.
+    {link 5 ID check} g_link[5].u_link.u_id_check.
+    reader u_reader.
+}
+
 # Clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.3

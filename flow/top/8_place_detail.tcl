@@ -2,6 +2,7 @@
 
 source flow/top/config.tcl
 source flow/common/kit.tcl
+source flow/common/spares.tcl
 source flow/common/fence.tcl
 source flow/top/views.tcl
 
@@ -77,6 +78,8 @@ foreach group [$block getGroups] {
     }
     puts "fences: $joined tie cells and buffers join the read band of [$sram getName]"
 }
+
+place_spares $spare_groups $spare_cells $spare_tie_fanout
 
 detailed_placement
 check_placement -verbose

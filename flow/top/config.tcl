@@ -81,6 +81,19 @@ set scan_first 32
 set scan_chains_clk 3
 set scan_avoid_last {u_reset_*.stage*}
 
+# Spares
+# One group beside each unit that a later metal-only fix may need, inputs on tie cells and outputs open
+set spare_cells {
+    sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_and2_1 sg13g2_or2_1
+    sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2 sg13g2_dfrbpq_1
+}
+set spare_tie_fanout 8
+# Labels and the name prefixes of the cells whose middle each group takes, in the order of the groups' numbers
+set spare_groups {
+    {event builder} u_builder.
+    {APB block} u_apb.
+}
+
 # Clock tree
 set cts_cluster_size 8
 set cts_max_skew 0.3
