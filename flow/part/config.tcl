@@ -45,7 +45,9 @@ set read_fence_depth 20.0
 # pitch into the neighbours' shares
 set link_regions 1
 set link_region_reach 0.1
-set link_region_fill 0.7
+# The shared units' start density sets how much of its buffer link 5's region keeps. At 0.7 link 5's cells overfilled
+# it on the RTL of release 1.4.
+set link_region_fill 0.75
 
 # Scan
 set scan_chains 8
