@@ -8,10 +8,14 @@ set sdc_shift constraints/clu_part_shift.sdc
 
 # Floorplan
 set core_utilization 62
-# 155 rows keep the die at 3:2 with four partitions and the top's east column, see flow/README.rst
-set core_rows 155
 set core_margin_x 4.8
 set core_margin_y 3.78
+# The rows make a die of four partitions and the top's east column 3:2, with the top's own area at its target
+# utilization, taken from the top synthesized around an empty partition (flow/README.rst, Floorplan).
+set die_aspect 1.5
+set die_partitions 4
+set top_utilization 64
+set top_outline_netlist $build/outline/clu_top.v
 
 # Pins
 set pin_layer Metal3
@@ -41,11 +45,32 @@ set read_fence_depth 20.0
 # pitch into the neighbours' shares
 set link_regions 1
 set link_region_reach 0.1
-set link_region_fill 0.7
+# The shared units' start density sets how much of its buffer link 5's region keeps. At 0.7 link 5's cells overfilled
+# it on the RTL of release 1.4.
+set link_region_fill 0.75
 
 # Scan
 set scan_chains 8
 set scan_avoid_last {u_reset.*}
+
+# Spares
+# One group beside each unit that a later metal-only fix may need, inputs on tie cells and outputs open
+set spare_cells {
+    sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_and2_1 sg13g2_or2_1
+    sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_buf_2 sg13g2_dfrbpq_1
+}
+set spare_tie_fanout 8
+# Labels and the name prefixes of the cells whose middle each group takes, in the order of the groups' numbers
+set spare_groups {
+    {register block} u_regs.
+    {link 0 ID check} g_link[0].u_link.u_id_check.
+    {link 1 ID check} g_link[1].u_link.u_id_check.
+    {link 2 ID check} g_link[2].u_link.u_id_check.
+    {link 3 ID check} g_link[3].u_link.u_id_check.
+    {link 4 ID check} g_link[4].u_link.u_id_check.
+    {link 5 ID check} g_link[5].u_link.u_id_check.
+    reader u_reader.
+}
 
 # Clock tree
 set cts_cluster_size 8
