@@ -26,6 +26,7 @@ help:
 -include handoff.mk
 -include eco/eco.mk
 -include eco/metal.mk
+-include power.mk
 
 clean:
 	rm -rf $(BUILD)/*
