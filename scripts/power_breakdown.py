@@ -192,6 +192,7 @@ TOP_UNITS = [
 ]
 CLOCK_TREE = "clock tree buffers"
 CLOCK_GATES = "clock gates"
+SCAN_TREE = "scan-enable and scan-mode trees"
 SPARES = "spare cells"
 LOGIC_LEFT = "logic, unattributed"
 BUFFERS_LEFT = "layout buffers, unattributed"
@@ -265,6 +266,14 @@ class Level:
             if name in unit and unit[name] not in (CLOCK_GATES,):
                 unit[name] = CLOCK_TREE
         self.how = {}
+
+        # The scan-enable and scan-mode trees are buffers from their ports to every unit, so they get a row.
+        nets = ["scan_en", "scan_mode"]
+        while nets:
+            for load, _ in self.loads[nets.pop()]:
+                if unit.get(load, CLOCK_TREE) is None and re.match(r"sg13g2_(buf|inv|dlygate)", self.table[load][0]):
+                    unit[load] = SCAN_TREE
+                    nets.extend(self.outputs(load))
         open_names = [name for name in unit if unit[name] is None and not PHYSICAL.match(self.table[name][0])]
         for rule in ("loads", "drivers"):
             changed = True
@@ -277,7 +286,7 @@ class Level:
                         near = [load for net in self.outputs(name) for load, _ in self.loads[net]]
                     else:
                         near = [driver for net in self.inputs(name) for driver, _ in self.drivers[net]]
-                    units = {unit.get(other) for other in near} - {CLOCK_TREE, CLOCK_GATES, SPARES}
+                    units = {unit.get(other) for other in near} - {CLOCK_TREE, CLOCK_GATES, SPARES, SCAN_TREE}
                     if len(units) == 1 and None not in units:
                         unit[name] = units.pop()
                         self.how[name] = rule
