@@ -197,6 +197,7 @@ SPARES = "spare cells"
 LOGIC_LEFT = "logic, unattributed"
 BUFFERS_LEFT = "layout buffers, unattributed"
 PARTITIONS = "partitions (4 clu_part)"
+PARTITION_PORTS = "cells between the partitions' pins and the top's"
 PHYSICAL = re.compile(r"sg13g2_(fill|decap|antenna)")
 LAYOUT_NAME = re.compile(r"(rebuffer|hold|fanout|load_slew|max_cap|remap|input|output|split|wire|eco_port_hold)")
 
@@ -287,8 +288,12 @@ class Level:
                     else:
                         near = [driver for net in self.inputs(name) for driver, _ in self.drivers[net]]
                     units = {unit.get(other) for other in near} - {CLOCK_TREE, CLOCK_GATES, SPARES, SCAN_TREE}
+                    if units == {PARTITIONS, PARTITION_PORTS}:
+                        units = {PARTITION_PORTS}
                     if len(units) == 1 and None not in units:
                         unit[name] = units.pop()
+                        if unit[name] in (PARTITIONS, PARTITION_PORTS):
+                            unit[name] = PARTITION_PORTS
                         self.how[name] = rule
                         changed = True
         for name in open_names:
