@@ -24,6 +24,7 @@ help:
 -include ref.mk
 -include signoff.mk
 -include handoff.mk
+-include power.mk
 
 clean:
 	rm -rf $(BUILD)/*
