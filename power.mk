@@ -2,10 +2,10 @@
 
 -include tools/sim.mk
 
-POWER_SIGNOFF ?= $(BUILD)/signoff_metal
+POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_PART_NETLIST ?= $(POWER_SIGNOFF)/clu_part/layout/final.v
 POWER_TOP_NETLIST ?= $(POWER_SIGNOFF)/clu_top/layout/final.v
-POWER_BENCH_SRC ?= $(BUILD)/metal/src
+POWER_BENCH_SRC ?= .
 POWER_OUT ?= $(BUILD)/power
 POWER_CYCLES ?= 12000
 POWER_CLUSTER_PERCENT ?= 12
