@@ -208,6 +208,7 @@ module clu_link
 
   clu_sram_2p_256x16 u_buffer (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (sram_wr_en),
     .wr_addr (sram_wr_addr),
     .wr_data (sram_wr_data),

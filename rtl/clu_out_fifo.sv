@@ -43,6 +43,7 @@ module clu_out_fifo (
 
   clu_sram_2p_256x32 u_sram_lo (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write),
     .wr_addr (write_ptr[7:0]),
     .wr_data (write_data[31:0]),
@@ -53,6 +54,7 @@ module clu_out_fifo (
 
   clu_sram_2p_256x32 u_sram_hi (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (write),
     .wr_addr (write_ptr[7:0]),
     .wr_data (write_data[63:32]),

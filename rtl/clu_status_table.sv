@@ -195,6 +195,7 @@ module clu_status_table (
   // SRAMs
   clu_sram_1p_256x32 u_sram0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .en         (sram_en[0]),
     .write      (sram_write[0]),
     .addr       (sram_addr[0]),
@@ -205,6 +206,7 @@ module clu_status_table (
 
   clu_sram_1p_256x32 u_sram1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .en         (sram_en[1]),
     .write      (sram_write[1]),
     .addr       (sram_addr[1]),

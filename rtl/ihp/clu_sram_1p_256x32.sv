@@ -1,6 +1,7 @@
 // Single-port 256x32 SRAM with byte writes, IHP SG13G2
 module clu_sram_1p_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -38,9 +39,18 @@ module clu_sram_1p_256x32 (
     .A_BIST_BM   (32'd0)
   );
 
-  // The macro's output arrives late in the cycle (over 5 ns at the slow corner), so this
-  // flop loads every cycle with no enable in front. The macro holds its output between reads.
+  // The macro's output arrives late in the cycle (over 5 ns at the slow corner), so this flop has no enable in
+  // front and is clocked only in the cycle after a read. The macro holds its output between reads.
+  logic rd_pending;
+  logic gclk_read;
+
   always_ff @(posedge clk) begin
+    rd_pending <= en & ~write;
+  end
+
+  clu_icg u_icg_read (.clk(clk), .enable(rd_pending), .test_enable(scan_en), .gclk(gclk_read));
+
+  always_ff @(posedge gclk_read) begin
     rd_data <= macro_dout;
   end
 

@@ -1,6 +1,7 @@
 // Two-port 256x16 SRAM, IHP SG13G2: write on port A, read on port B
 module clu_sram_2p_256x16 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [15:0] wr_data,
@@ -51,9 +52,18 @@ module clu_sram_2p_256x16 (
     .B_BIST_BM   (16'd0)
   );
 
-  // The macro's output arrives late in the cycle (over 5 ns at the slow corner), so this
-  // flop loads every cycle with no enable in front. The macro holds its output between reads.
+  // The macro's output arrives late in the cycle (over 5 ns at the slow corner), so this flop has no enable in
+  // front and is clocked only in the cycle after a read. The macro holds its output between reads.
+  logic rd_pending;
+  logic gclk_read;
+
   always_ff @(posedge clk) begin
+    rd_pending <= rd_en;
+  end
+
+  clu_icg u_icg_read (.clk(clk), .enable(rd_pending), .test_enable(scan_en), .gclk(gclk_read));
+
+  always_ff @(posedge gclk_read) begin
     rd_data <= macro_dout;
   end
 

@@ -1,6 +1,7 @@
 // Two-port 256x32 SRAM on a sky130 1rw1r 32x256 macro: write on port 0, read on port 1
 module clu_sram_2p_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -35,11 +36,16 @@ module clu_sram_2p_256x32 (
 
   // The macro drives its output after the falling edge and blanks it after every rising edge,
   // so the data are taken at the next rising edge only when a read was issued.
+  logic gclk_read;
+
   always_ff @(posedge clk) begin
     rd_pending <= rd_en;
-    if (rd_pending) begin
-      rd_data <= macro_dout;
-    end
+  end
+
+  clu_icg u_icg_read (.clk(clk), .enable(rd_pending), .test_enable(scan_en), .gclk(gclk_read));
+
+  always_ff @(posedge gclk_read) begin
+    rd_data <= macro_dout;
   end
 
 endmodule
