@@ -60,12 +60,23 @@ module clu_id_check
   logic [7:0] expired;
   logic       expired_by_mask;
 
+  logic       gclk_expired;
+
+  clu_icg u_icg_expired (.clk(clk), .enable(masked | (expired != expired_delayed)), .test_enable(scan_en),
+                         .gclk(gclk_expired));
+
+  always_ff @(posedge gclk_expired or negedge rst_n) begin
+    if (!rst_n) begin
+      expired <= '0;
+    end else begin
+      expired <= masked ? trig_count : expired_delayed;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      expired         <= '0;
       expired_by_mask <= 1'b0;
     end else begin
-      expired         <= masked ? trig_count : expired_delayed;
       expired_by_mask <= masked;
     end
   end
@@ -73,9 +84,26 @@ module clu_id_check
   // hold: the event codes of the last 5 cycles
   // A masked link empties its hold in the cycle in which its pointer takes the trigger count. A header still in the
   // hold would otherwise be acted on from a search made before the run, and skip past the count.
+  // The line is clocked only while it or the receiver holds an event. An empty slot differs from the one that a
+  // free clock would shift in only in its packet number, which is read with a word alone.
   event_t line [1:HOLD_CYCLES];
+  logic   line_busy;
+  logic   gclk_line;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  function automatic logic present(input event_t code);
+    return code.word_valid | code.packet_end | code.framing;
+  endfunction
+
+  always_comb begin
+    line_busy = masked | present(rx_event);
+    for (int stage = 1; stage <= HOLD_CYCLES; stage++) begin
+      line_busy = line_busy | present(line[stage]);
+    end
+  end
+
+  clu_icg u_icg_line (.clk(clk), .enable(line_busy), .test_enable(scan_en), .gclk(gclk_line));
+
+  always_ff @(posedge gclk_line or negedge rst_n) begin
     if (!rst_n) begin
       line <= '{default: '0};
     end else if (masked) begin
@@ -153,11 +181,15 @@ module clu_id_check
   logic       found;
   logic [5:0] index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic       gclk_result;
+
+  clu_icg u_icg_result (.clk(clk), .enable(result_load), .test_enable(scan_en), .gclk(gclk_result));
+
+  always_ff @(posedge gclk_result or negedge rst_n) begin
     if (!rst_n) begin
       found <= 1'b0;
       index <= '0;
-    end else if (result_load) begin
+    end else begin
       found <= result_found;
       index <= result_index;
     end
@@ -188,82 +220,138 @@ module clu_id_check
   // event processing
   logic       open;
   logic [1:0] open_packet;
+  logic       header_match;
+  logic       take_timeout;
+  logic       item_load;
+  logic       act;
+  logic [7:0] head_next;
+  logic       open_next;
+  logic [1:0] open_packet_next;
+  item_t      item_next;
+  logic       discard_next;
+  logic [1:0] discard_packet_next;
+  logic       protocol_next;
+  logic       skipped_next;
+
+  assign header_match = action.word_valid & action.first & action.header & found;
+  assign take_timeout = link_free & timed_out;
+
+  always_comb begin
+    head_next           = head;
+    open_next           = open;
+    open_packet_next    = open_packet;
+    item_load           = 1'b0;
+    item_next           = item;
+    discard_next        = 1'b0;
+    discard_packet_next = discard_packet;
+    protocol_next       = 1'b0;
+    skipped_next        = 1'b0;
+
+    if (action.word_valid & action.first) begin
+      if (action.header & found) begin
+        head_next        = matched;
+        open_next        = 1'b1;
+        open_packet_next = action.packet;
+        if (skipped != '0) begin
+          item_load    = 1'b1;
+          item_next    = '{close: 1'b1, word: close_word(4'(1 << FLAG_MISSING), 7'(skipped))};
+          skipped_next = 1'b1;
+        end
+      end else begin
+        discard_next        = 1'b1;
+        discard_packet_next = action.packet;
+        protocol_next       = 1'b1;
+      end
+    end else if (action.word_valid) begin
+      if (open) begin
+        item_load = 1'b1;
+        if (word[15]) begin
+          item_next           = '{close: 1'b1, word: close_word(4'(1 << FLAG_FRAMING), 7'd1)};
+          head_next           = head + 1'b1;
+          open_next           = 1'b0;
+          discard_next        = 1'b1;
+          discard_packet_next = action.packet;
+          protocol_next       = 1'b1;
+        end else begin
+          item_next = '{close: 1'b0, word: {1'b0, word[14:0]}};
+        end
+      end
+    end else if (action.packet_end | action.framing) begin
+      if (open) begin
+        item_load = 1'b1;
+        item_next = '{close: 1'b1, word: close_word(action.framing ? 4'(1 << FLAG_FRAMING) : 4'd0, 7'd1)};
+        head_next = head + 1'b1;
+        open_next = 1'b0;
+      end
+      protocol_next = action.framing & (open | action.empty);
+    end else if (take_timeout) begin
+      item_load = 1'b1;
+      item_next = '{close: 1'b1, word: close_word(4'(1 << FLAG_TIMEOUT), owed[6:0])};
+      head_next = expired;
+      open_next = 1'b0;
+      if (open) begin
+        discard_next        = 1'b1;
+        discard_packet_next = open_packet;
+      end
+    end
+
+    // A close that the mask makes carries no flag, unless it cuts an open fragment: that run closes the cut
+    // fragment with the events behind it, all flagged as before. While the link's pointer is the mask's, the hold
+    // is empty and only the timeout run writes an item, so the item's timeout flag is held clear in every such
+    // cycle without an open fragment.
+    if (expired_by_mask && !open) begin
+      item_next.word[7+FLAG_TIMEOUT] = 1'b0;
+    end
+  end
+
+  // head, open fragment and item, clocked when an event is acted on
+  logic gclk_action;
+
+  assign act = header_match | item_load | (expired_by_mask & !open);
+
+  clu_icg u_icg_action (.clk(clk), .enable(act), .test_enable(scan_en), .gclk(gclk_action));
+
+  always_ff @(posedge gclk_action or negedge rst_n) begin
+    if (!rst_n) begin
+      head        <= '0;
+      open        <= 1'b0;
+      open_packet <= '0;
+      item        <= '0;
+    end else begin
+      head        <= head_next;
+      open        <= open_next;
+      open_packet <= open_packet_next;
+      item        <= item_next;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head           <= '0;
-      open           <= 1'b0;
-      open_packet    <= '0;
       item_valid     <= 1'b0;
-      item           <= '0;
       discard        <= 1'b0;
       discard_packet <= '0;
       count_protocol <= 1'b0;
       count_skipped  <= 1'b0;
-      count_timeout  <= '0;
     end else begin
-      item_valid     <= 1'b0;
-      discard        <= 1'b0;
-      count_protocol <= 1'b0;
-      count_skipped  <= 1'b0;
-      count_timeout  <= '0;
+      item_valid     <= item_load;
+      discard        <= discard_next;
+      discard_packet <= discard_packet_next;
+      count_protocol <= protocol_next;
+      count_skipped  <= skipped_next;
+    end
+  end
 
-      if (action.word_valid & action.first) begin
-        if (action.header & found) begin
-          head        <= matched;
-          open        <= 1'b1;
-          open_packet <= action.packet;
-          if (skipped != '0) begin
-            item_valid    <= 1'b1;
-            item          <= '{close: 1'b1, word: close_word(4'(1 << FLAG_MISSING), 7'(skipped))};
-            count_skipped <= 1'b1;
-          end
-        end else begin
-          discard        <= 1'b1;
-          discard_packet <= action.packet;
-          count_protocol <= 1'b1;
-        end
-      end else if (action.word_valid) begin
-        if (open) begin
-          item_valid <= 1'b1;
-          if (word[15]) begin
-            item           <= '{close: 1'b1, word: close_word(4'(1 << FLAG_FRAMING), 7'd1)};
-            head           <= head + 1'b1;
-            open           <= 1'b0;
-            discard        <= 1'b1;
-            discard_packet <= action.packet;
-            count_protocol <= 1'b1;
-          end else begin
-            item <= '{close: 1'b0, word: {1'b0, word[14:0]}};
-          end
-        end
-      end else if (action.packet_end | action.framing) begin
-        if (open) begin
-          item_valid <= 1'b1;
-          item       <= '{close: 1'b1, word: close_word(action.framing ? 4'(1 << FLAG_FRAMING) : 4'd0, 7'd1)};
-          head       <= head + 1'b1;
-          open       <= 1'b0;
-        end
-        count_protocol <= action.framing & (open | action.empty);
-      end else if (link_free & timed_out) begin
-        item_valid    <= 1'b1;
-        item          <= '{close: 1'b1, word: close_word(4'(1 << FLAG_TIMEOUT), owed[6:0])};
-        head          <= expired;
-        open          <= 1'b0;
-        count_timeout <= expired_by_mask ? 7'd0 : owed[6:0];
-        if (open) begin
-          discard        <= 1'b1;
-          discard_packet <= open_packet;
-        end
-      end
+  // TIMEOUT increment, clocked while it is set or a run is taken
+  logic gclk_timeout;
 
-      // A close that the mask makes carries no flag, unless it cuts an open fragment: that run closes the cut
-      // fragment with the events behind it, all flagged as before. While the link's pointer is the mask's, the hold
-      // is empty and only the timeout run writes an item, so the item's timeout flag is held clear in every such
-      // cycle without an open fragment.
-      if (expired_by_mask && !open) begin
-        item.word[7+FLAG_TIMEOUT] <= 1'b0;
-      end
+  clu_icg u_icg_timeout (.clk(clk), .enable(take_timeout | (count_timeout != '0)), .test_enable(scan_en),
+                         .gclk(gclk_timeout));
+
+  always_ff @(posedge gclk_timeout or negedge rst_n) begin
+    if (!rst_n) begin
+      count_timeout <= '0;
+    end else begin
+      count_timeout <= (take_timeout & !expired_by_mask) ? owed[6:0] : 7'd0;
     end
   end
 
