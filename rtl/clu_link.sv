@@ -71,6 +71,7 @@ module clu_link
   clu_link_rx u_link_rx (
     .clk            (clk),
     .rst_n          (link_rst_n),
+    .scan_en        (scan_en),
     .link_data      (link_data),
     .link_k         (link_k),
     .link_valid     (link_valid),

@@ -4,6 +4,7 @@
 module clu_link_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [7:0]  link_data,
   input  logic        link_k,
   input  logic        link_valid,
@@ -60,11 +61,8 @@ module clu_link_rx (
       in_packet      <= 1'b0;
       half           <= 1'b0;
       word_seen      <= 1'b0;
-      high_byte      <= '0;
       number         <= '0;
       word_valid     <= 1'b0;
-      word           <= '0;
-      word_first     <= 1'b0;
       packet_end     <= 1'b0;
       packet_framing <= 1'b0;
       packet_empty   <= 1'b0;
@@ -97,12 +95,9 @@ module clu_link_rx (
           word_seen <= 1'b0;
         end
         if (!half) begin
-          high_byte <= line_data;
-          half      <= 1'b1;
+          half <= 1'b1;
         end else begin
           word_valid <= 1'b1;
-          word       <= {high_byte, line_data};
-          word_first <= !word_seen;
           word_seen  <= 1'b1;
           half       <= 1'b0;
         end
@@ -114,6 +109,34 @@ module clu_link_rx (
         in_packet <= 1'b0;
         half      <= 1'b0;
       end
+    end
+  end
+
+  // byte and word registers, clocked only when a data byte is paired
+  logic take_byte;
+  logic gclk_high;
+  logic gclk_word;
+
+  assign take_byte = data & !cut & !hunting;
+
+  clu_icg u_icg_high (.clk(clk), .enable(take_byte & !half), .test_enable(scan_en), .gclk(gclk_high));
+  clu_icg u_icg_word (.clk(clk), .enable(take_byte & half), .test_enable(scan_en), .gclk(gclk_word));
+
+  always_ff @(posedge gclk_high or negedge rst_n) begin
+    if (!rst_n) begin
+      high_byte <= '0;
+    end else begin
+      high_byte <= line_data;
+    end
+  end
+
+  always_ff @(posedge gclk_word or negedge rst_n) begin
+    if (!rst_n) begin
+      word       <= '0;
+      word_first <= 1'b0;
+    end else begin
+      word       <= {high_byte, line_data};
+      word_first <= !word_seen;
     end
   end
 
