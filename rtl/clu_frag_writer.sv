@@ -78,14 +78,40 @@ module clu_frag_writer
   assign room_base     = 10'(BUFFER_WORDS - TRAILER_RESERVE) + 10'(closed_held) - 10'(used);
   assign space         = !room[9] && (room >= (first_cluster ? 10'd2 : 10'd1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Every release counts one more event, so the copies load only when the count differs. The room is clocked
+  // with a cluster and in the cycle after any of its terms moved (room_stale), and otherwise would load its own value.
+  logic release_moved;
+  logic room_stale;
+  logic gclk_release;
+  logic gclk_room;
+
+  assign release_moved = buf_released != released;
+
+  clu_icg u_icg_release (.clk(clk), .enable(release_moved), .test_enable(scan_en), .gclk(gclk_release));
+  clu_icg u_icg_room (.clk(clk), .enable(write_cluster | room_stale), .test_enable(scan_en), .gclk(gclk_room));
+
+  always_ff @(posedge gclk_release or negedge rst_n) begin
     if (!rst_n) begin
       release_pointer <= '0;
       released        <= '0;
-      room            <= 10'(BUFFER_WORDS - TRAILER_RESERVE);
     end else begin
       release_pointer <= buf_release;
       released        <= buf_released;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_stale <= 1'b0;
+    end else begin
+      room_stale <= in_valid | release_moved;
+    end
+  end
+
+  always_ff @(posedge gclk_room or negedge rst_n) begin
+    if (!rst_n) begin
+      room <= 10'(BUFFER_WORDS - TRAILER_RESERVE);
+    end else begin
       if (write_cluster) begin
         room <= room_base - (first_cluster ? 10'd2 : 10'd1);
       end else begin
@@ -117,22 +143,26 @@ module clu_frag_writer
   assign first_word     = first_cluster ? {close_seq, further_events, 2'b00}
                                         : {fragment_length, further_events, 2'b10};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // fragment registers, clocked with an item, and the close's registers with a close
+  logic gclk_item;
+  logic gclk_place;
+  logic gclk_close;
+
+  clu_icg u_icg_item (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gclk(gclk_item));
+  clu_icg u_icg_place (.clk(clk), .enable(write_cluster & first_cluster), .test_enable(scan_en), .gclk(gclk_place));
+  clu_icg u_icg_close (.clk(clk), .enable(take_close), .test_enable(scan_en), .gclk(gclk_close));
+
+  always_ff @(posedge gclk_item or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer     <= '0;
       fragment_length   <= '0;
       first_cluster     <= 1'b1;
       fragment_overflow <= 1'b0;
-      length_place      <= '0;
-      close_seq         <= '0;
     end else begin
       if (write_cluster) begin
         write_pointer   <= write_pointer + (first_cluster ? 9'd2 : 9'd1);
         fragment_length <= fragment_length + 8'd1;
         first_cluster   <= 1'b0;
-        if (first_cluster) begin
-          length_place <= write_pointer[7:0];
-        end
       end
       if (drop_cluster) begin
         fragment_overflow <= 1'b1;
@@ -142,8 +172,23 @@ module clu_frag_writer
         fragment_length   <= '0;
         first_cluster     <= 1'b1;
         fragment_overflow <= 1'b0;
-        close_seq         <= close_seq + 8'(in_close.count);
       end
+    end
+  end
+
+  always_ff @(posedge gclk_place or negedge rst_n) begin
+    if (!rst_n) begin
+      length_place <= '0;
+    end else begin
+      length_place <= write_pointer[7:0];
+    end
+  end
+
+  always_ff @(posedge gclk_close or negedge rst_n) begin
+    if (!rst_n) begin
+      close_seq <= '0;
+    end else begin
+      close_seq <= close_seq + 8'(in_close.count);
     end
   end
 
@@ -152,26 +197,30 @@ module clu_frag_writer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       report_valid <= 1'b0;
+    end else begin
+      report_valid <= take_close;
+    end
+  end
+
+  always_ff @(posedge gclk_close or negedge rst_n) begin
+    if (!rst_n) begin
       report_first <= '0;
       report_end   <= '0;
       report_error <= 1'b0;
     end else begin
-      report_valid <= take_close;
-      if (take_close) begin
-        report_first <= close_seq[5:0];
-        report_end   <= close_seq[5:0] + in_close.count[5:0];
-        report_error <= close_flags != 4'd0;
-      end
+      report_first <= close_seq[5:0];
+      report_end   <= close_seq[5:0] + in_close.count[5:0];
+      report_error <= close_flags != 4'd0;
     end
   end
 
   // Latest close's first word, so a cursor one close behind needs no buffer read
   logic [15:0] latest_word;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_close or negedge rst_n) begin
     if (!rst_n) begin
       latest_word <= '0;
-    end else if (take_close) begin
+    end else begin
       latest_word <= first_word;
     end
   end
@@ -223,12 +272,41 @@ module clu_frag_writer
   assign load_length   = group_active & length_owed & (!len_valid | len_pop);
   assign event_done    = group_active & (!trailer_owed | write_trailer) & (!length_owed | load_length);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // cursor registers, clocked when a close is decoded or one of its events moves on
+  logic cursor_step;
+  logic gclk_waiting;
+  logic gclk_cursor;
+
+  assign cursor_step = decode | event_done | write_trailer | load_length;
+
+  clu_icg u_icg_waiting (.clk(clk), .enable(take_close | decode), .test_enable(scan_en), .gclk(gclk_waiting));
+  clu_icg u_icg_cursor (.clk(clk), .enable(cursor_step), .test_enable(scan_en), .gclk(gclk_cursor));
+
+  always_ff @(posedge gclk_waiting or negedge rst_n) begin
     if (!rst_n) begin
       closes_waiting <= '0;
-      cursor_next    <= '0;
-      fetch_wait   <= 1'b0;
-      fetch_stage  <= '0;
+    end else begin
+      closes_waiting <= closes_waiting + 7'(take_close) - 7'(decode);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_wait  <= 1'b0;
+      fetch_stage <= '0;
+    end else begin
+      fetch_stage <= {fetch_stage[1:0], fetch_grant};
+      if (fetch_grant) begin
+        fetch_wait <= 1'b0;
+      end else if (!group_active && !fetch_busy && closes_waiting[6:1] != 6'd0) begin
+        fetch_wait <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_cursor or negedge rst_n) begin
+    if (!rst_n) begin
+      cursor_next  <= '0;
       group_active <= 1'b0;
       events_left  <= '0;
       trailer_addr <= '0;
@@ -237,14 +315,6 @@ module clu_frag_writer
       trailer_owed <= 1'b0;
       length_owed  <= 1'b0;
     end else begin
-      closes_waiting <= closes_waiting + 7'(take_close) - 7'(decode);
-      fetch_stage    <= {fetch_stage[1:0], fetch_grant};
-      if (fetch_grant) begin
-        fetch_wait <= 1'b0;
-      end else if (!group_active && !fetch_busy && closes_waiting[6:1] != 6'd0) begin
-        fetch_wait <= 1'b1;
-      end
-
       if (decode) begin
         cursor_next  <= decode_end + 8'(decode_events);
         group_active <= 1'b1;
@@ -287,7 +357,12 @@ module clu_frag_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address is read by the macro only with the read enable, so it loads with one.
+  logic gclk_read;
+
+  clu_icg u_icg_read (.clk(clk), .enable(lane_rd_en | fetch_grant), .test_enable(scan_en), .gclk(gclk_read));
+
+  always_ff @(posedge gclk_read) begin
     sram_rd_addr <= lane_rd_en ? lane_rd_addr : cursor_next;
   end
 
@@ -323,19 +398,29 @@ module clu_frag_writer
 
   // Length register and close pulse. The pulse follows the event's trailer write and length load, so the done unit
   // never reports an event whose length has not reached this register.
+  logic gclk_length;
+
+  clu_icg u_icg_length (.clk(clk), .enable(load_length), .test_enable(scan_en), .gclk(gclk_length));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       len_valid   <= 1'b0;
-      len_data    <= '0;
       close_valid <= 1'b0;
     end else begin
       close_valid <= event_done;
       if (load_length) begin
         len_valid <= 1'b1;
-        len_data  <= event_length;
       end else if (len_pop) begin
         len_valid <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge gclk_length or negedge rst_n) begin
+    if (!rst_n) begin
+      len_data <= '0;
+    end else begin
+      len_data <= event_length;
     end
   end
 
