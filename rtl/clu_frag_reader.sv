@@ -73,15 +73,25 @@ module clu_frag_reader
     // mover, beside the link
     assign take = len_valid[link] && !len_pop[link] && (credits != 3'd0);
 
+    logic gclk_credits;
+
+    clu_icg u_icg_credits (.clk(clk), .enable(take | freed_line), .test_enable(scan_en), .gclk(gclk_credits));
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         len_pop[link] <= 1'b0;
         sent          <= 1'b0;
-        credits       <= 3'(QUEUE);
       end else begin
         len_pop[link] <= take;
         sent          <= take;
-        credits       <= credits - 3'(take) + 3'(freed_line);
+      end
+    end
+
+    always_ff @(posedge gclk_credits or negedge rst_n) begin
+      if (!rst_n) begin
+        credits <= 3'(QUEUE);
+      end else begin
+        credits <= credits - 3'(take) + 3'(freed_line);
       end
     end
 
@@ -98,16 +108,35 @@ module clu_frag_reader
       end
     end
 
-    always_ff @(posedge clk) begin
-      sent_length    <= len_data[8*link +: 8];
+    // Each length stage is clocked only when its valid bit is loaded, and is read only with that bit.
+    logic gclk_sent;
+    logic gclk_line0;
+    logic gclk_line1;
+
+    clu_icg u_icg_sent (.clk(clk), .enable(take), .test_enable(scan_en), .gclk(gclk_sent));
+    clu_icg u_icg_line0 (.clk(clk), .enable(sent), .test_enable(scan_en), .gclk(gclk_line0));
+    clu_icg u_icg_line1 (.clk(clk), .enable(line_valid[0]), .test_enable(scan_en), .gclk(gclk_line1));
+
+    always_ff @(posedge gclk_sent) begin
+      sent_length <= len_data[8*link +: 8];
+    end
+
+    always_ff @(posedge gclk_line0) begin
       line_length[0] <= sent_length;
+    end
+
+    always_ff @(posedge gclk_line1) begin
       line_length[1] <= line_length[0];
     end
 
     // queue, head in entry 0: shift out the taken head, then append behind the last valid entry
     assign shift = length_taken[link];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic gclk_queue;
+
+    clu_icg u_icg_queue (.clk(clk), .enable(shift | line_valid[1]), .test_enable(scan_en), .gclk(gclk_queue));
+
+    always_ff @(posedge gclk_queue or negedge rst_n) begin
       if (!rst_n) begin
         queue_valid  <= '{default: 1'b0};
         queue_length <= '{default: '0};
@@ -335,7 +364,12 @@ module clu_frag_reader
   assign walk_base  = walk_pointer[7:0] + 8'd1;
   assign walk_end   = walk_pointer + {1'b0, link_length} + 9'd2;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gclk_ready;
+
+  clu_icg u_icg_ready (.clk(clk), .enable(lane_load[0] | lane_load[1] | walk_take), .test_enable(scan_en),
+                       .gclk(gclk_ready));
+
+  always_ff @(posedge gclk_ready or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < 2; entry++) begin
         ready_valid[entry]  <= 1'b0;
@@ -409,10 +443,14 @@ module clu_frag_reader
     assign step = (walk_empty || walk_take) && (walk_link == 3'(link));
     assign length_taken[link] = step;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic gclk_pointer;
+
+    clu_icg u_icg_pointer (.clk(clk), .enable(step), .test_enable(scan_en), .gclk(gclk_pointer));
+
+    always_ff @(posedge gclk_pointer or negedge rst_n) begin
       if (!rst_n) begin
         pointer <= '0;
-      end else if (step) begin
+      end else begin
         pointer <= pointer + {1'b0, length[link]} + ((length[link] == 8'd0) ? 9'd1 : 9'd2);
       end
     end
@@ -426,14 +464,29 @@ module clu_frag_reader
 
     assign source = (lane == 1) && lane1_entry;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic gclk_state;
+    logic gclk_credits;
+
+    clu_icg u_icg_state (.clk(clk), .enable(lane_load[lane] | lane_issue[lane]), .test_enable(scan_en),
+                         .gclk(gclk_state));
+    clu_icg u_icg_credits (.clk(clk), .enable(lane_issue[lane] | credit_back[lane]), .test_enable(scan_en),
+                           .gclk(gclk_credits));
+
+    always_ff @(posedge gclk_credits or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_credits[lane] <= 5'(LANE_CREDITS);
+      end else begin
+        lane_credits[lane] <= lane_credits[lane] - {4'd0, lane_issue[lane]} + {4'd0, credit_back[lane]};
+      end
+    end
+
+    always_ff @(posedge gclk_state or negedge rst_n) begin
       if (!rst_n) begin
         lane_active[lane]    <= 1'b0;
         lane_link[lane]      <= '0;
         lane_addr[lane]      <= '0;
         lane_remaining[lane] <= '0;
         lane_end[lane]       <= '0;
-        lane_credits[lane]   <= 5'(LANE_CREDITS);
       end else begin
         if (lane_load[lane]) begin
           lane_active[lane]    <= 1'b1;
@@ -446,7 +499,6 @@ module clu_frag_reader
           lane_addr[lane]      <= lane_addr[lane] + 8'd1;
           lane_remaining[lane] <= lane_remaining[lane] - 8'd1;
         end
-        lane_credits[lane] <= lane_credits[lane] - {4'd0, lane_issue[lane]} + {4'd0, credit_back[lane]};
       end
     end
   end
@@ -468,38 +520,62 @@ module clu_frag_reader
     logic [7:0] released_line;
     logic       request;
     logic [7:0] request_addr;
+    logic       release_any;
+    logic       release_moved;
+    logic       gclk_release;
+    logic       gclk_release_line;
+    logic       gclk_request;
 
     assign read_lane0    = lane_issue[0] && lane_link[0] == 3'(link);
     assign read_lane1    = lane_issue[1] && lane_link[1] == 3'(link);
     assign release_lane0 = lane_final[0] && lane_link[0] == 3'(link);
     assign release_lane1 = lane_final[1] && lane_link[1] == 3'(link);
     assign release_empty = walk_empty && walk_link == 3'(link);
+    assign release_any   = release_lane0 || release_lane1 || release_empty;
+
+    // The release registers are clocked with a release, and their line stage in the cycle after one (release_moved).
+    // The read address is used by the buffer only with its request.
+    clu_icg u_icg_release (.clk(clk), .enable(release_any), .test_enable(scan_en), .gclk(gclk_release));
+    clu_icg u_icg_release_line (.clk(clk), .enable(release_moved), .test_enable(scan_en), .gclk(gclk_release_line));
+    clu_icg u_icg_request (.clk(clk), .enable(read_lane0 || read_lane1), .test_enable(scan_en), .gclk(gclk_request));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        request         <= 1'b0;
-        release_pointer <= '0;
-        release_line    <= '0;
-        released        <= '0;
-        released_line   <= '0;
+        request       <= 1'b0;
+        release_moved <= 1'b0;
       end else begin
-        request         <= read_lane0 || read_lane1;
-        release_line    <= release_pointer;
-        released_line   <= released;
-        if (release_lane0 || release_lane1 || release_empty) begin
-          released <= released + 8'd1;
-        end
+        request       <= read_lane0 || read_lane1;
+        release_moved <= release_any;
+      end
+    end
+
+    always_ff @(posedge gclk_release or negedge rst_n) begin
+      if (!rst_n) begin
+        release_pointer <= '0;
+        released        <= '0;
+      end else begin
+        released <= released + 8'd1;
         if (release_lane0) begin
           release_pointer <= lane_end[0];
         end else if (release_lane1) begin
           release_pointer <= lane_end[1];
-        end else if (release_empty) begin
+        end else begin
           release_pointer <= read_pointer[link] + 9'd1;
         end
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk_release_line or negedge rst_n) begin
+      if (!rst_n) begin
+        release_line  <= '0;
+        released_line <= '0;
+      end else begin
+        release_line  <= release_pointer;
+        released_line <= released;
+      end
+    end
+
+    always_ff @(posedge gclk_request) begin
       request_addr <= read_lane1 ? lane_addr[1] : lane_addr[0];
     end
 
@@ -518,17 +594,28 @@ module clu_frag_reader
   logic [2:0] stage_link  [LANES][1:STAGES];
   logic       stage_last  [1:STAGES];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Each lane's stages are clocked while the lane issues or any stage holds a read, so an empty pipeline shifts
+  // nothing.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_stage
+    logic busy;
+    logic gclk_stage;
+
+    always_comb begin
+      busy = lane_issue[lane];
       for (int stage = 1; stage <= STAGES; stage++) begin
-        for (int lane = 0; lane < LANES; lane++) begin
+        busy = busy | stage_valid[lane][stage];
+      end
+    end
+
+    clu_icg u_icg_stage (.clk(clk), .enable(busy), .test_enable(scan_en), .gclk(gclk_stage));
+
+    always_ff @(posedge gclk_stage or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int stage = 1; stage <= STAGES; stage++) begin
           stage_valid[lane][stage] <= 1'b0;
           stage_link[lane][stage]  <= '0;
         end
-        stage_last[stage] <= 1'b0;
-      end
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
+      end else begin
         stage_valid[lane][1] <= lane_issue[lane];
         stage_link[lane][1]  <= lane_link[lane];
         for (int stage = 2; stage <= STAGES; stage++) begin
@@ -536,6 +623,27 @@ module clu_frag_reader
           stage_link[lane][stage]  <= stage_link[lane][stage-1];
         end
       end
+    end
+  end
+
+  logic last_busy;
+  logic gclk_last;
+
+  always_comb begin
+    last_busy = close_event;
+    for (int stage = 1; stage <= STAGES; stage++) begin
+      last_busy = last_busy | stage_last[stage];
+    end
+  end
+
+  clu_icg u_icg_last (.clk(clk), .enable(last_busy), .test_enable(scan_en), .gclk(gclk_last));
+
+  always_ff @(posedge gclk_last or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 1; stage <= STAGES; stage++) begin
+        stage_last[stage] <= 1'b0;
+      end
+    end else begin
       stage_last[1] <= close_event;
       for (int stage = 2; stage <= STAGES; stage++) begin
         stage_last[stage] <= stage_last[stage-1];
@@ -543,24 +651,38 @@ module clu_frag_reader
     end
   end
 
-  // The buffer holds its output between reads, so the lines load every cycle.
+  // The line stages are clocked in the cycles in which a lane read of their link passes them, 4 and 5 cycles after
+  // its issue. The buffer's word of a cursor fetch is then not copied, which no lane reads.
   logic [15:0] link_word [LINKS];
 
   for (genvar link = 0; link < LINKS; link++) begin : g_line
     logic [15:0] line [2];
+    logic        passing [2];
+    logic        gclk_line [2];
 
-    always_ff @(posedge clk) begin
+    for (genvar stage = 0; stage < 2; stage++) begin : g_stage
+      assign passing[stage] = (stage_valid[0][4+stage] && stage_link[0][4+stage] == 3'(link))
+                           || (stage_valid[1][4+stage] && stage_link[1][4+stage] == 3'(link));
+
+      clu_icg u_icg_line (.clk(clk), .enable(passing[stage]), .test_enable(scan_en), .gclk(gclk_line[stage]));
+    end
+
+    always_ff @(posedge gclk_line[0]) begin
       line[0] <= buf_rd_data[16*link +: 16];
+    end
+
+    always_ff @(posedge gclk_line[1]) begin
       line[1] <= line[0];
     end
 
     assign link_word[link] = line[1];
   end
 
-  // lane port registers, loaded every cycle
+  // lane port registers, clocked with a word, which the top reads only with its valid bit
   for (genvar lane = 0; lane < LANES; lane++) begin : g_output
     logic [15:0] selected;
     logic [18:0] lane_word;
+    logic        gclk_word;
 
     always_comb begin
       selected = '0;
@@ -571,7 +693,9 @@ module clu_frag_reader
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clu_icg u_icg_word (.clk(clk), .enable(stage_valid[lane][STAGES]), .test_enable(scan_en), .gclk(gclk_word));
+
+    always_ff @(posedge gclk_word or negedge rst_n) begin
       if (!rst_n) begin
         lane_word <= '0;
       end else begin
