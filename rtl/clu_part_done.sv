@@ -31,21 +31,32 @@ module clu_part_done
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      report_seen  <= '0;
-      report_start <= '{default: '0};
-      report_stop  <= '{default: '0};
-      report_flag  <= '0;
-      close_seen   <= '0;
-      ready        <= 1'b0;
+      report_seen <= '0;
+      close_seen  <= '0;
+      ready       <= 1'b0;
     end else begin
       report_seen <= report_valid;
-      report_flag <= report_error;
-      for (int link = 0; link < LINKS; link++) begin
+      close_seen  <= close_valid;
+      ready       <= done_ready;
+    end
+  end
+
+  // A report's fields are clocked in with its valid bit and read only with it.
+  for (genvar link = 0; link < LINKS; link++) begin : g_report
+    logic gclk_report;
+
+    clu_icg u_icg_report (.clk(clk), .enable(report_valid[link]), .test_enable(scan_en), .gclk(gclk_report));
+
+    always_ff @(posedge gclk_report or negedge rst_n) begin
+      if (!rst_n) begin
+        report_start[link] <= '0;
+        report_stop[link]  <= '0;
+        report_flag[link]  <= 1'b0;
+      end else begin
         report_start[link] <= report_first[6*link +: 6];
         report_stop[link]  <= report_end[6*link +: 6];
+        report_flag[link]  <= report_error[link];
       end
-      close_seen <= close_valid;
-      ready      <= done_ready;
     end
   end
 
@@ -64,6 +75,7 @@ module clu_part_done
     logic [63:0] range;
     logic [63:0] flags;
     logic        gclk_flags;
+    logic        gclk_count;
 
     assign start = report_start[link];
     assign stop  = report_stop[link];
@@ -94,10 +106,12 @@ module clu_part_done
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clu_icg u_icg_count (.clk(clk), .enable(close_seen[link]), .test_enable(scan_en), .gclk(gclk_count));
+
+    always_ff @(posedge gclk_count or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
-      end else if (close_seen[link]) begin
+      end else begin
         count <= count + 8'd1;
       end
     end
@@ -123,26 +137,28 @@ module clu_part_done
   assign event_closed = &link_past;
   assign send = event_closed & ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gclk_send;
+
+  clu_icg u_icg_send (.clk(clk), .enable(send), .test_enable(scan_en), .gclk(gclk_send));
+
+  always_ff @(posedge gclk_send or negedge rst_n) begin
     if (!rst_n) begin
       next_seq <= '0;
-    end else if (send) begin
+      done_seq <= '0;
+      done_err <= '0;
+    end else begin
       next_seq <= next_seq + 8'd1;
+      done_seq <= next_seq;
+      done_err <= next_errors;
     end
   end
 
-  // message flops at the port
+  // message flop at the port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done_valid <= 1'b0;
-      done_seq   <= '0;
-      done_err   <= '0;
     end else begin
       done_valid <= send;
-      if (send) begin
-        done_seq <= next_seq;
-        done_err <= next_errors;
-      end
     end
   end
 
