@@ -284,14 +284,23 @@ module clu_search_port
   // Bases. Every base follows the pointer in every cycle, so that the base of a link that stays silent for many
   // triggers can't wrap back into the pending range.
   for (genvar link = 0; link < LINKS; link++) begin : g_base
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic gclk_base;
+
+    clu_icg u_icg_base (
+      .clk         (clk),
+      .enable      (masked[link] | (base_valid && base_link == 2'(link)) | !base_in_range[link]),
+      .test_enable (scan_en),
+      .gclk        (gclk_base)
+    );
+
+    always_ff @(posedge gclk_base or negedge rst_n) begin
       if (!rst_n) begin
         base[link] <= '0;
       end else if (masked[link]) begin
         base[link] <= table_count;
       end else if (base_valid && base_link == 2'(link)) begin
         base[link] <= base_next;
-      end else if (!base_in_range[link]) begin
+      end else begin
         base[link] <= expired;
       end
     end
