@@ -126,11 +126,20 @@ module clu_part_regs
     if (index % 4 == COUNT_TIMEOUT) begin : g_amount
       logic [6:0] amount;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      logic [6:0] amount_next;
+      logic       gclk_amount;
+
+      // clocked while a run's count is set or this one is still held
+      assign amount_next = timeout_count[7*(index / 4) +: 7];
+
+      clu_icg u_icg_amount (.clk(clk), .enable((amount_next != '0) | (amount != '0)), .test_enable(scan_en),
+                            .gclk(gclk_amount));
+
+      always_ff @(posedge gclk_amount or negedge rst_n) begin
         if (!rst_n) begin
           amount <= '0;
         end else begin
-          amount <= timeout_count[7*(index / 4) +: 7];
+          amount <= amount_next;
         end
       end
 
@@ -199,15 +208,28 @@ module clu_part_regs
     end
   end
 
+  // Both data registers are 0 except in the cycle after their valid bit was loaded, so they are clocked only for
+  // a request and the cycle after it.
   logic        select_valid;
   logic [15:0] select_value;
+  logic        gclk_select;
+  logic        gclk_answer;
+
+  clu_icg u_icg_select (.clk(clk), .enable(request_valid | select_valid), .test_enable(scan_en), .gclk(gclk_select));
+  clu_icg u_icg_answer (.clk(clk), .enable(select_valid | cfg_rvalid), .test_enable(scan_en), .gclk(gclk_answer));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid <= 1'b0;
-      select_value <= '0;
     end else begin
       select_valid <= request_valid;
+    end
+  end
+
+  always_ff @(posedge gclk_select or negedge rst_n) begin
+    if (!rst_n) begin
+      select_value <= '0;
+    end else begin
       select_value <= (request_valid & ~request_write) ? read_value : '0;
     end
   end
@@ -216,10 +238,16 @@ module clu_part_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid <= 1'b0;
-      cfg_rdata  <= '0;
     end else begin
       cfg_rvalid <= select_valid;
-      cfg_rdata  <= select_value;
+    end
+  end
+
+  always_ff @(posedge gclk_answer or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else begin
+      cfg_rdata <= select_value;
     end
   end
 

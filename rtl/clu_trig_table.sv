@@ -74,10 +74,14 @@ module clu_trig_table
   end
 
   // trigger count
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gclk_count;
+
+  clu_icg u_icg_count (.clk(clk), .enable(write), .test_enable(scan_en), .gclk(gclk_count));
+
+  always_ff @(posedge gclk_count or negedge rst_n) begin
     if (!rst_n) begin
       table_count <= '0;
-    end else if (write) begin
+    end else begin
       table_count <= write_seq + 1'b1;
     end
   end
