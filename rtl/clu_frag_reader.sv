@@ -75,7 +75,10 @@ module clu_frag_reader
 
     logic gclk_credits;
 
-    clu_icg u_icg_credits (.clk(clk), .enable(take | freed_line), .test_enable(scan_en), .gclk(gclk_credits));
+    // This gate and the lanes' credit gates also open during reset, because the credits reset to a value other
+    // than 0 (see the trigger input).
+    clu_icg u_icg_credits (.clk(clk), .enable(take | freed_line | !rst_n), .test_enable(scan_en),
+                           .gclk(gclk_credits));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -469,7 +472,7 @@ module clu_frag_reader
 
     clu_icg u_icg_state (.clk(clk), .enable(lane_load[lane] | lane_issue[lane]), .test_enable(scan_en),
                          .gclk(gclk_state));
-    clu_icg u_icg_credits (.clk(clk), .enable(lane_issue[lane] | credit_back[lane]), .test_enable(scan_en),
+    clu_icg u_icg_credits (.clk(clk), .enable(lane_issue[lane] | credit_back[lane] | !rst_n), .test_enable(scan_en),
                            .gclk(gclk_credits));
 
     always_ff @(posedge gclk_credits or negedge rst_n) begin

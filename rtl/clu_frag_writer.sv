@@ -79,7 +79,7 @@ module clu_frag_writer
   assign space         = !room[9] && (room >= (first_cluster ? 10'd2 : 10'd1));
 
   // Every release counts one more event, so the copies load only when the count differs. The room is clocked
-  // with a cluster and in the cycle after any of its terms moved (room_stale), and otherwise would load its own value.
+  // with a cluster and in the cycle after any of its terms moved (room_stale), and would otherwise load its own value.
   logic release_moved;
   logic room_stale;
   logic gclk_release;
@@ -88,7 +88,8 @@ module clu_frag_writer
   assign release_moved = buf_released != released;
 
   clu_icg u_icg_release (.clk(clk), .enable(release_moved), .test_enable(scan_en), .gclk(gclk_release));
-  clu_icg u_icg_room (.clk(clk), .enable(write_cluster | room_stale), .test_enable(scan_en), .gclk(gclk_room));
+  clu_icg u_icg_room (.clk(clk), .enable(write_cluster | room_stale | !rst_n), .test_enable(scan_en),
+                      .gclk(gclk_room));
 
   always_ff @(posedge gclk_release or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,12 +144,14 @@ module clu_frag_writer
   assign first_word     = first_cluster ? {close_seq, further_events, 2'b00}
                                         : {fragment_length, further_events, 2'b10};
 
-  // fragment registers, clocked with an item, and the close's registers with a close
+  // Fragment registers, clocked with an item, and the close's registers with a close. The gates of the room and of
+  // first_cluster also open during reset, as in the trigger input, because these reset to a value other than 0 and a
+  // simulation that starts with the reset already low must still load them.
   logic gclk_item;
   logic gclk_place;
   logic gclk_close;
 
-  clu_icg u_icg_item (.clk(clk), .enable(in_valid), .test_enable(scan_en), .gclk(gclk_item));
+  clu_icg u_icg_item (.clk(clk), .enable(in_valid | !rst_n), .test_enable(scan_en), .gclk(gclk_item));
   clu_icg u_icg_place (.clk(clk), .enable(write_cluster & first_cluster), .test_enable(scan_en), .gclk(gclk_place));
   clu_icg u_icg_close (.clk(clk), .enable(take_close), .test_enable(scan_en), .gclk(gclk_close));
 
