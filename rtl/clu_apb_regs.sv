@@ -228,10 +228,12 @@ module clu_apb_regs
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_answer
-    always_ff @(posedge clk) begin
-      if (cfg_rvalid[p]) begin
-        rdata[p] <= cfg_rdata[16*p+:16];
-      end
+    logic gclk_rdata;
+
+    clu_icg u_icg_rdata (.clk(clk), .enable(cfg_rvalid[p]), .test_enable(scan_en), .gclk(gclk_rdata));
+
+    always_ff @(posedge gclk_rdata) begin
+      rdata[p] <= cfg_rdata[16*p+:16];
     end
   end
 
@@ -245,20 +247,40 @@ module clu_apb_regs
   assign waiting_left = waiting & ~rvalid;
   assign part_rdata = rdata[cmd_part];
 
+  logic is_cfg;
+  logic gclk_request;
+
+  assign is_cfg = is_chip_order || is_counter || is_mask;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_valid      <= '0;
+      cfg_valid <= '0;
+      waiting   <= '0;
+    end else if (state == DECODE) begin
+      if (is_cfg) begin
+        cfg_valid <= 4'(1) << part;
+        waiting   <= 4'(1) << part;
+      end
+    end else begin
+      cfg_valid <= '0;
+      waiting   <= waiting_left;
+    end
+  end
+
+  // request fields, clocked in DECODE only
+  clu_icg u_icg_request (.clk(clk), .enable(state == DECODE), .test_enable(scan_en), .gclk(gclk_request));
+
+  always_ff @(posedge gclk_request or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_write      <= 1'b0;
       cfg_addr       <= '0;
       cfg_wdata      <= '0;
-      waiting        <= '0;
       cmd_chip_order <= 1'b0;
       cmd_part       <= '0;
-    end else if (state == DECODE) begin
+    end else begin
       cmd_chip_order <= is_chip_order;
       cmd_part       <= part;
-      if (is_chip_order || is_counter || is_mask) begin
-        cfg_valid <= 4'(1) << part;
+      if (is_cfg) begin
         cfg_write <= cmd_write;
         if (is_chip_order) begin
           cfg_addr <= {local_link, cmd_addr[3:0]};
@@ -268,11 +290,7 @@ module clu_apb_regs
           cfg_addr <= LOCAL_COUNTER_BASE + {2'b00, local_link, cmd_addr[1:0]};
         end
         cfg_wdata <= cmd_wdata;
-        waiting   <= 4'(1) << part;
       end
-    end else begin
-      cfg_valid <= '0;
-      waiting   <= waiting_left;
     end
   end
 
