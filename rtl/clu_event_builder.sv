@@ -37,7 +37,11 @@ module clu_event_builder (
   logic       retire;
 
   for (genvar p = 0; p < 4; p++) begin : g_done
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic gclk_done;
+
+    clu_icg u_icg_done (.clk(clk), .enable(update_done[p] | issue), .test_enable(scan_en), .gclk(gclk_done));
+
+    always_ff @(posedge gclk_done or negedge rst_n) begin
       if (!rst_n) begin
         finished_ahead[p] <= '0;
       end else begin
@@ -53,23 +57,37 @@ module clu_event_builder (
   assign issue = complete && issued_ahead <= 3'd4;
 
   // The same flop polls the status table and sends evt_go.
+  logic gclk_issue;
+  logic gclk_retire;
+
+  clu_icg u_icg_issue (.clk(clk), .enable(issue), .test_enable(scan_en), .gclk(gclk_issue));
+  clu_icg u_icg_retire (.clk(clk), .enable(retire), .test_enable(scan_en), .gclk(gclk_retire));
+
+  always_ff @(posedge gclk_issue or negedge rst_n) begin
+    if (!rst_n) begin
+      go_seq  <= '0;
+      evt_seq <= '0;
+    end else begin
+      go_seq  <= go_seq + 8'd1;
+      evt_seq <= go_seq;
+    end
+  end
+
+  always_ff @(posedge gclk_retire or negedge rst_n) begin
+    if (!rst_n) begin
+      event_seq <= '0;
+    end else begin
+      event_seq <= event_seq + 8'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      go_seq       <= '0;
-      event_seq    <= '0;
       issued_ahead <= '0;
       low_ahead    <= '0;
       high_ahead   <= '0;
       evt_go       <= 1'b0;
-      evt_seq      <= '0;
     end else begin
-      if (issue) begin
-        go_seq  <= go_seq + 8'd1;
-        evt_seq <= go_seq;
-      end
-      if (retire) begin
-        event_seq <= event_seq + 8'd1;
-      end
       issued_ahead <= issued_ahead + 3'(issue) - 3'(retire);
       low_ahead    <= low_ahead + 3'(poll_return[0]) - 3'(retire);
       high_ahead   <= high_ahead + 3'(poll_return[1]) - 3'(retire);
