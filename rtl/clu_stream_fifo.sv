@@ -87,7 +87,11 @@ module clu_stream_fifo
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gclk_ended_count;
+
+  clu_icg u_icg_ended_count (.clk(clk), .enable(last | retire), .test_enable(scan_en), .gclk(gclk_ended_count));
+
+  always_ff @(posedge gclk_ended_count or negedge rst_n) begin
     if (!rst_n) begin
       ended_write <= '0;
       ended_read  <= '0;
@@ -156,18 +160,54 @@ module clu_stream_fifo
       end
     end
 
+    // pointers and counts, each clocked only when it can move
+    logic gclk_write;
+    logic gclk_read;
+    logic gclk_arrived;
+    logic gclk_count;
+
+    clu_icg u_icg_write (.clk(clk), .enable(word_valid[n]), .test_enable(scan_en), .gclk(gclk_write));
+    clu_icg u_icg_read (.clk(clk), .enable(pop[n]), .test_enable(scan_en), .gclk(gclk_read));
+    clu_icg u_icg_arrived (.clk(clk), .enable(word_valid[n] | last), .test_enable(scan_en), .gclk(gclk_arrived));
+    clu_icg u_icg_count (.clk(clk), .enable(word_valid[n] | pop[n] | retire), .test_enable(scan_en),
+                         .gclk(gclk_count));
+
+    always_ff @(posedge gclk_write or negedge rst_n) begin
+      if (!rst_n) begin
+        write_ptr <= '0;
+      end else begin
+        write_ptr <= write_ptr + 5'd1;
+      end
+    end
+
+    always_ff @(posedge gclk_read or negedge rst_n) begin
+      if (!rst_n) begin
+        read_ptr <= '0;
+      end else begin
+        read_ptr <= read_ptr + 5'd1;
+      end
+    end
+
+    always_ff @(posedge gclk_arrived or negedge rst_n) begin
+      if (!rst_n) begin
+        arrived[n] <= '0;
+      end else begin
+        arrived[n] <= last ? '0 : arrived_next[n];
+      end
+    end
+
+    always_ff @(posedge gclk_count or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count_next;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_ptr  <= '0;
-        read_ptr   <= '0;
-        arrived[n] <= '0;
-        count      <= '0;
         current[n] <= 1'b0;
       end else begin
-        write_ptr  <= write_ptr + 5'(word_valid[n]);
-        read_ptr   <= read_ptr + 5'(pop[n]);
-        arrived[n] <= last ? '0 : arrived_next[n];
-        count      <= count_next;
         current[n] <= !empty_next[n];
       end
     end
