@@ -20,10 +20,15 @@ module clu_expiry
   localparam int LEAD = 2;
 
   // TIMEOUT, already raised to TIMEOUT_MIN by the register block
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gclk_timeout;
+
+  // The gate also opens during reset, because TIMEOUT resets to a value other than 0 (see the trigger input).
+  clu_icg u_icg_timeout (.clk(clk), .enable(timeout_write | !rst_n), .test_enable(scan_en), .gclk(gclk_timeout));
+
+  always_ff @(posedge gclk_timeout or negedge rst_n) begin
     if (!rst_n) begin
       timeout <= 8'(TIMEOUT_RESET);
-    end else if (timeout_write) begin
+    end else begin
       timeout <= timeout_wdata;
     end
   end
@@ -35,13 +40,24 @@ module clu_expiry
 
   assign unit_next = (cycle == 4'(TIMEOUT_UNIT_CYCLES - 1)) ? unit + 1'b1 : unit;
 
+  logic gclk_unit;
+
+  clu_icg u_icg_unit (.clk(clk), .enable(cycle == 4'(TIMEOUT_UNIT_CYCLES - 1)), .test_enable(scan_en),
+                      .gclk(gclk_unit));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle <= 4'(LEAD);
-      unit  <= '0;
     end else begin
       cycle <= cycle + 1'b1;
-      unit  <= unit_next;
+    end
+  end
+
+  always_ff @(posedge gclk_unit or negedge rst_n) begin
+    if (!rst_n) begin
+      unit <= '0;
+    end else begin
+      unit <= unit_next;
     end
   end
 
@@ -119,12 +135,14 @@ module clu_expiry
   assign behind_more = behind + 1'b1;
   assign behind_less = behind - 1'b1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gclk_pointer;
+
+  clu_icg u_icg_pointer (.clk(clk), .enable(init_valid | advance), .test_enable(scan_en), .gclk(gclk_pointer));
+
+  always_ff @(posedge gclk_pointer or negedge rst_n) begin
     if (!rst_n) begin
-      pointer  <= '0;
-      behind   <= '0;
-      advanced <= 1'b0;
-      jumped   <= 1'b0;
+      pointer <= '0;
+      behind  <= '0;
     end else begin
       if (advance) begin
         pointer <= pointer_next;
@@ -134,6 +152,14 @@ module clu_expiry
       end else if (!init_valid & advance) begin
         behind <= behind_less;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advanced <= 1'b0;
+      jumped   <= 1'b0;
+    end else begin
       advanced <= expire & !jump;
       jumped   <= jump;
     end
@@ -143,7 +169,12 @@ module clu_expiry
   // 65 behind for a cycle and the links' window compare would wrap. So it takes as many flops from the init as the
   // count does: pointer, this flop and the partition's port register, against the broadcast, the table's port
   // register and the table's count. Pointer and count then change in the same cycle in every partition.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pointer moved at the last edge exactly when advanced or jumped is set, so the output flop loads only then.
+  logic gclk_expired;
+
+  clu_icg u_icg_expired (.clk(clk), .enable(advanced | jumped), .test_enable(scan_en), .gclk(gclk_expired));
+
+  always_ff @(posedge gclk_expired or negedge rst_n) begin
     if (!rst_n) begin
       expired <= '0;
     end else begin
