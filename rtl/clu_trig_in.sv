@@ -56,13 +56,25 @@ module clu_trig_in
   assign accept = port_valid && pending != 7'(MAX_PENDING);
   assign drop = port_valid && !accept;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic gclk_pending;
+  logic gclk_seq;
+
+  clu_icg u_icg_pending (.clk(clk), .enable(accept | event_end), .test_enable(scan_en), .gclk(gclk_pending));
+  clu_icg u_icg_seq (.clk(clk), .enable(accept), .test_enable(scan_en), .gclk(gclk_seq));
+
+  always_ff @(posedge gclk_pending or negedge rst_n) begin
     if (!rst_n) begin
-      pending  <= '0;
+      pending <= '0;
+    end else begin
+      pending <= pending + 7'(accept) - 7'(event_end);
+    end
+  end
+
+  always_ff @(posedge gclk_seq or negedge rst_n) begin
+    if (!rst_n) begin
       next_seq <= '0;
     end else begin
-      pending  <= pending + 7'(accept) - 7'(event_end);
-      next_seq <= next_seq + 8'(accept);
+      next_seq <= next_seq + 8'd1;
     end
   end
 
