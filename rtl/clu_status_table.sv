@@ -108,16 +108,26 @@ module clu_status_table (
 
     assign taken = count + 4'(message);
 
+    logic gclk_index;
+
+    clu_icg u_icg_index (.clk(clk), .enable(message | queue_pop[p]), .test_enable(scan_en), .gclk(gclk_index));
+
+    always_ff @(posedge gclk_index or negedge rst_n) begin
+      if (!rst_n) begin
+        write_index <= '0;
+        read_index  <= '0;
+        count       <= '0;
+      end else begin
+        write_index <= write_index + 3'(message);
+        read_index  <= read_index + 3'(queue_pop[p]);
+        count       <= count + 4'(message) - 4'(queue_pop[p]);
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_index   <= '0;
-        read_index    <= '0;
-        count         <= '0;
         done_ready[p] <= 1'b0;
       end else begin
-        write_index   <= write_index + 3'(message);
-        read_index    <= read_index + 3'(queue_pop[p]);
-        count         <= count + 4'(message) - 4'(queue_pop[p]);
         done_ready[p] <= (5'(taken) + 5'(READY_FREE)) <= 5'(QUEUE_DEPTH);
       end
     end
@@ -171,20 +181,30 @@ module clu_status_table (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic gclk_poll;
+
+    clu_icg u_icg_poll (.clk(clk), .enable(poll_request | serve_poll), .test_enable(scan_en), .gclk(gclk_poll));
+
+    always_ff @(posedge gclk_poll or negedge rst_n) begin
       if (!rst_n) begin
-        prefer_odd    <= 1'b0;
         polls_waiting <= '0;
         poll_addr     <= '0;
-        read_pipe     <= '0;
+      end else begin
+        polls_waiting <= polls_waiting + 3'(poll_request) - 3'(serve_poll);
+        poll_addr     <= poll_addr + 8'(serve_poll);
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        prefer_odd <= 1'b0;
+        read_pipe  <= '0;
         update_done[2*b+:2] <= '0;
       end else begin
         if (serve_update) begin
           prefer_odd <= !serve_odd;
         end
-        polls_waiting <= polls_waiting + 3'(poll_request) - 3'(serve_poll);
-        poll_addr     <= poll_addr + 8'(serve_poll);
-        read_pipe     <= {read_pipe[0], serve_poll};
+        read_pipe <= {read_pipe[0], serve_poll};
         update_done[2*b+:2] <= updated;
       end
     end
