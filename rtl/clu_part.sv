@@ -75,9 +75,17 @@ module clu_part
   );
 
   // Links' copy of the expiry pointer, 3 cycles behind the search ports' copies. Each link adds a flop of its own.
+  // The line is clocked only while the pointer moves through it.
   logic [7:0] expired_delay [3];
+  logic       expired_moving;
+  logic       gclk_expired;
 
-  always_ff @(posedge clk or negedge part_rst_n) begin
+  assign expired_moving = (table_expired != expired_delay[0]) || (expired_delay[0] != expired_delay[1])
+                       || (expired_delay[1] != expired_delay[2]);
+
+  clu_icg u_icg_expired (.clk(clk), .enable(expired_moving), .test_enable(scan_en), .gclk(gclk_expired));
+
+  always_ff @(posedge gclk_expired or negedge part_rst_n) begin
     if (!part_rst_n) begin
       expired_delay <= '{default: '0};
     end else begin

@@ -28,8 +28,13 @@ module clu_search_port
   logic [7:0] count;
   logic [7:0] expired;
   logic [7:0] pending_all;
+  logic       gclk_copies;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Both copies are clocked together whenever either differs from the table, so they stay the same age.
+  clu_icg u_icg_copies (.clk(clk), .enable((table_count != count) || (table_expired != expired)),
+                        .test_enable(scan_en), .gclk(gclk_copies));
+
+  always_ff @(posedge gclk_copies or negedge rst_n) begin
     if (!rst_n) begin
       count   <= '0;
       expired <= '0;

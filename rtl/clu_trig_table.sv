@@ -28,12 +28,23 @@ module clu_trig_table
 
   clu_icg u_icg_port (.clk(clk), .enable(trig_valid), .test_enable(scan_en), .gclk(gclk_port));
 
+  logic gclk_expired;
+
+  clu_icg u_icg_expired (.clk(clk), .enable(trig_expired != table_expired), .test_enable(scan_en),
+                         .gclk(gclk_expired));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write         <= 1'b0;
+      write <= 1'b0;
+    end else begin
+      write <= trig_valid;
+    end
+  end
+
+  always_ff @(posedge gclk_expired or negedge rst_n) begin
+    if (!rst_n) begin
       table_expired <= '0;
     end else begin
-      write         <= trig_valid;
       table_expired <= trig_expired;
     end
   end
