@@ -57,13 +57,16 @@ wrappers tie ``web0`` to 0, because their port 0 only ever writes and its chip s
 (``vccd1``, ``vssd1``) are tied only when ``USE_POWER_PINS`` is defined.
 
 The IHP macros' clock-to-data is 5.07 ns (256x16), 5.13 ns (1P 256x32) and 5.25 ns (2P 256x32) at the slow corner,
-which leaves well under 0.5 ns of the 6.25 ns period. The IHP wrappers therefore load their read flop in every cycle
-with no enable or multiplexer in front of it, and rely on the macro holding its output between reads. The layout must
-place that flop at the macro's data pins.
+which leaves well under 0.5 ns of the 6.25 ns period. The IHP wrappers therefore have no enable or multiplexer in
+front of their read flop. Its clock comes through a ``clu_icg`` whose enable is a one-bit record of the read issued in
+the previous cycle (``rd_pending``), so the flop is clocked only in the cycle after a read, and the macro holds its
+output between reads. The enable leaves a flop, so it is settled long before the edge. The layout must place the read
+flop at the macro's data pins.
 
 The sky130 macro behaves differently. It latches its inputs at the rising edge, drives read data after the falling
-edge, and blanks its outputs shortly after every rising edge. Its wrappers keep a one-bit record of the read issued in
-the previous cycle and load the read flop only then, so the held value and the latency match the IHP wrappers.
+edge, and blanks its outputs shortly after every rising edge. Its wrappers gate the read flop with the same record and
+clock gate, so that the flop takes the data only after a read, and the held value and the latency match the IHP
+wrappers. Every SRAM wrapper therefore has a ``scan_en`` port for its clock gate's ``test_enable``.
 
 Clock gate
 ----------
