@@ -111,24 +111,19 @@ module clu_frag_reader
       end
     end
 
-    // Each length stage is clocked only when its valid bit is loaded, and is read only with that bit.
+    // The length stages are clocked only while a length passes them, and each is read only with its valid bit.
     logic gclk_sent;
-    logic gclk_line0;
-    logic gclk_line1;
+    logic gclk_line;
 
     clu_icg u_icg_sent (.clk(clk), .enable(take), .test_enable(scan_en), .gclk(gclk_sent));
-    clu_icg u_icg_line0 (.clk(clk), .enable(sent), .test_enable(scan_en), .gclk(gclk_line0));
-    clu_icg u_icg_line1 (.clk(clk), .enable(line_valid[0]), .test_enable(scan_en), .gclk(gclk_line1));
+    clu_icg u_icg_line (.clk(clk), .enable(sent | line_valid[0]), .test_enable(scan_en), .gclk(gclk_line));
 
     always_ff @(posedge gclk_sent) begin
       sent_length <= len_data[8*link +: 8];
     end
 
-    always_ff @(posedge gclk_line0) begin
+    always_ff @(posedge gclk_line) begin
       line_length[0] <= sent_length;
-    end
-
-    always_ff @(posedge gclk_line1) begin
       line_length[1] <= line_length[0];
     end
 
@@ -654,27 +649,29 @@ module clu_frag_reader
     end
   end
 
-  // The line stages are clocked in the cycles in which a lane read of their link passes them, 4 and 5 cycles after
-  // its issue. The buffer's word of a cursor fetch is then not copied, which no lane reads.
+  // The lines are clocked while a lane read of their link passes them, 4 and 5 cycles after its issue, so each
+  // stage loads in the cycle in which its read's word arrives. A word of a cursor fetch, which no lane reads, may then
+  // be missed or copied.
   logic [15:0] link_word [LINKS];
 
   for (genvar link = 0; link < LINKS; link++) begin : g_line
     logic [15:0] line [2];
-    logic        passing [2];
-    logic        gclk_line [2];
+    logic        passing;
+    logic        gclk_line;
 
-    for (genvar stage = 0; stage < 2; stage++) begin : g_stage
-      assign passing[stage] = (stage_valid[0][4+stage] && stage_link[0][4+stage] == 3'(link))
-                           || (stage_valid[1][4+stage] && stage_link[1][4+stage] == 3'(link));
-
-      clu_icg u_icg_line (.clk(clk), .enable(passing[stage]), .test_enable(scan_en), .gclk(gclk_line[stage]));
+    always_comb begin
+      passing = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int stage = 4; stage <= 5; stage++) begin
+          passing = passing | (stage_valid[lane][stage] && stage_link[lane][stage] == 3'(link));
+        end
+      end
     end
 
-    always_ff @(posedge gclk_line[0]) begin
+    clu_icg u_icg_line (.clk(clk), .enable(passing), .test_enable(scan_en), .gclk(gclk_line));
+
+    always_ff @(posedge gclk_line) begin
       line[0] <= buf_rd_data[16*link +: 16];
-    end
-
-    always_ff @(posedge gclk_line[1]) begin
       line[1] <= line[0];
     end
 
