@@ -71,6 +71,7 @@ module clu_link
   clu_link_rx u_link_rx (
     .clk            (clk),
     .rst_n          (link_rst_n),
+    .scan_en        (scan_en),
     .link_data      (link_data),
     .link_k         (link_k),
     .link_valid     (link_valid),
@@ -208,6 +209,7 @@ module clu_link
 
   clu_sram_2p_256x16 u_buffer (
     .clk     (clk),
+    .scan_en (scan_en),
     .wr_en   (sram_wr_en),
     .wr_addr (sram_wr_addr),
     .wr_data (sram_wr_data),
