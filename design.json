@@ -3,6 +3,7 @@
   "files": [
     "rtl/clu_pkg.sv",
     "rtl/ihp/clu_icg.sv",
+    "rtl/ihp/clu_tie.sv",
     "rtl/ihp/clu_sram_2p_256x16.sv",
     "rtl/ihp/clu_sram_2p_256x32.sv",
     "rtl/ihp/clu_sram_1p_256x32.sv",

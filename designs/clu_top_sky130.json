@@ -3,6 +3,7 @@
   "files": [
     "rtl/clu_pkg.sv",
     "rtl/sky130/clu_icg.sv",
+    "rtl/sky130/clu_tie.sv",
     "rtl/sky130/clu_sram_2p_256x16.sv",
     "rtl/sky130/clu_sram_2p_256x32.sv",
     "rtl/sky130/clu_sram_1p_256x32.sv",

@@ -40,10 +40,16 @@ module clu_apb_regs
   localparam logic [6:0] LOCAL_COUNTER_BASE = 7'h60;
   localparam logic [6:0] LOCAL_MASK_BASE = 7'h78;
 
-  // REVISION, read-only at byte address 0x014, bits 1:0: n for release 1.3.n, a metal-only fix on release 1.3's base
-  // layers. The value is wired from tie cells, so that each later metal-only fix sets its own.
+  // REVISION, read-only at byte address 0x014, bits 1:0: the function's revision on the base layers. Each bit comes
+  // from a tie cell that synthesis keeps, so that a metal-only fix sets its own value by moving a tie.
   localparam logic [9:0] REVISION_ADDR = 10'h005;
   localparam logic [1:0] REVISION = 2'd1;
+
+  logic [1:0] revision;
+
+  for (genvar b = 0; b < 2; b++) begin : g_revision
+    clu_tie #(.VALUE(REVISION[b])) u_tie (.value(revision[b]));
+  end
 
   // signals that cross between the clocks
   logic        req;
@@ -322,7 +328,7 @@ module clu_apb_regs
     if (is_revision) begin
       next_error = 1'b0;
       if (!cmd_write) begin
-        next_rdata[1:0] = next_rdata[1:0] | REVISION;
+        next_rdata[1:0] = next_rdata[1:0] | revision;
       end
     end
   end
