@@ -36,6 +36,7 @@ switch -- $kit {
         set macro_corner slow_1p08V_125C
         set cell_lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
         set clock_gate sg13g2_slgcp_1
+        set tie_cells {sg13g2_tiehi sg13g2_tielo}
 
         # Scan flops are swapped in by the layout, so synthesis must not use them as enable flops.
         # The two clock gates stay barred except where the wrappers instantiate them.
@@ -50,6 +51,7 @@ switch -- $kit {
         set macro_corner TT_1p8V_25C
         set cell_lefs [list $platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef]
         set clock_gate sky130_fd_sc_hd__sdlclkp_1
+        set tie_cells {sky130_fd_sc_hd__conb_1}
 
         # Scan flops and clock gates as on IHP, and the probe and power-domain cells that the platform bars
         set barred {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlclkp* sky130_fd_sc_hd__sdlclkp*
@@ -91,6 +93,15 @@ read_sdc -read_dir /opt/signoff $option(sdc)
 # Instantiated clock gates
 set gates [get_cells -hierarchical -filter "ref_name == $clock_gate" *]
 if {[llength $gates]} { set_dont_touch $gates }
+
+# Instantiated tie cells and their nets, so that no constant crosses them (REVISION)
+foreach cell $tie_cells {
+    set ties [get_cells -hierarchical -filter "ref_name == $cell" *]
+    if {[llength $ties]} {
+        set_dont_touch $ties
+        set_dont_touch [get_nets -of_objects $ties]
+    }
+}
 
 synthesize -stages $out/stages
 write_netlist $out/$top.v
