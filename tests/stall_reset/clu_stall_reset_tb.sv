@@ -24,7 +24,26 @@ module clu_stall_reset_tb;
   localparam logic [3:0] OP_READY = 4'h9;
   localparam logic [3:0] OP_RESET = 4'hA;
   localparam logic [3:0] OP_SCAN = 4'hB;
+  localparam logic [3:0] OP_APB = 4'hC;
+  localparam logic [3:0] OP_CHOICE = 4'hD;
+  localparam logic [3:0] OP_READ_ANY = 4'hE;
   localparam logic [3:0] OP_END = 4'hF;
+
+  // kinds of an OP_APB record
+  localparam int APB_BACKGROUND = 0;
+  localparam int APB_REFUSED_WRITE = 1;
+  localparam int APB_REFUSED_READ = 2;
+  localparam int APB_THEN_CORE = 3;
+  localparam int APB_THEN_APB = 4;
+  localparam int APB_THEN_BOTH = 5;
+  localparam int APB_BACKGROUND_READ = 6;
+  localparam int APB_BACKGROUND_PLAIN = 7;
+  localparam int OUTCOMES = 8;
+
+  // A LINK_MASK write cuts at a cycle T from 25 to 17 cycles before the clk edge that sees pready. One cycle more
+  // on each side covers the step between the pins' cycle and the pclk edge that the bench sees.
+  localparam int MASK_EARLY = 26;
+  localparam int MASK_LATE = -16;
 
   localparam logic [1:0] SLOT_EMPTY = 2'b00;
   localparam logic [1:0] SLOT_HEADER = 2'b01;
@@ -124,12 +143,19 @@ module clu_stall_reset_tb;
   // expected events, each with the segment it belongs to
   logic [255:0] case_memory [CASE_WORDS];
   logic [31:0] expected_header [EVENTS];
-  logic [31:0] expected_trailer [EVENTS];
+  logic [31:0] expected_trailer [OUTCOMES][EVENTS];
   int unsigned expected_segment [EVENTS];
   int unsigned expected_events;
   int unsigned segment_first [EVENTS];
   int unsigned expected_event [QUEUE_ROWS][$];
   logic [31:0] expected_slot [QUEUE_ROWS][$];
+
+  // Clusters that depend on the outcome of a mask write, each with the outcomes that list it, and the clusters
+  // that the link has sent for such an event so far
+  int unsigned choice_event [QUEUE_ROWS][$];
+  logic [31:0] choice_slot [QUEUE_ROWS][$];
+  logic [OUTCOMES-1:0] choice_outcomes [QUEUE_ROWS][$];
+  logic [31:0] got_slot [QUEUE_ROWS][$];
 
   // a function, because the simulator mishandles queue pushes inside tasks
   function automatic void load(input string path);
@@ -152,13 +178,25 @@ module clu_stall_reset_tb;
         end
         OP_CLUSTER: begin
           l = int'(slot[29:25]);
-          expected_event[l].push_back(expected_events - 1);
-          expected_slot[l].push_back(slot);
+          if (case_memory[i][63:56] != '0) begin
+            choice_event[l].push_back(expected_events - 1);
+            choice_slot[l].push_back(slot);
+            choice_outcomes[l].push_back(case_memory[i][63:56]);
+          end else begin
+            expected_event[l].push_back(expected_events - 1);
+            expected_slot[l].push_back(slot);
+          end
         end
-        OP_TRAILER: expected_trailer[expected_events - 1] = slot;
-        OP_RESET: begin
-          segment++;
-          segment_first[segment] = expected_events;
+        OP_TRAILER:
+          for (int k = 0; k < OUTCOMES; k++)
+            if (case_memory[i][63:56] == '0 || case_memory[i][56 + k])
+              expected_trailer[k][expected_events - 1] = slot;
+        OP_RESET, OP_APB: begin
+          if (case_memory[i][255:252] == OP_RESET || int'(case_memory[i][47:44]) inside {APB_THEN_CORE, APB_THEN_BOTH})
+          begin
+            segment++;
+            segment_first[segment] = expected_events;
+          end
         end
         OP_END: ended = 1'b1;
         default: ;
@@ -183,6 +221,60 @@ module clu_stall_reset_tb;
   bit ready_1;
   bit ready_2;
   bit scanning;
+
+  // Outcomes of a mask write that meets traffic, those still in line with the uplink and the reads
+  logic [OUTCOMES-1:0] alive = '1;
+  logic [OUTCOMES-1:0] listed_outcomes = '0;
+  int outcome_first [OUTCOMES];
+  int outcome_last [OUTCOMES];
+  bit chosen = 1'b0;
+  int unsigned driven = 0;
+  int unsigned write_from;
+  bit write_busy = 1'b0;
+  bit background_busy = 1'b0;
+  bit pready_1 = 1'b0;
+  int pready_at;
+  int writes = 0;
+
+  function automatic void keep_outcomes(input logic [OUTCOMES-1:0] keep, input string what);
+    if ((alive & keep) == '0)
+      fail($sformatf("%s fits none of outcomes %b", what, alive));
+    else if ((alive & ~keep) != '0)
+      $display("case %s: %s leaves outcomes %b", case_name, what, alive & keep);
+    alive &= keep;
+  endfunction
+
+  // The clusters that a link sent for an event whose clusters depend on the outcome keep the outcomes that list
+  // exactly these, in this order.
+  function automatic void choose_clusters(input int l, input int unsigned e);
+    logic [OUTCOMES-1:0] keep = '0;
+    for (int k = 0; k < OUTCOMES; k++) begin
+      int taken = 0;
+      bit same = 1'b1;
+      for (int i = 0; i < choice_event[l].size() && choice_event[l][i] == next_event; i++)
+        if (choice_outcomes[l][i][k]) begin
+          if (taken >= got_slot[l].size() || got_slot[l][taken] != choice_slot[l][i])
+            same = 1'b0;
+          taken++;
+        end
+      keep[k] = same && taken == got_slot[l].size();
+    end
+    while (choice_event[l].size() > 0 && choice_event[l][0] == next_event) begin
+      void'(choice_event[l].pop_front());
+      void'(choice_slot[l].pop_front());
+      void'(choice_outcomes[l].pop_front());
+    end
+    keep_outcomes(keep, $sformatf("link %0d: event %0d with %0d clusters", l, e, got_slot[l].size()));
+    got_slot[l].delete();
+  endfunction
+
+  // the outcomes left to the last background write once its events and reads are through
+  function automatic void report_outcome();
+    for (int k = 0; k < OUTCOMES; k++)
+      if (alive[k])
+        $display("case %s: write %0d gave outcome %0d (mask from cycles %0d to %0d)", case_name, writes, k,
+                 outcome_first[k], outcome_last[k]);
+  endfunction
 
   function automatic void take_slot(input logic [31:0] slot);
     int l;
@@ -218,6 +310,10 @@ module clu_stall_reset_tb;
           fail($sformatf("cluster slot %08h is malformed", slot));
           return;
         end
+        if (choice_event[l].size() > 0 && choice_event[l][0] == next_event) begin
+          got_slot[l].push_back(slot);
+          return;
+        end
         if (expected_event[l].size() == 0 || expected_event[l][0] != next_event) begin
           fail($sformatf("link %0d: event %0d has an extra cluster %08h", l, next_event - segment_first[segment],
                          slot));
@@ -250,10 +346,18 @@ module clu_stall_reset_tb;
           if (missing > 0)
             fail($sformatf("link %0d: event %0d ended without %0d of its clusters", k,
                            next_event - segment_first[segment], missing));
+          if (choice_event[k].size() > 0 && choice_event[k][0] == next_event)
+            choose_clusters(k, next_event - segment_first[segment]);
         end
-        if (slot != expected_trailer[next_event])
+        if (chosen) begin
+          logic [OUTCOMES-1:0] keep = '0;
+          for (int k = 0; k < OUTCOMES; k++)
+            keep[k] = slot == expected_trailer[k][next_event];
+          keep_outcomes(keep, $sformatf("event %0d trailer %08h", next_event - segment_first[segment], slot));
+        end else if (slot != expected_trailer[0][next_event]) begin
           fail($sformatf("event %0d trailer %08h, expected %08h", next_event - segment_first[segment], slot,
-                         expected_trailer[next_event]));
+                         expected_trailer[0][next_event]));
+        end
         next_event++;
         events_done++;
       end
@@ -278,6 +382,9 @@ module clu_stall_reset_tb;
   bit started = 1'b0;
 
   always @(posedge clk) begin
+    if (write_busy && apb_pready === 1'b1 && !pready_1)
+      pready_at = int'(driven - write_from) - 1;
+    pready_1 = apb_pready === 1'b1;
     if (started && rst_n === 1'b0) begin
       if (reset_edges == 0 && release_edges > RELEASE_EDGES)
         end_segment();
@@ -326,6 +433,7 @@ module clu_stall_reset_tb;
     link_k = bits[215:192];
     link_data = bits[191:0];
     hold_mask = bits[239:216];
+    driven++;
   endtask
 
   task automatic drive_idle(input logic [LINKS-1:0] commas);
@@ -336,6 +444,7 @@ module clu_stall_reset_tb;
     link_k = commas;
     link_data = {LINKS{8'hBC}};
     hold_mask = commas;
+    driven++;
   endtask
 
   task automatic wait_events(input int unsigned count);
@@ -351,7 +460,7 @@ module clu_stall_reset_tb;
 
   // APB master on apb_pclk. The inputs are left at commas, which hold for the length of the access.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                              output logic [31:0] rdata);
+                              output logic [31:0] rdata, input bit refused = 1'b0);
     int waited = 0;
     @(posedge apb_pclk);
     #1;
@@ -374,17 +483,21 @@ module clu_stall_reset_tb;
       end
     end
     rdata = apb_prdata;
-    if (apb_pslverr !== 1'b0)
+    if (refused && apb_pslverr !== 1'b1)
+      fail($sformatf("APB access to %03h ends without pslverr", address));
+    else if (refused && !write && rdata !== '0)
+      fail($sformatf("refused read of %03h gives %08h", address, rdata));
+    else if (!refused && apb_pslverr !== 1'b0)
       fail($sformatf("APB access to %03h ends with pslverr", address));
     #1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
 
-  task automatic core_reset(input int unsigned length);
+  task automatic core_reset(input int unsigned length, input bit apb_too = 1'b0);
     bit both;
     @(negedge clk);
-    both = scanning;
+    both = scanning || apb_too;
     rst_n = 1'b0;
     apb_presetn = !both;
     scanning = 1'b0;
@@ -453,11 +566,117 @@ module clu_stall_reset_tb;
     hold_mask = '0;
   endtask
 
+  // A write that runs while the records go on. The cycle in which pready rises is counted from the record.
+  task automatic background_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] data;
+    logic [OUTCOMES-1:0] fit = '0;
+    chosen = 1'b1;
+    alive = listed_outcomes;
+    writes++;
+    write_busy = 1'b1;
+    background_busy = 1'b1;
+    write_from = driven;
+    pready_at = -1;
+    apb_transfer(1'b1, address, wdata, data);
+    write_busy = 1'b0;
+    background_busy = 1'b0;
+    $display("case %s: pready of the mask write in cycle %0d", case_name, pready_at);
+    for (int k = 0; k < OUTCOMES; k++)
+      if (listed_outcomes[k] && outcome_first[k] <= pready_at + MASK_LATE && outcome_last[k] >= pready_at - MASK_EARLY)
+      begin
+        fit[k] = 1'b1;
+        $display("case %s: outcome %0d (mask from cycles %0d to %0d) fits", case_name, k, outcome_first[k],
+                 outcome_last[k]);
+      end
+    keep_outcomes(fit, $sformatf("pready of the mask write in cycle %0d", pready_at));
+
+    // A case may hold more writes like this one, each after the events of the last have left.
+    listed_outcomes = '0;
+  endtask
+
+  // An access that runs while the records go on and that no outcome depends on: a read with its expected data, or
+  // a write
+  task automatic background_access(input bit write, input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    background_busy = 1'b1;
+    apb_transfer(write, address, data, rdata);
+    background_busy = 1'b0;
+    if (!write && rdata !== data)
+      fail($sformatf("read of %03h in traffic gives %08h, model %08h", address, rdata, data));
+  endtask
+
+  // APB reset at its minimum length from the next clk cycle, released just after a pclk edge
+  task automatic apb_reset();
+    real asserted;
+    @(negedge clk);
+    apb_presetn = 1'b0;
+    asserted = $realtime;
+    while ($realtime < asserted + 50.0)
+      @(posedge apb_pclk);
+    #1;
+    apb_presetn = 1'b1;
+  endtask
+
+  task automatic apb_record(input logic [255:0] word);
+    logic [31:0] data;
+    case (int'(word[47:44]))
+      APB_BACKGROUND:
+        fork
+          background_write(word[43:32], word[31:0]);
+        join_none
+      APB_BACKGROUND_READ, APB_BACKGROUND_PLAIN:
+        fork
+          background_access(word[47:44] == APB_BACKGROUND_PLAIN, word[43:32], word[31:0]);
+        join_none
+      APB_REFUSED_WRITE, APB_REFUSED_READ: begin
+        drive_idle(hold_mask);
+        apb_transfer(word[47:44] == APB_REFUSED_WRITE, word[43:32], word[31:0], data, 1'b1);
+      end
+      default: begin
+        drive_idle(hold_mask);
+        apb_transfer(1'b1, word[43:32], word[31:0], data);
+        if (word[47:44] == APB_THEN_APB)
+          apb_reset();
+        else
+          core_reset(8, word[47:44] == APB_THEN_BOTH);
+      end
+    endcase
+  endtask
+
+  // An outcome of the next background write, with the cycles from which the mask gives it. Once pready is seen,
+  // an outcome is kept if those cycles meet the window before it.
+  function automatic void choice(input logic [255:0] word);
+    int index = int'(word[50:48]);
+    if (index == 0 && writes > 0)
+      report_outcome();
+    listed_outcomes[index] = 1'b1;
+    outcome_first[index] = int'(word[31:16]);
+    outcome_last[index] = int'(word[15:0]);
+  endfunction
+
+  // reads of one address in a row, each with the outcomes that give its value
+  task automatic read_any(inout int i);
+    logic [11:0] address = case_memory[i][43:32];
+    logic [31:0] data;
+    logic [OUTCOMES-1:0] keep = '0;
+    drive_idle(hold_mask);
+    apb_transfer(1'b0, address, '0, data);
+    while (case_memory[i][255:252] == OP_READ_ANY && case_memory[i][43:32] == address) begin
+      if (data === case_memory[i][31:0])
+        keep |= case_memory[i][55:48];
+      i++;
+    end
+    i--;
+    keep_outcomes(keep, $sformatf("read of %03h (%08h)", address, data));
+  endtask
+
   task automatic play();
     logic [255:0] word;
     logic [31:0] data;
     for (int i = 0; i < CASE_WORDS; i++) begin
       word = case_memory[i];
+      if (background_busy && !(word[255:252] inside {OP_CYCLE, OP_GAP, OP_READY, OP_HEADER, OP_CLUSTER, OP_TRAILER}))
+        fail($sformatf("record %0d (opcode %0h) comes while a background access runs", i, word[255:252]));
       case (word[255:252])
         OP_CYCLE: drive_cycle(word[251:0]);
         OP_GAP:
@@ -477,6 +696,9 @@ module clu_stall_reset_tb;
         OP_READY: ready_level = word[0];
         OP_RESET: core_reset(int'(word[31:0]));
         OP_SCAN: scan_burst(int'(word[31:0]));
+        OP_APB: apb_record(word);
+        OP_CHOICE: choice(word);
+        OP_READ_ANY: read_any(i);
         default: ;
       endcase
       if (word[255:252] == OP_END)
@@ -490,8 +712,13 @@ module clu_stall_reset_tb;
     if (in_event || cut_words > 0)
       fail("an event that the case does not list has begun to leave");
     for (int l = 0; l < LINKS; l++)
-      if (expected_event[l].size() > 0)
-        fail($sformatf("link %0d: %0d clusters of the case never left", l, expected_event[l].size()));
+      if (expected_event[l].size() + choice_event[l].size() > 0)
+        fail($sformatf("link %0d: %0d clusters of the case never left", l,
+                       expected_event[l].size() + choice_event[l].size()));
+    if (chosen) begin
+      report_outcome();
+      $display("case %s: outcome %b", case_name, alive);
+    end
   endtask
 
   // watchdog

@@ -46,7 +46,22 @@ stall_reset_plusargs = \
 	+case=tests/stall_reset/drop_1024.mem \
 	+case=tests/stall_reset/stream_late.mem \
 	+case=tests/stall_reset/lane_late.mem \
-	+case=tests/stall_reset/stale_entry_36.mem
+	+case=tests/stall_reset/stale_entry_36.mem \
+	+case=tests/stall_reset/mask_links.mem \
+	+case=tests/stall_reset/mask_pending.mem \
+	+case=tests/stall_reset/mask_race_timeout.mem \
+	+case=tests/stall_reset/mask_race_trigger.mem \
+	+case=tests/stall_reset/mask_race_header.mem \
+	+case=tests/stall_reset/mask_race_skip.mem \
+	+case=tests/stall_reset/mask_race_drop.mem \
+	+case=tests/stall_reset/mask_registers.mem \
+	+case=tests/stall_reset/mask_resets.mem \
+	+case=tests/stall_reset/mask_hold.mem \
+	+case=tests/stall_reset/mask_stale.mem \
+	+case=tests/stall_reset/mask_cut_flag.mem \
+	+case=tests/stall_reset/mask_cut_overflow.mem \
+	+case=tests/stall_reset/mask_mixed.mem \
+	+case=tests/stall_reset/mask_race_cut.mem
 stall_reset_runs = printf '%s\n' $(stall_reset_plusargs)
 
 $(STALL_RESET_BUILD)/obj/Vstall: design.json $(stall_reset_sources) $(stall_reset_bench)
