@@ -29,10 +29,16 @@ APB_REFUSED_READ = 2
 APB_THEN_CORE = 3
 APB_THEN_APB = 4
 APB_THEN_BOTH = 5
+APB_BACKGROUND_READ = 6
+APB_BACKGROUND_PLAIN = 7
 
 REG_TRIG_DROPPED = 0x008
 REG_PENDING = 0x00C
 REG_EVENTS_SENT = 0x010
+REG_ID = 0x000
+REG_REVISION = 0x014
+BLOCK_ID = 0x434C5531
+REVISION = 1
 
 TRIGGER_SPACING = 4
 HEADER_DELAY = 20
@@ -1597,40 +1603,71 @@ class EarlyTimeouts:
         return event.cycle + m.UNIT_CYCLES * (self.timeout - 1)
 
 
-def race_outcome(base, timeline, at, link, value, early, span=RACE_SPAN, complete=True):
+class MovedTrigger:
+    """A timeline whose trigger of one cycle comes in another."""
+
+    def __init__(self, timeline, old, new):
+        self.timeline = timeline
+        self.length = timeline.length
+        self.triggers = dict(timeline.triggers)
+        assert new not in self.triggers
+        self.triggers[new] = self.triggers.pop(old)
+
+    def lanes(self, cycle):
+        return self.timeline.lanes(cycle)
+
+
+# A trigger this close to T may be closed with the mask's cut or after it (interface, Requests that meet on one
+# resource).
+TRIGGER_FREEDOM = 2
+
+
+def race_outcome(base, timeline, at, link, value, early, span=RACE_SPAN, complete=True, free=None):
+    """The models of a mask applied from each cycle of the span, a list for each. With `free`, the cycle of a
+    trigger that may fall on either side of T, a trigger that close to T is also moved to the other side."""
     model = copy.deepcopy(base)
     if early:
         model.__class__ = type("Early" + type(base).__name__, (EarlyTimeouts, type(base)), {})
     outcomes = []
     for applied in span:
-        trial = copy.deepcopy(model)
-        for cycle in range(at, timeline.length):
-            if cycle - at == applied:
-                trial.write_mask(link, value)
-            trial.step(timeline.lanes(cycle), timeline.triggers.get(cycle))
-        assert not complete or all(event.complete() for event in trial.events), "a race leaves an event open"
-        outcomes.append(trial)
+        variants = [timeline]
+        cut = at + applied
+        if free is not None and abs(free - cut) <= TRIGGER_FREEDOM:
+            variants.append(MovedTrigger(timeline, free, cut if free < cut else cut - 1))
+        trials = []
+        for variant in variants:
+            trial = copy.deepcopy(model)
+            for cycle in range(at, variant.length):
+                if cycle - at == applied:
+                    trial.write_mask(link, value)
+                trial.step(variant.lanes(cycle), variant.triggers.get(cycle))
+            assert not complete or all(event.complete() for event in trial.events), "a race leaves an event open"
+            trials.append(trial)
+        outcomes.append(trials)
     return outcomes
 
 
-def race_step(case, timeline, at, link, value, reads, span=RACE_SPAN, lead=0, drain=True, cut=False):
+def race_step(case, timeline, at, link, value, reads, span=RACE_SPAN, lead=0, drain=True, cut=False, free=None,
+              release=False):
     """Plays the timeline with a background write of `value` to link's LINK_MASK from cycle `at`, then a drain and
     the reads (address and a function of the model). Returns the outcomes, and keeps the trailers of the events
     whose trailer depends on the outcome. The model goes on from the first outcome.
 
     The model applies the write `lead` cycles after T, and the outcomes list the cycles of T. Without the drain,
     events may stay open past the reads, and their trailers must not depend on the outcome. With `cut`, the
-    outcomes may also differ in the clusters of the masked link, which are then listed for each outcome."""
+    outcomes may also differ in the clusters of the masked link, which are then listed for each outcome. `free` is
+    the cycle of a trigger that may fall on either side of T (see race_outcome), and `release` raises up_ready
+    before the drain."""
     assert timeline.length - at > span[-1] + 8 and span[0] >= lead
     case.play(Stretch(timeline, 0, at))
     base = case.model
-    late = race_outcome(base, timeline, at, link, value, False, span, drain)
-    early = race_outcome(base, timeline, at, link, value, True, span, drain)
+    late = race_outcome(base, timeline, at, link, value, False, span, drain, free)
+    early = race_outcome(base, timeline, at, link, value, True, span, drain, free)
 
     # outcomes by their trailers and reads, with the cycles that give each
     found = {}
     for applied, pair in zip(span, zip(late, early)):
-        for model in pair:
+        for model in pair[0] + pair[1]:
             key = (tuple(event.flags for event in model.events), tuple(read(model) for _, read in reads))
             slots = [event.slots()[:-1] for event in model.events]
             if cut:
@@ -1665,6 +1702,8 @@ def race_step(case, timeline, at, link, value, reads, span=RACE_SPAN, lead=0, dr
     case.model = copy.deepcopy(base)
     case.play(Stretch(timeline, at, timeline.length))
     case.model = alternatives[0][1]
+    if release:
+        case.ready(1)
     if drain:
         case.drain()
     for number, (address, _) in enumerate(reads):
@@ -2210,6 +2249,431 @@ def case_mask_race_cut():
     case.finish()
     return case
 
+
+# Cases that only this bench plays. Records 6 and 7 of an APB record's kind run a read with its expected data or a
+# write in the background, and no outcome depends on either.
+
+def background_read(case, address, value):
+    case.word(OP_APB, (APB_BACKGROUND_READ << 44) | (address << 32) | value)
+
+
+def background_write(case, address, value):
+    case.word(OP_APB, (APB_BACKGROUND_PLAIN << 44) | (address << 32) | value)
+
+
+def apb_then(case, kind, address, value, kept=None):
+    """A write followed in the next cycle by an APB reset, a core reset or both. A core reset ends the segment, after
+    the first `kept` events of it (all by default) have left."""
+    if kind == APB_THEN_APB:
+        case.write(address, value)
+        case.words.pop()
+    else:
+        case.expected(case.model.events[:kept])
+        case.segment += 1
+        case.trailers = {}
+        case.cluster_choices = {}
+    case.word(OP_APB, (kind << 44) | (address << 32) | value)
+    if kind != APB_THEN_APB:
+        case.model = m.Model()
+
+
+def settle(case, cycles=24):
+    """Idle cycles after a core reset, so that an APB access finds the core out of reset."""
+    timeline = Timeline()
+    timeline.extend(cycles)
+    case.play(timeline)
+
+
+def in_chunks(case, timeline, levels, chunk):
+    """Plays the timeline in stretches of `chunk` cycles with up_ready at each level in turn, then raises it."""
+    for index, start in enumerate(range(0, timeline.length, chunk)):
+        case.ready(levels[index % len(levels)])
+        case.play(Stretch(timeline, start, min(start + chunk, timeline.length)))
+    case.ready(1)
+
+
+READY_PATTERN = (1, 0, 0, 1, 0, 1, 1, 0, 0, 0, 1)
+
+
+def case_revision_reads():
+    """REVISION after both resets, after writes to it and to TIMEOUT, after a refused access, with the uplink stopped
+    and events waiting, in the background while links stream and up_ready toggles, after a core reset in stalled
+    traffic, after an APB reset, after both, after a write followed by a core reset, and after a scan burst. Every
+    read gives 1 without pslverr, and every write to it ends without pslverr and changes nothing."""
+    case = StallCase("revision_reads", 3501, "REVISION: reads after each reset, in traffic and in stalls, writes ignored")
+    rng = case.rng
+    used = set()
+    case.read(REG_ID, BLOCK_ID)
+    case.read(REG_REVISION, REVISION)
+    case.write(REG_REVISION, 0xFFFFFFFF)
+    case.read(REG_REVISION, REVISION)
+    case.write(REG_REVISION, 0xFFFFFFFE)
+    case.read(0x017, REVISION)
+    case.word(OP_APB, (APB_REFUSED_READ << 44) | (0x018 << 32))
+    case.read(REG_REVISION, REVISION)
+    case.write(0x004, 0xFF)
+    case.read(0x004, 0xFF)
+    case.read(REG_REVISION, REVISION)
+    case.write(0x004, m.TIMEOUT_RESET)
+
+    # Traffic under an up_ready pattern, with a background read and a background write of REVISION. Each access
+    # takes up to about 40 cycles, and the next record that is not a cycle must wait for its end.
+    ids = new_ids(rng, used, 24)
+    sizes = [[rng.randrange(1, 6) for _ in ids] for _ in range(m.LINKS)]
+    timeline = stream(case, Timeline(), ids, sizes)
+    timeline.extend(timeline.length + 8)
+    assert timeline.length > 200
+    case.ready(0)
+    case.play(Stretch(timeline, 0, 24))
+    background_read(case, REG_REVISION, REVISION)
+    case.play(Stretch(timeline, 24, 40))
+    case.ready(1)
+    case.play(Stretch(timeline, 40, 100))
+    background_write(case, REG_REVISION, 0x5A5A5A5A)
+    case.ready(0)
+    case.play(Stretch(timeline, 100, 120))
+    case.ready(1)
+    case.play(Stretch(timeline, 120, 170))
+    case.ready(0)
+    case.play(Stretch(timeline, 170, timeline.length))
+    case.read(REG_REVISION, REVISION)
+    case.ready(1)
+    case.drain()
+    case.read(REG_REVISION, REVISION)
+
+    # a core reset while events wait behind the stopped uplink
+    kept = len(case.model.events)
+    case.ready(0)
+    more = new_ids(rng, used, 6)
+    timeline = stream(case, Timeline(), more, [[rng.randrange(1, 5) for _ in more] for _ in range(m.LINKS)])
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.read(REG_REVISION, REVISION)
+    case.reset(8, kept)
+    case.ready(1)
+    settle(case)
+    case.read(REG_REVISION, REVISION)
+    case.read(REG_ID, BLOCK_ID)
+    masked_events(case, range(m.LINKS), 4, used)
+
+    # an APB reset after a write to it, then both resets, then a core reset after a write to it
+    apb_then(case, APB_THEN_APB, REG_REVISION, 0xFFFFFFFF)
+    case.read(REG_REVISION, REVISION)
+    masked_events(case, range(m.LINKS), 2, used)
+    apb_then(case, APB_THEN_BOTH, 0x004, 40)
+    settle(case)
+    case.read(REG_REVISION, REVISION)
+    case.read(0x004, m.TIMEOUT_RESET)
+    masked_events(case, range(m.LINKS), 2, set())
+    apb_then(case, APB_THEN_CORE, REG_REVISION, 0x3)
+    settle(case)
+    case.read(REG_REVISION, REVISION)
+    masked_events(case, range(m.LINKS), 2, set())
+
+    # a scan burst, which the core and APB resets follow
+    case.scan(120)
+    case.reset(8, kept=len(case.model.events))
+    settle(case)
+    case.read(REG_ID, BLOCK_ID)
+    case.read(REG_REVISION, REVISION)
+    masked_events(case, range(m.LINKS), 3, set())
+    case.read(REG_EVENTS_SENT, 3)
+    case.read(REG_REVISION, REVISION)
+    case.finish()
+    return case
+
+
+DEAD_LINK = 11
+IDLE_LINK = 20
+
+
+def dead_traffic(case, used, count, masked):
+    """Events streamed on every link but the masked ones under the up_ready pattern. The dead link is silent and the
+    idle link sends idles only while masked."""
+    rng = case.rng
+    ids = new_ids(rng, used, count)
+    sizes = [[rng.randrange(0, 5) for _ in ids] for _ in range(m.LINKS)]
+    for link in range(m.LINKS):
+        assert m.buffer_keeps(sizes[link], BUFFER_MARGIN)
+    talking = [link for link in range(m.LINKS) if link not in masked]
+    timeline = stream(case, Timeline(), ids, sizes, links=talking)
+    timeline.extend(timeline.length + 8)
+    if DEAD_LINK in masked:
+        timeline.silence(DEAD_LINK, 0, timeline.length)
+    return timeline
+
+
+def case_mask_dead_stall():
+    """Link 11 is dead (link_valid low) and link 20 sends idles only. Both are masked before any trigger while the
+    other links stream events under an up_ready pattern. Every event closes on the two links at once and without
+    the flag, and their counters stay 0. A core reset then comes while events wait behind the stopped uplink. It
+    clears both masks, which are read back and set again before the next triggers. Last, link 20 is unmasked and
+    answers the events after it like any link."""
+    case = StallCase("mask_dead_stall", 3502, "Mask: a dead link and an idle link masked beside live traffic under "
+                                                "up_ready stalls and a core reset")
+    used = set()
+    masked = (DEAD_LINK, IDLE_LINK)
+    for link in masked:
+        case.write(mask_address(link), 1)
+    in_chunks(case, dead_traffic(case, used, 24, masked), READY_PATTERN, 40)
+    case.drain()
+    case.read_counters(links=masked)
+    for link in masked:
+        case.read(mask_address(link), 1)
+
+    # a core reset with events held behind the stopped uplink
+    kept = len(case.model.events)
+    case.ready(0)
+    case.play(dead_traffic(case, used, 8, masked))
+    case.reset(8, kept)
+    case.ready(1)
+    settle(case)
+    for link in masked:
+        case.read(mask_address(link), 0)
+    for link in masked:
+        case.write(mask_address(link), 1)
+    in_chunks(case, dead_traffic(case, used, 16, masked), READY_PATTERN[3:], 32)
+    case.drain()
+    case.read_counters(links=masked)
+
+    # link 20 unmasked, and answering from the next trigger on
+    case.write(mask_address(IDLE_LINK), 0)
+    in_chunks(case, dead_traffic(case, used, 12, (DEAD_LINK,)), READY_PATTERN[1:], 36)
+    case.drain()
+    case.read_counters(links=masked)
+    case.read(mask_address(IDLE_LINK), 0)
+    case.read(mask_address(DEAD_LINK), 1)
+    case.finish()
+    return case
+
+
+def triggers_in_turn(case, timeline, links, triggers, sizes):
+    """Triggers at the given cycles, and on each link a packet for each in turn, at line rate, each at least
+    HEADER_DELAY after its trigger. sizes(link) gives the cluster count of a packet."""
+    for cycle, pair in triggers:
+        timeline.trigger(cycle, *pair)
+    for link in links:
+        cycle = 0
+        for trigger, pair in triggers:
+            cycle = max(cycle, trigger + HEADER_DELAY + link % 3)
+            words = case.random_clusters(sizes(link))
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*pair), words))
+    return timeline
+
+
+STALL_CUT_LINK = 13
+STALL_CUT_BEFORE = (4, 6, 8, 10)
+
+
+def case_mask_cut_stall():
+    """With the uplink stopped, link 13 streams its packet of 4 clusters for the first of three pending events across
+    a background write that masks it. Over four rounds the packet moves so that T falls after its first, second and
+    third cluster and at its idle. The cut keeps the clusters that reached the pins before T and flags all three
+    events, and the two events triggered after the write close without the flag. up_ready rises for the drain.
+    Then the mask is cleared, link 13 sends a stale packet for the cut event, which is discarded (PROTOCOL), and
+    answers the next event. A last round masks the link while its packet pauses, with the uplink stopped, and a core
+    reset follows in the next cycle."""
+    case = StallCase("mask_cut_stall", 3503, "Mask: an arriving packet cut with the uplink stopped, the mask cleared, "
+                                               "and a cut followed by a core reset")
+    used = set()
+    link = STALL_CUT_LINK
+    others = other_links(link)
+    masked_events(case, range(m.LINKS), 2, used)
+    cut = SWEEP_AT + SWEEP_CUT
+    for before in STALL_CUT_BEFORE:
+        ids = new_ids(case.rng, used, 5)
+        triggers = list(zip((2, 6, 10, cut + 20, cut + 24), ids))
+        timeline = triggers_in_turn(case, Timeline(), others, triggers, lambda _: case.rng.randrange(3, 7))
+        words = case.descending(link, case.random_clusters(4))
+        timeline.packet(link, cut - before, m.link_bytes(m.header_word(*ids[0]), words))
+        timeline.packet(link, cut + 40, m.link_bytes(m.header_word(*ids[3]), case.random_clusters(2)))
+        timeline.extend(SWEEP_AT + SWEEP_SPAN[-1] + 30)
+        case.ready(0)
+        race_step(case, timeline, SWEEP_AT, link, 1,
+                  [counter_read(link, kind) for kind in (m.PROTOCOL, m.SKIPPED, m.TIMEOUT)], SWEEP_SPAN, cut=True,
+                  release=True)
+        case.write(mask_address(link), 0)
+        stale = new_ids(case.rng, used, 1)
+        timeline = Timeline()
+        cycle = timeline.packet(link, 4, m.link_bytes(m.header_word(*ids[0]), case.random_clusters(2)))
+        race_events(case, timeline, stale, cycle + 4, range(m.LINKS))
+        timeline.extend(timeline.length + 8)
+        case.play(timeline)
+        case.drain()
+        assert case.model.counter(link, m.PROTOCOL) == 1
+        case.read_counters(links=(link,), kinds=(m.PROTOCOL,))
+        clear_counter(case, link, m.PROTOCOL)
+
+    # a cut with the uplink stopped, and a core reset in the cycle after the write
+    kept = len(case.model.events)
+    case.ready(0)
+    ids = new_ids(case.rng, used, 3)
+    timeline = race_events(case, Timeline(), ids, 2, others, sizes=[[4, 4, 4]] * m.LINKS)
+    data = m.link_bytes(m.header_word(*ids[0]), case.random_clusters(4))
+    pause = timeline.packet(link, 2 + HEADER_DELAY, data[:7], idle=False)
+    timeline.extend(timeline.length + 20)
+    timeline.silence(link, pause, timeline.length)
+    case.play(timeline)
+    apb_then(case, APB_THEN_CORE, mask_address(link), 1, kept)
+    case.ready(1)
+    settle(case)
+    case.read(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 3, set())
+    case.read_counters(links=(link,))
+    case.finish()
+    return case
+
+
+TRIGGER_CUT_LINK = 16
+TRIGGER_DISTANCES = range(-3, 4)
+
+
+def case_mask_cut_trigger():
+    """Link 16 has two events pending, and its packet of 2 clusters for the first ends with its idle in the cycle in
+    which T falls in simulation, so the outcome that keeps both clusters and flags the cut can only come from T in
+    that cycle. A third trigger comes 3 cycles before T to 3 after it, one cycle a round, and a fourth 20 cycles
+    after T. Within two cycles of T the third event may be closed with the cut and flagged, or after it without the
+    flag, so the case lists both. At 3 cycles only one side is allowed. The fourth closes without the flag, and no
+    counter of link 16 moves, also for its packet of the third event, which comes well after T."""
+    case = StallCase("mask_cut_trigger", 3504, "Mask: a trigger 3 cycles before to 3 after the cut of an arriving "
+                                                 "packet")
+    used = set()
+    link = TRIGGER_CUT_LINK
+    others = other_links(link)
+    masked_events(case, range(m.LINKS), 2, used)
+    cut = SWEEP_AT + SWEEP_CUT
+    for distance in TRIGGER_DISTANCES:
+        ids = new_ids(case.rng, used, 4)
+        triggers = list(zip((2, 6, cut + distance, cut + 20), ids))
+        timeline = triggers_in_turn(case, Timeline(), others, triggers, lambda _: 2)
+        words = case.descending(link, case.random_clusters(2))
+        timeline.packet(link, cut - 6, m.link_bytes(m.header_word(*ids[0]), words))
+        timeline.packet(link, SWEEP_AT + SWEEP_SPAN[-1] + 4, m.link_bytes(m.header_word(*ids[2]), []))
+        timeline.extend(SWEEP_AT + SWEEP_SPAN[-1] + 10)
+        race_step(case, timeline, SWEEP_AT, link, 1, [counter_read(link, kind) for kind in (m.PROTOCOL, m.SKIPPED)],
+                  SWEEP_SPAN, cut=True, free=cut + distance)
+        case.write(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.read_counters(links=(link,))
+    case.finish()
+    return case
+
+
+SLOT_BURST = 160
+
+
+def held_limit(case, used, holders):
+    """64 triggers 4 cycles apart with TIMEOUT at its maximum. holders maps each link that does not answer them all to
+    the events that it answers. The others send an empty packet for each."""
+    case.write(0x004, 0xFF)
+    ids = new_ids(case.rng, used, 64)
+    timeline = Timeline()
+    for index, pair in enumerate(ids):
+        timeline.trigger(2 + TRIGGER_SPACING * index, *pair)
+    for link in range(m.LINKS):
+        cycle = 0
+        for index in holders.get(link, range(64)):
+            cycle = max(cycle, 2 + TRIGGER_SPACING * index + HEADER_DELAY + link % 3)
+            cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[index]), []))
+    return ids, timeline
+
+
+def burst(timeline, pair, first, last):
+    """A trigger of the pair in every cycle from first to last. The model takes the last and drops the others."""
+    for cycle in range(first, last + 1):
+        timeline.triggers[cycle] = (*pair, cycle != last)
+    timeline.extend(last)
+
+
+def case_slot_race_close():
+    """Link 0 pauses inside its packet of event 0 while the other links answer all 64 events, so 64 are pending and
+    only event 0 can end. Link 0 then ends that packet while a trigger comes in every cycle for 160 cycles, all with
+    the same L0ID and BCID. The trigger in the cycle in which event 0's trailer reaches the output FIFO is dropped,
+    and the one after it is taken, so exactly one of the burst is taken, which one the ports do not show. Its event
+    has sequence number 64 and the burst's IDs whichever it was. TRIG_DROPPED reads 159 and PENDING 64."""
+    case = StallCase("slot_race_close", 3505, "64-event limit: a trigger in every cycle while the 64th pending event "
+                                                "ends")
+    case.model = LimitModel()
+    used = set()
+    ids, timeline = held_limit(case, used, {0: ()})
+    data = m.link_bytes(m.header_word(*ids[0]), case.random_clusters(3))
+    pause = timeline.packet(0, 2 + HEADER_DELAY, data[:5], idle=False)
+    timeline.extend(timeline.length + 8)
+    timeline.silence(0, pause, timeline.length)
+    case.play(timeline)
+    case.read(REG_PENDING, 64)
+    case.read(REG_TRIG_DROPPED, 0)
+
+    pair = new_ids(case.rng, used, 1)[0]
+    timeline = Timeline()
+    timeline.silence(0, 0, 4)
+    timeline.packet(0, 4, data[5:])
+    burst(timeline, pair, 2, 1 + SLOT_BURST)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.read(REG_PENDING, 64)
+    case.read(REG_TRIG_DROPPED, SLOT_BURST - 1)
+
+    # link 0 answers events 1 to 64, the others event 64
+    timeline = Timeline()
+    cycle = 2
+    for index in list(range(1, 64)):
+        cycle = timeline.packet(0, cycle, m.link_bytes(m.header_word(*ids[index]), []))
+    timeline.packet(0, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(2)))
+    answer(timeline, range(1, m.LINKS), HEADER_DELAY, pair, case.random_clusters(2))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read(REG_PENDING, 0)
+    case.read(REG_TRIG_DROPPED, SLOT_BURST - 1)
+    case.read(REG_EVENTS_SENT, 65)
+    case.read_counters(links=(0,), kinds=(m.PROTOCOL, m.SKIPPED, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+def case_slot_race_mask():
+    """As slot_race_close, but a mask frees the slot. Link 0 never answers, link 1 answers event 0 only, and a
+    background write masks link 0 while a trigger comes in every cycle. The mask closes all 64 events on link 0 at
+    once without the flag, event 0 ends, and exactly one trigger of the burst is taken. Its event closes on link 0
+    without the flag. Then link 1 answers, the events leave, and link 0 is unmasked."""
+    case = StallCase("slot_race_mask", 3506, "64-event limit: a trigger in every cycle while a mask ends the 64th "
+                                               "pending event")
+    case.model = LimitModel()
+    used = set()
+    ids, timeline = held_limit(case, used, {0: (), 1: (0,)})
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.read(REG_PENDING, 64)
+
+    pair = new_ids(case.rng, used, 1)[0]
+    timeline = Timeline()
+    last = SWEEP_AT + SLOT_BURST
+    burst(timeline, pair, 2, last)
+    answer(timeline, range(2, m.LINKS), last + HEADER_DELAY, pair, case.random_clusters(2))
+    timeline.extend(timeline.length + 8)
+    reads = [(REG_TRIG_DROPPED, lambda model: model.dropped), counter_read(0, m.TIMEOUT)]
+    race_step(case, timeline, SWEEP_AT, 0, 1, reads, SWEEP_SPAN, drain=False)
+    case.read(REG_PENDING, 64)
+
+    # link 1 answers events 1 to 64
+    timeline = Timeline()
+    cycle = 2
+    for index in range(1, 64):
+        cycle = timeline.packet(1, cycle, m.link_bytes(m.header_word(*ids[index]), []))
+    timeline.packet(1, cycle, m.link_bytes(m.header_word(*pair), case.random_clusters(2)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read(REG_PENDING, 0)
+    case.read(REG_TRIG_DROPPED, SLOT_BURST + SWEEP_AT - 2)
+    case.read_counters(links=(0, 1), kinds=(m.PROTOCOL, m.SKIPPED, m.TIMEOUT))
+    case.write(mask_address(0), 0)
+    masked_events(case, range(m.LINKS), 2, used)
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
          case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
@@ -2221,7 +2685,9 @@ CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_
          case_mask_links, case_mask_pending, case_mask_resets, case_mask_registers,
          case_mask_race_trigger, case_mask_race_header, case_mask_race_skip, case_mask_race_timeout,
          case_mask_race_drop, case_mask_hold, case_mask_stale,
-         case_mask_cut_flag, case_mask_cut_overflow, case_mask_mixed, case_mask_race_cut)
+         case_mask_cut_flag, case_mask_cut_overflow, case_mask_mixed, case_mask_race_cut,
+         case_revision_reads, case_mask_dead_stall, case_mask_cut_stall, case_mask_cut_trigger,
+         case_slot_race_close, case_slot_race_mask)
 
 
 
