@@ -112,3 +112,34 @@ bench-stall-reset-check:
 		|| { echo "$$name: listed in stall_reset_alone without a case file"; missing=1; }; done; exit $$missing
 
 .PHONY: bench-stall-reset bench-stall-reset-check
+
+# Bad inputs. Each patch of tests/cases/stall_reset_bad goes onto a copy of the RTL in the build folder, the bench is
+# built on that copy, and the cases named must fail with a line that matches EXPECT.
+STALL_RESET_BAD ?= $(BENCH_BUILD)/stall_reset_bad
+stall_reset_bad_names = mask_flag_none mask_flag_all revision_refused revision_write_refused slot_end_lost
+stall_reset_bad_case = $(foreach name,$(BAD_CASES),+case=tests/stall_reset/$(name).mem)
+
+stall-reset-bad-mask_flag_none: BAD_CASES = mask_cut_stall
+stall-reset-bad-mask_flag_none: EXPECT = ^mask_cut_stall +FAIL .*event 2 trailer c0000000 fits none of outcomes
+stall-reset-bad-mask_flag_all: BAD_CASES = mask_dead_stall mask_cut_trigger
+stall-reset-bad-mask_flag_all: EXPECT = ^mask_dead_stall +FAIL .*event 0 trailer c0100800, expected c0000000
+stall-reset-bad-revision_refused: BAD_CASES = revision_reads
+stall-reset-bad-revision_refused: EXPECT = ^revision_reads +FAIL .*APB access to 014 ends with pslverr
+stall-reset-bad-revision_write_refused: BAD_CASES = revision_reads
+stall-reset-bad-revision_write_refused: EXPECT = ^revision_reads +FAIL .*APB access to 014 ends with pslverr
+stall-reset-bad-slot_end_lost: BAD_CASES = slot_race_close slot_race_mask
+stall-reset-bad-slot_end_lost: EXPECT = ^slot_race_close +FAIL .*read of 008 gives 000000a0, model 0000009f
+
+# Not phony, because make skips the pattern rule for a phony target. No file of these names is ever made.
+stall-reset-bad-%:
+	@rm -rf $(STALL_RESET_BAD)/$* && mkdir -p $(STALL_RESET_BAD)/$*
+	@cp -r rtl $(STALL_RESET_BAD)/$*/ && patch -s -d $(STALL_RESET_BAD)/$* -p1 < tests/cases/stall_reset_bad/$*.patch
+	@$(MAKE) -s --no-print-directory STALL_RESET_BUILD=$(STALL_RESET_BAD)/$* \
+		stall_reset_sources="$(addprefix $(STALL_RESET_BAD)/$*/,$(stall_reset_sources))" $(STALL_RESET_BAD)/$*/obj/Vstall
+	@$(call expect_failure,$(MAKE) -s --no-print-directory STALL_RESET_BUILD=$(STALL_RESET_BAD)/$* \
+		stall_reset_sources="$(addprefix $(STALL_RESET_BAD)/$*/,$(stall_reset_sources))" \
+		stall_reset_plusargs="$(stall_reset_bad_case)" bench-stall-reset)
+
+bench-stall-reset-bad: $(addprefix stall-reset-bad-,$(stall_reset_bad_names))
+
+.PHONY: bench-stall-reset-bad
