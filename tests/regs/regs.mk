@@ -17,3 +17,21 @@ bench-regs: $(REGS_BUILD)/obj/Vregs
 	grep -v '^- ' $(REGS_BUILD)/run.log | tail -1 | grep -q '^REGS PASS$$' && ! grep -q 'REGS FAIL\|%Error' $(REGS_BUILD)/run.log
 
 .PHONY: bench-regs
+
+# The locked bench's refusal of the unused address 0x018, on a copy of the RTL that answers there as a register
+UNUSED_ADDRESS_BUILD ?= $(BENCH_BUILD)/unused_address
+unused_address_sources = $(addprefix $(UNUSED_ADDRESS_BUILD)/,$(filter rtl/%,$(bench_sources))) \
+	$(filter-out rtl/%,$(bench_sources))
+unused_address_run = $(UNUSED_ADDRESS_BUILD)/obj/Vbench +test=registers +seed=5 +period_ns=$(bench_period) \
+	> $(UNUSED_ADDRESS_BUILD)/registers.log 2>&1; grep 'BENCH FAIL' $(UNUSED_ADDRESS_BUILD)/registers.log; \
+	grep -v '^- ' $(UNUSED_ADDRESS_BUILD)/registers.log | tail -1 | grep -qx 'BENCH PASS'
+
+bench-unused-address-bad: EXPECT = BENCH FAIL .*access to 018 ends without pslverr
+bench-unused-address-bad:
+	@rm -rf $(UNUSED_ADDRESS_BUILD) && mkdir -p $(UNUSED_ADDRESS_BUILD) && cp -r rtl $(UNUSED_ADDRESS_BUILD)/
+	@patch -s -d $(UNUSED_ADDRESS_BUILD) -p1 < tests/cases/unused_address/clu_apb_regs.patch
+	@$(MAKE) -s --no-print-directory BENCH_BUILD=$(UNUSED_ADDRESS_BUILD) bench_sources="$(unused_address_sources)" \
+		$(UNUSED_ADDRESS_BUILD)/obj/Vbench
+	@$(call expect_failure,$(unused_address_run))
+
+.PHONY: bench-unused-address-bad
