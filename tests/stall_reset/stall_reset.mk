@@ -46,8 +46,32 @@ stall_reset_plusargs = \
 	+case=tests/stall_reset/drop_1024.mem \
 	+case=tests/stall_reset/stream_late.mem \
 	+case=tests/stall_reset/lane_late.mem \
-	+case=tests/stall_reset/stale_entry_36.mem
+	+case=tests/stall_reset/stale_entry_36.mem \
+	+case=tests/stall_reset/mask_links.mem \
+	+case=tests/stall_reset/mask_pending.mem \
+	+case=tests/stall_reset/mask_race_timeout.mem \
+	+case=tests/stall_reset/mask_race_trigger.mem \
+	+case=tests/stall_reset/mask_race_header.mem \
+	+case=tests/stall_reset/mask_race_skip.mem \
+	+case=tests/stall_reset/mask_race_drop.mem \
+	+case=tests/stall_reset/mask_registers.mem \
+	+case=tests/stall_reset/mask_resets.mem \
+	+case=tests/stall_reset/mask_hold.mem \
+	+case=tests/stall_reset/mask_stale.mem \
+	+case=tests/stall_reset/mask_cut_flag.mem \
+	+case=tests/stall_reset/mask_cut_overflow.mem \
+	+case=tests/stall_reset/mask_mixed.mem \
+	+case=tests/stall_reset/mask_race_cut.mem \
+	+case=tests/stall_reset/revision_reads.mem \
+	+case=tests/stall_reset/mask_dead_stall.mem \
+	+case=tests/stall_reset/mask_cut_stall.mem \
+	+case=tests/stall_reset/mask_cut_trigger.mem \
+	+case=tests/stall_reset/slot_race_close.mem \
+	+case=tests/stall_reset/slot_race_mask.mem
 stall_reset_runs = printf '%s\n' $(stall_reset_plusargs)
+
+# Cases that the main bench's replay table does not hold, because its files are locked. They run here alone.
+stall_reset_alone = revision_reads mask_dead_stall mask_cut_stall mask_cut_trigger slot_race_close slot_race_mask
 
 $(STALL_RESET_BUILD)/obj/Vstall: design.json $(stall_reset_sources) $(stall_reset_bench)
 	mkdir -p $(STALL_RESET_BUILD)
@@ -70,15 +94,52 @@ bench-stall-reset: $(STALL_RESET_BUILD)/obj/Vstall
 		else printf '%-16s FAIL %6.1f s  %s\n' "$$name" "$$seconds" "$$(grep -m1 'BENCH FAIL\|%Error' $$log)"; failed=1; fi; \
 	done; [ $$runs -gt 0 ] || { echo "no stall and reset runs listed"; failed=1; }; exit $$failed; }
 
-# The committed cases against a fresh run of their generator. Every case file must also be listed above and in the
-# main bench's case table, so that no case runs in this bench alone.
+# The committed cases against a fresh run of their generator. Every case file must also be listed above, and in
+# the main bench's case table unless stall_reset_alone names it, so that no other case runs in this bench alone.
 bench-stall-reset-check:
 	python3 tests/stall_reset/make_cases.py --check
 	@missing=0; for path in tests/stall_reset/*.mem; do name=$$(basename $$path .mem); \
 		$(stall_reset_runs) | grep -qx "+case=$$path" \
 		|| { echo "$$name: not in the plusargs of tests/stall_reset/stall_reset.mk"; missing=1; }; \
-		grep -q "^ *\"[a-z0-9_]*\", \"$$name\",\?$$" tb/clu_tb_model_replay.sv \
-		|| { echo "$$name: not in the case table of tb/clu_tb_model_replay.sv"; missing=1; }; \
-	done; exit $$missing
+		if echo " $(stall_reset_alone) " | grep -q " $$name "; then \
+			! grep -q "^ *\"[a-z0-9_]*\", \"$$name\",\?$$" tb/clu_tb_model_replay.sv \
+			|| { echo "$$name: in the case table of tb/clu_tb_model_replay.sv and in stall_reset_alone"; missing=1; }; \
+		else \
+			grep -q "^ *\"[a-z0-9_]*\", \"$$name\",\?$$" tb/clu_tb_model_replay.sv \
+			|| { echo "$$name: not in the case table of tb/clu_tb_model_replay.sv"; missing=1; }; \
+		fi; \
+	done; for name in $(stall_reset_alone); do [ -f tests/stall_reset/$$name.mem ] \
+		|| { echo "$$name: listed in stall_reset_alone without a case file"; missing=1; }; done; exit $$missing
 
 .PHONY: bench-stall-reset bench-stall-reset-check
+
+# Bad inputs. Each patch of tests/cases/stall_reset_bad goes onto a copy of the RTL in the build folder, the bench is
+# built on that copy, and the cases named must fail with a line that matches EXPECT.
+STALL_RESET_BAD ?= $(BENCH_BUILD)/stall_reset_bad
+stall_reset_bad_names = mask_flag_none mask_flag_all revision_refused revision_write_refused slot_end_lost
+stall_reset_bad_case = $(foreach name,$(BAD_CASES),+case=tests/stall_reset/$(name).mem)
+
+stall-reset-bad-mask_flag_none: BAD_CASES = mask_cut_stall
+stall-reset-bad-mask_flag_none: EXPECT = ^mask_cut_stall +FAIL .*event 2 trailer c0000000 fits none of outcomes
+stall-reset-bad-mask_flag_all: BAD_CASES = mask_dead_stall mask_cut_trigger
+stall-reset-bad-mask_flag_all: EXPECT = ^mask_dead_stall +FAIL .*event 0 trailer c0100800, expected c0000000
+stall-reset-bad-revision_refused: BAD_CASES = revision_reads
+stall-reset-bad-revision_refused: EXPECT = ^revision_reads +FAIL .*APB access to 014 ends with pslverr
+stall-reset-bad-revision_write_refused: BAD_CASES = revision_reads
+stall-reset-bad-revision_write_refused: EXPECT = ^revision_reads +FAIL .*APB access to 014 ends with pslverr
+stall-reset-bad-slot_end_lost: BAD_CASES = slot_race_close slot_race_mask
+stall-reset-bad-slot_end_lost: EXPECT = ^slot_race_close +FAIL .*read of 008 gives 000000a0, model 0000009f
+
+# Not phony, because make skips the pattern rule for a phony target. No file of these names is ever made.
+stall-reset-bad-%:
+	@rm -rf $(STALL_RESET_BAD)/$* && mkdir -p $(STALL_RESET_BAD)/$*
+	@cp -r rtl $(STALL_RESET_BAD)/$*/ && patch -s -d $(STALL_RESET_BAD)/$* -p1 < tests/cases/stall_reset_bad/$*.patch
+	@$(MAKE) -s --no-print-directory STALL_RESET_BUILD=$(STALL_RESET_BAD)/$* \
+		stall_reset_sources="$(addprefix $(STALL_RESET_BAD)/$*/,$(stall_reset_sources))" $(STALL_RESET_BAD)/$*/obj/Vstall
+	@$(call expect_failure,$(MAKE) -s --no-print-directory STALL_RESET_BUILD=$(STALL_RESET_BAD)/$* \
+		stall_reset_sources="$(addprefix $(STALL_RESET_BAD)/$*/,$(stall_reset_sources))" \
+		stall_reset_plusargs="$(stall_reset_bad_case)" bench-stall-reset)
+
+bench-stall-reset-bad: $(addprefix stall-reset-bad-,$(stall_reset_bad_names))
+
+.PHONY: bench-stall-reset-bad
