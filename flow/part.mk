@@ -142,7 +142,17 @@ doc/figures/clu_part_units.png: $(PART)/13_eco.odb flow/part/picture_units.tcl
 
 doc/figures/clu_part_units.png: CPUS = $(PART_CPUS)
 
-picture-part: doc/figures/clu_part.png doc/figures/clu_part_units.png
+# Clock tree picture: clock nets, tree buffers and clock gates
+doc/figures/clu_part_clock.png: $(PART)/13_eco.odb flow/part/picture_clock.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen timeout 600 $(pinned) openroad -gui flow/part/picture_clock.tcl > $(PART)/logs/picture_clock.log 2>&1 \
+	    || { tail -20 $(PART)/logs/picture_clock.log; exit 1; }
+	@grep '^picture:' $(PART)/logs/picture_clock.log
+	@test -s $@
+
+doc/figures/clu_part_clock.png: CPUS = $(PART_CPUS)
+
+picture-part: doc/figures/clu_part.png doc/figures/clu_part_units.png doc/figures/clu_part_clock.png
 
 # Views for the top: the abstract, and one timing view a corner, each corner in a session of its own and on its own
 # extraction.
