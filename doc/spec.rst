@@ -943,8 +943,8 @@ words follow a fall of ``up_ready``, and the synchronizers and the links' pin an
 A gate's latch has no reset, so every enable comes from registers with a reset or from logic that the reset holds,
 and none comes straight from a port. A new enable may be open in more cycles than its registers' value changes, never
 in fewer and never a cycle late. Where a condition is late in the cycle, its early part drives the gate and the
-multiplexer stays for the rest. Counters that saturate still load a clear, and the expiry unit's prescaler and slot
-counters are never gated, so that their phase stays.
+multiplexer stays for the rest. Counters that saturate still load a clear. The expiry unit's prescaler runs on the free clock, and the
+counts behind it load exactly in the cycles in which they step, so that their phase stays.
 
 .. list-table:: Planned changes
    :header-rows: 1
