@@ -40,6 +40,11 @@ module clu_stall_reset_tb;
   localparam int APB_BACKGROUND_PLAIN = 7;
   localparam int OUTCOMES = 8;
 
+  // reads that an OP_RESET record may carry
+  localparam int RESET_READ_INSIDE = 1;
+  localparam int RESET_READ_IN_FLIGHT = 2;
+  localparam int RESET_READ_LEAD = 8;
+
   // A LINK_MASK write cuts at a cycle T from 25 to 17 cycles before the clk edge that sees pready. One cycle more
   // on each side covers the step between the pins' cycle and the pclk edge that the bench sees.
   localparam int MASK_EARLY = 26;
@@ -494,8 +499,24 @@ module clu_stall_reset_tb;
     apb_penable = 1'b0;
   endtask
 
-  task automatic core_reset(input int unsigned length, input bit apb_too = 1'b0);
+  task automatic core_reset(input int unsigned length, input bit apb_too = 1'b0, input int read_mode = 0,
+                            input logic [11:0] read_address = '0);
     bit both;
+    bit reading = 1'b0;
+    logic [31:0] data;
+
+    // A read in flight when rst_n falls starts a few cycles ahead, with the links held as while the bench waits.
+    if (read_mode == RESET_READ_IN_FLIGHT) begin
+      reading = 1'b1;
+      fork
+        begin
+          apb_transfer(1'b0, read_address, '0, data, 1'b1);
+          reading = 1'b0;
+        end
+      join_none
+      repeat (RESET_READ_LEAD)
+        drive_idle(hold_mask);
+    end
     @(negedge clk);
     both = scanning || apb_too;
     rst_n = 1'b0;
@@ -505,6 +526,10 @@ module clu_stall_reset_tb;
     trig_valid = 1'b0;
     link_valid = '0;
     hold_mask = '0;
+    if (read_mode == RESET_READ_INSIDE)
+      apb_transfer(1'b0, read_address, '0, data, 1'b1);
+    while (reading)
+      @(negedge clk);
     repeat (length)
       @(negedge clk);
 
@@ -694,7 +719,7 @@ module clu_stall_reset_tb;
         end
         OP_DRAIN: wait_events(int'(word[31:0]));
         OP_READY: ready_level = word[0];
-        OP_RESET: core_reset(int'(word[31:0]));
+        OP_RESET: core_reset(int'(word[31:0]), 1'b0, int'(word[47:44]), word[43:32]);
         OP_SCAN: scan_burst(int'(word[31:0]));
         OP_APB: apb_record(word);
         OP_CHOICE: choice(word);
