@@ -2674,6 +2674,485 @@ def case_slot_race_mask():
     return case
 
 
+# Power review rows. Release 1.4 puts registers behind clock gates by their load conditions, and each case below
+# meets a gate at a condition that the review named.
+
+def reset_with_read(case, cycles, kept, mode, address):
+    """Core reset after the first `kept` events of the segment have left, with a read of `address` that the core's
+    reset must refuse with data 0: one started while rst_n is low, or one in flight when it falls."""
+    case.reset(cycles, kept)
+    case.words[-1] |= (mode << 44) | (address << 32)
+
+
+def case_idle_after_end():
+    """Power row P-1. With TIMEOUT at 32, every link ends its packet for an event and then idles for longer than the
+    timeout. Half of the links send the idle right after the last byte and commas after it, the others 1 to 3 cycles
+    later with link_valid low before and after it, and half of each end the packet on an odd byte. Each close must
+    come from the packet's end: no flag after a clean end, the framing flag and PROTOCOL after an odd one, and never a
+    TIMEOUT count. In the same rounds links 3, 8, 13 and 18 pause inside their packet for longer than the timeout,
+    which closes it with the flag, and the rest of the packet is dropped up to its idle. Every link answers the next
+    event after the idle."""
+    case = StallCase("idle_after_end", 4101, "Power row P-1: packet ends, then idles longer than the timeout")
+    case.write(0x004, m.TIMEOUT_MIN)
+    paused = (3, 8, 13, 18)
+    quiet = m.UNIT_CYCLES * m.TIMEOUT_MIN + 40 + 2 * m.TIMEOUT_GUARD + 40
+    used = set()
+    for turn in range(2):
+        ids = new_ids(case.rng, used, 2)
+        timeline = Timeline()
+        timeline.trigger(2, *ids[0])
+        resume = 2 + HEADER_DELAY + quiet
+        timeline.trigger(resume - HEADER_DELAY, *ids[1])
+        for link in range(m.LINKS):
+            variant = (link + turn) % 4
+            start = 2 + HEADER_DELAY + link % 3
+            data = m.link_bytes(m.header_word(*ids[0]), case.random_clusters((link + turn) % 4))
+            if link in paused:
+                data = m.link_bytes(m.header_word(*ids[0]), case.random_clusters(4))
+                pause = timeline.packet(link, start, data[:6 + 2 * turn], idle=False)
+                timeline.silence(link, pause, resume)
+                cycle = timeline.packet(link, resume, data[6 + 2 * turn:])
+            else:
+                if variant >= 2:
+                    data.append(case.rng.randrange(256))
+                if variant % 2:
+                    end = timeline.packet(link, start, data, idle=False)
+                    gap = 1 + link % 3
+                    timeline.silence(link, end, end + gap)
+                    timeline.put(link, end + gap, 1, m.IDLE_BYTE)
+                    timeline.silence(link, end + gap + 1, resume)
+                else:
+                    timeline.packet(link, start, data)
+                cycle = resume
+            words = case.random_clusters(2)
+            timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[1]), words))
+        timeline.extend(timeline.length + 8)
+        case.play(timeline)
+        case.drain()
+        case.read_counters(links=range(turn, m.LINKS, 5), kinds=(m.PROTOCOL, m.TIMEOUT))
+    case.read_counters(links=paused, kinds=(m.PROTOCOL, m.TIMEOUT))
+    case.finish()
+    return case
+
+
+ROOM_IDLE_LINKS = (0, 13)
+
+
+def packet_after_drain(case, used, size):
+    """A new event that every link but ROOM_IDLE_LINKS answers at once. Those links stay idle until every earlier
+    event has left, and then send their packet of `size` clusters at line rate."""
+    pair = new_ids(case.rng, used, 1)[0]
+    timeline = Timeline()
+    timeline.trigger(2, *pair)
+    others = [link for link in range(m.LINKS) if link not in ROOM_IDLE_LINKS]
+    answer(timeline, others, 2 + HEADER_DELAY, pair, case.random_clusters(2))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.word(OP_DRAIN, len(case.model.events) - 1)
+    timeline = Timeline()
+    answer(timeline, ROOM_IDLE_LINKS, 0, pair, room_words(range(size)))
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+
+
+def case_room_after_idle():
+    """Power row P-2. Links 0 and 13 fill their buffers to the rule, first with one fragment of 191 clusters held by
+    the stopped uplink, then with 64 fragments of 2 clusters held open by the last link. They then send idles while
+    the uplink reads every event out, and right after the last one has left they send a packet of 191 clusters at
+    line rate, which must keep all of them. Their writers see the releases only while their own links are idle."""
+    case = StallCase("room_after_idle", 4102, "Power row P-2: a full buffer freed while its link idles, then a packet "
+                                              "at line rate")
+    case.write(0x004, ROOM_TIMEOUT)
+    used = set()
+    case.ready(0)
+    pair = new_ids(case.rng, used, 1)[0]
+    timeline = Timeline()
+    timeline.trigger(2, *pair)
+    for link in range(m.LINKS):
+        words = room_words(range(191)) if link in ROOM_IDLE_LINKS else case.random_clusters(case.rng.randrange(3))
+        answer(timeline, (link,), 2 + HEADER_DELAY + link % 3, pair, words)
+    timeline.extend(timeline.length + 40)
+    case.play(timeline)
+    case.ready(1)
+    packet_after_drain(case, used, 191)
+
+    def pairs(link, index):
+        return range(0, 32, 16) if link in ROOM_IDLE_LINKS else ()
+
+    events = held_fill(case, pairs, count=64, triggered=0)
+    assert all(len(event.clusters[0]) == 2 for event in events)
+    packet_after_drain(case, used, 191)
+    case.read_counters(links=ROOM_IDLE_LINKS, kinds=(m.DROPPED,))
+    case.read(REG_PENDING, 0)
+    case.finish()
+    return case
+
+
+SKIP_SHORT = 40
+SKIP_EVENTS = 52
+STREAMING_LINKS = (0, 6, 12, 18)
+
+
+def case_skip_40_short():
+    """Power row P-3. Every link sends the header of event 40 first, which skips 40 events, and then packets of 0, 1
+    and 2 clusters in turn at line rate, so each cursor decodes the skip's closes and the short fragments' first words
+    from the buffer while the lanes are idle. In the second round the first link of every partition answers every
+    event, the first three with 30 clusters, so the lanes stream while the other links skip."""
+    case = StallCase("skip_40_short", 4103, "Power row P-3: a skip of 40 events, then short packets at line rate")
+    used = set()
+    for streaming in ((), STREAMING_LINKS):
+        ids = new_ids(case.rng, used, SKIP_EVENTS)
+        timeline = Timeline()
+        for index, pair in enumerate(ids):
+            timeline.trigger(2 + TRIGGER_SPACING * index, *pair)
+        for link in range(m.LINKS):
+            if link in streaming:
+                sizes = [30 if index < 3 else index % 3 for index in range(len(ids))]
+                assert m.buffer_keeps(sizes, BUFFER_MARGIN)
+                first = 0
+            else:
+                sizes = [0] * SKIP_SHORT + [index % 3 for index in range(len(ids) - SKIP_SHORT)]
+                first = SKIP_SHORT
+            cycle = 0
+            for index in range(first, len(ids)):
+                cycle = max(cycle, 2 + TRIGGER_SPACING * index + HEADER_DELAY + link % 3)
+                words = case.random_clusters(sizes[index])
+                cycle = timeline.packet(link, cycle, m.link_bytes(m.header_word(*ids[index]), words))
+        timeline.extend(timeline.length + 8)
+        case.play(timeline)
+        case.drain()
+    case.read_counters(links=range(0, m.LINKS, 5), kinds=(m.SKIPPED,))
+    case.read(REG_EVENTS_SENT, 2 * SKIP_EVENTS)
+    case.finish()
+    return case
+
+
+MASK_GATED_LINK = 0
+MASK_STEPS = range(-2, 3)
+
+
+def case_mask_timeout_255():
+    """Power row P-4. With TIMEOUT at 255, link 0 is masked before eight triggers, and every event must close on it
+    a few cycles after its trigger without the flag and without a TIMEOUT count. A close that waited for the timeout
+    would leave the uplink quiet for over 4,000 cycles, which the bench fails. Then the mask is set with T from 2
+    cycles before to 2 after the last byte of a header for the link's head, then 2 before to 2 after a trigger while
+    the link idles with two events pending, and it is cleared 2 before to 2 after a trigger. Last, the link sends
+    packets for events that the mask closed, which are discarded, and for two open ones."""
+    case = StallCase("mask_timeout_255", 4104, "Power row P-4: LINK_MASK set and cleared with TIMEOUT at 255")
+    link = MASK_GATED_LINK
+    others = other_links(link)
+    used = set()
+    case.write(0x004, 0xFF)
+    case.write(mask_address(link), 1)
+    masked_events(case, range(m.LINKS), 8, used, silent=(link,))
+    case.read_counters(links=(link,), kinds=(m.TIMEOUT,))
+    case.write(mask_address(link), 0)
+    masked_events(case, range(m.LINKS), 2, used)
+
+    # set around a header's last byte
+    for offset in MASK_STEPS:
+        ids = new_ids(case.rng, used, 2)
+        timeline = race_events(case, Timeline(), ids, 2, others)
+        last = SWEEP_AT + SWEEP_CUT + offset
+        timeline.packet(link, last - 1, m.link_bytes(m.header_word(*ids[0]), []))
+        timeline.extend(SWEEP_AT + SWEEP_SPAN[-1] + 10)
+        race_step(case, timeline, SWEEP_AT, link, 1, [counter_read(link, kind) for kind in (m.PROTOCOL, m.TIMEOUT)],
+                  SWEEP_SPAN)
+        case.write(mask_address(link), 0)
+
+    # set around a trigger, with two events pending and the link idle
+    closed = []
+    for offset in MASK_STEPS:
+        ids = new_ids(case.rng, used, 3)
+        closed.extend(ids)
+        timeline = race_events(case, Timeline(), ids[:2], 2, others)
+        trigger = SWEEP_AT + SWEEP_CUT + offset
+        timeline.trigger(trigger, *ids[2])
+        answer(timeline, others, trigger + HEADER_DELAY, ids[2], case.random_clusters(2))
+        timeline.extend(SWEEP_AT + SWEEP_SPAN[-1] + 10)
+        race_step(case, timeline, SWEEP_AT, link, 1, [counter_read(link, m.TIMEOUT)], SWEEP_SPAN)
+        if offset != MASK_STEPS[-1]:
+            case.write(mask_address(link), 0)
+
+    # cleared around a trigger, the link's packet for it after the span
+    for offset in MASK_STEPS:
+        pair = new_ids(case.rng, used, 1)[0]
+        timeline = Timeline()
+        trigger = SWEEP_AT + SWEEP_CUT + offset
+        timeline.trigger(trigger, *pair)
+        answer(timeline, others, trigger + HEADER_DELAY, pair, case.random_clusters(2))
+        answer(timeline, [link], SWEEP_AT + SWEEP_SPAN[-1] + 8, pair)
+        timeline.extend(SWEEP_AT + SWEEP_SPAN[-1] + 20)
+        span = range(SWEEP_SPAN[0] + 2, SWEEP_SPAN[-1] + 3)
+        race_step(case, timeline, SWEEP_AT, link, 0, [counter_read(link, m.PROTOCOL)], span, lead=2)
+        clear_counter(case, link, m.PROTOCOL)
+        case.write(mask_address(link), 1)
+    case.write(mask_address(link), 0)
+    late_packets(case, link, others, closed[:2], used)
+    case.read_counters(links=(link,))
+    case.read(REG_PENDING, 0)
+    case.finish()
+    return case
+
+
+QUIET_UNITS = 300
+AGED_UNITS = (200, 130, 64, 40, 33, 20, 10)
+JUMP_TRIGGERS = 70
+
+
+def case_expiry_quiet():
+    """Power row P-5. With TIMEOUT at 32 and nothing pending for 300 units, one trigger comes. Links 0 to 5 stay
+    silent and time out, links 6 to 11 answer just before the event's timeout window opens, and links 12 to 23 send
+    their header 2 cycles after the trigger. A read of PENDING in the background after the window's end must give 0.
+    Then, with TIMEOUT at 255, seven events aged 10 to 200 units wait on silent links when TIMEOUT is written to 32:
+    the five older than 32 units time out at once and PENDING reads 2, and the other two follow. Last, 70 triggers
+    while every link answers at once, so the expiry pointer jumps past events that the links have closed."""
+    case = StallCase("expiry_quiet", 4105, "Power row P-5: a trigger after 300 quiet units, a TIMEOUT write over aged "
+                                           "events, 70 triggers")
+    used = set()
+    case.write(0x004, m.TIMEOUT_MIN)
+    quiet = Timeline()
+    quiet.extend(m.UNIT_CYCLES * QUIET_UNITS)
+    case.play(quiet)
+
+    # one trigger after the quiet spell
+    pair = new_ids(case.rng, used, 1)[0]
+    timeline = Timeline()
+    timeline.trigger(2, *pair)
+    opening = 2 + m.UNIT_CYCLES * (m.TIMEOUT_MIN - 1) - m.TIMEOUT_GUARD
+    answer(timeline, range(6, 12), opening - 20, pair, case.random_clusters(2))
+    settle_near = m.TRIGGER_SETTLE
+    m.TRIGGER_SETTLE = HEADER_DISTANCE_MIN
+    try:
+        answer(timeline, range(12, m.LINKS), 2 + HEADER_DISTANCE_MIN - 1, pair, case.random_clusters(1))
+        for link in range(6):
+            timeline.silence(link, 0, opening + 100)
+        closed = 2 + m.UNIT_CYCLES * m.TIMEOUT_MIN + 40 + m.TIMEOUT_GUARD
+        case.play(Stretch(timeline, 0, closed + 60))
+    finally:
+        m.TRIGGER_SETTLE = settle_near
+    background_read(case, REG_PENDING, 0)
+    rest = Timeline()
+    rest.extend(80)
+    case.play(rest)
+    case.drain()
+    case.read_counters(links=(0, 6, 12), kinds=(m.PROTOCOL, m.TIMEOUT))
+
+    # a TIMEOUT write from 255 to 32 over events of every age
+    case.write(0x004, 0xFF)
+    ids = new_ids(case.rng, used, len(AGED_UNITS))
+    timeline = Timeline()
+    oldest = m.UNIT_CYCLES * AGED_UNITS[0]
+    for units, pair in zip(AGED_UNITS, ids):
+        timeline.trigger(2 + oldest - m.UNIT_CYCLES * units, *pair)
+    timeline.extend(2 + oldest)
+    case.play(timeline)
+    case.write(0x004, m.TIMEOUT_MIN)
+    wait = Timeline()
+    wait.extend(120)
+    case.play(wait)
+    case.read(REG_PENDING, 2)
+    wait = Timeline()
+    wait.extend(m.UNIT_CYCLES * m.TIMEOUT_MIN + 40 + 2 * m.TIMEOUT_GUARD)
+    case.play(wait)
+    case.drain()
+    case.read_counters(links=(0, 23), kinds=(m.TIMEOUT,))
+
+    # 70 triggers, answered at once
+    ids = new_ids(case.rng, used, JUMP_TRIGGERS)
+    timeline = stream(case, Timeline(), ids, [[0] * len(ids)] * m.LINKS)
+    timeline.extend(timeline.length + 8)
+    case.play(timeline)
+    case.drain()
+    case.read(REG_PENDING, 0)
+    case.read(REG_TRIG_DROPPED, 0)
+    case.finish()
+    return case
+
+
+RESET_PHASES = range(4)
+
+
+def case_reset_after_read():
+    """Power row P-7. Each segment passes four events, then stops the uplink and sends eight events of 6 to 9
+    clusters on every link, so the readers, the status table and the output FIFO read back to back while the stream
+    and output FIFOs fill. A core reset comes 3 cycles later in each of four segments, and every SRAM's read-data
+    flop may hold data of a read made just before it. After each reset, fresh events must show no stale word, and
+    the last segment runs the uplink through an up_ready pattern so that the FIFO reads back to back as it rises."""
+    case = StallCase("reset_after_read", 4107, "Power row P-7: core resets while every read port is busy, then reads "
+                                              "after the release")
+    rng = case.rng
+    for phase in RESET_PHASES:
+        used = set()
+        masked_events(case, range(m.LINKS), 4, used, start=8)
+        case.ready(0)
+        ids = new_ids(rng, used, 8)
+        timeline = stream(case, Timeline(), ids, [[rng.randrange(6, 10) for _ in ids] for _ in range(m.LINKS)])
+        cut = 2 + HEADER_DELAY + 90 + 3 * phase
+        case.play(Stretch(timeline, 0, cut))
+        case.reset(4, kept=4)
+        case.ready(1)
+        settle(case)
+    ids = new_ids(rng, set(), 16)
+    timeline = stream(case, Timeline(), ids, [[rng.randrange(1, 7) for _ in ids] for _ in range(m.LINKS)], start=8)
+    timeline.extend(timeline.length + 8)
+    in_chunks(case, timeline, READY_PATTERN, 3)
+    case.drain()
+    case.read(REG_EVENTS_SENT, 16)
+    case.finish()
+    return case
+
+
+READY_LOWS = (1, 2, 3, 4, 100)
+READY_HIGHS = (1, 2, 3, 4, 5)
+
+
+def case_ready_phases():
+    """Power row P-8. Every link streams 30 events of 3 to 5 clusters, so the output FIFO's head stays full. After
+    the head has filled with up_ready low, up_ready falls for 1, 2, 3, 4 and 100 cycles, each after 1 to 5 cycles
+    high, which puts the fall at every phase of the head's pop index. The bench checks that no word comes later than
+    3 cycles after a fall and, through the event checks, that every word is sent once."""
+    case = StallCase("ready_phases", 4108, "Power row P-8: up_ready low for 1 to 4 and 100 cycles at every phase")
+    rng = case.rng
+    ids = new_ids(rng, set(), 30)
+    sizes = [[rng.randrange(3, 6) for _ in ids] for _ in range(m.LINKS)]
+    for link in range(m.LINKS):
+        assert m.buffer_keeps(sizes[link], BUFFER_MARGIN)
+    timeline = stream(case, Timeline(), ids, sizes)
+    schedule = [(0, 2 + HEADER_DELAY + 60)]
+    for low in READY_LOWS:
+        for high in READY_HIGHS:
+            schedule += [(1, high), (0, low)]
+    schedule.append((1, 1))
+    timeline.extend(max(timeline.length, sum(cycles for _, cycles in schedule)) + 8)
+    start = 0
+    for level, cycles in schedule:
+        case.ready(level)
+        case.play(Stretch(timeline, start, start + cycles))
+        start += cycles
+    case.play(Stretch(timeline, start, timeline.length))
+    case.drain()
+    case.read(REG_EVENTS_SENT, len(ids))
+    case.finish()
+    return case
+
+
+def case_full_stop():
+    """Power row P-9. With up_ready low, every link sends 10 events of 8 clusters and then 45 empty packets, so the
+    output FIFO, all eight stream FIFOs and the done queue fill and the credits run out. PENDING is not read then,
+    because it counts the events whose trailers the FIFO took. After 600 cycles more up_ready rises, and every event must leave. Then 12 events pass under an up_ready pattern."""
+    case = StallCase("full_stop", 4109, "Power row P-9: output FIFO, stream FIFOs and done queue full, then released")
+    rng = case.rng
+    used = set()
+    case.ready(0)
+    ids = new_ids(rng, used, 55)
+    sizes = [[8] * 10 + [0] * 45 for _ in range(m.LINKS)]
+    assert m.buffer_keeps(sizes[0], BUFFER_MARGIN)
+    timeline = stream(case, Timeline(), ids, sizes)
+    timeline.extend(timeline.length + 600)
+    case.play(timeline)
+    case.ready(1)
+    case.drain()
+    ids = new_ids(rng, used, 12)
+    timeline = stream(case, Timeline(), ids, [[rng.randrange(2, 9) for _ in ids] for _ in range(m.LINKS)])
+    timeline.extend(timeline.length + 8)
+    in_chunks(case, timeline, READY_PATTERN, 20)
+    case.drain()
+    case.read(REG_PENDING, 0)
+    case.read(REG_EVENTS_SENT, 67)
+    case.finish()
+    return case
+
+
+# Raw clusters (chip, address, pattern) of a pair that the merge joins, the second key after the first
+WINDOW_PAIR = ((0, 255, 0), (1, 0, 1))
+WINDOW_SHAPES = ("one", "empty", "five", "flush", "gaps", "four")
+
+
+def case_window_edges():
+    """Power row P-10. Every link sends packets of six shapes in turn: one cluster into an empty window, a header
+    alone, whose close meets an empty window, five clusters at line rate, so the window pops before the close, a
+    packet that ends on a pair that the merge joins, so the close flushes a held cluster, three clusters with
+    link_valid low for 5 cycles between bytes, and four clusters, which fill the window. Then every shape once more
+    with the events triggered back to back."""
+    case = StallCase("window_edges", 4110, "Power row P-10: a sort window and merge at their empty and full edges")
+    used = set()
+    for spacing in (30, 1):
+        ids = new_ids(case.rng, used, 2 * len(WINDOW_SHAPES))
+        timeline = Timeline()
+        for index, pair in enumerate(ids):
+            timeline.trigger(2 + spacing * index, *pair)
+        for link in range(m.LINKS):
+            cycle = 0
+            for index, pair in enumerate(ids):
+                shape = WINDOW_SHAPES[(index + link) % len(WINDOW_SHAPES)]
+                cycle = max(cycle, 2 + spacing * index + HEADER_DELAY + link % 3)
+                header = m.header_word(*pair)
+                if shape == "gaps":
+                    for byte in m.link_bytes(header, case.random_clusters(3)):
+                        timeline.put(link, cycle, 0, byte)
+                        timeline.silence(link, cycle + 1, cycle + 6)
+                        cycle += 6
+                    timeline.put(link, cycle, 1, m.IDLE_BYTE)
+                    cycle += 1
+                    continue
+                count = {"one": 1, "empty": 0, "five": 5, "flush": 2, "four": 4}[shape]
+                words = case.random_clusters(count)
+                if shape == "flush":
+                    words += [m.cluster_word(*cluster) for cluster in WINDOW_PAIR]
+                cycle = timeline.packet(link, cycle, m.link_bytes(header, words))
+        timeline.extend(timeline.length + 8)
+        case.play(timeline)
+        case.drain()
+    case.finish()
+    return case
+
+
+RESET_READ_INSIDE = 1
+RESET_READ_IN_FLIGHT = 2
+RESET_READS = (
+    (REG_ID, RESET_READ_INSIDE), (0x004, RESET_READ_INSIDE), (REG_REVISION, RESET_READ_INSIDE),
+    (0xA00 + 0x10 * 5, RESET_READ_INSIDE), (mask_address(9), RESET_READ_INSIDE),
+    (REG_ID, RESET_READ_IN_FLIGHT), (0x004, RESET_READ_IN_FLIGHT),
+)
+
+
+def case_apb_in_reset():
+    """Power row P-13. Each segment reads a register that gives data other than 0 (ID, TIMEOUT at 0xA5, REVISION,
+    link 5's PROTOCOL after a discarded packet, link 9's LINK_MASK set), and then a core reset comes with a read of
+    the same register, which must end with pslverr and data 0. In five segments the read starts while rst_n is low,
+    in two it is in flight when rst_n falls. After each reset the register reads its reset value."""
+    case = StallCase("apb_in_reset", 4113, "Power row P-13: APB reads while the core is in reset, after reads of "
+                                           "data other than 0")
+    used = set()
+    for address, mode in RESET_READS:
+        masked_events(case, range(m.LINKS), 2, used, start=8)
+        if address == 0x004:
+            case.write(address, 0xA5)
+            value = 0xA5
+        elif address == mask_address(9):
+            case.write(address, 1)
+            value = 1
+        elif address == 0xA00 + 0x10 * 5:
+            timeline = Timeline()
+            timeline.packet(5, 2, m.link_bytes(m.cluster_word(1, 2, 3), []))
+            timeline.extend(timeline.length + 8)
+            case.play(timeline)
+            value = case.model.counter(5, m.PROTOCOL)
+            assert value == 1
+        else:
+            value = BLOCK_ID if address == REG_ID else REVISION
+        case.read(address, value)
+        reset_with_read(case, 8, len(case.model.events), mode, address)
+        settle(case)
+        reset_value = {REG_ID: BLOCK_ID, REG_REVISION: REVISION, 0x004: m.TIMEOUT_RESET}.get(address, 0)
+        case.read(address, reset_value)
+    masked_events(case, range(m.LINKS), 2, set(), start=8)
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
          case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
@@ -2687,7 +3166,9 @@ CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_
          case_mask_race_drop, case_mask_hold, case_mask_stale,
          case_mask_cut_flag, case_mask_cut_overflow, case_mask_mixed, case_mask_race_cut,
          case_revision_reads, case_mask_dead_stall, case_mask_cut_stall, case_mask_cut_trigger,
-         case_slot_race_close, case_slot_race_mask)
+         case_slot_race_close, case_slot_race_mask,
+         case_idle_after_end, case_room_after_idle, case_skip_40_short, case_mask_timeout_255, case_expiry_quiet,
+         case_reset_after_read, case_ready_phases, case_full_stop, case_window_edges, case_apb_in_reset)
 
 
 

@@ -67,11 +67,23 @@ stall_reset_plusargs = \
 	+case=tests/stall_reset/mask_cut_stall.mem \
 	+case=tests/stall_reset/mask_cut_trigger.mem \
 	+case=tests/stall_reset/slot_race_close.mem \
-	+case=tests/stall_reset/slot_race_mask.mem
+	+case=tests/stall_reset/slot_race_mask.mem \
+	+case=tests/stall_reset/idle_after_end.mem \
+	+case=tests/stall_reset/room_after_idle.mem \
+	+case=tests/stall_reset/skip_40_short.mem \
+	+case=tests/stall_reset/mask_timeout_255.mem \
+	+case=tests/stall_reset/expiry_quiet.mem \
+	+case=tests/stall_reset/reset_after_read.mem \
+	+case=tests/stall_reset/ready_phases.mem \
+	+case=tests/stall_reset/full_stop.mem \
+	+case=tests/stall_reset/window_edges.mem \
+	+case=tests/stall_reset/apb_in_reset.mem
 stall_reset_runs = printf '%s\n' $(stall_reset_plusargs)
 
 # Cases that the main bench's replay table does not hold, because its files are locked. They run here alone.
-stall_reset_alone = revision_reads mask_dead_stall mask_cut_stall mask_cut_trigger slot_race_close slot_race_mask
+stall_reset_alone = revision_reads mask_dead_stall mask_cut_stall mask_cut_trigger slot_race_close slot_race_mask \
+	idle_after_end room_after_idle skip_40_short mask_timeout_255 expiry_quiet \
+	reset_after_read ready_phases full_stop window_edges apb_in_reset
 
 $(STALL_RESET_BUILD)/obj/Vstall: design.json $(stall_reset_sources) $(stall_reset_bench)
 	mkdir -p $(STALL_RESET_BUILD)
