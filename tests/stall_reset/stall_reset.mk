@@ -128,7 +128,8 @@ bench-stall-reset-check:
 # Bad inputs. Each patch of tests/cases/stall_reset_bad goes onto a copy of the RTL in the build folder, the bench is
 # built on that copy, and the cases named must fail with a line that matches EXPECT.
 STALL_RESET_BAD ?= $(BENCH_BUILD)/stall_reset_bad
-stall_reset_bad_names = mask_flag_none mask_flag_all revision_refused revision_write_refused slot_end_lost
+stall_reset_bad_names = mask_flag_none mask_flag_all revision_refused revision_write_refused slot_end_lost \
+	line_end_frozen mask_pointer_stale uplink_gated
 stall_reset_bad_case = $(foreach name,$(BAD_CASES),+case=tests/stall_reset/$(name).mem)
 
 stall-reset-bad-mask_flag_none: BAD_CASES = mask_cut_stall
@@ -141,6 +142,12 @@ stall-reset-bad-revision_write_refused: BAD_CASES = revision_reads
 stall-reset-bad-revision_write_refused: EXPECT = ^revision_reads +FAIL .*APB access to 014 ends with pslverr
 stall-reset-bad-slot_end_lost: BAD_CASES = slot_race_close slot_race_mask
 stall-reset-bad-slot_end_lost: EXPECT = ^slot_race_close +FAIL .*read of 008 gives 000000a0, model 0000009f
+stall-reset-bad-line_end_frozen: BAD_CASES = idle_after_end
+stall-reset-bad-line_end_frozen: EXPECT = ^idle_after_end +FAIL .*event 0 trailer c0eeefee, expected c0ccedcc
+stall-reset-bad-mask_pointer_stale: BAD_CASES = mask_timeout_255
+stall-reset-bad-mask_pointer_stale: EXPECT = ^mask_timeout_255 +FAIL .*0 of 8 events left, then no word for 3000 cycles
+stall-reset-bad-uplink_gated: BAD_CASES = ready_phases full_stop
+stall-reset-bad-uplink_gated: EXPECT = ^ready_phases +FAIL .*link 1: event 0 cluster 826bba00, expected 831f5e00
 
 # Not phony, because make skips the pattern rule for a phony target. No file of these names is ever made.
 stall-reset-bad-%:
