@@ -703,8 +703,8 @@ Power plan of release 1.4
 The review read the section Power of the specification as first written. Its rows P-1 to P-19 are named in this
 section alone; the plan review's rows P-1 and P-2 above keep their names, and other documents call these the power
 review's rows. Rows P-3, P-8, P-11, P-16 to P-19 changed
-that section or the interface before the RTL was final. "Planned" in the last column gives the reviewer's proposed
-test until a case of ours covers the row.
+that section or the interface before the RTL was final. The last column names the case or check that covers each row, and
+what it does not cover.
 
 .. list-table::
    :header-rows: 1
@@ -727,9 +727,8 @@ test until a case of ours covers the row.
      - Rule for the RTL: the line's enable is the OR of every event kind's valid bit in every stage and at the
        input, plus ``masked`` (which empties the hold). The receiver's enable includes the discard request and
        ``masked``, not only the byte valid.
-     - Planned: Packet, then idles for more than 16 ``TIMEOUT`` cycles: the close comes 5 cycles after the end with no flag.
-       A packet whose gap outlasts its timeout, with the rest of it and the next packet after the gap. A packet
-       ending on an odd byte before an idle. Uplink trace equal to the reference.
+     - Stall and reset case ``idle_after_end``: packet ends before idles longer than the timeout, clean and on an
+       odd byte, and packets paused for longer than the timeout.
    * - P-2
      - Writer after a long idle on its link while the reader frees its buffer. The writer's room register is computed one cycle ahead from the write pointer, the closed-event count and
        the reader's release pointer and released count, which cross the strip in 3 stages (Link path). These are
@@ -740,9 +739,8 @@ test until a case of ours covers the row.
      - Rule for the RTL: the room register's enable covers a change of any of its inputs (items, release pointer
        copy, released count, closed-event count). A crossing stage loads when its input differs from it, or carries
        its own valid beside the data at the same delay.
-     - Planned: Fill one link's buffer near full (one fragment of 191 clusters, or 64 fragments of 2), stop the link with
-       idles while the uplink reads the events out, then send a packet at line rate right after the last release.
-       Check no ``DROPPED`` and the trace.
+     - Stall and reset case ``room_after_idle``: buffers filled with 191 clusters and with 64 fragments of 2, then
+       191 clusters at line rate once the events have left, none dropped.
    * - P-3
      - Reader's read line and the head cursor's buffer read in a cycle without a lane read. P-B loads the reader's line and length queues "only while they hold a valid entry". Taken as written, an
        empty stage never loads. The second stage also takes the cursor's read when the first stage holds no lane
@@ -751,9 +749,8 @@ test until a case of ours covers the row.
      - high
      - Change the plan's text to "while it or its input holds a valid entry". Rule for the RTL: the second stage's
        enable is first-stage lane read OR cursor read request OR its own valid (to clear the SRAM enable).
-     - Planned: The specification's example: a header that skips 40 events, then short packets at line rate while the
-       lanes are idle, so the cursor reads first words from the buffer. Then the same with lanes streaming. Check
-       lengths, pulses and the trace.
+     - Stall and reset case ``skip_40_short``, with the lanes idle and with lanes streaming. ``owed_trailers`` skips
+       40 events before packets of 12 clusters.
    * - P-4
      - ``LINK_MASK`` set and cleared while the ID check, search port and pointer copies are gated. While ``masked`` is set, the link's expiry-pointer copy loads the trigger count and the port's base loads the
        table's count, and both must equal the head cycle for cycle (Link mask, rows E-1 and E-2). These registers
@@ -765,10 +762,10 @@ test until a case of ours covers the row.
      - Rule for the RTL: ``masked``, the port's mask copy and ``expired_by_mask`` stay ungated. The pointer copy and
        the bases load when their next value differs from the held one (or stay ungated), so the mask's source
        switch and the unmask cycle are covered.
-     - Planned: Mask link 0 with ``TIMEOUT`` 255 and triggers arriving: each event closes on link 0 a few cycles after its
-       trigger, with no flag and no ``TIMEOUT`` count. Set the mask with its T at each offset from -2 to +2 around a
-       header's last byte and around a trigger, then clear it and send a header for a closed and for an open event
-       (interface Masked links). Trace equal.
+     - Stall and reset case ``mask_timeout_255`` (``TIMEOUT`` 255, mask set 2 cycles before to 2 after a header's
+       last byte and a trigger, cleared around a trigger, packets for closed and open events after the unmask).
+       ``mask_race_header``, ``mask_race_trigger``, ``mask_cut_trigger`` and ``mask_stale`` cover the same at
+       ``TIMEOUT`` 64.
    * - P-5
      - Expiry unit and other timers gated "when they can change". The look-ahead of the ages of the pointer's entry and the next (Top) changes on a unit tick, a pointer move,
        the 64-event jump, a stamp written into either entry, and a ``TIMEOUT`` write if it holds the compare result.
@@ -780,10 +777,10 @@ test until a case of ours covers the row.
      - high
      - Rule for the RTL: the expiry pointer, distance counter and look-ahead load on the OR of all the causes above.
        The 16-cycle prescaler and the slot counters are never gated.
-     - Planned: ``TIMEOUT`` 32, nothing pending for 300 units, then one trigger with the links silent: the close comes within
-       16(``TIMEOUT``-1) to 16 ``TIMEOUT`` + 40 cycles. A ``TIMEOUT`` write from 255 to 32 with events aged 32 to 255
-       units. 70 triggers while links answer at once (64-event jump). Headers ending 0, 1 and 2 cycles after their
-       trigger on each link of a port after a long idle. Trace equal.
+     - Stall and reset case ``expiry_quiet`` (a trigger after 300 quiet units, a ``TIMEOUT`` write from 255 to 32
+       over events aged 10 to 200 units, 70 triggers), ``last_timeout`` and ``header_distance`` (headers 2 cycles
+       after their trigger at every slot phase). Headers 0 and 1 cycles after their trigger are not played,
+       because the interface leaves their outcome free.
    * - P-6
      - Error counters that saturate, ``TRIG_DROPPED``, ``EVENTS_SENT``, ``PENDING``. A counter gated "when it can change" must still open for a clear at saturation, because a clear in the
        cycle of an increment leaves the increment (interface, Requests that meet on one resource). ``TIMEOUT`` adds
@@ -792,9 +789,12 @@ test until a case of ours covers the row.
      - medium
      - Rule for the RTL: enable = clear OR (step non-zero AND value below 0xFFFF). Saturated means equal to 0xFFFF,
        and a step that would pass it still loads 0xFFFF.
-     - Planned: Keep 64 pending with links silent and ``TIMEOUT`` 255, trigger every cycle for 70,000 cycles: ``TRIG_DROPPED``
-       reads 0xFFFF, a write-clear in the cycle of a drop then reads 1. 65,536 packets whose first word is a
-       cluster on one link for ``PROTOCOL``, the same clear case. APB read data compared with the reference.
+     - Not covered. No case saturates ``TRIG_DROPPED`` or ``PROTOCOL``: that takes at least 65,536 cycles of
+       triggers or 196,608 cycles of packets, against the stall and reset bench's watchdog of 20,000 cycles and its
+       speed of about 2,000 cycles a second on release 1.4's RTL. A clear in the cycle of an increment can't be
+       placed from the ports, because the clear's cycle is not visible there. Release 1.4 leaves the gates of
+       these counters as release 1.3.1 had them (clear or increment) and adds only the gated ``TIMEOUT`` amount,
+       which ``skip_63`` (64 timeouts in one step), ``close_fifo`` and ``unit_16`` read back.
    * - P-7
      - SRAM read-data flops gated by the registered read strobe. A read in cycle n gives data in n + 2 (Memories), so the data flop must load at the end of n + 1. The
        macro's own enable flop is high in n, so used directly it opens the gate one cycle early and the flop takes
@@ -808,9 +808,9 @@ test until a case of ours covers the row.
        wrappers. The RTL states for each wrapper that the data flop is read only in n + 2. A reset in n + 1 leaves
        the flop stale, which is harmless under that rule. Time the macro-to-flop path again at the slow and fast
        corners.
-     - Planned: Reads in n and n + 1 to different addresses on a fragment buffer (lane then cursor), a poll right after an
-       init and an update on a status SRAM, back-to-back FIFO reads after ``up_ready`` rises. ``rst_n`` asserted in
-       the cycle after a read, then a read after release. Both kits' netlists with the trace.
+     - Stall and reset case ``reset_after_read`` (core resets at four cycles while every read port is busy,
+       reads after the release, back-to-back FIFO reads as ``up_ready`` rises), on the RTL with the IHP wrappers.
+       The sky130 wrappers and both kits' netlists are not run with it.
    * - P-8
      - ``up_ready`` falls for 3 cycles (stop latency, at most 3 words). P-E gates "the FIFO's uplink register", while the plan says it leaves the stop loop alone. The uplink flops
        are that loop's end (Top, output FIFO). If ``up_valid``'s enable is the pop condition, it stays high with the
@@ -823,9 +823,9 @@ test until a case of ours covers the row.
      - Take the 65 uplink flops and the head's pop path out of P-E. If ``up_data`` is ever gated, its enable is the
        current pop with no added register, and the trace compare must say whether it checks ``up_data`` when
        ``up_valid`` is low.
-     - Planned: ``up_ready`` low for 1, 2, 3, 4 and 100 cycles at every phase of a full head: ``up_valid`` is high in c only if
-       ``up_ready`` was high in c-2, c-1 or c, and each word is sent once. Trace equal. Port timing of the uplink
-       against the pin at both corners.
+     - Stall and reset case ``ready_phases`` (``up_ready`` low for 1 to 4 and 100 cycles at every phase of the
+       head, at most 3 words after a fall, each word once). The uplink's port timing against the pin at both
+       corners is the sign-off's timing.
    * - P-9
      - Long uplink stop while the event builder is gated. With the builder and reader gated, returning ``frag_credit`` and arriving done messages have to be taken.
        A credit counter gated on "lane word sent" loses the returns, and the lanes stop for good once the stream
@@ -834,8 +834,9 @@ test until a case of ours covers the row.
      - medium
      - Rule for the RTL: credit counters load on send OR return. The top's input registers from the partitions
        and the partitions' port registers stay ungated.
-     - Planned: ``up_ready`` low long enough to fill the output FIFO, all eight stream FIFOs and a done queue, then high. No
-       deadlock, trace equal. ``done_ready`` falling with 2 messages in flight.
+     - Stall and reset case ``full_stop`` (output FIFO, stream FIFOs and done queue full, then released) and
+       ``pending_from_60``. ``done_ready`` falling with 2 messages in flight is inside the block and is not driven
+       on its own.
    * - P-10
      - Full window at line rate, and an empty window (P-C). The compare is combinational and the entries shift in the same cycle (Link path), so the "compare networks'
        registers" are not named. At the input edge the window is empty while the expander's output register holds a
@@ -847,9 +848,9 @@ test until a case of ours covers the row.
      - The plan names P-C's registers. Rule for the RTL: enable = any entry valid OR input valid (cluster or close).
        The merge's enable includes a close at its input. Count P-C only on registers outside P-A and outside the
        existing gates.
-     - Planned: One cluster into an empty window, a close into an empty window, 5 clusters at line rate (early pop), a full
-       window's close followed by timeouts one a cycle (close FIFO at ``SORT_WINDOW`` + 2), a close that flushes a
-       held merge cluster. Items at the writer's input compared cycle by cycle with the reference.
+     - Stall and reset case ``window_edges`` (a cluster and a close into an empty window, early pop, a close that
+       flushes a held merge cluster), ``close_fifo`` (close FIFO at ``SORT_WINDOW`` + 2), ``merge_boundary`` and
+       ``merge_edges``. Items at the writer's input are not compared cycle by cycle, only the uplink.
    * - P-11
      - Scan shift and capture through each new gate. The plan says every register is clocked in shift and capture with ``scan_en`` as test enable. In capture
        ``scan_en`` is low, so a group is clocked only when its functional enable, computed from the shifted state,
@@ -859,8 +860,8 @@ test until a case of ours covers the row.
      - medium
      - Change the text: shift clocks every register, capture follows the functional enables. New registers are scan
        flops on the existing chains, balanced. The gate's latch is not on a chain.
-     - Planned: Scan shift simulation through every chain from the reset state, where most enables are low. A capture
-       pattern with a gated group's enable low and one with it high, checked against the expected response.
+     - ``make scan-shift-part`` and ``make scan-shift-top`` (shift through every chain from an unknown start).
+       Capture patterns with a gated group's enable low and high are not covered.
    * - P-12
      - ``rst_n``, the partition's retimed reset, the links' extra stage, ``scan_mode`` bypass. The gate's latch has no reset. It takes the enable in the low phase before the first edge after release,
        so that enable must come from reset registers. An enable read from a flop without reset (pin and line
@@ -871,9 +872,10 @@ test until a case of ours covers the row.
      - medium
      - Rule for the RTL: every enable is a function of reset registers, or ANDs a no-reset term with a reset valid
        bit. Synchronizers, pin and line registers are never gated.
-     - Planned: Four-state run from an unknown start: ``rst_n`` low 4 cycles, no control output unknown after release. A link
-       byte and a trigger in the cycle after the fourth edge are taken. ``rst_n`` in each cycle of a packet. Reset
-       through the pins under ``scan_mode`` with clocks stopped.
+     - ``make xprop-top`` (four-state run of the synthesized netlists after reset). Stall and reset cases
+       ``room_reset`` (a trigger in the first cycle the core takes), ``reset_in_window`` and ``reset_in_search``
+       (resets inside packets, not in each cycle of one). A reset through the pins under ``scan_mode`` with the
+       clocks stopped is not covered.
    * - P-13
      - APB access while the core is in reset, and APB reset, with the read data gated (P-E). While the core is in reset an access ends at once with ``apb_pslverr`` and read data 0 (interface, Resets and
        Requests that meet on one resource). If the ``pclk`` read data register is gated by "acknowledge seen", that
@@ -883,8 +885,9 @@ test until a case of ours covers the row.
      - medium
      - Rule for the RTL: the read data register loads on the acknowledge OR on the reset-ended access (or is cleared
        with it). No enable reads the other domain except through its synchronizer.
-     - Planned: Read ``ID`` (non-zero data), assert ``rst_n``, read any register: data 0 with ``apb_pslverr``. ``apb_presetn``
-       in mid-access with a committed write. APB read data and ``apb_pready`` cycles compared with the reference.
+     - Stall and reset case ``apb_in_reset`` (reads started inside a core reset and in flight when it asserts,
+       after reads of data other than 0). ``mask_resets`` and ``revision_reads`` cover a committed write followed by
+       an APB reset. An APB reset in the middle of an access is not played.
    * - P-14
      - Enable timing and added latency. A gate's enable must settle before the gate's clock, which is earlier than its flops' clock by the subtree
        behind it. Late load conditions (the writer's one-compare space test, the search port's first hit, the
@@ -894,8 +897,8 @@ test until a case of ours covers the row.
      - medium
      - Rule for the RTL: no enable is retimed. A late condition is split, with the gate on its early part and the
        multiplexer kept for the late part. No enable comes from a port before its port register.
-     - Planned: Clock-gating setup and hold at the slow and fast corners in ``func``, and flat timing across the boundary.
-       The reader's wait error never fires on the workload, and P-4 and P-9.
+     - The sign-off's timing (clock-gating setup and hold in ``func`` at the slow and fast corners) and
+       ``make flat-timing``. The reader's wait error on the workload is not checked.
    * - P-15
      - Clock tree rebuilt with the gates (P-D). The gates add insertion in the partitions, and the top's tree is balanced to the partitions' latency (Timing
        budget), so the top's registers clock later. The paths from the FIFO head into the uplink flops already lose
@@ -905,8 +908,8 @@ test until a case of ours covers the row.
      - medium
      - State how release 1.4 is built. Share a gate only within one link's area or one unit's placement. Derive the
        head-to-uplink path margin again from the new insertion.
-     - Planned: Flat timing at both corners after the new tree, the uplink port budget, and the mean register clock arrival
-       in a partition and at the top compared with the release's figures.
+     - ``make flat-timing`` and the sign-off's timing, with the uplink's port budget against the pin. The mean
+       register clock arrival is not compared with the release's figures by any check.
    * - P-16
      - Power figures that double count or do not add up. 3,793 registers at 6.7 uW come to 25.4 mW, more than the 25.1 mW of all 7,984 registers, and the 4,191 behind
        gates add 2.9 mW more. So the 6.7 uW figure holds part of the tree, and P-D's 1.2 uW a register then counts
@@ -918,15 +921,16 @@ test until a case of ours covers the row.
      - List each row's registers by group from the release netlist, once, outside the present gates. Use one
        per-register figure from run ``power-1.3.1`` with the tree in or out, not both. Subtract each new gate's power
        and set a smallest group size from it. Name the 0.74 mW.
-     - Planned: A power run of release 1.4 on the same workload, broken down by row (tree, registers by group, gates),
-       against ``power-1.3.1``.
+     - The sign-off's power of release 1.4 and ``make power-signoff``'s breakdown by group, unit, clock gate and
+       register group.
    * - P-17
      - Top target against the partition target. The top's own part is 186.29 - 4 x 38.05 = 34.09 mW. With every partition at the 32.3 mW limit, the top's
        158.3 mW leaves 29.1 mW for its own part, 5 mW below today, while P-E offers 1 to 2 mW. So "the partition
        decides both figures" holds only for a partition at or below about 31.3 mW (P-E at 1 mW).
      - medium
      - Set the partition's target to (158.3 - (34.09 - P-E))/4, about 31.3 mW, or find the rest at the top.
-     - Planned: The top's power run with its own part and each partition's listed.
+     - The sign-off's power at the top, with ``make power-signoff``'s table of the top's own part and each
+       partition.
    * - P-18
      - Power measurement and the function reference. The saving is real only if the run's activity passes through the gates, from a netlist simulation or from the
        enables' activity, and not a clock assumed to toggle every cycle. The plan does not say which. The uplink
@@ -937,11 +941,13 @@ test until a case of ours covers the row.
      - State the power method. Add APB read data and ``apb_pready`` cycles and the partition boundary (done
        messages, ``cfg_`` answers, lane words) to the compared traces. Name the reference release and how its RTL is
        built.
-     - Planned: Every bench run on release 1.4's RTL and netlists against the reference, with those traces added. The power
-       run names its activity source.
+     - The sign-off's power, and ``make trace-compare`` for the uplink traces of every bench run against the fold's
+       RTL. The traces hold the uplink only, so APB read data, ``apb_pready`` cycles and the partition boundary are
+       not compared cycle by cycle. The stall and reset bench checks the APB read data of its cases against the
+       model on both releases' RTL.
    * - P-19
      - Telling release 1.4 apart. ``REVISION`` gives n for release 1.3.n only (interface, Registers and Telling the releases apart). Release
        1.4 is not distinguished from 1.3.1 at the ports.
      - low
      - The interface states what 0x014 reads in release 1.4.
-     - Planned: APB read of 0x014 after reset gives the stated value.
+     - Stall and reset case ``revision_reads`` (and the main bench's ``revision_resets``).
