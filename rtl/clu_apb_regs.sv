@@ -233,14 +233,19 @@ module clu_apb_regs
     end
   end
 
+  // Each partition's answer is a register of its own in the generate block, because an array whose words sit behind
+  // different clock gates reads as a memory with four write clocks.
   for (genvar p = 0; p < 4; p++) begin : g_answer
-    logic gclk_rdata;
+    logic        gclk_rdata;
+    logic [15:0] word;
 
     clu_icg u_icg_rdata (.clk(clk), .enable(cfg_rvalid[p]), .test_enable(scan_en), .gclk(gclk_rdata));
 
     always_ff @(posedge gclk_rdata) begin
-      rdata[p] <= cfg_rdata[16*p+:16];
+      word <= cfg_rdata[16*p+:16];
     end
+
+    assign rdata[p] = word;
   end
 
   // cfg_ request, one outstanding
