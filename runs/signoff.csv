@@ -1,18 +1,24 @@
 name,figure,value
+clu_part,bench_dead_event_latency_cycles,1249
+clu_part,bench_dead_live_link_drops,0
+clu_part,bench_dead_uplink_clusters_per_cycle,1.894
 clu_part,bench_link_clusters_per_cycle,0.5
+clu_part,bench_masked_event_latency_cycles,280
+clu_part,bench_masked_live_link_drops,0
+clu_part,bench_masked_uplink_clusters_per_cycle,1.8947
 clu_part,bench_uplink_clusters_per_cycle,1.9794
-clu_part,cell_area_um2,862925
-clu_part,core_area_um2,1.84151e+06
-clu_part,die_area_um2,1.87097e+06
+clu_part,cell_area_um2,891821
+clu_part,core_area_um2,1.86103e+06
+clu_part,die_area_um2,1.89062e+06
 clu_part,excepted_endpoints,0
 clu_part,exceptions,5
-clu_part,hold_slack_ns,0.038836
+clu_part,hold_slack_ns,0.05553
 clu_part,period_ns,6.25
-clu_part,power_mw,38.1992
-clu_part,setup_slack_ns,0.32832
-clu_part,synth_cells,39125
-clu_part,timed_endpoints,40052
-clu_part,wire_length_um,2.93821e+06
+clu_part,power_mw,16.6397
+clu_part,setup_slack_ns,0.248251
+clu_part,synth_cells,39479
+clu_part,timed_endpoints,40640
+clu_part,wire_length_um,3.19852e+06
 clu_part_eco,bench_dead_event_latency_cycles,1249
 clu_part_eco,bench_dead_live_link_drops,0
 clu_part_eco,bench_dead_uplink_clusters_per_cycle,1.894
@@ -53,21 +59,27 @@ clu_part_metal,setup_slack_ns,0.242095
 clu_part_metal,synth_cells,39707
 clu_part_metal,timed_endpoints,40172
 clu_part_metal,wire_length_um,3.10631e+06
+clu_top,bench_dead_event_latency_cycles,1249
+clu_top,bench_dead_live_link_drops,0
+clu_top,bench_dead_uplink_clusters_per_cycle,1.894
 clu_top,bench_link_clusters_per_cycle,0.5
+clu_top,bench_masked_event_latency_cycles,280
+clu_top,bench_masked_live_link_drops,0
+clu_top,bench_masked_uplink_clusters_per_cycle,1.8947
 clu_top,bench_uplink_clusters_per_cycle,1.9794
-clu_top,cell_area_um2,505407
-clu_top,core_area_um2,8.61761e+06
-clu_top,die_area_um2,8.66791e+06
+clu_top,cell_area_um2,511111
+clu_top,core_area_um2,8.69658e+06
+clu_top,die_area_um2,8.74711e+06
 clu_top,excepted_endpoints,268
 clu_top,exceptions,26
-clu_top,hold_slack_ns,0.0604
+clu_top,hold_slack_ns,0.06503
 clu_top,max_delays_ns,6.25
 clu_top,period_ns,6.25
-clu_top,power_mw,190.059
-clu_top,setup_slack_ns,0.430759
-clu_top,synth_cells,13750
-clu_top,timed_endpoints,25335
-clu_top,wire_length_um,1.69289e+06
+clu_top,power_mw,97.4579
+clu_top,setup_slack_ns,0.453626
+clu_top,synth_cells,13631
+clu_top,timed_endpoints,25477
+clu_top,wire_length_um,1.77717e+06
 clu_top_eco,bench_dead_event_latency_cycles,1249
 clu_top_eco,bench_dead_live_link_drops,0
 clu_top_eco,bench_dead_uplink_clusters_per_cycle,1.894
