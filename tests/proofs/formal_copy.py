@@ -42,14 +42,16 @@ def ungate(text):
 
     for output, enable in enables.items():
         header = f"always_ff @(posedge {output} or negedge rst_n) begin"
-        count = text.count(header)
-        if count != 1:
-            raise ValueError(f"{output}: {count} flop blocks")
-        at = text.index(header)
-        text = text[:at] + "always_ff @(posedge clk or negedge rst_n) begin" + text[at + len(header):]
-        branch = text.index("end else", at)
-        # The enable wraps the whole non-reset branch. An else inside it binds to the nearer if.
-        text = text[:branch] + f"end else if {enable}" + text[branch + len("end else"):]
+        plain = f"always_ff @(posedge {output}) begin"
+        if text.count(header) + text.count(plain) == 0:
+            raise ValueError(f"{output}: no flop block")
+        while header in text:
+            at = text.index(header)
+            text = text[:at] + "always_ff @(posedge clk or negedge rst_n) begin" + text[at + len(header):]
+            branch = text.index("end else", at)
+            # The enable wraps the whole non-reset branch. An else inside it binds to the nearer if.
+            text = text[:branch] + f"end else if {enable}" + text[branch + len("end else"):]
+        text = text.replace(plain, f"always_ff @(posedge clk) if {enable} begin")
         text = re.sub(rf"\n\s*logic\s+{output};", "", text)
     return text
 
@@ -102,6 +104,37 @@ def mutant_2(text):
     return text
 
 
+def room_shadow(text):
+    """The original writer with the room of partition 21 beside its own: a second room register loaded in every
+    cycle, which must always equal the gated one. The room's stale flag or its match with its terms is asserted too,
+    so that both facts hold by induction."""
+    return replace_once(text, "  // Open fragment.", """  logic [9:0] room_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      room_open <= 10'(BUFFER_WORDS - TRAILER_RESERVE);
+    end else if (write_cluster) begin
+      room_open <= room_base - (first_cluster ? 10'd2 : 10'd1);
+    end else begin
+      room_open <= room_base;
+    end
+  end
+
+  always_comb begin
+    if (rst_n) begin
+      assert (room_stale || room == room_base);
+      assert (room_open == room);
+    end
+  end
+
+  // Open fragment.""")
+
+
+def room_shadow_wrong(text):
+    """The shadow room one word high whenever the gate is shut, which must fail, so the compare is seen to act"""
+    return replace_once(room_shadow(text), "      room_open <= room_base;\n", "      room_open <= room_base + 10'd1;\n")
+
+
 def framing_discard_packet(text):
     """Partition 19 of seed 2: the discard after a framing word names packet n - 1 for odd n"""
     return replace_once(text, "open           <= 1'b0;\n            discard        <= 1'b1;\n"
@@ -122,7 +155,8 @@ def framing_discard(text):
 
 MUTANTS = {"clu_id_check": {"s2p19": framing_discard_packet, "s3p102": framing_discard},
            "clu_sorter": {"92": mutant_92, "100": mutant_100, "control": control_left_1, "four": control_four,
-                              "ahead1": ahead_open(1), "ahead2": ahead_open(2)}, "clu_frag_writer": {"2": mutant_2}}
+                              "ahead1": ahead_open(1), "ahead2": ahead_open(2)}, "clu_frag_writer": {"2": mutant_2, "21": room_shadow,
+                                                               "control": room_shadow_wrong}}
 
 
 def main():
@@ -136,7 +170,12 @@ def main():
         text = ungate((args.source / f"{unit}.sv").read_text())
         (args.out / f"{unit}.sv").write_text(text)
         for number, mutate in MUTANTS.get(unit, {}).items():
-            copy = replace_once(mutate(text), f"module {unit}", f"module {unit}_m{number}")
+            # A mutant written for older RTL may not match. Its copy is left out, so that its task fails to read.
+            try:
+                copy = replace_once(mutate(text), f"module {unit}", f"module {unit}_m{number}")
+            except ValueError as error:
+                print(f"{unit}_m{number}: not written, {error}", file=sys.stderr)
+                continue
             (args.out / f"{unit}_m{number}.sv").write_text(copy)
     return 0
 
