@@ -28,11 +28,6 @@ module clu_trig_table
 
   clu_icg u_icg_port (.clk(clk), .enable(trig_valid), .test_enable(scan_en), .gclk(gclk_port));
 
-  logic gclk_expired;
-
-  clu_icg u_icg_expired (.clk(clk), .enable(trig_expired != table_expired), .test_enable(scan_en),
-                         .gclk(gclk_expired));
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write <= 1'b0;
@@ -41,7 +36,9 @@ module clu_trig_table
     end
   end
 
-  always_ff @(posedge gclk_expired or negedge rst_n) begin
+  // The expiry pointer's port register stays on the free clock. A gate opened by a compare with the port would time
+  // the port against the gate's latch, which the partition's timing views do not model.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_expired <= '0;
     end else begin
