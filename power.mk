@@ -22,7 +22,7 @@ power_models = $(abspath $(POWER_OUT)/cells.v) $(CURDIR)/tests/power/clu_power_c
 # sign-off tables
 power-signoff:
 	@mkdir -p $(POWER_OUT)
-	$(power_breakdown) --signoff $(POWER_SIGNOFF) | tee $(POWER_OUT)/signoff.txt
+	set -o pipefail; $(power_breakdown) --signoff $(POWER_SIGNOFF) | tee $(POWER_OUT)/signoff.txt
 
 # Cells for the simulator, written from the Liberty. The clock gate's state table is not read, so its model is ours.
 $(POWER_OUT)/cells.v: $(POWER_TYP_LIB)
@@ -71,24 +71,27 @@ $(POWER_OUT)/$(1)/dut.tsv: $(POWER_OUT)/$(1)/run.saif scripts/power_run.tcl scri
 	grep -q '^unannotated *0$$$$' $(POWER_OUT)/$(1)/dut.log
 
 power-$(1): $(POWER_OUT)/$(1)/dut.tsv $(addprefix $(POWER_OUT)/$(1)/,$(addsuffix .tsv,$(POWER_PARTS)))
-	$(power_breakdown) --signoff $(POWER_SIGNOFF) --run $(POWER_OUT)/$(1) | tee $(POWER_OUT)/$(1).txt
+	set -o pipefail; $(power_breakdown) --signoff $(POWER_SIGNOFF) --run $(POWER_OUT)/$(1) | tee $(POWER_OUT)/$(1).txt
 endef
 
 $(eval $(call power_levels,low,clu_power_tb/dut))
 $(eval $(call power_levels,workload,clu_tb/dut))
 
 # The script must fail on a table line that does not parse (a committed case) and on a table that no longer adds
-# up to the sign-off's figure (the partition's table without its largest instance).
+# up to the sign-off's figure (the partition's table without its largest instance). The target behind its tee must
+# fail as well.
 power_bad := $(POWER_OUT)/bad
 power-bad:
 	! $(power_breakdown) --signoff tests/power/bad > $(power_bad).parse.txt 2>&1
 	grep -q 'line does not parse' $(power_bad).parse.txt
+	! $(MAKE) --no-print-directory power-signoff POWER_SIGNOFF=tests/power/bad POWER_OUT=$(power_bad).make > $(power_bad).make.txt 2>&1
+	grep -q 'line does not parse' $(power_bad).make.txt
 	rm -rf $(power_bad) && mkdir -p $(power_bad)/clu_part/power
 	for item in report.json layout activity; do ln -s $(abspath $(POWER_SIGNOFF))/clu_part/$$item $(power_bad)/clu_part/; done
 	ln -s $(abspath $(POWER_SIGNOFF))/clu_part/power/{clocks.log,macro0.lib,macro1.lib,macro2.lib} $(power_bad)/clu_part/power/
 	sort -t$$'\t' -k6 -g $(POWER_SIGNOFF)/clu_part/power/instances.tsv | head -n -1 > $(power_bad)/clu_part/power/instances.tsv
 	! $(power_breakdown) --signoff $(power_bad) > $(power_bad).sum.txt 2>&1
 	grep -q "against the sign-off's" $(power_bad).sum.txt
-	@echo "power-bad: both bad inputs failed as expected"
+	@echo "power-bad: both bad inputs failed as expected, and so did make power-signoff"
 
 .PHONY: power-signoff power-low power-workload power-bad
