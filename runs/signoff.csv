@@ -7,18 +7,18 @@ clu_part,bench_masked_event_latency_cycles,280
 clu_part,bench_masked_live_link_drops,0
 clu_part,bench_masked_uplink_clusters_per_cycle,1.8947
 clu_part,bench_uplink_clusters_per_cycle,1.9794
-clu_part,cell_area_um2,891821
-clu_part,core_area_um2,1.86103e+06
-clu_part,die_area_um2,1.89062e+06
+clu_part,cell_area_um2,878961
+clu_part,core_area_um2,1.85424e+06
+clu_part,die_area_um2,1.88374e+06
 clu_part,excepted_endpoints,0
 clu_part,exceptions,5
-clu_part,hold_slack_ns,0.05553
+clu_part,hold_slack_ns,0.056621
 clu_part,period_ns,6.25
-clu_part,power_mw,16.6397
-clu_part,setup_slack_ns,0.248251
-clu_part,synth_cells,39479
-clu_part,timed_endpoints,40640
-clu_part,wire_length_um,3.19852e+06
+clu_part,power_mw,16.6129
+clu_part,setup_slack_ns,0.20072
+clu_part,synth_cells,39100
+clu_part,timed_endpoints,40638
+clu_part,wire_length_um,3.09675e+06
 clu_part_eco,bench_dead_event_latency_cycles,1249
 clu_part_eco,bench_dead_live_link_drops,0
 clu_part_eco,bench_dead_uplink_clusters_per_cycle,1.894
@@ -67,19 +67,19 @@ clu_top,bench_masked_event_latency_cycles,280
 clu_top,bench_masked_live_link_drops,0
 clu_top,bench_masked_uplink_clusters_per_cycle,1.8947
 clu_top,bench_uplink_clusters_per_cycle,1.9794
-clu_top,cell_area_um2,511111
-clu_top,core_area_um2,8.69658e+06
-clu_top,die_area_um2,8.74711e+06
+clu_top,cell_area_um2,510826
+clu_top,core_area_um2,8.66906e+06
+clu_top,die_area_um2,8.7195e+06
 clu_top,excepted_endpoints,268
 clu_top,exceptions,26
-clu_top,hold_slack_ns,0.06503
+clu_top,hold_slack_ns,0.061048
 clu_top,max_delays_ns,6.25
 clu_top,period_ns,6.25
-clu_top,power_mw,97.4579
-clu_top,setup_slack_ns,0.453626
-clu_top,synth_cells,13631
+clu_top,power_mw,97.2309
+clu_top,setup_slack_ns,0.48951
+clu_top,synth_cells,13609
 clu_top,timed_endpoints,25477
-clu_top,wire_length_um,1.77717e+06
+clu_top,wire_length_um,1.7456e+06
 clu_top_eco,bench_dead_event_latency_cycles,1249
 clu_top_eco,bench_dead_live_link_drops,0
 clu_top_eco,bench_dead_uplink_clusters_per_cycle,1.894
