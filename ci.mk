@@ -55,8 +55,12 @@ $(CI)/part-function.status:
 	@$(call ci_run,part-function,,signoff run signoff/clu_part.toml --only $(CI_PART_CHECKS) -j $(THREADS) \
 	    --out $(CI)/part-function)
 
+# The top's mutants are the longest step, and run on after the layout chain has left its cores, so they take twice
+# the threads of the other steps.
+CI_TOP_THREADS ?= $(shell echo $$(( 2 * $(THREADS) )))
+
 $(CI)/top-function.status:
-	@$(call ci_run,top-function,,signoff run signoff/clu_top.toml --only $(CI_TOP_CHECKS) -j $(THREADS) \
+	@$(call ci_run,top-function,,signoff run signoff/clu_top.toml --only $(CI_TOP_CHECKS) -j $(CI_TOP_THREADS) \
 	    --out $(CI)/top-function)
 
 $(CI)/floorplan-bad.status:
