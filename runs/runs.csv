@@ -55,3 +55,9 @@ metal-fix-1,clu_part,metal routed,0.241,0.0,0.059,,0,
 metal-fix-1,clu_top,metal routed,0.431,0.0,0.061,,0,
 metal-fix-1,clu_part,metal sign-off,0.242,0.0,0.043,,0,874089
 metal-fix-1,clu_top,metal sign-off,0.431,0.0,0.060,,0,506089
+make-signoff-8,clu_part,global route,,,,2,,
+make-signoff-8,clu_part,routed,0.201,0.0,0.057,,0,
+make-signoff-8,clu_part,sign-off,0.201,0.0,0.057,,0,878961
+make-signoff-8,clu_top,global route,,,,211,,
+make-signoff-8,clu_top,routed,0.489,0.0,0.061,,0,
+make-signoff-8,clu_top,sign-off,0.490,0.0,0.061,,0,510826
