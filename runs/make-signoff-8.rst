@@ -53,7 +53,15 @@ Release runs, hand-off and reference
 ``signoff run --release`` at both levels, each with its own ``--out``, runs in the same clone with the figures that
 ``--record`` wrote. A first pair stopped on its ``record`` check, because the clone's ``runs/signoff.csv`` had been
 set back to the commit's before them, whose figures came from an earlier build; with the run's own figures back in
-place the pair was started again on 2 threads each, beside CI. Neither had ended at this commit, so the release bars are not yet shown to pass.
+place the pair was started again on 2 threads each, beside CI, and ended as follows::
+
+   SIGNOFF PASS clu_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL clu_top (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
+
+The top fails on the die area alone (``fail die_area_um2: 8.7195e+06 (at most 7e+06)``). At the release the locked
+bench alone catches the same mutants as above (partition 29 of 30 and 17 of 20, top 27 of 30 and 17 of 20), and the
+``record`` check finds every figure as ``make signoff`` recorded it. The first pair stopped on that check only
+(``fail wire_length_um: 3.0967e+06, recorded as 3.1985e+06``).
 
 ``make handoff`` in the same clone, before the release runs, wrote its 27 files in 34 s with a manifest of commit
 ``198af2b`` and no changes. Every model lies within 0.011 ns of the sign-off at every port::
