@@ -79,6 +79,15 @@ driver = "sg13g2_buf_4"
 load_ff = 10
 against = "pin"
 
+# up_ready comes from the same serializer that captures up_data, so it counts from the same edge at the clk pin.
+[[timing.port]]
+name = "up_ready"
+modes = ["func"]
+input_pct = [0, 65]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "pin"
+
 [[timing.port]]
 name = "up_*"
 modes = ["func"]
