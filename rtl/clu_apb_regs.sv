@@ -77,7 +77,16 @@ module clu_apb_regs
     .q     (ack_pclk)
   );
 
-  assign core_in_reset = !core_rst_n_pclk;
+  // The core reset's synchronizer asserts at once, so its output can change anywhere in a pclk cycle. This side reads
+  // it through one more flop, because flops that each took the reset from its own path delay would mix the branches.
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      core_in_reset <= 1'b0;
+    end else begin
+      core_in_reset <= !core_rst_n_pclk;
+    end
+  end
+
   assign start = apb_psel && !busy && !apb_pready && !core_in_reset && !ack_pclk;
 
   // held access, loaded only when a request is raised

@@ -46,8 +46,14 @@ reason = "pready ends an access that psel starts, registers are word-aligned and
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_core.stage", "u_reset_core_pclk.stage"]
-reason = "the asynchronous core reset, released through a 2-flop synchronizer in each clock"
+to = ["u_reset_core.stage"]
+reason = "the asynchronous core reset, released through a 2-flop synchronizer, clears every clk register at once"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core_pclk.stage"]
+reason = "the core reset as the APB side reads it, released through a 2-flop synchronizer; its assertion reaches the pclk logic only through u_apb.core_in_reset, one more flop, which the bench checks"
 
 [[crossing]]
 scheme = "reset"
