@@ -43,12 +43,13 @@ set_input_delay {*}$outside -max [expr {0.45 * $period}] [get_ports trig_*]
 set_input_delay {*}$outside -min 0 [get_ports trig_*]
 
 # Uplink, east edge. The serializer sits at the far die edge, so both directions get 65%.
-# The output flops run on an early branch of clk, so the outputs count from the clock edge at the clk pin, and the
-# branch's insertion is part of the path.
+# The serializer captures up_data and drives up_ready from one clock, so every uplink port counts from the clock edge
+# at the clk pin. The output flops run on an early branch of clk, and the branch's insertion is part of the path.
+# The up_ready flop stays on the main tree, so the hold repair delays the input by about the tree's insertion.
 set_output_delay -clock clk -max [expr {0.65 * $period}] [get_ports {up_valid up_data*}]
 set_output_delay -clock clk -min 0 [get_ports {up_valid up_data*}]
-set_input_delay {*}$outside -max [expr {0.65 * $period}] [get_ports up_ready]
-set_input_delay {*}$outside -min 0 [get_ports up_ready]
+set_input_delay -clock clk -max [expr {0.65 * $period}] [get_ports up_ready]
+set_input_delay -clock clk -min 0 [get_ports up_ready]
 
 # APB, on pclk
 set_input_delay {*}$pclk_outside -max [expr {0.50 * $pclk_period}] [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
