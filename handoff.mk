@@ -58,17 +58,19 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_step,constraints_top_$(mod
     VIEW_LEVEL=top VIEW_MODE=$(mode) VIEW_DB=$(TOP_FINAL_DB) VIEW_SPEF=$(call top_final_spef,slow) VIEW_OUT=$(TOP)/views/clu_top_$(mode).sdc,\
     $(PART_VIEW_DIR)/clu_part_$(mode)_slow.lib)))
 
-# Each model against its level's sign-off at the ports. Words: level, mode, corner, model, cell, final DEF.
+# Each model against its level's sign-off at the ports, and the top's function models against the integration page's
+# pin-timed ports. Words: level, mode, corner, model, cell, final DEF, further options.
 lib_check = python3 scripts/check_lib.py --lib $(4) --cell $(5) --signoff $(HANDOFF_SIGNOFF)/$(1) \
     --mode $(2) --corner $(3) --tolerance $(LIB_TOLERANCE) --timed $(6) $(6) --kit-lib '$(LIB_KIT)' \
-    --pending signoff/pending
+    --pending signoff/pending $(7)
 
 check-lib: $(HANDOFF_PART_LIBS) $(HANDOFF_TOP_LIBS)
 	@mkdir -p $(HANDOFF)
 	@status=0; for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	    for level in part top; do log=$(HANDOFF)/check_lib_$${level}_$${mode}_$${corner}.txt; \
 	    if [ $$level = part ]; then $(call lib_check,clu_part,$$mode,$$corner,$(PART)/views/clu_part_$${mode}_$${corner}.lib,clu_part,$(PART_FINAL_DEF)) > $$log; \
-	    else $(call lib_check,clu_top,$$mode,$$corner,$(TOP)/views/clu_top_$${mode}_$${corner}.lib,clu_top,$(TOP_FINAL_DEF)) > $$log; fi \
+	    else $(call lib_check,clu_top,$$mode,$$corner,$(TOP)/views/clu_top_$${mode}_$${corner}.lib,clu_top,$(TOP_FINAL_DEF),\
+	        $$([ $$mode = func ] && echo --port-table doc/integration.rst)) > $$log; fi \
 	    || status=1; echo "clu_$$level $$(grep '^lib: ' $$log | tr '\n' ' ')"; done; done; done; exit $$status
 
 # The planted model (tests/cases/lib/make_case.py) breaks three arcs, and the check must name each of them.
@@ -76,6 +78,14 @@ check-lib-bad: EXPECT = ^lib: FAIL, cfg_valid setup [+-][0-9.]+, frag_last hold 
 check-lib-bad:
 	@$(call expect_failure,python3 scripts/check_lib.py --lib tests/cases/lib/clu_part_bad.lib --cell clu_part \
 	    --signoff tests/cases/lib/signoff --mode func --corner slow --tolerance $(LIB_TOLERANCE) --kit-lib '$(LIB_KIT)')
+
+# Release 1.4's top model, unchanged (tests/cases/lib/make_top_case.py), needs 2.27 ns of hold at the clk pin where
+# the integration page promises 0 ns, and the check must name that port.
+check-lib-table-bad: EXPECT = ^lib: FAIL, up_ready hold -2\.[0-9]+ against the port table$$
+check-lib-table-bad:
+	@$(call expect_failure,python3 scripts/check_lib.py --lib tests/cases/lib/top_1p4/clu_top.lib --cell clu_top \
+	    --signoff tests/cases/lib/top_1p4/signoff --mode func --corner slow --tolerance $(LIB_TOLERANCE) \
+	    --kit-lib '$(LIB_KIT)' --port-table doc/integration.rst)
 
 # The hand-off folder and its manifest
 handoff: check-lib $(PART_VIEWS) $(HANDOFF_PART_LIBS) $(HANDOFF_TOP_LIBS) $(HANDOFF_SDC) $(TOP)/views/clu_top.lef | handoff_finals
@@ -94,4 +104,4 @@ handoff: check-lib $(PART_VIEWS) $(HANDOFF_PART_LIBS) $(HANDOFF_TOP_LIBS) $(HAND
 	    $(foreach corner,$(HANDOFF_SPEF_CORNERS),--file clu_top spef $(TOP_FINAL_STAGE) $(call top_final_spef,$(corner))) \
 	    $(foreach mode,$(HANDOFF_MODES),--file clu_top sdc constraints_top_$(mode) $(TOP)/views/clu_top_$(mode).sdc)
 
-.PHONY: handoff handoff_finals check-lib check-lib-bad
+.PHONY: handoff handoff_finals check-lib check-lib-bad check-lib-table-bad

@@ -221,11 +221,11 @@ which the block's own margin already covers when the chip's rows stop at the die
 Port budgets
 ------------
 
-The block's constraints count every port budget but the uplink outputs' from the mean clock arrival at the block's
-own registers. The uplink outputs count from the clock edge at the ``clk`` pin, with the clock insertion inside the
-budget, and the block's timing limits state this as ``against = "pin"`` for ``up_valid`` and ``up_data``. The chip
-must meet the share below on its side of each pin, at every corner, with a ``sg13g2_buf_4`` or stronger driving
-each input and at most 10 fF of load on each output.
+The block's constraints count every port budget but the uplink's from the mean clock arrival at the block's own
+registers. The uplink ports count from the clock edge at the ``clk`` pin, with the clock insertion inside the
+budget, and the block's timing limits state this as ``against = "pin"`` for ``up_valid``, ``up_data`` and
+``up_ready``. The chip must meet the share below on its side of each pin, at every corner, with a ``sg13g2_buf_4``
+or stronger driving each input and at most 10 fF of load on each output.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +247,8 @@ each input and at most 10 fF of load on each output.
      - 65% (4.06 ns) from the pin to the serializer's capture
      - 0 ns
    * - ``up_ready`` (input)
-     - ``clk``
-     - 65% (4.06 ns)
+     - ``clk`` at the pin
+     - 65% (4.06 ns) from the pin, ``up_ready`` may change up to then
      - 0 ns
    * - APB inputs and outputs
      - ``pclk``
@@ -265,9 +265,12 @@ each input and at most 10 fF of load on each output.
 
 In shift mode every port gets 50% of the 40 ns period.
 
-The uplink outputs meet their 65% budget measured from the ``clk`` pin, and the sign-off times them so in both modes
-at every corner (see the README for the run and its slack). ``up_ready`` is captured on the main tree and keeps its
-budget from the mean clock arrival, as the other inputs do.
+The uplink ports meet their 65% budget measured from the ``clk`` pin, and the sign-off times them so at every
+corner, the outputs in both modes and ``up_ready`` in function mode (see the README for the run and its slack). A
+serializer clocked from the edge at the ``clk`` pin may therefore change ``up_ready`` anywhere from 0 to 4.06 ns
+after that edge. Its flop is on the main tree, so the input passes a delay line of about the tree's insertion, which
+the layout's hold repair builds. In shift mode ``up_ready`` counts from the mean clock arrival, as the other inputs
+do.
 
 Fill
 ----

@@ -286,6 +286,72 @@ def check_inputs(folder, files):
             raise ValueError(f"the sign-off in {folder} timed another {name} than {path}")
 
 
+# The integration page's port table
+
+def pin_rows(path):
+    """Rows of the port table whose clock counts from the pin: (names, direction, window in ns, hold in ns)."""
+    lines = Path(path).read_text().splitlines()
+    start = next((number for number, line in enumerate(lines) if "- Hold at the pin" in line), None)
+    if start is None:
+        raise ValueError(f"no port table with a column 'Hold at the pin' in {path}")
+    rows = []
+    cells = []
+    for line in lines[start + 1:]:
+        if line and not line.startswith(" "):
+            break
+        stripped = line.strip()
+        if stripped.startswith("* - "):
+            if cells:
+                rows.append(cells)
+            cells = [stripped[4:]]
+        elif (stripped.startswith("- ") or stripped == "-") and cells:
+            cells.append(stripped[2:])
+        elif stripped and cells:
+            cells[-1] += " " + stripped
+    if cells:
+        rows.append(cells)
+    found = []
+    for cells in rows:
+        if len(cells) != 4:
+            raise ValueError(f"port table row with {len(cells)} cells: {cells[0]}")
+        names, clock, share, hold = cells
+        if "at the pin" not in clock:
+            continue
+        window = re.search(r"\(([0-9.]+) ns\)", share)
+        held = re.fullmatch(r"([0-9.]+) ns", hold.strip())
+        if not window or not held:
+            raise ValueError(f"unreadable window or hold in the port table row {names}")
+        direction = "output" if "(output" in names else "input" if "(input" in names else None
+        if direction is None:
+            raise ValueError(f"port table row {names} gives no direction")
+        found.append((re.findall(r"``([a-z_]+)``", names), direction, float(window.group(1)), float(held.group(1))))
+    if not found:
+        raise ValueError(f"no row of the port table in {path} counts from the pin")
+    return found
+
+
+def table_slacks(model, table, ports, clocks, uncertainty, loads):
+    """The model's slack at each pin-timed port when the chip uses exactly the window and hold of its table row."""
+    clock, = [name for name, (period, port) in clocks.items() if port == "clk"]
+    period = clocks[clock][0]
+    found = []
+    for names, direction, window, hold in table:
+        matched = [port for port in ports if any(port == name or port.startswith(name + "[") for name in names)]
+        if not matched:
+            raise ValueError(f"no port of the model matches the port table row {', '.join(names)}")
+        for port in sorted(matched):
+            for check, value in (("setup", window), ("hold", hold)):
+                # The window is an input's latest change after the pin's edge, or the chip's share of an output's
+                # path. An output's hold at the pin is the least time that its data must stay after the edge.
+                delay = -value if direction == "output" and check == "hold" else value
+                slack = model.slack(port, direction, check, "clk", period, uncertainty.get((clock, "-setup"), 0.0),
+                                    uncertainty.get((clock, "-hold"), 0.0), 0.0, delay, loads.get(port, 0.0))
+                if slack is None:
+                    raise ValueError(f"no {check} arc for {port} in the model")
+                found.append((port, check, slack))
+    return found
+
+
 # Comparison
 
 class Model:
@@ -365,6 +431,7 @@ def main():
     parser.add_argument("--kit-lib", required=True,
                         help="the kit's cell Liberty for the port drivers, with %% for the corner's full name")
     parser.add_argument("--pending", help="rows check-lib/CELL/PORT/CHECK of this file are open, not failed")
+    parser.add_argument("--port-table", help="the integration page, whose pin-timed rows the model must meet")
     parser.add_argument("--timed", nargs=2, action="append", default=[], metavar=("NAME", "FILE"),
                         help="an input that the sign-off must have timed, by its name in report.json")
     args = parser.parse_args()
@@ -434,6 +501,15 @@ def main():
           f"tolerance {args.tolerance:.3f} ns")
     if skipped:
         print(f"lib: not compared, no port delay at sign-off: {', '.join(skipped)}")
+    if args.port_table:
+        try:
+            table = table_slacks(model, pin_rows(args.port_table), directions, clocks, uncertainty, loads)
+        except (OSError, ValueError, KeyError) as error:
+            print(f"lib: FAIL, port table: {error}")
+            return 1
+        worst = min(table, key=lambda row: row[2])
+        print(f"lib: port table, {len(table)} pin-timed checks, worst slack {worst[2]:+.3f} ns ({worst[0]} {worst[1]})")
+        failed.extend(f"{port} {check} {slack:+.3f} against the port table" for port, check, slack in table if slack < 0)
     listed = set()
     if args.pending:
         for line in Path(args.pending).read_text().splitlines():
