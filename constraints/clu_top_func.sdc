@@ -92,7 +92,7 @@ set command [get_cells {u_apb.cmd_addr* u_apb.cmd_wdata* u_apb.cmd_write*}]
 set acknowledge [get_cells {u_apb.ack$*}]
 set acknowledge_sync [get_cells {u_apb.u_sync_ack.stage*}]
 set answer [get_cells {u_apb.answer_*}]
-set reply [get_cells {u_apb.apb_prdata* u_apb.apb_pslverr*}]
+set reply [get_cells {u_apb.reply_data* u_apb.reply_error*}]
 
 # The APB request level enters the core clock through its 2-flop synchronizer.
 set_max_delay $crossing -ignore_clock_latency -from $request -to $request_sync

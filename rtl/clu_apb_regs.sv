@@ -66,8 +66,12 @@ module clu_apb_regs
   logic ack_pclk;
   logic busy;
   logic core_in_reset;
+  logic refuse;
   logic start;
   logic gclk_hold;
+  logic reply_ready;
+  logic reply_error;
+  logic [31:0] reply_data;
 
   // The acknowledge synchronizer resets to busy, so a fresh request waits until the clk side is seen idle.
   clu_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_sync_ack (
@@ -77,13 +81,18 @@ module clu_apb_regs
     .q     (ack_pclk)
   );
 
-  // The core reset's synchronizer asserts at once, so its output can change anywhere in a pclk cycle. This side reads
-  // it through one more flop, because flops that each took the reset from its own path delay would mix the branches.
+  // The core reset's synchronizer asserts at once, so its output can fall anywhere in a pclk cycle. Only refuse and
+  // core_in_reset take it as data, each alone, because flops that each took the reset by their own path delay would
+  // end an access with pready from one branch and pslverr or data from another. refuse ends the access that the
+  // reset meets through the output gates below, so the whole answer turns with one flop, which has the rest of the
+  // pclk cycle to settle before the master samples it. The other flops see the reset one edge later.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       core_in_reset <= 1'b0;
+      refuse        <= 1'b0;
     end else begin
       core_in_reset <= !core_rst_n_pclk;
+      refuse        <= !core_rst_n_pclk && (busy || apb_psel) && !apb_pready;
     end
   end
 
@@ -103,29 +112,32 @@ module clu_apb_regs
     if (!presetn) begin
       req         <= 1'b0;
       busy        <= 1'b0;
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
+      reply_ready <= 1'b0;
+      reply_error <= 1'b0;
+      reply_data  <= '0;
     end else if (apb_pready) begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-    end else if (core_in_reset && (busy || apb_psel)) begin
-      req         <= 1'b0;
-      busy        <= 1'b0;
-      apb_pready  <= 1'b1;
-      apb_pslverr <= 1'b1;
-      apb_prdata  <= '0;
+      reply_ready <= 1'b0;
+      reply_error <= 1'b0;
+      if (refuse) begin
+        req  <= 1'b0;
+        busy <= 1'b0;
+      end
     end else if (start) begin
       req  <= 1'b1;
       busy <= 1'b1;
     end else if (busy && ack_pclk) begin
       req         <= 1'b0;
       busy        <= 1'b0;
-      apb_pready  <= 1'b1;
-      apb_pslverr <= answer_error;
-      apb_prdata  <= answer_rdata;
+      reply_ready <= 1'b1;
+      reply_error <= answer_error;
+      reply_data  <= answer_rdata;
     end
   end
+
+  // A refused access reads 0 with pslverr, whatever the answer flops took in the same edge.
+  assign apb_pready  = reply_ready || refuse;
+  assign apb_pslverr = reply_error || refuse;
+  assign apb_prdata  = refuse ? '0 : reply_data;
 
   // The access starts at psel and ends with pready, so penable is not needed. No register has bits above 15.
   logic [18:0] unused_apb;
