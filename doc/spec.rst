@@ -501,8 +501,15 @@ four-phase handshake survives a reset of either side, because each side, after i
 seen the other side idle: the ``pclk`` side's acknowledge synchronizer resets to busy, and the ``clk`` side accepts a
 request only after it has seen the request low. Address and data never change while a request is up, since their flops
 have no reset and load only for a new access (second review, case 5). The core reset reaches the ``pclk`` side through
-a reset synchronizer (asserted at once, released after 2 ``pclk`` edges), and while it is asserted every access ends
-at once with ``apb_pslverr``. The ``clk`` side sends chip-order, counter and ``LINK_MASK`` accesses to the partition
+a reset synchronizer (asserted at once, released after 2 ``pclk`` edges). Its output falls anywhere in a ``pclk``
+cycle, and flops that each took it by their own path delay would end an access with ``apb_pready`` from one branch and
+``apb_pslverr`` or data from another. Only two flops take it as data. ``refuse`` ends the access that is waiting or
+starting when it sees the reset, and drives ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` through gates, so the
+whole answer follows one flop, which has the rest of the cycle to settle before the master samples it.
+``core_in_reset`` holds off new requests, and the other flops see the reset through it or through ``refuse`` one edge
+later. An access in flight therefore gets its error in the cycle after the first rising ``pclk`` edge after ``rst_n``
+falls. After ``rst_n`` rises, an access first sampled at the first 2 edges is refused, one at the third waits one
+cycle, and later ones start at once. The ``clk`` side sends chip-order, counter and ``LINK_MASK`` accesses to the partition
 that holds the link. ``LINK_MASK`` is decoded only at word offset 0 of each link's 16-byte slot and for links 0 to
 23 (review row E-4), and goes out as local address 0x78 + l.
 

@@ -53,7 +53,7 @@ reason = "the asynchronous core reset, released through a 2-flop synchronizer, c
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_core_pclk.stage"]
-reason = "the core reset as the APB side reads it, released through a 2-flop synchronizer; its assertion reaches the pclk logic only through u_apb.core_in_reset, one more flop, which the bench checks"
+reason = "the core reset as the APB side reads it, released through a 2-flop synchronizer; its assertion is taken as data only by u_apb.refuse and u_apb.core_in_reset, each alone, which the stall and reset bench checks"
 
 [[crossing]]
 scheme = "reset"
