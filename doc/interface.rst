@@ -124,7 +124,7 @@ Each link keeps a pointer to its oldest pending event (its *head*). For each pac
    matching event's fragment.
 3. Otherwise the whole packet is discarded and ``PROTOCOL`` increments. This covers a header with a wrong type code, a
    header that matches no pending event (stale, unknown or early L0ID, or no event pending), and a packet whose first
-   word is a cluster.
+   word is a cluster or that ends after one byte.
 4. If a word with bit 15 set appears after the header, or a packet ends with an odd number of bytes, the fragment is
    closed with the *framing* error, the rest of the packet is discarded, and ``PROTOCOL`` increments.
 5. A packet that ends normally at its idle closes its fragment. A packet with a header and no clusters gives an empty
@@ -162,6 +162,7 @@ sends garbage, so that its fragments no longer hold every event until the timeou
   with the events that are pending behind it, and that close carries one flag for all of them, so those events get
   the flag too. A packet counts as arriving from the time its header has been matched to an event until its end,
   also when no word after the header has been taken.
+- A write that leaves the bit as it is has no effect.
 - When the bit is cleared, the link ignores data until it has seen an idle, as after reset, and then takes packets
   by the link processing rules for the events that are still open on it, which are those triggered after the mask
   last applied. A packet sent for an event that the mask has closed matches no pending event and is discarded
@@ -214,12 +215,12 @@ hit strip, and the union fits in 4 strips from A's first strip. The merged clust
 
 Each link's fragment buffer holds 256 words. A fragment with clusters takes two words besides its clusters, a length
 word and a trailer, and an empty fragment takes one. Words are kept free for the trailers of the link's events that
-are not closed yet: 64 less the link's closed fragments that have not been read out. A cluster is dropped when
-writing it would leave fewer free words than that. The first cluster written into a fragment takes two words,
-because it also takes the length word, and every later one takes one, so after a dropped first cluster the next
-cluster needs two words. ``DROPPED`` then increments and the fragment gets the *overflow* error. A buffer word is freed when its event
-has been read out for the uplink. For example, with nothing read out, a link can hold 64 fragments of 2 clusters
-each (256 words), or one fragment of 191 clusters.
+are not closed yet: 64 less the link's closed fragments that have not been read out. A cluster is dropped when writing
+it would leave fewer free words than that. The first cluster written into a fragment takes two words, because it also
+takes the length word, and every later one takes one, so after a dropped first cluster the next cluster needs two
+words. ``DROPPED`` then increments and the fragment gets the *overflow* error. A buffer word is freed when its event
+has been read out for the uplink. For example, with nothing read out, a link can hold 64 fragments of 2 clusters each
+(256 words), or one fragment of 191 clusters.
 
 Uplink
 ------
@@ -245,8 +246,9 @@ Uplink
      - Stop request from the serializer framer.
 
 ``up_ready`` low asks the block to stop. The framer can absorb 3 words after it lowers ``up_ready``, counting the
-cycle in which it is low, so ``up_valid`` may be high in a cycle c only if ``up_ready`` was high in at least one of the
-cycles c-2, c-1 and c. The block itself allows 2 words. While ``up_ready`` is high the block sends whenever it has data.
+cycle in which it is low, so ``up_valid`` may be high in a cycle c only if ``up_ready`` was high in at least one of
+the cycles c-3 to c. The block itself allows 2 words. While ``up_ready`` is high the block sends whenever it has data.
+It sends at most one event every 7 cycles, so an event of up to 12 clusters takes 7 cycles.
 
 .. list-table:: Uplink slot (32 bits)
    :header-rows: 1
@@ -277,9 +279,52 @@ APB
 ---
 
 APB3 slave on ``apb_pclk``: ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
-``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out. Every access takes wait states
-while it crosses to ``clk`` and back (typically 4 to 6 ``apb_pclk`` cycles in the access phase). Only word accesses
-are defined, ``apb_paddr[1:0]`` is ignored. Unused bits read 0 and writes to them are ignored.
+``apb_pwdata[31:0]`` in, ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr`` out. Only word accesses are defined,
+``apb_paddr[1:0]`` is ignored. Unused bits read 0 and writes to them are ignored.
+
+Every access takes wait states while it crosses to ``clk`` and back. It *commits* in the ``clk`` cycle c in which the
+core captures its request from the synchronizer, and the table below ties c to P, the first rising ``clk`` edge at
+which ``apb_pready`` is high for the access. A read returns the register's value in cycle c + k, and a write or a
+clear takes effect at the end of that cycle, so a count that increments in the same cycle reads the increment
+afterwards. The last column is the longest wait from the rising ``apb_pclk`` edge that first samples ``apb_psel`` high
+to the one at which ``apb_pready`` rises.
+
+.. list-table:: APB access timing
+   :header-rows: 1
+
+   * - Registers
+     - c before P (``clk`` cycles)
+     - k
+     - Longest wait (``apb_pclk`` cycles)
+   * - ``CHIP_ORDER``, counters, ``LINK_MASK``
+     - 15 to 23 (18 when ``apb_pclk`` is exactly a quarter of ``clk``)
+     - 3
+     - 5; 6 for the first access after ``apb_presetn`` rises, 9 when its ``apb_psel`` is already high then
+   * - ``ID``, ``TIMEOUT``, ``TRIG_DROPPED``, ``PENDING``, ``EVENTS_SENT``, ``REVISION``, unused addresses
+     - 9 to 14 (10)
+     - 1, and 2 for the clears of ``TRIG_DROPPED`` and ``EVENTS_SENT``
+     - 4; 5 for the first access after ``apb_presetn`` rises, 8 when its ``apb_psel`` is already high then
+
+The counts follow the pins with a fixed delay, each given as the end of the cycle in which the count changes.
+
+.. list-table:: Count latency
+   :header-rows: 1
+
+   * - Count
+     - Changes at the end of cycle
+   * - ``PROTOCOL``, ``SKIPPED``
+     - n + 10, where n is the cycle of the last byte of the deciding word or idle: the first word, the skipping
+       header, or the idle that ends a one-byte or odd packet
+   * - ``TIMEOUT``
+     - 2 cycles after the timeout closes the fragment (`Link processing rules`_ bounds the close)
+   * - ``DROPPED``
+     - n + 17, where n is the cycle of the last byte of the cluster that pushes the dropped one out of the sort
+       window, or 17 to 20 cycles after the packet's closing idle for its last 4 clusters
+   * - ``PENDING`` up, ``TRIG_DROPPED``
+     - t + 1, where t is the trigger's cycle
+   * - ``PENDING`` down, ``EVENTS_SENT``
+     - the cycle in which the event's trailer slot is written to the output FIFO, 5 cycles before it can leave on
+       ``up_data``
 
 .. list-table:: Registers
    :header-rows: 1
@@ -319,8 +364,8 @@ are defined, ``apb_paddr[1:0]`` is ignored. Unused bits read 0 and writes to the
      - ``REVISION``
      - RO
      - none (reads 1)
-     - Bits 1:0, the revision of the function on the current base layers (1 in this release). Writes are
-       ignored. Releases 1.2.1 and 1.3 end an access to this address with ``apb_pslverr`` high.
+     - Bits 1:0, one more than the number of metal-only fixes on the current base layers (1 in this release).
+       Writes are ignored. Releases 1.2.1 and 1.3 end an access to this address with ``apb_pslverr`` high.
    * - 0x400 + 0x40 L + 4 c
      - ``CHIP_ORDER``
      - RW
@@ -355,11 +400,13 @@ Requests that meet on one resource
    * - A counter is cleared in the cycle in which it increments
      - The counter reads the increment afterwards (1, or n for n events that time out together). No event is lost.
    * - A chip-order entry is written while clusters of that chip are arriving
-     - Clusters that enter the expander after the write reaches the partition use the new entry, earlier ones the old
-       entry. The exact cluster is not visible from APB, so the order is free within 16 cycles around the end of the
-       access.
+     - A cluster whose last byte reaches the pins before a cycle S uses the old entry, later ones the new entry. S
+       lies between 28 and 20 cycles before the first rising ``clk`` edge at which ``apb_pready`` is high for that
+       write (23 when ``apb_pclk`` is exactly a quarter of ``clk``).
    * - ``TIMEOUT`` is written while events are pending
-     - The new value applies to every pending event from then on, measured from each event's own trigger.
+     - The new value applies to every pending event from then on, measured from each event's own trigger. Events
+       that the new value makes overdue are closed one a cycle from the commit on, all within 128 cycles after the
+       first rising ``clk`` edge at which ``apb_pready`` is high for the write.
    * - A trigger in the cycle in which the 64th pending event ends
      - The trigger is accepted if the event's trailer was written to the output FIFO in an earlier cycle, else it is
        dropped.
@@ -403,25 +450,32 @@ Resets
 ------
 
 ``rst_n`` low resets the whole core domain at once. While the core is in reset, links and triggers are ignored,
-``up_valid`` and ``up_data`` are low, and APB accesses end with ``apb_pslverr``. An APB access in flight when the core
-reset asserts ends with ``apb_pslverr``. The core leaves reset at the fourth rising ``clk`` edge after ``rst_n``
-rises (two synchronizer stages at the top and two more in each partition), with every register at its reset value, no
-event pending, and the next sequence number 0. Its first trigger and first link byte can come in the cycle after that
-edge. An APB access started in the first ``apb_pclk`` cycle after the core leaves reset (that fourth edge)
-may still see the core in reset for up to 3 ``apb_pclk`` cycles and then ends with ``apb_pslverr``.
+``up_valid`` and ``up_data`` are low, and APB accesses end with ``apb_pslverr``. The core leaves reset at the fourth
+rising ``clk`` edge after ``rst_n`` rises (two synchronizer stages at the top and two more in each partition), with
+every register at its reset value, no event pending, and the next sequence number 0. Triggers and link bytes up to
+and including that edge are ignored.
+
+The APB side takes the core reset at the first rising ``apb_pclk`` edge after ``rst_n`` falls, or at the second when
+``rst_n`` falls within a flop's setup time of the first. An access that is still waiting at that edge, or whose
+``apb_psel`` is first sampled there, gets ``apb_pready`` with ``apb_pslverr`` and data 0 in the next cycle, and one
+whose ``apb_pready`` is already high completes with its answer. An access ends with either its whole answer or the
+error, never a mixture. After ``rst_n`` rises, an access whose ``apb_psel`` is first sampled high at one of the first 2
+rising ``apb_pclk`` edges ends with ``apb_pslverr``, and every later one is answered. The count is 3 when ``rst_n``
+rises within the synchronizer's recovery time of the first edge.
 
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Read ``ID`` first. If that read ends without ``apb_pslverr``, the core is out of reset, and a read of ``REVISION``
-right after it gives the release: data 1 without ``apb_pslverr`` for releases 1.3.1 and 1.4, and ``apb_pslverr`` for
-an earlier one, unless a core reset came in between. Release 1.3 then answers a read of ``LINK_MASK`` (0xC00) without
-``apb_pslverr``, and release 1.2.1 ends it with ``apb_pslverr``.
+right after it gives the release: data 1 without ``apb_pslverr`` for releases 1.3.1, 1.4 and 1.5, and ``apb_pslverr``
+for an earlier one, unless a core reset came in between. Release 1.3 then answers a read of ``LINK_MASK`` (0xC00)
+without ``apb_pslverr``, and release 1.2.1 ends it with ``apb_pslverr``.
 
-From release 1.4 on, ``REVISION`` names the revision of the function that the base layers carry. Release 1.4 has new
-base layers with release 1.3.1's function, so it reads 1 as release 1.3.1 does, and the two need no telling apart.
-Each metal-only fix on release 1.4's base layers adds one (release 1.4.1 reads 2, release 1.4.2 reads 3). The value is
-made of tie cells in the layout, so such a fix sets it by moving ties.
+From release 1.4 on, ``REVISION`` counts the metal-only fixes on one set of base layers. Each new set reads 1, and
+each metal-only fix on it adds one (a release 1.5.1 would read 2). Release 1.4 has new base layers with release
+1.3.1's function, and release 1.5 new ones again, which differ only in the core reset's crossing to the APB side (see
+`Resets`_) and in ``up_ready``'s timing at the pin. Both read 1, and software need not tell them apart. The value is
+made of tie cells in the layout, so a metal-only fix sets it by moving ties.
 
 ``REVISION`` is wired and has no reset. A read of it returns 1 in every access that completes without
 ``apb_pslverr``, so while the core is in reset, and in the access that the core reset's end can still catch, it ends
@@ -432,8 +486,8 @@ alone keeps it. A ``LINK_MASK`` write that had committed before an APB reset tak
 
 ``apb_presetn`` low resets the APB domain alone: ``apb_pready`` and ``apb_pslverr`` fall and the core keeps running.
 While ``apb_presetn`` is low no access is taken: ``apb_pready`` stays low, and an access whose ``apb_psel`` is still
-high when ``apb_presetn`` rises starts then. An access *commits* in the ``clk`` cycle in which its request is captured from the synchronizer. An access that had
-committed before the APB reset reached that point completes inside the core (a write takes effect, read data are
+high when ``apb_presetn`` rises starts then. An access that had committed (see `APB`_) before the APB reset
+reached that point completes inside the core (a write takes effect, read data are
 discarded). One that had not committed is dropped and has no effect. After ``apb_presetn`` rises, a new access is
 accepted at once and waits (``apb_pready`` low) until the core side has finished any access committed before the reset.
 

@@ -484,7 +484,8 @@ word it emits the trailer slot. Because ``evt_go`` runs ahead, a partition's nex
 builder still holds the current one. Each ``frag_last`` therefore leaves a mark behind the last word that the
 partition's lanes delivered up to that cycle, and the builder ends a partition's share of an event when both of its
 lane FIFOs have reached the mark (messages model). Slots are packed without gaps where data allow, so an event costs
-its clusters plus two slots.
+its clusters plus two slots, and at least 7 cycles, because the fragment reader's walker takes one cycle to start and
+one for each of the six links.
 
 ``clu_out_fifo`` writes 64-bit words into two two-port 256x32 SRAMs side by side and reads them ahead into a 4-word
 head of flops. ``up_ready`` goes into a flop at its pin, that flop selects the head's pop, and ``up_valid`` and
