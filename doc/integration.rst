@@ -140,8 +140,8 @@ released on any edge.
    * - ``rst_n``
      - ``clk``
      - 4 ``clk`` cycles
-     - every block that samples a port leaves reset at the fourth ``clk`` edge, and a trigger on the third or
-       fourth edge is ignored
+     - every block that samples a port leaves reset at the fourth ``clk`` edge, and triggers and link bytes up to
+       that edge are ignored
    * - ``apb_presetn``
      - ``apb_pclk``
      - 2 ``apb_pclk`` cycles
