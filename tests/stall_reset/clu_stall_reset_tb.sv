@@ -40,10 +40,28 @@ module clu_stall_reset_tb;
   localparam int APB_BACKGROUND_PLAIN = 7;
   localparam int OUTCOMES = 8;
 
+  localparam int APB_PCLK_LAG = 8;
+
   // reads that an OP_RESET record may carry
   localparam int RESET_READ_INSIDE = 1;
   localparam int RESET_READ_IN_FLIGHT = 2;
   localparam int RESET_READ_LEAD = 8;
+  localparam int RESET_MEETS = 3;
+  localparam int RESET_RELEASE = 4;
+
+  // edges of an access that a core reset meets, counted from the one that first samples psel
+  localparam int MEET_START = 0;
+  localparam int MEET_ANSWER = 6;
+  localparam int MEET_READY = 7;
+
+  // After a core reset, the next read of ID is first sampled at the sixth rising apb_pclk edge after rst_n rises
+  // and must see pready within 8 edges of that one.
+  localparam int FOLLOW_EDGE = 6;
+  localparam int FOLLOW_LIMIT = 8;
+  localparam logic [31:0] BLOCK_ID = 32'h434C5531;
+  localparam int ACCESS_LIMIT = 100;
+  localparam int SWEEP_EDGES = 8;
+  localparam int SWEEP_COLUMNS = 16;
 
   // A LINK_MASK write cuts at a cycle T from 25 to 17 cycles before the clk edge that sees pready. One cycle more
   // on each side covers the step between the pins' cycle and the pclk edge that the bench sees.
@@ -125,14 +143,24 @@ module clu_stall_reset_tb;
     end
   endfunction
 
-  // clocks
+  // Clocks. Each rising edge's time is kept before the edge, and a record may stretch one low phase of apb_pclk to
+  // move its edges against clk.
+  localparam real PCLK_HALF = 12.5;
+  localparam real PCLK_PERIOD = 2.0 * PCLK_HALF;
+
+  real clk_period;
+  real clk_rise = 0.0;
+  real pclk_rise = 0.0;
+  real pclk_stretch = 0.0;
+
   initial begin
-    real period;
-    if (!$value$plusargs("period_ns=%f", period))
-      period = 6.25;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 6.25;
     clk = 1'b0;
     forever begin
-      #(period / 2.0);
+      #(clk_period / 2.0);
+      if (!clk)
+        clk_rise = $realtime;
       clk = ~clk;
     end
   end
@@ -140,10 +168,22 @@ module clu_stall_reset_tb;
   initial begin
     apb_pclk = 1'b0;
     forever begin
-      #12.5;
-      apb_pclk = ~apb_pclk;
+      #(PCLK_HALF + pclk_stretch);
+      pclk_stretch = 0.0;
+      pclk_rise = $realtime;
+      apb_pclk = 1'b1;
+      #PCLK_HALF;
+      apb_pclk = 1'b0;
     end
   end
+
+  // The pclk side reads the core reset as data through u_apb.core_in_reset, so that signal may change only at a
+  // rising apb_pclk edge. A change while the pclk side's own reset is low is not judged, because every flop of that
+  // side is held then, and the APB reset clears the signal at once.
+  always @(dut.u_apb.core_in_reset)
+    if (dut.u_apb.presetn !== 1'b0 && $realtime != pclk_rise)
+      fail($sformatf("u_apb.core_in_reset changes to %b %0.3f ns after a rising apb_pclk edge",
+                     dut.u_apb.core_in_reset, $realtime - pclk_rise));
 
   // expected events, each with the segment it belongs to
   logic [255:0] case_memory [CASE_WORDS];
@@ -653,6 +693,7 @@ module clu_stall_reset_tb;
         fork
           background_access(word[47:44] == APB_BACKGROUND_PLAIN, word[43:32], word[31:0]);
         join_none
+      APB_PCLK_LAG: set_pclk_lag(real'(word[31:0]) / 1000.0);
       APB_REFUSED_WRITE, APB_REFUSED_READ: begin
         drive_idle(hold_mask);
         apb_transfer(word[47:44] == APB_REFUSED_WRITE, word[43:32], word[31:0], data, 1'b1);
@@ -719,7 +760,12 @@ module clu_stall_reset_tb;
         end
         OP_DRAIN: wait_events(int'(word[31:0]));
         OP_READY: ready_level = word[0];
-        OP_RESET: core_reset(int'(word[31:0]), 1'b0, int'(word[47:44]), word[43:32]);
+        OP_RESET:
+          case (int'(word[47:44]))
+            RESET_MEETS: reset_meets_access(word);
+            RESET_RELEASE: release_access(word);
+            default: core_reset(int'(word[31:0]), 1'b0, int'(word[47:44]), word[43:32]);
+          endcase
         OP_SCAN: scan_burst(int'(word[31:0]));
         OP_APB: apb_record(word);
         OP_CHOICE: choice(word);
@@ -744,6 +790,277 @@ module clu_stall_reset_tb;
       report_outcome();
       $display("case %s: outcome %b", case_name, alive);
     end
+    if (sweep_columns > 0)
+      print_sweep();
+  endtask
+
+  // APB accesses that a core reset meets or follows. In these records apb_pready may be high only at the edge
+  // that ends an access, so it is high for exactly one cycle and no answer is left over.
+  bit pready_watch = 1'b0;
+
+  always @(posedge apb_pclk)
+    if (pready_watch && apb_pready !== 1'b0 && !(apb_psel === 1'b1 && apb_penable === 1'b1))
+      fail("apb_pready is high outside the access phase of an access");
+
+  // An access whose setup phase begins just after the rising apb_pclk edge that the caller has waited for. It
+  // gives the answer and the number of edges from the one that first samples psel to the one that sees pready,
+  // which is above ACCESS_LIMIT if none did.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, output int edges);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge apb_pclk);
+    #1;
+    apb_penable = 1'b1;
+    edges = 0;
+    forever begin
+      @(posedge apb_pclk);
+      edges++;
+      if (apb_pready === 1'b1)
+        break;
+      if (edges > ACCESS_LIMIT) begin
+        fail($sformatf("APB access to %03h gets no pready", address));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // an answer of either kind that the rule allows, a normal one or pslverr with data 0
+  function automatic bit answer_fits(input bit write, input logic [31:0] expected, input logic [31:0] rdata,
+                                     input logic error);
+    if (error === 1'b0)
+      return write || rdata === expected;
+    return error === 1'b1 && (write || rdata === '0);
+  endfunction
+
+  function automatic string answer_text(input bit write, input logic [31:0] rdata, input logic error);
+    if (error === 1'b1)
+      return write ? "pslverr" : $sformatf("pslverr, data %08h", rdata);
+    return write ? "answered" : $sformatf("answered, data %08h", rdata);
+  endfunction
+
+  function automatic void quiet_inputs();
+    up_ready = ready_level;
+    trig_valid = 1'b0;
+    link_valid = '0;
+    hold_mask = '0;
+  endfunction
+
+  // a rising apb_pclk edge at this time, the last one or the next one of an unstretched clock
+  function automatic bit at_pclk_edge();
+    real since = $realtime - pclk_rise;
+    return since < 0.0005 || (since > PCLK_PERIOD - 0.0005 && since < PCLK_PERIOD + 0.0005);
+  endfunction
+
+  // rst_n rises at a falling clk edge that no rising apb_pclk edge meets, so the edges after it are counted alike
+  // on every simulator
+  task automatic release_core();
+    @(negedge clk);
+    while (at_pclk_edge())
+      @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // After the release, a read of ID whose psel is first sampled at edge FOLLOW_EDGE must be answered in time.
+  task automatic follow_read();
+    logic [31:0] rdata;
+    logic error;
+    int edges;
+    repeat (FOLLOW_EDGE - 1)
+      @(posedge apb_pclk);
+    apb_access(1'b0, 12'h000, '0, rdata, error, edges);
+    if (edges <= ACCESS_LIMIT && (error !== 1'b0 || rdata !== BLOCK_ID || edges > FOLLOW_LIMIT))
+      fail($sformatf("read of ID after the core reset: %s at edge %0d, expected data %08h by edge %0d",
+                     answer_text(1'b0, rdata, error), edges, BLOCK_ID, FOLLOW_LIMIT));
+    @(posedge apb_pclk);
+  endtask
+
+  // The record's access runs once as it is, which gives the edge at which its pready is first seen. Then it runs
+  // again with rst_n falling the given offset before one of its edges: the start (psel first sampled), one of
+  // the edges while it waits for the core, the edge that takes the core's answer (the one before pready is seen),
+  // or the edge that sees pready. The clocks keep their phase, so the second access repeats the first until
+  // rst_n falls.
+  task automatic reset_meets_access(input logic [255:0] word);
+    int unsigned length = int'(word[31:0]);
+    logic [11:0] address = word[43:32];
+    logic [31:0] data = word[79:48];
+    bit write = word[80];
+    int meet = int'(word[83:81]);
+    real offset = real'(word[99:84]) / 1000.0;
+    logic [31:0] rdata;
+    logic error;
+    int edges;
+    int target;
+    bit ready_at_fall;
+    string access;
+    string edge_name;
+
+    if (write)
+      access = $sformatf("write of %03h", address);
+    else
+      access = $sformatf("read of %03h", address);
+    drive_idle(hold_mask);
+    pready_watch = 1'b1;
+    @(posedge apb_pclk);
+    apb_access(write, address, data, rdata, error, edges);
+    if (edges <= ACCESS_LIMIT && (error !== 1'b0 || (!write && rdata !== data)))
+      fail($sformatf("%s before the core reset: %s", access, answer_text(write, rdata, error)));
+    @(posedge apb_pclk);
+
+    case (meet)
+      MEET_START: begin
+        target = 0;
+        edge_name = "start";
+      end
+      MEET_ANSWER: begin
+        target = edges - 1;
+        edge_name = "answer";
+      end
+      MEET_READY: begin
+        target = edges;
+        edge_name = "pready";
+      end
+      default: begin
+        target = meet;
+        edge_name = $sformatf("wait %0d", meet);
+        if (meet >= edges - 1)
+          fail($sformatf("%s: wait edge %0d is not before the answer edge %0d", access, meet, edges - 1));
+      end
+    endcase
+
+    @(posedge apb_pclk);
+    fork
+      begin
+        repeat (target)
+          @(posedge apb_pclk);
+        #(PCLK_PERIOD - offset);
+        ready_at_fall = apb_pready === 1'b1;
+        rst_n = 1'b0;
+        quiet_inputs();
+      end
+    join_none
+    apb_access(write, address, data, rdata, error, edges);
+    wait (rst_n === 1'b0);
+    $display("case %s: core reset %0.3f ns before the %s edge of a %s: %s at edge %0d", case_name, offset,
+             edge_name, access, answer_text(write, rdata, error), edges);
+    if (edges <= ACCESS_LIMIT && !answer_fits(write, data, rdata, error))
+      fail($sformatf("%s met at the %s edge ends with %s", access, edge_name, answer_text(write, rdata, error)));
+    if (meet == MEET_READY && !ready_at_fall)
+      fail($sformatf("%s: pready is not high when rst_n falls", access));
+    if (meet == MEET_READY && error !== 1'b0)
+      fail($sformatf("%s: pready was high when rst_n fell, but the access ends with pslverr", access));
+    if (meet == MEET_ANSWER && ready_at_fall)
+      fail($sformatf("%s: pready is already high when rst_n falls before the answer edge", access));
+    @(posedge apb_pclk);
+
+    repeat (length)
+      @(negedge clk);
+    release_core();
+    follow_read();
+    pready_watch = 1'b0;
+  endtask
+
+  // The release sweep. The core is reset, rst_n rises at the given falling clk edge after a rising apb_pclk edge
+  // (edge 0), and a read is first sampled at edge k after it. The record says whether it must end with pslverr.
+  string sweep_label [SWEEP_COLUMNS];
+  string sweep_cell [SWEEP_COLUMNS][SWEEP_EDGES + 1];
+  int sweep_columns = 0;
+
+  task automatic release_access(input logic [255:0] word);
+    int unsigned length = int'(word[31:0]);
+    logic [11:0] address = word[43:32];
+    logic [31:0] data = word[79:48];
+    int k = int'(word[103:100]);
+    int falls = int'(word[107:104]);
+    bit refused = word[108];
+    logic [31:0] rdata;
+    logic error;
+    int edges;
+    real edge_0;
+    real rise;
+    real lag;
+    string label;
+
+    pready_watch = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    quiet_inputs();
+    repeat (length)
+      @(negedge clk);
+    @(posedge apb_pclk);
+    edge_0 = pclk_rise;
+    lag = pclk_rise - clk_rise;
+    fork
+      begin
+        repeat (falls)
+          @(negedge clk);
+        rise = $realtime;
+        rst_n = 1'b1;
+      end
+    join_none
+    repeat (k - 1)
+      @(posedge apb_pclk);
+    apb_access(1'b0, address, '0, rdata, error, edges);
+    wait (rst_n === 1'b1);
+    if (rise < edge_0 + 0.0005 || rise > edge_0 + PCLK_PERIOD - 0.0005)
+      fail($sformatf("rst_n rises %0.3f ns after edge 0, not between two rising apb_pclk edges", rise - edge_0));
+
+    label = $sformatf("%0.3f/%0.3f", lag, edge_0 + PCLK_PERIOD - rise);
+    if (k == 1 && sweep_columns < SWEEP_COLUMNS) begin
+      sweep_label[sweep_columns] = label;
+      sweep_columns++;
+    end
+    if (sweep_columns > 0 && k <= SWEEP_EDGES)
+      sweep_cell[sweep_columns - 1][k] = error === 1'b1 ? "pslverr" : "answered";
+    $display("case %s: apb_pclk %0.3f ns after clk, rst_n rises %0.3f ns before edge 1, read from edge %0d: %s at %0d",
+             case_name, lag, edge_0 + PCLK_PERIOD - rise, k, answer_text(1'b0, rdata, error), edges);
+    if (edges > ACCESS_LIMIT)
+      ;
+    else if (refused && (error !== 1'b1 || rdata !== '0))
+      fail($sformatf("read first sampled at edge %0d after the release ends with %s, expected pslverr and data 0",
+                     k, answer_text(1'b0, rdata, error)));
+    else if (!refused && (error !== 1'b0 || rdata !== data))
+      fail($sformatf("read first sampled at edge %0d after the release ends with %s, expected data %08h",
+                     k, answer_text(1'b0, rdata, error), data));
+    @(posedge apb_pclk);
+    pready_watch = 1'b0;
+  endtask
+
+  // Columns are apb_pclk's delay after clk and the time from rst_n rising to the next apb_pclk edge, both in ns.
+  function automatic void print_sweep();
+    string line = "release sweep: k";
+    for (int c = 0; c < sweep_columns; c++)
+      line = {line, $sformatf(" %13s", sweep_label[c])};
+    $display("%s", line);
+    for (int k = 1; k <= SWEEP_EDGES; k++) begin
+      line = $sformatf("release sweep: %0d", k);
+      for (int c = 0; c < sweep_columns; c++)
+        line = {line, $sformatf(" %13s", sweep_cell[c][k])};
+      $display("%s", line);
+    end
+  endfunction
+
+  // A stretched low phase of apb_pclk moves its rising edges to the given delay after a rising clk edge.
+  task automatic set_pclk_lag(input real lag);
+    real stretch;
+    @(posedge apb_pclk);
+    stretch = lag - (pclk_rise - clk_rise);
+    while (stretch < 0.0)
+      stretch += clk_period;
+    pclk_stretch = stretch;
+    repeat (2)
+      @(posedge apb_pclk);
+    if (pclk_rise - clk_rise < lag - 0.0005 || pclk_rise - clk_rise > lag + 0.0005)
+      fail($sformatf("apb_pclk rises %0.3f ns after clk, expected %0.3f ns", pclk_rise - clk_rise, lag));
   endtask
 
   // watchdog

@@ -31,6 +31,7 @@ APB_THEN_APB = 4
 APB_THEN_BOTH = 5
 APB_BACKGROUND_READ = 6
 APB_BACKGROUND_PLAIN = 7
+APB_PCLK_LAG = 8
 
 REG_TRIG_DROPPED = 0x008
 REG_PENDING = 0x00C
@@ -3153,6 +3154,92 @@ def case_apb_in_reset():
     return case
 
 
+RESET_MEETS = 3
+RESET_RELEASE = 4
+
+# Edges of an access at which a core reset can meet it, counted from the one that first samples psel. Edges 1 to 5
+# lie in the wait for the core, and the bench fails a case whose access answers too soon for them.
+MEET_START = 0
+MEET_ANSWER = 6
+MEET_READY = 7
+MEET_EDGES = (MEET_START, 1, 2, MEET_ANSWER, MEET_READY)
+
+# Times from the fall of rst_n to the edge, in ps. None is a multiple of 3.125 ns, so at the bench's own phase of
+# apb_pclk no fall meets a clk edge.
+MEET_OFFSETS_PS = (200, 600, 2200, 9700)
+
+# A read of ID and writes of a top and a partition register, each with the value it reads after the core reset
+MEET_ACCESSES = ((REG_ID, False, BLOCK_ID, None), (0x004, True, 0xA5, m.TIMEOUT_RESET),
+                 (mask_address(9), True, 1, 0))
+
+
+def reset_meets(case, kept, address, write, data, edge, offset):
+    """Core reset after the first `kept` events of the segment have left. rst_n falls `offset` ps before the given
+    edge of an access, which must end with its normal answer or with pslverr (read data 0), and with its answer if
+    pready was high already."""
+    case.reset(8, kept)
+    case.words[-1] |= ((RESET_MEETS << 44) | (address << 32) | (data << 48) | (int(write) << 80) | (edge << 81)
+                       | (offset << 84))
+
+
+def case_apb_reset_edges():
+    """A core reset meets an APB access a short time before one of its rising apb_pclk edges: the edge that first
+    samples psel, the first and second edge of the wait for the core, the edge that takes the core's answer, and the
+    edge at which pready is already high. rst_n falls 0.2, 0.6, 2.2 and 9.7 ns before the edge, in a read of ID and
+    in writes of TIMEOUT and of link 9's LINK_MASK. Each access must end with its normal answer or with pslverr and
+    read data 0, and with its answer once pready is high. After each reset a read of ID is answered, and the written
+    register reads its reset value, so a write that ended with pslverr did not land after the release."""
+    case = StallCase("apb_reset_edges", 4114, "APB accesses that a core reset meets just before each of their edges")
+    used = set()
+    masked_events(case, range(m.LINKS), 2, used, start=8)
+    for edge in MEET_EDGES:
+        for offset in MEET_OFFSETS_PS:
+            for address, write, data, reset_value in MEET_ACCESSES:
+                reset_meets(case, len(case.model.events), address, write, data, edge, offset)
+                if write:
+                    case.read(address, reset_value)
+    masked_events(case, range(m.LINKS), 2, set(), start=8)
+    case.finish()
+    return case
+
+
+# Delays of apb_pclk's rising edge after clk's, in ps. None meets a clk edge.
+RELEASE_LAGS_PS = (400, 1700, 2900, 4400, 5800)
+
+# rst_n rises at the first or the fourth falling clk edge after a rising apb_pclk edge, so just after that edge or
+# a few ns before the next.
+RELEASE_FALLS = (1, 4)
+RELEASE_EDGES = range(1, 9)
+
+# A read first sampled at edges 1 to 3 after rst_n rises still sees the core in reset.
+RELEASE_REFUSED = 3
+
+
+def release_read(case, kept, edge, falls):
+    case.reset(8, kept)
+    case.words[-1] |= ((RESET_RELEASE << 44) | (REG_ID << 32) | (BLOCK_ID << 48) | (edge << 100) | (falls << 104)
+                       | (int(edge <= RELEASE_REFUSED) << 108))
+
+
+def case_apb_release_sweep():
+    """Reads of ID that the core reset's release meets. For each delay of apb_pclk after clk, and with rst_n rising
+    just after an apb_pclk edge or a few ns before the next, a read is first sampled at edge k = 1 to 8 after rst_n
+    rises. Reads at k = 1 to 3 must end with pslverr and data 0, later ones with the ID."""
+    case = StallCase("apb_release_sweep", 4115, "Reads of ID from the first to the eighth apb_pclk edge after the "
+                                                "core reset's release")
+    used = set()
+    masked_events(case, range(m.LINKS), 2, used, start=8)
+    for lag in RELEASE_LAGS_PS:
+        case.word(OP_APB, (APB_PCLK_LAG << 44) | lag)
+        for falls in RELEASE_FALLS:
+            for edge in RELEASE_EDGES:
+                release_read(case, len(case.model.events), edge, falls)
+    case.read(REG_ID, BLOCK_ID)
+    masked_events(case, range(m.LINKS), 2, set(), start=8)
+    case.finish()
+    return case
+
+
 CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_chip_order_far, case_skip_25,
          case_owed_trailers, case_close_fifo, case_long_fragments, case_flag_wrap, case_silent_300, case_bad_type,
          case_skip_63, case_unit_16, case_timeout_bit_5, case_stale_entry,
@@ -3168,7 +3255,8 @@ CASES = (case_pending_from_60, case_reset_in_window, case_reset_in_search, case_
          case_revision_reads, case_mask_dead_stall, case_mask_cut_stall, case_mask_cut_trigger,
          case_slot_race_close, case_slot_race_mask,
          case_idle_after_end, case_room_after_idle, case_skip_40_short, case_mask_timeout_255, case_expiry_quiet,
-         case_reset_after_read, case_ready_phases, case_full_stop, case_window_edges, case_apb_in_reset)
+         case_reset_after_read, case_ready_phases, case_full_stop, case_window_edges, case_apb_in_reset,
+         case_apb_reset_edges, case_apb_release_sweep)
 
 
 

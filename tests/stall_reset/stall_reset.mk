@@ -77,13 +77,15 @@ stall_reset_plusargs = \
 	+case=tests/stall_reset/ready_phases.mem \
 	+case=tests/stall_reset/full_stop.mem \
 	+case=tests/stall_reset/window_edges.mem \
-	+case=tests/stall_reset/apb_in_reset.mem
+	+case=tests/stall_reset/apb_in_reset.mem \
+	+case=tests/stall_reset/apb_reset_edges.mem \
+	+case=tests/stall_reset/apb_release_sweep.mem
 stall_reset_runs = printf '%s\n' $(stall_reset_plusargs)
 
 # Cases that the main bench's replay table does not hold, because its files are locked. They run here alone.
 stall_reset_alone = revision_reads mask_dead_stall mask_cut_stall mask_cut_trigger slot_race_close slot_race_mask \
 	idle_after_end room_after_idle skip_40_short mask_timeout_255 expiry_quiet \
-	reset_after_read ready_phases full_stop window_edges apb_in_reset
+	reset_after_read ready_phases full_stop window_edges apb_in_reset apb_reset_edges apb_release_sweep
 
 $(STALL_RESET_BUILD)/obj/Vstall: design.json $(stall_reset_sources) $(stall_reset_bench)
 	mkdir -p $(STALL_RESET_BUILD)
@@ -162,3 +164,20 @@ stall-reset-bad-%:
 bench-stall-reset-bad: $(addprefix stall-reset-bad-,$(stall_reset_bad_names))
 
 .PHONY: bench-stall-reset-bad
+
+# The APB block of commit cdda9fb, every other file as now. Its pclk side read the core reset's synchronizer through
+# a wire, so u_apb.core_in_reset changes when rst_n falls, between apb_pclk edges, and the bench's check of that
+# signal must fail in the cases written for it. The commit is taken from the clone's history.
+CORE_IN_RESET_BAD ?= $(BENCH_BUILD)/core_in_reset_bad
+core_in_reset_bad_make = $(MAKE) -s --no-print-directory STALL_RESET_BUILD=$(CORE_IN_RESET_BAD) \
+	stall_reset_sources="$(addprefix $(CORE_IN_RESET_BAD)/,$(stall_reset_sources))"
+
+bench-core-in-reset-bad: EXPECT = ^apb_reset_edges +FAIL .*u_apb.core_in_reset changes to 1 24.800 ns after a rising apb_pclk edge
+bench-core-in-reset-bad:
+	@rm -rf $(CORE_IN_RESET_BAD) && mkdir -p $(CORE_IN_RESET_BAD) && cp -r rtl $(CORE_IN_RESET_BAD)/
+	@git show cdda9fb:rtl/clu_apb_regs.sv > $(CORE_IN_RESET_BAD)/rtl/clu_apb_regs.sv
+	@$(core_in_reset_bad_make) $(CORE_IN_RESET_BAD)/obj/Vstall
+	@$(call expect_failure,$(core_in_reset_bad_make) bench-stall-reset \
+		stall_reset_plusargs="+case=tests/stall_reset/apb_reset_edges.mem +case=tests/stall_reset/apb_release_sweep.mem")
+
+.PHONY: bench-core-in-reset-bad
