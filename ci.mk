@@ -13,7 +13,7 @@ CI_TOP_LAYOUT_CHECKS := placement,macros,grid,routing,antenna
 # The top's function step and the layout chain start first, so that the three jobs start at once and the shorter
 # steps fill in behind them.
 CI_STEPS := top-function synth-part flow-part synth-top flow-top \
-    part-function floorplan-bad scan-enable-bad bench-stall-reset bench-regs \
+    part-function floorplan-bad scan-enable-bad bench-stall-reset bench-core-in-reset-bad bench-regs \
     slack-part clu_part-early clu_part-layout floorplan-part equiv-part equiv-part-bad \
     slack-top clu_top-early clu_top-layout floorplan-top equiv-top-synth equiv-top
 
@@ -71,6 +71,9 @@ $(CI)/scan-enable-bad.status:
 
 $(CI)/bench-stall-reset.status:
 	@$(call ci_run,bench-stall-reset,,$(MAKE) bench-stall-reset bench-stall-reset-check)
+
+$(CI)/bench-core-in-reset-bad.status:
+	@$(call ci_run,bench-core-in-reset-bad,,$(MAKE) bench-core-in-reset-bad)
 
 $(CI)/bench-regs.status:
 	@$(call ci_run,bench-regs,,$(MAKE) bench-regs)
