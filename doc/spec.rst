@@ -733,7 +733,7 @@ Timing budget
 
 Port registers sit at their pins. The uplink's 65% output budget leaves 2.19 ns after the clock edge at the port for
 clock insertion, clock-to-output and the port buffer, so ``up_data`` and ``up_valid`` come straight from flops at the
-east edge and ``up_ready`` goes straight into one. The partition boundary is registered on both sides.
+east edge and ``up_ready`` goes into one through a delay line. The partition boundary is registered on both sides.
 
 The main tree can't serve the uplink outputs. It is balanced to the partitions' own latency, so the top's registers
 are clocked about 3.7 ns after the ``clk`` pin at the slow corner, and the outputs missed the budget by 2.5 ns. The 65
@@ -741,7 +741,7 @@ output flops (``up_valid`` and ``up_data``) therefore take ``clk`` from the pin 
 buffer levels of ``sg13g2_buf_8`` with at most eight flops a leaf, and their outputs are constrained against the
 clock edge at the pin. The timing limits of ``clu_top`` state the same budget for ``up_valid`` and ``up_data`` with
 ``against = "pin"``, 65% in ``func`` and 50% in ``shift``, so the sign-off times these outputs from the pin too.
-``up_ready`` keeps its 65% from the mean clock arrival. At the slow corner the budget is spent as follows:
+At the slow corner the budget is spent as follows:
 
 .. list-table::
    :header-rows: 1
@@ -761,9 +761,18 @@ clock edge at the pin. The timing limits of ``clu_top`` state the same budget fo
 
 The branch's insertion limit is 1.0 ns at the slow corner, which keeps 0.25 ns for placement and extraction. These
 flops read nothing inside the die, so the only paths that see the skew between the branches run into them from the
-output FIFO head and the pop logic, which lose about 3 ns of the cycle. ``up_ready`` is still captured on the main
-tree, which gives its input path the tree's insertion as extra time, and the stop rule of three cycles is unchanged.
-The sign-off's port timing of ``up_valid`` and ``up_data`` against the pin checks this budget at every corner.
+output FIFO head and the pop logic, which lose about 3 ns of the cycle. The sign-off's port timing of ``up_valid``
+and ``up_data`` against the pin checks this budget at every corner.
+
+The serializer that captures ``up_data`` also drives ``up_ready``, from the same clock edge, so ``up_ready`` counts
+its 65% from the pin as well (``against = "pin"`` in ``func``). It may change anywhere from 0 to 4.06 ns after the
+edge at the pin. Its flop stays on the main tree, which clocks it about 2.8 ns after the pin at the slow corner, so
+the stop loop of port flop, pop and port flop and its 2 words are unchanged. A change at the pin must then not reach
+the flop before that edge, and the layout's hold repair puts a line of delay cells (``sg13g2_dlygate4sd3_1``) between
+the pin and the flop. At the slow corner the line may take from about 2.9 ns (hold) to 4.5 ns (setup), and at the
+fast corner both ends move with the tree's shorter insertion. Delay cells slow down more from the fast to the slow
+corner than the tree's buffers, so the hold at the fast corner sets the line's length and the setup at the slow
+corner keeps what is left.
 
 Link-mask ECO
 -------------

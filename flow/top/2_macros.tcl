@@ -136,4 +136,33 @@ foreach sram [$block getInsts] {
 }
 puts "macros: $trimmed rows end [format %.2f $sram_well_clear] um short of the SRAMs"
 
+# Rows east of an SRAM's back edge, between it and the core's edge, start sram_well_clear east of it for the same
+# well rules, and go where that leaves less than row_min_width. Rows just above and below the SRAM count too.
+set moved 0
+foreach sram [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+    set box [$sram getBBox]
+    set clear [expr {round($sram_well_clear * $unit)}]
+    set start [expr {[$box xMax] + $clear}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= [$box yMin] - $clear || [$row_box yMin] >= [$box yMax] + $clear} continue
+        if {[$row_box xMin] < [$box xMax] || [$row_box xMin] >= $start} continue
+        set site [$row getSite]
+        set site_step [$site getWidth]
+        set skip [expr {int(ceil(double($start - [$row_box xMin]) / $site_step))}]
+        set sites [expr {([$row_box xMax] - [$row_box xMin]) / $site_step - $skip}]
+        lassign [$row getOrigin] x y
+        set name [$row getName]
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        odb::dbRow_destroy $row
+        if {$sites * $site_step >= round($row_min_width * $unit)} {
+            odb::dbRow_create $block $name $site [expr {$x + $skip * $site_step}] $y $orient HORIZONTAL $sites $spacing
+        }
+        incr moved
+    }
+}
+puts "macros: $moved rows east of an SRAM start [format %.2f $sram_well_clear] um clear of its back edge"
+
 write_db $build/2_macros.odb
