@@ -61,3 +61,10 @@ make-signoff-8,clu_part,sign-off,0.201,0.0,0.057,,0,878961
 make-signoff-8,clu_top,global route,,,,211,,
 make-signoff-8,clu_top,routed,0.489,0.0,0.061,,0,
 make-signoff-8,clu_top,sign-off,0.490,0.0,0.061,,0,510826
+make-signoff-9a,clu_top,sign-off,0.156,0.0,0.074,,1,
+make-signoff-9,clu_part,global route,,,,2,,
+make-signoff-9,clu_part,routed,0.201,0.0,0.057,,0,
+make-signoff-9,clu_part,sign-off,0.201,0.0,0.057,,0,878961
+make-signoff-9,clu_top,global route,,,,187,,
+make-signoff-9,clu_top,routed,0.232,0.0,0.060,,0,
+make-signoff-9,clu_top,sign-off,0.232,0.0,0.060,,0,509211

@@ -67,19 +67,19 @@ clu_top,bench_masked_event_latency_cycles,280
 clu_top,bench_masked_live_link_drops,0
 clu_top,bench_masked_uplink_clusters_per_cycle,1.8947
 clu_top,bench_uplink_clusters_per_cycle,1.9794
-clu_top,cell_area_um2,510826
-clu_top,core_area_um2,8.66906e+06
-clu_top,die_area_um2,8.7195e+06
+clu_top,cell_area_um2,509211
+clu_top,core_area_um2,8.6702e+06
+clu_top,die_area_um2,8.72065e+06
 clu_top,excepted_endpoints,268
 clu_top,exceptions,26
-clu_top,hold_slack_ns,0.061048
+clu_top,hold_slack_ns,0.060041
 clu_top,max_delays_ns,6.25
 clu_top,period_ns,6.25
-clu_top,power_mw,97.2309
-clu_top,setup_slack_ns,0.48951
-clu_top,synth_cells,13609
-clu_top,timed_endpoints,25477
-clu_top,wire_length_um,1.7456e+06
+clu_top,power_mw,97.1976
+clu_top,setup_slack_ns,0.232201
+clu_top,synth_cells,13669
+clu_top,timed_endpoints,25485
+clu_top,wire_length_um,1.76285e+06
 clu_top_eco,bench_dead_event_latency_cycles,1249
 clu_top_eco,bench_dead_live_link_drops,0
 clu_top_eco,bench_dead_uplink_clusters_per_cycle,1.894
