@@ -163,7 +163,8 @@ says so in the README's open items.
        edge, and the head and pop paths into them are repaired for the skew between the branches. ``up_ready``
        capture and the 3-cycle stop rule are unchanged. Release 1.0 kept the sign-off's check of the uplink output
        delays open, because the limits then counted them from the mean arrival. From release 1.0.1 the limits count
-       them from the pin (``against = "pin"``).
+       them from the pin (``against = "pin"``), and from release 1.5 ``up_ready`` too, behind a delay line that the
+       hold repair builds.
      - ``make uplink-budget`` at the slow and fast corners (run ``top-route-5``: +0.757 and +1.487 ns) until release
        1.0.1, then the sign-off's sdc and timing items of the top; the bench's skid check in every run
    * - REV-2
