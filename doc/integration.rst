@@ -6,13 +6,14 @@ inside it. The chip sees a rectangle with signal pins on three edges, TopMetal2 
 two clocks and two resets. Everything below Metal1 to TopMetal1 belongs to the block. ``make handoff`` writes the
 views that the chip reads into ``build/handoff`` (see Hand-off views below).
 
-The figures here come from release 1.2, run ``make-signoff-4``, unless they name another run. Release 1.1's outline
-was 4167.36 x 2759.40 um (11.50 mm2) and release 1.0's 4308.00 x 2865.24 um.
+The outline, pins and clock figures come from release 1.5, run ``make-signoff-9``, and the other figures from release
+1.2, run ``make-signoff-4``, unless they name another run. Release 1.4's outline was 3638.40 x 2396.52 um, release
+1.2's 3639.84 x 2381.40 um, release 1.1's 4167.36 x 2759.40 um (11.50 mm2) and release 1.0's 4308.00 x 2865.24 um.
 
 Outline
 -------
 
-The block is 3639.84 x 2381.40 um (8.668 mm2). Its origin is the south-west corner of the die
+The block is 3638.88 x 2396.52 um (8.721 mm2). Its origin is the south-west corner of the die
 box, and the abstract has no offset (``FOREIGN clu_top 0 0``).
 
 .. list-table::
@@ -22,16 +23,16 @@ box, and the abstract has no offset (``FOREIGN clu_top 0 0``).
      - Lower left (um)
      - Size (um)
    * - ``u_part0`` to ``u_part3``
-     - (14.40, 1784.16), (14.40, 1190.70), (14.40, 597.24), (14.40, 3.78)
-     - 3152.64 x 593.46 each
+     - (14.40, 1795.50), (14.40, 1198.26), (14.40, 601.02), (14.40, 3.78)
+     - 3154.08 x 597.24 each
    * - output FIFO SRAMs (R270)
-     - (3497.28, 1292.76), (3497.28, 585.90)
+     - (3490.08, 1307.88), (3490.08, 601.02)
      - 136.97 x 702.83 each
    * - status table SRAMs (R270)
-     - (3511.68, 162.54), (3353.28, 162.54)
+     - (3511.68, 177.66), (3353.28, 177.66)
      - 118.78 x 416.64 each
 
-The output FIFO SRAMs stand 5.59 um and the first status SRAM 9.38 um inside the east edge. The die is too short
+The output FIFO SRAMs stand 11.83 um and the first status SRAM 8.42 um inside the east edge. The die is too short
 for all four in one stack, so the second status SRAM stands west of the first at the same height, with a channel of
 39.62 um between them for the first one's pins and read flops.
 
@@ -51,27 +52,27 @@ pins. Positions below are the pin centres along the edge, from the die origin.
    * - west
      - Metal3
      - ``link_data``, ``link_k``, ``link_valid`` (240), beside the partition pin that each feeds
-     - y = 8.8 to 2372.6
+     - y = 8.8 to 2387.7
    * - north
      - Metal2
      - APB (83, ``apb_pclk`` and ``apb_presetn`` included)
-     - x = 3167.5 to 3416.2
+     - x = 3169.4 to 3418.1
    * - north
      - Metal2
      - trigger (12)
-     - x = 3417.1 to 3427.7
+     - x = 3419.0 to 3429.6
    * - east
      - Metal3
      - uplink ``up_valid``, ``up_data``, ``up_ready`` (66)
-     - y = 2161.7 to 2223.9
+     - y = 2176.9 to 2238.2
    * - east
      - Metal3
      - ``rst_n``, ``clk``
-     - y = 2160.9 and 2141.6
+     - y = 2176.0 and 2156.7
    * - east
      - Metal3
      - scan (74: ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``)
-     - y = 20.6 to 142.4
+     - y = 20.6 to 157.5
 
 The uplink and ``clk`` pins are next to each other on purpose, so the uplink flops sit near the clock's entry. The
 chip's serializer should be placed at the north end of the east edge for the same reason.
@@ -98,13 +99,13 @@ Clocks
 Both clocks are driven from the chip with 190 ps of setup and 50 ps of hold uncertainty allowed for the chip's
 own clock. ``pclk`` may have any phase to ``clk``, because the APB crossing is synchronized inside.
 
-The block balances its own tree against the partitions. The partitions' registers are clocked 1.79 ns after their
+The block balances its own tree against the partitions. The partitions' registers are clocked 2.13 ns after their
 ``clk`` pins (mean at the slow corner, from the partition sign-off's clock check), so the top drives the partitions'
-``clk`` pins early and delays its own registers to match, all but the uplink's output flops. The top sign-off's
-clock check gives a mean clock latency of 2.92 ns at the slow corner (2.98 ns in release 1.1, 3.54 ns in release
-1.0). The chip's clock tree must therefore treat ``clk`` as a sink with about 2.9 ns of insertion at the slow
-corner. The timing models
-carry the exact figure of each corner as their clock tree paths (``max_clock_tree_path``, ``min_clock_tree_path``).
+``clk`` pins early (0.93 to 1.00 ns) and delays its own registers to match, all but the uplink's output flops. The top
+sign-off's clock check gives a mean clock latency of 3.09 ns at the slow corner (2.92 ns in release 1.2, 3.54 ns in
+release 1.0). The chip's clock tree must therefore treat ``clk`` as a sink with about 3.1 ns of insertion at the slow
+corner. The timing models carry the exact figure of each corner as their clock tree paths
+(``max_clock_tree_path``, ``min_clock_tree_path``).
 
 The uplink's 65 output flops (``u_out_fifo``, ``up_valid`` and ``up_data``) take ``clk`` straight from the pin
 through a branch of their own, two buffer levels deep, so ``up_data`` does not wait for the balanced tree. Their
@@ -121,8 +122,8 @@ edge as the block's ``clk`` pin.
      - 3.70 ns
      - ``top-route-2``
    * - with the early branch
-     - 0.47 to 0.50 ns (limit 1.0 ns)
-     - ``make-signoff-4``, tree stage after repair
+     - 0.35 to 0.37 ns (limit 1.0 ns)
+     - ``make-signoff-9``, tree stage after repair
 
 Resets
 ------
@@ -214,7 +215,7 @@ Keep-outs
 ---------
 
 No extra halo is needed around the block for its own rows: they end 4.8 um inside the east and west edges and one
-row (3.78 um) inside the north and south edges. The SRAMs' deep n-wells come within 5.59 um of the east edge, so
+row (3.78 um) inside the north and south edges. The SRAMs' deep n-wells come within 8.42 um of the east edge, so
 the chip's cells on that side must keep the kit's 2.2 um of p-well between them and another net's n-well (NBL.d),
 which the block's own margin already covers when the chip's rows stop at the die edge.
 
