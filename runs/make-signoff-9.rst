@@ -180,6 +180,12 @@ Beside them, ``make ref-sky130 trace-fold trace-rtl trace-rtl-verilator trace-sk
    compare: PASS, 12 runs in 5 builds equal build/trace/fold
 
 The reference gained 964 cells and 2 registers over release 1.4's. ``make check-kit-names`` found no kit name in the
-25 files of ``rtl/`` outside the wrapper folders. The kit's extra DRC rules ran on the top's GDS with
-``signoff/clu_top_extra.toml`` and its own ``--out`` (``Number of DRC errors for maximum rule set: 0``, 862 rules,
-1,517 s).
+25 files of ``rtl/`` outside the wrapper folders. The kit's extra DRC rules ran on both GDS with
+``signoff/clu_part_extra.toml`` and ``signoff/clu_top_extra.toml``, each with its own ``--out``, and found nothing at
+either level (``Number of DRC errors for maximum rule set: 0``, 862 rules, 5,202 s at the partition pinned to one
+core, 1,517 s at the top)::
+
+   PASS  drc          3 of 3 items passed, 5202 s      (clu_part-extra)
+   PASS  drc          3 of 3 items passed, 1517 s      (clu_top-extra)
+
+The density rules were not run, because they belong to the chip's fill.
