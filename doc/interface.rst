@@ -248,7 +248,9 @@ Uplink
 ``up_ready`` low asks the block to stop. The framer can absorb 3 words after it lowers ``up_ready``, counting the
 cycle in which it is low, so ``up_valid`` may be high in a cycle c only if ``up_ready`` was high in at least one of
 the cycles c-3 to c. The block itself allows 2 words. While ``up_ready`` is high the block sends whenever it has data.
-It sends at most one event every 7 cycles, so an event of up to 12 clusters takes 7 cycles.
+The block builds at most one event every 7 cycles, so while ``up_ready`` is high the uplink carries at most one event
+every 7 cycles on average, and an event of up to 12 clusters costs 7 cycles. Events held in the output FIFO leave back
+to back.
 
 .. list-table:: Uplink slot (32 bits)
    :header-rows: 1
@@ -299,11 +301,16 @@ to the one at which ``apb_pready`` rises.
    * - ``CHIP_ORDER``, counters, ``LINK_MASK``
      - 15 to 23 (18 when ``apb_pclk`` is exactly a quarter of ``clk``)
      - 3
-     - 5; 6 for the first access after ``apb_presetn`` rises, 9 when its ``apb_psel`` is already high then
+     - 5
    * - ``ID``, ``TIMEOUT``, ``TRIG_DROPPED``, ``PENDING``, ``EVENTS_SENT``, ``REVISION``, unused addresses
      - 9 to 14 (10)
      - 1, and 2 for the clears of ``TRIG_DROPPED`` and ``EVENTS_SENT``
-     - 4; 5 for the first access after ``apb_presetn`` rises, 8 when its ``apb_psel`` is already high then
+     - 4
+
+The wait counts from the later of the edge that first samples ``apb_psel`` high and the fifth rising ``apb_pclk`` edge
+after ``apb_presetn`` rises, so it is 9 (8) when ``apb_psel`` is already high then. It is one cycle longer for an
+access that follows the previous one without an idle cycle, or whose ``apb_psel`` is first sampled at the third rising
+edge after ``rst_n`` rises.
 
 The counts follow the pins with a fixed delay, each given as the end of the cycle in which the count changes.
 
@@ -316,7 +323,8 @@ The counts follow the pins with a fixed delay, each given as the end of the cycl
      - n + 10, where n is the cycle of the last byte of the deciding word or idle: the first word, the skipping
        header, or the idle that ends a one-byte or odd packet
    * - ``TIMEOUT``
-     - 2 cycles after the timeout closes the fragment (`Link processing rules`_ bounds the close)
+     - x + 10, where x is the first cycle whose bytes the timeout discards at the pins (for an event without a packet
+       in flight, its close as `Link processing rules`_ bounds it)
    * - ``DROPPED``
      - n + 17, where n is the cycle of the last byte of the cluster that pushes the dropped one out of the sort
        window, or 17 to 20 cycles after the packet's closing idle for its last 4 clusters
@@ -460,8 +468,9 @@ The APB side takes the core reset at the first rising ``apb_pclk`` edge after ``
 ``apb_psel`` is first sampled there, gets ``apb_pready`` with ``apb_pslverr`` and data 0 in the next cycle, and one
 whose ``apb_pready`` is already high completes with its answer. An access ends with either its whole answer or the
 error, never a mixture. After ``rst_n`` rises, an access whose ``apb_psel`` is first sampled high at one of the first 2
-rising ``apb_pclk`` edges ends with ``apb_pslverr``, and every later one is answered. The count is 3 when ``rst_n``
-rises within the synchronizer's recovery time of the first edge.
+rising ``apb_pclk`` edges ends with ``apb_pslverr``, and every later one is answered. Edges before the third rising
+``apb_pclk`` edge after ``apb_presetn`` rises do not count, since the APB side samples ``apb_psel`` only from then. The
+count is 3 when ``rst_n`` rises within the synchronizer's recovery time of the first edge.
 
 Telling the releases apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

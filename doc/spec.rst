@@ -510,9 +510,10 @@ whole answer follows one flop, which has the rest of the cycle to settle before 
 ``core_in_reset`` holds off new requests, and the other flops see the reset through it or through ``refuse`` one edge
 later. An access in flight therefore gets its error in the cycle after the first rising ``pclk`` edge after ``rst_n``
 falls. After ``rst_n`` rises, an access first sampled at the first 2 edges is refused, one at the third waits one
-cycle, and later ones start at once. The ``clk`` side sends chip-order, counter and ``LINK_MASK`` accesses to the partition
-that holds the link. ``LINK_MASK`` is decoded only at word offset 0 of each link's 16-byte slot and for links 0 to
-23 (review row E-4), and goes out as local address 0x78 + l.
+cycle, and later ones start at once. Edges before the third rising ``pclk`` edge after ``apb_presetn`` rises do not
+count, since the ``pclk`` side samples ``apb_psel`` only from then. The ``clk`` side sends chip-order, counter and
+``LINK_MASK`` accesses to the partition that holds the link. ``LINK_MASK`` is decoded only at word offset 0 of each
+link's 16-byte slot and for links 0 to 23 (review row E-4), and goes out as local address 0x78 + l.
 
 Memories
 --------
